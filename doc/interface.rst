@@ -1,0 +1,561 @@
+Naranjilla-COR interface
+========================
+
+This note gives what a user of the block sees at its ports and registers.
+Together with the specification it is meant to be enough to write a
+testbench from. Cycle numbers count rising edges of ``clk_smp`` unless
+another clock is named. "Edge T" is the rising edge at which a port value is
+sampled.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_smp``
+     - in
+     - 1
+     -
+     - sample clock, 125 MHz
+   * - ``rst_smp_n``
+     - in
+     - 1
+     -
+     - reset of the ``clk_smp`` domain, active low, asynchronous to every clock
+   * - ``adc_ch0`` .. ``adc_ch3``
+     - in
+     - 32 each
+     - ``clk_smp``
+     - four two's complement samples a cycle, earliest in bits 7:0
+   * - ``shot_trig``
+     - in
+     - 1
+     - ``clk_smp``
+     - shot trigger, common to all channels
+   * - ``ret_data``
+     - out
+     - 64
+     - ``clk_smp``
+     - return record
+   * - ``ret_valid``
+     - out
+     - 1
+     - ``clk_smp``
+     - ``ret_data`` holds a record
+   * - ``ret_ready``
+     - in
+     - 1
+     - ``clk_smp``
+     - the sink takes the record
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk_smp``
+   * - ``presetn``
+     - in
+     - 1
+     -
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 16
+     - ``pclk``
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``, ``apb_pstrb``
+     - in
+     - 32, 4
+     - ``pclk``
+     - write data and byte strobes
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data, valid in the cycle with ``apb_pready`` high
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - ``pclk``
+     - transfer end and error
+   * - ``apb_irq``
+     - out
+     - 1
+     - ``pclk``
+     - interrupt, active high level
+   * - ``tck``, ``trst_n``
+     - in
+     - 1 each
+     -
+     - IEEE 1149.1 test clock (25 MHz) and asynchronous test reset
+   * - ``tap_tms``, ``tap_tdi``
+     - in
+     - 1 each
+     - ``tck``
+     - test mode select and test data in, sampled on the rising edge
+   * - ``tap_tdo``
+     - out
+     - 1
+     - ``tck``
+     - test data out, from a rising-edge register (see below)
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode: opens the channel clock gates; 0 in operation
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; 0 in operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     -
+     - scan chains, stitched after synthesis; ``scan_out`` is 0 in the RTL
+
+``scan_mode`` and ``scan_en`` must be 0 in operation and in memory BIST.
+
+Sample input
+------------
+
+Samples of channel N arrive on ``adc_chN`` as four bytes a cycle. Byte j
+(bits 8j+7:8j) is sample 4i+j of the word sampled at cycle i of a capture.
+Samples are two's complement, and +127 and -128 are full scale (clipped).
+
+A trigger is a cycle in which ``shot_trig`` is sampled high after a cycle in
+which it was sampled low. Holding ``shot_trig`` high gives one trigger.
+
+Trigger acceptance
+~~~~~~~~~~~~~~~~~~
+
+Every trigger advances the shared hop position by one (modulo 32), whether
+any channel takes it or not. A shot uses the hop position as it was before
+that trigger's advance.
+
+A channel in state ``RUN`` accepts a trigger at edge T when it has accepted
+no trigger since it entered ``RUN``, or when its previous accepted trigger
+was at edge T - P or earlier, where P is the shot period (1,100 cycles at
+``LAGS`` = 2, 2,100 at ``LAGS`` = 1). A trigger that comes sooner is dropped
+and counted in ``DROP_COUNT``. A channel in any other state ignores triggers
+and does not count them.
+
+An accepted trigger at edge T captures the 512 words sampled at edges T + 16
+to T + 527 on that channel's ``adc_chN``. The channel's shot number is the
+count of its accepted triggers since ``rst_smp_n``, modulo 4096, starting at
+0.
+
+Return stream
+-------------
+
+``ret_valid`` and ``ret_ready`` follow the usual valid and ready rules. A
+record is transferred at each edge at which both are high. While
+``ret_valid`` is high and ``ret_ready`` low, ``ret_data`` and ``ret_valid``
+hold. With ``ret_ready`` held high the block can send one record a cycle.
+
+.. list-table:: Return record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Detection (type 0)
+     - Shot end (type 1)
+   * - 63:62
+     - channel
+     - channel number
+     - channel number
+   * - 61:60
+     - type
+     - 0
+     - 1
+   * - 59:48
+     - shot
+     - shot number
+     - shot number
+   * - 47:37
+     - lag or count
+     - lag of the detection, 0 to 2,047
+     - number of detections in the shot, saturated at 2,047
+   * - 36:32
+     - code
+     - code index used for the shot
+     - code index used for the shot
+   * - 31:20
+     - reserved
+     - 0
+     - 0
+   * - 19:0
+     - amplitude
+     - bin magnitude of the detection
+     - largest bin magnitude among the shot's detections, 0 if none
+
+For each shot a channel sends its first four detections in range order,
+then one shot-end record. Records of one channel leave in the order in which
+the channel made them.
+
+Each channel holds up to eight records in its result FIFO. A record that
+finds its channel's FIFO full is dropped and counted in ``OVF_COUNT``. This
+holds for shot-end records too.
+
+Between channels, the merger serves the FIFOs in round-robin order. When the
+output register is free or is being emptied, the next record comes from the
+first non-empty FIFO after the channel served last, in the order 0, 1, 2, 3,
+0. After ``rst_smp_n`` the search starts at channel 0. A testbench should
+check the order within each channel and the set of records, and may check
+this rule.
+
+Registers
+---------
+
+APB transfers follow AMBA APB with ``apb_pready`` and ``apb_pslverr``.
+Registers in the ``pclk`` domain answer with no wait state. Every other
+register and memory lies in the ``clk_smp`` domain and answers after the
+request has crossed and its acknowledge has come back, which takes about
+ten ``pclk`` cycles. Writes honour ``apb_pstrb`` on every register and memory
+word, byte by byte. Reserved bits read 0. An address that is not in the map
+completes with ``apb_pslverr`` high and reads 0.
+
+.. list-table:: Address map
+   :header-rows: 1
+
+   * - Address
+     - Space
+   * - 0x0000 - 0x00FF
+     - global registers (``pclk``)
+   * - 0x0100 - 0x01FF
+     - shared registers (``clk_smp``)
+   * - 0x2000 + N x 0x2000
+     - channel N, N = 0 to 3, 8 KiB each (0x2000 to 0x9FFF)
+
+.. list-table:: Global registers (``pclk``)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4E43_0100
+     - block identification
+   * - 0x0004
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - bit 0: a memory BIST session ended; bit 1: a memory BIST start was refused
+   * - 0x0008
+     - ``IRQ_MASK``
+     - RW
+     - 0
+     - bits 1:0; ``apb_irq`` = OR of ``IRQ_STATUS`` and ``IRQ_MASK``, bit by bit
+
+An ``IRQ_STATUS`` bit is set within eight ``pclk`` cycles of its event. Events
+are at least thousands of cycles apart, so none is lost.
+
+.. list-table:: Shared registers (``clk_smp``)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0100
+     - ``HOP_POS``
+     - RW
+     - 0
+     - 4:0 shared hop position
+   * - 0x0104
+     - ``BIST_CTRL``
+     - WO
+     -
+     - 8: start; 1:0 channel. A write with bit 8 set asks for a session
+   * - 0x0108
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - 0 busy; 1 done; 2 last start refused; 3 last accepted start came from
+       the TAP; 5:4 channel of the last session; 11:8 fail flags of the last
+       session (8 window 0, 9 window 1, 10 coefficients, 11 background)
+   * - 0x010C
+     - ``CH_STATE``
+     - RO
+     - 0
+     - 3N+2:3N owner state of channel N (codes below)
+
+A write to ``HOP_POS`` in the cycle of a trigger takes effect and the
+trigger's own advance is lost. The trigger's shot uses the old position.
+
+.. list-table:: Channel registers, offsets from the channel base
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Where
+     - Bits
+   * - 0x0000
+     - ``CTRL``
+     - RW
+     - 0
+     - front
+     - 0 enable
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - 0
+     - front
+     - 2:0 owner state; 11:8 result FIFO level (0 to 8)
+   * - 0x0008
+     - ``SHOT_COUNT``
+     - RO
+     - 0
+     - front
+     - 11:0 accepted shots (the next shot number)
+   * - 0x000C
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - front
+     - 15:0 dropped triggers, saturating
+   * - 0x0010
+     - ``OVF_COUNT``
+     - RO
+     - 0
+     - front
+     - 15:0 dropped records, saturating
+   * - 0x0020
+     - ``K``
+     - RW
+     - 0x40
+     - core
+     - 7:0 threshold factor, unsigned, four fraction bits (0x40 is 4.0)
+   * - 0x0024
+     - ``DEV_MIN``
+     - RW
+     - 0x0010
+     - core
+     - 15:0 least deviation used by the threshold
+   * - 0x0080 + 4e
+     - ``HOP_TABLE[e]``
+     - RW
+     - e
+     - core
+     - 4:0 code index of hop position e, e = 0 to 31
+   * - 0x0400 + 4a
+     - coefficient memory
+     - RW
+     - kept
+     - core
+     - word a, a = 0 to 255
+   * - 0x0800 + 4b
+     - background memory
+     - RW
+     - kept
+     - core
+     - word b, b = 0 to 511: 15:0 mean, 31:16 deviation
+   * - 0x1000 + 4a
+     - window 0 memory
+     - RW
+     - kept
+     - core
+     - word a, a = 0 to 511
+   * - 0x1800 + 4a
+     - window 1 memory
+     - RW
+     - kept
+     - core
+     - word a, a = 0 to 511
+
+Addresses in a channel's space that are not listed complete with
+``apb_pslverr``. SRAM contents are never cleared by a reset.
+
+Channel owner state
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Meaning
+   * - 0
+     - ``OFF``
+     - disabled, nothing in progress
+   * - 1
+     - ``RUN``
+     - enabled, takes triggers
+   * - 2
+     - ``DRAIN``
+     - disabled while a shot was in progress, finishing it
+   * - 3
+     - ``BIST``
+     - memory BIST session on this channel
+   * - 4
+     - ``MEM``
+     - an APB access to the channel core in progress
+
+Front registers (``CTRL`` to ``OVF_COUNT``) are read in every state. The rules
+for everything else are below. A refused request completes with
+``apb_pslverr`` high, changes nothing, and reads 0.
+
+.. list-table:: Outcome of requests by owner state
+   :header-rows: 1
+
+   * - Request
+     - ``OFF``
+     - ``RUN``
+     - ``DRAIN``
+     - ``BIST``
+   * - ``CTRL`` write, enable 1
+     - to ``RUN``
+     - no change
+     - refused
+     - refused
+   * - ``CTRL`` write, enable 0
+     - no change
+     - to ``DRAIN``, or to ``OFF`` if no shot is in progress
+     - no change
+     - no change
+   * - core register or memory, read or write
+     - done (through ``MEM``)
+     - refused
+     - refused
+     - refused
+   * - memory BIST start, from APB or TAP
+     - accepted if no session runs
+     - refused
+     - refused
+     - refused
+
+``DRAIN`` goes to ``OFF`` once the shot in progress has sent its records to
+the FIFO. A channel enters ``RUN`` with no previous shot, so the first shot
+after an enable uses gains of 1. Writes to ``K``, ``DEV_MIN`` and
+``HOP_TABLE`` while the channel is enabled are refused, so configuration never
+changes under a running shot.
+
+Memory BIST
+~~~~~~~~~~~
+
+One controller tests one channel's four SRAMs at a time (both ports of the
+background SRAM). A start from APB (``BIST_CTRL``) or from the TAP
+(``MBIST_CTRL``) is accepted when no session runs and the channel is in
+``OFF``. Otherwise it is refused, ``BIST_STATUS`` bit 2 is set and
+``IRQ_STATUS`` bit 1 is set. A refused APB start also completes with
+``apb_pslverr``. When an APB start and a TAP start reach the controller in
+the same cycle, the APB start wins and the TAP start is refused. Bit 2 is
+cleared by the next accepted start.
+
+A session runs March C- (w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0;
+r0) twice, first with solid data (0 is 0x0000_0000) and then with a
+checkerboard (0 is 0x5555_5555 at even addresses and 0xAAAA_AAAA at odd
+ones). It takes 10,240 operation cycles plus a few of pipeline, and leaves
+the channel's SRAM contents undefined. At its end the channel returns to
+``OFF``, ``BIST_STATUS`` shows done with the fail flags, and ``IRQ_STATUS``
+bit 0 is set.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The IR
+captures 0b0001. After ``trst_n`` or five TCK cycles with TMS high, the TAP
+is in Test-Logic-Reset with ``IDCODE`` selected.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0x0
+     - ``EXTEST``
+     - bypass (the block has no boundary-scan cells)
+   * - 0x1
+     - ``SAMPLE``
+     - bypass (the block has no boundary-scan cells)
+   * - 0x2
+     - ``IDCODE``
+     - 32 bits, 0x1C0A_5001
+   * - 0x8
+     - ``MBIST_CTRL``
+     - 3 bits: 2 start, 1:0 channel. Update-DR with bit 2 set asks for a session
+   * - 0x9
+     - ``MBIST_STATUS``
+     - 12 bits, captured: 0 busy, 1 done, 2 last start refused, 3 from TAP,
+       5:4 channel, 11:8 fail flags (as ``BIST_STATUS``)
+   * - 0xF and all others
+     - ``BYPASS``
+     - 1 bit, captures 0
+
+Data registers shift least significant bit first. ``tap_tdo`` leaves a
+register clocked on the rising edge of ``tck``. After each rising edge it
+shows the bit that IEEE 1149.1 would present after the following falling
+edge, so a tester that samples TDO just before each rising edge sees
+standard behaviour. It is 0 outside Shift-IR and Shift-DR. The chip's pin
+stage retimes it to the falling edge.
+
+``MBIST_STATUS`` bits cross from ``clk_smp`` one by one, so a read during a
+change can mix old and new bits. Read it again when done is set.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Effect on the other domains
+   * - ``rst_smp_n``
+     - 16 ``clk_smp`` cycles and 4 ``pclk`` cycles
+     - every ``clk_smp`` register: channels, fronts, FIFOs, merger, BIST
+       controller, shared registers
+     - an APB access to a ``clk_smp`` register completes with
+       ``apb_pslverr``; a running BIST session ends with no done; the TAP
+       reads ``MBIST_STATUS`` as 0
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - the APB slave, ``IRQ_STATUS`` and ``IRQ_MASK``
+     - none; channels keep running and their configuration stays
+   * - ``trst_n``
+     - 1 ``tck`` cycle
+     - the TAP
+     - none; a session that the TAP started runs on
+
+``rst_smp_n`` is synchronized in both directions. The ``clk_smp`` domain
+enters reset at the second edge after ``rst_smp_n`` is sampled low and leaves
+it at the second edge after it is sampled high. While it is in reset,
+``ret_valid`` is 0, samples and triggers are ignored, and the channel clock
+gates are open so that the synchronous reset reaches every register.
+``SHOT_COUNT``, the counters and ``HOP_POS`` return to 0.
+
+From the third ``clk_smp`` edge after ``rst_smp_n`` is sampled high, a
+trigger is accepted by a channel once software has enabled it again, and
+``ret_ready`` may be high. An APB access that starts while the ``clk_smp``
+domain is in reset completes with ``apb_pslverr``. An access in progress
+when that domain enters reset also completes with ``apb_pslverr``, and
+whether its write took effect is free. The first access after the domain
+leaves reset completes normally.
+
+``presetn`` is synchronized on release. An access that starts in the first
+``pclk`` cycle after ``presetn`` rises is held with ``apb_pready`` low until
+the slave leaves reset, and then completes normally. A ``clk_smp`` access in
+progress when ``presetn`` falls is abandoned, and whether its write took
+effect is free.
+
+``trst_n`` acts at once. A BIST start that the TAP issued before it is either
+taken or lost, never taken twice.

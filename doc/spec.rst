@@ -1,0 +1,310 @@
+Naranjilla-COR specification
+============================
+
+Naranjilla-COR is the four-channel coded-pulse correlator and detector of an
+APD lidar receiver. Each channel takes four 8-bit ADC samples a cycle at
+``clk_smp`` (125 MHz, the 500 MS/s sample rate over four), captures a
+2,048-sample window after each shot trigger, correlates it against the shot's
+16-chip code, and reports range bins that stand out from their background.
+The block is one flat level, ``naranjilla_cor``, in IHP SG13G2, with four
+channels, 16 SRAMs and shared APB, memory BIST, TAP and return-stream logic.
+Ports, registers and records are in the interface note. This note gives the
+function bit by bit, the timing of a shot, the structure, and the main sizes
+and margins of the layout.
+
+Channel function
+----------------
+
+Notation
+~~~~~~~~
+
+A shot's window holds samples x[0] to x[2047] (word i of the capture holds
+x[4i] to x[4i+3]). x[n] is 0 for n of 2,048 and above. The code of a shot is
+c = ``HOP_TABLE[h]``, where h is the hop position of its trigger. The
+original coefficients of code c are o[0] to o[15], byte j of coefficient word
+4c + w (bits 8j+7:8j) being o[4w + j], all signed 8-bit. ``>>>`` is an
+arithmetic shift right (it rounds toward minus infinity) and sat8(v) clamps
+v to -128 to 127.
+
+Amplitude class
+~~~~~~~~~~~~~~~
+
+Codes use chip amplitudes -2 to +2, written as coefficients of 32 times the
+amplitude. The class of a coefficient v is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - v
+     - class
+   * - v < -32
+     - -2
+   * - -32 <= v <= -1
+     - -1
+   * - 0
+     - none
+   * - 1 <= v <= 32
+     - +1
+   * - v > 32
+     - +2
+
+Saturation tracker
+~~~~~~~~~~~~~~~~~~
+
+The tracker keeps an echo (valid, lag E, magnitude) taken from the
+detections of the shot that is being correlated. The echo is cleared when a
+correlation starts and when the channel enters ``RUN``. Each detection whose
+bin magnitude is greater than the echo's (or any detection while the echo is
+not valid) replaces the echo and clears the clip counts. This includes
+detections past the first four.
+
+During the capture of the current shot the tracker counts, for each class
+-2, -1, +1, +2, the samples x[n] that are full scale (+127 or -128) and lie
+in the window E <= n < E + 32 of the valid echo. Sample n belongs to chip
+(n - E) >>> 1, and it counts under the class of that chip's original
+coefficient in the current shot's code. Samples of class none are not
+counted. The counts are cleared at the start of each capture. Each count
+saturates at 63.
+
+A sample is counted against the echo as it stands when the sample is
+processed. The detection of lag L of the correlated shot always comes before
+sample L of the next capture (see the lead under Shot timing), so in
+operation the counts at the end of a capture are exactly the full-scale
+samples of the current shot that lie in the window of the strongest detection
+of the previous shot.
+
+Gains and reweighting
+~~~~~~~~~~~~~~~~~~~~~
+
+At the end of capture each class gets a gain G = 16 + min(count, 16), in
+sixteenths (1.0 to 2.0). The reweighted coefficients are
+
+    r[k] = sat8((o[k] * G[class(o[k])]) >>> 4)
+
+with G = 16 for class none. With no valid echo every count is 0 and r = o.
+The reweighted copy of code c is written to coefficient words 128 + 4c to
+128 + 4c + 3 in the layout of the originals, read back, and used by the
+correlator.
+
+Correlation
+~~~~~~~~~~~
+
+For each lag L from 0 to 2,047,
+
+    y[L] = sum over k = 0..15 of r[k] * (x[L + 2k] + x[L + 2k + 1])
+
+Pair sums are 9 bits, products 17 bits and lags 21 bits, all signed, with no
+overflow. Even lags use the pair sums of even index (phase 0) and odd lags
+those of odd index (phase 1).
+
+Range bins
+~~~~~~~~~~
+
+Bin b (0 to 511) covers lags 4b to 4b + 3. Its magnitude M[b] is the largest
+|y[L]| of the four, and its position p[b] the lowest of the four offsets that
+reach it. The bin's lag is 4b + p[b]. M is at most 2^19, so 20 bits hold it.
+
+Background and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Background word b holds the mean m[b] (bits 15:0) and deviation d[b] (bits
+31:16), both unsigned. The scaled magnitude is s[b] = min(M[b] >> 4, 65535).
+The threshold is
+
+    t[b] = m[b] + ((K * max(d[b], DEV_MIN)) >> 4)
+
+in 21 bits, with ``K`` and ``DEV_MIN`` from the channel registers.
+
+Detection
+~~~~~~~~~
+
+Bin b is a detection when all three hold:
+
+- s[b] > t[b]
+- M[b] > M[b - 1], with M[-1] = 0
+- M[b] >= M[b + 1], with M[512] = 0
+
+A peak split evenly across two bins is thus reported once, at the nearer
+bin. The first four detections in bin order give records of type 0, and
+every detection goes to the tracker.
+
+Background update
+~~~~~~~~~~~~~~~~~
+
+Every bin that is not a detection is folded into its background:
+
+    e = s[b] - m[b] (signed)
+
+    m'[b] = m[b] + (e >>> 4)
+
+    d'[b] = d[b] + ((|e| - d[b]) >>> 4)
+
+A detected bin keeps its word, so a steady target is never absorbed into its
+own background, while bins of rising noise keep adapting. Both results stay
+within 0 to 65,535. ``DEV_MIN`` keeps the threshold above the mean even when
+the memory holds zeros, as after memory BIST.
+
+Shot end
+~~~~~~~~
+
+After bin 511 the channel sends a shot-end record with the number of
+detections and the largest detection magnitude of the shot.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/cor_model.py`` implements this section bit for bit, shot by shot,
+with the background and the tracker carried across shots. ``make model`` runs
+its self-test and writes the cases in ``tests/cases/``.
+
+Shot timing
+-----------
+
+Each channel has two engines that overlap: the capture of shot k and the
+correlation of shot k - 1. At ``LAGS`` = 2 a shot is captured in 512 cycles
+and correlated in 1,024 (two lags a cycle); the period P is 1,100 cycles.
+At ``LAGS`` = 1 correlation takes 2,048 cycles and P is 2,100.
+
+Weight update
+~~~~~~~~~~~~~
+
+Cycle 0 is the edge at which the last window word of a capture is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - clip counts final
+   * - 2
+     - gain of each class registered
+   * - 3
+     - 16 reweighted coefficients registered
+   * - 4 - 7
+     - four words written to the reweighted copy
+   * - 8 - 11
+     - four words read back (data registered at 9 - 12) into the
+       coefficient registers
+   * - 1 - 10
+     - first nine window words read into the pair-sum line
+   * - 13
+     - first multiply
+
+The limit is 18 cycles, so five remain. An assertion in ``cor_channel``
+checks the distance on every shot.
+
+Lead of the correlation over the capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let the trigger of shot k - 1 be at edge 0. Its capture ends at 527 and its
+first multiply is at 540. At ``LAGS`` = 2, lag L is multiplied at
+540 + L/2 and detected a pipeline latency D later, at most 40 cycles. The
+next trigger is at P or later, so sample L of shot k arrives at
+P + 16 + L/4 or later. The lead is
+
+    P + 16 + L/4 - (540 + L/2 + D) = P - 524 - L/4 - D
+
+which is smallest at L = 2,047: 1,100 - 524 - 512 - D = 64 - D cycles at
+``LAGS`` = 2. At ``LAGS`` = 1 it is P - 524 - 3L/4 - D, or 41 - D cycles
+with P = 2,100. The tracker's window has no pre-roll (it starts at the echo
+lag), so a positive lead is enough. The RTL keeps D at most 40 cycles, and
+the bench checks the tracker against the model on every shot of the
+workload.
+
+A trigger closer than P is dropped (``DROP_COUNT``), so the lead can never be
+negative in operation.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each channel core runs on a gated branch of ``clk_smp``. The gate enable is
+registered in the channel front end and is the OR of an accepted trigger
+whose shot has not started, a shot in capture, update, correlation or
+detection (the core's busy flag, which covers the detection pipeline until
+the last record reaches the FIFO), a BIST session on the channel, an APB
+access to the core, and the ``clk_smp`` reset. A channel with nothing in
+progress has its gate closed, whether it is enabled or not. ``scan_mode``
+opens every gate.
+
+The result FIFO, the trigger acceptance, the owner state and every crossing
+into the channel lie on the ungated branch, so none of them depends on the
+gate.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Function
+   * - ``u_smp_reset``
+     - ``sync_2ff``
+     - ``clk_smp``
+     - synchronizes ``rst_smp_n``, both edges
+   * - ``u_smp_regs``
+     - ``smp_regs``
+     - ``clk_smp``
+     - trigger register and edge, shared hop position, shared registers
+   * - ``u_apb``
+     - ``apb_slave``
+     - ``pclk``
+     - APB decode, global registers, request crossing to ``clk_smp``
+   * - ``u_tap``
+     - ``jtag_tap``
+     - ``tck``
+     - TAP controller, IDCODE, bypass, BIST control and status
+   * - ``u_mbist``
+     - ``mbist_ctrl``
+     - ``clk_smp``
+     - March C- sequencer, one channel a session
+   * - ``u_merge``
+     - ``ret_merger``
+     - ``clk_smp``
+     - round-robin merge onto the return stream
+   * - ``u_front0`` .. ``u_front3``
+     - ``ch_front``
+     - ``clk_smp``
+     - owner state, clock gate, trigger acceptance, result FIFO, request
+       target
+   * - ``u_ch0`` .. ``u_ch3``
+     - ``cor_channel``
+     - gated ``clk_smp``
+     - capture, tracker, coefficients, correlator, bins, background,
+       threshold and peak picker, and the channel's four SRAMs
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+Clock to data out at the slow corner is 6.45 ns (1P 512x32), 5.19 ns (1P
+256x32) and 6.62 ns (2P 512x32). Of the 8 ns period this leaves 1.55, 2.81
+and 1.38 ns before setup, uncertainty and OCV, so every data output is
+registered in its wrapper by flops placed at the macro's pin edge, with no
+logic in front. The BIST compare uses the registered data in the next cycle,
+inside the wrapper, and only one sticky fail flag per SRAM leaves it. The
+enables of each macro come from flops with a synchronous reset, and its
+address and data flops have no reset.
+
+Resets
+~~~~~~
+
+``rst_smp_n`` passes a two-flop synchronizer and is then a synchronous reset
+of the whole ``clk_smp`` domain, so assertion is as clean as release. An
+asynchronous assertion could reach the address flops of an SRAM and its
+enable flop in different cycles and write a retained word at a wrong
+address. The channel gates open during reset, so every gated register sees
+it. The minimum length of 16 ``clk_smp`` and 4 ``pclk`` cycles covers the
+synchronizer (2 cycles), the gate (2 cycles), and the APB side's synchronizer
+of the domain's reset state (2 ``pclk`` cycles), which must see the reset to
+abandon a request in flight.
+
+The request crossing from APB uses a four-phase level handshake. Its
+address, data and strobes have no reset and change only while the crossing
+is idle. After ``rst_smp_n`` the ``clk_smp`` side takes no request until it
+has seen the request level low, so a request that was pending across the
+reset is never taken twice. The TAP's BIST start is a toggle. During reset
+the ``clk_smp`` side loads its copy of the toggle instead of clearing it, so
+no start appears from the reset itself.
