@@ -150,12 +150,168 @@ Shot end
 After bin 511 the channel sends a shot-end record with the number of
 detections and the largest detection magnitude of the shot.
 
-Reference model
-~~~~~~~~~~~~~~~
+Reference model and workload cases
+----------------------------------
 
-``model/cor_model.py`` implements this section bit for bit, shot by shot,
-with the background and the tracker carried across shots. ``make model`` runs
-its self-test and writes the cases in ``tests/cases/``.
+``model/cor_model.py`` models one channel at the level of the shot. It has
+no cycle timing. For each accepted trigger it takes the 512 window words and
+the hop position, and returns the clip counts, gains, reweighted
+coefficients, the 2,048 lags, the bins, the detections and the records. The
+background, the tracker echo and the reweighted copy in coefficient words 128
+to 255 carry over from shot to shot. A ``Block`` object holds the shared hop
+position and advances it on every trigger. The model uses only the Python
+standard library and runs 24 shots on four channels in about a second.
+
+``python3 model/cor_model.py --self-test`` runs hand-checked cases and ends
+with the line ``N passed, N failed``. Its exit status is 0 only when none
+failed. The cases are:
+
+- class table edges and sat8 of negative products, which must round toward
+  minus infinity
+- full-scale correlation (2^19 at every complete lag) and the zeros past the
+  window
+- bin position at ties, a split peak, a plateau of full-scale bins and the two
+  window edges
+- the four-record limit, with the largest magnitude and the echo taken from a
+  fifth detection
+- a zero background with and without ``DEV_MIN``, and the rounding of the
+  background update
+- an echo at each of the four lag positions, which must count under the right
+  chip class and give exactly the hand-computed weights
+- a shot without detections, after which the gains return to 1
+- a steady target over 64 shots, which must stay detected while its bin keeps
+  its background word
+- noise rising from 200 to about 800 over a background of mean 200,
+  deviation 20 and ``K`` = 0x50, which must stop being detected
+
+``python3 tests/cases/gen_cases.py`` writes ``tests/cases/workload/`` from
+the model with a fixed seed and prints the statistics of the workload. With
+``--check`` it writes nothing and fails when a committed file differs from
+what it would write. It also fails when the workload misses one of its
+coverage goals.
+
+Workload
+~~~~~~~~
+
+The workload has 24 shots on all four channels. Each channel has its own
+hop table and 32 codes. Thirty codes have seven chips of amplitude 2, eight
+of amplitude 1 and one of 0, with random signs and order, chosen for low
+sidelobes. Two codes a channel are off the grid of 32 times the amplitude and
+contain -128, 127, -33, 33, -32, 32, -1, 1 and 0, so the reweighting reaches
+its rounding and saturation. The strongest echo of a channel stays at one lag
+for three shots, so the tracker sees it again, and the eight groups cover the
+four lag positions twice. Most shots add one to three weaker echoes and
+Gaussian noise. Two shots a channel add six, one has a weak echo alone and
+one has noise alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - ``K``
+     - ``DEV_MIN``
+     - Starting background
+     - Noise (LSB rms)
+   * - 0
+     - 0x40
+     - 0x0010
+     - settled on noise
+     - 3
+   * - 1
+     - 0x50
+     - 0x0020
+     - zero, as after memory BIST
+     - 4
+   * - 2
+     - 0x30
+     - 0x0000
+     - settled on noise
+     - 3, then 8 from shot 12
+   * - 3
+     - 0xC8
+     - 0x0008
+     - settled, 24 bins at extreme words
+     - 5
+
+Every spacing is at least 1,100 cycles, with four longer gaps (1,101,
+1,500, 2,100 and 4,000). The records do not depend on the spacing, so a
+testbench at ``LAGS`` = 1 can stretch every spacing to 2,100 cycles and use
+the same expected files.
+
+.. list-table:: Generated workload
+   :header-rows: 1
+
+   * - Channel
+     - Records
+     - Detections a shot
+     - Shots over four
+     - Shots with none
+     - Clipped samples counted
+     - Gains seen (sixteenths)
+   * - 0
+     - 119
+     - 3 to 63
+     - 23
+     - 0
+     - 149
+     - 18 to 28
+   * - 1
+     - 120
+     - 5 to 108
+     - 24
+     - 0
+     - 158
+     - 17 to 28
+   * - 2
+     - 120
+     - 16 to 133
+     - 24
+     - 0
+     - 162
+     - 17 to 28
+   * - 3
+     - 108
+     - 0 to 18
+     - 19
+     - 2
+     - 150
+     - 17 to 26
+
+Most detections are sidelobes of the clipped echoes and, on channels 1 and 2,
+noise while the background adapts. Each channel has counted clips at all four
+lag positions, and one clip window on channel 3 runs past sample 2,047. No
+class reaches a gain of 2.0 in the workload, because that needs eight clipped
+chips of one class. The self-test covers it.
+
+Decisions
+~~~~~~~~~
+
+We read the specification as follows where it left room:
+
+- The echo that sets the gains of shot k is the strongest detection of the
+  channel's previous accepted shot, however long ago that shot was. Only a
+  new correlation or an entry into ``RUN`` clears it.
+- Among detections of equal magnitude the nearest stays the echo, because
+  only a greater magnitude replaces it.
+- The class table applies to every coefficient value, not only to multiples
+  of 32.
+- The record's code field is the code index ``HOP_TABLE[h]``, not the hop
+  position h.
+- The reweighted copy is written before it is read on every shot, so its
+  starting contents never matter. The case file loads zeros there.
+- The model has no timing and assumes the lead of the correlation over the
+  capture is positive. A detection that comes after its sample has passed
+  would make the hardware's clip counts differ from the model's.
+
+Four limits of the specification can never be reached, so a testbench cannot
+reach them and a coverage exclusion is justified. A clip count stays at 32 or
+below, because the window holds 32 samples and a new echo clears the counts.
+The scaled magnitude stays at 32,768 or below, because M is at most 2^19. A
+shot has at most 256 detections, because two adjacent bins can never both be
+detections. The background update stays within 0 to 65,535, because the new
+mean lies between the old mean and s, and the new deviation between the old
+deviation and \|e\|. The model keeps the clamps as the specification writes
+them and asserts the last bound.
 
 Shot timing
 -----------
