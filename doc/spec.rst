@@ -101,7 +101,7 @@ Range bins
 ~~~~~~~~~~
 
 Bin b (0 to 511) covers lags 4b to 4b + 3. Its magnitude M[b] is the largest
-|y[L]| of the four, and its position p[b] the lowest of the four offsets that
+magnitude abs(y[L]) of the four, and its position p[b] the lowest of the four offsets that
 reach it. The bin's lag is 4b + p[b]. M is at most 2^19, so 20 bits hold it.
 
 Background and threshold
@@ -137,7 +137,7 @@ Every bin that is not a detection is folded into its background:
 
     m'[b] = m[b] + (e >>> 4)
 
-    d'[b] = d[b] + ((|e| - d[b]) >>> 4)
+    d'[b] = d[b] + ((abs(e) - d[b]) >>> 4)
 
 A detected bin keeps its word, so a steady target is never absorbed into its
 own background, while bins of rising noise keep adapting. Both results stay
