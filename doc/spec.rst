@@ -324,49 +324,55 @@ At ``LAGS`` = 1 correlation takes 2,048 cycles and P is 2,100.
 Weight update
 ~~~~~~~~~~~~~
 
-Cycle 0 is the edge at which the last window word of a capture is written.
+Cycle 0 is the cycle in which the capture presents the last window word to
+its SRAM. A read through an SRAM wrapper returns data three cycles after its
+request (input register, macro, output register), which adds two cycles to
+the plan's table.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
      - Step
-   * - 1
-     - clip counts final
    * - 2
-     - gain of each class registered
-   * - 3
-     - 16 reweighted coefficients registered
+     - clip counts final
+   * - 3 - 6
+     - gains applied to words 0 - 3, one word a cycle
    * - 4 - 7
-     - four words written to the reweighted copy
+     - reweighted words registered and written to the reweighted copy
    * - 8 - 11
-     - four words read back (data registered at 9 - 12) into the
-       coefficient registers
-   * - 1 - 10
-     - first nine window words read into the pair-sum line
-   * - 13
+     - four words read back
+   * - 11 - 14
+     - read data loads the coefficient registers
+   * - 1 - 12
+     - first nine window words read into the pair-sum line (other SRAM)
+   * - 15
      - first multiply
 
-The limit is 18 cycles, so five remain. An assertion in ``cor_channel``
-checks the distance on every shot.
+The limit is 18 cycles, so three remain. Reweighting one word a cycle, in
+step with the writes, needs four scalers instead of sixteen. An assertion in
+``cor_channel`` checks the distance on every shot with the update
+sequencer's own step counter.
 
 Lead of the correlation over the capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Let the trigger of shot k - 1 be at edge 0. Its capture ends at 527 and its
-first multiply is at 540. At ``LAGS`` = 2, lag L is multiplied at
-540 + L/2 and detected a pipeline latency D later, at most 40 cycles. The
-next trigger is at P or later, so sample L of shot k arrives at
-P + 16 + L/4 or later. The lead is
+Let the trigger of shot k - 1 be at edge 0. Its capture takes the words of
+edges 16 to 527, and its first multiply is at 542. At ``LAGS`` = 2, lag L is
+multiplied at 542 + L/2 and detected a latency D later. The next trigger is
+at P or later, so sample L of shot k arrives at P + 16 + L/4 or later. The
+lead is
 
-    P + 16 + L/4 - (540 + L/2 + D) = P - 524 - L/4 - D
+    P + 16 + L/4 - (542 + L/2 + D) = P - 526 - L/4 - D
 
-which is smallest at L = 2,047: 1,100 - 524 - 512 - D = 64 - D cycles at
-``LAGS`` = 2. At ``LAGS`` = 1 it is P - 524 - 3L/4 - D, or 41 - D cycles
-with P = 2,100. The tracker's window has no pre-roll (it starts at the echo
-lag), so a positive lead is enough. The RTL keeps D at most 40 cycles, and
-the bench checks the tracker against the model on every shot of the
-workload.
+which is smallest at L = 2,047: 62 - D cycles at ``LAGS`` = 2 with
+P = 1,100. At ``LAGS`` = 1 it is P - 526 - 3L/4 - D, or 39 - D cycles with
+P = 2,100. D, from the multiply to the tracker seeing the detection, is 12
+to 14 cycles at ``LAGS`` = 2 and 13 to 18 at ``LAGS`` = 1, so the lead at
+the last lag is at least 48 and 21 cycles. The tracker's window has no
+pre-roll (it starts at the echo lag), so a positive lead is enough. The
+bench checks the records, and through them the gains, against the model on
+every shot of the workload.
 
 A trigger closer than P is dropped (``DROP_COUNT``), so the lead can never be
 negative in operation.
