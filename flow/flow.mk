@@ -1,0 +1,81 @@
+# LAYOUT STAGES
+# Each stage reads the checkpoint of the one before and writes its own under $(FLOW_DIR)/STAGE.
+# A stage is redone when the content of its script, the settings, its input checkpoint or the
+# tool's version changes.
+FLOW_DIR ?= build/flow
+FLOW_SETTINGS = flow/settings.tcl flow/common.tcl
+FLOW_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_BUILD_DIR=$(FLOW_DIR)
+FLOW_TIME = /usr/bin/time -f '%e s wall, %M kB peak' -o
+PICTURE ?= openroad -no_init -threads 4 -exit
+CHECK ?= openroad -no_init -threads 4 -exit
+
+$(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS),$(PNR) --version))
+$(FLOW_DIR)/floorplan/$(TOP).odb: $(call stamp,floorplan)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/floorplan.tcl,$(@D)/floorplan.log)
+
+$(eval $(call content_stamp,scan_swap,$(FLOW_DIR)/floorplan/$(TOP).odb flow/scan_swap.tcl $(FLOW_SETTINGS),$(PNR) --version))
+$(FLOW_DIR)/scan_swap/$(TOP).odb: $(call stamp,scan_swap)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/scan_swap.tcl,$(@D)/scan_swap.log)
+
+$(eval $(call content_stamp,pdn,$(FLOW_DIR)/scan_swap/$(TOP).odb flow/pdn.tcl $(FLOW_SETTINGS),$(PNR) --version))
+$(FLOW_DIR)/pdn/$(TOP).odb: $(call stamp,pdn)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/pdn.tcl,$(@D)/pdn.log)
+
+$(eval $(call content_stamp,place,$(FLOW_DIR)/pdn/$(TOP).odb flow/place.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR) --version))
+$(FLOW_DIR)/place/$(TOP).odb: $(call stamp,place)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/place.tcl,$(@D)/place.log)
+	cat $(@D)/place.rpt
+
+$(eval $(call content_stamp,grt,$(FLOW_DIR)/place/$(TOP).odb flow/grt.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR) --version))
+$(FLOW_DIR)/grt/$(TOP).odb: $(call stamp,grt)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/grt.tcl,$(@D)/grt.log)
+	cat $(@D)/grt.rpt
+
+# PICTURES
+# The layout, its grid and the congestion map after global routing, drawn from the DEF.
+$(eval $(call content_stamp,picture,$(FLOW_DIR)/grt/$(TOP).odb flow/picture.tcl))
+$(FLOW_DIR)/grt/$(TOP).png: $(call stamp,picture)
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=grt $(FLOW_ENV) $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# FLOORPLAN AND SCAN CHECK
+# The placed design against the floorplan and scan targets. It must also fail on a layout with
+# one macro flipped and on one with an APB pin moved to the south edge.
+CHECK_SOURCES = scripts/check_floorplan.tcl $(FLOW_SETTINGS) signoff/$(TOP).limits.toml
+
+$(eval $(call content_stamp,floorplan_check,$(FLOW_DIR)/place/$(TOP).odb $(CHECK_SOURCES)))
+$(FLOW_DIR)/place/floorplan_check.rpt: $(call stamp,floorplan_check)
+	$(FLOW_ENV) $(CHECK) scripts/check_floorplan.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	sed -n '/^floorplan and scan check/,$$p' $@.log > $@
+	cat $@
+
+$(eval $(call content_stamp,floorplan_check_fails,$(FLOW_DIR)/place/$(TOP).odb $(CHECK_SOURCES)))
+$(FLOW_DIR)/check_fails/pass: $(call stamp,floorplan_check_fails)
+	@mkdir -p $(@D)
+	sed 's/^\(    - u_ch0[./]u_win0[./]u_mem RM_[^ ]* + FIXED ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' \
+	    $(FLOW_DIR)/place/$(TOP).def > $(@D)/flipped.def
+	sed '/^    - apb_paddr\[0\] /,/FIXED/ s/FIXED ( \([0-9]*\) [0-9]* )/FIXED ( \1 360 )/' \
+	    $(FLOW_DIR)/place/$(TOP).def > $(@D)/moved.def
+	for bad in flipped:macro_orientation moved:pin_sides; do \
+	    def=$(@D)/$${bad%%:*}.def; \
+	    if cmp -s $$def $(FLOW_DIR)/place/$(TOP).def; then echo "$$def: the edit changed nothing"; exit 1; fi; \
+	    if CHECK_DEF=$$def $(FLOW_ENV) $(CHECK) scripts/check_floorplan.tcl > $$def.log 2>&1; then \
+	        echo "$$def: the check passed a bad layout"; exit 1; fi; \
+	    grep "^FAIL $${bad#*:} " $$def.log || { echo "$$def: no $${bad#*:} failure"; tail -20 $$def.log; exit 1; }; \
+	done
+	touch $@
+
+# TARGETS
+floorplan: $(FLOW_DIR)/floorplan/$(TOP).odb
+scanswap: $(FLOW_DIR)/scan_swap/$(TOP).odb
+pdn: $(FLOW_DIR)/pdn/$(TOP).odb
+place: $(FLOW_DIR)/place/$(TOP).odb
+grt: $(FLOW_DIR)/grt/$(TOP).odb
+picture: $(FLOW_DIR)/grt/$(TOP).png
+floorplan-check: $(FLOW_DIR)/place/floorplan_check.rpt $(FLOW_DIR)/check_fails/pass
+
+.PHONY: floorplan scanswap pdn place grt picture floorplan-check

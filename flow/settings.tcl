@@ -1,0 +1,105 @@
+# DESIGN
+set design naranjilla_cor
+set flow_dir [file dirname [file normalize [info script]]]
+set repo_dir [file dirname $flow_dir]
+set build_dir $repo_dir/build/flow
+if {[info exists ::env(FLOW_BUILD_DIR)]} { set build_dir [file normalize $::env(FLOW_BUILD_DIR)] }
+set netlist $repo_dir/build/synth/$design.v
+if {[info exists ::env(FLOW_NETLIST)]} { set netlist [file normalize $::env(FLOW_NETLIST)] }
+set threads 8
+
+# LIBRARIES
+set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters {
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set corner_names {slow fast}
+set corner_cells(slow) sg13g2_stdcell_slow_1p08V_125C
+set corner_cells(fast) sg13g2_stdcell_fast_1p32V_m40C
+set corner_srams(slow) slow_1p08V_125C
+set corner_srams(fast) fast_1p32V_m55C
+set site CoreSite
+
+# CONSTRAINTS
+# The flow optimizes against the functional constraints, and reports the other timing modes.
+set flow_sdc $repo_dir/constraints/func.sdc
+set report_modes {func mbist}
+
+# FLOORPLAN
+set target_utilization 0.62         ;# scan netlist cells over core less macros and halos
+set aspect_ratio 1.5                ;# core width over height
+set core_margin {10.08 11.34}       ;# die to core, x and y, on the track and row grid
+set macro_halo 20.0
+set macro_gap 40.0                  ;# between macros of a row, two halos
+set row_cut_margin {2.88 3.78}      ;# rows kept off each macro, x and y
+set west_slot 80.0                  ;# core west edge to the first macro of every row
+set east_column 60.0
+set shared_band_min 11.34           ;# north and south bands, three rows
+set east_block_min 150.0            ;# channel block east of the SRAM rows
+set merger_density 0.5              ;# the merger's box in the east column
+set row_order {u_win0 u_win1 u_coef u_bg}
+# Channel rows from north to south, and the orientation that turns each row's pins to its band.
+set row_channels {0 1 2 3}
+set row_orients {MX R0 MX R0}
+set route_layers {Metal2 Metal5}
+set track_pitch {0.48 0.42}         ;# x and y, on the cells' grid
+
+# Floorplan check
+set utilization_tolerance 0.02      ;# starting utilization against its target
+set region_utilization_max 0.80     ;# bands and channel blocks after placement
+set keepout_intruders_max 0.002     ;# share of cells of other units along the macros' pin edges
+
+# Pins
+set hor_pin_layer Metal3
+set ver_pin_layer Metal4
+
+# SCAN
+# Flops without a scan twin here, or with a name under scan_exclude, stay as they are.
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_exclude {^u_tap[./]}
+set scan_chains 8
+set scan_balance 0.10               ;# longest over shortest chain, less one
+set lockup_master sg13g2_dllrq_1
+set sync_first_stage {[./]meta(\\?\[[0-9]+\\?\])*(\$\S*)?$}   ;# register names may carry a cell suffix
+set scan_strip 40.0                 ;# height of the serpentine strips of a chain
+
+# POWER GRID
+# Sized for 250 mW at 1.2 V, 208 mA a rail. Scaled to 1.25 times that current, the placed grid
+# carries at most 2.8 mA/um in a tap of TopMetal2's 8, 1.1 mA/um in a TopMetal1 strap of its
+# 7.5, and 0.13 mA a cut in a rail via stack of the 0.2 that Via1 to Via4 allow.
+set rail_width 0.44
+set rail_via_columns 4              ;# cuts across each stack from a rail to TopMetal1
+set tm1_width 10.0
+set tm1_pitch 50.0                  ;# each net, vertical over the whole core
+set tm2_width 12.0
+set tm2_pitch 80.0                  ;# each net, horizontal across the core
+set tm2_edge_width 20.0             ;# the pair along the north and south edges
+set m5_macro_width 2.0
+set m5_macro_pitch 30.0             ;# each net, below the 38.8 um of the macros' shortest pins
+set tap_width 20.0
+set tap_sites {north {VDD VSS VDD VSS VDD VSS} south {VSS VDD VSS VDD}}
+
+# PLACEMENT
+set place_density 0.80
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+    sg13g2_dfrbp_2
+}
+
+# GLOBAL ROUTE
+# Metal2 is kept lightest, since it carries the cells' pin access and the SRAM pins.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.3 Metal5 0.3}
+
+source $flow_dir/common.tcl
