@@ -10,8 +10,10 @@ set threads 8
 
 # LIBRARIES
 set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The platform's technology LEF is the one that sign-off reads. The kit's copy adds two via
+# rules (viaTop1Array, viaTop2Array) that a DEF written with it then names and sign-off can't find.
+set tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+set cell_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 set sram_masters {
     RM_IHPSG13_1P_512x32_c2_bm_bist
     RM_IHPSG13_1P_256x32_c2_bm_bist
