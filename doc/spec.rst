@@ -339,17 +339,20 @@ the plan's table.
    * - 3 - 6
      - gains applied to words 0 - 3, one word a cycle
    * - 4 - 7
-     - reweighted words registered and written to the reweighted copy
-   * - 8 - 11
+     - shifted products registered
+   * - 5 - 8
+     - reweighted words saturated, registered and written to the reweighted
+       copy
+   * - 9 - 12
      - four words read back
-   * - 11 - 14
+   * - 12 - 15
      - read data loads the coefficient registers
-   * - 1 - 12
+   * - 2 - 13
      - first nine window words read into the pair-sum line (other SRAM)
-   * - 15
+   * - 16
      - first multiply
 
-The limit is 18 cycles, so three remain. Reweighting one word a cycle, in
+The limit is 18 cycles, so two remain. Reweighting one word a cycle, in
 step with the writes, needs four scalers instead of sixteen. An assertion in
 ``cor_channel`` checks the distance on every shot with the update
 sequencer's own step counter.
@@ -358,18 +361,18 @@ Lead of the correlation over the capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Let the trigger of shot k - 1 be at edge 0. Its capture takes the words of
-edges 16 to 527, and its first multiply is at 542. At ``LAGS`` = 2, lag L is
-multiplied at 542 + L/2 and detected a latency D later. The next trigger is
+edges 16 to 527, and its first multiply is at 543. At ``LAGS`` = 2, lag L is
+multiplied at 543 + L/2 and detected a latency D later. The next trigger is
 at P or later, so sample L of shot k arrives at P + 16 + L/4 or later. The
 lead is
 
-    P + 16 + L/4 - (542 + L/2 + D) = P - 526 - L/4 - D
+    P + 16 + L/4 - (543 + L/2 + D) = P - 527 - L/4 - D
 
-which is smallest at L = 2,047: 62 - D cycles at ``LAGS`` = 2 with
-P = 1,100. At ``LAGS`` = 1 it is P - 526 - 3L/4 - D, or 39 - D cycles with
-P = 2,100. D, from the multiply to the tracker seeing the detection, is 12
-to 14 cycles at ``LAGS`` = 2 and 13 to 18 at ``LAGS`` = 1, so the lead at
-the last lag is at least 48 and 21 cycles. The tracker's window has no
+which is smallest at L = 2,047: 61 - D cycles at ``LAGS`` = 2 with
+P = 1,100. At ``LAGS`` = 1 it is P - 527 - 3L/4 - D, or 38 - D cycles with
+P = 2,100. D, from the multiply to the tracker seeing the detection, is 14
+to 15 cycles at ``LAGS`` = 2 and 16 to 19 at ``LAGS`` = 1, so the lead at
+the last lag is at least 46 and 19 cycles. The tracker's window has no
 pre-roll (it starts at the echo lag), so a positive lead is enough. The
 bench checks the records, and through them the gains, against the model on
 every shot of the workload.
