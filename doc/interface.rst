@@ -259,7 +259,7 @@ completes with ``apb_pslverr`` high and reads 0.
      - ``IRQ_MASK``
      - RW
      - 0
-     - bits 1:0; ``apb_irq`` = OR of ``IRQ_STATUS`` and ``IRQ_MASK``, bit by bit
+     - bits 1:0; ``apb_irq`` is high when any bit is set in both ``IRQ_STATUS`` and ``IRQ_MASK``
 
 An ``IRQ_STATUS`` bit is set within eight ``pclk`` cycles of its event. Events
 are at least thousands of cycles apart, so none is lost.

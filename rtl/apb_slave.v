@@ -33,11 +33,16 @@ module apb_slave (
 
   localparam [31:0] ID_VALUE = 32'h4E43_0100;
 
-  localparam [2:0] IDLE    = 3'd0;
-  localparam [2:0] LAUNCH  = 3'd1;
-  localparam [2:0] WAIT    = 3'd2;
-  localparam [2:0] RESPOND = 3'd3;
-  localparam [2:0] RELEASE = 3'd4;
+  localparam [1:0] IDLE    = 2'd0;
+  localparam [1:0] LAUNCH  = 2'd1;
+  localparam [1:0] WAIT    = 2'd2;
+  localparam [1:0] RESPOND = 2'd3;
+
+  // Global register index, NONE for any other address
+  localparam [1:0] REG_ID     = 2'd0;
+  localparam [1:0] REG_STATUS = 2'd1;
+  localparam [1:0] REG_MASK   = 2'd2;
+  localparam [1:0] REG_NONE   = 2'd3;
 
   wire        prst_n;
   wire        smp_rst_sync;
@@ -52,23 +57,11 @@ module apb_slave (
   wire        end_event;
   wire        refuse_event;
 
-  reg  [2:0]  state;
+  reg  [1:0]  state;
   reg  [4:0]  target;               // one-hot
   wire        target_ack;
   wire        target_err;
   reg  [31:0] target_rdata;
-  reg         remote;
-
-  wire        global_space;
-  wire [5:0]  word;
-  wire        global_unmapped;
-  reg  [31:0] global_rdata;
-  wire        shared;
-  wire        channel;
-  wire        target_valid;
-  wire [4:0]  target_next;
-  wire        global_write;
-  wire [1:0]  clear_bits;
 
   reg  [1:0]  irq_status;
   reg  [1:0]  irq_mask;
@@ -125,26 +118,43 @@ module apb_slave (
   assign refuse_event = (refuse_delay ^ refuse_seen) & ~smp_in_reset;
 
   // ADDRESS DECODE
-  assign global_space = (paddr[15:8] == 8'h00);
-  assign word = paddr[7:2];
-  assign global_unmapped = global_space & (word > 6'd2);
-  assign shared = (paddr[15:8] == 8'h01);
-  assign channel = (paddr[15:13] != 3'd0) & (paddr[15:13] <= 3'd4);
-  assign target_valid = shared | channel;
-  assign target_next[0] = (paddr[15:13] == 3'd1);
-  assign target_next[1] = (paddr[15:13] == 3'd2);
-  assign target_next[2] = (paddr[15:13] == 3'd3);
-  assign target_next[3] = (paddr[15:13] == 3'd4);
-  assign target_next[4] = shared;
+  // The APB inputs are decoded inside the clocked processes. Verilator 5.046 can keep a
+  // separate combinational block stale when a testbench class task drives these ports.
+  function [1:0] global_index;
+    input [15:2] address;
+    begin
+      if (address[15:8] != 8'h00 || address[7:2] > 6'd2)
+        global_index = REG_NONE;
+      else
+        global_index = address[3:2];
+    end
+  endfunction
 
-  always @(*) begin
-    case (word)
-      6'd0: global_rdata = ID_VALUE;
-      6'd1: global_rdata = {30'd0, irq_status};
-      6'd2: global_rdata = {30'd0, irq_mask};
-      default: global_rdata = 32'd0;
-    endcase
-  end
+  // Targets 0 to 3 are the channels, target 4 the shared registers, none for a local answer
+  function [4:0] target_of;
+    input [15:8] address;
+    begin
+      target_of[0] = (address[15:13] == 3'd1);
+      target_of[1] = (address[15:13] == 3'd2);
+      target_of[2] = (address[15:13] == 3'd3);
+      target_of[3] = (address[15:13] == 3'd4);
+      target_of[4] = (address[15:8] == 8'h01);
+    end
+  endfunction
+
+  function [31:0] global_read;
+    input [1:0] index;
+    input [1:0] status_bits;
+    input [1:0] mask_bits;
+    begin
+      case (index)
+        REG_ID:     global_read = ID_VALUE;
+        REG_STATUS: global_read = {30'd0, status_bits};
+        REG_MASK:   global_read = {30'd0, mask_bits};
+        default:    global_read = 32'd0;
+      endcase
+    end
+  endfunction
 
   // RESPONSE OF THE ADDRESSED TARGET
   assign target_ack = |(ack_sync & target);
@@ -160,16 +170,18 @@ module apb_slave (
   end
 
   // TRANSFER CONTROL
-  // Requests go out one at a time, and a new one only after every acknowledge is low again.
-  // After an APB reset the slave first waits for that, in case a target is still answering.
-  // The synchronized reset state of clk_smp lags the domain by up to three pclk cycles, so it
-  // is only looked at once the request is out. A request raised while the domain is in reset
-  // is never taken, and the reset state then shows up while the slave waits for the acknowledge.
+  // Global registers and unmapped addresses are answered from the setup phase, so apb_pready
+  // rises in the first access cycle. The decision takes psel alone, which also picks up an
+  // access whose setup phase fell into the APB reset.
+  // Requests to clk_smp go out one at a time, each only once every acknowledge is low again,
+  // also after an APB reset in case a target is still answering. The synchronized reset state
+  // of clk_smp lags the domain by up to three pclk cycles, so it is only looked at once the
+  // request is out. A request raised while the domain is in reset is never taken, and the
+  // reset state then shows up while the slave waits for the acknowledge.
   always @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
-      state <= RELEASE;
+      state <= IDLE;
       target <= 5'd0;
-      remote <= 1'b0;
       req <= 5'd0;
       prdata <= 32'd0;
       pready <= 1'b0;
@@ -178,24 +190,15 @@ module apb_slave (
     else begin
       case (state)
         IDLE: begin
-          if (psel) begin
-            remote <= 1'b0;
-            if (global_space) begin
-              prdata <= global_unmapped ? 32'd0 : global_rdata;
-              pslverr <= global_unmapped;
-              pready <= 1'b1;
-              state <= RESPOND;
-            end
-            else if (target_valid) begin
-              target <= target_next;
-              state <= LAUNCH;
-            end
-            else begin
-              prdata <= 32'd0;
-              pslverr <= 1'b1;
-              pready <= 1'b1;
-              state <= RESPOND;
-            end
+          if (psel && target_of(paddr[15:8]) == 5'd0) begin
+            prdata <= pwrite ? 32'd0 : global_read(global_index(paddr), irq_status, irq_mask);
+            pslverr <= (global_index(paddr) == REG_NONE);
+            pready <= 1'b1;
+            state <= RESPOND;
+          end
+          else if (psel && ack_sync == 5'd0) begin
+            target <= target_of(paddr[15:8]);
+            state <= LAUNCH;
           end
         end
         LAUNCH: begin
@@ -208,7 +211,6 @@ module apb_slave (
             prdata <= 32'd0;
             pslverr <= 1'b1;
             pready <= 1'b1;
-            remote <= 1'b1;
             state <= RESPOND;
           end
           else if (target_ack) begin
@@ -216,26 +218,21 @@ module apb_slave (
             prdata <= (target_err || req_write) ? 32'd0 : target_rdata;
             pslverr <= target_err;
             pready <= 1'b1;
-            remote <= 1'b1;
             state <= RESPOND;
           end
         end
-        RESPOND: begin
+        default: begin
           pready <= 1'b0;
           pslverr <= 1'b0;
-          state <= remote ? RELEASE : IDLE;
-        end
-        default: begin
-          if (ack_sync == 5'd0)
-            state <= IDLE;
+          state <= IDLE;
         end
       endcase
     end
   end
 
-  // The request bus is loaded while every target is idle and holds until the next request.
+  // The request bus is loaded with the target and holds until the next request.
   always @(posedge pclk) begin
-    if (state == IDLE && psel && !global_space) begin
+    if (state == IDLE && psel && target_of(paddr[15:8]) != 5'd0 && ack_sync == 5'd0) begin
       req_addr <= paddr[12:2];
       req_wdata <= pwdata;
       req_strb <= pstrb;
@@ -244,22 +241,23 @@ module apb_slave (
   end
 
   // GLOBAL REGISTERS
-  // Writes take effect in the access cycle that completes the transfer.
-  assign global_write = (state == RESPOND) & ~remote & psel & penable & pwrite & global_space;
-  assign clear_bits = (global_write && word == 6'd1) ? pwdata[1:0] & {2{pstrb[0]}} : 2'b00;
-
-  // An event in the cycle of a clearing write still sets its bit.
+  // A write takes effect at the edge that completes the transfer. An event in the cycle of a
+  // clearing write still sets its bit.
   always @(posedge pclk or negedge prst_n) begin
     if (!prst_n)
       irq_status <= 2'b00;
+    else if (state == RESPOND && psel && penable && pwrite && pstrb[0]
+             && global_index(paddr) == REG_STATUS)
+      irq_status <= (irq_status & ~pwdata[1:0]) | {refuse_event, end_event};
     else
-      irq_status <= (irq_status & ~clear_bits) | {refuse_event, end_event};
+      irq_status <= irq_status | {refuse_event, end_event};
   end
 
   always @(posedge pclk or negedge prst_n) begin
     if (!prst_n)
       irq_mask <= 2'b00;
-    else if (global_write && word == 6'd2 && pstrb[0])
+    else if (state == RESPOND && psel && penable && pwrite && pstrb[0]
+             && global_index(paddr) == REG_MASK)
       irq_mask <= pwdata[1:0];
   end
 

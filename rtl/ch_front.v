@@ -46,7 +46,7 @@ module ch_front #(
   // RETURN MERGER
   output            fifo_valid,
   output     [61:0] fifo_data,
-  input             fifo_pop,
+  input             fifo_pop,       // the head left in the last cycle
 
   output reg [2:0]  state
 );

@@ -39,55 +39,67 @@ module jtag_tap (
   localparam [31:0] IDCODE_VALUE = 32'h1C0A_5001;
 
   reg  [3:0]  state;
-  reg  [3:0]  next_state;
   reg  [3:0]  instruction;
   reg  [3:0]  ir_shift;
-  reg  [3:0]  ir_next;
   reg  [31:0] dr_shift;
-  reg  [31:0] dr_next;
+  reg  [31:0] dr_capture;
   wire [9:0]  status_sync;
   wire [11:0] status_capture;
 
+  // Every register that depends on TMS or TDI computes its next value inside its own clocked
+  // process through the functions below. Verilator 5.046 can keep a separate combinational
+  // block stale when a testbench class task drives these ports, which delays the TAP by a clock.
+
   // STATE MACHINE
-  always @(*) begin
-    case (state)
-      RESET:      next_state = tms ? RESET : IDLE;
-      IDLE:       next_state = tms ? SELECT_DR : IDLE;
-      SELECT_DR:  next_state = tms ? SELECT_IR : CAPTURE_DR;
-      CAPTURE_DR: next_state = tms ? EXIT1_DR : SHIFT_DR;
-      SHIFT_DR:   next_state = tms ? EXIT1_DR : SHIFT_DR;
-      EXIT1_DR:   next_state = tms ? UPDATE_DR : PAUSE_DR;
-      PAUSE_DR:   next_state = tms ? EXIT2_DR : PAUSE_DR;
-      EXIT2_DR:   next_state = tms ? UPDATE_DR : SHIFT_DR;
-      UPDATE_DR:  next_state = tms ? SELECT_DR : IDLE;
-      SELECT_IR:  next_state = tms ? RESET : CAPTURE_IR;
-      CAPTURE_IR: next_state = tms ? EXIT1_IR : SHIFT_IR;
-      SHIFT_IR:   next_state = tms ? EXIT1_IR : SHIFT_IR;
-      EXIT1_IR:   next_state = tms ? UPDATE_IR : PAUSE_IR;
-      PAUSE_IR:   next_state = tms ? EXIT2_IR : PAUSE_IR;
-      EXIT2_IR:   next_state = tms ? UPDATE_IR : SHIFT_IR;
-      default:    next_state = tms ? SELECT_DR : IDLE;
-    endcase
-  end
+  function [3:0] state_after;
+    input [3:0] current;
+    input       mode;
+    begin
+      case (current)
+        RESET:      state_after = mode ? RESET : IDLE;
+        IDLE:       state_after = mode ? SELECT_DR : IDLE;
+        SELECT_DR:  state_after = mode ? SELECT_IR : CAPTURE_DR;
+        CAPTURE_DR: state_after = mode ? EXIT1_DR : SHIFT_DR;
+        SHIFT_DR:   state_after = mode ? EXIT1_DR : SHIFT_DR;
+        EXIT1_DR:   state_after = mode ? UPDATE_DR : PAUSE_DR;
+        PAUSE_DR:   state_after = mode ? EXIT2_DR : PAUSE_DR;
+        EXIT2_DR:   state_after = mode ? UPDATE_DR : SHIFT_DR;
+        UPDATE_DR:  state_after = mode ? SELECT_DR : IDLE;
+        SELECT_IR:  state_after = mode ? RESET : CAPTURE_IR;
+        CAPTURE_IR: state_after = mode ? EXIT1_IR : SHIFT_IR;
+        SHIFT_IR:   state_after = mode ? EXIT1_IR : SHIFT_IR;
+        EXIT1_IR:   state_after = mode ? UPDATE_IR : PAUSE_IR;
+        PAUSE_IR:   state_after = mode ? EXIT2_IR : PAUSE_IR;
+        EXIT2_IR:   state_after = mode ? UPDATE_IR : SHIFT_IR;
+        default:    state_after = mode ? SELECT_DR : IDLE;
+      endcase
+    end
+  endfunction
 
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n)
       state <= RESET;
     else
-      state <= next_state;
+      state <= state_after(state, tms);
   end
 
   // INSTRUCTION REGISTER
-  always @(*) begin
-    ir_next = ir_shift;
-    if (state == CAPTURE_IR)
-      ir_next = 4'b0001;
-    else if (state == SHIFT_IR)
-      ir_next = {tdi, ir_shift[3:1]};
-  end
+  function [3:0] ir_after;
+    input [3:0] current;
+    input [3:0] shift;
+    input       data_in;
+    begin
+      if (current == CAPTURE_IR)
+        ir_after = 4'b0001;
+      else if (current == SHIFT_IR)
+        ir_after = {data_in, shift[3:1]};
+      else
+        ir_after = shift;
+    end
+  endfunction
 
   always @(posedge tck) begin
-    ir_shift <= ir_next;
+    ir_shift <= ir_after(state, ir_shift, tdi);
   end
 
   always @(posedge tck or negedge trst_n) begin
@@ -118,28 +130,38 @@ module jtag_tap (
   // DATA REGISTERS
   // One shift register serves every data register, the selected length setting where TDI
   // enters. EXTEST, SAMPLE and unknown codes select the bypass bit.
+  function [31:0] dr_after;
+    input [3:0]  current;
+    input [3:0]  selected;
+    input [31:0] shift;
+    input [31:0] capture;
+    input        data_in;
+    begin
+      dr_after = shift;
+      if (current == CAPTURE_DR)
+        dr_after = capture;
+      else if (current == SHIFT_DR) begin
+        case (selected)
+          IDCODE:       dr_after = {data_in, shift[31:1]};
+          MBIST_CTRL:   dr_after = {29'd0, data_in, shift[2:1]};
+          MBIST_STATUS: dr_after = {20'd0, data_in, shift[11:1]};
+          default:      dr_after = {31'd0, data_in};
+        endcase
+      end
+    end
+  endfunction
+
   always @(*) begin
-    dr_next = dr_shift;
-    if (state == CAPTURE_DR) begin
-      case (instruction)
-        IDCODE:       dr_next = IDCODE_VALUE;
-        MBIST_CTRL:   dr_next = {29'd0, start_bit, start_channel};
-        MBIST_STATUS: dr_next = {20'd0, status_capture};
-        default:      dr_next = 32'd0;
-      endcase
-    end
-    else if (state == SHIFT_DR) begin
-      case (instruction)
-        IDCODE:       dr_next = {tdi, dr_shift[31:1]};
-        MBIST_CTRL:   dr_next = {29'd0, tdi, dr_shift[2:1]};
-        MBIST_STATUS: dr_next = {20'd0, tdi, dr_shift[11:1]};
-        default:      dr_next = {31'd0, tdi};
-      endcase
-    end
+    case (instruction)
+      IDCODE:       dr_capture = IDCODE_VALUE;
+      MBIST_CTRL:   dr_capture = {29'd0, start_bit, start_channel};
+      MBIST_STATUS: dr_capture = {20'd0, status_capture};
+      default:      dr_capture = 32'd0;
+    endcase
   end
 
   always @(posedge tck) begin
-    dr_shift <= dr_next;
+    dr_shift <= dr_after(state, instruction, dr_shift, dr_capture, tdi);
   end
 
   // MBIST CONTROL
@@ -164,17 +186,35 @@ module jtag_tap (
   end
 
   // TEST DATA OUT
-  // TDO leaves a rising-edge register. After each rising edge it holds the bit that the
-  // standard presents after the following falling edge, and the pin stage retimes it.
+  // TDO leaves a rising-edge register loaded from the next state. After each rising edge it
+  // holds the bit that the standard presents after the following falling edge, and the pin
+  // stage retimes it.
+  function tdo_after;
+    input [3:0]  current;
+    input        mode;
+    input [3:0]  shift_ir;
+    input [31:0] shift_dr;
+    input [3:0]  selected;
+    input [31:0] capture;
+    input        data_in;
+    reg   [3:0]  next_ir;
+    reg   [31:0] next_dr;
+    begin
+      next_ir = ir_after(current, shift_ir, data_in);
+      next_dr = dr_after(current, selected, shift_dr, capture, data_in);
+      case (state_after(current, mode))
+        SHIFT_DR: tdo_after = next_dr[0];
+        SHIFT_IR: tdo_after = next_ir[0];
+        default:  tdo_after = 1'b0;
+      endcase
+    end
+  endfunction
+
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n)
       tdo <= 1'b0;
-    else if (next_state == SHIFT_DR)
-      tdo <= dr_next[0];
-    else if (next_state == SHIFT_IR)
-      tdo <= ir_next[0];
     else
-      tdo <= 1'b0;
+      tdo <= tdo_after(state, tms, ir_shift, dr_shift, instruction, dr_capture, tdi);
   end
 
 endmodule

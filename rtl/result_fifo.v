@@ -4,36 +4,58 @@ module result_fifo (
   input             rst,
   input             push,
   input      [61:0] push_data,
-  input             pop,            // only while head_valid
+  input             pop,            // registered in the merger: the head left in the last cycle
   output            head_valid,
   output     [61:0] head_data,
-  output reg [3:0]  level,
+  output     [3:0]  level,
   output reg [15:0] ovf_count
 );
 
-  reg [61:0] entry [0:7];
-  reg [2:0]  write_ptr;
-  reg [2:0]  read_ptr;
-  wire       full;
-  wire       write;
-  wire [3:0] level_kept;
-  wire [3:0] level_popped;
+  reg  [61:0] even_entry [0:3];     // entries 0, 2, 4, 6
+  reg  [61:0] odd_entry [0:3];      // entries 1, 3, 5, 7
+  reg  [2:0]  write_ptr;
+  reg  [2:0]  read_ptr;
+  reg  [3:0]  count;                // entries held, the one that left in the last cycle included
+  wire        full;
+  wire        write;
+  wire [1:0]  even_index;
+  wire [61:0] even_head;
+  wire [61:0] odd_head;
+  wire [61:0] first_data;
+  wire [61:0] second_data;
 
+  // The merger registers its pop, so the pointers move one cycle after the record left. In that
+  // cycle the entry behind it is already shown as the head, and the record counts as gone.
   // A record that arrives while eight are held is dropped, even when one leaves in the same
-  // cycle, to keep the return handshake out of the write decision.
-  assign full = level[3];
+  // cycle.
+  assign level = count - {3'd0, pop};
+  assign full = count[3] & ~pop;
   assign write = push & ~full;
 
   // STORAGE
+  // Even and odd entries sit in two banks, so the oldest two entries come from one read port
+  // each.
   always @(posedge clk) begin
-    if (write)
-      entry[write_ptr] <= push_data;
+    if (write && !write_ptr[0])
+      even_entry[write_ptr[2:1]] <= push_data;
   end
 
-  assign head_valid = |level;
-  assign head_data = entry[read_ptr];
+  always @(posedge clk) begin
+    if (write && write_ptr[0])
+      odd_entry[write_ptr[2:1]] <= push_data;
+  end
 
-  // POINTERS AND LEVEL
+  assign even_index = read_ptr[2:1] + {1'b0, read_ptr[0]};
+  assign even_head = even_entry[even_index];
+  assign odd_head = odd_entry[read_ptr[2:1]];
+  assign first_data = read_ptr[0] ? odd_head : even_head;
+  assign second_data = read_ptr[0] ? even_head : odd_head;
+
+  // HEAD
+  assign head_valid = pop ? (count >= 4'd2) : (count != 4'd0);
+  assign head_data = pop ? second_data : first_data;
+
+  // POINTERS AND COUNT
   always @(posedge clk) begin
     if (rst)
       write_ptr <= 3'd0;
@@ -48,16 +70,13 @@ module result_fifo (
       read_ptr <= read_ptr + 3'd1;
   end
 
-  // The pop comes late from the return handshake, so it only selects between two levels
-  // prepared from the write.
-  assign level_kept = write ? level + 4'd1 : level;
-  assign level_popped = write ? level : level - 4'd1;
-
   always @(posedge clk) begin
     if (rst)
-      level <= 4'd0;
-    else
-      level <= pop ? level_popped : level_kept;
+      count <= 4'd0;
+    else if (write && !pop)
+      count <= count + 4'd1;
+    else if (pop && !write)
+      count <= count - 4'd1;
   end
 
   // OVERFLOW COUNT
