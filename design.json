@@ -81,7 +81,9 @@
       "+test=resets",
       "+test=backpressure",
       "+test=period",
-      "+test=detect"
+      "+test=detect",
+      "+test=backpressure +seed=2",
+      "+test=period +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

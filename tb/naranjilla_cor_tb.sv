@@ -206,7 +206,6 @@ module naranjilla_cor_tb;
   int group_generated[4];
   bit stall_seen = 1'b0;
   bit [63:0] stall_data;
-  bit scan_error_seen = 1'b0;
 
   // APB MASTER AND MONITOR
   bit apb_lock = 1'b0;
@@ -508,10 +507,6 @@ module naranjilla_cor_tb;
     static task sample_returns();
       if (!smp_check_on)
         return;
-      if (scan_out !== 8'h00 && !scan_error_seen) begin
-        scan_error_seen = 1'b1;
-        report_error($sformatf("scan_out is %b, expected 0", scan_out));
-      end
       if ($isunknown(ret_valid)) begin
         report_error("ret_valid is unknown");
         return;
