@@ -84,3 +84,11 @@ sim:
 	exit $$failed
 
 .PHONY: synth eqcheck-job eqcheck sim
+
+# The four tools must be on the machine.
+tools-check:
+	@for tool in $(SYNTH) $(firstword $(PNR)) $(SIM) $(EQCHECK); do \
+	    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
+
+.PHONY: tools-check
