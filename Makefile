@@ -34,3 +34,37 @@ model:
 	python3 $(MODEL) --self-test
 
 .PHONY: FORCE model
+
+# MODEL AND CASES
+# The generated cases must equal what the generator writes from the model today.
+model-check: model
+	python3 tests/cases/gen_cases.py --check
+
+cases:
+	python3 tests/cases/gen_cases.py
+
+# SIGN-OFF
+# Each run gets its own folder, since a run empties it first.
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_ONLY ?= lock,design,bench,mutants
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) --out build/signoff/function
+
+signoff-early: $(FLOW_DIR)/place/$(TOP).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/$(TOP).def --out build/signoff/early
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
+# CONTINUOUS INTEGRATION
+ci: model-check signoff-function ci-flow signoff-early eqcheck
+
+.PHONY: model-check cases signoff-function signoff-early signoff ci ci-flow
+
+# The flow as far as it reaches at full size, and its checks. A project check that misses
+# passes here only while signoff/pending lists it under its own key.
+pending_row = grep -q '^$(1) ' signoff/pending && echo "$(1) is pending: $$(grep '^$(1) ' signoff/pending)"
+
+ci-flow: grt picture
+	$(MAKE) floorplan-check || $(call pending_row,floorplan_check)

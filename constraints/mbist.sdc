@@ -22,8 +22,10 @@ set_case_analysis 1 [get_pins -hierarchical *u_mbist*session_active*/Q]
 source [file join [file dirname [info script]] naranjilla_cor.sdc]
 
 # SCAN PORTS
-# The chains are idle in this mode and the chip holds scan_in still, so the scan ports get zero
-# delays. They stay constrained, and scan_out may take the whole clk_smp period.
+# The chains are idle in this mode and the chip holds scan_in still. The scan ports keep half a
+# clk_smp period each way, so that their paths stay timed.
 set tester [at_mean_arrival clk_smp]
-set_input_delay {*}$tester 0.0 [get_ports scan_in*]
-set_output_delay {*}$tester 0.0 [get_ports scan_out*]
+set_input_delay {*}$tester -max 4.0 [get_ports scan_in*]
+set_input_delay {*}$tester -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$tester -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$tester -min 0.0 [get_ports scan_out*]

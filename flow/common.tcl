@@ -62,3 +62,181 @@ proc region_of {name} {
     if {[regexp {^u_merge[./]} $name]} { return east }
     return middle
 }
+
+# TIMING REPORTS
+proc corner_libraries {corner} {
+    global corner_cells corner_srams sram_masters
+    return [concat $corner_cells($corner) [lmap master $sram_masters {string cat $master _ $corner_srams($corner)}]]
+}
+
+# A scene for each reported mode at each corner, with that mode's check_setup report. Switching
+# the mode drops the constraints of the first one only, so the flow's own mode is switched back
+# to at the end, with its constraints as read.
+proc define_report_scenes {stage} {
+    global report_modes corner_names repo_dir
+    foreach mode $report_modes {
+        set_mode $mode
+        read_sdc $repo_dir/constraints/$mode.sdc
+        foreach corner $corner_names {
+            define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+        }
+        check_setup -verbose > [stage_report $stage check_setup_$mode.rpt]
+    }
+    set_mode [lindex $report_modes 0]
+}
+
+# Worst slack, total negative slack and failing endpoints of one scene, on the setup side (max)
+# or the hold side (min), asynchronous and clock gating checks included.
+proc scene_slack {scene side} {
+    set kinds [expr {$side eq "max" ? {-max_delay -recovery -clock_gating_setup} : {-min_delay -removal -clock_gating_hold}}]
+    with_output_to_variable text {report_check_types -violators {*}$kinds -scenes $scene -format end -digits 4}
+    set total 0.0
+    set failing 0
+    foreach {match slack} [regexp -all -inline -line {(-?[0-9.]+) \(VIOLATED\)$} $text] {
+        set total [expr {$total + $slack}]
+        incr failing
+    }
+    with_output_to_variable text {report_checks -path_delay $side -scenes $scene -group_path_count 1 -format end -digits 4}
+    set worst ""
+    foreach {match slack} [regexp -all -inline -line {(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] {
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} { error "no $side paths in scene $scene" }
+    return [list $worst $total $failing]
+}
+
+# One line a scene: setup WNS, TNS and failing endpoints, then the same for hold.
+proc slack_table {} {
+    global report_modes corner_names
+    set lines [list [format "%-6s %-5s %10s %10s %8s %10s %10s %8s" mode corner setup_wns setup_tns failing hold_wns hold_tns failing]]
+    foreach mode $report_modes {
+        foreach corner $corner_names {
+            set row [format "%-6s %-5s" $mode $corner]
+            foreach side {max min} {
+                lassign [scene_slack ${mode}_$corner $side] worst total failing
+                append row [format " %10.3f %10.3f %8d" $worst $total $failing]
+            }
+            lappend lines $row
+        }
+    }
+    return [join $lines \n]
+}
+
+# CLOCK REPORTS
+# The port or the clock gate that a clock net comes from, through buffers and inverters.
+proc clock_source {net} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} { return undriven }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { return [$inst getName] }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "clock path of over 100 cells above [$net getName]"
+}
+
+# Registers that ports reach through logic alone: forward from inputs, backward from outputs.
+proc port_registers {ports} {
+    set found {}
+    foreach port $ports {
+        set bterm [[ord::get_db_block] findBTerm $port]
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set level [list [$bterm getNet]]
+        array unset seen
+        while {[llength $level]} {
+            set next {}
+            foreach net $level {
+                if {$net eq "NULL" || [info exists seen($net)]} continue
+                set seen($net) 1
+                foreach iterm [$net getITerms] {
+                    if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[[$inst getMaster] isBlock]} continue
+                    if {[$inst findITerm CLK] ne "NULL"} {
+                        if {![dict exists $found [$inst getName]]} { dict set found [$inst getName] $port }
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        if {$forward ? [$other isOutputSignal] : [$other isInputSignal] && ![$other isSpecial]} {
+                            lappend next [$other getNet]
+                        }
+                    }
+                }
+            }
+            set level $next
+        }
+    }
+    return $found
+}
+
+# Clock arrival at a pin, midway between early and late, at one corner.
+proc clock_arrival {pin clock corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return "" }
+    return [expr {($early + $late) / 2}]
+}
+
+# Insertion delay of the registers of each clk_smp branch, the SRAM clock pins of each channel
+# and the registers on port paths, at each corner, with the port registers' largest distance
+# from the mean of all registers.
+proc insertion_table {} {
+    global corner_names
+    set block [ord::get_db_block]
+    set port_of [port_registers [lmap bterm [$block getBTerms] {
+        if {![regexp {^(adc_ch|shot_trig|ret_)} [$bterm getName]]} continue
+        $bterm getName
+    }]]
+    set sinks {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match sg13g2_slgcp* [$master getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [[$iterm getMTerm] getName]
+            if {[$master isBlock] ? ![regexp {^[AB]_CLK$} $pin] : $pin ne "CLK"} continue
+            set source [clock_source [$iterm getNet]]
+            set clock clk_smp
+            if {[regexp {^u_front([0-3])[./]u_cg[./]} $source -> channel]} {
+                set branch channel$channel
+            } elseif {$source eq "clk_smp"} {
+                set branch ungated
+            } elseif {$source in {pclk tck}} {
+                set branch $source
+                set clock $source
+            } else {
+                continue
+            }
+            if {[$master isBlock]} { set branch sram_$branch }
+            set port ""
+            if {[dict exists $port_of [$inst getName]]} { set port [regsub {\[.*} [dict get $port_of [$inst getName]] {}] }
+            lappend sinks [list [$inst getName]/$pin $clock $branch $port]
+        }
+    }
+    set lines [list [format "%-5s %-18s %6s %8s %8s %8s" corner group pins min mean max]]
+    foreach corner $corner_names {
+        array unset times
+        foreach sink $sinks {
+            lassign $sink pin clock branch port
+            set time [clock_arrival $pin $clock $corner]
+            if {$time eq ""} continue
+            lappend times($branch) $time
+            if {$clock eq "clk_smp" && ![string match sram_* $branch]} { lappend times(clk_smp_all) $time }
+            if {$port ne ""} { lappend times(port_$port) $time }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times(clk_smp_all)] / [llength $times(clk_smp_all)]}]
+        set farthest 0.0
+        foreach group [lsort [array names times]] {
+            set values $times($group)
+            lappend lines [format "%-5s %-18s %6d %8.3f %8.3f %8.3f" $corner $group [llength $values] \
+                [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+                [tcl::mathfunc::max {*}$values]]
+            if {[string match port_* $group]} {
+                foreach value $values { set farthest [expr {max($farthest, abs($value - $mean))}] }
+            }
+        }
+        lappend lines [format "%-5s port registers at most %.3f ns from the clk_smp mean of %.3f ns" $corner $farthest $mean]
+    }
+    return [join $lines \n]
+}

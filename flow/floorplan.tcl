@@ -208,8 +208,25 @@ foreach {upper lower} $row_pairs {
     set lower_box [$lower getBBox]
     set island_bottom [expr {[microns [$lower_box yMax]] + $macro_halo}]
     set island_top [expr {[microns [$upper_box yMin]] - $macro_halo}]
+    # The island spans the halos too, or a strip as wide as a halo is left open beside it, in
+    # the gap where the wires between the bands pass.
     if {$island_top > $island_bottom} {
-        lappend keepouts [list island [microns [$upper_box xMin]] $island_bottom [microns [$upper_box xMax]] $island_top]
+        lappend keepouts [list island [expr {[microns [$upper_box xMin]] - $macro_halo}] $island_bottom \
+            [expr {[microns [$upper_box xMax]] + $macro_halo}] $island_top]
+    }
+}
+# A gap wider than two halos is kept free of cells between them too, for the wires that pass.
+foreach channel $row_channels {
+    foreach left [lrange $row_macros($channel) 0 end-1] right [lrange $row_macros($channel) 1 end] {
+        set left_box [$left getBBox]
+        set right_box [$right getBBox]
+        set gap_left [expr {[microns [$left_box xMax]] + $macro_halo}]
+        set gap_right [expr {[microns [$right_box xMin]] - $macro_halo}]
+        if {$gap_right > $gap_left} {
+            lappend keepouts [list island $gap_left \
+                [expr {min([microns [$left_box yMin]], [microns [$right_box yMin]]) - $macro_halo}] $gap_right \
+                [expr {max([microns [$left_box yMax]], [microns [$right_box yMax]]) + $macro_halo}]]
+        }
     }
 }
 set slot_right [expr {$first_x - $macro_halo}]
@@ -238,8 +255,17 @@ $merger_region setRegionType EXCLUSIVE
 odb::dbBox_create $merger_region [dbu $column_left] [dbu $merger_bottom] [dbu $core_right] [dbu $merger_top]
 set group(east) [odb::dbGroup_create $merger_region merger]
 
+# The APB sits at the east end of the north band. Its request bus to the four channels then
+# passes the SRAM rows through the east blocks, which the gaps between the SRAMs can't carry.
+set apb_region [odb::dbRegion_create $block apb]
+$apb_region setRegionType EXCLUSIVE
+odb::dbBox_create $apb_region [dbu [expr {$core_right - $apb_length}]] [dbu $band_bottom(north)] \
+    [dbu $core_right] [dbu $band_top(north)]
+set group(north) [odb::dbGroup_create $apb_region apb]
+
 foreach inst [$block getInsts] {
     if {[region_of [$inst getName]] eq "east"} { $group(east) addInst $inst }
+    if {[region_of [$inst getName]] eq "north"} { $group(north) addInst $inst }
 }
 
 # PINS

@@ -8,6 +8,7 @@ FLOW_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_BUILD_DIR=$(FLOW_DIR)
 FLOW_TIME = /usr/bin/time -f '%e s wall, %M kB peak' -o
 PICTURE ?= openroad -no_init -threads 4 -exit
 CHECK ?= openroad -no_init -threads 4 -exit
+GDS_MERGE ?= klayout -zz
 
 $(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS),$(PNR) --version))
 $(FLOW_DIR)/floorplan/$(TOP).odb: $(call stamp,floorplan)
@@ -36,11 +37,58 @@ $(FLOW_DIR)/grt/$(TOP).odb: $(call stamp,grt)
 	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/grt.tcl,$(@D)/grt.log)
 	cat $(@D)/grt.rpt
 
+$(eval $(call content_stamp,cts,$(FLOW_DIR)/place/$(TOP).odb flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR) --version))
+$(FLOW_DIR)/cts/$(TOP).odb: $(call stamp,cts)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/cts.tcl,$(@D)/cts.log)
+	cat $(@D)/cts.rpt
+
+$(eval $(call content_stamp,route,$(FLOW_DIR)/cts/$(TOP).odb flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR) --version))
+$(FLOW_DIR)/route/$(TOP).odb: $(call stamp,route)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/route.tcl,$(@D)/route.log)
+	cat $(@D)/route.rpt
+
+# The hand-off views, and the GDS merged by KLayout from the final DEF and the kit's layouts.
+$(eval $(call content_stamp,final,$(FLOW_DIR)/route/$(TOP).odb flow/final.tcl flow/gds.py $(FLOW_SETTINGS),$(PNR) --version; $(GDS_MERGE) -v))
+$(FLOW_DIR)/final/$(TOP).gds: $(call stamp,final)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/final.tcl,$(@D)/final.log)
+	$(FLOW_TIME) $(@D)/gds_time.txt $(GDS_MERGE) -r flow/gds.py -rd inputs=$(@D)/gds_inputs.txt \
+	    -rd def_file=$(@D)/$(TOP).def -rd gds_file=$@ > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; rm -f $@; exit 1; }
+	grep '^gds:' $(@D)/gds.log
+
 # PICTURES
 # The layout, its grid and the congestion map after global routing, drawn from the DEF.
 $(eval $(call content_stamp,picture,$(FLOW_DIR)/grt/$(TOP).odb flow/picture.tcl))
 $(FLOW_DIR)/grt/$(TOP).png: $(call stamp,picture)
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=grt $(FLOW_ENV) $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
+
+$(eval $(call content_stamp,final_picture,$(FLOW_DIR)/final/$(TOP).gds flow/picture.tcl))
+$(FLOW_DIR)/final/$(TOP).png: $(call stamp,final_picture)
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=final $(FLOW_ENV) $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# FLOW GATE
+# The routed design's reports against the flow's limits, less what signoff/pending lists. It
+# must also fail on the same reports with a negative setup slack and nothing pending.
+flow-gate: $(FLOW_DIR)/route/$(TOP).odb
+	python3 scripts/flow_gate.py $(FLOW_DIR) signoff/pending
+
+$(FLOW_DIR)/gate_fails/pass: $(FLOW_DIR)/route/$(TOP).odb scripts/flow_gate.py
+	rm -rf $(@D)
+	mkdir -p $(@D)/bad/place $(@D)/bad/cts $(@D)/bad/route
+	cp $(FLOW_DIR)/place/place.log $(@D)/bad/place/
+	cp $(FLOW_DIR)/cts/cts.log $(@D)/bad/cts/
+	cp $(FLOW_DIR)/route/route.log $(FLOW_DIR)/route/check_setup_*.rpt $(@D)/bad/route/
+	sed 's/^\(func   slow  *\)[-0-9.]*/\1-0.123/' $(FLOW_DIR)/route/route.rpt > $(@D)/bad/route/route.rpt
+	if cmp -s $(@D)/bad/route/route.rpt $(FLOW_DIR)/route/route.rpt; then echo "gate_fails: the edit changed nothing"; exit 1; fi
+	: > $(@D)/nothing_pending
+	if python3 scripts/flow_gate.py $(@D)/bad $(@D)/nothing_pending > $(@D)/gate.log 2>&1; then \
+	    echo "gate_fails: the gate passed a negative slack"; exit 1; fi
+	grep '^FAIL    flow_setup_slack: .*func slow -0.123' $(@D)/gate.log
+	touch $@
+
+flow-gate-fails: $(FLOW_DIR)/gate_fails/pass
 
 # FLOORPLAN AND SCAN CHECK
 # The placed design against the floorplan and scan targets. It must also fail on a layout with
@@ -75,7 +123,11 @@ scanswap: $(FLOW_DIR)/scan_swap/$(TOP).odb
 pdn: $(FLOW_DIR)/pdn/$(TOP).odb
 place: $(FLOW_DIR)/place/$(TOP).odb
 grt: $(FLOW_DIR)/grt/$(TOP).odb
+cts: $(FLOW_DIR)/cts/$(TOP).odb
+route: $(FLOW_DIR)/route/$(TOP).odb
+final: $(FLOW_DIR)/final/$(TOP).gds
+flow: final $(FLOW_DIR)/final/$(TOP).png
 picture: $(FLOW_DIR)/grt/$(TOP).png
 floorplan-check: $(FLOW_DIR)/place/floorplan_check.rpt $(FLOW_DIR)/check_fails/pass
 
-.PHONY: floorplan scanswap pdn place grt picture floorplan-check
+.PHONY: floorplan scanswap pdn place grt cts route final flow picture floorplan-check flow-gate flow-gate-fails

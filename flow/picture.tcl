@@ -10,12 +10,15 @@ set block [ord::get_db_block]
 save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $build_dir/$stage/$design.png
 save_image -width 1200 -display_option {Instances/StdCells/* false} $build_dir/$stage/$design.grid.png
+# A small copy for the records, macros and pins only.
+save_image -width 480 -display_option {Instances/StdCells/* false} -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} $build_dir/$stage/$design.small.png
 
 # CONGESTION MAP
 # Gcells of the global route's congestion report, red by their overflow, over the macros in
 # grey, one pixel for every map_step microns.
 set congestion_file $build_dir/$stage/congestion.rpt
-if {![file exists $congestion_file]} return
+if {![file exists $congestion_file]} exit
 set map_step 4.0
 set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]

@@ -29,18 +29,23 @@ set site CoreSite
 # CONSTRAINTS
 # The flow optimizes against the functional constraints, and reports the other timing modes.
 set flow_sdc $repo_dir/constraints/func.sdc
-set report_modes {func mbist}
+set report_modes {func mbist shift}
 
 # FLOORPLAN
 set target_utilization 0.62         ;# scan netlist cells over core less macros and halos
 set aspect_ratio 1.5                ;# core width over height
 set core_margin {10.08 11.34}       ;# die to core, x and y, on the track and row grid
 set macro_halo 20.0
-set macro_gap 40.0                  ;# between macros of a row, two halos
-set row_cut_margin {2.88 3.78}      ;# rows kept off each macro, x and y
+# The gaps carry the wires between the bands past the SRAM rows. At two halos (40 um), those
+# beside the coefficient SRAMs overflowed in global routing.
+set macro_gap 60.0                  ;# between macros of a row
+# Rows stop a TopMetal1 strap's width short of each macro's sides, since the SRAM grid's Metal5
+# straps reach to the strap over the macro's edge and would meet the rails' via stacks there.
+set row_cut_margin {10.56 3.78}     ;# rows kept off each macro, x and y
 set west_slot 80.0                  ;# core west edge to the first macro of every row
 set east_column 60.0
-set shared_band_min 11.34           ;# north and south bands, three rows
+set shared_band_min 22.68           ;# north and south bands, six rows
+set apb_length 1100.0               ;# the APB's stretch of the north band, from the east end
 set east_block_min 150.0            ;# channel block east of the SRAM rows
 set merger_density 0.5              ;# the merger's box in the east column
 set row_order {u_win0 u_win1 u_coef u_bg}
@@ -100,8 +105,21 @@ set dont_use_cells {
     sg13g2_dfrbp_2
 }
 
+# CLOCK TREE
+set cts_cluster_size 8              ;# Liberty's fanout limit binds clock nets too
+set cts_buffer_distance 600.0
+set trunk_width 2                   ;# times the layer's minimum, with spacing alike
+set hold_margin 0.1                 ;# the SRAMs' inputs hold up to 1 ns at the slow corner
+
 # GLOBAL ROUTE
 # Metal2 is kept lightest, since it carries the cells' pin access and the SRAM pins.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.3 Metal5 0.3}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# ROUTING
+set route_setup_margin 0.2          ;# setup slack kept at global route, for extraction to take
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10               ;# percent kept below the LEF's antenna ratios
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 source $flow_dir/common.tcl

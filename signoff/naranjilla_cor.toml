@@ -30,6 +30,47 @@ sdc = ["constraints/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# PORTS
+# Clocks and asynchronous resets are driven like every other port.
+[[timing.port]]
+name = "clk_smp"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "pclk"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "tck"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_smp_n"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "presetn"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "trst_n"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Outside scan shift the tester holds the scan ports still; they keep half a period each way.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # GOALS
 # Two lags a cycle sustain one shot per 1,100 cycles; the specification's bound of 2,100 is for one lag a cycle.
 [[goal]]
