@@ -69,3 +69,15 @@ An early sign-off run (``signoff run --early`` on the placed DEF) first failed
 to read the DEF, because the flow had read the kit's technology LEF, whose
 two extra via rules sign-off's LEF lacks. The flow now reads the platform's
 LEF.
+
+A later run of the whole flow (the clock-tree, routing and GDS scripts
+committed here, on a netlist resynthesized after ``synth-3``) reached a
+merged GDS outside CI. After extraction, ``func`` and ``mbist`` met setup by
+0.33 ns and hold by 0.096 ns at the fast corner, with 0 router DRC, 0
+unrouted nets and 0 antenna violations, 126,593 cells and 70% utilization.
+Port registers lay within 0.14 ns of the clk_smp mean at the slow corner. The
+flow gate still fails that run: ``shift`` misses setup by 18.4 ns because the
+8 ns crossing bound applies to ``scan_en`` paths into ``pclk`` flops (a
+constraint fault), ``apb_paddr[1:0]`` are unconstrained endpoints, and 7
+tracks of global-route overflow remain. That run was not repeated on the
+committed files, and its figures are not in the table.
