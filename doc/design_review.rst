@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets, the
 clock and power plans, and the design's own hazards. A second round on the
-plan added cases C1 to C6. Each fault below was fixed in the plan or the
+plan added cases C1 to C6, and the first routed layouts added L1 and L2. Each fault below was fixed in the plan or the
 specification, and each names the bench run (``+test=NAME``) or the flow run
 that shows it.
 
@@ -180,3 +180,20 @@ that shows it.
        changes, refuses and flags a start while busy, and APB wins a
        same-cycle tie.
      - ``bist`` (starts from both ports)
+   * - L1
+     - Address bits 1:0 were ignored, so ``apb_paddr[1:0]`` drove nothing:
+       the two inputs were unconstrained endpoints and unread ports in the
+       layout, and a misaligned access silently reached the word below it.
+     - low
+     - An access with bits 1:0 not zero is refused with ``apb_pslverr`` and
+       changes nothing.
+     - ``apb`` (reads and writes with each nonzero value of bits 1:0, in the
+       ``pclk`` registers and in a channel space)
+   * - L2
+     - A BIST start went from the controller in the south band to a
+       channel's front end and its answer came back in the same cycle, about
+       4 ns of wire across the die: -0.31 ns of setup after routing.
+     - medium
+     - The request and the answer are registered, so the verdict comes two
+       cycles later, and a start that arrives meanwhile is refused.
+     - ``bist`` (APB and TAP starts at the same time and a few cycles apart)

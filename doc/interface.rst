@@ -72,7 +72,7 @@ Ports
      - in
      - 16
      - ``pclk``
-     - byte address, bits 1:0 ignored
+     - byte address of a 32-bit word; bits 1:0 must be 0
    * - ``apb_pwdata``, ``apb_pstrb``
      - in
      - 32, 4
@@ -223,7 +223,9 @@ register and memory lies in the ``clk_smp`` domain and answers after the
 request has crossed and its acknowledge has come back, which takes about
 ten ``pclk`` cycles. Writes honour ``apb_pstrb`` on every register and memory
 word, byte by byte. Reserved bits read 0. An address that is not in the map
-completes with ``apb_pslverr`` high and reads 0.
+completes with ``apb_pslverr`` high and reads 0. So does an address with bits
+1:0 not zero (a misaligned access): it names no word, is answered in the first
+access cycle like a ``pclk`` register, and changes nothing, in any space.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -456,8 +458,12 @@ background SRAM). A start from APB (``BIST_CTRL``) or from the TAP
 ``OFF``. Otherwise it is refused, ``BIST_STATUS`` bit 2 is set and
 ``IRQ_STATUS`` bit 1 is set. A refused APB start also completes with
 ``apb_pslverr``. When an APB start and a TAP start reach the controller in
-the same cycle, the APB start wins and the TAP start is refused. Bit 2 is
-cleared by the next accepted start.
+the same cycle, the APB start wins and the TAP start is refused. The
+controller asks the channel's owner state for a start and has the answer two
+``clk_smp`` cycles later, so a start that arrives in those two cycles is
+refused as if a session ran, and the refusal can be flagged before the APB
+transfer of the first start completes. Bit 2 is cleared by the next accepted
+start, unless another start was refused while that one was being asked.
 
 A session runs March C- (w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0;
 r0) twice, first with solid data (0 is 0x0000_0000) and then with a

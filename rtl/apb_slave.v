@@ -5,7 +5,7 @@ module apb_slave (
   input              psel,
   input              penable,
   input              pwrite,
-  input      [15:2]  paddr,
+  input      [15:0]  paddr,
   input      [31:0]  pwdata,
   input      [3:0]   pstrb,
   output reg [31:0]  prdata,
@@ -65,6 +65,9 @@ module apb_slave (
 
   reg  [1:0]  irq_status;
   reg  [1:0]  irq_mask;
+
+  // An address with bits 1:0 not zero names no word: the access is refused and changes nothing.
+  wire        misaligned;
 
   // RESET AND SYNCHRONIZERS
   rst_sync u_prst (
@@ -169,6 +172,8 @@ module apb_slave (
     end
   end
 
+  assign misaligned = |paddr[1:0];
+
   // TRANSFER CONTROL
   // Global registers and unmapped addresses are answered from the setup phase, so apb_pready
   // rises in the first access cycle. The decision takes psel alone, which also picks up an
@@ -190,9 +195,15 @@ module apb_slave (
     else begin
       case (state)
         IDLE: begin
-          if (psel && target_of(paddr[15:8]) == 5'd0) begin
-            prdata <= pwrite ? 32'd0 : global_read(global_index(paddr), irq_status, irq_mask);
-            pslverr <= (global_index(paddr) == REG_NONE);
+          if (psel && misaligned) begin
+            prdata <= 32'd0;
+            pslverr <= 1'b1;
+            pready <= 1'b1;
+            state <= RESPOND;
+          end
+          else if (psel && target_of(paddr[15:8]) == 5'd0) begin
+            prdata <= pwrite ? 32'd0 : global_read(global_index(paddr[15:2]), irq_status, irq_mask);
+            pslverr <= (global_index(paddr[15:2]) == REG_NONE);
             pready <= 1'b1;
             state <= RESPOND;
           end
@@ -232,7 +243,7 @@ module apb_slave (
 
   // The request bus is loaded with the target and holds until the next request.
   always @(posedge pclk) begin
-    if (state == IDLE && psel && target_of(paddr[15:8]) != 5'd0 && ack_sync == 5'd0) begin
+    if (state == IDLE && psel && !misaligned && target_of(paddr[15:8]) != 5'd0 && ack_sync == 5'd0) begin
       req_addr <= paddr[12:2];
       req_wdata <= pwdata;
       req_strb <= pstrb;
@@ -246,8 +257,8 @@ module apb_slave (
   always @(posedge pclk or negedge prst_n) begin
     if (!prst_n)
       irq_status <= 2'b00;
-    else if (state == RESPOND && psel && penable && pwrite && pstrb[0]
-             && global_index(paddr) == REG_STATUS)
+    else if (state == RESPOND && psel && penable && pwrite && pstrb[0] && !misaligned
+             && global_index(paddr[15:2]) == REG_STATUS)
       irq_status <= (irq_status & ~pwdata[1:0]) | {refuse_event, end_event};
     else
       irq_status <= irq_status | {refuse_event, end_event};
@@ -256,8 +267,8 @@ module apb_slave (
   always @(posedge pclk or negedge prst_n) begin
     if (!prst_n)
       irq_mask <= 2'b00;
-    else if (state == RESPOND && psel && penable && pwrite && pstrb[0]
-             && global_index(paddr) == REG_MASK)
+    else if (state == RESPOND && psel && penable && pwrite && pstrb[0] && !misaligned
+             && global_index(paddr[15:2]) == REG_MASK)
       irq_mask <= pwdata[1:0];
   end
 

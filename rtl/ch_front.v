@@ -40,7 +40,7 @@ module ch_front #(
 
   // BIST OWNERSHIP
   input             bist_req,
-  output            bist_ack,
+  output reg        bist_ack,       // registered answer to bist_req
   input             bist_end,
 
   // RETURN MERGER
@@ -74,6 +74,7 @@ module ch_front #(
   wire        ctrl_write;
   wire        enable_bit;
   wire        core_ok;
+  wire        bist_take;
   wire        core_start;
   wire        shot_busy;
   wire        front_unmapped;
@@ -107,10 +108,17 @@ module ch_front #(
   assign ctrl_write = start & front_space & (front_reg == 3'd0) & req_write & req_strb[0];
   assign enable_bit = req_wdata[0];
 
-  // A BIST start that is acknowledged in the same cycle takes the channel, so an enable or a
-  // core access arriving with it is refused.
-  assign bist_ack = bist_req & (state == OFF);
-  assign core_ok = (state == OFF) & ~bist_ack;
+  // A BIST request that is taken in the same cycle takes the channel, so an enable or a core
+  // access arriving with it is refused.
+  assign bist_take = bist_req & (state == OFF);
+  assign core_ok = (state == OFF) & ~bist_take;
+
+  always @(posedge clk) begin
+    if (rst)
+      bist_ack <= 1'b0;
+    else
+      bist_ack <= bist_take;
+  end
   assign core_start = start & ~front_space & core_ok;
 
   assign shot_busy = accept | pending | core_busy | rec_valid_q;
@@ -122,7 +130,7 @@ module ch_front #(
     else begin
       case (state)
         OFF: begin
-          if (bist_ack)
+          if (bist_take)
             state <= BIST;
           else if (ctrl_write && enable_bit)
             state <= RUN;

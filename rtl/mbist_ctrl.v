@@ -6,6 +6,7 @@ module mbist_ctrl (
   // APB START
   input             apb_start,
   input      [1:0]  apb_channel,
+  output            apb_answer,       // verdict on an APB start
   output            apb_refused,
 
   // TAP START
@@ -14,8 +15,8 @@ module mbist_ctrl (
   input      [1:0]  tap_channel,      // held with the toggle
 
   // CHANNEL OWNERSHIP
-  output     [3:0]  bist_req,
-  input      [3:0]  bist_ack,
+  output reg [3:0]  bist_req,
+  input      [3:0]  bist_ack,         // registered answer, one cycle after the request
   output reg [3:0]  bist_end,
 
   // COMMAND BUS
@@ -59,9 +60,19 @@ module mbist_ctrl (
 
   wire        any_start;
   wire [1:0]  start_channel;
+  wire        busy;
+  wire        launch;
+  reg         asking;
+  reg         answering;
+  reg         ask_from_tap;
+  reg         ask_refused;
+  reg  [1:0]  ask_channel;
+  reg  [3:0]  ask_target;
   wire        accepted;
+  wire        late_refused;
   wire        tap_refused;
   wire        refused;
+  reg  [1:0]  quiet;
   wire        finish;
 
   reg         background;
@@ -114,16 +125,48 @@ module mbist_ctrl (
 
   // ARBITRATION
   // An APB start wins over a TAP start in the same cycle, and the TAP start is then refused.
+  // The channel answers a request one cycle later from its own owner state, and that answer
+  // is registered on its way back, so neither direction crosses the die and returns in one
+  // cycle. A start that comes while another is being asked is refused.
   assign any_start = apb_start | tap_start;
   assign start_channel = apb_start ? apb_channel : tap_start_channel;
-  assign bist_req[0] = any_start & ~session_active & (start_channel == 2'd0);
-  assign bist_req[1] = any_start & ~session_active & (start_channel == 2'd1);
-  assign bist_req[2] = any_start & ~session_active & (start_channel == 2'd2);
-  assign bist_req[3] = any_start & ~session_active & (start_channel == 2'd3);
-  assign accepted = |(bist_ack & bist_req);
-  assign apb_refused = apb_start & ~accepted;
-  assign tap_refused = tap_start & (apb_start | ~accepted);
-  assign refused = apb_refused | tap_refused;
+  assign busy = session_active | asking | answering;
+  assign launch = any_start & ~busy;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      bist_req <= 4'd0;
+      asking <= 1'b0;
+      answering <= 1'b0;
+    end
+    else begin
+      bist_req[0] <= launch & (start_channel == 2'd0);
+      bist_req[1] <= launch & (start_channel == 2'd1);
+      bist_req[2] <= launch & (start_channel == 2'd2);
+      bist_req[3] <= launch & (start_channel == 2'd3);
+      asking <= launch;
+      answering <= asking;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (launch) begin
+      ask_from_tap <= ~apb_start;
+      ask_channel <= start_channel;
+      ask_refused <= tap_refused;
+    end
+    else if (refused)
+      ask_refused <= 1'b1;
+    if (asking)
+      ask_target <= bist_req;
+  end
+
+  assign accepted = answering & |(bist_ack & ask_target);
+  assign late_refused = answering & ~accepted;
+  assign apb_answer = (apb_start & busy) | (answering & ~ask_from_tap);
+  assign apb_refused = (apb_start & busy) | (late_refused & ~ask_from_tap);
+  assign tap_refused = tap_start & (apb_start | busy);
+  assign refused = (apb_start & busy) | tap_refused | late_refused;
 
   // SESSION
   assign finish = (phase == FLUSH) & (step == FLUSH_LAST);
@@ -170,14 +213,14 @@ module mbist_ctrl (
     if (rst)
       channel <= 2'd0;
     else if (accepted)
-      channel <= start_channel;
+      channel <= ask_channel;
   end
 
   always @(posedge clk) begin
     if (rst)
       bist_en <= 4'd0;
     else if (accepted)
-      bist_en <= bist_req;
+      bist_en <= ask_target;
     else if (finish)
       bist_en <= 4'd0;
   end
@@ -261,7 +304,7 @@ module mbist_ctrl (
     end
     else if (accepted) begin
       done <= 1'b0;
-      from_tap <= ~apb_start;
+      from_tap <= ask_from_tap;
       fail <= 4'd0;
     end
     else if (finish) begin
@@ -270,12 +313,12 @@ module mbist_ctrl (
     end
   end
 
-  // A TAP start refused in the cycle of an accepted APB start leaves the refusal flag set.
+  // An acceptance clears the refusal flag, unless another start was refused from its launch on.
   always @(posedge clk) begin
     if (rst)
       last_refused <= 1'b0;
     else if (accepted)
-      last_refused <= tap_refused;
+      last_refused <= ask_refused | refused;
     else if (refused)
       last_refused <= 1'b1;
   end
@@ -290,11 +333,19 @@ module mbist_ctrl (
       end_toggle <= ~end_toggle;
   end
 
+  // Two flips closer than a pclk period could cancel in the synchronizer, so refusals within
+  // four cycles of a flip are merged into it. The interrupt bit is sticky, so none is lost.
   always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       refuse_toggle <= 1'b0;
-    else if (refused)
+      quiet <= 2'd0;
+    end
+    else if (refused && quiet == 2'd0) begin
       refuse_toggle <= ~refuse_toggle;
+      quiet <= 2'd3;
+    end
+    else if (quiet != 2'd0)
+      quiet <= quiet - 2'd1;
   end
 
 endmodule

@@ -63,6 +63,7 @@ module naranjilla_cor #(
   // MEMORY BIST
   wire          bist_start;
   wire [1:0]    bist_channel;
+  wire          bist_answer;
   wire          bist_refused;
   wire [11:0]   bist_status;
   wire          end_toggle;
@@ -136,6 +137,7 @@ module naranjilla_cor #(
     .ack_err      (ack_err[4]),
     .bist_start   (bist_start),
     .bist_channel (bist_channel),
+    .bist_answer  (bist_answer),
     .bist_refused (bist_refused),
     .bist_status  (bist_status),
     .ch_state     (ch_state)
@@ -148,7 +150,7 @@ module naranjilla_cor #(
     .psel          (apb_psel),
     .penable       (apb_penable),
     .pwrite        (apb_pwrite),
-    .paddr         (apb_paddr[15:2]),
+    .paddr         (apb_paddr),
     .pwdata        (apb_pwdata),
     .pstrb         (apb_pstrb),
     .prdata        (apb_prdata),
@@ -187,6 +189,7 @@ module naranjilla_cor #(
     .rst           (rst),
     .apb_start     (bist_start),
     .apb_channel   (bist_channel),
+    .apb_answer    (bist_answer),
     .apb_refused   (bist_refused),
     .tap_toggle    (tap_toggle),
     .tap_start_bit (tap_start_bit),

@@ -21,7 +21,8 @@ module smp_regs (
   // BIST CONTROLLER
   output reg        bist_start,       // start from BIST_CTRL
   output reg [1:0]  bist_channel,
-  input             bist_refused,     // answer to bist_start, in the same cycle
+  input             bist_answer,      // verdict on bist_start, in its cycle or two later
+  input             bist_refused,     // with bist_answer
   input      [11:0] bist_status,
 
   input      [11:0] ch_state          // owner states of the four channels
@@ -96,7 +97,7 @@ module smp_regs (
   assign start_write = start & req_write & req_strb[1] & req_wdata[8] & (req_addr == BIST_CTRL);
   assign unmapped = (req_addr > CH_STATE);
 
-  // A BIST start is answered in the cycle after the request, with the controller's verdict.
+  // A BIST start is answered with the controller's verdict, which takes up to two more cycles.
   always @(posedge clk) begin
     if (rst)
       bist_start <= 1'b0;
@@ -109,8 +110,8 @@ module smp_regs (
       bist_channel <= req_wdata[1:0] & {2{req_strb[0]}};
   end
 
-  assign done = (start & ~start_write) | bist_start;
-  assign done_err = bist_start ? bist_refused : unmapped;
+  assign done = (start & ~start_write) | bist_answer;
+  assign done_err = bist_answer ? bist_refused : unmapped;
 
   // READ DATA
   always @(*) begin
