@@ -54,23 +54,29 @@ set_max_delay 8.0 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
 
 # CLOCK DOMAIN CROSSINGS
+# Each crossing starts at a register of the launching domain, lockup latches included. Ports
+# timed against a clock are left out, so that the scan ports keep their budgets and their hold
+# checks in every domain that they reach.
+set smp_registers [all_registers -clock clk_smp]
+set bus_registers [all_registers -clock pclk]
+set tap_registers [all_registers -clock tck]
 # APB requests and TAP BIST starts enter clk_smp as toggles through synchronizers, and the
 # address, data and start bit that a toggle qualifies are held until it is seen. Bounded to one
 # clk_smp period, latency aside.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {pclk tck}] -to [get_clocks clk_smp]
+set_max_delay 8.0 -ignore_clock_latency -from [concat $bus_registers $tap_registers] -to [get_clocks clk_smp]
 # The same crossings into clk_smp have no hold check, since the capture clock is asynchronous.
-set_false_path -hold -from [get_clocks {pclk tck}] -to [get_clocks clk_smp]
+set_false_path -hold -from [concat $bus_registers $tap_registers] -to [get_clocks clk_smp]
 # Acknowledges, BIST event toggles and the clk_smp reset state enter pclk through synchronizers,
 # and the read data that an acknowledge qualifies is held until it is taken. Bounded to one
 # clk_smp period, latency aside.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks pclk]
+set_max_delay 8.0 -ignore_clock_latency -from $smp_registers -to [get_clocks pclk]
 # The same crossings into pclk have no hold check, since the capture clock is asynchronous.
-set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks pclk]
+set_false_path -hold -from $smp_registers -to [get_clocks pclk]
 # Each BIST status bit enters tck through a synchronizer of its own. Bounded to one clk_smp
 # period, latency aside.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks tck]
+set_max_delay 8.0 -ignore_clock_latency -from $smp_registers -to [get_clocks tck]
 # The same crossings into tck have no hold check, since the capture clock is asynchronous.
-set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks tck]
+set_false_path -hold -from $smp_registers -to [get_clocks tck]
 
 # DESIGN RULES
 set_max_fanout 8 [current_design]

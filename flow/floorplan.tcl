@@ -250,6 +250,26 @@ foreach keepout $keepouts {
         [dbu [expr {min($x2, $core_right)}]] [dbu [expr {min($y2, $margin_y + $core_height)}]]]
     $blockage setSoft
 }
+# PIN EDGES
+# Outside each macro's halo on its pin edge, a band is kept at half density. Global routing
+# was one Metal2 track short in a few gcells there, where pin wires and the band's own wires
+# meet against the halo.
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x1 [expr {[microns [$box xMin]] - $macro_halo}]
+    set x2 [expr {[microns [$box xMax]] + $macro_halo}]
+    if {[$inst getOrient] eq "MX"} {
+        set y1 [expr {[microns [$box yMax]] + $macro_halo}]
+        set y2 [expr {$y1 + $pin_edge_band}]
+    } else {
+        set y2 [expr {[microns [$box yMin]] - $macro_halo}]
+        set y1 [expr {$y2 - $pin_edge_band}]
+    }
+    set blockage [odb::dbBlockage_create $block [dbu [expr {max($x1, $core_left)}]] [dbu $y1] \
+        [dbu [expr {min($x2, $core_right)}]] [dbu $y2]]
+    $blockage setMaxDensity [expr {100.0 * $pin_edge_density}]
+}
+
 set merger_region [odb::dbRegion_create $block merger]
 $merger_region setRegionType EXCLUSIVE
 odb::dbBox_create $merger_region [dbu $column_left] [dbu $merger_bottom] [dbu $core_right] [dbu $merger_top]

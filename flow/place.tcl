@@ -5,7 +5,8 @@ set db [ord::get_db]
 set_dont_use $dont_use_cells
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# Routability mode swells cells where the estimated routes crowd.
+global_placement -timing_driven -routability_driven -density $place_density
 
 # CHANNEL CLOCK GATES
 # Each channel's root gate goes to the centroid of the sinks of its gated clock, so that the
@@ -121,7 +122,8 @@ foreach inst $shared {
 }
 
 # Order of each chain: its clock roots one after the other, nearest first from the scan input,
-# and each root's flops along serpentine strips.
+# and each root's flops along serpentine strips. Every chain begins and ends on clk_smp flops,
+# since the scan ports are timed against clk_smp, so pclk flops follow the first clk_smp root.
 set strip [dbu $scan_strip]
 set chain_report {}
 set order_file [open [stage_report place scan_chains.txt] w]
@@ -137,9 +139,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach inst $members($chain) { lappend segment($flop_domain($inst)) $inst }
     set order {}
     set pending [array names segment]
+    # With a single clk_smp root, its flops are split at their median x into two parts, one on
+    # each side of the foreign ones.
+    set smp_domains [lsearch -all -inline -not -regexp $pending {^(pclk|tck):}]
+    if {[llength $smp_domains] == 1 && [llength $smp_domains] < [llength $pending]} {
+        set domain [lindex $smp_domains 0]
+        set flops_by_x [lsort -integer -index 0 [lmap inst $segment($domain) {list $flop_x($inst) $inst}]]
+        set half [expr {[llength $flops_by_x] / 2}]
+        set segment($domain|west) [lmap item [lrange $flops_by_x 0 [expr {$half - 1}]] {lindex $item 1}]
+        set segment($domain|east) [lmap item [lrange $flops_by_x $half end] {lindex $item 1}]
+        unset segment($domain)
+        set pending [array names segment]
+    }
+    if {![llength $smp_domains]} { error "chain $chain has no clk_smp flops to begin and end on" }
     while {[llength $pending]} {
         set best ""
+        set foreign_pending [llength [lsearch -all -regexp $pending {^(pclk|tck):}]]
         foreach domain $pending {
+            set foreign [regexp {^(pclk|tck):} $domain]
+            if {$foreign ? $order eq {} : ($order ne {} && $foreign_pending)} continue
             set sum_x 0.0
             set sum_y 0.0
             foreach inst $segment($domain) {
@@ -155,6 +173,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                 set centre_y [expr {$sum_y / $count}]
             }
         }
+        if {$best eq ""} { error "chain $chain: no clock root can come next" }
         set pending [lsearch -all -inline -not -exact $pending $best]
         set downward [expr {$here_y > $centre_y}]
         set rows {}
@@ -208,6 +227,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set position 0
     foreach item $order {
         lassign $item inst domain
+        set domain [lindex [split $domain |] 0]
         if {$previous ne "" && $domain ne $previous_domain} {
             set name "scan_lockup_${chain}_$lockups"
             set latch [odb::dbInst_create $block $lockup $name]
@@ -249,7 +269,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
     $out_port connect $source_net
-    lappend chain_report [list $chain [llength $order] $lockups [llength [lsort -unique [lmap item $order {lindex $item 1}]]] \
+    lappend chain_report [list $chain [llength $order] $lockups [llength [lsort -unique [lmap item $order {lindex [split [lindex $item 1] |] 0}]]] \
         [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
 }
 close $order_file

@@ -44,6 +44,8 @@ set macro_gap 60.0                  ;# between macros of a row
 set row_cut_margin {10.56 3.78}     ;# rows kept off each macro, x and y
 set west_slot 80.0                  ;# core west edge to the first macro of every row
 set east_column 60.0
+set pin_edge_band 12.0               ;# half-density band outside each macro's pin-edge halo
+set pin_edge_density 0.5
 set shared_band_min 22.68           ;# north and south bands, six rows
 set apb_length 1100.0               ;# the APB's stretch of the north band, from the east end
 set east_block_min 150.0            ;# channel block east of the SRAM rows
@@ -72,7 +74,9 @@ set scan_twins {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
-set scan_exclude {^u_tap[./]}
+# The TAP stays out of scan, and so does the APB reset synchronizer, whose output clears the pclk
+# flops asynchronously and would do so in the middle of a shift.
+set scan_exclude {^u_tap[./]|^u_apb[./]u_prst[./]}
 set scan_chains 8
 set scan_balance 0.10               ;# longest over shortest chain, less one
 set lockup_master sg13g2_dllrq_1

@@ -4,10 +4,12 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 # A placed DEF and the regions that the floorplan stage wrote beside its own checkpoint.
 set def_file $build_dir/place/$design.def
 if {[info exists ::env(CHECK_DEF)]} { set def_file [file normalize $::env(CHECK_DEF)] }
+set start_file $build_dir/scan_swap/$design.def
+if {[info exists ::env(CHECK_START_DEF)]} { set start_file [file normalize $::env(CHECK_START_DEF)] }
 set region_file $build_dir/floorplan/regions.txt
 if {[info exists ::env(CHECK_REGIONS)]} { set region_file [file normalize $::env(CHECK_REGIONS)] }
 set limits_file $repo_dir/signoff/$design.limits.toml
-foreach file [list $def_file $region_file $limits_file] {
+foreach file [list $def_file $start_file $region_file $limits_file] {
     if {![file readable $file]} {
         puts "FAIL inputs: $file is missing"
         exit 1
@@ -114,15 +116,37 @@ result macro_order [expr {![llength $bad_order]}] [expr {[llength $bad_order] ? 
 result macro_grid [expr {![llength $bad_grid]}] [expr {[llength $bad_grid] ? $bad_grid : "on the manufacturing and site grid"}]
 
 # UTILIZATION
-# Starting utilization counts the cells of the scan netlist, the rest counts every placed cell.
+# Starting utilization counts the cells of the scan netlist as placement gets it, from the DEF of
+# the scan swap, since placement's repairs remove and resize netlist cells. The rest counts every
+# placed cell.
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set netlist_area 0.0
+set start_cells 0
+set in_components 0
+set file [open $start_file]
+while {[gets $file line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} { set in_components 1; continue }
+    if {[string match "END COMPONENTS*" $line]} break
+    if {!$in_components || ![regexp {^\s*- (\S+) (\S+)} $line -> name master_name]} continue
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        puts "FAIL inputs: $start_file names the unknown cell $master_name"
+        exit 1
+    }
+    if {[$master isBlock]} continue
+    set netlist_area [expr {$netlist_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr start_cells
+}
+close $file
+if {!$start_cells} {
+    puts "FAIL inputs: $start_file has no cells"
+    exit 1
+}
 set placed_area 0.0
 foreach inst $cells {
     set box [$inst getBBox]
     set area [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
     set placed_area [expr {$placed_area + $area}]
-    if {[from_netlist [$inst getName]]} { set netlist_area [expr {$netlist_area + $area}] }
     set centre_x($inst) [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set centre_y($inst) [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set cell_area($inst) $area
