@@ -27,6 +27,8 @@ endef
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/gate_checks.mk
+include scripts/layout_checks.mk
 
 # REFERENCE MODEL
 model:
@@ -58,13 +60,20 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
 
 # CONTINUOUS INTEGRATION
-ci: model-check signoff-function ci-flow signoff-early eqcheck
+# The flow runs at full size through detailed routing to the GDS, and the equivalence check
+# takes its final netlist.
+ci: model-check signoff-function ci-flow signoff-early eqcheck-final
 
-.PHONY: model-check cases signoff-function signoff-early signoff ci ci-flow
+.PHONY: model-check cases signoff-function signoff-early signoff ci ci-flow eqcheck-final
 
 # The flow as far as it reaches at full size, and its checks. A project check that misses
 # passes here only while signoff/pending lists it under its own key.
 pending_row = grep -q '^$(1) ' signoff/pending && echo "$(1) is pending: $$(grep '^$(1) ' signoff/pending)"
 
-ci-flow: grt picture
+ci-flow: flow picture
 	$(MAKE) floorplan-check || $(call pending_row,floorplan_check)
+	$(MAKE) flow-gate
+	$(MAKE) flow-gate-fails
+
+eqcheck-final: $(FLOW_DIR)/final/$(TOP).gds
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(FLOW_DIR)/final/$(TOP).v EQCHECK_DIR=build/eqcheck_final

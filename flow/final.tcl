@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
-open_stage route
+open_stage eco
 file mkdir $build_dir/final
 
 # HAND-OFF VIEWS

@@ -43,14 +43,22 @@ $(FLOW_DIR)/cts/$(TOP).odb: $(call stamp,cts)
 	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/cts.tcl,$(@D)/cts.log)
 	cat $(@D)/cts.rpt
 
-$(eval $(call content_stamp,route,$(FLOW_DIR)/cts/$(TOP).odb flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR) --version))
+$(eval $(call content_stamp,route,$(FLOW_DIR)/cts/$(TOP).odb flow/route.tcl flow/routed_report.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR) --version))
 $(FLOW_DIR)/route/$(TOP).odb: $(call stamp,route)
 	@mkdir -p $(@D)
 	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/route.tcl,$(@D)/route.log)
 	cat $(@D)/route.rpt
 
+# The last setup and hold misses are repaired on the extracted routed design, and only the
+# nets that the repair touched are routed again.
+$(eval $(call content_stamp,eco,$(FLOW_DIR)/route/$(TOP).odb flow/eco.tcl flow/routed_report.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR) --version))
+$(FLOW_DIR)/eco/$(TOP).odb: $(call stamp,eco)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/eco.tcl,$(@D)/eco.log)
+	cat $(@D)/eco.rpt
+
 # The hand-off views, and the GDS merged by KLayout from the final DEF and the kit's layouts.
-$(eval $(call content_stamp,final,$(FLOW_DIR)/route/$(TOP).odb flow/final.tcl flow/gds.py $(FLOW_SETTINGS),$(PNR) --version; $(GDS_MERGE) -v))
+$(eval $(call content_stamp,final,$(FLOW_DIR)/eco/$(TOP).odb flow/final.tcl flow/gds.py $(FLOW_SETTINGS),$(PNR) --version; $(GDS_MERGE) -v))
 $(FLOW_DIR)/final/$(TOP).gds: $(call stamp,final)
 	@mkdir -p $(@D)
 	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/final.tcl,$(@D)/final.log)
@@ -71,17 +79,18 @@ $(FLOW_DIR)/final/$(TOP).png: $(call stamp,final_picture)
 # FLOW GATE
 # The routed design's reports against the flow's limits, less what signoff/pending lists. It
 # must also fail on the same reports with a negative setup slack and nothing pending.
-flow-gate: $(FLOW_DIR)/route/$(TOP).odb
+flow-gate: $(FLOW_DIR)/eco/$(TOP).odb
 	python3 scripts/flow_gate.py $(FLOW_DIR) signoff/pending
 
-$(FLOW_DIR)/gate_fails/pass: $(FLOW_DIR)/route/$(TOP).odb scripts/flow_gate.py
+$(FLOW_DIR)/gate_fails/pass: $(FLOW_DIR)/eco/$(TOP).odb scripts/flow_gate.py
 	rm -rf $(@D)
-	mkdir -p $(@D)/bad/place $(@D)/bad/cts $(@D)/bad/route
+	mkdir -p $(@D)/bad/place $(@D)/bad/cts $(@D)/bad/route $(@D)/bad/eco
 	cp $(FLOW_DIR)/place/place.log $(@D)/bad/place/
 	cp $(FLOW_DIR)/cts/cts.log $(@D)/bad/cts/
-	cp $(FLOW_DIR)/route/route.log $(FLOW_DIR)/route/check_setup_*.rpt $(@D)/bad/route/
-	sed 's/^\(func   slow  *\)[-0-9.]*/\1-0.123/' $(FLOW_DIR)/route/route.rpt > $(@D)/bad/route/route.rpt
-	if cmp -s $(@D)/bad/route/route.rpt $(FLOW_DIR)/route/route.rpt; then echo "gate_fails: the edit changed nothing"; exit 1; fi
+	cp $(FLOW_DIR)/route/route.log $(@D)/bad/route/
+	cp $(FLOW_DIR)/eco/eco.log $(FLOW_DIR)/eco/check_setup_*.rpt $(@D)/bad/eco/
+	sed 's/^\(func   slow  *\)[-0-9.]*/\1-0.123/' $(FLOW_DIR)/eco/eco.rpt > $(@D)/bad/eco/eco.rpt
+	if cmp -s $(@D)/bad/eco/eco.rpt $(FLOW_DIR)/eco/eco.rpt; then echo "gate_fails: the edit changed nothing"; exit 1; fi
 	: > $(@D)/nothing_pending
 	if python3 scripts/flow_gate.py $(@D)/bad $(@D)/nothing_pending > $(@D)/gate.log 2>&1; then \
 	    echo "gate_fails: the gate passed a negative slack"; exit 1; fi
@@ -125,9 +134,10 @@ place: $(FLOW_DIR)/place/$(TOP).odb
 grt: $(FLOW_DIR)/grt/$(TOP).odb
 cts: $(FLOW_DIR)/cts/$(TOP).odb
 route: $(FLOW_DIR)/route/$(TOP).odb
+eco: $(FLOW_DIR)/eco/$(TOP).odb
 final: $(FLOW_DIR)/final/$(TOP).gds
 flow: final $(FLOW_DIR)/final/$(TOP).png
 picture: $(FLOW_DIR)/grt/$(TOP).png
 floorplan-check: $(FLOW_DIR)/place/floorplan_check.rpt $(FLOW_DIR)/check_fails/pass
 
-.PHONY: floorplan scanswap pdn place grt cts route final flow picture floorplan-check flow-gate flow-gate-fails
+.PHONY: floorplan scanswap pdn place grt cts route eco final flow picture floorplan-check flow-gate flow-gate-fails

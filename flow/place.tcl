@@ -121,6 +121,29 @@ foreach inst $shared {
     if {![info exists chain_of($inst)]} { error "no chain has room for [$inst getName]" }
 }
 
+# A net that nothing loads goes with its driver, when that is a tie cell or a buffer, and so on
+# back along the buffer chain.
+proc remove_dead_driver {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} return
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} return
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        set next "NULL"
+        if {$driver ne ""} {
+            set inst [$driver getInst]
+            if {![regexp {^sg13g2_(buf_|tie)} [[$inst getMaster] getName]]} return
+            set input [$inst findITerm A]
+            if {$input ne "NULL"} { set next [$input getNet] }
+            odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # Order of each chain: its clock roots one after the other, nearest first from the scan input,
 # and each root's flops along serpentine strips. Every chain begins and ends on clk_smp flops,
 # since the scan ports are timed against clk_smp, so pclk flops follow the first clk_smp root.
@@ -258,16 +281,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous_domain $domain
     }
 
-    # The scan output leaves its tie cell for the last flop.
-    set tie_net [$out_port getNet]
+    # The scan output leaves its old driver for the last flop. The RTL's tie cell and any buffers
+    # after it then load nothing and go, or the netlist would drive the port twice.
+    set old_net [$out_port getNet]
     $out_port disconnect
-    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
-        set driver [lindex [$tie_net getITerms] 0]
-        if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-            odb::dbInst_destroy [$driver getInst]
-            odb::dbNet_destroy $tie_net
-        }
-    }
+    remove_dead_driver $old_net
     $out_port connect $source_net
     lappend chain_report [list $chain [llength $order] $lockups [llength [lsort -unique [lmap item $order {lindex [split [lindex $item 1] |] 0}]]] \
         [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]

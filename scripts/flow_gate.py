@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-STAGES_WITH_CONSTRAINTS = ["place", "cts", "route"]
+STAGES_WITH_CONSTRAINTS = ["place", "cts", "route", "eco"]
 COUNTS = {
     "global route overflow": "flow_overflow",
     "router violations": "flow_drc",
@@ -63,7 +63,7 @@ def route_report(path, problems):
 
 def constraint_checks(flow_dir, modes, problems):
     for mode in sorted(modes):
-        path = flow_dir / "route" / f"check_setup_{mode}.rpt"
+        path = flow_dir / "eco" / f"check_setup_{mode}.rpt"
         if not path.is_file():
             raise SystemExit(f"flow gate: {path} is missing")
         for line in path.read_text().splitlines():
@@ -86,7 +86,7 @@ def main():
         raise SystemExit("usage: flow_gate.py FLOW_DIR PENDING")
     flow_dir = Path(sys.argv[1])
     pending_path = Path(sys.argv[2])
-    report = flow_dir / "route" / "route.rpt"
+    report = flow_dir / "eco" / "eco.rpt"
     for path in (report, pending_path):
         if not path.is_file():
             raise SystemExit(f"flow gate: {path} is missing")

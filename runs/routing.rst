@@ -1,0 +1,116 @@
+Clock tree and routing
+======================
+
+The layout stages after placement are ``cts`` (the ``clk_smp`` trunk to the
+four channel clock gates and the ungated branch, then the trees of every
+clock, hold and setup repair against the three modes), ``route`` (global
+route, repair, antenna diodes, fill, detailed route, extraction and the
+report of every mode at both corners) and ``final`` (hand-off views and the
+GDS). The slack below is after the router's own extraction, in all modes at
+the slow and the fast corner.
+
+``route-0`` ran outside CI on scripts that were still being written. Its
+``func`` and ``mbist`` timing met, but shift mode missed setup by 18.4 ns and
+two address inputs were unconstrained endpoints.
+
+route-1: constraints of shift mode
+----------------------------------
+
+Shift mode failed on paths from ``scan_en`` into pclk flops::
+
+    Startpoint: scan_en (input port clocked by clk_smp)
+    Endpoint: u_apb.req_addr[7]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by pclk)
+    max_delay 8.0 ... slack -18.36 (VIOLATED)
+
+The crossing bounds were written from clocks, so they took in every port
+timed against ``clk_smp``. They now start at the launching domain's registers
+(lockup latches included), and ports keep their budgets and hold checks. A
+second fault showed at once: ``scan_out`` of a chain ending on a pclk flop
+got the same 8 ns bound against a 20 ns output budget. Chains now begin and
+end on ``clk_smp`` flops, with the pclk flops after the first ``clk_smp``
+root. ``apb_paddr[1:0]`` drove nothing, so misaligned accesses are now
+refused (review row L1).
+
+``route-1`` met shift and ``mbist`` timing, and missed ``func`` setup by
+0.311 ns on three endpoints of the BIST controller::
+
+    u_mbist.tap_changed/Q -> u_mbist (4 gates) -> u_front0._0375_ (1.35 ns, a wire across the die)
+      -> u_mbist (6 gates, 1.44 and 1.39 ns of wire) -> u_mbist.fail[2]/D   slack -0.31
+
+A BIST start went from the controller in the south band to a channel's front
+end in its east block and its answer came straight back. The request and the
+answer are now registered (review row L2).
+
+place-3: channel fences
+-----------------------
+
+The placement left up to a third of a channel's cells in a neighbour's band
+(7,329 cells of channel 1 above row 0, 9,062 of channel 2 below row 3). Each
+channel was fenced to its band and east block for global placement, with a
+four-row strip for the shared logic. Global route then grew from 888,000 to
+1,035,000 tracks of demand and from 14 to 110 tracks of overflow, and its
+worst slack fell to -1.09 ns, on repair chains across the fenced front ends.
+The fences were dropped, as in ``place-1``.
+
+route-2 and route-3: pin edges
+------------------------------
+
+``route-2`` took the registered BIST handshake and met timing in every mode
+at both corners. Global route after the tree left 8 tracks over capacity, one
+track each in gcells beside the macros' pin edges and at the mouths of the
+gaps. Routability-driven placement changed nothing at that level of
+congestion. A band 12 um deep outside each pin-edge halo is now kept at half
+density (``route-3``), which took the overflow to 5 tracks, all beside the
+two-port background SRAMs, and gained setup slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-0``
+     - ``route-1``
+     - ``route-2``
+     - ``route-3``
+   * - func setup, slow (ns)
+     - +0.329
+     - -0.311
+     - +0.143
+     - +0.258
+   * - mbist setup, slow (ns)
+     - +0.329
+     - +0.083
+     - +0.143
+     - +0.258
+   * - shift setup, slow (ns)
+     - -18.359
+     - +0.381
+     - +0.171
+     - +0.542
+   * - hold, fast (ns)
+     - +0.096
+     - +0.010
+     - +0.096
+     - +0.081
+   * - global-route overflow (tracks)
+     - 7
+     - 2
+     - 8
+     - 5
+   * - router violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cells (fill excluded)
+     - 126,593
+     - 126,269
+     - 127,011
+     - 126,329
+   * - port registers from the clk_smp mean, slow (ns)
+     - 0.140
+     - 0.047
+     - 0.086
+     - 0.074
+
+Still open after ``route-3``: the 5 tracks of overflow, which the detailed
+router resolved without a violation.
