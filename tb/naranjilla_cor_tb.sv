@@ -70,36 +70,51 @@ module naranjilla_cor_tb;
 
   // PORTS
   logic clk_smp;
-  logic rst_smp_n;
-  logic [31:0] adc_ch0;
-  logic [31:0] adc_ch1;
-  logic [31:0] adc_ch2;
-  logic [31:0] adc_ch3;
-  logic shot_trig;
+  logic rst_smp_n = 1'b0;
+  logic [31:0] adc_ch0 = 32'd0;
+  logic [31:0] adc_ch1 = 32'd0;
+  logic [31:0] adc_ch2 = 32'd0;
+  logic [31:0] adc_ch3 = 32'd0;
+  logic shot_trig = 1'b0;
   logic [63:0] ret_data;
   logic ret_valid;
-  logic ret_ready;
+  logic ret_ready = 1'b1;
   logic pclk;
-  logic presetn;
-  logic apb_psel;
-  logic apb_penable;
-  logic apb_pwrite;
-  logic [15:0] apb_paddr;
-  logic [31:0] apb_pwdata;
-  logic [3:0] apb_pstrb;
+  logic presetn = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [15:0] apb_paddr = 16'd0;
+  logic [31:0] apb_pwdata = 32'd0;
+  logic [3:0] apb_pstrb = 4'd0;
   logic [31:0] apb_prdata;
   logic apb_pready;
   logic apb_pslverr;
   logic apb_irq;
   logic tck;
-  logic trst_n;
-  logic tap_tms;
-  logic tap_tdi;
+  logic trst_n = 1'b0;
+  logic tap_tms = 1'b1;
+  logic tap_tdi = 1'b0;
   logic tap_tdo;
-  logic scan_mode;
-  logic scan_en;
-  logic [7:0] scan_in;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'd0;
   logic [7:0] scan_out;
+
+  // Values that the test procedures set for the ports above
+  bit rst_smp_n_drive = 1'b0;
+  bit presetn_drive = 1'b0;
+  bit trst_n_drive = 1'b0;
+  bit apb_psel_drive = 1'b0;
+  bit apb_penable_drive = 1'b0;
+  bit apb_pwrite_drive = 1'b0;
+  bit [15:0] apb_paddr_drive = 16'd0;
+  bit [31:0] apb_pwdata_drive = 32'd0;
+  bit [3:0] apb_pstrb_drive = 4'd0;
+  bit tap_tms_drive = 1'b1;
+  bit tap_tdi_drive = 1'b0;
+  bit scan_mode_drive = 1'b0;
+  bit scan_en_drive = 1'b0;
 
   naranjilla_cor dut (
     .clk_smp(clk_smp),
@@ -160,6 +175,8 @@ module naranjilla_cor_tb;
   longint peak_end_edge = -1;
   real peak_start_ns = 0.0;
   real peak_end_ns = 0.0;
+  real bist_peak_start_ns = 0.0;
+  real bist_peak_end_ns = 0.0;
 
   // MODELS AND CHANNEL STATE
   cor_channel_model model[4];
@@ -206,6 +223,8 @@ module naranjilla_cor_tb;
   int group_generated[4];
   bit stall_seen = 1'b0;
   bit [63:0] stall_data;
+  bit order_capture = 1'b0;
+  int return_order[$];   // channels of the transfers while order_capture is set
 
   // APB MASTER AND MONITOR
   bit apb_lock = 1'b0;
@@ -533,6 +552,8 @@ module naranjilla_cor_tb;
           report_error("ret_data unknown while ret_valid is high");
         end else if (ret_ready === 1'b1) begin
           record_received(ret_data);
+          if (order_capture)
+            return_order.push_back(ret_data[63:62]);
         end else begin
           stall_seen = 1'b1;
           stall_data = ret_data;
@@ -563,14 +584,14 @@ module naranjilla_cor_tb;
     // Drives one transfer from its setup phase and returns at the sample point before the completing edge
     static task apb_phase(input bit write, input bit [15:0] addr, input bit [31:0] wdata, input bit [3:0] strb,
                              output bit [31:0] rdata, output bit err, output int waits, output bit aborted);
-      apb_psel = 1'b1;
-      apb_penable = 1'b0;
-      apb_pwrite = write;
-      apb_paddr = addr;
-      apb_pwdata = write ? wdata : rand32();
-      apb_pstrb = write ? strb : 4'h0;
+      apb_psel_drive = 1'b1;
+      apb_penable_drive = 1'b0;
+      apb_pwrite_drive = write;
+      apb_paddr_drive = addr;
+      apb_pwdata_drive = write ? wdata : rand32();
+      apb_pstrb_drive = write ? strb : 4'h0;
       @(negedge pclk);
-      apb_penable = 1'b1;
+      apb_penable_drive = 1'b1;
       waits = 0;
       aborted = 1'b0;
       rdata = 32'd0;
@@ -607,8 +628,8 @@ module naranjilla_cor_tb;
       @(negedge pclk);
       apb_phase(write, addr, wdata, strb, rdata, err, waits, aborted);
       @(negedge pclk);
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
+      apb_psel_drive = 1'b0;
+      apb_penable_drive = 1'b0;
       apb_lock = 1'b0;
       if (aborted)
         err = 1'b1;
@@ -688,8 +709,8 @@ module naranjilla_cor_tb;
           report_error($sformatf("APB burst write %h to %h failed", data[i], addr[i]));
         @(negedge pclk);
       end
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
+      apb_psel_drive = 1'b0;
+      apb_penable_drive = 1'b0;
       apb_lock = 1'b0;
     endtask
 
@@ -811,8 +832,8 @@ module naranjilla_cor_tb;
     static task tap_step(input bit tms, input bit tdi, output bit tdo);
       @(negedge tck);
       tdo = tap_tdo;
-      tap_tms = tms;
-      tap_tdi = tdi;
+      tap_tms_drive = tms;
+      tap_tdi_drive = tdi;
       @(posedge tck);
       #1.0;
     endtask
@@ -916,27 +937,27 @@ module naranjilla_cor_tb;
     static task pulse_smp_reset(int cycles);
       @(negedge clk_smp);
       #1.0;
-      rst_smp_n = 1'b0;
+      rst_smp_n_drive = 1'b0;
       repeat (cycles)
         @(negedge clk_smp);
       #1.0;
-      rst_smp_n = 1'b1;
+      rst_smp_n_drive = 1'b1;
     endtask
 
     static task pulse_presetn(int cycles);
       @(negedge pclk);
-      presetn = 1'b0;
+      presetn_drive = 1'b0;
       repeat (cycles)
         @(negedge pclk);
-      presetn = 1'b1;
+      presetn_drive = 1'b1;
     endtask
 
     static task pulse_trst(int cycles);
       @(negedge tck);
-      trst_n = 1'b0;
+      trst_n_drive = 1'b0;
       repeat (cycles)
         @(negedge tck);
-      trst_n = 1'b1;
+      trst_n_drive = 1'b1;
     endtask
 
     // Waits until the clk_smp domain has certainly left reset and the APB side has seen it
@@ -1154,35 +1175,28 @@ module naranjilla_cor_tb;
 
     // POWER-ON
     static task power_on();
-      rst_smp_n = 1'b0;
-      presetn = 1'b0;
-      trst_n = 1'b0;
-      shot_trig = 1'b0;
-      ret_ready = 1'b1;
-      adc_ch0 = 32'd0;
-      adc_ch1 = 32'd0;
-      adc_ch2 = 32'd0;
-      adc_ch3 = 32'd0;
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
-      apb_pwrite = 1'b0;
-      apb_paddr = 16'd0;
-      apb_pwdata = 32'd0;
-      apb_pstrb = 4'd0;
-      tap_tms = 1'b1;
-      tap_tdi = 1'b0;
-      scan_mode = 1'b0;
-      scan_en = 1'b0;
-      scan_in = 8'd0;
+      rst_smp_n_drive = 1'b0;
+      presetn_drive = 1'b0;
+      trst_n_drive = 1'b0;
+      apb_psel_drive = 1'b0;
+      apb_penable_drive = 1'b0;
+      apb_pwrite_drive = 1'b0;
+      apb_paddr_drive = 16'd0;
+      apb_pwdata_drive = 32'd0;
+      apb_pstrb_drive = 4'd0;
+      tap_tms_drive = 1'b1;
+      tap_tdi_drive = 1'b0;
+      scan_mode_drive = 1'b0;
+      scan_en_drive = 1'b0;
       wait_smp(20);
       wait_pclk(2);
       @(negedge tck);
-      trst_n = 1'b1;
+      trst_n_drive = 1'b1;
       @(negedge pclk);
-      presetn = 1'b1;
+      presetn_drive = 1'b1;
       @(negedge clk_smp);
       #1.0;
-      rst_smp_n = 1'b1;
+      rst_smp_n_drive = 1'b1;
       settle_after_smp_reset();
       tap_steps(1'b0, 1);
     endtask
@@ -1466,6 +1480,8 @@ module naranjilla_cor_tb;
       bit refused;
       other = (ch + 1) % 4;
       refused = 1'b0;
+      if (ch == 1)
+        bist_peak_start_ns = $realtime;
       apb_access(1'b1, ADDR_BIST_CTRL, 32'h100 | ch, 4'hF, rdata, err, waits);
       if (err)
         report_error($sformatf("BIST start on idle channel %0d refused", ch));
@@ -1512,6 +1528,8 @@ module naranjilla_cor_tb;
       end
 
       wait_bist_end(start_edge, 1'b0, status);
+      if (ch == 1)
+        bist_peak_end_ns = $realtime;
       check_bist_word(status, 0, 1, refused, 0, ch, "APB BIST end");
       wait_pclk(8);
       irq_event_done(0);
@@ -1583,6 +1601,9 @@ module naranjilla_cor_tb;
         tap_prepare_start(1);
         tck_shift_ns = 1.7 + 0.9 * point;
         wait_pclk(2);
+
+        // One of the two starts is refused, and its interrupt may come before the APB write ends.
+        irq_event_possible(1);
         fork
           begin
             wait_pclk(point % 4);
@@ -1592,7 +1613,6 @@ module naranjilla_cor_tb;
             tap_fire_start();
           end
         join
-        irq_event_possible(1);
         wait_smp(100);
         wait_pclk(10);
         irq_event_done(1);
@@ -1660,6 +1680,12 @@ module naranjilla_cor_tb;
         wait_all_shots(at_edge - SHOT_PERIOD, "after BIST");
       end
       disable_channel(0);
+
+      // the plain session on channel 1 is the window of the BIST load
+      if (error_count == 0) begin
+        $display("FIGURE bist_peak_start_ns %0.1f", bist_peak_start_ns);
+        $display("FIGURE bist_peak_end_ns %0.1f", bist_peak_end_ns);
+      end
     endtask
 
     // TAP
@@ -1739,6 +1765,15 @@ module naranjilla_cor_tb;
         report_error("bench: Pause-IR sequence did not load BYPASS");
       check_dr_length(IR_BYPASS, 1);
 
+      // Capture-DR straight to Exit1-DR, with nothing shifted
+      tap_instruction(IR_IDCODE);
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      check_idcode("after an empty DR scan");
+
       // Test-Logic-Reset from several states
       tap_instruction(IR_BYPASS);
       tap_step(1'b1, 1'b0, tdo);
@@ -1764,7 +1799,7 @@ module naranjilla_cor_tb;
       tap_step(1'b0, 1'b1, tdo);
       tap_step(1'b0, 1'b0, tdo);
       pulse_trst(1);
-      tap_tms = 1'b0;
+      tap_tms_drive = 1'b0;
       tap_steps(1'b0, 1);
       check_idcode("first scan after trst_n");
 
@@ -1808,6 +1843,23 @@ module naranjilla_cor_tb;
         report_error($sformatf("write to unmapped %h completed without apb_pslverr", addr));
     endtask
 
+    // An address with bits 1:0 set names no word: refused in the first access cycle, reading 0
+    static task check_misaligned(bit [15:0] addr, bit [31:0] wdata, string what);
+      bit [31:0] data;
+      bit err;
+      int waits;
+      for (int offset = 1; offset < 4; offset++) begin
+        apb_access(1'b0, addr + offset, 32'd0, 4'h0, data, err, waits);
+        if (!err || data != 32'd0 || waits != 0)
+          report_error($sformatf("%s: read of %h: pslverr %b data %h wait states %0d", what, addr + offset, err, data,
+                                 waits));
+        apb_access(1'b1, addr + offset, wdata, 4'hF, data, err, waits);
+        if (!err || waits != 0)
+          report_error($sformatf("%s: write of %h to %h: pslverr %b wait states %0d", what, wdata, addr + offset, err,
+                                 waits));
+      end
+    endtask
+
     // Address walk, byte lanes and random words over one memory window
     static task check_memory(int ch, int offset, int words, string what);
       bit [31:0] shadow[int];
@@ -1831,12 +1883,15 @@ module naranjilla_cor_tb;
         a = addresses[rand_range(0, addresses.size() - 1)];
         strb = i < 4 ? 4'b0001 << i : rand32();
         value = rand32();
-        apb_write_strobe(ch_addr(ch, offset + 4 * a) + (i % 4), value, strb);
+        apb_write_strobe(ch_addr(ch, offset + 4 * a), value, strb);
         for (int j = 0; j < 4; j++)
           if (strb[j])
             shadow[a][8 * j +: 8] = value[8 * j +: 8];
         apb_check(ch_addr(ch, offset + 4 * a), shadow[a], 32'hFFFF_FFFF, $sformatf("%s byte lanes %b", what, strb));
       end
+      check_misaligned(ch_addr(ch, offset + 4 * addresses[1]), ~shadow[addresses[1]], what);
+      apb_check(ch_addr(ch, offset + 4 * addresses[1]), shadow[addresses[1]], 32'hFFFF_FFFF,
+                $sformatf("%s after misaligned writes", what));
     endtask
 
     static task test_apb();
@@ -1852,8 +1907,7 @@ module naranjilla_cor_tb;
       apb_access(1'b0, ADDR_ID, 32'd0, 4'h0, data, err, waits);
       if (err || data != ID_VALUE || waits != 0)
         report_error($sformatf("ID read %h pslverr %b wait states %0d", data, err, waits));
-      for (int lane = 1; lane < 4; lane++)
-        apb_check(ADDR_ID + lane, ID_VALUE, 32'hFFFF_FFFF, "ID with address bits 1:0 set");
+      check_misaligned(ADDR_ID, 32'h0, "ID with address bits 1:0 set");
       apb_check(ADDR_IRQ_STATUS, 32'd0, 32'hFFFF_FFFF, "IRQ_STATUS reset");
       apb_check(ADDR_IRQ_MASK, 32'd0, 32'hFFFF_FFFF, "IRQ_MASK reset");
       apb_check(ADDR_HOP_POS, 32'd0, 32'hFFFF_FFFF, "HOP_POS reset");
@@ -1877,8 +1931,10 @@ module naranjilla_cor_tb;
       apb_check(ADDR_IRQ_MASK, 32'h3, 32'hFFFF_FFFF, "IRQ_MASK all ones");
       apb_write_strobe(ADDR_IRQ_MASK, 32'h0, 4'b1110);
       apb_check(ADDR_IRQ_MASK, 32'h3, 32'hFFFF_FFFF, "IRQ_MASK with lane 0 off");
-      apb_write_strobe(ADDR_IRQ_MASK + 2, 32'h2, 4'b0001);
+      apb_write_strobe(ADDR_IRQ_MASK, 32'h2, 4'b0001);
       apb_check(ADDR_IRQ_MASK, 32'h2, 32'hFFFF_FFFF, "IRQ_MASK lane 0");
+      check_misaligned(ADDR_IRQ_MASK, 32'h1, "IRQ_MASK misaligned");
+      apb_check(ADDR_IRQ_MASK, 32'h2, 32'hFFFF_FFFF, "IRQ_MASK after misaligned writes");
       apb_write(ADDR_IRQ_MASK, 32'h0);
       apb_write(ADDR_ID, 32'h0);
       apb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
@@ -1894,9 +1950,11 @@ module naranjilla_cor_tb;
       apb_check(ADDR_HOP_POS, 32'h05, 32'hFFFF_FFFF, "HOP_POS reserved bits");
       apb_write_strobe(ADDR_HOP_POS, 32'h0C, 4'b1110);
       apb_check(ADDR_HOP_POS, 32'h05, 32'hFFFF_FFFF, "HOP_POS with lane 0 off");
-      apb_write_strobe(ADDR_HOP_POS + 1, 32'h1E, 4'b0001);
+      apb_write_strobe(ADDR_HOP_POS, 32'h1E, 4'b0001);
       hop_pos = 30;
       apb_check(ADDR_HOP_POS, 32'h1E, 32'hFFFF_FFFF, "HOP_POS lane 0");
+      check_misaligned(ADDR_HOP_POS, 32'h3, "HOP_POS misaligned");
+      apb_check(ADDR_HOP_POS, 32'h1E, 32'hFFFF_FFFF, "HOP_POS after misaligned writes");
       at_edge = smp_edge + 60;
       for (int i = 0; i < 3; i++) begin
         schedule_shot(at_edge, 1 + i, 0, 1'b0);
@@ -1909,6 +1967,7 @@ module naranjilla_cor_tb;
       hop_pos = 0;
       apb_write_strobe(ADDR_BIST_CTRL, 32'h100, 4'b0001);
       apb_write(ADDR_BIST_CTRL, 32'h003);
+      check_misaligned(ADDR_BIST_CTRL, 32'h102, "BIST_CTRL misaligned");
       apb_check(ADDR_BIST_STATUS, 32'd0, 32'hFFFF_FFFF, "BIST_STATUS after writes without a start");
       apb_write(ADDR_CH_STATE, 32'hFFFF_FFFF);
       apb_check(ADDR_CH_STATE, 32'd0, 32'hFFFF_FFFF, "CH_STATE after a write");
@@ -1919,8 +1978,10 @@ module naranjilla_cor_tb;
         apb_check(ch_addr(ch, CH_K), 32'hA5, 32'hFFFF_FFFF, "K");
         apb_write_strobe(ch_addr(ch, CH_K), 32'h0, 4'b1110);
         apb_check(ch_addr(ch, CH_K), 32'hA5, 32'hFFFF_FFFF, "K with lane 0 off");
-        apb_write_strobe(ch_addr(ch, CH_K) + 3, 32'h3C, 4'b0001);
+        apb_write_strobe(ch_addr(ch, CH_K), 32'h3C, 4'b0001);
         apb_check(ch_addr(ch, CH_K), 32'h3C, 32'hFFFF_FFFF, "K lane 0");
+        check_misaligned(ch_addr(ch, CH_K), 32'hC3, "K misaligned");
+        apb_check(ch_addr(ch, CH_K), 32'h3C, 32'hFFFF_FFFF, "K after misaligned writes");
         apb_write(ch_addr(ch, CH_DEV_MIN), 32'hFFFF_ABCD);
         apb_check(ch_addr(ch, CH_DEV_MIN), 32'hABCD, 32'hFFFF_FFFF, "DEV_MIN");
         apb_write_strobe(ch_addr(ch, CH_DEV_MIN), 32'h0000_1200, 4'b0010);
@@ -1939,6 +2000,8 @@ module naranjilla_cor_tb;
         apb_check(ch_addr(ch, CH_CTRL), 32'd0, 32'hFFFF_FFFF, "CTRL after a write of enable 0");
         apb_write_strobe(ch_addr(ch, CH_CTRL), 32'h1, 4'b1110);
         apb_check(ch_addr(ch, CH_STATUS), OWNER_OFF, 32'hFFFF_FFFF, "STATUS after an enable with lane 0 off");
+        check_misaligned(ch_addr(ch, CH_CTRL), 32'h1, "CTRL misaligned");
+        apb_check(ch_addr(ch, CH_STATUS), OWNER_OFF, 32'hFFFF_FFFF, "STATUS after misaligned enables");
         apb_write(ch_addr(ch, CH_STATUS), 32'hFFFF_FFFF);
         apb_write(ch_addr(ch, CH_SHOT_COUNT), 32'hFFFF_FFFF);
         check_counters(ch, "after writes to read-only counters");
@@ -1956,9 +2019,14 @@ module naranjilla_cor_tb;
         int offsets[4];
         offsets = '{CH_COEF + 4 * 255, CH_BACKGROUND + 4 * 511, CH_WINDOW0 + 4 * 511, CH_WINDOW1};
         foreach (offsets[i]) begin
+          bit [31:0] lanes;
           data = rand32();
           apb_write(ch_addr(ch, offsets[i]), data);
           apb_check(ch_addr(ch, offsets[i]), data, 32'hFFFF_FFFF, $sformatf("memory word %h", offsets[i]));
+          lanes = rand32();
+          apb_write_strobe(ch_addr(ch, offsets[i]), lanes, 4'b0101);
+          apb_check(ch_addr(ch, offsets[i]), {data[31:24], lanes[23:16], data[15:8], lanes[7:0]}, 32'hFFFF_FFFF,
+                    $sformatf("memory word %h lanes 0101", offsets[i]));
         end
       end
 
@@ -1995,6 +2063,8 @@ module naranjilla_cor_tb;
       apb_read_refused(ch_addr(1, CH_WINDOW0 + 4 * 2), "window 0 read while running");
       apb_write_refused(ch_addr(1, CH_WINDOW1 + 4 * 2), 32'h3, "window 1 write while running");
       check_counters(1, "running");
+      check_misaligned(ch_addr(1, CH_CTRL), 32'h0, "CTRL misaligned while running");
+      check_front(1, OWNER_RUN, "misaligned disables");
       refused_apb_start(1, "BIST start while running");
       if (apb_irq !== 1'b0)
         report_error("apb_irq high with IRQ_MASK 0");
@@ -2012,6 +2082,8 @@ module naranjilla_cor_tb;
       irq_check_status("clear of the other bit");
       apb_write_strobe(ADDR_IRQ_STATUS, 32'h2, 4'b1110);
       irq_check_status("clear with lane 0 off");
+      check_misaligned(ADDR_IRQ_STATUS, 32'h3, "IRQ_STATUS misaligned");
+      irq_check_status("misaligned clears");
       apb_write(ADDR_IRQ_STATUS, 32'h2);
       irq_check_status("clear");
       disable_channel(1);
@@ -2054,14 +2126,14 @@ module naranjilla_cor_tb;
         @(negedge pclk);
       apb_lock = 1'b1;
       @(negedge pclk);
-      presetn = 1'b0;
+      presetn_drive = 1'b0;
       repeat (4)
         @(negedge pclk);
-      presetn = 1'b1;
+      presetn_drive = 1'b1;
       apb_phase(1'b0, addr, 32'd0, 4'h0, data, err, waits, aborted);
       @(negedge pclk);
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
+      apb_psel_drive = 1'b0;
+      apb_penable_drive = 1'b0;
       apb_lock = 1'b0;
       if (aborted)
         err = 1'b1;
@@ -2079,8 +2151,8 @@ module naranjilla_cor_tb;
       @(negedge pclk);
       apb_phase(1'b0, addr, 32'd0, 4'h0, data, err, waits, aborted);
       @(negedge pclk);
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
+      apb_psel_drive = 1'b0;
+      apb_penable_drive = 1'b0;
       apb_lock = 1'b0;
       if (aborted)
         report_error("access after the clk_smp reset never completed");
@@ -2118,7 +2190,7 @@ module naranjilla_cor_tb;
       longint last_edge;
       bit [11:0] tap_status;
       bit tdo;
-      watchdog_ns = 3.0e6;
+      watchdog_ns = 4.0e6;
 
       for (int ch = 0; ch < 2; ch++) begin
         load_channel(ch, 1'b1, 1'b0);
@@ -2139,8 +2211,10 @@ module naranjilla_cor_tb;
           presetn_with_access(ADDR_ID, data, err, waits);
           if (err || data != ID_VALUE)
             report_error($sformatf("ID read in the first cycle after presetn: %h pslverr %b", data, err));
-          if (waits < 1)
-            report_error("access in the first cycle after presetn was not held");
+          // The two-stage release synchronizer holds the first access for exactly two cycles.
+          if (waits != 2)
+            report_error($sformatf("access in the first cycle after presetn held for %0d wait states, expected 2",
+                                   waits));
         end
       join
       apb_abort_on_reset = 1'b0;
@@ -2158,7 +2232,7 @@ module naranjilla_cor_tb;
       tap_step(1'b0, 1'b1, tdo);
       tap_step(1'b0, 1'b0, tdo);
       pulse_trst(1);
-      tap_tms = 1'b0;
+      tap_tms_drive = 1'b0;
       tap_steps(1'b0, 1);
       check_idcode("first scan after trst_n");
       wait_all_shots(last_edge, "presetn and trst_n in mid-traffic");
@@ -2217,7 +2291,7 @@ module naranjilla_cor_tb;
             report_error($sformatf("ID read after all resets: %h pslverr %b", data, err));
         end
       join
-      tap_tms = 1'b0;
+      tap_tms_drive = 1'b0;
       tap_steps(1'b0, 1);
       check_idcode("after all resets");
       settle_after_smp_reset();
@@ -2229,6 +2303,42 @@ module naranjilla_cor_tb;
       schedule_shot(at_edge, 1, 0, 1'b0);
       wait_all_shots(at_edge, "after all resets");
       disable_channel(0);
+
+      // Configuration writes as the last core access of every channel, then rst_smp_n and a shot
+      // of zero samples. The shot opens the channel clock gates while that write is still on the
+      // core's request lines, and it reports no detection whatever the background holds. Over
+      // the rounds every HOP_TABLE entry of every channel, K and DEV_MIN are written last.
+      for (int round = 0; round < 34; round++) begin
+        int entry[4];
+        for (int ch = 0; ch < 4; ch++) begin
+          entry[ch] = (round + 8 * ch) % 32;
+          if (round < 32)
+            apb_write(ch_addr(ch, CH_HOP_TABLE + 4 * entry[ch]), 31 - entry[ch]);
+          else
+            apb_write(ch_addr(ch, round == 32 ? CH_K : CH_DEV_MIN), 32'h0000_5A5A);
+        end
+        pulse_smp_reset(16);
+        settle_after_smp_reset();
+        for (int ch = 0; ch < 4; ch++) begin
+          enable_channel(ch);
+          window_fill_noise(ch, 0);
+        end
+        at_edge = smp_edge + 40;
+        schedule_shot(at_edge, 1, 0, 1'b0);
+        wait_edge(at_edge + 60);
+        for (int ch = 0; ch < 4; ch++)
+          disable_channel(ch);
+        wait_all_shots(at_edge, "zero shot after rst_smp_n");
+        for (int ch = 0; ch < 4; ch++) begin
+          wait_channel_off(ch, 10);
+          if (round < 32)
+            apb_check(ch_addr(ch, CH_HOP_TABLE + 4 * entry[ch]), entry[ch], 32'hFFFF_FFFF,
+                      "HOP_TABLE after a write, rst_smp_n and a shot");
+          else
+            apb_check(ch_addr(ch, round == 32 ? CH_K : CH_DEV_MIN), round == 32 ? 32'h40 : 32'h10, 32'hFFFF_FFFF,
+                      "configuration after a write, rst_smp_n and a shot");
+        end
+      end
 
       // rst_smp_n in each cycle of a request crossing into clk_smp
       for (int point = 0; point < 42; point++) begin
@@ -2316,6 +2426,7 @@ module naranjilla_cor_tb;
       longint at_edge;
       int kept[4];
       int nine;
+      int held;
       bit [31:0] data;
       watchdog_ns = 3.0e6;
       for (int ch = 0; ch < 4; ch++) begin
@@ -2369,8 +2480,24 @@ module naranjilla_cor_tb;
           report_error($sformatf("channel %0d FIFO level %0d with ret_ready held low, expected 8", ch, data[11:8]));
       end
       check_ch_state("stalled");
+
+      // every FIFO is full, so the drain takes the channels in strict rotation after the held one
+      if (!stall_seen)
+        report_error("no record held in the output register with ret_ready low");
+      held = stall_data[63:62];
+      return_order.delete();
+      order_capture = 1'b1;
       ready_mode = READY_HIGH;
       wait_smp(200);
+      order_capture = 1'b0;
+      if (return_order.size() < 25)
+        report_error($sformatf("only %0d records in the first 200 cycles of the drain", return_order.size()));
+      for (int i = 0; i < 25 && i < return_order.size(); i++)
+        if (return_order[i] != (held + i) % 4) begin
+          report_error($sformatf("drain transfer %0d from channel %0d, expected %0d (record held from channel %0d)", i,
+                                 return_order[i], (held + i) % 4, held));
+          break;
+        end
       settle_drops(1);
       nine = 0;
       for (int ch = 0; ch < 4; ch++) begin
@@ -2404,6 +2531,29 @@ module naranjilla_cor_tb;
       end
       wait_all_shots(at_edge - SHOT_PERIOD, "after the stall");
       ready_mode = READY_HIGH;
+      for (int ch = 0; ch < 4; ch++)
+        check_counters(ch, "after recovery");
+
+      // one channel at a time, held over its shot and then drained back to back from its FIFO
+      for (int ch = 0; ch < 4; ch++)
+        disable_channel(ch);
+      for (int ch = 0; ch < 4; ch++) begin
+        enable_channel(ch);
+        at_edge = smp_edge + 100;
+        for (int other = 0; other < 4; other++)
+          window_fill_noise(other, 3);
+        random_shot_window(ch, cfg_hop[ch][pending_hop(0)], 6, 3, 60, 140);
+        schedule_shot(at_edge, 1, 0, 1'b0);
+        wait_edge(at_edge - 20);
+        ready_mode = READY_LOW;
+        wait_edge(at_edge + SHOT_SPAN);
+        if (outstanding_records(1'b0) < 5)
+          report_error($sformatf("bench: channel %0d holds only %0d records for its drain", ch,
+                                 outstanding_records(1'b0)));
+        ready_mode = READY_HIGH;
+        wait_records(400, "single-channel drain");
+        disable_channel(ch);
+      end
       for (int ch = 0; ch < 4; ch++)
         check_counters(ch, "end of backpressure");
     endtask
@@ -2504,7 +2654,7 @@ module naranjilla_cor_tb;
       int steps[16];
       int lag_list[$];
       int positions[4];
-      watchdog_ns = 2.0e6;
+      watchdog_ns = 3.0e6;
 
       // channel 0 with an impulse code, so that bins follow the pair sums
       impulse = '{16, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
@@ -2621,6 +2771,54 @@ module naranjilla_cor_tb;
       wait_all_shots(at_edge - SHOT_PERIOD, "detection cases");
       for (int ch = 0; ch < 4; ch++)
         check_counters(ch, "detection cases");
+
+      // Threshold factor digits. With mean 0 and deviation 16 the threshold equals K, and peaks of
+      // K - 2 to K + 2 sit around it. Over four rounds every base-4 digit of K takes every value
+      // on every channel.
+      for (int ch = 0; ch < 4; ch++)
+        disable_channel(ch);
+      for (int ch = 0; ch < 4; ch++) begin
+        wait_channel_off(ch, 40);
+        for (int c = 0; c < 32; c++)
+          set_code(ch, c, impulse);
+        for (int b = 0; b < 512; b++)
+          cfg_background[ch][b] = {16'd16, 16'd0};
+        cfg_dev_min[ch] = 16'h0010;
+        load_channel(ch, 1'b1, 1'b0);
+      end
+      for (int round = 0; round < 4; round++) begin
+        for (int ch = 0; ch < 4; ch++) begin
+          for (int j = 0; j < 4; j++)
+            cfg_k[ch][2 * j +: 2] = (round + ch + j) % 4;
+          apb_write(ch_addr(ch, CH_K), cfg_k[ch]);
+          model[ch].k_factor = cfg_k[ch];
+          enable_channel(ch);
+        end
+        at_edge = smp_edge + 100;
+        for (int ch = 0; ch < 4; ch++) begin
+          window_fill_noise(ch, 0);
+          for (int i = 0; i < 5; i++) begin
+            int bin;
+            int level;
+            bin = 24 + 120 * round + 20 * i + ch;
+            level = cfg_k[ch] - 2 + i;
+            window_set(ch, 4 * bin + 1, level / 2);
+            window_set(ch, 4 * bin + 2, level - level / 2);
+          end
+        end
+        schedule_shot(at_edge, 1, 0, 1'b0);
+        wait_edge(at_edge);
+        wait_smp(2);
+        for (int ch = 0; ch < 4; ch++) begin
+          lag_list = '{4 * (24 + 120 * round + 60 + ch) + 1, 4 * (24 + 120 * round + 80 + ch) + 1};
+          expect_detections(ch, lag_list, $sformatf("threshold digits, K %h", cfg_k[ch]));
+        end
+        wait_all_shots(at_edge, "threshold digits");
+        for (int ch = 0; ch < 4; ch++)
+          disable_channel(ch);
+      end
+      for (int ch = 0; ch < 4; ch++)
+        check_counters(ch, "threshold digits");
     endtask
   endclass
 
@@ -2671,6 +2869,25 @@ module naranjilla_cor_tb;
       tck = ~tck;
     end
   end
+
+  // PORT DRIVERS
+  // Only module-level processes write the ports, each with a nonblocking assignment. Verilator
+  // does not see a write made inside a class method, so logic that reads such a port together
+  // with a register output is evaluated again only at that register's clock edge and lags the
+  // port by a cycle. The flattened form of the RTL and every netlist have such logic.
+  always @(rst_smp_n_drive) rst_smp_n <= rst_smp_n_drive;
+  always @(presetn_drive) presetn <= presetn_drive;
+  always @(trst_n_drive) trst_n <= trst_n_drive;
+  always @(apb_psel_drive) apb_psel <= apb_psel_drive;
+  always @(apb_penable_drive) apb_penable <= apb_penable_drive;
+  always @(apb_pwrite_drive) apb_pwrite <= apb_pwrite_drive;
+  always @(apb_paddr_drive) apb_paddr <= apb_paddr_drive;
+  always @(apb_pwdata_drive) apb_pwdata <= apb_pwdata_drive;
+  always @(apb_pstrb_drive) apb_pstrb <= apb_pstrb_drive;
+  always @(tap_tms_drive) tap_tms <= tap_tms_drive;
+  always @(tap_tdi_drive) tap_tdi <= tap_tdi_drive;
+  always @(scan_mode_drive) scan_mode <= scan_mode_drive;
+  always @(scan_en_drive) scan_en <= scan_en_drive;
 
   // EDGE COUNTS AND RESET TRACKING
   always @(posedge clk_smp) begin
