@@ -15,8 +15,10 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Slew and load limits first, since extraction finds long wires that the estimates missed.
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -393,10 +393,13 @@ while {[llength $level] > 1 || $enable_count == 0} {
 # LEGALIZATION
 # Every other net over the fanout limit gets its buffers here. The case analysis on scan_en is
 # lifted for the repair, so that its tree is held to the slew limits too.
+# Every port but the clocks gets a buffer of its own, the scan controls too, whose case analysis
+# would make the tool skip them.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Global placement leaves some cells over the soft keep-outs. For legalization they are hardened,
 # all but the strip along each macro's pin edge, where the wrapper's registers belong, and then

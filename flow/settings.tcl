@@ -121,7 +121,7 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # ROUTING
 set route_setup_margin 0.2          ;# setup slack kept at global route, for extraction to take
-set eco_setup_margin 0.05           ;# setup slack kept by the repair on the extracted design
+set eco_setup_margin 0.3            ;# sign-off's slow corner, at 1.12 times the capacitance, read 0.29 ns less
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10               ;# percent kept below the LEF's antenna ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

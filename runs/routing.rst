@@ -112,5 +112,41 @@ two-port background SRAMs, and gained setup slack.
      - 0.086
      - 0.074
 
-Still open after ``route-3``: the 5 tracks of overflow, which the detailed
-router resolved without a violation.
+route-4: ECO on the routed design
+---------------------------------
+
+The stitching fix for the scan outputs (the RTL's tie and buffer stayed on a
+net named after each ``scan_out``, so the written netlist drove the port
+twice) moved sixteen cells, and the run landed elsewhere: ``func`` setup
+-0.205 ns on one endpoint, a result FIFO's read pointer through its read
+multiplexer into the merger (a ``nand4_1`` with 2.2 ns of wire). Placement
+and routing of a design this size move by a few tenths of a nanosecond from
+such small changes, so the last misses are now repaired by an ECO stage on
+the routed database: repair on the router's extraction, the wires of every
+net on a changed cell taken up (1,316 nets), incremental global and detailed
+routing, and extraction again. It took 51 s and 5.2 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-4`` before the ECO
+     - ``route-4`` after the ECO
+   * - func and mbist setup, slow (ns)
+     - -0.205
+     - +0.307
+   * - shift setup, slow (ns)
+     - +0.953
+     - +0.946
+   * - hold, fast (ns)
+     - +0.099
+     - +0.099
+   * - router violations
+     - 0
+     - 0
+   * - cells (fill excluded)
+     - 127,011
+     - 127,015
+
+Global route after the tree left 2 tracks over capacity in ``route-4``,
+beside the two-port SRAMs. That stays open in the pending list.
