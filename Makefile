@@ -29,6 +29,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include scripts/gate_checks.mk
 include scripts/layout_checks.mk
+include scripts/power_checks.mk
 
 # REFERENCE MODEL
 model:

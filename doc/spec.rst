@@ -473,3 +473,693 @@ has seen the request level low, so a request that was pending across the
 reset is never taken twice. The TAP's BIST start is a toggle. During reset
 the ``clk_smp`` side loads its copy of the toggle instead of clearing it, so
 no start appears from the reset itself.
+
+Sizes
+-----
+
+We set ``LAGS`` = 2 from the first synthesis of the whole RTL (``synth-1``
+in Synthesis at full size), which gave 107,607 cells. Scan, the clock tree
+and repair were expected to add 5 to 15%, which put two lags a cycle at
+115,000 to 125,000 placed cells. On an earlier snapshot of the RTL, one lag a
+cycle synthesized to 94,500 cells against 119,500 at two, so it would have
+placed near 100,000. Two lags a cycle came nearer the planned 110,000 placed
+cells and sustain the shorter shot period of 1,100 cycles.
+
+The netlist of ``route-4`` has 112,351 cells, of which 18,573 are registers
+and 6,603 buffers. They take 1.801 mm2 beside 1.438 mm2 of SRAMs.
+
+.. list-table:: Synthesis of ``route-4`` by unit
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Buffers
+     - Standard-cell area (um2)
+     - SRAMs
+   * - ``u_ch0`` .. ``u_ch3``
+     - 24,520 each
+     - 1,320 each
+     - 384,917 each
+     - 4 each
+   * - ``u_front0`` .. ``u_front3``
+     - 3,072 to 3,085
+     - 269 to 279
+     - 57,000 to 57,203
+     - none
+   * - shared (APB, TAP, BIST controller, merger, shared registers)
+     - 1,955
+     - 226
+     - 33,360
+     - none
+   * - total
+     - 112,351
+     - 6,603
+     - 1,801,463
+     - 16
+
+The first plan estimated 19,800 cells a channel and 83,000 in all. A channel
+came out 24% larger, mostly in the correlator (14,771 cells in ``synth-1``
+against 12,000 planned) and in the stages that were split to close at 8 ns,
+which cost 4,700 cells (``synth-2``).
+
+.. list-table:: Cells through the layout stages of ``route-4``
+   :header-rows: 1
+
+   * - After
+     - Cells
+     - Added
+   * - synthesis
+     - 112,351
+     -
+   * - placement
+     - 121,749
+     - the ``scan_en`` tree (2,646 buffers), 13 lockup latches and their tie
+       cells, port buffers and repair
+   * - clock tree and repair
+     - 126,157
+     - 4,020 clock buffers and inverters, setup and hold repair
+   * - routing and ECO
+     - 127,015
+     - repair on the extracted design (fill excluded)
+
+The placed design is 13.1% over its synthesis and 15.5% over the planned
+110,000 cells. Its standard cells take 2.204 mm2, and with the SRAMs the
+design fills 70% of the core.
+
+Floorplan
+---------
+
+The block is laid out in bands along the data flow. Each channel has one row
+of four SRAMs, and two rows stand back to back in a pair band, so that the
+pins of every row face the logic band of its own channel. Samples and the
+trigger enter on the west edge, the return stream leaves on the east, APB is
+on the north edge and TAP and scan on the south. Macros, keep-outs, regions
+and pins are placed by the floorplan stage, which finds them by name and
+computes every position from the netlist's cell area.
+
+Outline
+~~~~~~~
+
+The core is sized so that the standard cells of the scan netlist take 62% of
+the core less the SRAMs and their halos, at 1.5:1 east to west. Each flop that
+the scan step will swap is counted at the area of its scan twin.
+
+    core area = 2,070,679 / 0.62 + 1,438,314 + 450,662 = 5.229 mm2 (areas in
+    um2)
+
+The width is the square root of 1.5 times that area, rounded up to the site
+(0.48 um), and the height is the area over the width in whole rows (3.78 um).
+The SRAM rows need 2,425 um of width (west slot, row, halo, a channel block
+of at least 150 um and the east column), which the core exceeds, so it was not
+widened.
+
+.. list-table:: Outline of ``route-4``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard cells, as scan netlist
+     - 2,070,679 um2 (18,502 flops at their scan twins' area)
+   * - SRAMs
+     - 1,438,314 um2
+   * - halos (20 um on every side)
+     - 450,662 um2
+   * - core
+     - 2,800.80 x 1,867.32 um (494 rows), aspect 1.500
+   * - die
+     - 2,820.96 x 1,890.00 um (10.08 um and 11.34 um margins, on the track
+       and row grid)
+   * - starting utilization
+     - 62.0%, and 64.1% with the cells that placement adds
+
+Bands
+~~~~~
+
+A pair band holds the two tallest macros (the two-port SRAMs, 219.77 um), a
+halo on each side of each row and two rows of slack for putting the macros
+on the row grid, which gives 140 rows. The five logic bands share what is
+left. Their heights are chosen so that every band reaches the same density
+with its own cells, and the channel bands count the blocks east of the
+neighbouring SRAM rows as their room. That density is 77.0%. The north and
+south bands hold so little logic that they stop at their minimum of six rows.
+
+.. list-table:: Bands of ``route-4`` from north to south
+   :header-rows: 1
+
+   * - Band
+     - Height (um)
+     - y (um, die)
+     - Contents
+   * - north
+     - 22.68
+     - 1,855.98 to 1,878.66
+     - APB slave, fenced to the east 1,100 um
+   * - channel 0
+     - 189.00
+     - 1,666.98 to 1,855.98
+     - channel 0 core and front end
+   * - SRAM pair 0/1
+     - 529.20
+     - 1,137.78 to 1,666.98
+     - channel 0 row (``MX``, pins north), channel 1 row (``R0``, pins
+       south), east blocks of channels 0 and 1
+   * - channels 1 and 2
+     - 385.56
+     - 752.22 to 1,137.78
+     - channels 1 and 2, shared ``clk_smp`` registers
+   * - SRAM pair 2/3
+     - 529.20
+     - 223.02 to 752.22
+     - channel 2 row (``MX``, pins north), channel 3 row (``R0``, pins
+       south), east blocks of channels 2 and 3
+   * - channel 3
+     - 189.00
+     - 34.02 to 223.02
+     - channel 3 core and front end
+   * - south
+     - 22.68
+     - 11.34 to 34.02
+     - TAP, memory BIST controller
+
+SRAM rows
+~~~~~~~~~
+
+Every row runs west to east in the order of the data flow: ``u_win0``,
+``u_win1``, ``u_coef``, ``u_bg``. The rows of a pair are aligned on their pin
+edges, the upper one hanging from the top of the band and the lower one
+standing on its bottom. All macro pins are on Metal2 along one long edge.
+
+.. list-table:: Macros of each row (``route-4``)
+   :header-rows: 1
+
+   * - Unit
+     - Macro
+     - Size (um)
+     - x (um, die)
+   * - ``u_win0``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - 90.24 to 506.88
+   * - ``u_win1``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - 566.88 to 983.52
+   * - ``u_coef``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - 1,043.52 to 1,460.16
+   * - ``u_bg``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 1,520.16 to 2,205.65
+
+Keep-outs
+~~~~~~~~~
+
+Every keep-out below is a soft blockage. The global placer keeps logic out of
+it, and later buffers may still be legalized there. For legalization at
+placement they are hardened, except for the strip along each pin edge, where
+the wrapper registers belong.
+
+- A halo of 20 um surrounds every macro, and standard-cell rows stop 10.56 um
+  (x) and 3.78 um (y) short of each macro. The margin keeps the rails' via
+  stacks away from the SRAM grid's Metal5 straps, which reach to the
+  TopMetal1 strap over the macro's edge.
+- The gaps between the macros of a row are 60 um, two halos with a 20 um
+  strip between them, and are kept free of cells for the wires that pass
+  between the bands.
+- Islands fill the room between the two rows of a pair behind the shorter
+  macros. They span the halos too, or a strip as wide as a halo would be left
+  open beside the gap.
+- A west slot of 80 um lies between the core edge and the first macro of
+  every row (60 um of keep-out and the halo). It carries the ``clk_smp``
+  trunk and the nets of the west pins past the pair bands.
+- An east column of 60 um runs down the east edge between the north and
+  south bands. It carries the request, BIST and return buses and is kept free
+  of cells except in the merger's box.
+- A band 12 um deep outside each macro's halo on its pin edge is held at 50%
+  density (from ``route-3`` on, see Clock tree and routing).
+
+Regions and pins
+~~~~~~~~~~~~~~~~
+
+Two exclusive regions hold a unit and nothing else:
+
+- APB: the east 1,100 um of the north band (x 1,710.88 to 2,810.88). Its
+  request bus to the four channels then passes the SRAM rows through the east
+  blocks, because the gaps between the SRAMs can't carry it.
+- merger: a box in the east column beside the return pins, centred on the
+  band of channels 1 and 2 (y 808.92 to 1,081.08, 272.16 um tall), sized to
+  the merger's 8,085 um2 at 50%.
+
+The channels are not fenced. Fences per channel were tried twice
+(``place-1`` in Placement and global route, ``place-3`` in Clock tree and
+routing), and both times worst slack and global-route overflow became worse.
+
+.. list-table:: Pins of ``route-4``
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Placement
+   * - west
+     - ``rst_smp_n``, ``clk_smp``, ``shot_trig``
+     - Metal3
+     - 10 um apart at the middle of the band of channels 1 and 2 (y about 945)
+   * - west
+     - ``adc_ch0`` .. ``adc_ch3``
+     - Metal3
+     - each beside its own channel's logic band, ``adc_ch1`` above the clock
+       and ``adc_ch2`` below it
+   * - east
+     - ``ret_data``, ``ret_valid``, ``ret_ready``
+     - Metal3
+     - along the merger's box
+   * - north
+     - APB ports, ``pclk``, ``presetn``
+     - Metal4
+     - over the middle half of the edge, ``pclk`` and ``presetn`` at its centre
+   * - south
+     - TAP ports, ``tck``, ``trst_n``, ``scan_en``, ``scan_mode``,
+       ``scan_in``, ``scan_out``
+     - Metal4
+     - over the middle third of the edge
+
+Signals are routed on Metal2 to Metal5. Metal1 carries the cells' pins and the
+rails.
+
+Utilization by region
+~~~~~~~~~~~~~~~~~~~~~
+
+A region's free area is its boxes less the keep-outs inside them, and each
+placed cell counts in the region that holds its centre. The floorplan check
+allows 80% in the bands and channel blocks after placement.
+
+.. list-table:: Utilization after placement (``route-4``, floorplan check)
+   :header-rows: 1
+
+   * - Region
+     - Free area (um2)
+     - Cells (um2)
+     - Utilization
+   * - north
+     - 63,522
+     - 37,926
+     - 59.7%
+   * - south
+     - 63,522
+     - 42,940
+     - 67.6%
+   * - channel 0 (band and east block)
+     - 656,987
+     - 499,069
+     - 76.0%
+   * - channels 1 and 2 (band and two east blocks)
+     - 1,334,695
+     - 1,011,314
+     - 75.8%
+   * - channel 3 (band and east block)
+     - 656,987
+     - 505,485
+     - 76.9%
+   * - SRAM rows of pair 0/1
+     - 10,812
+     - 19,797
+     - 183.1%
+   * - SRAM rows of pair 2/3
+     - 10,812
+     - 17,678
+     - 163.5%
+   * - east column
+     - 16,330
+     - 8,110
+     - 49.7%
+
+The channel regions sit near the band density of 77% by design. The starting
+figure of 62% counts the gaps, islands, west slot, east column and
+half-density bands as free, and all of that room is kept out of the regions.
+The north and south bands hold the APB, TAP and BIST controller with their
+port buffers and cells of the channel bands beside them, since only the APB's
+stretch is fenced. The rows regions exceed 100% because the wrapper registers
+stand in the halos along the pin edges, and they are only reported. The east
+column holds the merger at half density.
+
+Changes from the first plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The gaps between macros are 60 um instead of 40. At 40 um the gaps beside
+  the coefficient SRAMs overflowed in global routing.
+- The north and south bands are six rows (22.68 um) instead of 45 um, because
+  their cells need no more.
+- The pair bands are 529.20 um instead of 500, to hold the two-port SRAMs
+  with halos and two rows of slack, and the core is 2,800.80 x 1,867.32 um
+  instead of 2,770 x 1,850 um for the larger cell area.
+- Each channel block east of the rows is 525 x 265 um instead of about
+  590 x 250 um.
+- The room between the rows of a pair is blocked, and the pin edges have
+  half-density bands.
+- The APB is fenced at the north-east end of the north band.
+
+Clocking
+--------
+
+``clk_smp`` enters at the middle of the west edge and feeds one tree, which
+is balanced to a single insertion target through four channel root gates and
+the ungated branch. Each root gate is an ``sg13g2_slgcp_1`` in the RTL's
+clock gate wrapper (``u_frontN.u_cg.u_icg``) with its test enable on
+``scan_mode``. The cell is on the flow's do-not-use list, so no other gate is
+added. After global placement each gate is moved to the centroid of the sinks
+of its gated clock and fixed there, so that the tree below it is balanced
+from the start.
+
+The tree builder makes the trees of all three clocks in one run, with
+clusters of at most eight sinks (the library's fanout limit binds clock nets
+too) and buffers at most 600 um apart. In ``route-4`` it placed 4,020
+buffers and inverters for 18,626 sinks. Afterwards the flow traces every
+net from the ``clk_smp`` pin through buffers and inverters to the four gates,
+and puts the ``clock_trunk`` rule on each of them: twice the minimum width
+and twice the minimum spacing, which is 0.40 um wide at 0.42 um spacing on
+Metal2 to Metal5. The ungated branch leaves this trunk on its way. The
+``route-4`` tree had 9 trunk nets. The Final layout checks measure the
+trunk's widths and the insertion of the flop groups on the final layout.
+
+The plan had the trunk's buffers placed by script. The tree builder now
+builds the trunk, and the script only finds it and sets its rule.
+
+``pclk`` (120 APB registers) and ``tck`` (69 TAP registers) have their own
+small trees.
+
+The SRAM clock pins are left early. The macros' inputs need up to 1 ns of
+hold at the slow corner, and an early clock eases it (hold is repaired with
+0.1 ns of margin), while each read path to its wrapper register gains the
+same time.
+
+.. list-table:: Clock insertion after the ECO (``route-4``), mean and range in ns
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Slow corner
+     - Fast corner
+   * - channel 0 flops
+     - 3,798
+     - 2.340 (2.288 to 2.406)
+     - 1.047 (1.027 to 1.073)
+   * - channel 1 flops
+     - 3,798
+     - 2.348 (2.288 to 2.457)
+     - 1.050 (1.018 to 1.102)
+   * - channel 2 flops
+     - 3,798
+     - 2.319 (2.267 to 2.381)
+     - 1.030 (0.996 to 1.069)
+   * - channel 3 flops
+     - 3,798
+     - 2.341 (2.275 to 2.422)
+     - 1.042 (1.009 to 1.078)
+   * - ungated flops
+     - 3,192
+     - 2.342 (2.288 to 2.416)
+     - 1.083 (1.033 to 1.136)
+   * - all ``clk_smp`` flops
+     - 18,384
+     - 2.338 (2.267 to 2.457)
+     - 1.049 (0.996 to 1.136)
+   * - SRAM clock pins, by channel
+     - 5 each
+     - 1.506 to 1.566
+     - 0.693 to 0.718
+   * - ``pclk``
+     - 120
+     - 0.778 (0.773 to 0.786)
+     - 0.347 (0.342 to 0.354)
+   * - ``tck``
+     - 69
+     - 0.817 (0.813 to 0.821)
+     - 0.372 (0.368 to 0.375)
+
+The means of the five ``clk_smp`` flop groups lie within 0.029 ns of each
+other at the slow corner and 0.053 ns at the fast corner. The SRAMs are
+clocked about 0.8 ns and 0.35 ns ahead of their channel's flops. The port
+registers (``adc_chN``, ``shot_trig``, ``ret_data``, ``ret_ready``) lie at
+most 0.065 ns (slow) and 0.076 ns (fast) from the ``clk_smp`` mean, and
+sign-off judges that spread.
+
+Power grid
+----------
+
+The grid feeds 1.2 V from ten TopMetal2 taps on the die edge down to the
+Metal1 rails. Over the SRAMs a Metal5 grid meets the macros' own Metal4
+supply pins.
+
+.. list-table:: Grid layers
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch of each net (um)
+   * - Metal1
+     - follow-pin rails, joined to TopMetal1 by via stacks of four cuts on
+       each of Via1 to Via4 and TopVia1
+     - 0.44
+     - every row
+   * - Metal5
+     - horizontal straps over the SRAMs only, across every Metal4 supply pin
+       (the shortest pin is 38.8 um) and up to TopMetal1
+     - 2
+     - 30
+   * - TopMetal1
+     - vertical straps over the whole core, 56 of each net
+     - 10
+     - 50
+   * - TopMetal2
+     - horizontal straps across the core (22 pairs)
+     - 12
+     - 80
+   * - TopMetal2
+     - a pair along the north edge and a pair along the south edge, 5 um
+       apart, the outer strap VDD in the north and VSS in the south
+     - 20
+     -
+
+The rail via stacks are narrow so that they take few Metal2 to Metal5
+tracks. The plan also had Metal5 straps over the logic. The rails reach
+TopMetal1 directly instead.
+
+Each tap is 20 um wide and reaches from the die edge to the middle of its own
+edge strap, above a TopMetal1 strap of its net. A tap of the inner net passes
+the outer strap through a gap cut into it, where the outer strap has no vias.
+
+.. list-table:: Taps (centres, um)
+   :header-rows: 1
+
+   * - Edge
+     - VDD at x
+     - VSS at x
+   * - north
+     - 247.58, 1,197.58, 2,097.58
+     - 722.58, 1,622.58, 2,572.58
+   * - south
+     - 1,047.58, 2,447.58
+     - 372.58, 1,772.58
+
+First sizing for IR and EM
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is an estimate. At placement, ``route-4`` draws 69.9 mW at the slow
+corner with the tool's default activity (43.1 mW sequential, 23.5 mW
+combinational, 1.0 mW clock and 2.2 mW in the SRAMs). That is 58.3 mA a rail
+at 1.2 V, and 72.8 mA at 1.25 times. Shared evenly by the five taps of a net
+it is 14.6 mA a tap, 0.73 mA/um in a 20 um tap. The placement stage also runs
+a static analysis of the grid fed at the taps, and its largest currents per
+layer give the table below. The limits are half the technology LEF's
+``DCCURRENTDENSITY`` (Metal1 0.5 mA/um, Metal5 1.0 mA/um, TopMetal1
+7.5 mA/um, TopMetal2 8 mA/um, 0.2 mA a cut on Via1 to Via4, 0.7 mA on
+TopVia1 and 5 mA on TopVia2). The grid's widths were chosen for 250 mW, so we
+scale the same currents to that load too.
+
+.. list-table:: Grid currents at 1.25 times the load (placement of ``route-4``)
+   :header-rows: 1
+
+   * - Element
+     - Half the LEF limit
+     - At 69.9 mW
+     - Scaled to 250 mW
+   * - TopMetal2 tap, 20 um (12.5 mA at the south VDD tap)
+     - 8 mA/um
+     - 0.78 mA/um
+     - 2.8 mA/um
+   * - TopMetal1 strap, 10 um (2.5 mA)
+     - 7.5 mA/um
+     - 0.31 mA/um
+     - 1.1 mA/um
+   * - TopVia2, one element of a strap crossing (0.48 mA)
+     - 5 mA a cut
+     - 0.6 mA
+     - 2.1 mA
+   * - rail via stack, Via1 to Via4, four cuts (87 uA a stack)
+     - 0.2 mA a cut
+     - 0.027 mA a cut
+     - 0.097 mA a cut
+   * - TopVia1 and Metal5 over the SRAMs (65 uA)
+     - 0.7 mA a cut, 1.0 mA/um
+     - 0.04 mA/um in a 2 um strap
+     - 0.15 mA/um
+   * - Metal1 rail, 0.44 um (66 uA)
+     - 0.5 mA/um
+     - 0.19 mA/um
+     - 0.67 mA/um
+
+The static drop at placement was 3.35 mV on VDD and 3.20 mV on VSS (0.28%
+of 1.2 V), or 0.35% at 1.25 times the load, against the specification's 2%.
+Scaled to 250 mW it would be 1.25%.
+
+The estimate leaves wide margins on the straps, taps and vias. The Metal1
+rails are the tightest element: they pass their half limit when the load
+scaled from the placement figure exceeds about 187 mW. Power at the
+workload's peak measured 189.6 mW in the first whole sign-off run
+(``signoff-1`` in Whole sign-off runs), 2.7 times the placement figure, with a
+static drop of 0.31%. Placement's default activity spreads the current
+differently from the workload, so this scaling says only that the rails need
+a measured check. Sign-off's ``ir`` check measures the drop, and the
+project's EM check reads the current of every grid segment and via at both
+loads. Their figures are in the power run record (Power, IR drop and
+electromigration).
+
+Idle power
+~~~~~~~~~~
+
+With no shots in progress the four channel gates are closed, and only the
+ungated branch, ``pclk``, ``tck`` and leakage remain. We estimate the share of
+standard-cell power that this leaves from the placement figures of
+``route-4`` (default activity, slow corner, 67.7 mW in standard cells).
+
+.. list-table:: Share behind the channel gates (``route-4``)
+   :header-rows: 1
+
+   * - Figure
+     - Behind the gates
+     - Elsewhere
+     - Share behind
+   * - flops (scan chains and insertion table)
+     - 15,192 (3,798 a channel)
+     - 3,192 ungated, 120 ``pclk``, 69 ``tck``
+     - 81.8%
+   * - clock sinks, SRAM clock pins included
+     - 15,212
+     - 3,381
+     - 81.8%
+   * - standard-cell area (synthesis)
+     - 1,539,670 um2
+     - 261,793 um2
+     - 85.5%
+
+Sequential power goes with the flops, combinational power with the area and
+clock power with the sinks. Idle then keeps 7.8 mW of sequential power,
+3.4 mW of combinational power, 0.2 mW of clock power and 0.1 mW of leakage
+behind the gates, about 11.5 mW or 17% of the full load. The placement figure
+has no clock tree, but the tree's sinks divide in the same proportion, so
+adding it leaves the ratio near 17%.
+
+The estimate is pessimistic, because default activity gives the channels no
+more data activity at full load than the ungated logic has at idle. In the
+workload the correlators switch on nearly every cycle, while at idle the
+ungated logic mostly holds its state. The margin to the specification's 15%
+therefore rests on the channels' data power, and the idle run measures it
+(power run record, Power, IR drop and electromigration). Note that the four
+result FIFOs hold 2,088 of the 3,192 ungated flops, so their storage would be
+the first thing to gate if the idle run missed the limit.
+
+Margins
+-------
+
+The SRAM read paths are budgeted under Structure. With the SRAM clocks about
+0.8 ns early at the slow corner, each read path gains that time.
+
+Every port budget counts from the mean clock arrival at the port's registers.
+The time left inside the block is the period less the budget, of which the
+setup uncertainty takes 0.25 ns.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock (period)
+     - Budget (ns)
+     - Left in the block (ns)
+   * - ``adc_ch0`` .. ``adc_ch3`` in
+     - ``clk_smp`` (8)
+     - 3.6
+     - 4.4
+   * - ``shot_trig`` in
+     - ``clk_smp`` (8)
+     - 3.2
+     - 4.8
+   * - ``ret_data``, ``ret_valid`` out, ``ret_ready`` in
+     - ``clk_smp`` (8)
+     - 4.4
+     - 3.6
+   * - APB in and out
+     - ``pclk`` (20)
+     - 8
+     - 12
+   * - ``tap_tms``, ``tap_tdi`` in, ``tap_tdo`` out
+     - ``tck`` (40)
+     - 20
+     - 20
+   * - ``scan_en``, ``scan_mode``, ``scan_in`` in, ``scan_out`` out, in
+       ``shift``
+     - every clock (40)
+     - 20
+     - 20
+   * - ``scan_in`` in, ``scan_out`` out, in ``func`` and ``mbist``
+     - ``clk_smp`` (8)
+     - 4
+     - 4
+
+In ``func`` at the slow corner the worst ``pclk`` path is an APB input
+(``apb_paddr[14]`` to the read data register) with 7.48 ns of slack, and the
+worst ``tck`` path starts at ``tap_tdi`` with 17.91 ns. The ``clk_smp`` port
+paths are not among the three worst paths of their group, so each has at
+least +0.36 ns.
+
+.. list-table:: Slack after extraction (``route-4`` after the ECO, ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - slow
+     - +0.307
+     - +0.289
+   * - ``func``
+     - fast
+     - +2.385
+     - +0.099
+   * - ``mbist``
+     - slow
+     - +0.307
+     - +0.298
+   * - ``mbist``
+     - fast
+     - +2.391
+     - +0.105
+   * - ``shift``
+     - slow
+     - +0.946
+     - +0.298
+   * - ``shift``
+     - fast
+     - +5.051
+     - +0.105
+
+No endpoint fails in any mode. The flow keeps 0.2 ns of setup slack at global
+route for extraction to take, and the ECO repairs to 0.05 ns on the extracted
+design. Sign-off times the slow corner at 1.12 times the extracted
+capacitance and found +0.013 ns of setup slack in ``func`` and ``mbist`` and
++0.109 ns of hold on the same layout (``signoff-1`` in Whole sign-off runs),
+so the setup margin at 8 ns is thin.

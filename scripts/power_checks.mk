@@ -1,0 +1,108 @@
+# POWER LOADS
+# Each load runs sign-off's power and ir checks under build/power/LOAD. The configurations are
+# copied there with [files] pointed at POWER_INPUT, so that a stable copy of the views can be
+# judged while the flow rewrites build/flow. The default reads the flow's own views.
+POWER_DIR ?= build/power
+POWER_INPUT ?= build/flow/final
+POWER_SYNTH ?= build/synth
+POWER_LOADS = workload bist idle
+POWER_FREE_GB ?= 25
+TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CELL_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/, \
+        RM_IHPSG13_1P_512x32_c2_bm_bist.lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef RM_IHPSG13_2P_512x32_c2_bm_bist.lef)
+EM_CHECK = python3 scripts/em_check.py --lef $(TECH_LEF) $(addprefix --cell-lef ,$(CELL_LEFS)) \
+    --def $(POWER_INPUT)/$(TOP).def --scale $(EM_SCALE) --share $(EM_SHARE)
+
+# Bounds of the specification
+EM_SCALE = 1.25
+EM_SHARE = 0.5
+IDLE_POWER_PCT = 15
+
+$(POWER_DIR)/config/$(TOP).common.toml: signoff/$(TOP).common.toml FORCE
+	@mkdir -p $(@D)
+	sed -e 's|"build/flow/final/|"$(POWER_INPUT)/|' -e 's|"build/synth/|"$(POWER_SYNTH)/|' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(POWER_DIR)/config/%.toml: signoff/%.toml
+	@mkdir -p $(@D)
+	sed 's|"signoff/$(TOP).common.toml"|"$(POWER_DIR)/config/$(TOP).common.toml"|' $< > $@
+
+# The power check simulates the whole workload on the final netlist, so the runs go one at a
+# time, and each waits for memory that the layout flow may be using. A run whose checks fail
+# still leaves its report, and the checks below fail on what it lacks.
+$(POWER_DIR)/workload.done: $(POWER_DIR)/config/$(TOP).toml
+$(POWER_DIR)/bist.done: $(POWER_DIR)/config/$(TOP).bist.toml | $(POWER_DIR)/workload.done
+$(POWER_DIR)/idle.done: $(POWER_DIR)/config/$(TOP).idle.toml | $(POWER_DIR)/bist.done
+
+$(addprefix $(POWER_DIR)/,$(addsuffix .done,$(POWER_LOADS))): $(POWER_DIR)/config/$(TOP).common.toml \
+        $(POWER_INPUT)/$(TOP).def $(POWER_SYNTH)/$(TOP).v
+	@awk -v need=$(POWER_FREE_GB) '/^MemAvailable:/ { exit ($$2 < need * 1048576) }' /proc/meminfo \
+	    || { echo "power: less than $(POWER_FREE_GB) GB of memory is available; $(@F:.done=) not started"; exit 1; }
+	rm -f $@
+	signoff run $(filter %.toml,$(filter-out %.common.toml,$^)) --only power,ir -j $(THREADS) \
+	    --out $(POWER_DIR)/$(@F:.done=) > $(POWER_DIR)/$(@F:.done=).log 2>&1 || true
+	tail -1 $(POWER_DIR)/$(@F:.done=).log
+	test -s $(POWER_DIR)/$(@F:.done=)/report.json
+	touch $@
+
+power-loads: $(addprefix $(POWER_DIR)/,$(addsuffix .done,$(POWER_LOADS)))
+
+# LOAD CHECK
+# The sign-off configuration must take the load that draws more, and the other load's drop
+# must meet the same limit as sign-off's. SIGNOFF_LOAD names the load of the main configuration.
+SIGNOFF_LOAD ?= workload
+OTHER_LOAD = $(filter-out $(SIGNOFF_LOAD),workload bist)
+
+load-check: $(POWER_DIR)/workload.done $(POWER_DIR)/bist.done scripts/load_check.py
+	python3 scripts/load_check.py signoff/$(TOP).limits.toml $(POWER_DIR)/$(SIGNOFF_LOAD) $(POWER_DIR)/$(OTHER_LOAD)
+
+# The other load's drop is raised above the limit.
+load-check-fails: $(POWER_DIR)/workload.done $(POWER_DIR)/bist.done scripts/load_check.py
+	rm -rf $(POWER_DIR)/load_fails
+	mkdir -p $(POWER_DIR)/load_fails/$(SIGNOFF_LOAD) $(POWER_DIR)/load_fails/$(OTHER_LOAD)
+	cp $(POWER_DIR)/$(SIGNOFF_LOAD)/report.json $(POWER_DIR)/load_fails/$(SIGNOFF_LOAD)/
+	cp $(POWER_DIR)/$(OTHER_LOAD)/report.json $(POWER_DIR)/load_fails/$(OTHER_LOAD)/
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["figures"]["ir_drop_pct"] = 1.7; \
+	    json.dump(r, open(sys.argv[1], "w"))' $(POWER_DIR)/load_fails/$(OTHER_LOAD)/report.json
+	! python3 scripts/load_check.py signoff/$(TOP).limits.toml $(POWER_DIR)/load_fails/$(SIGNOFF_LOAD) \
+	    $(POWER_DIR)/load_fails/$(OTHER_LOAD) > $(POWER_DIR)/load_fails/out.txt
+	cat $(POWER_DIR)/load_fails/out.txt
+	grep -q '^FAIL ir/$(OTHER_LOAD) 1.700 %' $(POWER_DIR)/load_fails/out.txt
+
+# ELECTROMIGRATION
+# Supply wires and vias of both loads, from the currents that sign-off's ir check writes.
+em-check: $(POWER_DIR)/workload.done $(POWER_DIR)/bist.done scripts/em_check.py
+	$(EM_CHECK) workload=$(POWER_DIR)/workload bist=$(POWER_DIR)/bist
+
+# The Metal1 rail segment of the workload's VDD with the most current carries a hundred times as much.
+em-check-fails: $(POWER_DIR)/workload.done scripts/em_check.py
+	rm -rf $(POWER_DIR)/em_fails
+	mkdir -p $(POWER_DIR)/em_fails/ir
+	cp $(POWER_DIR)/workload/ir/VDD.current.csv $(POWER_DIR)/workload/ir/VSS.current.csv $(POWER_DIR)/em_fails/ir/
+	python3 -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1]))); \
+	    row = max((r for r in rows[1:] if r[0] == r[3] == "Metal1" and r[2] == r[5]), key=lambda r: abs(float(r[6]))); \
+	    row[6] = str(100 * float(row[6])); csv.writer(open(sys.argv[1], "w")).writerows(rows)' \
+	    $(POWER_DIR)/em_fails/ir/VDD.current.csv
+	! $(EM_CHECK) workload=$(POWER_DIR)/em_fails > $(POWER_DIR)/em_fails/out.txt
+	cat $(POWER_DIR)/em_fails/out.txt
+	grep -q '^FAIL em/workload/Metal1 ' $(POWER_DIR)/em_fails/out.txt
+
+# IDLE POWER
+idle-power: $(POWER_DIR)/workload.done $(POWER_DIR)/idle.done scripts/power_ratio.py
+	python3 scripts/power_ratio.py $(POWER_DIR)/workload $(POWER_DIR)/idle $(IDLE_POWER_PCT)
+
+# The idle run's total is raised to the full load's, so that its cell power alone is too high.
+idle-power-fails: $(POWER_DIR)/workload.done $(POWER_DIR)/idle.done scripts/power_ratio.py
+	rm -rf $(POWER_DIR)/idle_fails
+	mkdir -p $(POWER_DIR)/idle_fails/idle
+	cp $(POWER_DIR)/idle/report.json $(POWER_DIR)/idle_fails/idle/
+	python3 -c 'import json, sys; idle = json.load(open(sys.argv[1])); full = json.load(open(sys.argv[2])); \
+	    idle["figures"]["power_mw"] = full["figures"]["power_mw"]; json.dump(idle, open(sys.argv[1], "w"))' \
+	    $(POWER_DIR)/idle_fails/idle/report.json $(POWER_DIR)/workload/report.json
+	! python3 scripts/power_ratio.py $(POWER_DIR)/workload $(POWER_DIR)/idle_fails/idle $(IDLE_POWER_PCT) \
+	    > $(POWER_DIR)/idle_fails/out.txt
+	cat $(POWER_DIR)/idle_fails/out.txt
+	grep -q '^FAIL idle_ratio ' $(POWER_DIR)/idle_fails/out.txt
+
+.PHONY: power-loads load-check load-check-fails em-check em-check-fails idle-power idle-power-fails
