@@ -57,8 +57,24 @@ signoff-function:
 signoff-early: $(FLOW_DIR)/place/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/$(TOP).def --out build/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+# The whole sign-off from the layout, then the project's own checks, each with the run that must
+# see it fail on a bad input. A check that misses fails the target unless signoff/pending lists
+# it under its key, and the command's verdict fails it unless it passes.
+OWN_CHECKS = floorplan_check:floorplan-check scan_shift:scan-shift+scan-shift-fails \
+    reset_x:reset-x+reset-x-fails layout_check:layout-check+layout-check-fails \
+    load_check:load-check+load-check-fails em_check:em-check+em-check-fails \
+    idle_power:idle-power+idle-power-fails
+
+signoff: flow
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	for entry in $(OWN_CHECKS); do \
+	    key=$${entry%%:*}; targets=$$(echo $${entry#*:} | tr '+' ' '); \
+	    if $(MAKE) --no-print-directory $$targets; then echo "PASS    $$key"; \
+	    elif grep -q "^$$key " signoff/pending; then echo "PENDING $$key: $$(grep "^$$key " signoff/pending)"; \
+	    else echo "FAIL    $$key"; status=1; fi; \
+	done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # The flow runs at full size through detailed routing to the GDS, and the equivalence check
