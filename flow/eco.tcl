@@ -15,10 +15,11 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Slew and load limits first, since extraction finds long wires that the estimates missed.
+# Slew and load limits first, since extraction finds long wires that the estimates missed. The
+# margins stand for sign-off's slow corner, which takes 1.12 times the extracted capacitance.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
