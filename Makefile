@@ -49,7 +49,7 @@ cases:
 # SIGN-OFF
 # Each run gets its own folder, since a run empties it first.
 SIGNOFF_CONFIG = signoff/$(TOP).toml
-SIGNOFF_ONLY ?= lock,design,bench,mutants
+SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) --out build/signoff/function
@@ -85,7 +85,7 @@ ci: model-check signoff-function ci-flow signoff-early eqcheck-final
 
 # The flow as far as it reaches at full size, and its checks. A project check that misses
 # passes here only while signoff/pending lists it under its own key.
-pending_row = grep -q '^$(1) ' signoff/pending && echo "$(1) is pending: $$(grep '^$(1) ' signoff/pending)"
+pending_row = { grep -q '^$(1) ' signoff/pending && echo "$(1) is pending: $$(grep '^$(1) ' signoff/pending)"; }
 
 ci-flow: flow picture
 	$(MAKE) floorplan-check || $(call pending_row,floorplan_check)

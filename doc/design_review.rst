@@ -134,8 +134,9 @@ that shows it.
        logic, lockup latches at clock boundaries.
      - CI scan check of chain lengths
    * - C1
-     - After BIST the background memory holds zeros, so every bin lay above
-       a threshold of 0 and was never folded in, and the statistics froze.
+     - After BIST the background memory holds test data. With zeros in it,
+       every bin lay above a threshold of 0 and was never folded in, and the
+       statistics froze.
        Rising noise above a fixed threshold froze them the same way.
      - high
      - Every bin except detected peaks is folded in, and ``DEV_MIN`` sets a

@@ -469,7 +469,8 @@ A session runs March C- (w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0;
 r0) twice, first with solid data (0 is 0x0000_0000) and then with a
 checkerboard (0 is 0x5555_5555 at even addresses and 0xAAAA_AAAA at odd
 ones). It takes 10,240 operation cycles plus a few of pipeline, and leaves
-the channel's SRAM contents undefined. At its end the channel returns to
+the channel's SRAM contents undefined (the last element leaves the
+checkerboard's 0 pattern, which no user may count on). At its end the channel returns to
 ``OFF``, ``BIST_STATUS`` shows done with the fail flags, and ``IRQ_STATUS``
 bit 0 is set.
 
@@ -557,9 +558,10 @@ when that domain enters reset also completes with ``apb_pslverr``, and
 whether its write took effect is free. The first access after the domain
 leaves reset completes normally.
 
-``presetn`` is synchronized on release. An access that starts in the first
-``pclk`` cycle after ``presetn`` rises is held with ``apb_pready`` low until
-the slave leaves reset, and then completes normally. A ``clk_smp`` access in
+``presetn`` is synchronized on release by two ``pclk`` flops. An access that
+starts in the first ``pclk`` cycle after ``presetn`` rises is held with
+``apb_pready`` low until the slave leaves reset, two wait states for a
+``pclk`` register, and then completes normally. A ``clk_smp`` access in
 progress when ``presetn`` falls is abandoned, and whether its write took
 effect is free.
 

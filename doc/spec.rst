@@ -142,7 +142,7 @@ Every bin that is not a detection is folded into its background:
 A detected bin keeps its word, so a steady target is never absorbed into its
 own background, while bins of rising noise keep adapting. Both results stay
 within 0 to 65,535. ``DEV_MIN`` keeps the threshold above the mean even when
-the memory holds zeros, as after memory BIST.
+the memory holds zeros, or whatever a memory BIST session left in it.
 
 Shot end
 ~~~~~~~~

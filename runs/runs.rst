@@ -70,5 +70,146 @@ and no extraction. Area is standard-cell area without the SRAMs.
      - 112,479 synthesized
      - 1.803
 
-``synth-1`` and ``synth-2`` are recorded in ``synthesis.rst``, and ``place-1``
-and ``place-2`` in ``placement.rst``.
+   * - ``route-0``
+     - c201ed0, scripts in progress
+     - GDS
+     - +0.329
+     - 0
+     - +0.096
+     - 7
+     - 0
+     - 126,593
+     - not recorded
+   * - ``route-1``
+     - acba7e3 and new shift constraints
+     - GDS
+     - -0.311
+     - -0.738
+     - +0.010
+     - 2
+     - 0
+     - 126,269
+     - not recorded
+   * - ``place-3``
+     - b6d6b5c, channel fences
+     - global route
+     - -1.09 (global route)
+     - not recorded
+     - not run
+     - 110
+     - not run
+     - not recorded
+     - not recorded
+   * - ``route-2``
+     - b6d6b5c
+     - GDS
+     - +0.143
+     - 0
+     - +0.096
+     - 8
+     - 0
+     - 127,011
+     - not recorded
+   * - ``route-3``
+     - ee18a74
+     - GDS
+     - +0.258
+     - 0
+     - +0.081
+     - 5
+     - 0
+     - 126,329
+     - not recorded
+   * - ``route-4``
+     - 76843e3 (ECO)
+     - GDS
+     - +0.307
+     - 0
+     - +0.099
+     - 2
+     - 0
+     - 127,015
+     - 2.204
+   * - ``signoff-1``
+     - 76843e3 (route-4)
+     - whole sign-off
+     - +0.013
+     - 0
+     - +0.109
+     - 2
+     - 0
+     - 127,015
+     - 2.204
+   * - ``route-5``
+     - 14a787c (port buffers)
+     - GDS
+     - +0.414
+     - 0
+     - +0.111
+     - 5
+     - 0
+     - 126,527
+     - not recorded
+   * - ``signoff-2``
+     - 14a787c (route-5)
+     - whole sign-off
+     - +0.042
+     - 0
+     - +0.111
+     - 5
+     - 0
+     - 126,511
+     - 2.198
+   * - ``route-6``
+     - 737b466 (ECO margins)
+     - GDS
+     - +0.608
+     - 0
+     - +0.111
+     - 5
+     - 0
+     - see signoff-3
+     - see signoff-3
+
+``synth-1`` and ``synth-2`` are recorded in ``synthesis.rst``, ``place-1``,
+``place-2`` and ``place-3`` in ``placement.rst`` and ``routing.rst``, the
+``route`` runs in ``routing.rst`` and the whole sign-off runs in
+``signoff.rst``. Slack of a ``route`` run is after the router's own
+extraction at nominal capacitance. Slack of a ``signoff`` run is sign-off's,
+whose slow corner takes 1.12 times the extracted capacitance. Hold is at the
+fast corner.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b6d6b5c, the last change to ``rtl/``: the
+misaligned-access refusal and the registered BIST start handshake, both
+called for by routed runs (review rows L1 and L2). Later RTL changes need a
+reason from a report, a review or a failing test, written in their commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - At freeze
+     - Run
+   * - ``LAGS``
+     - 2
+     - ``synth-1`` count (107,607 cells at 2, about 94,500 at 1)
+   * - ``bench_shot_cycles``
+     - 1,100 (goal at most 1,100)
+     - bench ``workload``, ``signoff-2``
+   * - synthesized cells
+     - 112,351, of which 18,573 registers
+     - synthesis of b6d6b5c
+   * - standard-cell area, synthesized
+     - 1.801 mm2 (3.240 mm2 with the 16 SRAMs' 1.438 mm2)
+     - synthesis of b6d6b5c
+   * - core outline at 62% starting utilization
+     - 2,800.80 x 1,867.32 um, 1.500:1
+     - floorplan of ``route-6``
+   * - die outline
+     - 2,820.96 x 1,890.00 um
+     - floorplan of ``route-6``
+
+From freeze on, CI also runs sign-off's coverage check.

@@ -41,3 +41,84 @@ was 189.6 mW and the static drop 0.31% of 1.2 V.
 Fixes for the next run: a buffer at every port but the clocks (placement),
 ``repair_design`` on the extracted design in the ECO stage, 0.3 ns of setup
 kept by the ECO, and the two obsolete pending rows removed.
+
+signoff-2 (route-5, commit 14a787c)
+-----------------------------------
+
+With every port buffered and slew and load repaired on the extraction, 28
+checks passed and only electrical failed, now on 3 pins over the slew limit
+and 7 over the load limit, all at the slow corner (33 minutes, 13.5 GB)::
+
+    FAIL  electrical   22 of 28 items passed, 631 s
+            fail slew/func/slow_1p08V_125C: 3 pins over; worst u_front1.u_fifo._2076_/A2 2.599 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 7 pins over; worst scan_lockup_7_0/Q 319.8 fF (at most 300)
+    PASS  mutants      2 of 2 items passed, 1984 s
+    SIGNOFF FAIL naranjilla_cor (not signed off): 28 passed; failed: electrical
+
+Sign-off's slow corner takes 1.12 times the extracted capacitance, which the
+ECO's repair on the nominal extraction did not allow for. The ECO now repairs
+with 15% margins on slew and load.
+
+signoff-3 (route-6, commit 737b466)
+-----------------------------------
+
+The whole run passed (29 minutes, 14.9 GB)::
+
+    PASS  coverage     4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    14 of 14 items passed
+    PASS  electrical   28 of 28 items passed, 466 s
+    PASS  slack        63 of 63 items passed, 474 s
+    PASS  clocks       33 of 33 items passed, 793 s
+    PASS  sdc          34 of 34 items passed, 793 s
+    PASS  rtl          6 of 6 items passed, 809 s
+    PASS  power        5 of 5 items passed, 1018 s
+    PASS  gatesim      24 of 24 items passed, 1508 s
+    PASS  ir           2 of 2 items passed, 1566 s
+    PASS  drc          3 of 3 items passed, 1620 s
+    PASS  mutants      2 of 2 items passed, 1726 s
+    SIGNOFF PASS naranjilla_cor: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-1``
+     - ``signoff-2``
+     - ``signoff-3``
+   * - setup slack, slow corner, func (ns)
+     - +0.013
+     - +0.042
+     - +0.120
+   * - setup slack, slow corner, shift (ns)
+     - +0.570
+     - not recorded
+     - +0.208
+   * - hold slack, fast corner (ns)
+     - +0.109
+     - +0.111
+     - +0.111
+   * - port registers from the clock mean (ns)
+     - 0.132
+     - 0.082
+     - 0.081
+   * - power over the peak window (mW)
+     - 189.6
+     - 187.4
+     - 187.4
+   * - static IR drop (%)
+     - 0.310
+     - 0.306
+     - 0.306
+   * - placed cells
+     - not recorded
+     - 126,511
+     - 126,627
+   * - mutants caught, all and control (%)
+     - not judged (pending row)
+     - 93.3 and 80.0
+     - 93.3 and 80.0
+
+Not run by the command: the kit's extra DRC rules (left out over 10,000
+cells, as a release does) and its density rules. The record check wrote the
+figures to ``runs/signoff.csv`` in this run and compared nothing.

@@ -7,67 +7,87 @@ trigger into one of two window SRAMs, rescales the code's coefficients for
 clipped chips, correlates the previous shot at two lags a cycle, and reports
 range bins above an adaptive background threshold on a 64-bit valid/ready
 return stream. APB registers, memory BIST and an IEEE 1149.1 TAP are shared.
-The block has 16 SRAMs and about 112,000 synthesized cells.
+The block has 16 SRAMs, 112,351 synthesized cells and 126,627 placed cells.
 
-![layout after global route, macros and pins](runs/layout_place2.png)
+![routed layout, route-6](runs/layout_route6.png)
 
-The block is **not signed off**. It is placed and globally routed at full
-size; the clock tree, detailed routing and GDS are not yet run to the end.
+## Status
+
+The whole sign-off run `signoff-3` (the `signoff` command on commit 737b466,
+layout `route-6`, all three modes at the slow, typical and fast corners)
+ends in **SIGNOFF PASS**: 29 checks passed, and frozen, rebuilt, levels,
+faults and record had nothing to judge. The project's own checks of the
+targets that the command does not measure are listed below with their run.
+The RTL is frozen at commit b6d6b5c (`runs/runs.rst`, RTL freeze).
+
+Figures below come from `signoff-3` unless another run is named. The
+README's figures were last brought up to date at the commit that changed
+this file.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| shot period at `LAGS` = 2 | at most 1,100 cycles | 1,100 | bench `workload`, commit f8a2315 |
-| bench on RTL | every run passes | 12 of 12 pass | sign-off `bench`, commit f8a2315 |
-| weight update distance | at most 18 cycles | 16 | RTL assertion, every shot of the bench |
-| setup at 8 ns, slow corner | no negative slack | +0.542 ns (synthesis estimate), +0.52 ns placed with ideal clocks | `synth-3`, `place-2` |
-| hold, fast corner | no negative slack | not measured | |
-| starting utilization | 62% | 60.0% placed (check fails, 2 points allowed) | `place-2` |
-| outline | 1.5:1 | 1.50:1 (2,712 x 1,807 um core) | `place-1` |
-| scan chains | 8, within 10% | 8, 2,307 to 2,311 flops | `place-2` |
-| global-route overflow | none | 14 tracks | `place-2` |
-| static IR drop | 1.6% at peak power | not measured at peak power | |
-| EM at 1.25 x peak current | half the LEF limit | not measured | |
-| clock trunk width | twice minimum | not measured | |
-| idle power | at most 15% of full load | not measured | |
-| equivalence, synthesized netlist | proved | proved | equivalence step of `make ci`, commit c201ed0 |
-| sign-off constraints (early run) | pass | pass (lock, sdc, constrained, exceptions) | `make signoff-early` on `place-2` |
+| shot period at `LAGS` = 2 | at most 1,100 cycles | 1,100 | bench `workload`, `signoff-3` |
+| bench on RTL and netlists | every run passes | 12 of 12 on RTL; 24 of 24 on the synthesized and final netlists | `signoff-3` bench, gatesim |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff-3` |
+| coverage | 90% of lines and branches | 100% and 100% (one exclusion, with its reason) | `signoff-3` |
+| weight-update distance | at most 18 cycles | 16 | RTL assertion, every shot of the bench |
+| setup at the slow corner (1.08 V, 125 C) | no negative slack | +0.120 ns func and mbist, +0.208 ns shift | `signoff-3` |
+| hold at the fast corner | no negative slack | +0.111 ns | `signoff-3` |
+| port registers from the clock mean | sign-off's bound | 0.081 ns | `signoff-3` |
+| slew, load, fanout, port buffers | Liberty and SDC | no violation | `signoff-3` electrical |
+| DRC and LVS (kit decks) | no marker, every pin on its net | 0 markers, LVS clean (extra rules left out, as a release does) | `signoff-3` |
+| router DRC, antennas | none | 0, 0 | `signoff-3` |
+| starting utilization | 62% | 62.0% | floorplan check, `route-6` |
+| outline | 1.5:1 | core 2,800.80 x 1,867.32 um (1.500:1), die 2,820.96 x 1,890.00 um | `signoff-3` |
+| supply taps | 3 + 3 north, 2 + 2 south, TopMetal2 | as required | floorplan check, `route-6` |
+| scan chains | 8, within 10% | 8 of 2,311 to 2,313 flops | floorplan check, `route-6` |
+| scan shift through every chain | every bit out as shifted in | see `runs/gate_checks.rst` | scan-shift check |
+| no control output unknown after reset | none | see `runs/gate_checks.rst` | reset-x check |
+| static IR drop | at most 1.6% (2% at 1.25 x peak power) | 0.306% at 187.4 mW | `signoff-3` |
+| IR drop, BIST load | same | see `runs/power.rst` | load check |
+| EM at 1.25 x peak current | half the LEF limit | see `runs/power.rst` | EM check |
+| idle power | at most 15% of full load | see `runs/power.rst` | idle-power check |
+| clock trunk width | twice minimum | see `runs/layout_checks.rst` | layout check |
+| equivalence, final netlist with RTL | proved | proved (functional mode, scan held off) | `signoff-3` equiv and rtl; CI's equivalence step |
 
 ## Closed and open
 
-Closed: specification and interface note, reference model and generated
-cases, the whole RTL at `LAGS` = 2, a self-checking bench of twelve runs that
-passes in sign-off's `bench` check, synthesis that meets 8 ns in its own
-estimate, equivalence of the synthesized netlist, the floorplan, power grid,
-scan stitching, placement and global route at full size, and the early
-sign-off of the constraints.
+Closed: the specification with its physical part, the interface note and the
+review table; the reference model; the RTL at `LAGS` = 2, frozen; the bench
+with twelve runs; synthesis; floorplan, power grid, scan, placement, clock
+tree, routing, an ECO stage and the GDS at full size; a whole sign-off run
+that passes; the project's own checks, each seen to fail on a bad input.
 
-Open (each is listed in `signoff/pending`):
+Open, each in `signoff/pending` or listed here:
 
-- mutants: the bench fails its `tap` checks on the RTL as Yosys reads it,
-  with no mutant on, so no mutant is judged yet
-- coverage, gate-level simulation and every layout, timing and deck check
-  of the whole sign-off run
-- the floorplan check's starting utilization (60.0% against 62%)
-- clock tree, detailed routing, antenna repair, fill and GDS
-- the project's own scripts for EM, IR at the BIST load, idle power, trunk
-  width, port skew and the scan shift simulation
+- Global route after the clock tree leaves 5 tracks over capacity beside the
+  two-port SRAMs (`route-6`). The detailed router finishes with no violation.
+- The EM check reads the technology LEF's DC limit of a cut layer as mA per
+  cut. If the kit means mA per square micron of cut, the vias would stand at
+  about 2.5 times their limit; the kit's layout rules were not read to settle
+  it.
+- Activity for power comes from a zero-delay simulation, so glitch power is
+  left out, and the drop is static only.
+- The bench injects no memory fault, so the BIST compare is exercised only
+  in its passing direction.
 
 ## Building
 
 The project needs the `signoff` command, the IHP SG13G2 kit in `$PDK_ROOT`,
-OpenROAD, KLayout and Python 3, and four tools named in `tools/README.rst`
-(synthesis, place and route, simulation, equivalence).
+the flow scripts' platform in `$FLOW_HOME`, OpenROAD, KLayout and Python 3,
+and four tools named in `tools/README.rst` (synthesis, place and route,
+simulation, equivalence).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test and cases, sign-off `lock,design,bench,mutants`, the flow through global route with its floorplan check, sign-off `--early` on the placed DEF, equivalence |
+| `make ci` | the test command: model self-test and cases; sign-off `lock,design,bench,mutants,coverage`; the flow at full size through detailed routing, the ECO and the GDS, with the floorplan check and the flow gate (each with its failing twin); sign-off `--early` on the placed DEF; equivalence of the final netlist with the RTL |
+| `make signoff` | the flow, the whole sign-off run, and every own check with its failing twin |
 | `make model` | reference model self-test |
 | `make synth` | synthesis into `build/synth/` |
-| `make place`, `make grt` | layout stages into `build/flow/` |
+| `make flow` | every layout stage into `build/flow/`, the GDS and its picture |
 | `make sim` | the bench on the RTL |
-| `make signoff` | the whole sign-off run |
 
 Documents are in `doc/`: the specification (`spec.rst`), the interface note
 (`interface.rst`) and the design review (`design_review.rst`). Runs and their
