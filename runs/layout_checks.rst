@@ -50,6 +50,18 @@ Checks
 Results
 -------
 
+On ``route-6`` (commit 737b466, final views of 18:53 UTC), the layout of the
+passing whole sign-off run, all three checks pass:
+
+.. code-block:: text
+
+   PASS trunk_width            18 nets to 4 gates and the ungated branch at 2 x minimum width and spacing
+   PASS region_utilization     5 bands and channel blocks at most 78.1 % (bound 85 %)
+   PASS clock_insertion        slow: clk_smp flop group means 2.359 to 2.397 ns (channel1 to channel3), spread 0.038 ns, at most 0.15
+   PASS clock_insertion        fast: clk_smp flop group means 1.082 to 1.112 ns (channel0 to channel3), spread 0.031 ns, at most 0.15
+
+The earlier runs below were made while the check was written.
+
 We ran the checks on three complete runs: the older run in ``build/f3/flow``
 (final views of 2026-12-23 15:16 UTC), and two runs of ``build/flow`` (16:01
 and 16:14 UTC). The 16:01 run was copied to ``build/layout/input/run1`` before

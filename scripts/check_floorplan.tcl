@@ -337,18 +337,6 @@ result supply_taps $taps_right [expr {[dict size $tap_count] ? $tap_count : "non
 
 # SCAN CHAINS
 # Each chain is traced through its scan data pins from scan_in to scan_out.
-proc clock_root {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver ""
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-        if {$driver eq ""} { return undriven }
-        set inst [$driver getInst]
-        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { return [$inst getName] }
-        set net [[$inst findITerm A] getNet]
-    }
-    return deep
-}
 # The scan pins that a net reaches through buffers, and the ports it reaches.
 proc scan_loads {net} {
     global scan_masters lockup_master
@@ -415,7 +403,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             if {!$held} { lappend chain_faults "[$inst getName] is not held out of reset" }
             set after_lockup 1
         } else {
-            set root [clock_root [[$inst findITerm CLK] getNet]]
+            set root [clock_source [[$inst findITerm CLK] getNet]]
             if {$previous_root ne "" && $root ne $previous_root && !$after_lockup} {
                 lappend chain_faults "chain $chain changes clock at [$inst getName] without a lockup"
             }

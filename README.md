@@ -43,13 +43,15 @@ this file.
 | outline | 1.5:1 | core 2,800.80 x 1,867.32 um (1.500:1), die 2,820.96 x 1,890.00 um | `signoff-3` |
 | supply taps | 3 + 3 north, 2 + 2 south, TopMetal2 | as required | floorplan check, `route-6` |
 | scan chains | 8, within 10% | 8 of 2,311 to 2,313 flops | floorplan check, `route-6` |
-| scan shift through every chain | every bit out as shifted in | see `runs/gate_checks.rst` | scan-shift check |
-| no control output unknown after reset | none | see `runs/gate_checks.rst` | reset-x check |
+| scan shift through every chain | every bit out as shifted in | 8 of 8 chains, 9,244 to 9,252 cycles each | scan-shift check, `route-6` (`runs/gate_checks.rst`) |
+| no control output unknown after reset | none | none unknown from 25 ns (51 ns for `tap_tdo`) | reset-x check, `route-6` (`runs/gate_checks.rst`) |
 | static IR drop | at most 1.6% (2% at 1.25 x peak power) | 0.306% at 187.4 mW | `signoff-3` |
 | IR drop, BIST load | same | see `runs/power.rst` | load check |
 | EM at 1.25 x peak current | half the LEF limit | see `runs/power.rst` | EM check |
 | idle power | at most 15% of full load | see `runs/power.rst` | idle-power check |
-| clock trunk width | twice minimum | see `runs/layout_checks.rst` | layout check |
+| clock trunk width | twice minimum | 18 trunk nets at 0.40 um (2 x 0.20) and 2 x minimum spacing | layout check, `route-6` (`runs/layout_checks.rst`) |
+| utilization by region | bands at most 85% | at most 78.1% | layout check, `route-6` |
+| one insertion target for clk_smp | flop groups within 0.15 ns | 0.038 ns slow, 0.031 ns fast | layout check, `route-6` |
 | equivalence, final netlist with RTL | proved | proved (functional mode, scan held off) | `signoff-3` equiv and rtl; CI's equivalence step |
 
 ## Closed and open
