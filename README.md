@@ -17,8 +17,12 @@ The whole sign-off run `signoff-3` (the `signoff` command on commit 737b466,
 layout `route-6`, all three modes at the slow, typical and fast corners)
 ends in **SIGNOFF PASS**: 29 checks passed, and frozen, rebuilt, levels,
 faults and record had nothing to judge. The project's own checks of the
-targets that the command does not measure are listed below with their run.
-The RTL is frozen at commit b6d6b5c (`runs/runs.rst`, RTL freeze).
+targets that the command does not measure (scan shift, reset from X, EM, the
+BIST load's IR drop, idle power, trunk width, utilization by region, clock
+insertion, floorplan and scan targets) all pass on the same layout, each
+also seen to fail on a bad input. The design is therefore signed off at its
+targets, with the weaknesses listed under Open. The RTL is frozen at commit
+b6d6b5c (`runs/runs.rst`, RTL freeze).
 
 Figures below come from `signoff-3` unless another run is named. The
 README's figures were last brought up to date at the commit that changed
@@ -46,9 +50,9 @@ this file.
 | scan shift through every chain | every bit out as shifted in | 8 of 8 chains, 9,244 to 9,252 cycles each | scan-shift check, `route-6` (`runs/gate_checks.rst`) |
 | no control output unknown after reset | none | none unknown from 25 ns (51 ns for `tap_tdo`) | reset-x check, `route-6` (`runs/gate_checks.rst`) |
 | static IR drop | at most 1.6% (2% at 1.25 x peak power) | 0.306% at 187.4 mW | `signoff-3` |
-| IR drop, BIST load | same | see `runs/power.rst` | load check |
-| EM at 1.25 x peak current | half the LEF limit | see `runs/power.rst` | EM check |
-| idle power | at most 15% of full load | see `runs/power.rst` | idle-power check |
+| IR drop, BIST load | same | 0.189% at 66.0 mW (the full load draws more and is the sign-off load) | load check, `route-6` (`runs/power.rst`) |
+| EM at 1.25 x peak current | half the LEF limit | worst 0.447 of it (Metal1 rails), vias 0.085, both loads | EM check, `route-6` (`runs/power.rst`) |
+| idle power | at most 15% of full load | 14.95% (25.04 of 167.48 mW in standard cells) | idle-power check, `route-6` (`runs/power.rst`) |
 | clock trunk width | twice minimum | 18 trunk nets at 0.40 um (2 x 0.20) and 2 x minimum spacing | layout check, `route-6` (`runs/layout_checks.rst`) |
 | utilization by region | bands at most 85% | at most 78.1% | layout check, `route-6` |
 | one insertion target for clk_smp | flop groups within 0.15 ns | 0.038 ns slow, 0.031 ns fast | layout check, `route-6` |
@@ -70,6 +74,8 @@ Open, each in `signoff/pending` or listed here:
   cut. If the kit means mA per square micron of cut, the vias would stand at
   about 2.5 times their limit; the kit's layout rules were not read to settle
   it.
+- The idle ratio passes by 0.05 points. Gating the result FIFOs' clock while
+  a channel waits is the first remedy if it moves over 15%.
 - Activity for power comes from a zero-delay simulation, so glitch power is
   left out, and the drop is static only.
 - The bench injects no memory fault, so the BIST compare is exercised only
