@@ -29,8 +29,11 @@ synth: $(SYNTH_NETLIST)
 # EQUIVALENCE
 # The checker refuses paths through a symbolic link and inputs in its own folder, so it runs in
 # the real build folder, with every input one level below it.
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_DIR ?= build/eqcheck
+# EQUIV_NETLIST and EQUIV_DIR are the tool-free names that the rest of the build sets.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR ?= build/eqcheck
+EQCHECK_NETLIST = $(EQUIV_NETLIST)
+EQCHECK_DIR = $(EQUIV_DIR)
 
 $(eval $(call content_stamp,eqcheck,$(RTL_FILES) $(sort $(SYNTH_NETLIST) $(EQCHECK_NETLIST)) tools/eqcheck_job.tcl,$(EQCHECK) --version))
 
@@ -50,6 +53,8 @@ $(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/job.yaml
 eqcheck-job: $(EQCHECK_DIR)/job.yaml
 
 eqcheck: $(EQCHECK_DIR)/pass
+
+equivalence: eqcheck
 
 # SIMULATION
 # Every run of the bench's list, on the RTL with the kit's models of the SRAMs and the clock
@@ -84,7 +89,7 @@ sim:
 	done < $(SIM_DIR)/runs.txt; \
 	exit $$failed
 
-.PHONY: synth eqcheck-job eqcheck sim
+.PHONY: synth eqcheck-job eqcheck equivalence sim
 
 # The four tools must be on the machine.
 tools-check:
