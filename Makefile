@@ -79,9 +79,9 @@ signoff: flow
 # CONTINUOUS INTEGRATION
 # The flow runs at full size through detailed routing to the GDS, and the equivalence check
 # takes its final netlist.
-ci: model-check signoff-function ci-flow signoff-early eqcheck-final
+ci: model-check signoff-function ci-flow signoff-early equivalence-final
 
-.PHONY: model-check cases signoff-function signoff-early signoff ci ci-flow eqcheck-final
+.PHONY: model-check cases signoff-function signoff-early signoff ci ci-flow equivalence-final
 
 # The flow as far as it reaches at full size, and its checks. A project check that misses
 # passes here only while signoff/pending lists it under its own key.
@@ -92,5 +92,5 @@ ci-flow: flow picture
 	$(MAKE) flow-gate
 	$(MAKE) flow-gate-fails
 
-eqcheck-final: $(FLOW_DIR)/final/$(TOP).gds
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(FLOW_DIR)/final/$(TOP).v EQCHECK_DIR=build/eqcheck_final
+equivalence-final: $(FLOW_DIR)/final/$(TOP).gds
+	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_DIR)/final/$(TOP).v EQUIV_DIR=build/equivalence_final
