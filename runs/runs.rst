@@ -168,8 +168,18 @@ and no extraction. Area is standard-cell area without the SRAMs.
      - +0.111
      - 5
      - 0
-     - see signoff-3
-     - see signoff-3
+     - see ``signoff-3``
+     - see ``signoff-3``
+   * - ``signoff-3``
+     - 737b466 (``route-6``)
+     - whole sign-off, PASS
+     - +0.120
+     - 0
+     - +0.111
+     - 5
+     - 0
+     - 126,627
+     - 2.199
 
 ``synth-1`` and ``synth-2`` are recorded in ``synthesis.rst``, ``place-1``,
 ``place-2`` and ``place-3`` in ``placement.rst`` and ``routing.rst``, the
