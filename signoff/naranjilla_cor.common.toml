@@ -70,12 +70,6 @@ output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# GOALS
-# Two lags a cycle sustain one shot per 1,100 cycles; the specification's bound of 2,100 is for one lag a cycle.
-[[goal]]
-figure = "bench_shot_cycles"
-max = 1100
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

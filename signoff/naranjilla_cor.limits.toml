@@ -98,8 +98,24 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 # GOALS
-# One shot per 2,100 cycles sustained on all four channels at one lag per cycle
-# (1,100 at two lags per cycle), from the bench's FIGURE shot_cycles line.
+# One shot per 1,100 cycles sustained on all four channels at two lags per cycle (LAGS = 2,
+# set at the first synthesis and frozen), from the bench's FIGURE shot_cycles line.
 [[goal]]
 figure = "bench_shot_cycles"
-max = 2100
+max = 1100
+
+# Outline at RTL freeze: 62% starting utilization of the frozen netlist's scan cells
+# (1.801 mm2 synthesized) with the 16 SRAMs and their halos gives a core of
+# 2,800.80 x 1,867.32 um and a die of 2,820.96 x 1,890.00 um (5,331,614 um2).
+# The bounds allow for row and site rounding only.
+[[goal]]
+figure = "die_area_um2"
+min = 5225000
+max = 5340000
+
+# 1.5:1, long east to west.
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.48
+max = 1.52
