@@ -76,14 +76,14 @@
       "+test=steady",
       "+test=idle",
       "+test=bist",
+      "+test=bist_faults +sram_fault=u_ch0.u_win0:dout0=1,u_ch0.u_coef:addr7=0,u_ch2.u_win1:addr8=1,u_ch2.u_bg:dout17=0,u_ch3.u_coef:dout30=1,u_ch3.u_bg:addr0=0",
       "+test=tap",
       "+test=apb",
       "+test=resets",
       "+test=backpressure",
       "+test=period",
       "+test=detect",
-      "+test=backpressure +seed=2",
-      "+test=period +seed=3"
+      "+test=backpressure,period +seed=2,3"
     ],
     "timescale": "1ns/1ps"
   },

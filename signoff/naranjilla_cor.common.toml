@@ -7,14 +7,19 @@ def = "build/flow/final/naranjilla_cor.def"
 gds = "build/flow/final/naranjilla_cor.gds"
 
 # MACROS
+# Each SRAM model is the kit's core model with pins that +sram_fault can hold stuck. Sign-off
+# still compiles the kit's core files, which these models instantiate.
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv", "tb/models/sram_fault.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "tb/models/sram_fault.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv", "tb/models/sram_fault.sv"]
 
 # MODES
 [[mode]]

@@ -9,8 +9,3 @@ workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
-# COVERAGE
-[[coverage.exclude]]
-module = "sram_*"
-text = ["compare_2_q & mismatch"]
-reason = "a BIST compare fails only on a faulty macro, and the SRAM models have no faults, so no input reaches the fail flag's set branch"

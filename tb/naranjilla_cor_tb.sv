@@ -8,6 +8,7 @@ module naranjilla_cor_tb;
   localparam int CAPTURE_DELAY = 16;
   localparam int SHOT_SPAN = 1800;
   localparam int BIST_CYCLES = 10240;
+  localparam int BIST_WINDOW_SLACK = 16;
   localparam real PCLK_PERIOD = 20.0;
   localparam real TCK_PERIOD = 40.0;
   localparam bit [31:0] ID_VALUE = 32'h4E43_0100;
@@ -155,6 +156,7 @@ module naranjilla_cor_tb;
   int seed;
   int error_count = 0;
   real watchdog_ns = 5.0e6;
+  real test_start_ns = 0.0;   // the watchdog counts from here
   bit verbose = 1'b0;
 
   // RANDOM NUMBERS
@@ -177,6 +179,9 @@ module naranjilla_cor_tb;
   real peak_end_ns = 0.0;
   real bist_peak_start_ns = 0.0;
   real bist_peak_end_ns = 0.0;
+  real bist_seen_start_ns = 0.0;   // pclk edge that completed the start of the plain session on channel 1
+  real bist_seen_end_ns = 0.0;   // rise of apb_irq at the end of that session
+  real irq_rise_ns = 0.0;
 
   // MODELS AND CHANNEL STATE
   cor_channel_model model[4];
@@ -237,6 +242,9 @@ module naranjilla_cor_tb;
   bit irq_error_seen = 1'b0;
   bit irq_last = 1'b0;
 
+  // MEMORY BIST
+  bit [3:0] bist_flags[4];   // fail flags that a session on each channel must report
+
   // TAP MODEL
   int tap_state = TAP_RESET;
   bit [3:0] tap_ir = IR_IDCODE;
@@ -277,6 +285,17 @@ module naranjilla_cor_tb;
 
     static function void note(string text);
       $display("[%0.1f ns] %s", $realtime, text);
+    endfunction
+
+    static function void split_list(string text, output string items[$]);
+      int start;
+      items.delete();
+      start = 0;
+      for (int i = 0; i <= text.len(); i++)
+        if (i == text.len() || text.getc(i) == ",") begin
+          items.push_back(text.substr(start, i - 1));
+          start = i + 1;
+        end
     endfunction
 
     // RANDOM NUMBERS
@@ -1173,6 +1192,56 @@ module naranjilla_cor_tb;
       end
     endfunction
 
+    // TEST START
+    // Sets what the tests change back to its value at time 0 and seeds the random numbers, so a
+    // test that follows another in a run sees the state that it would see alone
+    static function void start_test();
+      test_start_ns = $realtime;
+      watchdog_ns = 5.0e6;
+      prng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 32'h1357_9BDF);
+      if (prng_state == 0)
+        prng_state = 32'h1;
+      noise_state = 32'h0BAD_5EED;
+      tck_shift_ns = 0.0;
+      hop_pos = 0;
+      for (int ch = 0; ch < 4; ch++) begin
+        model[ch] = new(ch);
+        ch_enabled[ch] = 1'b0;
+        ch_any_accept[ch] = 1'b0;
+        ch_last_accept[ch] = 0;
+        ch_shot_count[ch] = 0;
+        ch_drop_count[ch] = 0;
+        ch_accepted_total[ch] = 0;
+        watch_lag[ch] = -1;
+        dropped_records[ch] = 0;
+        dropping_group[ch] = 0;
+        group_generated[ch] = 0;
+        cap_active[ch] = 1'b0;
+        cap_start[ch] = 0;
+        cap_base[ch] = 0;
+        file_records[ch].delete();
+        expected_records[ch].delete();
+        expected_groups[ch].delete();
+        bist_flags[ch] = 4'd0;
+        default_config(ch);
+      end
+      trig_hold_left = 0;
+      ready_mode = READY_HIGH;
+      ready_percent = 50;
+      ready_stretch_left = 0;
+      ready_level = 1'b1;
+      ready_max_stretch = 64;
+      stall_seen = 1'b0;
+      order_capture = 1'b0;
+      return_order.delete();
+      apb_abort_on_reset = 1'b0;
+      apb_timeout = 400;
+      irq_mask[0] = 1'b0;
+      irq_mask[1] = 1'b0;
+      irq_state[0] = 0;
+      irq_state[1] = 0;
+    endfunction
+
     // POWER-ON
     static task power_on();
       rst_smp_n_drive = 1'b0;
@@ -1405,6 +1474,7 @@ module naranjilla_cor_tb;
 
     static function void check_bist_word(bit [31:0] status, int busy, int done, int refused, int from_tap, int ch,
                                             string what);
+      bit [3:0] flags;
       if (status[31:12] != 0 || status[7:6] != 0)
         report_error($sformatf("%s: BIST_STATUS reserved bits set (%h)", what, status));
       if (busy >= 0 && status[0] != busy[0])
@@ -1417,8 +1487,9 @@ module naranjilla_cor_tb;
         report_error($sformatf("%s: BIST_STATUS from-TAP %b, expected %0d (%h)", what, status[3], from_tap, status));
       if (ch >= 0 && status[5:4] != ch[1:0])
         report_error($sformatf("%s: BIST_STATUS channel %0d, expected %0d (%h)", what, status[5:4], ch, status));
-      if (done == 1 && status[11:8] != 0)
-        report_error($sformatf("%s: BIST fail flags %b", what, status[11:8]));
+      flags = ch >= 0 ? bist_flags[ch] : 4'd0;
+      if (done == 1 && status[11:8] != flags)
+        report_error($sformatf("%s: BIST fail flags %b, expected %b", what, status[11:8], flags));
     endfunction
 
     static task read_bist_status(output bit [31:0] status);
@@ -1486,6 +1557,8 @@ module naranjilla_cor_tb;
       if (err)
         report_error($sformatf("BIST start on idle channel %0d refused", ch));
       start_edge = smp_edge;
+      if (ch == 1)
+        bist_seen_start_ns = $realtime - PCLK_PERIOD / 2.0;
       irq_event_possible(0);
       read_bist_status(status);
       check_bist_word(status, 1, -1, 0, 0, ch, "APB BIST start");
@@ -1528,8 +1601,10 @@ module naranjilla_cor_tb;
       end
 
       wait_bist_end(start_edge, 1'b0, status);
-      if (ch == 1)
+      if (ch == 1) begin
         bist_peak_end_ns = $realtime;
+        bist_seen_end_ns = irq_rise_ns;
+      end
       check_bist_word(status, 0, 1, refused, 0, ch, "APB BIST end");
       wait_pclk(8);
       irq_event_done(0);
@@ -1682,10 +1757,158 @@ module naranjilla_cor_tb;
       disable_channel(0);
 
       // the plain session on channel 1 is the window of the BIST load
+      check_element_windows();
       if (error_count == 0) begin
         $display("FIGURE bist_peak_start_ns %0.1f", bist_peak_start_ns);
         $display("FIGURE bist_peak_end_ns %0.1f", bist_peak_end_ns);
+        for (int k = 0; k < 12; k++) begin
+          $display("FIGURE bist_e%0d_start_ns %0.1f", k + 1, element_start_ns(k));
+          $display("FIGURE bist_e%0d_end_ns %0.1f", k + 1, element_start_ns(k + 1));
+        end
       end
+    endtask
+
+    // MARCH ELEMENT WINDOWS
+    // Element k of the twelve (six per background) starts after the words of the elements before
+    // it, one operation a cycle: 512 for w0 and the final r0, 1,024 for the four read-write ones.
+    static function real element_start_ns(int k);
+      int cycles;
+      cycles = 0;
+      for (int e = 0; e < k; e++)
+        cycles += (e % 6 == 0 || e % 6 == 5) ? 512 : 1024;
+      return bist_seen_start_ns + cycles * smp_period;
+    endfunction
+
+    // The start is taken at the pclk edge that completes its APB write, and the end at the rise
+    // of apb_irq. Each trails the session by a crossing into pclk, and the end also by the
+    // controller's flush, so the last window must end before apb_irq rises, by at most
+    // BIST_WINDOW_SLACK cycles.
+    static function void check_element_windows();
+      real late;
+      late = (bist_seen_end_ns - element_start_ns(12)) / smp_period;
+      note($sformatf("BIST windows: start seen at %0.1f ns, apb_irq rose at %0.1f ns, %0.1f cycles after the last window",
+                     bist_seen_start_ns, bist_seen_end_ns, late));
+      if (bist_seen_end_ns <= bist_seen_start_ns)
+        report_error("BIST windows: no rise of apb_irq seen at the end of the session on channel 1");
+      else if (late < 0.0 || late > BIST_WINDOW_SLACK)
+        report_error($sformatf("BIST windows: apb_irq rose %0.1f cycles after the last window, expected 0 to %0d", late,
+                               BIST_WINDOW_SLACK));
+    endfunction
+
+    // FAULTY SRAMS
+    // The rule of the SRAM models: a pattern names a macro when it ends where an element of the
+    // macro's path ends, so u_ch1.u_win0 names one macro and u_win0 one in each channel.
+    static function bit names_sram(string path, string pattern);
+      string outer;
+      string inner;
+      outer = {path, "."};
+      inner = {pattern, "."};
+      for (int i = 0; i + inner.len() <= outer.len(); i++)
+        if (outer.substr(i, i + inner.len() - 1) == inner)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Sets the fail flags that each channel's session must report from the faults that the SRAM
+    // models take from +sram_fault (INSTANCE:PIN=VALUE, comma separated)
+    static function void expect_faults();
+      string list;
+      string entries[$];
+      string paths[4];
+      paths = '{"u_win0.u_mem", "u_win1.u_mem", "u_coef.u_ram.u_mem", "u_bg.u_ram.u_mem"};
+      for (int ch = 0; ch < 4; ch++)
+        bist_flags[ch] = 4'd0;
+      if (!$value$plusargs("sram_fault=%s", list))
+        return;
+      split_list(list, entries);
+      foreach (entries[i]) begin
+        int colon;
+        bit named;
+        colon = -1;
+        for (int c = 0; c < entries[i].len() && colon < 0; c++)
+          if (entries[i].getc(c) == ":")
+            colon = c;
+        if (colon < 1) begin
+          report_error($sformatf("bench: cannot read the SRAM fault '%s'", entries[i]));
+          continue;
+        end
+        named = 1'b0;
+        for (int ch = 0; ch < 4; ch++)
+          for (int m = 0; m < 4; m++)
+            if (names_sram($sformatf("dut.u_ch%0d.%s", ch, paths[m]), entries[i].substr(0, colon - 1))) begin
+              bist_flags[ch][m] = 1'b1;
+              named = 1'b1;
+            end
+        if (!named)
+          report_error($sformatf("bench: the SRAM fault '%s' names no SRAM", entries[i]));
+      end
+    endfunction
+
+    // One session from APB or the TAP, read from both sides at its end
+    static task fault_session(int ch, bit use_tap);
+      bit [31:0] status;
+      bit [11:0] tap_status;
+      bit [31:0] rdata;
+      bit err;
+      int waits;
+      longint start_edge;
+      string side;
+      side = use_tap ? "TAP" : "APB";
+      if (use_tap) begin
+        tap_start(ch);
+      end else begin
+        apb_access(1'b1, ADDR_BIST_CTRL, 32'h100 | ch, 4'hF, rdata, err, waits);
+        if (err)
+          report_error($sformatf("BIST start on idle channel %0d refused", ch));
+      end
+      start_edge = smp_edge;
+      irq_event_possible(0);
+      if (use_tap)
+        wait_smp(100);
+      read_bist_status(status);
+      check_bist_word(status, 1, 0, 0, use_tap, ch, $sformatf("%s start on channel %0d (APB)", side, ch));
+      tap_read_status(tap_status);
+      check_bist_word(tap_status, 1, 0, 0, use_tap, ch, $sformatf("%s start on channel %0d (TAP)", side, ch));
+      check_owner_bist(ch, $sformatf("%s session", side));
+
+      wait_bist_end(start_edge, use_tap, status);
+      check_bist_word(status, 0, 1, 0, use_tap, ch, $sformatf("%s session on channel %0d, end (%s)", side, ch, side));
+      if (use_tap) begin
+        read_bist_status(status);
+        check_bist_word(status, 0, 1, 0, 1, ch, $sformatf("TAP session on channel %0d, end (APB)", ch));
+      end else begin
+        tap_read_status(tap_status);
+        check_bist_word(tap_status, 0, 1, 0, 0, ch, $sformatf("APB session on channel %0d, end (TAP)", ch));
+      end
+      note($sformatf("%s session on channel %0d: fail flags %b, expected %b", side, ch, status[11:8], bist_flags[ch]));
+      wait_pclk(8);
+      irq_event_done(0);
+      irq_check_status($sformatf("%s session on channel %0d, end", side, ch));
+      irq_clear(1);
+      check_ch_state($sformatf("after the %s session on channel %0d", side, ch));
+      check_front(ch, OWNER_OFF, $sformatf("after the %s session", side));
+    endtask
+
+    // Sessions on every channel from each side, with the faults of the run's +sram_fault
+    static task test_bist_faults();
+      int clean;
+      watchdog_ns = 1.5e6;
+      expect_faults();
+      clean = 0;
+      for (int ch = 0; ch < 4; ch++)
+        if (bist_flags[ch] == 0)
+          clean++;
+      if (clean == 4)
+        report_error("bench: no SRAM fault given (+sram_fault)");
+      if (clean == 0)
+        report_error("bench: every channel has a faulty SRAM, and one must pass");
+
+      apb_check(ADDR_BIST_STATUS, 32'd0, 32'hFFFF_FFFF, "BIST_STATUS after reset");
+      apb_write(ADDR_IRQ_MASK, 32'h3);
+      for (int ch = 0; ch < 4; ch++)
+        fault_session(ch, 1'b0);
+      for (int ch = 3; ch >= 0; ch--)
+        fault_session(ch, 1'b1);
     endtask
 
     // TAP
@@ -2826,7 +3049,7 @@ module naranjilla_cor_tb;
   initial begin
     forever begin
       #(10000.0);
-      if ($realtime > watchdog_ns) begin
+      if ($realtime - test_start_ns > watchdog_ns) begin
         bench::report_error($sformatf("watchdog: test '%s' still running at %0.0f ns", test_name, $realtime));
         bench::finish_run();
       end
@@ -2836,6 +3059,10 @@ module naranjilla_cor_tb;
       end
     end
   end
+
+  // INTERRUPT EDGE
+  always @(posedge apb_irq)
+    irq_rise_ns = $realtime;
 
   // CLOCKS
   initial begin
@@ -3056,52 +3283,43 @@ module naranjilla_cor_tb;
   end
 
   // MAIN
+  // +test and +seed take comma-separated lists. The tests of a run follow one another, each from
+  // a full reset with its own seed, the last seed standing for any test beyond the list.
   initial begin
-    test_name = "workload";
-    seed = 1;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
+    string test_list;
+    string seed_list;
+    string tests[$];
+    string seeds[$];
+    test_list = "workload";
+    seed_list = "1";
+    void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("seed=%s", seed_list));
     void'($value$plusargs("period_ns=%f", smp_period));
     verbose = $test$plusargs("verbose");
-    prng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 32'h1357_9BDF);
-    if (prng_state == 0)
-      prng_state = 32'h1;
-    for (int ch = 0; ch < 4; ch++) begin
-      model[ch] = new(ch);
-      ch_enabled[ch] = 1'b0;
-      ch_any_accept[ch] = 1'b0;
-      ch_last_accept[ch] = 0;
-      ch_shot_count[ch] = 0;
-      ch_drop_count[ch] = 0;
-      ch_accepted_total[ch] = 0;
-      watch_lag[ch] = -1;
-      dropped_records[ch] = 0;
-      dropping_group[ch] = 0;
-      cap_active[ch] = 1'b0;
-      cap_start[ch] = 0;
-      cap_base[ch] = 0;
-      bench::default_config(ch);
+    bench::split_list(test_list, tests);
+    bench::split_list(seed_list, seeds);
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      seed = seeds[i < seeds.size() ? i : seeds.size() - 1].atoi();
+      bench::start_test();
+      bench::note($sformatf("test %s, seed %0d, clk_smp period %0.2f ns", test_name, seed, smp_period));
+      bench::power_on();
+      case (test_name)
+        "workload": bench::test_workload();
+        "steady": bench::test_steady();
+        "idle": bench::test_idle();
+        "bist": bench::test_bist();
+        "bist_faults": bench::test_bist_faults();
+        "tap": bench::test_tap();
+        "apb": bench::test_apb();
+        "resets": bench::test_resets();
+        "backpressure": bench::test_backpressure();
+        "period": bench::test_period();
+        "detect": bench::test_detect();
+        default: bench::report_error($sformatf("unknown test '%s'", test_name));
+      endcase
+      bench::final_checks();
     end
-    irq_mask[0] = 1'b0;
-    irq_mask[1] = 1'b0;
-    irq_state[0] = 0;
-    irq_state[1] = 0;
-    bench::note($sformatf("test %s, seed %0d, clk_smp period %0.2f ns", test_name, seed, smp_period));
-    bench::power_on();
-    case (test_name)
-      "workload": bench::test_workload();
-      "steady": bench::test_steady();
-      "idle": bench::test_idle();
-      "bist": bench::test_bist();
-      "tap": bench::test_tap();
-      "apb": bench::test_apb();
-      "resets": bench::test_resets();
-      "backpressure": bench::test_backpressure();
-      "period": bench::test_period();
-      "detect": bench::test_detect();
-      default: bench::report_error($sformatf("unknown test '%s'", test_name));
-    endcase
-    bench::final_checks();
     bench::finish_run();
   end
 endmodule
