@@ -64,10 +64,8 @@ KIT_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
     sg13g2_stdcell/verilog/sg13g2_udp.v \
     sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-    sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-    sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-    sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v)
+    sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+    $(sort $(wildcard tb/models/*.sv))
 GATE_BENCHES = tb/scan_shift_tb.sv tb/reset_xcheck_tb.sv
 BENCH_FILES ?= $(sort $(wildcard tb/*_pkg.sv)) $(filter-out %_pkg.sv $(GATE_BENCHES),$(sort $(wildcard tb/*.sv)))
 BENCH_TOP ?= $(TOP)_tb
