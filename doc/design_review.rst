@@ -8,6 +8,17 @@ plan added cases C1 to C6, and the first routed layouts added L1 and L2. Each fa
 specification, and each names the bench run (``+test=NAME``) or the flow run
 that shows it.
 
+The gating of the result FIFO came up a second time, after R1, when its
+storage (an even and an odd bank of four 62-bit entries) and the record
+register ``rec_data_q`` were put behind clock gates of their own. The aim is
+idle power, which ``route-6`` put only 0.05 points below the 15% limit. The
+bank gates are enabled by the bank's write, and the record register's gate by
+``gate_en`` one cycle late. We worked the cases of R1, reset, scan and timing
+through the change and added G1 to G8. No functional fault was found. A row
+that holds gives the reason in its fix column. Where no bench run reaches a
+case, the row names the run that would. G7 and G8 stay open until the next
+layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 30 16
@@ -198,3 +209,118 @@ that shows it.
      - The request and the answer are registered, so the verdict comes two
        cycles later, and a start that arrives meanwhile is refused.
      - ``bist`` (APB and TAP starts at the same time and a few cycles apart)
+   * - G1
+     - A storage or record-register gate whose enable passed through logic
+       behind a gate would repeat R1, since a closed gate could then never
+       open again.
+     - none
+     - None needed. The bank enables are made from ``rec_valid_q``, the
+       write pointer, the count and the merger's registered pop, and the
+       record register's enable is ``rec_gate_en``, which is loaded from
+       ``gate_en`` and ``scan_mode``. All of them are ``clk_smp`` registers
+       or a port, and none reads a storage entry or a core register.
+     - ``workload``, ``backpressure``
+   * - G2
+     - A record arrives while its bank's gate is closed, or finds eight
+       records held and is dropped.
+     - none
+     - None needed. The enable of a bank is the write itself (``push`` and
+       not full, split by bit 0 of the write pointer), so the gate passes
+       the edge that ends the writing cycle and no other. A dropped record
+       leaves both enables low, so no entry is clocked, and ``OVF_COUNT``
+       counts it as before.
+     - ``backpressure`` (records dropped with ``ret_ready`` low, the kept
+       records and ``OVF_COUNT`` checked). No run writes a FIFO of eight in
+       the cycle after its head left, when the record goes into the freed
+       entry. ``backpressure`` with ``ret_ready`` raised while a channel's
+       detections still arrive would.
+   * - G3
+     - ``ret_ready`` is held low across the end of a shot, the channel's gate
+       closes, and the FIFO must keep its records and drain them later.
+     - none
+     - None needed. The head is read from the storage without a clock, and
+       a pop moves only the read pointer and the count, which stay on
+       ``clk_smp``. The storage needs no edge to drain.
+     - ``backpressure`` (``ret_ready`` low over three shots, and one
+       channel at a time held over its shot and then drained)
+   * - G4
+     - ``rec_data_q`` misses a change of the core's record outputs, so a
+       record leaves with the data of an earlier one.
+     - none
+     - None needed. ``rec_data`` is a multiplexer of peak picker registers,
+       so it changes only at a core clock edge, and such an edge follows a
+       cycle with ``gate_en`` or ``scan_mode`` high. ``rec_gate_en`` is that
+       condition one cycle later, so ``rec_data_q`` equals ``rec_data`` one
+       cycle late at all times, as it did ungated. Reset sets both
+       ``gate_en`` and ``rec_gate_en``, and the first shot after an enable
+       follows the same rule. When ``scan_mode`` rises it opens the gate at
+       once. When it falls, ``rec_gate_en`` stays high one more cycle, which
+       takes the last forced edge. Nothing checks that the record outputs
+       stay free of logic from ``clk_smp``, so a later change to the peak
+       picker must keep them register-only.
+     - ``workload``, ``detect``, ``steady``, and ``resets`` (records after
+       ``rst_smp_n`` in mid-traffic). No run covers ``scan_mode`` rising or
+       falling, since the bench holds it low. A ``resets`` case that raises
+       ``scan_mode`` for a few cycles at idle and during a shot, then checks
+       the next records, would.
+   * - G5
+     - Shift or capture leaves a flop behind the new gates unclocked, or a
+       chain breaks where it passes between them and the ungated flops.
+     - none
+     - None needed in the RTL. All three gates take ``scan_mode`` on their
+       test enable, so every storage flop and ``rec_data_q`` is clocked in
+       shift and capture, and the storage keeps its write condition for
+       capture. The stitching treats each gate as a clock root of its own,
+       so twelve roots are added and the chains through the channel bands
+       gain lockup latches, beyond the 13 counted in the specification.
+       Chain lengths are balanced by flop count and do not change. Note
+       that the test enable hides the enables at the gates in capture. The
+       bank enables are still observed through the write condition, but
+       ``rec_gate_en`` is not.
+     - No bench run (the bench holds ``scan_mode`` low). The gate-level
+       scan shift check and the CI chain check on the next layout.
+   * - G6
+     - The storage has no reset, so an output or register could read an
+       entry that was never written.
+     - none
+     - None needed, as before the change. ``head_valid`` and the level come
+       from the count, ``OVF_COUNT`` has a reset, and the merger loads
+       ``ret_data`` only from a FIFO that shows a valid head. The gating
+       latches hold a known enable from the first reset edge on, because
+       ``rec_gate_en`` is set and ``rec_valid_q`` and the count clear.
+     - ``resets``, ``apb`` (``STATUS`` and ``OVF_COUNT`` after reset), and
+       the gate-level reset check (``ret_data`` known whenever
+       ``ret_valid`` is high)
+   * - G7
+     - The bank enable reaches its gating cell too late, or glitches into
+       the gated clock.
+     - low
+     - Measure on the next layout. The latest term is the merger's
+       registered pop, which crosses from the east band into the front end
+       and passes the full and write terms to ``u_even_cg`` and
+       ``u_odd_cg``. The cell
+       samples it at its own clock pin, above the bank's subtree, so the
+       path loses that subtree's insertion against a flop-to-flop path.
+       With a few gates in 8 ns we expect a wide margin. The latch is closed
+       while the clock is high, so changes after the launching edge cannot
+       glitch the gated clock once setup is met.
+     - ``func`` setup on the gating cells' enable pins (clock gating checks
+       are part of the flow's slack) in sign-off timing of the next layout.
+       No bench run, since the bench has zero delay.
+   * - G8
+     - The documents and layout checks still describe four gates. The
+       specification puts the whole result FIFO on the ungated branch
+       (Clock gating, and the fix of R1), balances the tree through four
+       root gates (Clocking) and proposes this change in Idle power, and
+       the interface gives ``scan_mode`` as opening the channel gates only.
+       The final layout checks judge insertion for the channel gates and
+       ``clk_smp`` alone, so the flops behind the new gates are only listed.
+       The FIFO head path into the merger, which missed from the read
+       pointer before the ECO of ``route-4``, now also launches from them.
+     - low
+     - Update Clock gating, Clocking (sixteen gates, of which only the four
+       channel gates are placed at their sinks and reached by the trunk),
+       the lockup count in Sizes and Idle power. Add the result FIFO group,
+       which the flow's insertion table already has, to the groups that the
+       layout checks judge.
+     - final layout checks and sign-off clock checks of the next layout

@@ -200,6 +200,8 @@ proc insertion_table {} {
             set clock clk_smp
             if {[regexp {^u_front([0-3])[./]u_cg[./]} $source -> channel]} {
                 set branch channel$channel
+            } elseif {[regexp {^u_front[0-3][./](u_fifo[./]u_(even|odd)_cg|u_rec_cg)[./]} $source]} {
+                set branch result_fifos
             } elseif {$source eq "clk_smp"} {
                 set branch ungated
             } elseif {$source in {pclk tck}} {

@@ -86,6 +86,8 @@ module ch_front #(
   reg  [10:0] acc_word;
   reg         acc_wait;
   reg         gate_en;
+  reg         rec_gate_en;
+  wire        rec_clk;
 
   // REQUEST TARGET
   req_target u_req (
@@ -248,7 +250,7 @@ module ch_front #(
   );
 
   // RESULT FIFO
-  // Records are registered on the ungated clock before the FIFO, so that the core's outputs
+  // Records are registered in the front end before the FIFO, so that the core's outputs
   // drive one flop each across the gate and the FIFO's write fanout starts at a register.
   always @(posedge clk) begin
     if (rst)
@@ -257,13 +259,31 @@ module ch_front #(
       rec_valid_q <= rec_valid;
   end
 
+  // The core's record outputs come from its own registers, so they change only on a gclk edge,
+  // which follows a cycle with gate_en or scan_mode high. rec_gate_en is that condition one cycle
+  // later, so rec_data_q is clocked after every core edge and misses no change.
   always @(posedge clk) begin
+    if (rst)
+      rec_gate_en <= 1'b1;
+    else
+      rec_gate_en <= gate_en | scan_mode;
+  end
+
+  clk_gate u_rec_cg (
+    .clk         (clk),
+    .enable      (rec_gate_en),
+    .test_enable (scan_mode),
+    .gclk        (rec_clk)
+  );
+
+  always @(posedge rec_clk) begin
     rec_data_q <= rec_data;
   end
 
   result_fifo u_fifo (
     .clk        (clk),
     .rst        (rst),
+    .scan_mode  (scan_mode),
     .push       (rec_valid_q),
     .push_data  (rec_data_q),
     .pop        (fifo_pop),

@@ -2,6 +2,7 @@
 module result_fifo (
   input             clk,
   input             rst,
+  input             scan_mode,
   input             push,
   input      [61:0] push_data,
   input             pop,            // registered in the merger: the head left in the last cycle
@@ -18,6 +19,10 @@ module result_fifo (
   reg  [3:0]  count;                // entries held, the one that left in the last cycle included
   wire        full;
   wire        write;
+  wire        even_write;
+  wire        odd_write;
+  wire        even_clk;
+  wire        odd_clk;
   wire [1:0]  even_index;
   wire [61:0] even_head;
   wire [61:0] odd_head;
@@ -35,13 +40,32 @@ module result_fifo (
   // STORAGE
   // Even and odd entries sit in two banks, so the oldest two entries come from one read port
   // each.
-  always @(posedge clk) begin
-    if (write && !write_ptr[0])
+  assign even_write = write & ~write_ptr[0];
+  assign odd_write = write & write_ptr[0];
+
+  // A bank is clocked only in the cycles that write it, and its enable comes from ungated
+  // registers alone. The entries keep their write condition, because scan_mode opens the gates.
+  clk_gate u_even_cg (
+    .clk         (clk),
+    .enable      (even_write),
+    .test_enable (scan_mode),
+    .gclk        (even_clk)
+  );
+
+  clk_gate u_odd_cg (
+    .clk         (clk),
+    .enable      (odd_write),
+    .test_enable (scan_mode),
+    .gclk        (odd_clk)
+  );
+
+  always @(posedge even_clk) begin
+    if (even_write)
       even_entry[write_ptr[2:1]] <= push_data;
   end
 
-  always @(posedge clk) begin
-    if (write && write_ptr[0])
+  always @(posedge odd_clk) begin
+    if (odd_write)
       odd_entry[write_ptr[2:1]] <= push_data;
   end
 

@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+# Usage: power_by_unit.py POWER_RUN_DIR [POWER_RUN_DIR ...]
+# Sums sign-off's power/instances.tsv by unit and by clock branch.
+import csv
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+# Clock tree buffers carry the name of the net at their root: clk_smp, pclk, tck, or a gated
+# branch behind a clock gate.
+TREE = re.compile(r"^clk(?:buf|load)_(?:leaf_)?[0-9_]*?(?:_f)?_(clk_smp|pclk|tck|_[0-9]+_)$")
+UNITS = [
+    (r"^u_front\d[./]u_fifo[./](even|odd)_entry", "result FIFO storage"),
+    (r"^u_front\d[./]u_fifo[./]", "result FIFO pointers and counters"),
+    (r"^u_front\d[./]rec_data_q", "record input register"),
+    (r"^u_front\d[./]u_shot[./]", "trigger acceptance"),
+    (r"^u_front\d[./]u_req[./]", "request crossing"),
+    (r"^u_front\d[./]", "front end, other"),
+    (r"^u_ch\d[./]u_capture[./]", "capture"),
+    (r"^u_ch\d[./]u_win[01][./]", "window reads"),
+    (r"^u_ch\d[./]u_corr[./]", "correlator"),
+    (r"^u_ch\d[./](u_bg|u_thr)[./]", "background and threshold"),
+    (r"^u_ch\d[./]", "channel core, other"),
+    (r"^u_mbist[./]", "memory BIST"),
+    (r"^u_merge[./]", "return merger"),
+    (r"^u_apb[./]", "APB"),
+    (r"^u_tap[./]", "TAP"),
+    (r"^u_smp_regs[./]", "configuration registers"),
+    (r"^(input|output)\d+$", "port buffers"),
+    (r"", "top, other"),
+]
+
+
+def unit_of(name, cell):
+    match = TREE.match(name)
+    if match:
+        root = match.group(1)
+        return f"clock tree: {'gated branches' if root.startswith('_') else root}"
+    if cell.startswith("sg13g2_slgcp"):
+        return "clock gates"
+    for pattern, unit in UNITS:
+        if re.match(pattern, name):
+            return unit
+    raise ValueError(name)
+
+
+def summary(run):
+    path = Path(run) / "power" / "instances.tsv"
+    with open(path) as stream:
+        rows = list(csv.DictReader(stream, delimiter="\t"))
+    if not rows or "total_w" not in rows[0]:
+        sys.exit(f"{path}: no instances with a total_w column")
+    units = defaultdict(lambda: [0.0, 0])
+    for row in rows:
+        unit = unit_of(row["instance"], row["cell"])
+        units[unit][0] += float(row["total_w"]) * 1e3
+        units[unit][1] += 1
+    return units
+
+
+def main():
+    runs = sys.argv[1:]
+    if not runs:
+        sys.exit("usage: power_by_unit.py POWER_RUN_DIR ...")
+    tables = [summary(run) for run in runs]
+    names = sorted({unit for table in tables for unit in table}, key=lambda unit: -tables[0].get(unit, [0.0])[0])
+    print("unit" + "".join(f"\t{Path(run).name} mW\tcells" for run in runs))
+    for unit in names:
+        print(unit + "".join(f"\t{table.get(unit, [0.0, 0])[0]:.3f}\t{table.get(unit, [0.0, 0])[1]}" for table in tables))
+    print("total" + "".join(f"\t{sum(v[0] for v in table.values()):.3f}\t{sum(v[1] for v in table.values())}" for table in tables))
+
+
+main()
