@@ -16,7 +16,10 @@ FORCE:
 # optional command (a tool's version). The stamp is rewritten only when that list changes, so a
 # stage is redone on a change of content and never on a date alone.
 # $(eval $(call content_stamp,NAME,FILES,COMMAND)); the stage then depends on $(call stamp,NAME).
-stamp = build/stamps/$(1).sha
+# A trial build beside the main one sets FLOW_DIR and a STAMP_DIR of its own, and starts from
+# copies of the main stamps (cp -p) for the stages that it shares, so that they are not redone.
+STAMP_DIR ?= build/stamps
+stamp = $(STAMP_DIR)/$(1).sha
 
 define content_stamp
 $(call stamp,$(1)): $(2) FORCE

@@ -79,8 +79,8 @@ def read_tech_lef(path):
     return layers, {name: lef_via(name, body, layers) for name, body in bodies.items()}
 
 
-def lef_via(name, body, layers):
-    metals, cut, cuts, current = [], None, 0, None
+def lef_via(name, body, layers, units=1000):
+    metals, cut, cuts, current, one_cut = [], None, 0, None, None
     for index, word in enumerate(body):
         if word == "LAYER":
             current = body[index + 1].rstrip(";")
@@ -91,9 +91,11 @@ def lef_via(name, body, layers):
                 metals.append(current)
         elif word == "RECT" and current == cut:
             cuts += 1
+            x0, y0, x1, y1 = (float(value.rstrip(";")) for value in body[index + 1:index + 5])
+            one_cut = (round(abs(x1 - x0) * units), round(abs(y1 - y0) * units))
     if not cuts or len(metals) != 2:
         raise Unreadable(f"LEF via {name}")
-    return Via(metals[0], cut, metals[1], cuts, None, [])
+    return Via(metals[0], cut, metals[1], cuts, None, [], one_cut)
 
 
 def read_cell_sizes(paths, units):
@@ -119,15 +121,21 @@ def limit_of(rule, key):
 
 # DEF
 class Via:
-    def __init__(self, bottom, cut, top, cuts, cut_box, enclosures):
+    def __init__(self, bottom, cut, top, cuts, cut_box, enclosures, one_cut=None):
         self.bottom, self.cut, self.top, self.cuts = bottom, cut, top, cuts
         self.cut_box = cut_box          # around the origin, database units
         self.enclosures = enclosures    # (layer, box) around the origin
+        self.one_cut = one_cut          # width and height of one cut, database units
 
     def cut_area(self, units):
         if not self.cut_box:
             return 0.0
         return (self.cut_box[2] - self.cut_box[0]) * (self.cut_box[3] - self.cut_box[1]) / units ** 2
+
+    def one_cut_area(self, units):
+        if not self.one_cut:
+            raise Unreadable(f"a via on {self.cut} has no cut size")
+        return self.one_cut[0] * self.one_cut[1] / units ** 2
 
 
 def read_def(path):
@@ -196,15 +204,17 @@ def read_def_vias(lines, vias, layers):
             bottom_x, bottom_y, top_x, top_y = (int(value) for value in fields["ENCLOSURE"][0])
             enclosures = [(bottom, (box[0] - bottom_x, box[1] - bottom_y, box[2] + bottom_x, box[3] + bottom_y)),
                           (top, (box[0] - top_x, box[1] - top_y, box[2] + top_x, box[3] + top_y))]
-            vias[name] = Via(bottom, cut, top, rows * columns, box, enclosures)
+            vias[name] = Via(bottom, cut, top, rows * columns, box, enclosures, (width, height))
         elif "RECT" in fields:
             rects = [(values[0], tuple(int(value) for value in values[1:] if value not in "()")) for values in fields["RECT"]]
             cuts = [rect for rect in rects if layers.get(rect[0], (None,))[0] == "CUT"]
             metals = sorted({rect[0] for rect in rects} - {rect[0] for rect in cuts}, key=list(layers).index)
             if not cuts or len(metals) != 2 or len({rect[0] for rect in cuts}) != 1:
                 raise Unreadable(f"DEF via {name}")
+            first = cuts[0][1]
             vias[name] = Via(metals[0], cuts[0][0], metals[1], len(cuts), None,
-                             [rect for rect in rects if rect[0] in metals])
+                             [rect for rect in rects if rect[0] in metals],
+                             (abs(first[2] - first[0]), abs(first[3] - first[1])))
         else:
             raise Unreadable(f"DEF via {name}: {' '.join(words)}")
     return vias
@@ -340,6 +350,10 @@ class Grid:
         self.layers, lef_vias = read_tech_lef(args.lef)
         self.order = [name for name, (kind, _) in self.layers.items() if kind in ("ROUTING", "CUT")]
         self.units, sections = read_def(args.def_file)
+        # The LEF's vias were sized at 1,000 units a micron.
+        for via in lef_vias.values():
+            if via.one_cut:
+                via.one_cut = tuple(round(size * self.units / 1000) for size in via.one_cut)
         vias = read_def_vias(sections["VIAS"], lef_vias, self.layers)
         wires, placed = read_special_nets(sections["SPECIALNETS"], NETS, vias)
         wires += read_supply_pins(sections["PINS"], NETS)
@@ -406,6 +420,7 @@ def read_currents(path):
 def judge_load(load, run, grid, args, failures):
     """The worst (ratio, text) of each layer, and a note of what was left out."""
     worst, left_out = {}, Counter()
+    cuts_seen, spread = defaultdict(list), {}
     units = grid.units
 
     def keep(layer, ratio, text):
@@ -450,16 +465,34 @@ def judge_load(load, run, grid, args, failures):
         if unmatched:
             failures.append(f"em/{load}/{net} {len(unmatched)} of {len(rows)} segments lie on no supply wire, via or cell "
                             f"of the DEF, such as {'; '.join(unmatched[:3])}")
+        # A cut layer's DCCURRENTDENSITY is read both as mA a cut and as mA per square micron of
+        # one cut, and the stricter reading judges.
         for (via, x, y), amperes in through.items():
             rule = grid.layers.get(via.cut, (None, None))[1]
             if rule is None:
                 failures.append(f"em/{load}/{via.cut} the technology LEF gives no DCCURRENTDENSITY")
                 continue
-            limit = args.share * limit_of(rule, via.cut_area(units))
+            value = limit_of(rule, via.cut_area(units))
+            try:
+                area = via.one_cut_area(units)
+            except Unreadable as error:
+                failures.append(f"em/{load}/{via.cut} {error}")
+                continue
             per_cut = amperes * 1e3 * args.scale / via.cuts
-            keep(via.cut, per_cut / limit, f"{per_cut:.3g} mA a cut in {via.cuts} cuts of {net} at "
-                                           f"({x / units:g}, {y / units:g}), limit {limit:g} mA")
-    return worst, left_out
+            cut_limit, area_limit = args.share * value, args.share * value * area
+            ratios = (per_cut / cut_limit, per_cut / area_limit)
+            cuts_seen[via.cut].append(per_cut)
+            if args.via_table:
+                args.via_table.write(f"{load}\t{net}\t{via.cut}\t{x / units:g}\t{y / units:g}\t{via.cuts}\t{per_cut:.5g}\t"
+                                     f"{ratios[0]:.4f}\t{ratios[1]:.4f}\n")
+            keep(via.cut, max(ratios), f"{per_cut:.3g} mA a cut in {via.cuts} cuts of {net} at "
+                                       f"({x / units:g}, {y / units:g}); per cut {ratios[0]:.3f} of {cut_limit:g} mA, "
+                                       f"per area {ratios[1]:.3f} of {area_limit:.3g} mA ({value:g} mA/um2 x {area:.4g} um2)")
+    for cut, currents in cuts_seen.items():
+        currents.sort()
+        mean = sum(currents) / len(currents)
+        spread[cut] = (len(currents), mean, currents[int(0.99 * (len(currents) - 1))], currents[-1])
+    return worst, left_out, spread
 
 
 def main():
@@ -469,8 +502,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--scale", type=float, default=1.25, help="current against the run's")
     parser.add_argument("--share", type=float, default=0.5, help="share of DCCURRENTDENSITY allowed")
+    parser.add_argument("--via-table", type=argparse.FileType("w"), help="writes every via array's current")
     parser.add_argument("runs", nargs="+", metavar="LOAD=RUN_DIR")
     args = parser.parse_args()
+    if args.via_table:
+        args.via_table.write("load\tnet\tcut\tx_um\ty_um\tcuts\tma_per_cut\tper_cut_share\tper_area_share\n")
     failures = []
 
     try:
@@ -484,7 +520,7 @@ def main():
         load, _, run = spec.partition("=")
         if not run:
             parser.error(f"{spec} is not LOAD=RUN_DIR")
-        worst, left_out = judge_load(load, run, grid, args, failures)
+        worst, left_out, spread = judge_load(load, run, grid, args, failures)
         if not worst:
             failures.append(f"em/{load} no wire or via was judged")
         for layer in sorted(worst, key=grid.order.index):
@@ -494,6 +530,10 @@ def main():
                 print("PASS " + line)
             else:
                 failures.append(line)
+        for cut in sorted(spread, key=grid.order.index):
+            count, mean, high, top = spread[cut]
+            print(f"note: em/{load}/{cut} {count} via arrays, mA a cut at {args.scale:g} times the load: mean {mean:.3g}, "
+                  f"99th percentile {high:.3g}, worst {top:.3g} ({top / mean:.1f} times the mean)")
         if left_out:
             print(f"note: em/{load} not judged, as pin metal inside cells: "
                   + ", ".join(f"{count} segments on {layer}" for layer, count in sorted(left_out.items())))

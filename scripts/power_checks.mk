@@ -75,7 +75,8 @@ load-check-fails: $(POWER_DIR)/workload.done $(POWER_DIR)/bist.done scripts/load
 em-check: $(POWER_DIR)/workload.done $(POWER_DIR)/bist.done scripts/em_check.py
 	$(EM_CHECK) workload=$(POWER_DIR)/workload bist=$(POWER_DIR)/bist
 
-# The Metal1 rail segment of the workload's VDD with the most current carries a hundred times as much.
+# The Metal1 rail segment of the workload's VDD with the most current carries a hundred times as
+# much, and the Via1 resistor of VSS with the most current ten times as much.
 em-check-fails: $(POWER_DIR)/workload.done scripts/em_check.py
 	rm -rf $(POWER_DIR)/em_fails
 	mkdir -p $(POWER_DIR)/em_fails/ir
@@ -84,9 +85,14 @@ em-check-fails: $(POWER_DIR)/workload.done scripts/em_check.py
 	    row = max((r for r in rows[1:] if r[0] == r[3] == "Metal1" and r[2] == r[5]), key=lambda r: abs(float(r[6]))); \
 	    row[6] = str(100 * float(row[6])); csv.writer(open(sys.argv[1], "w")).writerows(rows)' \
 	    $(POWER_DIR)/em_fails/ir/VDD.current.csv
+	python3 -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1]))); \
+	    row = max((r for r in rows[1:] if {r[0], r[3]} == {"Metal1", "Metal2"}), key=lambda r: abs(float(r[6]))); \
+	    row[6] = str(10 * float(row[6])); csv.writer(open(sys.argv[1], "w")).writerows(rows)' \
+	    $(POWER_DIR)/em_fails/ir/VSS.current.csv
 	! $(EM_CHECK) workload=$(POWER_DIR)/em_fails > $(POWER_DIR)/em_fails/out.txt
 	cat $(POWER_DIR)/em_fails/out.txt
 	grep -q '^FAIL em/workload/Metal1 ' $(POWER_DIR)/em_fails/out.txt
+	grep -q '^FAIL em/workload/Via1 .* per area' $(POWER_DIR)/em_fails/out.txt
 
 # IDLE POWER
 idle-power: $(POWER_DIR)/workload.done $(POWER_DIR)/idle.done scripts/power_ratio.py
