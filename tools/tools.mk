@@ -57,8 +57,9 @@ eqcheck: $(EQCHECK_DIR)/pass
 equivalence: eqcheck
 
 # SIMULATION
-# Every run of the bench's list, on the RTL with the kit's models of the SRAMs and the clock
-# gate. Zero-delay simulation trips the SRAM models' timing checks, so specify blocks are off.
+# Every run of the bench's list, on the RTL with the SRAM models of tb/models (the kit's core
+# models with pins that a fault plusarg can hold stuck) and the clock gate. Zero-delay
+# simulation trips the SRAM models' timing checks, so specify blocks are off.
 # make sim RUN='+test=apb' SEED=N runs one set of plusargs with another seed.
 KIT_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
     sg13g2_stdcell/verilog/sg13g2_udp.v \
