@@ -1,0 +1,48 @@
+# VIEWS
+# Pictures of the placement by channel and by unit, the global route's usage by direction, and
+# excerpts of the worst paths. VIEWS_STAGE=place draws the placement from the placed DEF instead.
+VIEWS_DIR ?= build/views
+VIEWS_STAGE ?= final
+VIEWS_FLOW ?= $(or $(FLOW_DIR),build/flow)
+VIEWS_OPENROAD ?= QT_QPA_PLATFORM=offscreen FLOW_BUILD_DIR=$(VIEWS_FLOW) openroad -no_init -threads 4 -exit
+VIEWS_SETTINGS = flow/settings.tcl flow/common.tcl
+# The whole sign-off run's timing reports, or those of a run of the slack check alone.
+VIEWS_SIGNOFF ?= $(patsubst %/timing,%,$(firstword $(wildcard build/signoff/full/timing build/signoff/views_slack/timing)))
+
+views: $(VIEWS_DIR)/placement_$(VIEWS_STAGE).units.png $(VIEWS_DIR)/congestion_route.png $(VIEWS_DIR)/paths.txt
+
+# LAYOUT TABLES
+$(VIEWS_DIR)/%/cells.tsv: $(VIEWS_FLOW)/%/$(TOP).def scripts/views_cells.tcl $(VIEWS_SETTINGS)
+	@mkdir -p $(@D)
+	VIEWS_STAGE=$* VIEWS_OUT=$(@D) $(VIEWS_OPENROAD) scripts/views_cells.tcl > $(@D)/cells.log 2>&1 \
+	    || { tail -20 $(@D)/cells.log; rm -f $@; exit 1; }
+
+# PLACEMENT
+$(VIEWS_DIR)/placement_%.units.png $(VIEWS_DIR)/placement_%.channels.png: $(VIEWS_DIR)/%/cells.tsv \
+    $(VIEWS_FLOW)/floorplan/regions.txt scripts/views_placement.py scripts/views_raster.py
+	python3 scripts/views_placement.py --regions $(VIEWS_FLOW)/floorplan/regions.txt $(VIEWS_DIR)/$* $* \
+	    $(VIEWS_DIR)/placement_$*
+
+# CONGESTION
+# Global route of the route stage's placement, once with a single net for the blocked tracks and
+# once with all nets. It takes about two minutes and 2.6 GB.
+$(VIEWS_DIR)/route/gcells.tsv: $(VIEWS_FLOW)/route/$(TOP).def scripts/views_congestion.tcl $(VIEWS_SETTINGS) $(SDC_FILES)
+	@mkdir -p $(@D)
+	VIEWS_STAGE=route VIEWS_OUT=$(@D) $(VIEWS_OPENROAD) scripts/views_congestion.tcl > $(@D)/congestion.log 2>&1 \
+	    || { tail -20 $(@D)/congestion.log; rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/congestion_route.png: $(VIEWS_DIR)/route/gcells.tsv $(VIEWS_FLOW)/route/congestion.rpt \
+    $(VIEWS_FLOW)/floorplan/regions.txt scripts/views_congestion.py scripts/views_placement.py scripts/views_raster.py
+	python3 scripts/views_congestion.py $(VIEWS_DIR)/route $(VIEWS_FLOW)/route/congestion.rpt \
+	    $(VIEWS_FLOW)/floorplan/regions.txt $(VIEWS_DIR)/congestion_route
+
+# PATHS
+$(VIEWS_DIR)/paths.txt: $(VIEWS_DIR)/final/cells.tsv $(VIEWS_FLOW)/floorplan/regions.txt scripts/views_paths.py \
+    scripts/views_placement.py $(wildcard $(VIEWS_SIGNOFF)/timing/*/*/*.rpt)
+	@test -n "$(VIEWS_SIGNOFF)" || { echo "views: no sign-off timing reports; run" \
+	    "signoff run $(SIGNOFF_CONFIG) --only slack --out build/signoff/views_slack -j 4"; exit 1; }
+	python3 scripts/views_paths.py $(VIEWS_SIGNOFF) $(VIEWS_FLOW)/final/$(TOP).def $(VIEWS_DIR)/final \
+	    $(VIEWS_FLOW)/floorplan/regions.txt $@
+
+.PRECIOUS: $(VIEWS_DIR)/%/cells.tsv
+.PHONY: views
