@@ -156,7 +156,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1
 make_tracks TopMetal2
-set_routing_layers -signal [join $route_layers -]
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
 
 # Band edges from north to south, in die coordinates.
 set y [expr {$margin_y + $core_height}]

@@ -3,7 +3,7 @@ open_stage place
 set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
-set_routing_layers -signal [join $route_layers -]
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

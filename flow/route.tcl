@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
-set_routing_layers -signal [join $route_layers -]
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -55,6 +55,9 @@ set row_order {u_win0 u_win1 u_coef u_bg}
 set row_channels {0 1 2 3}
 set row_orients {MX R0 MX R0}
 set route_layers {Metal2 Metal5}
+# Clock wires are estimated on Metal4 and Metal5 (set_wire_rc), and are routed there too, which
+# keeps them off Metal2 and Metal3 where the SRAM pin edges and the cells' pin access crowd.
+set clock_route_layers {Metal4 Metal5}
 set track_pitch {0.48 0.42}         ;# x and y, on the cells' grid
 
 # Floorplan check

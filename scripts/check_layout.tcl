@@ -88,6 +88,8 @@ if {$session ne "geometry"} {
             set source [clock_source [$iterm getNet]]
             if {[regexp {^u_front([0-3])[./]u_cg[./]u_icg$} $source -> channel]} {
                 set group channel$channel
+            } elseif {[regexp {^u_front[0-3][./](u_fifo[./]u_(even|odd)_cg|u_rec_cg)[./]u_icg$} $source]} {
+                set group result_fifos
             } elseif {$source eq "clk_smp"} {
                 set group ungated
             } elseif {$source in {pclk tck}} {
@@ -187,7 +189,7 @@ if {$session ne "geometry"} {
         set insertion($group) [list [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
         lappend lines [format "  %-5s %-16s %6d %8.3f %8.3f %8.3f" $corner $group {*}$insertion($group)]
     }
-    set flop_groups {channel0 channel1 channel2 channel3 ungated}
+    set flop_groups {channel0 channel1 channel2 channel3 result_fifos ungated}
     set expected [concat $flop_groups {sram_ch0 sram_ch1 sram_ch2 sram_ch3 pclk tck} [lmap group $port_groups {string cat port_ $group}]]
     foreach group $expected {
         if {![info exists insertion($group)]} { lappend missing "no $group" }
