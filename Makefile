@@ -33,6 +33,7 @@ include tools/tools.mk
 include scripts/gate_checks.mk
 include scripts/layout_checks.mk
 include scripts/power_checks.mk
+include scripts/handoff.mk
 include scripts/views.mk
 
 # REFERENCE MODEL
