@@ -78,11 +78,38 @@ proc define_report_scenes {stage} {
         set_mode $mode
         read_sdc $repo_dir/constraints/$mode.sdc
         foreach corner $corner_names {
-            define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+            set parasitics {}
+            if {[info exists ::corner_parasitics($corner)]} { set parasitics [list -spef $::corner_parasitics($corner)] }
+            define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner] {*}$parasitics
         }
         check_setup -verbose > [stage_report $stage check_setup_$mode.rpt]
     }
     set_mode [lindex $report_modes 0]
+}
+
+# EXTRACTED PARASITICS
+# Each corner's copy of a stage's extraction takes that corner's capacitance scale, as sign-off's
+# do. The copies are read for the flow's corners and, by name, for the report scenes.
+proc write_corner_parasitics {stage} {
+    global design capacitance_scale
+    set nominal [stage_report $stage $design.spef]
+    foreach {corner scale} $capacitance_scale {
+        set copy [stage_report $stage $design.$corner.spef]
+        exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $nominal > $copy
+        if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $copy} count] || $count != 1} {
+            error "the capacitance unit of $copy was not set to $scale PF"
+        }
+    }
+}
+
+proc read_corner_parasitics {stage} {
+    global design capacitance_scale
+    foreach {corner scale} $capacitance_scale {
+        set copy [stage_report $stage $design.$corner.spef]
+        read_spef -corner $corner $copy
+        read_spef -name ${stage}_$corner $copy
+        set ::corner_parasitics($corner) ${stage}_$corner
+    }
 }
 
 # Worst slack, total negative slack and failing endpoints of one scene, on the setup side (max)

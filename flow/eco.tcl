@@ -5,9 +5,9 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
 # EXTRACTED TIMING
-# Repair works from the routed design's own extraction. Nets that the repair adds or changes
-# are estimated from their global routes until the next extraction.
-read_spef $build_dir/route/$design.spef
+# Repair works from the routed design's own extraction, at each corner's capacitance. Nets that
+# the repair adds or changes are estimated from their global routes until the next extraction.
+read_corner_parasitics route
 
 # Cells as they stand, to find afterwards what the repair added, resized or moved.
 foreach inst [$block getInsts] {
@@ -15,8 +15,7 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Slew and load limits first, since extraction finds long wires that the estimates missed. The
-# margins stand for sign-off's slow corner, which takes 1.12 times the extracted capacitance.
+# Slew and load limits first, since extraction finds long wires that the estimates missed.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15

@@ -68,10 +68,11 @@ save_stage $stage
 
 # TIMING
 # Extraction drops the router's patches in the database, so it runs after the checkpoint.
-define_report_scenes $stage
 extract_parasitics -ext_model_file $extraction_rules
 write_spef [stage_report $stage $design.spef]
-read_spef [stage_report $stage $design.spef]
+write_corner_parasitics $stage
+read_corner_parasitics $stage
+define_report_scenes $stage
 append summary "slack after extraction (ns):\n[slack_table]\n"
 append summary "clock insertion (ns):\n[insertion_table]\n"
 foreach mode $report_modes {

@@ -124,10 +124,14 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # ROUTING
 set route_setup_margin 0.2          ;# setup slack kept at global route, for extraction to take
-set eco_setup_margin 0.3            ;# sign-off's slow corner, at 1.12 times the capacitance, read 0.29 ns less
+set eco_setup_margin 0.15           ;# the ECO's extraction read 0.09 ns below sign-off on route-7
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10               ;# percent kept below the LEF's antenna ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# Sign-off takes 1.12 and 0.88 times the rules' nominal capacitance at its slow and fast corners,
+# and so does the routed design's timing. With the nominal extraction at both corners, the ECO
+# read setup 0.48 ns above sign-off (route-7: +0.300 against -0.178).
+set capacitance_scale {slow 1.12 fast 0.88}
 
 source $flow_dir/common.tcl

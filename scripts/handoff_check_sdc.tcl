@@ -3,15 +3,15 @@ source [file join [file dirname $script_dir] flow settings.tcl]
 source $script_dir/handoff_common.tcl
 
 # INPUTS
-# One mode a session, at the flow's corners and on the flow's own extraction, as the flow's final
-# report was made.
+# One mode a session, at the flow's corners and on the flow's own extraction with each corner's
+# capacitance scale, as the flow's final report was made.
 set mode $::env(CHECK_MODE)
 set constraints [file normalize [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : [sdc_file $mode]}]]
 set tolerance $::env(CHECK_TOLERANCE)
 set netlist $handoff_dir/verilog/$design.physical.v
-set spef $build_dir/eco/$design.spef
+set spefs [lmap corner $corner_names {string cat $build_dir/eco/$design.$corner.spef}]
 set report $build_dir/eco/eco.rpt
-require_files $constraints $netlist $spef $report
+require_files $constraints $netlist {*}$spefs $report
 
 # FLOW'S REPORT
 set expected {}
@@ -32,7 +32,7 @@ read_libraries
 read_verilog $netlist
 link_design $design
 read_sdc $constraints
-read_spef $spef
+foreach corner $corner_names spef $spefs { read_spef -corner $corner $spef }
 
 proc worst_slack {corner side} {
     with_output_to_variable text {report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end -digits 4}

@@ -48,6 +48,35 @@ $(addprefix $(POWER_DIR)/,$(addsuffix .done,$(POWER_LOADS))): $(POWER_DIR)/confi
 
 power-loads: $(addprefix $(POWER_DIR)/,$(addsuffix .done,$(POWER_LOADS)))
 
+# BIST WINDOWS
+# The BIST session's power over each of its twelve March element windows (six elements, two data
+# backgrounds), from the bench's bist_eK figures. The BIST load takes the worst window.
+BIST_WINDOWS = 1 2 3 4 5 6 7 8 9 10 11 12
+WINDOW_THREADS ?= 2
+
+$(POWER_DIR)/config/$(TOP).bist_e%.toml: signoff/$(TOP).bist.toml
+	@mkdir -p $(@D)
+	sed -e 's|"signoff/$(TOP).common.toml"|"$(POWER_DIR)/config/$(TOP).common.toml"|' \
+	    -e 's|^name = .*|name = "$(TOP)-bist-e$*"|' \
+	    -e 's|^from_ns = .*|from_ns = "bist_e$*_start_ns"|' -e 's|^to_ns = .*|to_ns = "bist_e$*_end_ns"|' $< > $@
+
+$(POWER_DIR)/bist_e%.done: $(POWER_DIR)/config/$(TOP).bist_e%.toml $(POWER_DIR)/config/$(TOP).common.toml \
+        $(POWER_INPUT)/$(TOP).def $(POWER_SYNTH)/$(TOP).v
+	rm -f $@
+	signoff run $< --only power -j $(WINDOW_THREADS) --out $(POWER_DIR)/bist_e$* > $(POWER_DIR)/bist_e$*.log 2>&1 || true
+	test -s $(POWER_DIR)/bist_e$*/report.json
+	touch $@
+
+bist-windows: $(addprefix $(POWER_DIR)/bist_e,$(addsuffix .done,$(BIST_WINDOWS)))
+	@for k in $(BIST_WINDOWS); do \
+	    python3 -c 'import json, sys; f = json.load(open(sys.argv[1]))["figures"]; \
+	        print("element %2s  %8.3f mW  standard cells %8.3f mW" % (sys.argv[2], f["power_mw"], f["power_mw"] - f["macro_power_mw"]))' \
+	        $(POWER_DIR)/bist_e$$k/report.json $$k; \
+	done | tee $(POWER_DIR)/bist_windows.txt
+	@sort -k3 -n -r $(POWER_DIR)/bist_windows.txt | head -1 | sed 's/^/worst: /'
+
+.PHONY: bist-windows
+
 # LOAD CHECK
 # The sign-off configuration must take the load that draws more, and the other load's drop
 # must meet the same limit as sign-off's. SIGNOFF_LOAD names the load of the main configuration.

@@ -2,10 +2,10 @@ include = ["signoff/naranjilla_cor.limits.toml", "signoff/naranjilla_cor.common.
 name = "naranjilla_cor-bist"
 
 # POWER
-# One memory BIST session, the bench's plain session on channel 1: its four SRAMs run March C-
-# while the other channels idle.
+# The memory BIST session's peak: of the twelve March element windows of the bench's plain
+# session on channel 1 (make bist-windows), the last read of the checkerboard drew the most.
 [power]
 mode = "func"
 workload = "test=bist"
-from_ns = "bist_peak_start_ns"
-to_ns = "bist_peak_end_ns"
+from_ns = "bist_e12_start_ns"
+to_ns = "bist_e12_end_ns"
