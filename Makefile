@@ -70,9 +70,12 @@ OWN_CHECKS = floorplan_check:floorplan-check scan_shift:scan-shift+scan-shift-fa
     load_check:load-check+load-check-fails em_check:em-check+em-check-fails \
     idle_power:idle-power+idle-power-fails
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff: flow
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	for entry in $(OWN_CHECKS); do \
 	    key=$${entry%%:*}; targets=$$(echo $${entry#*:} | tr '+' ' '); \
 	    if $(MAKE) --no-print-directory $$targets; then echo "PASS    $$key"; \

@@ -17,7 +17,7 @@ bank gates are enabled by the bank's write, and the record register's gate by
 through the change and added G1 to G8. No functional fault was found. A row
 that holds gives the reason in its fix column. Where no bench run reaches a
 case, the row names the run that would. G7 and G8 stay open until the next
-layout.
+layout, and are now settled on ``route-8``.
 
 .. list-table::
    :header-rows: 1
@@ -295,18 +295,17 @@ layout.
      - The bank enable reaches its gating cell too late, or glitches into
        the gated clock.
      - low
-     - Measure on the next layout. The latest term is the merger's
-       registered pop, which crosses from the east band into the front end
-       and passes the full and write terms to ``u_even_cg`` and
-       ``u_odd_cg``. The cell
-       samples it at its own clock pin, above the bank's subtree, so the
-       path loses that subtree's insertion against a flop-to-flop path.
-       With a few gates in 8 ns we expect a wide margin. The latch is closed
-       while the clock is high, so changes after the launching edge cannot
-       glitch the gated clock once setup is met.
-     - ``func`` setup on the gating cells' enable pins (clock gating checks
-       are part of the flow's slack) in sign-off timing of the next layout.
-       No bench run, since the bench has zero delay.
+     - None needed, measured. The latest terms are the count and the
+       merger's registered pop, which pass the full and write terms to
+       ``u_even_cg`` and ``u_odd_cg``. The cell samples the enable at its
+       own clock pin, above the bank's subtree, so the path loses that
+       subtree's insertion against a flop-to-flop path. On ``route-8``
+       sign-off's slack check gives the bank enables at least +3.37 ns at
+       the slow corner (``u_front0.u_fifo.u_odd_cg``, from the count). The
+       latch is closed while the clock is high, so changes after the
+       launching edge cannot glitch the gated clock once setup is met.
+     - sign-off's ``slack`` on ``route-8`` (``func`` setup at the gating
+       cells' enable pins). No bench run, since the bench has zero delay.
    * - G8
      - The documents and layout checks still describe four gates. The
        specification puts the whole result FIFO on the ungated branch
@@ -318,9 +317,9 @@ layout.
        The FIFO head path into the merger, which missed from the read
        pointer before the ECO of ``route-4``, now also launches from them.
      - low
-     - Update Clock gating, Clocking (sixteen gates, of which only the four
-       channel gates are placed at their sinks and reached by the trunk),
-       the lockup count in Sizes and Idle power. Add the result FIFO group,
-       which the flow's insertion table already has, to the groups that the
-       layout checks judge.
-     - final layout checks and sign-off clock checks of the next layout
+     - Clock gating, Clocking, Sizes and Idle power now give the sixteen
+       gates, of which only the four channel gates are placed at their
+       sinks and reached by the trunk. The layout check judges the result
+       FIFO group with the other ``clk_smp`` flop groups.
+     - the layout check (clock insertion) and sign-off's ``clocks`` on the
+       final layout

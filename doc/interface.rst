@@ -112,7 +112,7 @@ Ports
      - in
      - 1
      -
-     - test mode: opens the channel clock gates; 0 in operation
+     - test mode: opens every clock gate (channels, result FIFOs); 0 in operation
    * - ``scan_en``
      - in
      - 1

@@ -392,9 +392,20 @@ access to the core, and the ``clk_smp`` reset. A channel with nothing in
 progress has its gate closed, whether it is enabled or not. ``scan_mode``
 opens every gate.
 
-The result FIFO, the trigger acceptance, the owner state and every crossing
-into the channel lie on the ungated branch, so none of them depends on the
-gate.
+The result FIFO's pointers and counters, the trigger acceptance, the owner
+state and every crossing into the channel lie on the ungated branch, so none
+of them depends on the channel gate.
+
+The FIFO's storage and the record register ahead of it take a clock edge only
+when they load. Each of the FIFO's two banks (the even and the odd entries)
+has a gate of its own, enabled by a write to that bank, so a bank is clocked
+in exactly the cycles that write it. The record register ``rec_data_q`` is
+gated by ``gate_en`` one cycle late. The core's record outputs come from its
+own registers and change only on a core clock edge, which follows a cycle
+with ``gate_en`` high, so the delayed enable samples every change. All of
+these enables come from ``clk_smp`` registers, never from logic behind a gate,
+and ``scan_mode`` opens the gates. Together they stop 2,232 of the 3,192
+ungated flops while the channels wait (review rows G1 to G8).
 
 Structure
 ---------
@@ -485,10 +496,12 @@ cycle synthesized to 94,500 cells against 119,500 at two, so it would have
 placed near 100,000. Two lags a cycle came nearer the planned 110,000 placed
 cells and sustain the shorter shot period of 1,100 cycles.
 
-The netlist of ``route-4`` has 112,351 cells, of which 18,573 are registers
-and 6,603 buffers. They take 1.801 mm2 beside 1.438 mm2 of SRAMs.
+The gated result FIFOs (Clock gating) added 20 cells to the frozen RTL's
+112,351 and took 24 flops' clock muxes out. The netlist of ``route-8`` has
+112,387 cells, 16 of them SRAMs, of which 18,577 are registers and 6,624
+buffers. Its standard cells take 1.802 mm2 beside 1.438 mm2 of SRAMs.
 
-.. list-table:: Synthesis of ``route-4`` by unit
+.. list-table:: Synthesis of ``route-8`` by unit
    :header-rows: 1
 
    * - Unit
@@ -499,52 +512,81 @@ and 6,603 buffers. They take 1.801 mm2 beside 1.438 mm2 of SRAMs.
    * - ``u_ch0`` .. ``u_ch3``
      - 24,520 each
      - 1,320 each
-     - 384,917 each
+     - 385,000 each
      - 4 each
    * - ``u_front0`` .. ``u_front3``
-     - 3,072 to 3,085
-     - 269 to 279
-     - 57,000 to 57,203
+     - 3,073 to 3,089
+     - 260 to 287
+     - 57,241 to 57,335
      - none
    * - shared (APB, TAP, BIST controller, merger, shared registers)
-     - 1,955
-     - 226
-     - 33,360
+     - 1,981
+     - 236
+     - 33,543
      - none
    * - total
-     - 112,351
-     - 6,603
-     - 1,801,463
+     - 112,387
+     - 6,624
+     - 1,802,000
      - 16
 
-The first plan estimated 19,800 cells a channel and 83,000 in all. A channel
-came out 24% larger, mostly in the correlator (14,771 cells in ``synth-1``
-against 12,000 planned) and in the stages that were split to close at 8 ns,
-which cost 4,700 cells (``synth-2``).
+The first plan estimated 19,800 cells a channel and 83,000 in all, and about
+110,000 once placed. A channel came out 24% larger, mostly in the correlator
+(14,771 cells in ``synth-1`` against 12,000 planned) and in the stages that
+were split to close at 8 ns, which cost 4,700 cells (``synth-2``).
 
-.. list-table:: Cells through the layout stages of ``route-4``
+The layout replaces the netlist's buffers and adds scan, the trees, port
+buffers and repair. We count the layout's cells by the unit of their name,
+and give a cell that the flow added the unit of its neighbours over its nets
+(``make views``, 13.1% of the cells). Cells of the clock and ``scan_en``
+trees, lockup latches and antenna diodes stay apart.
+
+.. list-table:: Cells of ``route-8`` by unit, synthesis against the final layout
+   :header-rows: 1
+
+   * - Unit
+     - Synthesis
+     - Final layout
+   * - channel N with its front end (each of four)
+     - 27,589 to 27,605
+     - 29,477 to 29,655
+   * - shared
+     - 1,981
+     - 2,306
+   * - clock trees, ``scan_en`` tree, lockup latches, antenna diodes
+     - none
+     - 6,062
+   * - total (SRAMs aside)
+     - 112,371
+     - 126,617
+
+.. list-table:: Cells through the layout stages of ``route-8`` (SRAMs aside)
    :header-rows: 1
 
    * - After
      - Cells
-     - Added
+     - Added or removed
    * - synthesis
-     - 112,351
+     - 112,371
      -
    * - placement
-     - 121,749
-     - the ``scan_en`` tree (2,646 buffers), 13 lockup latches and their tie
-       cells, port buffers and repair
+     - 121,701
+     - 9,055 of the netlist's buffers and inverters replaced by 14,324
+       repair buffers; the ``scan_en`` tree (2,647 buffers); 27 lockup
+       latches and their tie cells; 1,056 tie cells of the SRAMs' unused
+       pins; 306 port buffers
    * - clock tree and repair
-     - 126,157
-     - 4,020 clock buffers and inverters, setup and hold repair
+     - 125,454
+     - 3,342 clock buffers and inverters, setup and hold repair
    * - routing and ECO
-     - 127,015
-     - repair on the extracted design (fill excluded)
+     - 126,617
+     - repair on the extracted design, 21 antenna diodes (fill excluded)
 
-The placed design is 13.1% over its synthesis and 15.5% over the planned
-110,000 cells. Its standard cells take 2.204 mm2, and with the SRAMs the
-design fills 70% of the core.
+The placed design is 12.7% over its synthesis and 15.1% over the planned
+110,000 cells. Of what the layout adds, repair takes 16,060 cells for the
+9,484 that it removed, the trees 5,989 and the port buffers 306. The
+standard cells take 2.203 mm2, and with the SRAMs the design fills 70% of
+the core.
 
 Floorplan
 ---------
@@ -831,7 +873,12 @@ clock gate wrapper (``u_frontN.u_cg.u_icg``) with its test enable on
 ``scan_mode``. The cell is on the flow's do-not-use list, so no other gate is
 added. After global placement each gate is moved to the centroid of the sinks
 of its gated clock and fixed there, so that the tree below it is balanced
-from the start.
+from the start. The result FIFO's bank gates and the record register's gate
+(twelve more ``sg13g2_slgcp_1``, three in each front end) sit on the ungated
+branch, where the placer leaves them beside their flops. The tree builder
+balances their flops with the rest, and the layout check judges them as the
+``result_fifos`` group. Clock nets are routed on Metal4 and Metal5, the layers
+that the tree's wires are estimated on.
 
 The tree builder makes the trees of all three clocks in one run, with
 clusters of at most eight sinks (the library's fanout limit binds clock nets
