@@ -6,7 +6,8 @@ POWER_DIR ?= build/power
 POWER_INPUT ?= build/flow/final
 POWER_SYNTH ?= build/synth
 POWER_LOADS = workload bist idle
-POWER_FREE_GB ?= 25
+# A power run peaked at 2 GB of memory on route-8.
+POWER_FREE_GB ?= 8
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CELL_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/, \
