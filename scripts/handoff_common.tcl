@@ -1,10 +1,11 @@
 # CORNERS
 # Sign-off's three corners by role. The kit's extraction rules are nominal, and sign-off takes
-# 1.12 and 0.88 times their capacitance for its maximum and minimum RC corners.
+# 1.12 and 0.88 times their capacitance for its maximum and minimum RC corners, as the flow's
+# capacitance_scale gives.
 set corner_cells(typical) sg13g2_stdcell_typ_1p20V_25C
 set corner_srams(typical) typ_1p20V_25C
 set handoff_roles {slow typical fast}
-array set capacitance_scale {slow 1.12 typical 1 fast 0.88}
+array set role_scale [concat $capacitance_scale {typical 1}]
 
 set handoff_dir [file normalize [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$repo_dir/build/handoff"}]]
 set_thread_count [expr {[info exists ::env(HANDOFF_THREADS)] ? $::env(HANDOFF_THREADS) : 4}]

@@ -20,11 +20,11 @@ write_spef $nominal
 # Each corner's copy scales every capacitance through its unit, as sign-off's do.
 foreach role $handoff_roles {
     set copy [spef_file $role]
-    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $capacitance_scale($role) PF/" $nominal > $copy.new
-    if {[catch {exec grep -c "^\\*C_UNIT $capacitance_scale($role) PF\$" $copy.new} count] || $count != 1} {
-        error "handoff: the capacitance unit of $copy was not set to $capacitance_scale($role) PF"
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $role_scale($role) PF/" $nominal > $copy.new
+    if {[catch {exec grep -c "^\\*C_UNIT $role_scale($role) PF\$" $copy.new} count] || $count != 1} {
+        error "handoff: the capacitance unit of $copy was not set to $role_scale($role) PF"
     }
     file rename -force $copy.new $copy
-    puts "handoff: [file tail $copy], capacitance times $capacitance_scale($role)"
+    puts "handoff: [file tail $copy], capacitance times $role_scale($role)"
 }
 file delete $nominal
