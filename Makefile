@@ -62,9 +62,10 @@ signoff-function:
 signoff-early: $(FLOW_DIR)/place/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/$(TOP).def --out build/signoff/early
 
-# The whole sign-off from the layout, then the project's own checks, each with the run that must
+# The whole sign-off from the layout, then the project's own checks, each after the run that must
 # see it fail on a bad input. A check that misses fails the target unless signoff/pending lists
-# it under its key, and the command's verdict fails it unless it passes.
+# it under its key, a twin that passes a bad input fails it always, and the command's verdict
+# fails it unless it passes.
 OWN_CHECKS = floorplan_check:floorplan-check scan_shift:scan-shift+scan-shift-fails \
     reset_x:reset-x+reset-x-fails layout_check:layout-check+layout-check-fails \
     load_check:load-check+load-check-fails em_check:em-check+em-check-fails \
@@ -77,8 +78,9 @@ signoff: flow
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	for entry in $(OWN_CHECKS); do \
-	    key=$${entry%%:*}; targets=$$(echo $${entry#*:} | tr '+' ' '); \
-	    if $(MAKE) --no-print-directory $$targets; then echo "PASS    $$key"; \
+	    key=$${entry%%:*}; check=$$(echo $${entry#*:} | cut -d+ -f1); twins=$$(echo $${entry#*:} | cut -s -d+ -f2- | tr '+' ' '); \
+	    if [ -n "$$twins" ] && ! $(MAKE) --no-print-directory $$twins; then echo "FAIL    $$key: its failing twin"; status=1; fi; \
+	    if $(MAKE) --no-print-directory $$check; then echo "PASS    $$key"; \
 	    elif grep -q "^$$key " signoff/pending; then echo "PENDING $$key: $$(grep "^$$key " signoff/pending)"; \
 	    else echo "FAIL    $$key"; status=1; fi; \
 	done; \

@@ -496,8 +496,9 @@ cycle synthesized to 94,500 cells against 119,500 at two, so it would have
 placed near 100,000. Two lags a cycle came nearer the planned 110,000 placed
 cells and sustain the shorter shot period of 1,100 cycles.
 
-The gated result FIFOs (Clock gating) added 20 cells to the frozen RTL's
-112,351 and took 24 flops' clock muxes out. The netlist of ``route-8`` has
+The gated result FIFOs (Clock gating) added 36 cells to the frozen RTL's
+112,351, among them 12 gating cells and 4 enable registers. The netlist of
+``route-8`` has
 112,387 cells, 16 of them SRAMs, of which 18,577 are registers and 6,624
 buffers. Its standard cells take 1.802 mm2 beside 1.438 mm2 of SRAMs.
 
@@ -633,6 +634,10 @@ widened.
        and row grid)
    * - starting utilization
      - 62.0%, and 64.1% with the cells that placement adds
+
+The gated result FIFOs' 36 cells made the core one site wider in ``route-8``:
+2,801.28 x 1,867.32 um, in a die of 2,821.44 x 1,890.00 um (5,332,522 um2,
+1.493:1), inside the outline bounds of the limits.
 
 Bands
 ~~~~~

@@ -42,3 +42,28 @@ the chains' capture cycle. Data outputs are unknown after reset until a record
 is sent (``ret_data``), which the specification allows. After reset 14,960 of
 18,502 scan flops are still unknown, nearly all datapath registers of the
 channels and front ends, and all SRAM outputs.
+
+route-8
+-------
+
+Both checks ran again on ``route-8`` (``make signoff`` from a fresh clone of
+commit 2f0b81d), with the result FIFOs' gates and 27 lockup latches in the
+chains:
+
+.. code-block:: text
+
+   PASS chain0 traced 2314 flops, 3 lockups, 3 root changes (0 without lockup), inversions 0; flow report 2314, same order; clocks clk_smp 2278, pclk 36; ends clk_smp .. clk_smp
+   PASS chain7 shift over 2314 flops: 9256 cycles compared, scan_out equal to scan_in 2314 cycles before
+   PASS lockup_half_cycle 27 latches, 238 output changes, every one at a falling clock edge and equal to the value launched at the rising edge before
+   PASS scan shift
+   PASS ret_valid known in all 707 clk_smp cycles (known from 25.3 ns)
+   PASS tap_tdo known in all 141 tck cycles (known from 51.1 ns)
+   PASS reset from X
+
+The shift took 49 s and 1.2 GB, the reset run 1 s. Their twins failed as
+they must:
+
+.. code-block:: text
+
+   FAIL chain3 shift over 2314 flops: 4637 of 9256 cycles wrong (0 unknown), first at shift cycle 4628 (saw 0)
+   FAIL ret_valid unknown in 707 of 707 clk_smp cycles, first at 345.3 ns

@@ -178,3 +178,26 @@ Not checked
   they are the unused read outputs of the 2P SRAMs, four tie cells and eight
   buffers with no load.
 - Insertion is timed in the functional mode only.
+
+route-8
+-------
+
+On ``route-8`` (``make signoff`` from a fresh clone of commit 2f0b81d) the
+check judges the result FIFOs' gated flops as a group of their own. They sit
+earliest, 0.12 ns before channel 3, within the bound:
+
+.. code-block:: text
+
+   PASS trunk_width            14 nets to 4 gates and the ungated branch at 2 x minimum width and spacing
+   PASS region_utilization     5 bands and channel blocks at most 77.7 % (bound 85 %)
+   PASS clock_groups           20 groups, 20 SRAM clock pins
+   PASS clock_insertion        slow: clk_smp flop group means 2.327 to 2.449 ns (result_fifos to channel3), spread 0.123 ns, at most 0.15
+   PASS clock_insertion        fast: clk_smp flop group means 1.071 to 1.155 ns (result_fifos to channel3), spread 0.084 ns, at most 0.15
+
+The twin's three bad inputs failed:
+
+.. code-block:: text
+
+   FAIL trunk_width            5 faults: {clk_smp has no rule} {clk_smp Metal3 at 0.200 um} ...
+   FAIL region_utilization     {channel3 367.1 %}
+   FAIL clock_insertion        slow: clk_smp flop group means 2.327 to 3.096 ns (result_fifos to channel0), spread 0.769 ns, at most 0.15

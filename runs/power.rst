@@ -3,15 +3,16 @@ Power, IR drop and electromigration
 
 Naranjilla-COR draws its supply through ten TopMetal2 taps, five of VDD and
 five of VSS, into TopMetal2 and TopMetal1 straps, Metal5 straps over the SRAMs
-and Metal1 rails fed by via stacks from TopMetal1. We measured three loads
+and Metal1 rails fed by via stacks from TopMetal1. We measure three loads
 with sign-off's power and ir checks, each from its own configuration that
 shares the common part of the sign-off configuration:
 
 - The full load is the testbench's ``workload`` run, with four channels on
   back-to-back shots and saturating echoes, over the bench's peak window of
   one shot period (8.8 us).
-- The memory BIST load is the plain session on channel 1 in the ``bist`` run.
-  Its four SRAMs run March C- while the other channels idle (82.4 us).
+- The memory BIST load is the plain session on channel 1 in the ``bist`` run,
+  over its peak window: the last March element on the checkerboard (r0,
+  4.1 us), the worst of the session's twelve element windows.
 - The idle load is the ``idle`` run, with every channel enabled and waiting
   and no shots (96 us).
 
@@ -21,16 +22,16 @@ configuration keeps its window.
 Run
 ---
 
-All three runs read the final views of ``route-6`` (commit 737b466, the
-layout of the passing whole sign-off run ``signoff-3``) and the netlist
-synthesized from the frozen RTL of b6d6b5c, with the bench of that commit.
-Sign-off 1.6d computed power at the typical corner (1.20 V, 25 C) with
-parasitics extracted from the layout.
+The figures below are those of ``route-8``, the layout of the whole sign-off
+run ``signoff-4``, with the netlist synthesized from the RTL with gated
+result FIFOs (commit 6795648). Sign-off 1.6d computed power at the typical
+corner (1.20 V, 25 C) with parasitics extracted from the layout.
 
 .. code-block:: text
 
    make power-loads
    make load-check load-check-fails em-check em-check-fails idle-power idle-power-fails
+   make bist-windows
 
 Results
 -------
@@ -44,38 +45,133 @@ Results
      - Standard cells (mW)
      - IR drop
    * - full load
-     - 187.44
+     - 174.10
      - 19.96
-     - 167.48
-     - 0.306%
-   * - memory BIST
-     - 66.03
-     - 12.32
-     - 53.71
-     - 0.189%
+     - 154.14
+     - 0.287%
+   * - memory BIST, peak element
+     - 58.40
+     - 15.87
+     - 42.53
+     - 0.208%
    * - idle
-     - 25.04
+     - 9.66
      - 0.003
-     - 25.04
-     - 0.110%
+     - 9.66
+     - 0.084%
 
 The IR drop is sign-off's static drop at the load's power, the worse of the
 two rails. The limit of 1.6% is the specification's 2% at 1.25 times peak
 power, since the drop scales with the current. The full load's drop is judged
-by sign-off itself, and the BIST load's by the load check:
+by sign-off itself, and the BIST load's by the load check.
+
+Idle power
+----------
+
+On ``route-6`` standard-cell power with no shots was 14.95% of that at full
+load, against the specification's 15%. We summed sign-off's
+``power/instances.tsv`` of the idle run by unit and by clock branch
+(``scripts/power_by_unit.py``). A unit's figure includes its SRAMs.
+
+.. list-table:: Idle power by unit (mW), largest first
+   :header-rows: 1
+
+   * - Unit
+     - ``route-6``
+     - ``route-8``
+   * - result FIFO storage (1,984 flops)
+     - 10.56
+     - 0.00
+   * - clock tree from the ``clk_smp`` pin, ungated part
+     - 6.52
+     - 2.94
+   * - trigger acceptance
+     - 1.34
+     - 1.34
+   * - record input registers (248 flops)
+     - 1.32
+     - 0.00
+   * - front ends, other
+     - 1.20
+     - 1.22
+   * - request crossings
+     - 0.92
+     - 0.92
+   * - all else
+     - 3.19
+     - 3.24
+   * - total
+     - 25.04
+     - 9.66
+
+The FIFOs' storage and the record registers took a clock edge every cycle,
+although a record is written a few times a shot, and the ungated tree that
+clocked them took most of the rest. Each FIFO bank now has a gate enabled by
+its own write, and each record register one enabled by ``gate_en`` a cycle
+late (specification, Clock gating; review rows G1 to G8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-6``
+     - ``route-8``
+   * - full load, standard cells (mW)
+     - 167.48
+     - 154.14
+   * - idle, standard cells (mW)
+     - 25.04
+     - 9.66
+   * - idle ratio
+     - 14.95%
+     - 6.27%
 
 .. code-block:: text
 
-   PASS signoff_load workload 187.435 mW, bist 66.031 mW
-   PASS ir/bist 0.189 % (at most 1.6 %)
+   PASS idle_ratio 6.27 % of full load (at most 15 %)
 
-Standard-cell power with no shots is 14.95% of that at full load, against the
-specification's 15%. Most of it is the clock tree and the flops that stay
-clocked while the channels wait, above all the four result FIFOs.
+BIST windows
+------------
 
-.. code-block:: text
+``make bist-windows`` runs sign-off's power check over each March element
+window of the plain session on channel 1, from the bench's ``bist_eK``
+figures. The windows were measured on ``route-7``, the first layout with the
+gated FIFOs, whose ECO differs from ``route-8`` only on the repaired paths.
 
-   PASS idle_ratio 14.95 % of full load (at most 15 %)
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Operation
+     - Total (mW)
+     - Standard cells (mW)
+   * - 1, 7
+     - w0 (solid, checkerboard)
+     - 54.98, 57.03
+     - 37.78, 38.52
+   * - 2 to 5
+     - r0,w1 and r1,w0 (solid)
+     - 51.51 to 51.55
+     - 38.62 to 38.68
+   * - 6
+     - r0 (solid)
+     - 52.36
+     - 37.79
+   * - 8 to 11
+     - r0,w1 and r1,w0 (checkerboard)
+     - 52.52 to 52.53
+     - 40.25
+   * - 12
+     - r0 (checkerboard)
+     - 58.38
+     - 42.51
+
+The writes of w0 draw the most SRAM power, and the reads of the checkerboard
+the most logic power. Element 12 draws the most in all, so the BIST load
+takes its window. Note that the bench places the windows from the session's
+start as software sees it, about six cycles after the controller starts, so
+each window ends up to six cycles after its element. The whole-session
+average on ``route-6`` (66.03 mW) held the idle channels' ungated FIFOs.
 
 Electromigration
 ----------------
@@ -83,119 +179,122 @@ Electromigration
 The EM check takes the current of every resistor in sign-off's grid solution
 (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``), scales it by 1.25 and
 compares it with half the technology LEF's DCCURRENTDENSITY. A wire segment
-is judged by the width of the supply metal under it, from the DEF (straps,
-rails, pins and via landings). A via array is judged by the current summed
-over its resistors, per cut, and the LEF's value for a cut layer is read as
-mA per cut. Pin metal inside the standard cells and the SRAMs (182,617
-segments on Metal1 and 2,560 on Metal4) is the cells' own and is not judged.
-Metal2 and Metal3 carry no supply wire.
+is judged by the width of the supply metal under it, from the DEF. A via
+array is judged by the current summed over its resistors, per cut. Pin metal
+inside the standard cells and the SRAMs is the cells' own and is not judged.
 
-.. list-table:: Worst share of the limit by layer
+The LEF gives each cut layer one value (Via1 to Via4 0.4, TopVia1 1.4,
+TopVia2 10) and no unit of its own. The values grow with the cut's size as
+per-cut limits would, but LEF's convention for cut layers is a density per
+square micron of cut. We have not settled which the kit means, so the check
+reads both and judges the stricter. For Via1 to Via4 (0.19 um cuts) the
+per-area reading allows 0.0144 mA a cut, a 28th of the per-cut reading.
+
+.. list-table:: Worst share of half the limit, ``route-8``
    :header-rows: 1
 
    * - Layer
-     - Limit
      - Full load
-     - Memory BIST
-   * - Metal1
-     - 0.5 mA/um
-     - 0.447
-     - 0.295
-   * - Via1, Via2, Via3
-     - 0.2 mA a cut
-     - 0.085
-     - 0.062
-   * - Metal4 (via landings)
-     - 1 mA/um
-     - 0.042
-     - 0.027
-   * - Via4
-     - 0.2 mA a cut
-     - 0.085
-     - 0.062
-   * - Metal5
-     - 1 mA/um
-     - 0.095
-     - 0.060
-   * - TopVia1
-     - 0.7 mA a cut
-     - 0.058
-     - 0.033
-   * - TopMetal1
-     - 7.5 mA/um
-     - 0.098
-     - 0.033
-   * - TopVia2
-     - 5 mA a cut
-     - 0.031
-     - 0.011
-   * - TopMetal2
-     - 8 mA/um
-     - 0.130
-     - 0.052
+     - Memory BIST, peak
+   * - Metal1 rails (0.5 mA/um)
+     - 0.559
+     - 0.405
+   * - Via1 to Via4, per cut (0.2 mA a cut)
+     - 0.094
+     - 0.088
+   * - Via1 to Via4, per area (0.0072 mA a cut)
+     - 2.604
+     - 2.433
+   * - Metal5 (1 mA/um)
+     - 0.092
+     - 0.068
+   * - TopVia1, per area (0.123 mA a cut)
+     - 0.320
+     - 0.237
+   * - TopMetal1 and TopMetal2
+     - at most 0.13
+     - at most 0.05
+   * - TopVia2, per area (4.05 mA a cut)
+     - 0.035
+     - 0.014
 
-The Metal1 rails limit the grid: the worst segment carries 0.224 mA/um at
-1.25 times the full load, in a 0.44 um rail of VSS at (622.01, 1704.78) um,
-0.447 of half the limit. The vias are below a tenth of their limit.
+Every via figure is the stack from a Metal1 rail to a TopMetal1 strap, four
+cuts on each layer. The worst at full load sits in the bottom rows of the
+south band at (1047.58, 30.24) um, and the worst of the BIST load beside
+channel 1's window SRAMs' pin edge. They are not local. Over all 19,702
+stacks the mean is 0.57 of the per-area limit and the 99th percentile 1.5,
+and 12% of them exceed it, in every band.
+
+.. code-block:: text
+
+   note: em/workload/Via1 19702 via arrays, mA a cut at 1.25 times the load: mean 0.00408, 99th percentile 0.0108, worst 0.0188 (4.6 times the mean)
+   FAIL em/workload/Via1 2.604 of the limit: 0.0188 mA a cut in 4 cuts of VDD at (1047.58, 30.24); per cut 0.094 of 0.2 mA, per area 2.604 of 0.00722 mA (0.4 mA/um2 x 0.0361 um2)
+
+Meeting the per-area reading takes about 2.6 times the cut area in the
+stacks. Both ways of adding it were judged at global route after the tree:
+12 cuts a stack in place of 4 left 100 tracks over capacity, and a
+TopMetal1 pitch of 40 um with 10 cuts a stack left 58, against 4 for the
+committed grid on the same netlist. Each stack blocks Metal2 to Metal5 along
+the rails, where the cells' pin access and the SRAM pin edges already crowd
+the tracks, so neither was routed. The vias stay in the pending list under
+the EM check's key, with these figures.
 
 Earlier layouts
 ---------------
-
-Runs on two earlier layouts, made while the checks were written, gave the
-figures below. On the 16:15 UTC layout the BIST run failed, since the bench
-did not yet pass on a netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 16:15 layout
-     - 17:15 layout (``route-4``)
+     - ``route-4``
      - ``route-6``
+     - ``route-8``
    * - full load (mW)
-     - 189.91
      - 189.65
      - 187.44
+     - 174.10
    * - full-load IR drop
-     - 0.306%
      - 0.310%
      - 0.306%
-   * - idle (mW)
-     - 25.31
-     - 25.08
-     - 25.04
+     - 0.287%
+   * - BIST load (mW)
+     - not run
+     - 66.03 (whole session)
+     - 58.40 (peak element)
    * - idle ratio
-     - 14.89%
      - 14.78%
      - 14.95%
+     - 6.27%
    * - worst Metal1 EM share, full load
-     - 0.383
      - 0.475
      - 0.447
+     - 0.559
+   * - worst via EM share, per area, full load
+     - not read
+     - 2.345
+     - 2.604
 
 Failure demonstrations
 ----------------------
 
 Each check fails on a bad copy of the good reports (``make load-check-fails
-em-check-fails idle-power-fails``):
+em-check-fails idle-power-fails``). The EM check's twin raises a Metal1 rail
+segment a hundredfold and a Via1 resistor tenfold.
 
 .. code-block:: text
 
    FAIL ir/bist 1.700 % (at most 1.6 %)
-   FAIL em/workload/Metal1 41.847 of the limit: 20.9 mA/um in 0.44 um of VDD at (2246.75, 1829.52), limit 0.5 mA/um
-   FAIL idle_ratio 111.92 % of full load (at most 15 %)
+   FAIL em/workload/Metal1 ... of the limit
+   FAIL em/workload/Via1 ... per area
+   FAIL idle_ratio ... of full load (at most 15 %)
 
 Open
 ----
 
-- The idle ratio leaves 0.05 points of margin on ``route-6``. A change that
-  adds flops or clock buffers to the waiting channels, or gates less of their
-  clock, will take it over 15%. The four result FIFOs hold most of the flops
-  that stay clocked, and gating them is the first remedy.
-- The EM check reads the LEF's limit of a cut layer as mA a cut. Read as mA
-  per square micron of cut, the vias would stand at about 2.5 times half the
-  limit. The kit's layout rules were not read to settle it.
+- The vias fail the per-area reading of the LEF's cut-layer limit (2.604 of
+  half of it at full load, 2.433 at the BIST peak), and pass the per-cut one
+  at 0.094. The pending list holds them under ``em_check``.
 - Power comes from a zero-delay simulation, so glitch power is left out, and
   the drop is static. Dynamic drop is not analysed.
-- The BIST window is the whole session. A shorter window inside it, on one
-  March element, may draw somewhat more.
+- The element windows were measured on ``route-7``, one ECO before the final
+  layout.

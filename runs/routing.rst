@@ -150,3 +150,113 @@ routing, and extraction again. It took 51 s and 5.2 GB.
 
 Global route after the tree left 2 tracks over capacity in ``route-4``,
 beside the two-port SRAMs. That stays open in the pending list.
+
+route-7 and route-8: the clock layers, overflow trials and the extraction
+-------------------------------------------------------------------------
+
+``route-6`` left 5 tracks of global-route overflow after the tree, one in
+each of five gcells at the corners of the two-port SRAMs' pin edges. Four of
+the five gcells carried clock nets on Metal2 or Metal3 (``clknet_leaf_293``,
+``clknet_6_0__f_clk_smp``, ``clknet_8_37__f``), although the tree and its
+repair estimate clock wires on Metal4 and Metal5. The rest of their demand
+was the two-port SRAM's own pins (376 on Metal2 along its 685 um edge, four
+to a gcell, against five Metal2 tracks left by the adjustment), the
+background unit's wires, which enter the pin channel from the west, and the
+traffic between the fronts in the middle band and the outer channel bands,
+which crosses the SRAM rows through the 60 um gaps and turns at their
+mouths. The usage map (``make views``) shows the outer bands at 70 to 90%
+of their horizontal tracks over most of their length.
+
+Each trial below ran the flow from the changed stage to a global route of
+the tree's database at 8 threads, and reads its overflow there. Trials on
+the gated netlist started from the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Netlist
+     - Overflow (tracks)
+   * - ``route-6`` as built (first global route of the tree's database)
+     - frozen
+     - 7
+   * - clock nets on Metal4 and Metal5
+     - frozen
+     - 2
+   * - the same with region adjustments of 0.3 on Metal2 and Metal3 in the
+       halos (the command reduces capacity further)
+     - frozen
+     - 12
+   * - the same with Metal3 at 0.45 in place of 0.5
+     - frozen
+     - 2
+   * - 50% density over each gap's mouth, 40 um deep
+     - frozen
+     - 5
+   * - gaps of 80 um between the SRAMs of a row
+     - frozen
+     - 5
+   * - clock nets on Metal4 and Metal5, as committed
+     - gated
+     - 4
+   * - the same with pin-edge bands twice as deep at the two-port SRAMs and
+       reaching over the gaps
+     - gated
+     - 3
+   * - the same with 15% more room for the outer channel bands
+     - gated
+     - 6
+   * - the same with no cell at all in the two-port SRAMs' pin-edge halos
+     - gated
+     - 5
+   * - the same with each background unit in a region against its
+       two-port SRAM's pin edge
+     - gated
+     - 104
+   * - the same with 100 congestion iterations
+     - gated
+     - 4
+
+Routing the clock on its estimated layers removed most of the overflow and
+is committed. No placement-side trial brought the rest to zero: each one
+moved the last one-track overflows to another SRAM corner. The route stage
+of ``route-8`` gives 2 tracks (one on Metal3 below channel 3's two-port
+SRAM, one on Metal4 at a corner of channel 2's coefficient SRAM), the
+detailed router ends with 0 violations, and the pending row stays.
+
+The gated FIFOs' first layout, ``route-7``, closed the ECO at +0.300 ns, and
+sign-off's slack check read -0.178 ns on four paths from channel 1's
+coefficient SRAM read registers to its correlator's bias registers. The flow
+had timed the routed design on the nominal extraction at both corners, while
+sign-off takes 1.12 and 0.88 times the capacitance at its slow and fast
+corners. The route and ECO stages now read a scaled copy for each corner.
+On ``route-7``'s database the scaled copies read -0.265 ns, 0.09 ns below
+sign-off, so the ECO's setup margin fell from 0.3 to 0.15 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-7``
+     - ``route-8``
+   * - extraction at the slow corner
+     - nominal
+     - 1.12 times the capacitance
+   * - func setup, slow, flow's ECO (ns)
+     - +0.300
+     - +0.212
+   * - func setup, slow, sign-off's slack check (ns)
+     - -0.178
+     - +0.396
+   * - hold, fast, sign-off (ns)
+     - +0.110
+     - +0.112
+   * - global route overflow after the tree (tracks)
+     - 2
+     - 2
+   * - router violations
+     - 0
+     - 0
+   * - cells with the SRAMs (fill excluded)
+     - 126,423
+     - 126,633

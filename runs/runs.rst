@@ -180,14 +180,45 @@ and no extraction. Area is standard-cell area without the SRAMs.
      - 0
      - 126,627
      - 2.199
+   * - ``route-7``
+     - 37adb9b (gated FIFOs, clock on Metal4 and Metal5)
+     - GDS
+     - +0.300 (sign-off's slack check -0.178)
+     - 0
+     - +0.112
+     - 2
+     - 0
+     - 126,423
+     - not recorded
+   * - ``route-8``
+     - 57a8808 (extraction at each corner's capacitance)
+     - GDS
+     - +0.212 (at 1.12 times the capacitance)
+     - 0
+     - +0.111
+     - 2
+     - 0
+     - see ``signoff-4``
+     - see ``signoff-4``
+   * - ``signoff-4``
+     - 2f0b81d (``route-8``)
+     - whole sign-off, PASS
+     - +0.396
+     - 0
+     - +0.112
+     - 2
+     - 0
+     - 126,633
+     - 2.203
 
 ``synth-1`` and ``synth-2`` are recorded in ``synthesis.rst``, ``place-1``,
 ``place-2`` and ``place-3`` in ``placement.rst`` and ``routing.rst``, the
-``route`` runs in ``routing.rst`` and the whole sign-off runs in
-``signoff.rst``. Slack of a ``route`` run is after the router's own
-extraction at nominal capacitance. Slack of a ``signoff`` run is sign-off's,
-whose slow corner takes 1.12 times the extracted capacitance. Hold is at the
-fast corner.
+``route`` runs and the overflow trials in ``routing.rst``, the power loads in
+``power.rst`` and the whole sign-off runs in ``signoff.rst``. Slack of a
+``route`` run up to ``route-7`` is after the router's own extraction at
+nominal capacitance, and from ``route-8`` on at each corner's capacitance
+scale. Slack of a ``signoff`` run is sign-off's, whose slow corner takes 1.12
+times the extracted capacitance. Hold is at the fast corner.
 
 RTL freeze
 ----------
@@ -223,3 +254,10 @@ reason from a report, a review or a failing test, written in their commit.
      - floorplan of ``route-6``
 
 From freeze on, CI also runs sign-off's coverage check.
+
+The one RTL change after the freeze gated the result FIFOs' storage and the
+record registers (commit 6795648). Its reason is the idle power run of
+``route-6``, where they drew 11.9 of 25.04 mW with no shots (``power.rst``,
+Idle power), and review rows G1 to G8 work its cases through. It added 36
+cells (112,387 with the SRAMs) and changed no port or register at the block's
+boundary.

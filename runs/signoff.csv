@@ -1,4 +1,28 @@
 name,figure,value
+naranjilla_cor,bench_bist_e10_end_ns,155069
+naranjilla_cor,bench_bist_e10_start_ns,146877
+naranjilla_cor,bench_bist_e11_end_ns,163261
+naranjilla_cor,bench_bist_e11_start_ns,155069
+naranjilla_cor,bench_bist_e12_end_ns,167357
+naranjilla_cor,bench_bist_e12_start_ns,163261
+naranjilla_cor,bench_bist_e1_end_ns,89533.3
+naranjilla_cor,bench_bist_e1_start_ns,85437.3
+naranjilla_cor,bench_bist_e2_end_ns,97725.3
+naranjilla_cor,bench_bist_e2_start_ns,89533.3
+naranjilla_cor,bench_bist_e3_end_ns,105917
+naranjilla_cor,bench_bist_e3_start_ns,97725.3
+naranjilla_cor,bench_bist_e4_end_ns,114109
+naranjilla_cor,bench_bist_e4_start_ns,105917
+naranjilla_cor,bench_bist_e5_end_ns,122301
+naranjilla_cor,bench_bist_e5_start_ns,114109
+naranjilla_cor,bench_bist_e6_end_ns,126397
+naranjilla_cor,bench_bist_e6_start_ns,122301
+naranjilla_cor,bench_bist_e7_end_ns,130493
+naranjilla_cor,bench_bist_e7_start_ns,126397
+naranjilla_cor,bench_bist_e8_end_ns,138685
+naranjilla_cor,bench_bist_e8_start_ns,130493
+naranjilla_cor,bench_bist_e9_end_ns,146877
+naranjilla_cor,bench_bist_e9_start_ns,138685
 naranjilla_cor,bench_bist_peak_end_ns,167687
 naranjilla_cor,bench_bist_peak_start_ns,85247.3
 naranjilla_cor,bench_idle_end_ns,99843.1
@@ -6,16 +30,17 @@ naranjilla_cor,bench_idle_start_ns,3843.1
 naranjilla_cor,bench_peak_end_ns,944623
 naranjilla_cor,bench_peak_start_ns,935823
 naranjilla_cor,bench_shot_cycles,1100
-naranjilla_cor,cell_area_um2,2.1991e+06
-naranjilla_cor,core_area_um2,5.22999e+06
-naranjilla_cor,die_area_um2,5.33161e+06
+naranjilla_cor,cell_area_um2,2.20259e+06
+naranjilla_cor,core_area_um2,5.23089e+06
+naranjilla_cor,die_area_um2,5.33252e+06
+naranjilla_cor,die_aspect,1.49283
 naranjilla_cor,excepted_endpoints,2860
 naranjilla_cor,exceptions,14
-naranjilla_cor,hold_slack_ns,0.111218
+naranjilla_cor,hold_slack_ns,0.111752
 naranjilla_cor,max_delays_ns,8
 naranjilla_cor,period_ns,8
-naranjilla_cor,power_mw,187.435
-naranjilla_cor,setup_slack_ns,0.119583
-naranjilla_cor,synth_cells,112335
-naranjilla_cor,timed_endpoints,136110
-naranjilla_cor,wire_length_um,7.07812e+06
+naranjilla_cor,power_mw,174.097
+naranjilla_cor,setup_slack_ns,0.396306
+naranjilla_cor,synth_cells,112371
+naranjilla_cor,timed_endpoints,136212
+naranjilla_cor,wire_length_um,6.88128e+06

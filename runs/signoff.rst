@@ -86,38 +86,71 @@ The whole run passed (29 minutes, 14.9 GB)::
      - ``signoff-1``
      - ``signoff-2``
      - ``signoff-3``
+     - ``signoff-4``
    * - setup slack, slow corner, func (ns)
      - +0.013
      - +0.042
      - +0.120
+     - +0.396
    * - setup slack, slow corner, shift (ns)
      - +0.570
      - not recorded
      - +0.208
+     - +0.495
    * - hold slack, fast corner (ns)
      - +0.109
      - +0.111
      - +0.111
+     - +0.112
    * - port registers from the clock mean (ns)
      - 0.132
      - 0.082
      - 0.081
+     - 0.152
    * - power over the peak window (mW)
      - 189.6
      - 187.4
      - 187.4
+     - 174.1
    * - static IR drop (%)
      - 0.310
      - 0.306
      - 0.306
+     - 0.287
    * - placed cells
      - not recorded
      - 126,511
      - 126,627
+     - 126,617 (126,633 with the SRAMs)
    * - mutants caught, all and control (%)
      - not judged (pending row)
      - 93.3 and 80.0
      - 93.3 and 80.0
+     - 96.7 and 90.0
+
+signoff-4 (route-8, commit 2f0b81d)
+-----------------------------------
+
+The whole run, started by ``make signoff SIGNOFF_FLAGS=--record`` from a
+fresh clone of commit 2f0b81d, passed in 22 minutes. The RTL now gates the
+result FIFOs, the bench injects SRAM faults (``bist_faults``), the coverage
+check has no exclusion left, and the limits hold the locked outline goals::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        17 of 17 items passed, 23 s
+    PASS  coverage     3 of 3 items passed, 318 s
+    PASS  electrical   28 of 28 items passed, 378 s
+    PASS  mutants      2 of 2 items passed, 393 s
+    PASS  slack        63 of 63 items passed, 393 s
+    PASS  gatesim      24 of 24 items passed, 633 s
+    PASS  clocks       33 of 33 items passed, 676 s
+    PASS  power        5 of 5 items passed, 778 s
+    PASS  ir           2 of 2 items passed, 931 s
+    PASS  lvs          12 of 12 items passed, 1229 s
+    PASS  drc          3 of 3 items passed, 1300 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       45 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS naranjilla_cor: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Not run by the command: the kit's extra DRC rules (left out over 10,000
 cells, as a release does) and its density rules. The record check wrote the

@@ -1,0 +1,782 @@
+Naranjilla-COR integration notes
+================================
+
+Naranjilla-COR (``naranjilla_cor``) is the four-channel coded-pulse
+correlator of the lidar receiver, delivered as one flat hard block in IHP
+SG13G2. It holds 16 SRAMs, runs on three asynchronous clocks (``clk_smp`` at
+125 MHz, ``pclk`` and ``tck``), and has an APB slave, memory BIST, an IEEE
+1149.1 TAP and eight scan chains. The interface note gives its ports and
+registers, and the specification gives its function and layout.
+
+We write these notes for the chip team that places, supplies, clocks, resets
+and tests the block. A figure taken from a run names the run in parentheses.
+Most come from ``route-8``, the final layout, and from ``signoff-4``, the
+whole sign-off run on it, which passed. A figure not measured on ``route-8``
+keeps the name of the layout it was measured on.
+
+Views
+-----
+
+``make handoff`` builds the views into ``build/handoff/`` from the final
+stage of the layout flow, and ``make handoff-checks`` reads them back. Each
+read-back check has a failing twin that was seen to fail on a bad copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - View
+     - Contents
+     - Checked by
+   * - ``gds/naranjilla_cor.gds``
+     - merged stream of the final layout
+     - sign-off's drc and lvs with the kit's decks (``signoff-4``), and the
+       LEF check below
+   * - ``lef/naranjilla_cor.lef``
+     - abstract with 312 signal pins (``route-8``), VDD and VSS as five
+       TopMetal2 taps each, and obstructions
+     - ``handoff-check-lef``: outline, name, layer and box of every pin
+       equal to the GDS, pins on their edges, taps in the floorplan's order,
+       every top-level shape of the GDS under an obstruction or a pin
+       (passed, hand-off of ``route-7``)
+   * - ``verilog/naranjilla_cor.v``
+     - final netlist without fill cells and antenna diodes, scan chains as
+       stitched
+     - sign-off's equivalence with the RTL (functional mode, scan held off)
+       and gate-level simulation (``signoff-4``), the scan-shift and
+       reset-from-X checks (``route-8``)
+   * - ``verilog/naranjilla_cor.physical.v``
+     - every cell, with 132,086 fill cells and 21 antenna diodes
+       (``route-8``)
+     - as above
+   * - ``spef/naranjilla_cor_CORNER.spef``
+     - parasitics at the three sign-off corners
+     - equal to sign-off's own extraction below the date line (hand-off of
+       ``route-6``)
+   * - ``lib/naranjilla_cor_CORNER.lib``
+     - timing view of the ``func`` mode, one for each corner
+     - ``handoff-check-lib``: worst setup and hold slack of every port
+       through the view within 10 ps of the flat block (worst 3.2 ps,
+       hand-off of ``route-7``)
+   * - ``sdc/naranjilla_cor.MODE.sdc``
+     - ``func``, ``shift`` and ``mbist`` constraints, self-contained
+     - ``handoff-check-sdc``: worst setup and hold of each mode within
+       10 ps of the flow's own report at the slow and fast corners (worst
+       5.6 ps, hand-off of ``route-7``)
+   * - ``power/``
+     - sign-off's power report and IR reports of the full and BIST loads,
+       and the EM check's output
+     - sign-off's power and ir checks, the project's EM check (fails on
+       the vias, see Known limitations and open items)
+   * - ``sim/*.log``
+     - BIST and TAP simulations of the shipped netlist, which ``make
+       handoff`` runs before the manifest
+     - passed on the netlist of ``route-7``
+   * - ``manifest.tsv``
+     - every file with its sha256, the commit, the final stage's hashes and
+       the power runs
+     -
+
+The corners are sign-off's: ``slow_1p08V_125C`` with maximum RC (1.12 times
+the extracted capacitance), ``typ_1p20V_25C`` with nominal RC and
+``fast_1p32V_m40C`` with minimum RC (0.88 times).
+
+The views of ``route-8`` are built after ``signoff-4`` and read back then.
+The check results above come from the views of earlier layouts, each named.
+Sign-off's slack and electrical checks, run alone on ``route-8``, passed with
++0.396 ns of setup at the slow corner and +0.112 ns of hold at the fast
+corner, and with no pin over its slew, load or fanout limit.
+
+The chip's timing of the block should keep to the following:
+
+- Time the block with ``naranjilla_cor.physical.v``, since the SPEF names the
+  antenna diodes' pins.
+- The views' check arcs carry the block's 5% derates, but their
+  clock-to-output arcs do not. Apply the same derates (0.95 early and 1.05
+  late, cells and nets) to the block's instance, or its outputs read about
+  0.2 ns early in setup and late in hold at the slow corner (hand-off of
+  ``route-6``).
+- A Liberty arc cannot carry the resets' bound of one ``clk_smp`` period, so
+  the chip must bound ``rst_smp_n``, ``presetn`` and ``trst_n`` itself (see
+  Port budgets).
+- Only the ``func`` mode has timing views. Time ``shift`` and ``mbist`` with
+  the netlist, the SPEF and their SDC.
+
+Outline, pins and supply
+------------------------
+
+.. list-table:: Outline (``route-8``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 2,821.44 x 1,890.00 um, origin at the lower left corner
+   * - core
+     - 2,801.28 x 1,867.32 um from (10.08, 11.34) um, 494 rows
+   * - aspect
+     - 1.500:1, long east to west
+   * - cells
+     - 126,617 placed standard cells (fill excluded), 16 SRAMs
+
+Every signal pin is a 0.20 x 0.72 um rectangle on the die edge, on Metal3 at
+the west and east edges and on Metal4 at the north and south edges. The
+positions below are pin centres. The floorplan computes them from the
+netlist's cell area, so they move if the outline does.
+
+.. list-table:: Pins (``route-8``, final DEF, equal to the hand-off LEF of ``route-7``, coordinates in um)
+   :header-rows: 1
+   :widths: 10 42 8 10 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Place
+   * - west
+     - ``rst_smp_n``, ``clk_smp``, ``shot_trig``
+     - 3
+     - Metal3
+     - y 934.9, 945.0, 955.1
+   * - west
+     - ``adc_ch0``
+     - 32
+     - Metal3
+     - y 1,669.9 to 1,853.0
+   * - west
+     - ``adc_ch1``
+     - 32
+     - Metal3
+     - y 977.3 to 1,135.3
+   * - west
+     - ``adc_ch2``
+     - 32
+     - Metal3
+     - y 754.7 to 912.7
+   * - west
+     - ``adc_ch3``
+     - 32
+     - Metal3
+     - y 37.0 to 220.1
+   * - east
+     - ``ret_data``, ``ret_ready``, ``ret_valid``
+     - 66
+     - Metal3
+     - y 807.2 to 1,079.0, ``ret_ready`` at 1,074.8 and ``ret_valid`` at
+       1,079.0
+   * - north
+     - APB inputs, then APB outputs, with ``pclk`` and ``presetn`` among the
+       inputs
+     - 92
+     - Metal4
+     - x 718.1 to 2,103.4, ``pclk`` at 1,129.0 and ``presetn`` at 1,144.3
+   * - south
+     - ``tap_tdi``, ``tap_tdo``, ``tap_tms``, ``tck``, ``trst_n``,
+       ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 23
+     - Metal4
+     - x 964.3 to 1,857.1
+
+Supply taps
+~~~~~~~~~~~
+
+The block takes 1.2 V through ten TopMetal2 taps, three of each net on the
+north edge and two of each on the south edge. Each tap is 20 um wide and
+reaches from the die edge to the middle of its own edge strap, so the inner
+net's taps are deeper. The east and west edges have no taps.
+
+.. list-table:: Taps (``route-8``, um)
+   :header-rows: 1
+
+   * - Net
+     - Edge
+     - Centre x
+     - y
+     - Size
+   * - VDD
+     - north
+     - 247.58, 1,197.58, 2,097.58
+     - 1,858.66 to 1,890.00
+     - 20 x 31.34
+   * - VSS
+     - north
+     - 722.58, 1,622.58, 2,572.58
+     - 1,833.66 to 1,890.00
+     - 20 x 56.34
+   * - VSS
+     - south
+     - 372.58, 1,772.58
+     - 0 to 31.34
+     - 20 x 31.34
+   * - VDD
+     - south
+     - 1,047.58, 2,447.58
+     - 0 to 56.34
+     - 20 x 56.34
+
+The chip's grid must meet every tap as follows:
+
+- All ten taps are connected on TopMetal2 at the die edge, each over its
+  full 20 um width. The block's drop and EM were solved with all ten taps
+  held at the rail, and a tap left open moves its current to its
+  neighbours.
+- Each tap is held within the share of the IR budget that the block leaves
+  the chip (IR budget, below).
+- The chip's wires to the taps carry the block's current within their own EM
+  limits. At 1.25 times the full load the block draws 181 mA from each rail
+  (174.10 mW at 1.2 V, ``route-8``), 36 mA a tap if the taps share it
+  evenly. The sharing depends on the chip's grid and was not measured. The
+  busiest TopMetal2 segment inside the block, on the south VDD edge strap
+  beside the tap at x 1,047.58, carries 0.97 mA/um in 20 um (about 19 mA)
+  at that load (EM check, ``route-8``).
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block uses Metal1 to Metal5 over its whole core: cell pins and rails on
+Metal1, signals on Metal2 to Metal5, the SRAMs' own metal and a Metal5 grid
+over the SRAMs. The LEF obstructs these layers over the core and over the
+block's wires in the die margin, and the chip must not route on them inside
+the outline.
+
+TopMetal1 and TopMetal2 carry the block's grid and are obstructed strap by
+strap:
+
+.. list-table:: Block grid on the top layers (``route-8``)
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Free between straps
+   * - TopMetal1
+     - vertical, 10 um wide, VDD and VSS alternating every 25 um over the
+       whole core (56 of each net)
+     - 15 um
+   * - TopMetal2
+     - horizontal, 12 um wide, VDD and VSS alternating every 40 um (22
+       pairs from y 79 to 1,811)
+     - 28 um
+   * - TopMetal2
+     - a pair of 20 um straps along each of the north and south edges, 5 um
+       apart (y 21.34 to 66.34 and 1,823.66 to 1,868.66)
+     - none
+
+The chip may route over the block only in these gaps and along the straps,
+vertical on TopMetal1 and horizontal on TopMetal2, at the kit's spacing to
+wide metal (5 um on TopMetal2 beside a strap wider than 5 um). It must not
+drop vias onto the block's straps, because the block's grid joins the chip
+only at the taps.
+
+IR budget
+---------
+
+The specification allows a static drop of 2% of 1.2 V on each rail at 1.25
+times peak power, 24 mV from the chip's supply to the worst cell. The block's
+share is its own drop from the taps, solved by sign-off with the taps held at
+the rail. The drop scales with the current, so we scale the measured drop by
+1.25. The rest of the 24 mV is left to the chip's grid and package down to
+the taps.
+
+.. list-table:: IR budget per rail (``route-8``)
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Block's drop, worse rail
+     - At 1.25 times
+     - Share of the budget
+     - Left to the chip at 1.25 times
+   * - full load, peak window of one shot period (8.8 us)
+     - 174.10 mW
+     - 3.44 mV (0.287%)
+     - 4.30 mV (0.359%)
+     - 18%
+     - 19.7 mV (1.64%)
+   * - memory BIST on one channel, peak March element (4.1 us)
+     - 58.40 mW
+     - 2.49 mV (0.208%)
+     - 3.12 mV (0.260%)
+     - 13%
+     - 20.9 mV (1.74%)
+
+The full load draws more and is the sign-off load, so the chip should plan
+for 19.7 mV at each tap. The idle load (every channel waiting) draws 9.66 mW
+with a drop of 0.084% (``route-8``). The BIST window is the last March
+element (r0 on the checkerboard), which drew the most of the session's
+twelve element windows when they were measured on ``route-7``. Note that the
+drop is static, from a zero-delay activity.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other, and every crossing between
+them passes a synchronizer or a qualified handshake.
+
+.. list-table:: Clocks (registers of ``route-8``)
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Registers
+     - Use
+   * - ``clk_smp``
+     - 125 MHz (8 ns)
+     - 18,388 flops, 20 SRAM clock pins
+     - samples, channels, FIFOs, return stream, BIST, shared registers
+   * - ``pclk``
+     - 50 MHz (20 ns)
+     - 120
+     - APB slave and global registers
+   * - ``tck``
+     - 25 MHz (40 ns)
+     - 69
+     - TAP
+
+The block was closed with these periods, 50% duty cycle, and 0.25 ns of
+setup and 0.05 ns of hold uncertainty on every clock, which must cover the
+sources' jitter. ``clk_smp`` must run through ``rst_smp_n``, through memory
+BIST and whenever software reaches a ``clk_smp`` register, since all of these
+work in the ``clk_smp`` domain. ``pclk`` must run through ``rst_smp_n`` too
+(see Resets). In scan shift all three pins take the tester clock (see Scan).
+
+``clk_smp`` feeds one tree, balanced to one insertion target through the four
+channel clock gates and the ungated branch. The twelve gates of the result
+FIFOs' banks and record registers sit on the ungated branch beside their
+flops, which form the result FIFO group below. The SRAM clock pins are taken
+early on purpose, about 0.8 ns ahead of their channel's flops at the slow
+corner (``route-8``), which eases the SRAMs' hold. The chip should balance
+its ``clk_smp`` to the mean of the block's flops and not to the earliest pin.
+The timing views carry the range as their minimum and maximum clock tree
+paths, and the minimum is an SRAM pin.
+
+.. list-table:: Insertion in ns, min / mean / max (``route-8``, flow after the ECO, each corner's capacitance scale)
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Slow corner
+     - Fast corner
+   * - channel 0 flops
+     - 3,798
+     - 2.453 / 2.507 / 2.593
+     - 1.062 / 1.077 / 1.104
+   * - channel 1 flops
+     - 3,798
+     - 2.454 / 2.496 / 2.582
+     - 1.057 / 1.071 / 1.094
+   * - channel 2 flops
+     - 3,798
+     - 2.420 / 2.466 / 2.527
+     - 1.050 / 1.071 / 1.092
+   * - channel 3 flops
+     - 3,798
+     - 2.497 / 2.543 / 2.644
+     - 1.094 / 1.112 / 1.154
+   * - result FIFO flops (banks and record registers)
+     - 2,232
+     - 2.358 / 2.392 / 2.472
+     - 1.020 / 1.042 / 1.070
+   * - other ungated flops
+     - 964
+     - 2.379 / 2.427 / 2.500
+     - 1.027 / 1.047 / 1.068
+   * - all ``clk_smp`` flops
+     - 18,388
+     - 2.358 / **2.485** / 2.644
+     - 1.020 / **1.076** / 1.154
+   * - SRAM clock pins
+     - 20
+     - 1.485 to 1.809
+     - 0.670 to 0.810
+   * - ``pclk``
+     - 120
+     - 0.722 / **0.727** / 0.732
+     - 0.296 / **0.301** / 0.303
+   * - ``tck``
+     - 69
+     - 0.800 / **0.802** / 0.804
+     - 0.370 / **0.374** / 0.375
+
+The registers at the ``clk_smp`` ports lie at most 0.145 ns (slow) and
+0.072 ns (fast) from the flop mean in the flow (``route-8``). Sign-off's
+clock checks judge that spread, and passed (``signoff-4``, 0.152 ns at most).
+
+Each port budget counts from the register nearest the mean arrival of its
+clock's flops. Sign-off's own timing gives these means at all three corners:
+
+.. list-table:: Mean clock arrival at the flops in ns (``route-8``, sign-off's slack check)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_smp``
+     - 2.461
+     - 1.578
+     - 1.085
+   * - ``pclk``
+     - 0.713
+     - 0.449
+     - 0.295
+   * - ``tck``
+     - 0.802
+     - 0.529
+     - 0.372
+
+Sign-off picks the reference register at each corner. The hand-off SDC names
+one register for all three corners and gives its arrival in a comment
+(``clk_smp`` at 2.454, 1.577 and 1.088 ns, hand-off of ``route-7``).
+
+Resets
+------
+
+The block has one reset for each clock. Each is asynchronous at its port and
+acts on its own domain only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 30 38
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Effect when asserted alone
+   * - ``rst_smp_n``
+     - 16 ``clk_smp`` cycles and 4 ``pclk`` cycles, both clocks running
+     - every ``clk_smp`` register: channels and their configuration,
+       fronts, FIFOs, merger, BIST controller, shared registers
+     - an APB access to a ``clk_smp`` register ends with ``apb_pslverr``, a
+       running BIST session ends with no done, the TAP reads
+       ``MBIST_STATUS`` as 0, SRAM contents are kept
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - the APB slave, ``IRQ_STATUS``, ``IRQ_MASK``
+     - channels keep running with their configuration, a ``clk_smp``
+       access in progress is abandoned and its write may or may not have
+       taken effect
+   * - ``trst_n``
+     - 1 ``tck`` cycle
+     - the TAP
+     - a session that the TAP started runs on, a TAP start is taken once or
+       lost
+
+``rst_smp_n`` passes a two-flop synchronizer and then resets the
+``clk_smp`` domain synchronously. The domain enters reset at the second edge
+after the pin is sampled low and leaves it at the second edge after it is
+sampled high. Meanwhile ``ret_valid`` is 0, samples and triggers are ignored,
+and the channel clock gates are open. The 4 ``pclk`` cycles let the APB side
+see the reset and abandon a request in flight. ``presetn`` clears the APB
+side at once and is released through two ``pclk`` flops. ``trst_n`` acts at
+once, and ``tap_tms`` must be high when it is released so that the TAP stays
+in Test-Logic-Reset whichever ``tck`` edge comes first.
+
+The block needs no release order between the three resets. The chip must
+keep to the following at release:
+
+- Software configures the channels only after both ``presetn`` and
+  ``rst_smp_n`` are released. An access that starts while the ``clk_smp``
+  domain is in reset ends with ``apb_pslverr``. The first access after the
+  domain leaves reset completes normally.
+- After ``rst_smp_n`` the channels are disabled and ``K``, ``DEV_MIN``,
+  ``HOP_TABLE`` and ``HOP_POS`` hold their reset values. Software reloads
+  them and enables the channels. The SRAMs keep their contents.
+- From the third ``clk_smp`` edge after ``rst_smp_n`` is sampled high,
+  ``ret_ready`` may be high, and a channel takes triggers once software has
+  enabled it.
+- An APB access that starts in the first ``pclk`` cycle after ``presetn``
+  rises waits two extra cycles with ``apb_pready`` low.
+- ``scan_mode`` and ``scan_en`` stay low.
+
+The bench and the gate-level reset check assert all three resets at power-on
+with the clocks running, then release ``trst_n``, ``presetn`` and
+``rst_smp_n`` in that order. In the reset check every control output was
+known from 25.3 ns (``tap_tdo`` from 51.1 ns, ``route-6``). ``ret_data`` is
+unknown after reset until the first record is sent, so the chip must qualify
+it with ``ret_valid``.
+
+Port budgets
+------------
+
+Each port budget is the time outside the block, counted from the mean clock
+arrival at the port's registers. The time left inside the block is the
+period less the budget, of which the setup uncertainty takes 0.25 ns. Every
+minimum delay is 0. The block was closed with each input driven by an
+``sg13g2_buf_4`` and 20 fF on every port.
+
+.. list-table:: Port budgets (specification, Margins)
+   :header-rows: 1
+
+   * - Ports
+     - Clock (period, ns)
+     - Budget (ns)
+     - Left in the block (ns)
+   * - ``adc_ch0`` .. ``adc_ch3`` in
+     - ``clk_smp`` (8)
+     - 3.6
+     - 4.4
+   * - ``shot_trig`` in
+     - ``clk_smp`` (8)
+     - 3.2
+     - 4.8
+   * - ``ret_data``, ``ret_valid`` out, ``ret_ready`` in
+     - ``clk_smp`` (8)
+     - 4.4
+     - 3.6
+   * - APB in and out
+     - ``pclk`` (20)
+     - 8
+     - 12
+   * - ``tap_tms``, ``tap_tdi`` in, ``tap_tdo`` out
+     - ``tck`` (40)
+     - 20
+     - 20
+   * - ``scan_en``, ``scan_mode``, ``scan_in`` in, ``scan_out`` out, in
+       ``shift``
+     - every clock (40)
+     - 20
+     - 20
+   * - ``scan_in`` in, ``scan_out`` out, in ``func`` and ``mbist``
+     - ``clk_smp`` (8)
+     - 4
+     - 4
+   * - ``rst_smp_n``, ``presetn``, ``trst_n``
+     - none
+     - at most 8 from the pin to every register, clock latency ignored, no
+       hold check
+     -
+
+Because the budgets count from the mean arrival at the block's registers, the
+chip's registers at these ports must be clocked with the block's flops, one
+insertion delay (2.461 ns slow, 1.085 ns fast, sign-off's slack check of
+``route-8``) after the block's ``clk_smp`` pin. Counted from the edge at the
+pin instead, ``ret_valid``, which has +2.234 ns of setup slack at the slow
+corner, would miss its 4.4 ns budget by 0.23 ns (``route-8``).
+
+Every port met its budget in every mode and corner in sign-off's slack check
+of ``route-8``. The worst setup slack of the whole block, +0.396 ns at the
+slow corner in ``func`` and ``mbist``, lies inside it. At the slow corner the
+least setup slack of a ``clk_smp`` port was +0.804 ns (``ret_ready`` into
+the merger), of a ``pclk`` port +5.98 ns (``apb_paddr``) and of a ``tck``
+port +16.99 ns (``tap_tdi``). The least hold slack of a port was +0.151 ns
+(``apb_pwdata`` at the fast corner).
+
+TDO
+~~~
+
+``tap_tdo`` leaves a register clocked on the rising edge of ``tck`` and is
+timed with the full 20 ns (design review, R6). A falling-edge ``tap_tdo`` had
+bound nothing against its own edge and missed by 0.85 ns against the rising
+edge that samples it. After each rising edge the pin shows the bit that IEEE
+1149.1 presents after the following falling edge, so the chip's pin stage
+must retime it on the falling edge of ``tck`` to give standard TDO timing.
+
+The budget alone guarantees only that ``tap_tdo`` settles by that falling
+edge. In fact it settles 3.43 ns after the rising edge at the ``tck`` pin at
+the slow corner (setup slack +17.16 ns against 20 ns, sign-off's slack check
+of ``route-8``). The pin stage's flop is timed with the view's
+clock-to-output arc. ``tap_tdo`` is driven 0 outside Shift-IR and Shift-DR,
+and the block has no TDO enable output.
+
+Scan
+----
+
+The scan flops are stitched after placement into eight chains, balanced by
+flop count. Each chain begins and ends on a ``clk_smp`` flop and has a
+lockup latch (``sg13g2_dllrq_1``) wherever it changes clock root. Every
+clock gate is a root of its own, the twelve result FIFO gates included. The
+TAP (69 flops) and the APB reset synchronizer are left out of scan. The RTL
+ties ``scan_out`` low, so the chains exist only in the final netlist.
+
+.. list-table:: Chains (``route-8``, placement report)
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Clock roots
+   * - 0
+     - 2,314
+     - 3
+     - 4
+   * - 1
+     - 2,314
+     - 5
+     - 6
+   * - 2
+     - 2,314
+     - 2
+     - 3
+   * - 3
+     - 2,314
+     - 4
+     - 5
+   * - 4
+     - 2,308
+     - 2
+     - 3
+   * - 5
+     - 2,314
+     - 4
+     - 5
+   * - 6
+     - 2,314
+     - 3
+     - 4
+   * - 7
+     - 2,314
+     - 4
+     - 5
+   * - total
+     - 18,506
+     - 27
+     -
+
+The protocol is as follows:
+
+- ``scan_mode`` is high for the whole test. It opens every clock gate, the
+  channel gates and the result FIFO gates, through their test enable.
+- ``scan_en`` is high to shift and low to capture. It drives a tree of 2,647
+  buffers to the 18,506 scan enables (``route-8``), within its 20 ns budget.
+- ``clk_smp``, ``pclk`` and ``tck`` take the one tester clock at 25 MHz
+  (40 ns). Shift was timed with the three in phase at the pins, so the chip
+  should add little skew between them.
+- ``presetn`` stays high during shift. It clears the ``pclk`` flops
+  asynchronously through its synchronizer, which is out of scan, and would
+  corrupt the chains. ``rst_smp_n`` is synchronous and acts only in capture.
+- A full load takes 2,314 shift cycles.
+
+Shift timing met with +0.495 ns of setup at the slow corner, on the APB read
+crossing into ``u_front2`` outside the chains, and +0.112 ns of hold at the
+fast corner (sign-off's slack check of ``route-8``). The scan-shift check
+shifted 0s, 1s and a pseudo-random sequence through all eight chains of the
+final netlist at 40 ns, and every bit came out as shifted in, over 9,244 to
+9,252 cycles a chain (``route-6``). The capture cycle was not simulated, and
+the hand-off holds no test patterns.
+
+Memory BIST
+-----------
+
+One controller tests the four SRAMs of one channel in a session: both window
+SRAMs (1P 512x32), the coefficient SRAM (1P 256x32) and both ports of the
+background SRAM (2P 512x32). It runs March C- twice, first with solid data
+and then with a checkerboard, in 10,240 operation cycles of ``clk_smp`` plus a
+few of pipeline. The twelve March elements take 81.92 us at 125 MHz, and
+``apb_irq`` rises 10 cycles after the last one (bench run ``bist``).
+``clk_smp`` runs at speed, ``rst_smp_n`` is released, and ``scan_mode`` and
+``scan_en`` are low.
+
+.. list-table:: Control and status
+   :header-rows: 1
+
+   * - Port
+     - Register
+     - Bits
+   * - APB
+     - ``BIST_CTRL`` (0x0104, write only)
+     - 8 start, 1:0 channel
+   * - APB
+     - ``BIST_STATUS`` (0x0108, read only)
+     - 0 busy, 1 done, 2 last start refused, 3 last accepted start came
+       from the TAP, 5:4 channel, 11:8 fail flags (window 0, window 1,
+       coefficients, background)
+   * - APB
+     - ``IRQ_STATUS`` (0x0004, RW1C)
+     - 0 session ended, 1 start refused, to ``apb_irq`` through
+       ``IRQ_MASK`` (0x0008)
+   * - TAP
+     - ``MBIST_CTRL`` (instruction 0x8), 3 bits
+     - 2 start, 1:0 channel
+   * - TAP
+     - ``MBIST_STATUS`` (instruction 0x9), 12 bits, captured
+     - as ``BIST_STATUS``
+
+A session runs as follows:
+
+1. Disable the channel (``CTRL`` enable 0) and wait for its owner state to
+   read ``OFF`` (``STATUS`` bits 2:0 or ``CH_STATE``). A channel in
+   ``DRAIN`` finishes its shot first.
+2. Start from APB by writing ``BIST_CTRL`` with bit 8 set and the channel in
+   bits 1:0. Start from the TAP by loading instruction 0x8 and shifting the
+   3-bit register with bit 2 set, the session starting at Update-DR.
+3. Wait for ``IRQ_STATUS`` bit 0, or poll done in ``BIST_STATUS``. Through
+   the TAP, load instruction 0x9 and capture ``MBIST_STATUS``. Its bits
+   cross from ``clk_smp`` one by one, so read it again once done is set.
+4. Read the fail flags. The channel is back in ``OFF``.
+
+A start is refused while a session runs, when the channel is not in ``OFF``,
+and within two ``clk_smp`` cycles of another start. A refused start sets
+``BIST_STATUS`` bit 2 and ``IRQ_STATUS`` bit 1, and from APB it also ends
+with ``apb_pslverr``. When APB and the TAP start in the same cycle, APB wins.
+
+The session leaves the channel's SRAM contents undefined (the last element
+leaves the checkerboard's 0 pattern). The channel registers (``K``,
+``DEV_MIN``, ``HOP_TABLE``) are not touched. Before the channel is enabled
+again, software must reload the original coefficients (words 0 to 127). The
+background memory may be left as it is, because ``DEV_MIN`` keeps the
+threshold above whatever mean it holds and the background adapts over the
+following shots. The window memories and the reweighted coefficients are
+written before they are read on every shot.
+
+The fail path was tested with faults held in the SRAM models. The bench run
+``bist_faults`` holds a read data bit and an address bit stuck on each of the
+three SRAM types over channels 0, 2 and 3, and every session, from APB and
+from the TAP, reported the flags of exactly the faulty SRAMs of its channel
+(on the RTL and on the netlist of ``route-7``).
+
+Known limitations and open items
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Figure
+     - State
+   * - Global route after the clock tree leaves tracks over capacity, one
+       on Metal3 below channel 3's two-port SRAM and one on Metal4 at a
+       corner of channel 2's coefficient SRAM. The detailed router finishes
+       with no violation.
+     - 2 tracks (``route-8``)
+     - pending in sign-off
+   * - The EM check reads a cut layer's limit both as mA a cut and as mA
+       per square micron of cut, and judges the stricter. Via1 to Via4 fail
+       the per-area reading. The kit's layout rules were not read to settle
+       which one applies.
+     - 2.604 of half the limit at 1.25 times the full load, 2.433 at the
+       BIST peak, 0.094 read per cut (EM check, ``route-8``)
+     - pending in sign-off, EM check fails
+   * - The channels' logic does not stay in the bands that the floorplan
+       meant for it, and the worst setup paths run from a coefficient SRAM's
+       read registers to the correlator over 1.4 to 1.7 mm (Placement,
+       congestion and path views).
+     - +0.396 ns at 8 ns (sign-off's slack check of ``route-8``)
+     - met, observed weakness
+   * - Idle standard-cell power against its bound of 15% of the full load.
+     - 6.27% (9.66 of 154.14 mW, ``route-8``)
+     - met
+   * - Power comes from a zero-delay simulation, so glitch power is left
+       out, and the drop is static. Dynamic drop is not analysed.
+     -
+     - open
+   * - The views of ``route-8`` are read back only after ``signoff-4``.
+     -
+     - open
+
+Limitations that stay with the block as delivered:
+
+- Sign-off's DRC left out the kit's extra rules (over 10,000 cells, as a
+  release does) and its density rules (``signoff-3``). Metal density and
+  fill are the chip's.
+- The typical corner of the views was not compared against a flow report.
+  The timing views leave out exceptions with ``-through`` or ``-to``, but
+  those of ``func`` start at registers, so no port arc is affected.
+- Equivalence with the RTL is proved in the functional mode with scan held
+  off. Scan was checked by shifting only. The capture cycle, hold margins in
+  shift by simulation and test patterns are not part of the hand-off.
+- After reset, 14,960 of the 18,502 scan flops and every SRAM output are
+  still unknown (``route-6``), nearly all of them datapath registers.
+  Gate-level simulations of the chip will see ``ret_data`` unknown until the
+  first record.
+- ``tap_tdo`` has no output enable and must be retimed by the chip (TDO).

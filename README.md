@@ -7,79 +7,121 @@ trigger into one of two window SRAMs, rescales the code's coefficients for
 clipped chips, correlates the previous shot at two lags a cycle, and reports
 range bins above an adaptive background threshold on a 64-bit valid/ready
 return stream. APB registers, memory BIST and an IEEE 1149.1 TAP are shared.
-The block has 16 SRAMs, 112,351 synthesized cells and 126,627 placed cells.
+The block has 16 SRAMs, 112,387 synthesized cells and 126,633 placed cells.
 
-![routed layout, route-6](runs/layout_route6.png)
+![routed layout, route-8](runs/layout_route8.png)
 
 ## Status
 
-The whole sign-off run `signoff-3` (the `signoff` command on commit 737b466,
-layout `route-6`, all three modes at the slow, typical and fast corners)
-ends in **SIGNOFF PASS**: 29 checks passed, and frozen, rebuilt, levels,
-faults and record had nothing to judge. The project's own checks of the
-targets that the command does not measure (scan shift, reset from X, EM, the
-BIST load's IR drop, idle power, trunk width, utilization by region, clock
-insertion, floorplan and scan targets) all pass on the same layout, each
-also seen to fail on a bad input. The design is therefore signed off at its
-targets, with the weaknesses listed under Open. The RTL is frozen at commit
-b6d6b5c (`runs/runs.rst`, RTL freeze).
+The whole sign-off run `signoff-4` (`make signoff` from a fresh clone of
+commit 2f0b81d, layout `route-8`, all three modes at the slow, typical and
+fast corners) ends in **SIGNOFF PASS**: 29 checks passed, and frozen,
+rebuilt, levels, faults and record had nothing to judge (record wrote
+`runs/signoff.csv`). Of the project's own checks of the targets that the
+command does not measure, all pass on the same layout but one: the EM check
+fails on the power grid's vias when the technology LEF's cut-layer limit is
+read per square micron of cut, and stands in `signoff/pending`. Global route
+after the clock tree also leaves 2 tracks over capacity, which the flow gate
+allows only while the pending row stands. The targets are therefore met
+except for via electromigration under the stricter reading, and the design is
+not signed off for supply electromigration until that reading is settled or
+the grid is changed.
 
-Figures below come from `signoff-3` unless another run is named. The
-README's figures were last brought up to date at the commit that changed
-this file.
+Figures below come from `signoff-4` (commit 2f0b81d, layout
+`route-8`) unless another run is named. The README's figures were last
+brought up to date at the commit that changed this file.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| shot period at `LAGS` = 2 | at most 1,100 cycles | 1,100 | bench `workload`, `signoff-3` |
-| bench on RTL and netlists | every run passes | 12 of 12 on RTL; 24 of 24 on the synthesized and final netlists | `signoff-3` bench, gatesim |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff-3` |
-| coverage | 90% of lines and branches | 100% and 100% (one exclusion, with its reason) | `signoff-3` |
-| weight-update distance | at most 18 cycles | 16 | RTL assertion, every shot of the bench |
-| setup at the slow corner (1.08 V, 125 C) | no negative slack | +0.120 ns func and mbist, +0.208 ns shift | `signoff-3` |
-| hold at the fast corner | no negative slack | +0.111 ns | `signoff-3` |
-| port registers from the clock mean | sign-off's bound | 0.081 ns | `signoff-3` |
-| slew, load, fanout, port buffers | Liberty and SDC | no violation | `signoff-3` electrical |
-| DRC and LVS (kit decks) | no marker, every pin on its net | 0 markers, LVS clean (extra rules left out, as a release does) | `signoff-3` |
-| router DRC, antennas | none | 0, 0 | `signoff-3` |
-| starting utilization | 62% | 62.0% | floorplan check, `route-6` |
-| outline | 1.5:1 | core 2,800.80 x 1,867.32 um (1.500:1), die 2,820.96 x 1,890.00 um | `signoff-3` |
-| supply taps | 3 + 3 north, 2 + 2 south, TopMetal2 | as required | floorplan check, `route-6` |
-| scan chains | 8, within 10% | 8 of 2,311 to 2,313 flops | floorplan check, `route-6` |
-| scan shift through every chain | every bit out as shifted in | 8 of 8 chains, 9,244 to 9,252 cycles each | scan-shift check, `route-6` (`runs/gate_checks.rst`) |
-| no control output unknown after reset | none | none unknown from 25 ns (51 ns for `tap_tdo`) | reset-x check, `route-6` (`runs/gate_checks.rst`) |
-| static IR drop | at most 1.6% (2% at 1.25 x peak power) | 0.306% at 187.4 mW | `signoff-3` |
-| IR drop, BIST load | same | 0.189% at 66.0 mW (the full load draws more and is the sign-off load) | load check, `route-6` (`runs/power.rst`) |
-| EM at 1.25 x peak current | half the LEF limit | worst 0.447 of it (Metal1 rails), vias 0.085, both loads | EM check, `route-6` (`runs/power.rst`) |
-| idle power | at most 15% of full load | 14.95% (25.04 of 167.48 mW in standard cells) | idle-power check, `route-6` (`runs/power.rst`) |
-| clock trunk width | twice minimum | 18 trunk nets at 0.40 um (2 x 0.20) and 2 x minimum spacing | layout check, `route-6` (`runs/layout_checks.rst`) |
-| utilization by region | bands at most 85% | at most 78.1% | layout check, `route-6` |
-| one insertion target for clk_smp | flop groups within 0.15 ns | 0.038 ns slow, 0.031 ns fast | layout check, `route-6` |
-| equivalence, final netlist with RTL | proved | proved (functional mode, scan held off) | `signoff-3` equiv and rtl; CI's equivalence step |
+| shot period at `LAGS` = 2 | at most 1,100 cycles | 1,100 | bench `workload`, `signoff-4` |
+| outline | die 5,225,000 to 5,340,000 um2, aspect 1.48 to 1.52 | die 2,821.44 x 1,890.00 um (5,332,522 um2, 1.493:1), core 2,801.28 x 1,867.32 um | `signoff-4` goals |
+| bench on RTL and netlists | every run passes | 12 of 12 on RTL; 24 of 24 on the synthesized and final netlists | `signoff-4` bench, gatesim |
+| memory BIST fail path | faults detected | stuck read data bits and address faults on all three SRAM types, sessions from APB and TAP: flags, channel and source as the interface note gives | bench `bist_faults` on RTL and both netlists, `signoff-4` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 18 of 20 (90.0%) | `signoff-4` |
+| coverage | 90% of lines and branches | lines 100%, branches 99.7% (609 of 611), no exclusion | `signoff-4` |
+| setup at the slow corner (1.08 V, 125 C) | no negative slack | +0.396 ns func and mbist, +0.495 ns shift | `signoff-4` |
+| hold at the fast corner | no negative slack | +0.112 ns | `signoff-4` |
+| slew, load, fanout, port buffers | Liberty and SDC | no violation | `signoff-4` electrical |
+| DRC and LVS (kit decks) | no marker, every pin on its net | 0 markers, LVS clean (extra rules left out over 10,000 cells, as a release does) | `signoff-4` |
+| starting utilization | 62% | 62.0% | floorplan check, `route-8` |
+| supply taps | 3 + 3 north, 2 + 2 south, TopMetal2 | as required | floorplan check, `route-8` |
+| scan chains | 8, within 10% | 8 of 2,308 to 2,314 flops, 27 lockup latches | floorplan check, `route-8` |
+| scan shift through every chain | every bit out as shifted in | 8 of 8 chains, every bit out 2,308 to 2,314 cycles after it went in; 27 lockups change on the falling edge | scan-shift check, `route-8` |
+| no control output unknown after reset | none | none unknown from 25.3 ns (51.1 ns for `tap_tdo`) | reset-x check, `route-8` |
+| static IR drop | at most 1.6% (2% at 1.25 x peak power) | 0.287% at 174.10 mW | `signoff-4` |
+| IR drop, BIST load at its peak element | same | 0.208% at 58.40 mW | load check, `route-8` (`runs/power.rst`) |
+| EM of wires at 1.25 x peak current | half the LEF limit | worst 0.559 of it (Metal1 rails), both loads | EM check, `route-8` |
+| EM of vias, same | half the LEF limit, the stricter reading | **fails read per square micron of cut: 2.604 (full load), 2.433 (BIST)**; 0.094 read per cut | EM check, `route-8`; pending |
+| idle power | at most 15% of full load | 6.27% (9.66 of 154.14 mW in standard cells) | idle-power check, `route-8` |
+| clock trunk width | twice minimum | 14 trunk nets at 2 x minimum width and spacing | layout check, `route-8` |
+| utilization by region | bands at most 85% | at most 77.7% | layout check, `route-8` |
+| one insertion target for clk_smp | flop groups within 0.15 ns | 0.123 ns slow, 0.084 ns fast | layout check, `route-8` |
+| global route after the clock tree | no overflow | **2 tracks over capacity**; detailed routing 0 violations | flow, `route-8`; pending |
+| equivalence, final netlist with RTL | proved | proved (functional mode, scan held off) | `signoff-4` equiv and rtl; CI's equivalence step |
 
 ## Closed and open
 
-Closed: the specification with its physical part, the interface note and the
-review table; the reference model; the RTL at `LAGS` = 2, frozen; the bench
-with twelve runs; synthesis; floorplan, power grid, scan, placement, clock
-tree, routing, an ECO stage and the GDS at full size; a whole sign-off run
-that passes; the project's own checks, each seen to fail on a bad input.
+Closed: the specification with its physical part, the interface note, the
+review table and the integration notes; the reference model; the RTL at
+`LAGS` = 2, with the result FIFOs' storage gated after the freeze for idle
+power; the bench with twelve runs, fault injection into the SRAM models
+included; synthesis; floorplan, power grid, scan, placement, clock tree,
+routing, an ECO stage timed at sign-off's capacitance, and the GDS at full
+size; a whole sign-off run; the project's own checks, each seen to fail on a
+bad input; the hand-off views with their read-back checks.
 
 Open, each in `signoff/pending` or listed here:
 
-- Global route after the clock tree leaves 5 tracks over capacity beside the
-  two-port SRAMs (`route-6`). The detailed router finishes with no violation.
-- The EM check reads the technology LEF's DC limit of a cut layer as mA per
-  cut. If the kit means mA per square micron of cut, the vias would stand at
-  about 2.5 times their limit; the kit's layout rules were not read to settle
-  it.
-- The idle ratio passes by 0.05 points. Gating the result FIFOs' clock while
-  a channel waits is the first remedy if it moves over 15%.
+- The vias of the power grid fail the EM check when the technology LEF's
+  cut-layer limit is read per square micron of cut (2.604 of half the limit
+  at full load, 2.433 at the BIST peak). Read per cut they stand at 0.094.
+  The kit's documents here do not settle the reading. Meeting the per-area
+  reading needs about 2.6 times the cut area in the rail via stacks, and both
+  ways tried (12 cuts a stack, or a 40 um TopMetal1 pitch with 10 cuts)
+  overflowed global routing by 100 and 58 tracks (`runs/power.rst`).
+- Global route after the clock tree leaves 2 tracks over capacity at SRAM
+  corners (`route-8`). The detailed router finishes with no violation
+  (`runs/routing.rst` has the trials).
+- The channels' logic does not stay in the bands that the floorplan meant:
+  channel 2's fills much of the south band below channel 3's SRAM row,
+  channel 3's the east blocks, and channel 1's reaches into channel 0's band.
+  The worst setup paths run from a coefficient SRAM's read registers to a
+  correlator over a millimetre or more (`runs/views.rst`).
 - Activity for power comes from a zero-delay simulation, so glitch power is
   left out, and the drop is static only.
-- The bench injects no memory fault, so the BIST compare is exercised only
-  in its passing direction.
+- No bench run raises `scan_mode` in operation or writes a full FIFO in the
+  cycle after its head left (review rows G2 and G4).
+- Repeated code: the top's four channel instantiations, the SRAM wrappers'
+  BIST collars and the three SRAM fault models.
+
+## Release 1.0
+
+Release 1.0 is to be this commit. `make signoff` and `signoff run
+signoff/naranjilla_cor.toml --release` run on it from a clean checkout, and
+the commit that records them names it here.
+
+## Hand-off
+
+`make handoff` builds the views that chip integration takes into
+`build/handoff/`, and `make handoff-checks` reads them back, each check with
+a twin that must fail on a bad copy. `doc/integration.rst` gives the chip
+team's notes.
+
+| View | File in `build/handoff/` | Check | Run |
+|---|---|---|---|
+| GDS | `gds/naranjilla_cor.gds` | sign-off's drc and lvs; `handoff-check-lef` | `signoff-4`; hand-off of `route-8` |
+| LEF | `lef/naranjilla_cor.lef` | `handoff-check-lef`: outline, pins and taps equal to the GDS | hand-off of `route-8` |
+| Liberty, three corners | `lib/naranjilla_cor_*.lib` | `handoff-check-lib`: arcs in a test top against the block's own timing | hand-off of `route-8` |
+| netlist, with and without physical cells | `verilog/naranjilla_cor.v`, `.physical.v` | sign-off's equiv and gatesim; BIST and TAP runs on it | `signoff-4`; `handoff-sim` |
+| SPEF, three corners | `spef/naranjilla_cor_*.spef` | `handoff-check-sdc` | hand-off of `route-8` |
+| SDC, three modes | `sdc/naranjilla_cor.*.sdc` | `handoff-check-sdc`: worst setup and hold per mode and corner against the flow's final report | hand-off of `route-8` |
+| EM and IR reports, both loads | `power/` | the EM, load and idle-power checks | `signoff-4` own checks |
+| BIST and TAP runs | `sim/*.log` | every run passes | `handoff-sim` |
+| manifest | `manifest.tsv` | sha256 of every file, the commit and the runs | hand-off of `route-8` |
+
+The hand-off's figures are in `runs/handoff.rst` and `runs/handoff_sim.rst`.
 
 ## Building
 
@@ -91,12 +133,16 @@ simulation, equivalence).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test and cases; sign-off `lock,design,bench,mutants,coverage`; the flow at full size through detailed routing, the ECO and the GDS, with the floorplan check and the flow gate (each with its failing twin); sign-off `--early` on the placed DEF; equivalence of the final netlist with the RTL |
-| `make signoff` | the flow, the whole sign-off run, and every own check with its failing twin |
+| `make signoff` | the flow, the whole sign-off run, and every own check with its failing twin (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make handoff handoff-checks` | the hand-off views, the BIST and TAP runs on the shipped netlist, and the read-back checks |
+| `make views` | pictures of the placement by channel and unit, the global route's usage, and the worst paths |
+| `make bist-windows` | the BIST session's power over each March element |
 | `make model` | reference model self-test |
 | `make synth` | synthesis into `build/synth/` |
 | `make flow` | every layout stage into `build/flow/`, the GDS and its picture |
 | `make sim` | the bench on the RTL |
 
 Documents are in `doc/`: the specification (`spec.rst`), the interface note
-(`interface.rst`) and the design review (`design_review.rst`). Runs and their
-records are in `runs/`.
+(`interface.rst`), the design review (`design_review.rst`) and the
+integration notes (`integration.rst`). Runs and their records are in
+`runs/`.
