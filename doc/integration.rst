@@ -38,7 +38,7 @@ read-back check has a failing twin that was seen to fail on a bad copy.
      - ``handoff-check-lef``: outline, name, layer and box of every pin
        equal to the GDS, pins on their edges, taps in the floorplan's order,
        every top-level shape of the GDS under an obstruction or a pin
-       (passed, hand-off of ``route-7``)
+       (passed, hand-off of ``route-8``)
    * - ``verilog/naranjilla_cor.v``
      - final netlist without fill cells and antenna diodes, scan chains as
        stitched
@@ -56,13 +56,13 @@ read-back check has a failing twin that was seen to fail on a bad copy.
    * - ``lib/naranjilla_cor_CORNER.lib``
      - timing view of the ``func`` mode, one for each corner
      - ``handoff-check-lib``: worst setup and hold slack of every port
-       through the view within 10 ps of the flat block (worst 3.2 ps,
-       hand-off of ``route-7``)
+       through the view within 10 ps of the flat block (worst 6.4 ps,
+       hand-off of ``route-8``)
    * - ``sdc/naranjilla_cor.MODE.sdc``
      - ``func``, ``shift`` and ``mbist`` constraints, self-contained
      - ``handoff-check-sdc``: worst setup and hold of each mode within
        10 ps of the flow's own report at the slow and fast corners (worst
-       5.6 ps, hand-off of ``route-7``)
+       1.0 ps, hand-off of ``route-8``)
    * - ``power/``
      - sign-off's power report and IR reports of the full and BIST loads,
        and the EM check's output
@@ -71,7 +71,7 @@ read-back check has a failing twin that was seen to fail on a bad copy.
    * - ``sim/*.log``
      - BIST and TAP simulations of the shipped netlist, which ``make
        handoff`` runs before the manifest
-     - passed on the netlist of ``route-7``
+     - passed on the shipped netlist of ``route-8``
    * - ``manifest.tsv``
      - every file with its sha256, the commit, the final stage's hashes and
        the power runs
@@ -81,10 +81,12 @@ The corners are sign-off's: ``slow_1p08V_125C`` with maximum RC (1.12 times
 the extracted capacitance), ``typ_1p20V_25C`` with nominal RC and
 ``fast_1p32V_m40C`` with minimum RC (0.88 times).
 
-The views of ``route-8`` are built after ``signoff-4`` and read back then.
-The check results above come from the views of earlier layouts, each named.
-Sign-off's slack and electrical checks, run alone on ``route-8``, passed with
-+0.396 ns of setup at the slow corner and +0.112 ns of hold at the fast
+The views of ``route-8`` were built and read back at commit 6657fba. The LEF
+and the GDS agree on the outline, all 314 pins and both tap orders; the
+Liberty views' port slacks lie within 6.4 ps (slow), 1.9 ps (typical) and
+1.4 ps (fast) of the block's own timing; and the written SDCs give the flow's
+worst setup and hold per mode and corner within 1 ps. ``signoff-4`` passed
+with +0.396 ns of setup at the slow corner and +0.112 ns of hold at the fast
 corner, and with no pin over its slew, load or fanout limit.
 
 The chip's timing of the block should keep to the following:
@@ -124,7 +126,7 @@ the west and east edges and on Metal4 at the north and south edges. The
 positions below are pin centres. The floorplan computes them from the
 netlist's cell area, so they move if the outline does.
 
-.. list-table:: Pins (``route-8``, final DEF, equal to the hand-off LEF of ``route-7``, coordinates in um)
+.. list-table:: Pins (``route-8``, final DEF and hand-off LEF, coordinates in um)
    :header-rows: 1
    :widths: 10 42 8 10 30
 
@@ -426,7 +428,7 @@ clock's flops. Sign-off's own timing gives these means at all three corners:
 
 Sign-off picks the reference register at each corner. The hand-off SDC names
 one register for all three corners and gives its arrival in a comment
-(``clk_smp`` at 2.454, 1.577 and 1.088 ns, hand-off of ``route-7``).
+(``clk_smp`` at 2.456, 1.577 and 1.088 ns, hand-off of ``route-8``).
 
 Resets
 ------
@@ -722,7 +724,8 @@ The fail path was tested with faults held in the SRAM models. The bench run
 ``bist_faults`` holds a read data bit and an address bit stuck on each of the
 three SRAM types over channels 0, 2 and 3, and every session, from APB and
 from the TAP, reported the flags of exactly the faulty SRAMs of its channel
-(on the RTL and on the netlist of ``route-7``).
+(on the RTL, in sign-off's gate-level runs of ``signoff-4`` on the synthesized
+and final netlists, and on the shipped netlist of ``route-8``).
 
 Known limitations and open items
 --------------------------------
@@ -758,9 +761,6 @@ Known limitations and open items
      - met
    * - Power comes from a zero-delay simulation, so glitch power is left
        out, and the drop is static. Dynamic drop is not analysed.
-     -
-     - open
-   * - The views of ``route-8`` are read back only after ``signoff-4``.
      -
      - open
 

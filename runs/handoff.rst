@@ -84,54 +84,26 @@ Runs
 
 The views were built and read back on two layouts before the final one.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Layout
-     - Final DEF (sha256)
-     - ``make handoff``
-     - Read-back checks
-   * - ``route-6``, rebuilt
-     - ``059eb3d9f7359407``
-     - completed
-     - all six passed
-   * - ``route-7`` (commit 37adb9b)
-     - ``cd0e75978d2d78b0``
-     - stopped at the power step
-     - all six passed
-   * - ``route-8``
-     - ``8fba62235cc0203a``
-     - built after ``signoff-4``
-     - not yet run
-
-On the rebuild of ``route-6`` the power runs of both loads had read the final
-DEF, so ``make handoff`` completed:
+``make handoff handoff-checks`` ran on ``route-8`` in the fresh clone of
+``signoff-4``, at commit 6657fba, in 5 minutes 17 seconds and 1.8 GB. The
+manifest names that commit, the final layout and both power runs:
 
 .. code-block:: text
 
-   # sign-off  build/power/workload: version 1.6d, power and ir, PARTIAL, 187.4 mW, IR drop 0.306 %, DEF 059eb3d9f7359407
-   # sign-off  build/power/bist: version 1.6d, power and ir, PARTIAL, 66.0 mW, IR drop 0.189 %, DEF 059eb3d9f7359407
-   # em-check  em check: FAIL (power/em_check.txt)
-   manifest: 24 files, commit 65c16ce1cfca (uncommitted changes)
+   # commit	6657fba468e22c53678127a4b77700510411cb26
+   # flow	build/flow/final: naranjilla_cor.def 8fba62235cc0203a, naranjilla_cor.gds 7ba37d941f892ed4, naranjilla_cor.odb b6e972549feaf468
+   # sign-off	build/power/workload: version 1.6d, power and ir, PARTIAL, 174.1 mW, IR drop 0.287 %, DEF 8fba62235cc0203a
+   # sign-off	build/power/bist: version 1.6d, power and ir, PARTIAL, 58.4 mW, IR drop 0.208 %, DEF 8fba62235cc0203a
+   # em-check	em check: FAIL (power/em_check.txt)
 
 The hand-off keeps the EM check's output as it is, and the manifest states
-its verdict. A check that can't judge the loads stops ``make handoff``, and
-so does a missing power run or one that read another DEF. For ``route-7``
-the power runs had not been made, and ``make handoff`` stopped there:
+its verdict: the vias fail the per-area reading (pending). A check that can't
+judge the loads stops ``make handoff``, and so does a missing power run or one
+that read another DEF. ``make handoff`` runs the BIST and TAP simulations on
+the shipped netlist before it writes the manifest (``handoff_sim.rst``).
 
-.. code-block:: text
-
-   handoff: build/power/workload/report.json is missing; make power-loads writes it
-
-The power runs of ``route-8`` have read its final DEF. They give 174.1 mW
-with 0.287% of IR drop at full load and 58.4 mW with 0.208% at the BIST peak,
-and the EM check fails on Via1 to Via4 at 2.604 and 2.433 of half the
-per-area limit (``route-8``). ``make handoff`` now runs the BIST and TAP
-simulations on the shipped netlist before it writes the manifest, so the
-manifest lists their logs.
-
-The check results below are of ``route-7``. Its views were rebuilt in about
-two minutes, one of them for extraction.
+Earlier, the views of a rebuild of ``route-6`` and of ``route-7`` passed the
+same six checks. ``route-7`` was checked on the nominal extraction.
 
 Checks
 ------
@@ -150,6 +122,8 @@ obstruction or a pin of its layer.
    PASS pin_places 314 pins on the same layer and box in both
    PASS pin_edges east 66, north 92, south 23, west 131
    PASS taps_north VDD VSS VDD VSS VDD VSS west to east on TopMetal2, the floorplan's VDD VSS VDD VSS VDD VSS
+   PASS drawn_Metal2 648155 top-level shapes, 0 pieces outside obstructions and pins
+   LEF CHECK PASSED
 
 ``handoff-check-lib`` times every port of the flat block (physical netlist and
 the corner's SPEF) and of a test top that holds the view as one cell with each
@@ -161,26 +135,20 @@ flow's hold margin:
 
 .. code-block:: text
 
-   PASS slow_1p08V_125C 309 ports, 611 slacks within 10 ps, worst -3.2 ps at ret_data[2] hold
-   PASS typ_1p20V_25C 309 ports, 611 slacks within 10 ps, worst -2.0 ps at ret_data[45] hold
-   PASS fast_1p32V_m40C 309 ports, 611 slacks within 10 ps, worst -1.8 ps at apb_paddr[13] setup
+   PASS slow_1p08V_125C 309 ports, 611 slacks within 10 ps, worst -6.4 ps at scan_out[3] setup
+   PASS typ_1p20V_25C 309 ports, 611 slacks within 10 ps, worst -1.9 ps at ret_data[63] hold
+   PASS fast_1p32V_m40C 309 ports, 611 slacks within 10 ps, worst -1.4 ps at ret_data[2] hold
 
 ``handoff-check-sdc`` times the physical netlist with each mode's written SDC
-and the flow's own extraction, at the flow's slow and fast corners, and
-compares the worst setup and hold slack with the table in
-``build/flow/eco/eco.rpt``. It first checks that the report is of the layout
-that the views were built from. From ``route-8`` on, the flow and the check
-read the extraction at each corner's capacitance scale (1.12 slow, 0.88
-fast), as sign-off does. ``route-7`` was checked on the nominal extraction.
-The fast corner's worst setup path starts at ``ret_ready``, whose budget
-counts from the register that ``at_mean_arrival`` picks. The flow's report
-picks it anew for each mode with other scenes loaded, and gave that path
-2.177 ns in func and 2.171 ns in mbist on ``route-7``, although their budgets
-are equal. We allowed 5 ps at first, which ``route-6`` met (2.5 ps at most)
-and the mbist row of ``route-7`` missed by 0.6 ps. The tolerance is now
-10 ps, for that spread of the report's own.
+and the flow's own extraction at each corner's capacitance scale (1.12 slow,
+0.88 fast), as the flow's final report was made, and compares the worst setup
+and hold slack with the table in ``build/flow/eco/eco.rpt``. It first checks
+that the report is of the layout that the views were built from. The
+tolerance is 10 ps, for the spread of the report's own reference register
+between modes that ``route-7`` showed (0.6 ps over 5 ps). On ``route-8`` every
+row agrees within 1 ps:
 
-.. list-table:: Worst slack (ns) of ``route-7``, written SDC against the flow's report
+.. list-table:: Worst slack (ns) of ``route-8``, written SDC against the flow's report
    :header-rows: 1
 
    * - Mode
@@ -189,22 +157,22 @@ and the mbist row of ``route-7`` missed by 0.6 ps. The tolerance is now
      - Fast setup
      - Fast hold
    * - func
-     - 0.2998 (0.300)
-     - 0.3329 (0.333)
-     - 2.1766 (2.177)
-     - 0.1120 (0.112)
+     - 0.2122 (0.212)
+     - 0.3351 (0.335)
+     - 2.2080 (2.207)
+     - 0.1107 (0.111)
    * - mbist
-     - 0.2998 (0.300)
-     - 0.3329 (0.333)
-     - 2.1766 (2.171)
-     - 0.1120 (0.112)
+     - 0.2122 (0.212)
+     - 0.3351 (0.335)
+     - 2.2080 (2.207)
+     - 0.1107 (0.111)
    * - shift
-     - 0.5973 (0.597)
-     - 0.3329 (0.333)
-     - 4.9007 (4.901)
-     - 0.1120 (0.112)
+     - 0.3962 (0.396)
+     - 0.3351 (0.335)
+     - 5.2580 (5.258)
+     - 0.1107 (0.111)
 
-Each twin failed on its bad copy of the ``route-7`` views: a LEF with
+Each twin failed on its bad copy of the ``route-8`` views: a LEF with
 ``apb_paddr[0]`` moved 2 um, a slow view with the setup arc of ``adc_ch0[0]``
 50 ps later, and func constraints without the false path on the resets'
 hold.
@@ -212,9 +180,9 @@ hold.
 .. code-block:: text
 
    FAIL pin apb_paddr[0] LEF [('Metal4', (719980, 1889280, 720180, 1890000))], GDS [('Metal4', (717980, 1889280, 718180, 1890000))] (nm)
-   FAIL slow_1p08V_125C adc_ch0[0] setup: block 4.8871 ns, view 4.8371 ns, -50.0 ps (at most 10 ps)
-   FAIL func slow hold: -1.4154 ns, flow 0.333 ns, -1748.4 ps
-   FAIL func fast hold: -0.7442 ns, flow 0.112 ns, -856.2 ps
+   FAIL slow_1p08V_125C adc_ch0[0] setup: block 4.8962 ns, view 4.8462 ns, -50.0 ps (at most 10 ps)
+   FAIL func slow hold: -1.3899 ns, flow 0.335 ns, -1724.9 ps
+   FAIL func fast hold: -0.7561 ns, flow 0.111 ns, -867.1 ps
 
 Notes for integration
 ---------------------
@@ -240,9 +208,9 @@ Not checked
 - The IR and EM figures themselves, which are sign-off's and the EM
   check's. The hand-off copies them and checks only that the runs read the
   final DEF.
-- The views of ``route-8``, which are built and read back after
-  ``signoff-4``.
-- The hand-off SPEFs of ``route-7`` against sign-off's own extraction.
+- The hand-off SPEFs of ``route-8`` against sign-off's own extraction. The
+  hand-off extracts as sign-off does, and on the rebuild of ``route-6`` the
+  two matched byte for byte below the date line.
 - The scan chains in the written netlist. It is the final layout's own
   netlist, and the scan-shift check simulates its chains.
 - The LEF's antenna figures, which come from the router unchanged, and the

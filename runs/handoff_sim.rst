@@ -49,12 +49,23 @@ gives the verdict, the exit code and the wall time.
 Netlists
 --------
 
-The runs below were made on ``route-7``, the final layout that the committed
-flow scripts of commit 37adb9b built (final DEF ``cd0e7597...``). The shipped
-netlist is written again from that layout, without the 21 antenna diodes.
-The runs on the netlists of ``route-8`` (final netlist sha256
-``05e877f2fb888a4d...``, 21 antenna diodes) are made by ``make handoff`` after
-``signoff-4`` and are not yet recorded.
+``make handoff`` ran the three runs on the shipped netlist of ``route-8``
+(sha256 ``a3539b9ee2f7a4df...``, without the 21 antenna diodes) in the fresh
+clone of ``signoff-4`` at commit 6657fba, and all three passed:
+
+.. code-block:: text
+
+   PASS +test=bist (38.41 s wall, 488752 kB peak, build/handoff/sim/test_bist.log)
+   PASS +test=bist_faults +sram_fault=... (24.81 s wall, build/handoff/sim/...)
+   PASS +test=tap (2.72 s wall, 378744 kB peak, build/handoff/sim/test_tap.log)
+   [83712.9 ns] APB session on channel 0: fail flags 0101, expected 0101
+   [167392.9 ns] APB session on channel 1: fail flags 0000, expected 0000
+   [419767.3 ns] TAP session on channel 3: fail flags 1100, expected 1100
+   [589847.3 ns] TAP session on channel 1: fail flags 0000, expected 0000
+   [642407.3 ns] BIST windows: start seen at 85437.3 ns, apb_irq rose at 167437.3 ns, 10.0 cycles after the last window
+
+The figures below were made first on ``route-7``, with the committed flow
+scripts of commit 37adb9b (final DEF ``cd0e7597...``).
 
 .. list-table::
    :header-rows: 1
@@ -192,5 +203,3 @@ Not covered
   synthesized and final netlists.
 - The IDCODE and MBIST_STATUS values appear only in the verbose run above,
   not in the shipped TAP log.
-- The netlists of ``route-8``, until ``make handoff`` has run on the final
-  layout after ``signoff-4``.

@@ -155,3 +155,53 @@ check has no exclusion left, and the limits hold the locked outline goals::
 Not run by the command: the kit's extra DRC rules (left out over 10,000
 cells, as a release does) and its density rules. The record check wrote the
 figures to ``runs/signoff.csv`` in this run and compared nothing.
+
+Release 1.0: release-1 and signoff-5 (route-8, commit 6657fba)
+---------------------------------------------------------------
+
+Commit 6657fba holds the closure, the hand-off views and the notes. Its runs
+were made in the fresh clone of ``signoff-4``, fast-forwarded from 2f0b81d;
+the two commits differ only in records, documents, the hand-off's scripts and
+the make recipe's order of own checks, so every stage's content stamp stood
+and the layout was not rebuilt. The hand-off views were built there too
+(``handoff.rst``).
+
+``signoff run signoff/naranjilla_cor.toml --release`` (``release-1``) passed
+the release bars in 37 minutes and 13.3 GB. The record check now compared
+47 figures with ``runs/signoff.csv`` from ``signoff-4`` and found them equal::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        17 of 17 items passed, 40 s
+    PASS  coverage     3 of 3 items passed, 339 s
+    PASS  slack        63 of 63 items passed, 606 s
+    PASS  drc          3 of 3 items passed, 1577 s
+    PASS  lvs          12 of 12 items passed, 1763 s
+    PASS  gatesim      24 of 24 items passed, 2071 s
+    PASS  mutants      2 of 2 items passed, 2220 s
+    PASS  record       47 of 47 items passed, 0 s
+    SIGNOFF PASS naranjilla_cor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+As for every run over 10,000 cells, the kit's extra DRC rules and the density
+rules were not run.
+
+``make signoff`` on the same commit was first started beside the release run.
+The two runs together ran out of memory and the kernel ended that sign-off
+run after its ir check; its own checks ran on and passed, the EM check
+pending. It was run again alone afterwards (``signoff-5``, below).
+
+``make signoff`` alone on commit 6657fba (``signoff-5``) took 21 minutes and
+14.4 GB. Sign-off passed with the same figures as ``signoff-4`` (setup
++0.396 ns, hold +0.112 ns, 174.1 mW), its record check comparing 47 of 47::
+
+    PASS  record       47 of 47 items passed, 0 s
+    SIGNOFF PASS naranjilla_cor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS    floorplan_check
+    PASS    scan_shift
+    PASS    reset_x
+    PASS    layout_check
+    PASS    load_check
+    PENDING em_check: em_check  Via1 to Via4 read per square micron of cut stand at 2.604 of half the limit ...
+    PASS    idle_power
+
+Each own check's failing twin ran first and failed its bad input, the EM
+check's included.

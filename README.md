@@ -28,7 +28,8 @@ not signed off for supply electromigration until that reading is settled or
 the grid is changed.
 
 Figures below come from `signoff-4` (commit 2f0b81d, layout
-`route-8`) unless another run is named. The README's figures were last
+`route-8`) unless another run is named; `signoff-5` and `release-1` on
+commit 6657fba gave the same figures. The README's figures were last
 brought up to date at the commit that changed this file.
 
 ## Targets and results
@@ -98,9 +99,20 @@ Open, each in `signoff/pending` or listed here:
 
 ## Release 1.0
 
-Release 1.0 is to be this commit. `make signoff` and `signoff run
-signoff/naranjilla_cor.toml --release` run on it from a clean checkout, and
-the commit that records them names it here.
+Release 1.0 is commit 6657fba. From a clean clone of it (the clone of
+`signoff-4`, fast-forwarded, whose build stood by its content stamps),
+`signoff run signoff/naranjilla_cor.toml --release` (`release-1`) and
+`make signoff` (`signoff-5`) both end in **SIGNOFF PASS** with 30 checks,
+the record check comparing all 47 figures with `signoff-4`, and the
+hand-off views were built and read back there (`runs/signoff.rst`,
+`runs/handoff.rst`).
+
+Release 1.0 is **not signed off for supply electromigration**: two items
+stay in `signoff/pending` after the attempts recorded in `runs/power.rst`
+and `runs/routing.rst`. The vias fail the EM check read per square micron
+of cut (2.604 of half the limit at full load), and global route after the
+tree leaves 2 tracks over capacity. The release goes on from the routed
+database of `route-8`.
 
 ## Hand-off
 
