@@ -25,7 +25,10 @@ after the clock tree also leaves 2 tracks over capacity, which the flow gate
 allows only while the pending row stands. The targets are therefore met
 except for via electromigration under the stricter reading, and the design is
 not signed off for supply electromigration until that reading is settled or
-the grid is changed.
+the grid is changed. CI (`bash .ci/run` in a fresh clone with an empty
+HOME) passed on 2f0b81d in 1,308 s; later commits change only records,
+documents, the hand-off's scripts and the order of `make signoff`'s own
+checks.
 
 Figures below come from `signoff-4` (commit 2f0b81d, layout
 `route-8`) unless another run is named; `signoff-5` and `release-1` on
