@@ -66,8 +66,8 @@ read-back check has a failing twin that was seen to fail on a bad copy.
    * - ``power/``
      - sign-off's power report and IR reports of the full and BIST loads,
        and the EM check's output
-     - sign-off's power and ir checks, the project's EM check (fails on
-       the vias, see Known limitations and open items)
+     - sign-off's power and ir checks, the project's EM check (every wire
+       and via within half the kit's limit, vias judged per cut)
    * - ``sim/*.log``
      - BIST and TAP simulations of the shipped netlist, which ``make
        handoff`` runs before the manifest
@@ -743,13 +743,13 @@ Known limitations and open items
        with no violation.
      - 2 tracks (``route-8``)
      - pending in sign-off
-   * - The EM check reads a cut layer's limit both as mA a cut and as mA
-       per square micron of cut, and judges the stricter. Via1 to Via4 fail
-       the per-area reading. The kit's layout rules were not read to settle
-       which one applies.
-     - 2.604 of half the limit at 1.25 times the full load, 2.433 at the
-       BIST peak, 0.094 read per cut (EM check, ``route-8``)
-     - pending in sign-off, EM check fails
+   * - Supply EM of the vias, judged per cut against half the kit's limit
+       per via (*SG13G2 Process Specification*, section 2.15). The value
+       read per square micron of cut is printed beside it and judges
+       nothing, because the kit states its cut limits per via.
+     - worst 0.094 of 0.2 mA a cut at 1.25 times the full load, 0.088 at
+       the BIST peak (EM check, ``route-8``)
+     - met
    * - The channels' logic does not stay in the bands that the floorplan
        meant for it, and the worst setup paths run from a coefficient SRAM's
        read registers to the correlator over 1.4 to 1.7 mm (Placement,

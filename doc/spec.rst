@@ -1017,6 +1017,52 @@ the outer strap through a gap cut into it, where the outer strap has no vias.
      - 1,047.58, 2,447.58
      - 372.58, 1,772.58
 
+Electromigration limits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's limits come from its process specification (*SG13G2 Process
+Specification*, section 2.15, Maximum Current Densities). They hold for
+11 years of operation at 105 C with under 0.01% failures, as the note
+Maximum Current Density of Metal Lines, Contacts and Vias in its appendix
+states. The sensor's mission profile is 15 years at 125 C junction, so we
+allow half of each limit, at 1.25 times the peak current of each load.
+
+.. list-table:: Limits for the grid (11 years at 105 C, and half of it)
+   :header-rows: 1
+
+   * - Layer
+     - Kit's limit
+     - Allowed
+   * - Metal1, wider than 0.36 um
+     - 1 mA/um
+     - 0.5 mA/um
+   * - Metal2 to Metal5, wider than 0.3 um
+     - 2 mA/um
+     - 1 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 7.5 mA/um
+   * - TopMetal2
+     - 16 mA/um
+     - 8 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a via
+     - 0.2 mA a cut
+   * - TopVia1
+     - 1.4 mA a via
+     - 0.7 mA a cut
+   * - TopVia2
+     - 10 mA a via
+     - 5 mA a cut
+
+The technology LEF's ``DCCURRENTDENSITY`` values are the same numbers, so a
+cut layer's value is a limit per via (one cut), although LEF's convention
+would read it per square micron of cut. The EM check compares every LEF
+value with this table before it judges. Below 0.36 um (Metal1) and 0.3 um
+(Metal2 to Metal5) the document allows 0.36 and 0.6 mA a line, which is more
+than the LEF's figure per width there. The LEF is therefore the stricter for
+narrow lines, and every wire of the grid is wider.
+
 First sizing for IR and EM
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1026,17 +1072,15 @@ combinational, 1.0 mW clock and 2.2 mW in the SRAMs). That is 58.3 mA a rail
 at 1.2 V, and 72.8 mA at 1.25 times. Shared evenly by the five taps of a net
 it is 14.6 mA a tap, 0.73 mA/um in a 20 um tap. The placement stage also runs
 a static analysis of the grid fed at the taps, and its largest currents per
-layer give the table below. The limits are half the technology LEF's
-``DCCURRENTDENSITY`` (Metal1 0.5 mA/um, Metal5 1.0 mA/um, TopMetal1
-7.5 mA/um, TopMetal2 8 mA/um, 0.2 mA a cut on Via1 to Via4, 0.7 mA on
-TopVia1 and 5 mA on TopVia2). The grid's widths were chosen for 250 mW, so we
-scale the same currents to that load too.
+layer give the table below, against the allowed limits above. The grid's
+widths were chosen for 250 mW, so we scale the same currents to that load
+too.
 
 .. list-table:: Grid currents at 1.25 times the load (placement of ``route-4``)
    :header-rows: 1
 
    * - Element
-     - Half the LEF limit
+     - Allowed limit
      - At 69.9 mW
      - Scaled to 250 mW
    * - TopMetal2 tap, 20 um (12.5 mA at the south VDD tap)

@@ -183,12 +183,20 @@ is judged by the width of the supply metal under it, from the DEF. A via
 array is judged by the current summed over its resistors, per cut. Pin metal
 inside the standard cells and the SRAMs is the cells' own and is not judged.
 
-The LEF gives each cut layer one value (Via1 to Via4 0.4, TopVia1 1.4,
-TopVia2 10) and no unit of its own. The values grow with the cut's size as
-per-cut limits would, but LEF's convention for cut layers is a density per
-square micron of cut. We have not settled which the kit means, so the check
-reads both and judges the stricter. For Via1 to Via4 (0.19 um cuts) the
-per-area reading allows 0.0144 mA a cut, a 28th of the per-cut reading.
+The limits are those of the kit's process specification (*SG13G2 Process
+Specification*, section 2.15, Maximum Current Densities), for 11 years at
+105 C: metal lines in mA per um of width, contacts and vias in mA per via.
+The technology LEF's DCCURRENTDENSITY carries the same values (Via1 to Via4
+0.4, TopVia1 1.4, TopVia2 10, Metal1 1, Metal2 to Metal5 2, TopMetal1 15,
+TopMetal2 16), and the check compares all thirteen with the document's
+table before it judges. A cut layer's value is therefore a limit per via,
+although LEF's convention would read it per square micron of cut. Each via
+array is judged per cut against half the per-via limit, and the figure read
+per square micron of cut is printed as a note that judges nothing.
+
+Release 1.0 read the cut values both ways and judged the stricter, so Via1
+to Via4 failed at 2.604 of the per-area reading and stood in the pending
+list. Read as the kit states them, they pass with a wide margin.
 
 .. list-table:: Worst share of half the limit, ``route-8``
    :header-rows: 1
@@ -199,45 +207,34 @@ per-area reading allows 0.0144 mA a cut, a 28th of the per-cut reading.
    * - Metal1 rails (0.5 mA/um)
      - 0.559
      - 0.405
-   * - Via1 to Via4, per cut (0.2 mA a cut)
+   * - Via1 to Via4 (0.2 mA a cut)
      - 0.094
      - 0.088
-   * - Via1 to Via4, per area (0.0072 mA a cut)
-     - 2.604
-     - 2.433
    * - Metal5 (1 mA/um)
      - 0.092
      - 0.068
-   * - TopVia1, per area (0.123 mA a cut)
-     - 0.320
-     - 0.237
+   * - TopVia1 (0.7 mA a cut)
+     - 0.057
+     - 0.042
    * - TopMetal1 and TopMetal2
      - at most 0.13
      - at most 0.05
-   * - TopVia2, per area (4.05 mA a cut)
-     - 0.035
-     - 0.014
+   * - TopVia2 (5 mA a cut)
+     - 0.028
+     - 0.011
 
-Every via figure is the stack from a Metal1 rail to a TopMetal1 strap, four
-cuts on each layer. The worst at full load sits in the bottom rows of the
-south band at (1047.58, 30.24) um, and the worst of the BIST load beside
-channel 1's window SRAMs' pin edge. They are not local. Over all 19,702
-stacks the mean is 0.57 of the per-area limit and the 99th percentile 1.5,
-and 12% of them exceed it, in every band.
+Every Via1 to Via4 figure is the stack from a Metal1 rail to a TopMetal1
+strap, four cuts on each layer. The worst at full load sits in the bottom
+rows of the south band at (1047.58, 30.24) um, and the worst of the BIST
+load beside channel 1's window SRAMs' pin edge.
 
 .. code-block:: text
 
+   PASS em/limits the technology LEF's DCCURRENTDENSITY equals the process specification's table on all 13 layers
+   PASS em/workload/Metal1 0.559 of the limit: 0.279 mA/um in 0.44 um of VDD at (877.165, 22.68), limit 0.5 mA/um
+   PASS em/workload/Via1 0.094 of the limit: 0.0188 mA a cut in 4 cuts of VDD at (1047.58, 30.24), limit 0.2 mA a cut
    note: em/workload/Via1 19702 via arrays, mA a cut at 1.25 times the load: mean 0.00408, 99th percentile 0.0108, worst 0.0188 (4.6 times the mean)
-   FAIL em/workload/Via1 2.604 of the limit: 0.0188 mA a cut in 4 cuts of VDD at (1047.58, 30.24); per cut 0.094 of 0.2 mA, per area 2.604 of 0.00722 mA (0.4 mA/um2 x 0.0361 um2)
-
-Meeting the per-area reading takes about 2.6 times the cut area in the
-stacks. Both ways of adding it were judged at global route after the tree:
-12 cuts a stack in place of 4 left 100 tracks over capacity, and a
-TopMetal1 pitch of 40 um with 10 cuts a stack left 58, against 4 for the
-committed grid on the same netlist. Each stack blocks Metal2 to Metal5 along
-the rails, where the cells' pin access and the SRAM pin edges already crowd
-the tracks, so neither was routed. The vias stay in the pending list under
-the EM check's key, with these figures.
+   note: em/workload/Via1 not judged: read per square micron of cut, as LEF's convention for cut layers would have it, the worst array stands at 2.604 of half the value: ...
 
 Earlier layouts
 ---------------
@@ -269,31 +266,31 @@ Earlier layouts
      - 0.475
      - 0.447
      - 0.559
-   * - worst via EM share, per area, full load
+   * - worst via EM share, per cut, full load
      - not read
-     - 2.345
-     - 2.604
+     - 0.085 (2.345 read per area)
+     - 0.094
 
 Failure demonstrations
 ----------------------
 
 Each check fails on a bad copy of the good reports (``make load-check-fails
-em-check-fails idle-power-fails``). The EM check's twin raises a Metal1 rail
-segment a hundredfold and a Via1 resistor tenfold.
+em-check-fails idle-power-fails``). The EM check's twin makes three copies:
+one Via1 array of VSS carries 1 A more on one of its resistors, one Metal1
+rail segment a hundred times its current, and one technology LEF gives Via2
+a tenth of its value. Each must fail on its own item and only there.
 
 .. code-block:: text
 
    FAIL ir/bist 1.700 % (at most 1.6 %)
-   FAIL em/workload/Metal1 ... of the limit
-   FAIL em/workload/Via1 ... per area
+   FAIL em/limits/Via2 the technology LEF gives 0.04, the process specification 0.4
+   FAIL em/workload/Metal1 55.881 of the limit: 27.9 mA/um in 0.44 um of VDD at (877.165, 22.68), limit 0.5 mA/um
+   FAIL em/workload/Via1 1562.587 of the limit: 313 mA a cut in 4 cuts of VSS at (372.58, 26.46), limit 0.2 mA a cut
    FAIL idle_ratio ... of full load (at most 15 %)
 
 Open
 ----
 
-- The vias fail the per-area reading of the LEF's cut-layer limit (2.604 of
-  half of it at full load, 2.433 at the BIST peak), and pass the per-cut one
-  at 0.094. The pending list holds them under ``em_check``.
 - Power comes from a zero-delay simulation, so glitch power is left out, and
   the drop is static. Dynamic drop is not analysed.
 - The element windows were measured on ``route-7``, one ECO before the final

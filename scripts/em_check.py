@@ -1,5 +1,13 @@
 #!/usr/bin/env python3
 # Usage: em_check.py --lef TECH_LEF --cell-lef LEF ... --def DEF [--scale 1.25] [--share 0.5] LOAD=RUN_DIR ...
+#
+# Limits. The kit's SG13G2 Process Specification (Rev. 1.2), section 2.15 "Maximum Current
+# Densities", gives the limits for 11 years at 105 C: metal lines in mA per um of width, contacts and
+# vias in mA per via (its appendix note "Maximum Current Density of Metal Lines, Contacts and Vias"
+# states the basis, under 0.01% failures). The technology LEF's DCCURRENTDENSITY carries the same
+# values, so a cut layer's value is a limit per via (per cut), whatever LEF's usual convention for cut
+# layers. The check first compares every LEF value with the document's table below and fails on any
+# difference. The mission profile (15 years at 125 C junction) allows half of each limit (--share).
 import argparse
 import csv
 import sys
@@ -7,6 +15,14 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 NETS = ("VDD", "VSS")
+# SG13G2 Process Specification, section 2.15: mA per um of width above the narrow-line width for
+# metals, mA per via for cuts. Below 0.36 um (Metal1) and 0.3 um (Metal2 to Metal5) the document
+# allows 0.36 and 0.6 mA a line, more than the LEF's per-width figure there, so the LEF is the
+# stricter for narrow lines; the grid's wires are all wider.
+DOCUMENT_LIMITS = {
+    "Metal1": 1.0, "Metal2": 2.0, "Metal3": 2.0, "Metal4": 2.0, "Metal5": 2.0, "TopMetal1": 15.0, "TopMetal2": 16.0,
+    "Via1": 0.4, "Via2": 0.4, "Via3": 0.4, "Via4": 0.4, "TopVia1": 1.4, "TopVia2": 10.0,
+}
 BUCKET_UM = 50.0
 # Nodes of the grid solver lie on shape edges, rounded to the nanometre.
 SLACK_NM = 2
@@ -419,7 +435,7 @@ def read_currents(path):
 
 def judge_load(load, run, grid, args, failures):
     """The worst (ratio, text) of each layer, and a note of what was left out."""
-    worst, left_out = {}, Counter()
+    worst, left_out, area_worst = {}, Counter(), {}
     cuts_seen, spread = defaultdict(list), {}
     units = grid.units
 
@@ -465,8 +481,9 @@ def judge_load(load, run, grid, args, failures):
         if unmatched:
             failures.append(f"em/{load}/{net} {len(unmatched)} of {len(rows)} segments lie on no supply wire, via or cell "
                             f"of the DEF, such as {'; '.join(unmatched[:3])}")
-        # A cut layer's DCCURRENTDENSITY is read both as mA a cut and as mA per square micron of
-        # one cut, and the stricter reading judges.
+        # A cut layer's DCCURRENTDENSITY is mA a via (SG13G2 Process Specification, section 2.15), and
+        # each array is judged per cut. The value read per square micron of one cut is printed beside
+        # it for a reader and judges nothing.
         for (via, x, y), amperes in through.items():
             rule = grid.layers.get(via.cut, (None, None))[1]
             if rule is None:
@@ -485,14 +502,16 @@ def judge_load(load, run, grid, args, failures):
             if args.via_table:
                 args.via_table.write(f"{load}\t{net}\t{via.cut}\t{x / units:g}\t{y / units:g}\t{via.cuts}\t{per_cut:.5g}\t"
                                      f"{ratios[0]:.4f}\t{ratios[1]:.4f}\n")
-            keep(via.cut, max(ratios), f"{per_cut:.3g} mA a cut in {via.cuts} cuts of {net} at "
-                                       f"({x / units:g}, {y / units:g}); per cut {ratios[0]:.3f} of {cut_limit:g} mA, "
-                                       f"per area {ratios[1]:.3f} of {area_limit:.3g} mA ({value:g} mA/um2 x {area:.4g} um2)")
+            keep(via.cut, ratios[0], f"{per_cut:.3g} mA a cut in {via.cuts} cuts of {net} at "
+                                     f"({x / units:g}, {y / units:g}), limit {cut_limit:g} mA a cut")
+            if ratios[1] > area_worst.get(via.cut, (-1.0,))[0]:
+                area_worst[via.cut] = (ratios[1], f"{per_cut:.3g} mA a cut at ({x / units:g}, {y / units:g}) against "
+                                                  f"{area_limit:.3g} mA ({value:g} mA/um2 x {area:.4g} um2)")
     for cut, currents in cuts_seen.items():
         currents.sort()
         mean = sum(currents) / len(currents)
         spread[cut] = (len(currents), mean, currents[int(0.99 * (len(currents) - 1))], currents[-1])
-    return worst, left_out, spread
+    return worst, left_out, spread, area_worst
 
 
 def main():
@@ -515,12 +534,19 @@ def main():
         print(f"FAIL em/inputs {error}")
         print("em check: FAIL")
         sys.exit(1)
+    for layer, stated in DOCUMENT_LIMITS.items():
+        rule = grid.layers.get(layer, (None, None))[1]
+        if not isinstance(rule, float) or abs(rule - stated) > 1e-9:
+            failures.append(f"em/limits/{layer} the technology LEF gives {rule}, the process specification {stated:g}")
+    if not failures:
+        print(f"PASS em/limits the technology LEF's DCCURRENTDENSITY equals the process specification's table "
+              f"on all {len(DOCUMENT_LIMITS)} layers")
 
     for spec in args.runs:
         load, _, run = spec.partition("=")
         if not run:
             parser.error(f"{spec} is not LOAD=RUN_DIR")
-        worst, left_out, spread = judge_load(load, run, grid, args, failures)
+        worst, left_out, spread, area_worst = judge_load(load, run, grid, args, failures)
         if not worst:
             failures.append(f"em/{load} no wire or via was judged")
         for layer in sorted(worst, key=grid.order.index):
@@ -534,6 +560,11 @@ def main():
             count, mean, high, top = spread[cut]
             print(f"note: em/{load}/{cut} {count} via arrays, mA a cut at {args.scale:g} times the load: mean {mean:.3g}, "
                   f"99th percentile {high:.3g}, worst {top:.3g} ({top / mean:.1f} times the mean)")
+        for cut in sorted(area_worst, key=grid.order.index):
+            ratio, text = area_worst[cut]
+            print(f"note: em/{load}/{cut} not judged: read per square micron of cut, as LEF's convention for cut "
+                  f"layers would have it, the worst array stands at {ratio:.3f} of half the value: {text}; the kit's "
+                  f"process specification gives the value per via")
         if left_out:
             print(f"note: em/{load} not judged, as pin metal inside cells: "
                   + ", ".join(f"{count} segments on {layer}" for layer, count in sorted(left_out.items())))

@@ -105,24 +105,35 @@ load-check-fails: $(POWER_DIR)/workload.done $(POWER_DIR)/bist.done scripts/load
 em-check: $(POWER_DIR)/workload.done $(POWER_DIR)/bist.done scripts/em_check.py
 	$(EM_CHECK) workload=$(POWER_DIR)/workload bist=$(POWER_DIR)/bist
 
-# The Metal1 rail segment of the workload's VDD with the most current carries a hundred times as
-# much, and the Via1 resistor of VSS with the most current ten times as much.
+# Two bad copies of the workload's currents, each of which must fail: in em_fails/via the Via1
+# array of VSS with the most current carries 1 A more on one of its resistors, far above its cuts'
+# limit, and in em_fails/metal1 the Metal1 rail segment of VDD with the most current a hundred
+# times its current. A third copy with a technology LEF whose Via2 value differs from the process
+# specification's must fail on the limits.
 em-check-fails: $(POWER_DIR)/workload.done scripts/em_check.py
 	rm -rf $(POWER_DIR)/em_fails
-	mkdir -p $(POWER_DIR)/em_fails/ir
-	cp $(POWER_DIR)/workload/ir/VDD.current.csv $(POWER_DIR)/workload/ir/VSS.current.csv $(POWER_DIR)/em_fails/ir/
+	for bad in via metal1 lef; do mkdir -p $(POWER_DIR)/em_fails/$$bad/ir; \
+	    cp $(POWER_DIR)/workload/ir/VDD.current.csv $(POWER_DIR)/workload/ir/VSS.current.csv $(POWER_DIR)/em_fails/$$bad/ir/; done
+	python3 -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1]))); \
+	    row = max((r for r in rows[1:] if {r[0], r[3]} == {"Metal1", "Metal2"}), key=lambda r: abs(float(r[6]))); \
+	    row[6] = str(float(row[6]) + 1.0); csv.writer(open(sys.argv[1], "w")).writerows(rows)' \
+	    $(POWER_DIR)/em_fails/via/ir/VSS.current.csv
 	python3 -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1]))); \
 	    row = max((r for r in rows[1:] if r[0] == r[3] == "Metal1" and r[2] == r[5]), key=lambda r: abs(float(r[6]))); \
 	    row[6] = str(100 * float(row[6])); csv.writer(open(sys.argv[1], "w")).writerows(rows)' \
-	    $(POWER_DIR)/em_fails/ir/VDD.current.csv
-	python3 -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1]))); \
-	    row = max((r for r in rows[1:] if {r[0], r[3]} == {"Metal1", "Metal2"}), key=lambda r: abs(float(r[6]))); \
-	    row[6] = str(10 * float(row[6])); csv.writer(open(sys.argv[1], "w")).writerows(rows)' \
-	    $(POWER_DIR)/em_fails/ir/VSS.current.csv
-	! $(EM_CHECK) workload=$(POWER_DIR)/em_fails > $(POWER_DIR)/em_fails/out.txt
-	cat $(POWER_DIR)/em_fails/out.txt
-	grep -q '^FAIL em/workload/Metal1 ' $(POWER_DIR)/em_fails/out.txt
-	grep -q '^FAIL em/workload/Via1 .* per area' $(POWER_DIR)/em_fails/out.txt
+	    $(POWER_DIR)/em_fails/metal1/ir/VDD.current.csv
+	awk '/^LAYER Via2/ { in_via2 = 1 } in_via2 && /DCCURRENTDENSITY/ { sub(/AVERAGE 0.4/, "AVERAGE 0.04"); in_via2 = 0 } { print }' \
+	    $(TECH_LEF) > $(POWER_DIR)/em_fails/lef/tech.lef
+	! $(EM_CHECK) workload=$(POWER_DIR)/em_fails/via > $(POWER_DIR)/em_fails/via/out.txt
+	! $(EM_CHECK) workload=$(POWER_DIR)/em_fails/metal1 > $(POWER_DIR)/em_fails/metal1/out.txt
+	! $(subst --lef $(TECH_LEF),--lef $(POWER_DIR)/em_fails/lef/tech.lef,$(EM_CHECK)) workload=$(POWER_DIR)/em_fails/lef \
+	    > $(POWER_DIR)/em_fails/lef/out.txt
+	grep -h '^FAIL' $(POWER_DIR)/em_fails/*/out.txt
+	grep -q '^FAIL em/workload/Via1 .* mA a cut .*limit 0.2 mA a cut' $(POWER_DIR)/em_fails/via/out.txt
+	! grep -q '^FAIL em/workload/Metal1 ' $(POWER_DIR)/em_fails/via/out.txt
+	grep -q '^FAIL em/workload/Metal1 ' $(POWER_DIR)/em_fails/metal1/out.txt
+	! grep -q '^FAIL em/workload/Via' $(POWER_DIR)/em_fails/metal1/out.txt
+	grep -q '^FAIL em/limits/Via2 ' $(POWER_DIR)/em_fails/lef/out.txt
 
 # IDLE POWER
 idle-power: $(POWER_DIR)/workload.done $(POWER_DIR)/idle.done scripts/power_ratio.py
