@@ -320,3 +320,17 @@ Not checked
   spill as the final one.
 - The views are not a check and have no failing twin. The scripts stop on a
   missing table, an unread line or a report of another layout.
+
+Routed layout
+-------------
+
+``runs/layout_route8.png`` (1,800 x 1,418 pixels) is drawn by
+``scripts/views_layout.py`` from the final GDS and DEF of ``route-8``
+(``make build/views/layout_final.png VIEWS_RUN=route-8``, about 6 s). KLayout
+draws Metal1 to Metal5 from the GDS as texture, and the supply grid, the SRAM
+outlines with their instance names and the pins come from the DEF on top.
+The image has a palette of 13 colours, each named in the legend, and the
+script stops if the drawing holds any other. TopMetal1 straps are drawn as
+centre lines and TopMetal2 straps as outlines, since at their true widths
+they hide the routing. VDD and VSS share a colour, and supply vias are not
+drawn. Signal pins are 0.2 um wide, so neighbouring pins merge into bars.

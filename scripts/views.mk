@@ -9,7 +9,8 @@ VIEWS_SETTINGS = flow/settings.tcl flow/common.tcl
 # The whole sign-off run's timing reports, or those of a run of the slack check alone.
 VIEWS_SIGNOFF ?= $(patsubst %/timing,%,$(firstword $(wildcard build/signoff/full/timing build/signoff/views_slack/timing)))
 
-views: $(VIEWS_DIR)/placement_$(VIEWS_STAGE).units.png $(VIEWS_DIR)/congestion_route.png $(VIEWS_DIR)/paths.txt
+views: $(VIEWS_DIR)/placement_$(VIEWS_STAGE).units.png $(VIEWS_DIR)/congestion_route.png $(VIEWS_DIR)/paths.txt \
+    $(VIEWS_DIR)/layout_final.png
 
 # LAYOUT TABLES
 $(VIEWS_DIR)/%/cells.tsv: $(VIEWS_FLOW)/%/$(TOP).def scripts/views_cells.tcl $(VIEWS_SETTINGS)
@@ -43,6 +44,17 @@ $(VIEWS_DIR)/paths.txt: $(VIEWS_DIR)/final/cells.tsv $(VIEWS_FLOW)/floorplan/reg
 	    "signoff run $(SIGNOFF_CONFIG) --only slack --out build/signoff/views_slack -j 4"; exit 1; }
 	python3 scripts/views_paths.py $(VIEWS_SIGNOFF) $(VIEWS_FLOW)/final/$(TOP).def $(VIEWS_DIR)/final \
 	    $(VIEWS_FLOW)/floorplan/regions.txt $@
+
+# ROUTED LAYOUT
+# The final GDS's metal under the supply grid, the macros and the pins of the final DEF, in about
+# ten seconds. VIEWS_RUN names the run in the title, for a picture that goes into runs/.
+# The rule depends on the DEF alone, which the GDS's recipe writes too, because the GDS's own rule
+# would rerun the flow on any change of its settings.
+VIEWS_RUN ?=
+$(VIEWS_DIR)/layout_final.png: $(VIEWS_FLOW)/final/$(TOP).def scripts/views_layout.py scripts/views_raster.py
+	@mkdir -p $(@D)
+	python3 scripts/views_layout.py --gds $(VIEWS_FLOW)/final/$(TOP).gds --def $(VIEWS_FLOW)/final/$(TOP).def \
+	    --macro-lefs $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef $(if $(VIEWS_RUN),--run $(VIEWS_RUN)) $@
 
 .PRECIOUS: $(VIEWS_DIR)/%/cells.tsv
 .PHONY: views

@@ -9,7 +9,10 @@ range bins above an adaptive background threshold on a 64-bit valid/ready
 return stream. APB registers, memory BIST and an IEEE 1149.1 TAP are shared.
 The block has 16 SRAMs, 112,387 synthesized cells and 126,633 placed cells.
 
-![routed layout, route-8](runs/layout_route8.png)
+![routed layout of route-8: metal, supply grid, SRAMs and pins, with a legend](runs/layout_route8.png)
+
+The picture (1,800 pixels across) is drawn by `make views` (`scripts/views_layout.py`) from
+the final GDS and DEF of `route-8`.
 
 ## Status
 
