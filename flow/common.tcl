@@ -18,7 +18,21 @@ proc read_physical_libraries {} {
     }
 }
 
+# Estimates take the platform's layer resistance and capacitance, which were fitted to extraction,
+# with each corner's capacitance scale. From the LEF's sheet resistance, global route read setup
+# 1.5 ns better than extraction on the first channel-region trials.
 proc set_wire_values {} {
+    global corner_names capacitance_scale
+    set text [read [set file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]]]
+    close $file
+    set layers [regexp -all -inline -line {^set_layer_rc -layer (Metal[2-5]) -resistance (\S+) -capacitance (\S+)$} $text]
+    if {[llength $layers] != 16} { error "the platform's layer RC has [expr {[llength $layers] / 4}] of Metal2 to Metal5" }
+    foreach corner $corner_names {
+        set scale [dict get $capacitance_scale $corner]
+        foreach {match layer resistance capacitance} $layers {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+    }
     set_wire_rc -signal -layers {Metal2 Metal3}
     set_wire_rc -clock -layers {Metal4 Metal5}
 }

@@ -28,8 +28,8 @@ set_dont_touch $enable_buffers
 # the ungated branch. The SRAMs may be clocked early, since their inputs hold for up to 1 ns
 # at the slow corner and their reads gain what the clock loses. The trunk's rule is given
 # below, so the builder applies none of its own.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-    -apply_ndr none
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -apply_ndr none
 report_cts -out_file [stage_report cts tree.rpt]
 
 # TRUNK

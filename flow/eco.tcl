@@ -20,7 +20,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 
 # The wires of every net on a new, resized or moved cell are taken up, so that the router

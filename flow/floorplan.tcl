@@ -168,6 +168,18 @@ foreach band {north channel0 pair01 channel12 pair23 channel3 south} {
 }
 set core_left $margin_x
 set core_right [expr {$margin_x + $core_width}]
+set column_left [expr {$core_right - $east_column}]
+
+# The shared band holds channel 1 over channel 2, with a strip between them beside the clock,
+# reset and trigger pins.
+set shared_rows [expr {round($band_height(channel12) / $row_height)}]
+set channel2_rows [expr {($shared_rows - $shared_strip_rows) / 2}]
+set band_top(channel1) $band_top(channel12)
+set band_bottom(channel2) $band_bottom(channel12)
+set band_top(channel2) [expr {$band_bottom(channel12) + $channel2_rows * $row_height}]
+set band_bottom(channel1) [expr {$band_top(channel2) + $shared_strip_rows * $row_height}]
+set band_top(shared) $band_bottom(channel1)
+set band_bottom(shared) $band_top(channel2)
 
 # MACROS
 # The upper row of a pair is mirrored so that its pins face north, the lower row keeps its pins
@@ -236,7 +248,6 @@ foreach pair {pair01 pair23} {
 
 # The merger sits in the middle of the east column, beside the return pins, in a box sized to its
 # cells. The rest of the column is kept for the buses that run along it.
-set column_left [expr {$core_right - $east_column}]
 set merger_height [expr {$cell_area(east) / $merger_density / $east_column}]
 set merger_height [expr {ceil($merger_height / $row_height) * $row_height}]
 set merger_bottom [expr {($band_top(channel12) + $band_bottom(channel12) - $merger_height) / 2}]
@@ -270,10 +281,85 @@ foreach inst $macros {
     $blockage setMaxDensity [expr {100.0 * $pin_edge_density}]
 }
 
+# CHANNEL REGIONS
+# Each channel's band and its own east block, fenced for global placement only. The place stage
+# lifts them before legalization, since the tree, repair and port cells join no group and the
+# legalizer keeps them out of every fence.
+set block_left 0.0
+foreach inst $macros { set block_left [expr {max($block_left, [microns [[$inst getBBox] xMax]] + $macro_halo)}] }
+set pair_middle(pair01) [expr {($band_top(pair01) + $band_bottom(pair01)) / 2}]
+set pair_middle(pair23) [expr {($band_top(pair23) + $band_bottom(pair23)) / 2}]
+set channel_boxes(0) [list [list $core_left $band_bottom(channel0) $column_left $band_top(channel0)] \
+    [list $block_left $pair_middle(pair01) $column_left $band_top(pair01)]]
+set channel_boxes(1) [list [list $core_left $band_bottom(channel1) $column_left $band_top(channel1)] \
+    [list $block_left $band_bottom(pair01) $column_left $pair_middle(pair01)]]
+set channel_boxes(2) [list [list $core_left $band_bottom(channel2) $column_left $band_top(channel2)] \
+    [list $block_left $pair_middle(pair23) $column_left $band_top(pair23)]]
+set channel_boxes(3) [list [list $core_left $band_bottom(channel3) $column_left $band_top(channel3)] \
+    [list $block_left $band_bottom(pair23) $column_left $pair_middle(pair23)]]
+# Each channel's sample capture has a box of its own at the west end of the band, beside its
+# samples' pins and the window SRAMs that it writes.
+set capture_right [expr {$core_left + ceil($capture_width / $site_width) * $site_width}]
+foreach channel {0 1 2 3} {
+    set region [odb::dbRegion_create $block channel$channel]
+    $region setRegionType EXCLUSIVE
+    set region_area($channel) 0.0
+    foreach box $channel_boxes($channel) {
+        lassign $box x1 y1 x2 y2
+        set region_area($channel) [expr {$region_area($channel) + ($x2 - $x1) * ($y2 - $y1)}]
+        if {$x1 == $core_left} { set x1 $capture_right }
+        if {$x1 == $block_left} { set x2 [expr {$column_left - $target_width}] }
+        odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    }
+    set group(channel$channel) [odb::dbGroup_create $region channel$channel]
+    # The APB request target stands by the east column, where the request bus comes down.
+    lassign [lindex $channel_boxes($channel) 1] x1 y1 x2 y2
+    set region [odb::dbRegion_create $block target$channel]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [dbu [expr {$column_left - $target_width}]] [dbu $y1] [dbu $column_left] [dbu $y2]
+    set group(target$channel) [odb::dbGroup_create $region target$channel]
+    lassign [lindex $channel_boxes($channel) 0] x1 y1 x2 y2
+    set region [odb::dbRegion_create $block capture$channel]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [dbu $core_left] [dbu $y1] [dbu $capture_right] [dbu $y2]
+    set group(capture$channel) [odb::dbGroup_create $region capture$channel]
+}
+
+# The corner of each east block beside its channel's band, where the wires between the band and
+# the block turn past the background SRAM, is kept at half density.
+foreach channel {0 1 2 3} {
+    set band_box [lindex $channel_boxes($channel) 0]
+    set block_box [lindex $channel_boxes($channel) 1]
+    if {[lindex $block_box 3] <= [lindex $band_box 1]} {
+        set y2 [lindex $block_box 3]
+        set y1 [expr {$y2 - $block_corner}]
+    } else {
+        set y1 [lindex $block_box 1]
+        set y2 [expr {$y1 + $block_corner}]
+    }
+    set blockage [odb::dbBlockage_create $block [dbu $block_left] [dbu $y1] [dbu [expr {$block_left + $block_corner}]] [dbu $y2]]
+    $blockage setMaxDensity [expr {100.0 * $pin_edge_density}]
+}
+
 set merger_region [odb::dbRegion_create $block merger]
 $merger_region setRegionType EXCLUSIVE
 odb::dbBox_create $merger_region [dbu $column_left] [dbu $merger_bottom] [dbu $core_right] [dbu $merger_top]
 set group(east) [odb::dbGroup_create $merger_region merger]
+
+# The TAP and the BIST controller sit in the south band under their pins.
+set test_region [odb::dbRegion_create $block test]
+$test_region setRegionType EXCLUSIVE
+set test_left [expr {$core_left + round(($core_width - $test_length) / 2 / $site_width) * $site_width}]
+odb::dbBox_create $test_region [dbu $test_left] [dbu $band_bottom(south)] [dbu [expr {$test_left + $test_length}]] \
+    [dbu $band_top(south)]
+set group(south) [odb::dbGroup_create $test_region test]
+
+# The shared clk_smp registers, with their own APB request target, sit west of the APB.
+set shared_region [odb::dbRegion_create $block shared]
+$shared_region setRegionType EXCLUSIVE
+odb::dbBox_create $shared_region [dbu [expr {$core_right - $apb_length - $shared_length}]] [dbu $band_bottom(north)] \
+    [dbu [expr {$core_right - $apb_length}]] [dbu $band_top(north)]
+set group(shared) [odb::dbGroup_create $shared_region shared]
 
 # The APB sits at the east end of the north band. Its request bus to the four channels then
 # passes the SRAM rows through the east blocks, which the gaps between the SRAMs can't carry.
@@ -284,8 +370,12 @@ odb::dbBox_create $apb_region [dbu [expr {$core_right - $apb_length}]] [dbu $ban
 set group(north) [odb::dbGroup_create $apb_region apb]
 
 foreach inst [$block getInsts] {
-    if {[region_of [$inst getName]] eq "east"} { $group(east) addInst $inst }
-    if {[region_of [$inst getName]] eq "north"} { $group(north) addInst $inst }
+    if {[$inst isBlock]} continue
+    set region [region_of [$inst getName]]
+    if {[regexp {^u_ch([0-3])[./]u_capture[./]} [$inst getName] -> channel]} { set region capture$channel }
+    if {[regexp {^u_front([0-3])[./]u_req[./]} [$inst getName] -> channel]} { set region target$channel }
+    if {[regexp {^u_smp_regs[./]} [$inst getName]]} { set region shared }
+    if {[info exists group($region)]} { $group($region) addInst $inst }
 }
 
 # PINS
@@ -354,8 +444,6 @@ if {[llength $unplaced]} { error "ports without a side: $unplaced" }
 # REPORT
 # Regions as boxes, for the placement report and the floorplan check. A region may have several
 # boxes, and keep-outs are listed with their kind.
-set block_left 0.0
-foreach inst $macros { set block_left [expr {max($block_left, [microns [[$inst getBBox] xMax]] + $macro_halo)}] }
 set column_top $band_bottom(north)
 set column_bottom $band_top(south)
 set regions [open [stage_report floorplan regions.txt] w]
@@ -364,13 +452,11 @@ puts $regions [format "core core %.3f %.3f %.3f %.3f" $core_left $margin_y $core
 foreach band {north south} {
     puts $regions [format "region %s %.3f %.3f %.3f %.3f" $band $core_left $band_bottom($band) $core_right $band_top($band)]
 }
-foreach band {channel0 channel12 channel3} {
-    puts $regions [format "region %s %.3f %.3f %.3f %.3f" $band $core_left $band_bottom($band) $column_left $band_top($band)]
+foreach channel {0 1 2 3} {
+    foreach box $channel_boxes($channel) { puts $regions [format "region channel%s %.3f %.3f %.3f %.3f" $channel {*}$box] }
 }
-foreach pair {pair01 pair23} upper {channel0 channel12} lower {channel12 channel3} {
-    set middle [expr {($band_top($pair) + $band_bottom($pair)) / 2}]
-    puts $regions [format "region %s %.3f %.3f %.3f %.3f" $upper $block_left $middle $column_left $band_top($pair)]
-    puts $regions [format "region %s %.3f %.3f %.3f %.3f" $lower $block_left $band_bottom($pair) $column_left $middle]
+puts $regions [format "region strip %.3f %.3f %.3f %.3f" $core_left $band_bottom(shared) $column_left $band_top(shared)]
+foreach pair {pair01 pair23} {
     puts $regions [format "region rows%s %.3f %.3f %.3f %.3f" [string range $pair 4 end] $core_left $band_bottom($pair) $block_left $band_top($pair)]
 }
 puts $regions [format "region east_column %.3f %.3f %.3f %.3f" $column_left $column_bottom $core_right $column_top]
@@ -392,6 +478,13 @@ foreach band $band_names {
 }
 foreach region [lsort [array names cell_area]] {
     append summary [format "cells %-9s %9.0f um2\n" $region $cell_area($region)]
+}
+append summary [format "shared band: channel 1 %.2f um, strip %.2f um, channel 2 %.2f um\n" \
+    [expr {$band_top(channel1) - $band_bottom(channel1)}] [expr {$band_top(shared) - $band_bottom(shared)}] \
+    [expr {$band_top(channel2) - $band_bottom(channel2)}]]
+foreach channel {0 1 2 3} {
+    append summary [format "region channel%d %9.0f um2, gross density %.1f %%\n" $channel $region_area($channel) \
+        [expr {100 * $cell_area(channel$channel) / $region_area($channel)}]]
 }
 append summary [format "merger box %.2f um tall\n" $merger_height]
 set report [open [stage_report floorplan floorplan.rpt] w]

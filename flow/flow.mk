@@ -49,6 +49,12 @@ $(FLOW_DIR)/route/$(TOP).odb: $(call stamp,route)
 	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/route.tcl,$(@D)/route.log)
 	cat $(@D)/route.rpt
 
+# A trial's global route after the tree, with its timing, from the same script.
+$(FLOW_DIR)/route_global/$(TOP).odb: $(FLOW_DIR)/cts/$(TOP).odb flow/route.tcl
+	@mkdir -p $(@D) $(FLOW_DIR)/route
+	FLOW_ROUTE_GLOBAL_ONLY=1 $(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/route.tcl,$(@D)/route_global.log)
+	cat $(@D)/route_global.rpt
+
 # The last setup and hold misses are repaired on the extracted routed design, and only the
 # nets that the repair touched are routed again.
 $(eval $(call content_stamp,eco,$(FLOW_DIR)/route/$(TOP).odb flow/eco.tcl flow/routed_report.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR) --version))
@@ -134,10 +140,11 @@ place: $(FLOW_DIR)/place/$(TOP).odb
 grt: $(FLOW_DIR)/grt/$(TOP).odb
 cts: $(FLOW_DIR)/cts/$(TOP).odb
 route: $(FLOW_DIR)/route/$(TOP).odb
+route-global: $(FLOW_DIR)/route_global/$(TOP).odb
 eco: $(FLOW_DIR)/eco/$(TOP).odb
 final: $(FLOW_DIR)/final/$(TOP).gds
 flow: final $(FLOW_DIR)/final/$(TOP).png
 picture: $(FLOW_DIR)/grt/$(TOP).png
 floorplan-check: $(FLOW_DIR)/place/floorplan_check.rpt $(FLOW_DIR)/check_fails/pass
 
-.PHONY: floorplan scanswap pdn place grt cts route eco final flow picture floorplan-check flow-gate flow-gate-fails
+.PHONY: floorplan scanswap pdn place grt cts route route-global eco final flow picture floorplan-check flow-gate flow-gate-fails

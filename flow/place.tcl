@@ -8,6 +8,16 @@ set_dont_use $dont_use_cells
 # Routability mode swells cells where the estimated routes crowd.
 global_placement -timing_driven -routability_driven -density $place_density
 
+# CHANNEL REGIONS
+# Lifted before any cell is added or legalized: the channels' cells stay where global placement
+# put them, and the new cells may go beside what they drive.
+foreach group [$block getGroups] {
+    if {[regexp {^((channel|capture|target)[0-3]|shared)$} [$group getName]]} { odb::dbGroup_destroy $group }
+}
+foreach region [$block getRegions] {
+    if {[regexp {^((channel|capture|target)[0-3]|shared)$} [$region getName]]} { odb::dbRegion_destroy $region }
+}
+
 # CHANNEL CLOCK GATES
 # Each channel's root gate goes to the centroid of the sinks of its gated clock, so that the
 # tree below it is balanced from the start. The trunk from clk_smp reaches it later.

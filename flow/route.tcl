@@ -21,6 +21,33 @@ detailed_placement
 tee -file [stage_report route global_route.rpt] [list global_route -guide_file [stage_report route $design.guide] \
     -congestion_report_file [stage_report route congestion.rpt] -allow_congestion -verbose]
 
+# A trial stops here: the global route after the tree, its timing and its congestion.
+if {[info exists ::env(FLOW_ROUTE_GLOBAL_ONLY)]} {
+    define_report_scenes route_global
+    estimate_parasitics -global_routing
+    set summary ""
+    set final 0
+    foreach line [split [read [set file [open [stage_report route global_route.rpt]]]] \n] {
+        if {[string match "*Final congestion report*" $line]} { set final 1 }
+        if {$final && [regexp {^(Layer |Total |Metal[1-5] )} $line]} { append summary "$line\n" }
+    }
+    close $file
+    append summary "slack at global route (ns):\n[slack_table]\n"
+    report_wire_length -net * -global_route -summary > [stage_report route_global wire_length.rpt]
+    append summary [string trim [read [set file [open [stage_report route_global wire_length.rpt]]]]]\n
+    close $file
+    foreach mode $report_modes {
+        report_checks -path_delay max -scenes ${mode}_slow -group_path_count 5 -format full_clock_expanded \
+            > [stage_report route_global timing_$mode.rpt]
+    }
+    set report [open [stage_report route_global route_global.rpt] w]
+    puts -nonewline $report $summary
+    close $report
+    puts -nonewline $summary
+    save_stage route_global
+    exit
+}
+
 # ANTENNAS
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement

@@ -47,6 +47,12 @@ set east_column 60.0
 set pin_edge_band 12.0               ;# half-density band outside each macro's pin-edge halo
 set pin_edge_density 0.5
 set shared_band_min 22.68           ;# north and south bands, six rows
+set shared_strip_rows 2             ;# strip between channels 1 and 2, for the top's glue
+set test_length 1400.0              ;# the TAP and BIST stretch of the south band, under their pins
+set capture_width 50.0              ;# each channel's sample capture at the west end of its band
+set target_width 40.0               ;# each channel's APB request target at the east edge of its block
+set shared_length 500.0             ;# the shared clk_smp registers, west of the APB in the north band
+set block_corner 60.0               ;# half-density corner of each east block beside the SRAM row
 set apb_length 1100.0               ;# the APB's stretch of the north band, from the east end
 set east_block_min 150.0            ;# channel block east of the SRAM rows
 set merger_density 0.5              ;# the merger's box in the east column
@@ -115,16 +121,19 @@ set dont_use_cells {
 # CLOCK TREE
 set cts_cluster_size 8              ;# Liberty's fanout limit binds clock nets too
 set cts_buffer_distance 600.0
+set cts_cluster_diameter 100.0      ;# a leaf's sinks span at most this, so that leaves fill to their fanout
 set trunk_width 2                   ;# times the layer's minimum, with spacing alike
 set hold_margin 0.1                 ;# the SRAMs' inputs hold up to 1 ns at the slow corner
 
 # GLOBAL ROUTE
-# Metal2 is kept lightest, since it carries the cells' pin access and the SRAM pins.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 is kept lightest, since it carries the cells' pin access and the SRAM pins. Each channel's
+# traffic runs along its band on Metal3 and Metal5, which therefore keep less in reserve.
+set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.10}
 
 # ROUTING
-set route_setup_margin 0.2          ;# setup slack kept at global route, for extraction to take
-set eco_setup_margin 0.15           ;# the ECO's extraction read 0.09 ns below sign-off on route-7
+set route_setup_margin 1.0          ;# setup slack kept at global route, for extraction to take
+set eco_setup_margin 0.95           ;# aim 0.8; the ECO's extraction read 0.09 ns below sign-off on route-7
+set eco_hold_margin 0.12            ;# above release 1.0's +0.112 ns at the fast corner, on the routed design only
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10               ;# percent kept below the LEF's antenna ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

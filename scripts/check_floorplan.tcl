@@ -306,12 +306,13 @@ foreach bterm [$block getBTerms] {
         lappend misplaced "$name $found"
         continue
     }
-    # Samples beside their own channel's band, and the clock in the middle band.
+    # Samples beside their own channel's band, and the clock in the shared strip between channels 1
+    # and 2.
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set band ""
-    if {[regexp {^adc_ch([0-3])\[} $name -> channel]} { set band [lindex {channel0 channel12 channel12 channel3} $channel] }
-    if {$name eq "clk_smp"} { set band channel12 }
+    if {[regexp {^adc_ch([0-3])\[} $name -> channel]} { set band channel$channel }
+    if {$name eq "clk_smp"} { set band strip }
     if {$band ne ""} {
         set near 0
         foreach box [dict get $regions $band] {

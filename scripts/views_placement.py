@@ -133,7 +133,8 @@ def resolve_by_nets(folder, units):
 # FLOORPLAN REGIONS
 REGION_NAMES = {
     "north": "north band", "south": "south band", "channel0": "channel 0", "channel12": "channels 1 and 2",
-    "channel3": "channel 3", "rows01": "SRAM rows 0 and 1", "rows23": "SRAM rows 2 and 3",
+    "channel1": "channel 1", "channel2": "channel 2", "strip": "shared strip", "channel3": "channel 3",
+    "rows01": "SRAM rows 0 and 1", "rows23": "SRAM rows 2 and 3",
     "east_column": "east column", "merger": "merger box",
 }
 
