@@ -759,9 +759,135 @@ Two exclusive regions hold a unit and nothing else:
   band of channels 1 and 2 (y 808.92 to 1,081.08, 272.16 um tall), sized to
   the merger's 8,085 um2 at 50%.
 
-The channels are not fenced. Fences per channel were tried twice
-(``place-1`` in Placement and global route, ``place-3`` in Clock tree and
-routing), and both times worst slack and global-route overflow became worse.
+Channel regions
+~~~~~~~~~~~~~~~
+
+Up to release 1.0 the channels were not fenced, and the placer interleaved
+them: channel 1's logic filled the west of channel 0's band, channel 2's the
+west of channel 3's, and channels 0 and 3 took the east blocks. The worst
+setup path of ``route-8`` ran 2,037 um from channel 2's coefficient SRAM to
+its correlator in channel 3's band. We now place each channel as one piece
+beside its own SRAM row.
+
+Each channel has a region of two boxes, its logic band (or its half of the
+shared band) and its own east block:
+
+.. list-table:: Channel regions (x and y in um, die, for the outline of ``route-8``)
+   :header-rows: 1
+
+   * - Region
+     - Logic band
+     - East block
+   * - channel 0
+     - channel 0 band, y 1,666.98 to 1,855.98
+     - upper half of the east block of pair 0/1, y 1,402.38 to 1,666.98
+   * - channel 1
+     - north part of the shared band, from the shared strip to y 1,137.78
+     - lower half of the east block of pair 0/1, y 1,137.78 to 1,402.38
+   * - channel 2
+     - south part of the shared band, from y 752.22 to the shared strip
+     - upper half of the east block of pair 2/3, y 487.62 to 752.22
+   * - channel 3
+     - channel 3 band, y 34.02 to 223.02
+     - lower half of the east block of pair 2/3, y 223.02 to 487.62
+
+The logic bands run from the west core edge to the east column (x 10.08 to
+2,751.36) and the east blocks from 20 um east of the background SRAMs to the
+east column (x 2,225.65 to 2,751.36). Channel N's region takes every cell of
+``u_chN`` and ``u_frontN``. Two of its units have boxes of their own inside
+it, at the ends where their wires leave the channel:
+
+- The sample capture (``u_chN.u_capture``) takes the west 50 um of the band,
+  beside the channel's ``adc_chN`` pins and the window SRAMs that it writes.
+  Without the box the placer put it 2,200 um east among the control logic,
+  so that the samples crossed the band twice (``region-4``).
+- The APB request target (``u_frontN.u_req``) takes the east 40 um of the
+  east block, beside the east column where the request bus comes down.
+  Without the box the targets sat in the middle of the bands, and the APB
+  bus to them took 88 of the 174 nets through the gap between the
+  coefficient and background SRAMs of pair 0/1, where global route
+  overflowed (``region-6``).
+
+The regions are sized as the bands always were: every band gets its own
+cells at one common density, and a channel band counts the east block beside
+its SRAM row as its room. The shared band holds channels 1 and 2 with a strip
+of two rows (7.56 um) between them. Each channel then has 50 rows, and each
+region 657,205 um2, a gross density of 77.3% to 77.4% with the cell areas of
+``route-8``'s floorplan (508,290 to 508,384 um2 a channel, as scan netlist).
+The floorplan stage prints each region's area and density, and the floorplan
+check holds each to 80% after placement, when the port and repair buffers
+have been added.
+
+The shared units are placed by their pins and their loads:
+
+- The APB slave keeps its exclusive region, the east 1,100 um of the north
+  band, under its pins.
+- The shared ``clk_smp`` registers (``u_smp_regs``), which have an APB
+  request target of their own, sit in the 500 um of the north band west of
+  the APB.
+- The TAP and the memory BIST controller get an exclusive region of their
+  own, the middle 1,400 um of the south band under their pins (12,084 um2 of
+  cells in 31,752 um2).
+- The merger keeps its exclusive box in the east column beside the return
+  pins, at the height of the shared band (y 805.14 to 1,081.08).
+- The strip between channels 1 and 2 holds the top's glue and the
+  synchronizer of ``rst_smp_n``, beside ``clk_smp``, ``rst_smp_n`` and
+  ``shot_trig`` on the west edge.
+
+The corner of each east block that meets its channel's band, beside the
+background SRAM, is held at half density over 60 x 60 um. The wires between
+the band and the block turn there past the SRAM's pin edge, and the first
+trial overflowed in those gcells.
+
+The regions are fences for global placement only. The placer then keeps
+each group's cells inside its own boxes and every other cell outside them.
+Before the first legalization the channel, capture, request target and
+register regions are lifted, and only those of the APB, the merger and the
+TAP and BIST stay. The legalizer keeps every cell that is in no group out of
+a fenced region, and the clock tree, port, repair, hold and antenna cells
+join no group, so with standing fences they would be pushed outside the
+bands, away from the pins that they serve. That is how the fences of
+``place-1`` and ``place-3`` failed (worst slack -0.86 and -1.09 ns on repair
+chains across the fenced front ends). After the lift a placed cell moves
+only by legalization, so the share of each channel's cells that stays inside
+its region is measured on the placed and on the final DEF, against an aim of
+97%.
+
+Each channel's front end sits in its east block or at the east end of its
+band, beside the east column. The result FIFOs' read data and the return
+handshake run in the east column, which stays free of cells outside the
+merger's box. The bands of channels 1 and 2 end at the merger's box, and
+their east blocks 53 to 57 um from it. The east blocks of channels 0 and 3
+end 318 to 586 um from it, so the merger's pop-to-data path through channel
+0's or channel 3's FIFO crosses that distance twice, at about 0.5 ns/mm of
+buffered wire at the slow corner. The APB request bus runs down the east
+column and the east blocks from the north-east to each channel's request
+target, up to about 1,650 um for channel 3, and the read data comes back the
+same way, within the bound of one clk_smp period.
+
+Those two paths, and the coefficient broadcast from each coefficient SRAM to
+a correlator that spans most of its band, are the ones that the job's setup
+aim of +0.8 ns at the slow corner rests on. The repair after global route and
+the ECO therefore keep 1.0 and 0.95 ns of setup slack (0.8 ns and the ECO's
+extraction error of 0.09 ns on ``route-7``, with some room). Hold is repaired
+to 0.1 ns up to the route stage and to 0.12 ns by the ECO, above the
++0.112 ns of release 1.0, so that the placement and the global route do not
+change with it. Estimates of wires take the platform's layer resistance and
+capacitance, which were fitted to extraction, with each corner's capacitance
+scale. With the LEF's sheet resistance, global route read setup up to
+1.5 ns better than extraction (``region-4``), and the repair after global
+route left the worst paths to the ECO. A registered FIFO head in the front
+end and a ``clk_smp`` capture of the held APB request at each target would
+cut the two crossings. Both change the RTL and would be taken only if a
+routed layout missed the aim.
+
+A strip along each row's pin edge for the SRAM wrappers' registers was also
+tried (``region-8``). It brought the background wrappers' read registers
+next to their SRAM, but left 5 tracks of global-route overflow in the bands,
+and was not taken.
+
+The SRAM rows, the band heights, the outline, the pins and the taps are
+those of ``route-8``.
 
 .. list-table:: Pins of ``route-4``
    :header-rows: 1
@@ -887,7 +1013,11 @@ that the tree's wires are estimated on.
 
 The tree builder makes the trees of all three clocks in one run, with
 clusters of at most eight sinks (the library's fanout limit binds clock nets
-too) and buffers at most 600 um apart. In ``route-4`` it placed 4,020
+too) up to 100 um across, and buffers at most 600 um apart. Without the bound
+on the span, the builder filled its leaves with 6.9 sinks on average once the
+channels spread along their bands, and the tree took 513 more cells and
+1.8 mW more than in ``route-8`` (``region-7`` in the placement record of the
+channel regions). In ``route-4`` it placed 4,020
 buffers and inverters for 18,626 sinks. Afterwards the flow traces every
 net from the ``clk_smp`` pin through buffers and inverters to the four gates,
 and puts the ``clock_trunk`` rule on each of them: twice the minimum width

@@ -1,0 +1,308 @@
+Channel regions
+===============
+
+Up to release 1.0.1 the placer interleaved the channels (``route-8``): only
+32% of channel 2's cells and 50% of channel 1's lay in the regions that the
+specification now gives them, and the worst setup path ran 2,037 um from
+channel 2's coefficient SRAM to its correlator in channel 3's band. The
+trials below place each channel in a region of its own (specification,
+Floorplan, Channel regions) on the same netlist, outline, pins and taps,
+and are judged at placement and at the global route after the clock tree.
+Only trials with no overflow went on to detailed routing and the ECO.
+
+Each trial ran the committed scripts of its time from a copy of the tree
+into a build folder of its own, at 8 threads.
+
+How the figures were taken
+--------------------------
+
+- Share: standard cells named ``u_chN`` and ``u_frontN`` with their centre
+  inside channel N's boxes of the plan (``scripts/region_share.py``, on the
+  placed DEF). ``route-8`` is counted against the same boxes.
+- Long paths: endpoints of ``clk_smp`` register-to-register paths inside one
+  channel whose worst path starts more than 1,000 um away, start to end,
+  at the slow corner in ``func`` after placement (``scripts/trial_paths.tcl``).
+  An SRAM pin counts at its own shape.
+- Worst placed paths: the five worst setup endpoints at the slow corner in
+  ``func`` after placement, with scan flops, clock gates, 5% OCV and the
+  clock uncertainty, under ideal clocks. These were read with the LEF's
+  wire resistance for every trial, so that they compare.
+- Wire, buffers and inverters: the global route after the tree, and the
+  cells of the same database.
+- Overflow: the route stage's global route after the tree and its repair,
+  which the flow gate reads.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 12 8 8 8 8 10
+
+   * - Trial
+     - What changed, and why
+     - Share (ch 0 to 3, %)
+     - Long paths
+     - Wire (m)
+     - Buffers / inverters
+     - Overflow
+     - Setup after global route (ns)
+   * - ``route-8``
+     - release 1.0's layout: no channel regions
+     - 78.2, 50.3, 32.4, 55.1
+     - 2,131
+     - 9.21
+     - 14,524 / 16,918
+     - 2
+     - +1.121
+   * - ``region-1``
+     - each channel fenced to its band and east block for global placement
+       only, lifted before legalization; four-row shared strip
+     - 98.5, 98.5, 98.4, 98.3
+     - 2,616
+     - 9.97
+     - 14,849 / 17,060
+     - 11
+     - +1.247
+   * - ``region-2``
+     - two-row strip, so that every region is 657,205 um2 (channel 1 was at
+       80.0% after placement); TAP and BIST fenced under their pins; half
+       density at the corner of each east block, where ``region-1``
+       overflowed; repair margins 1.0 and 0.95 ns for the +0.8 ns aim;
+       hold margin 0.13 ns
+     - 98.5, 98.4, 98.4, 98.5
+     - 2,891
+     - 10.44
+     - 15,321 / 17,207
+     - 84
+     - +1.051
+   * - ``region-3``
+     - as ``region-2`` without the TAP and BIST region, to see whether their
+       wires to the SRAM rows caused the overflow
+     - 98.4, 98.4, 98.4, 98.4
+     - 2,621
+     - 10.57
+     - 15,079 / 17,289
+     - 136
+     - +1.078
+   * - ``region-4``
+     - as ``region-2``, with global-route adjustments of 0.35 on Metal3 and
+       0.10 on Metal5 (from 0.5 and 0.15): the overflow was horizontal, in
+       the bands, where the regions put each channel's traffic
+     - as ``region-2``
+     - 2,891
+     - 10.30
+     - 15,302 / 17,206
+     - 2
+     - +1.070
+   * - ``region-5``
+     - each channel's sample capture in a box at the west end of its band,
+       beside its pins and window SRAMs; the placer had put it 2,200 um
+       east, so the samples crossed the band twice
+     - 98.4, 98.5, 98.4, 98.6
+     - 2,616
+     - 9.87
+     - 15,107 / 17,605
+     - 2
+     - +1.058
+   * - ``region-6``
+     - estimates from the platform's layer resistance and capacitance
+       fitted to extraction, with each corner's capacitance scale, since
+       global route had read up to 1.5 ns better than extraction; hold
+       margin back to 0.1 ns
+     - 98.4, 98.5, 98.4, 98.6
+     - 2,517
+     - 9.95
+     - 15,127 / 18,033
+     - 8
+     - +0.405
+   * - ``region-7``
+     - each channel's APB request target at the east edge of its block,
+       and the shared registers west of the APB in the north band: 88 of
+       the 174 nets through the pair 0/1 gap that overflowed were the APB
+       bus to targets in the middle of the bands
+     - 98.5, 98.5, 98.3, 98.5
+     - 2,602
+     - 10.34
+     - 16,196 / 17,360
+     - 0
+     - +0.714
+   * - ``region-8``
+     - each SRAM wrapper's registers in a strip along its row's pin edge,
+       since the background wrappers' read registers lay 600 to 1,200 um
+       from their SRAM; not taken
+     -
+     -
+     - 10.41
+     -
+     - 5
+     - +0.971
+
+``region-1`` to ``region-3`` show what the fences alone do. Every channel
+stays in its region (98.3% to 98.5%), but each channel now spans its whole
+band, so wire grew by 8% and the long in-channel paths by a quarter. The
+horizontal layers carry each channel's traffic along its band, and
+``region-2`` and ``region-3`` overflowed in the bands above the coefficient
+and background SRAMs. The TAP and BIST region was not the cause
+(``region-3``).
+
+Routed trials
+-------------
+
+Trials with 2 tracks or fewer went on through detailed routing and the ECO.
+Each of them routed with 0 violations. The slack is the flow's own, after
+extraction at sign-off's capacitance per corner. Power is sign-off's power
+check at full load (the ``workload`` window) on the trial's final views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 8 8 8 8 8 8 8
+
+   * - Trial
+     - What changed, and why
+     - Overflow
+     - Setup func, before the ECO (ns)
+     - Setup func (ns)
+     - Setup shift (ns)
+     - Hold, fast (ns)
+     - ECO hold buffers
+     - Power (mW)
+   * - ``route-8``
+     - release 1.0, sign-off's figures
+     - 2
+     - -0.449
+     - +0.396
+     - +0.495
+     - +0.112
+     - 609
+     - 174.10
+   * - ``region-4``
+     -
+     - 2
+     - -0.440
+     - +0.461
+     - +0.759
+     - +0.122
+     - 1,421
+     - not run
+   * - ``region-5``
+     -
+     - 2
+     - -0.309
+     - +0.946
+     - +1.641
+     - +0.143
+     - 1,612
+     - not run
+   * - ``region-6``
+     -
+     - 8
+     - -0.160
+     - +0.984
+     - +1.509
+     - +0.112
+     - 945
+     - not run
+   * - ``region-7``
+     -
+     - 0
+     - +0.472
+     - +0.963
+     - +1.751
+     - +0.101
+     - 903
+     - 178.02
+   * - ``region-9``
+     - ``region-7`` with hold repaired to 0.12 ns in the ECO only, so that
+       the placement and the global route stay as they were
+     - 0
+     - +0.472
+     - +0.954
+     - +1.748
+     - +0.133
+     - 1,529
+     - not run
+   * - ``region-10``
+     - ``region-9`` with power recovery after the tree (cells on paths
+       with over 1.5 ns of setup slack sized down)
+     - 1
+     - -0.057
+     - +0.995
+     - +1.190
+     - +0.133
+     - 1,537
+     - 178.03
+   * - ``region-11``
+     - ``region-9`` with leaf clusters of the clock tree up to 100 um across,
+       since ``region-7``'s tree had 3,855 cells against ``route-8``'s 3,342
+       for the same sinks (6.9 sinks a leaf against 8.4)
+     - 0
+     - -0.133
+     - +0.893
+     - +1.556
+     - +0.112
+     - 1,545
+     - 176.09
+   * - ``region-12``
+     - ``region-11`` with the repair after global route keeping 0.5 ns in
+       place of 1.0, to add fewer buffers before the ECO
+     - 2
+     - -0.202
+     - +0.865
+     - +1.566
+     - +0.104
+     - 1,628
+     - 175.94
+
+``region-11`` is the layout that the flow now builds (``route-9``). Its DEF
+after the ECO is byte for byte the same as the trial's.
+
+Power
+-----
+
+Full-load power rose with the regions, by 3.9 mW on ``region-7``. Summed by
+cell class from sign-off's instance power, against ``route-8``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (mW)
+     - ``route-8``
+     - ``region-7``
+     - ``region-11``
+   * - clock tree (``clkbuf``, ``clkload``)
+     - 28.52
+     - 30.34
+     - 28.77
+   * - repair buffers (``rebuffer``)
+     - 3.78
+     - 4.95
+     - 4.88
+   * - hold buffers
+     - 0.37
+     - 0.45
+     - 0.47
+   * - logic and all else
+     - 141.43
+     - 142.27
+     - 141.97
+   * - total
+     - 174.10
+     - 178.02
+     - 176.08
+
+Each channel's flops now spread over a band 2,741 um long, and the tree
+builder filled its leaves with 6.9 sinks on average where ``route-8``'s had
+8.4, so the tree had 513 more cells. Leaves of up to 100 um took it back to
+3,337 cells (``region-11``). The repair for the +0.8 ns aim added about 2,000
+buffers. Power recovery after the tree sized only 108 cells down and saved
+nothing measurable (``region-10``). Keeping 0.5 ns in place of 1.0 after
+global route saved 0.15 mW but left 2 tracks of overflow (``region-12``).
+
+The job's aim of full-load power below ``route-8``'s 174.10 mW is therefore
+missed after three different attempts (power recovery, fuller clock leaves,
+less repair before the ECO). The best layout, ``route-9``, draws about 2 mW
+more. What limits it is the channels' new shape: each spreads its logic and
+flops along a band 2,741 um long, where ``route-8`` let them form compact
+blocks across bands, and the setup aim adds buffers. Sign-off's figure for
+``route-9`` is in the whole sign-off run's record.
