@@ -97,10 +97,31 @@ manifest names that commit, the final layout and both power runs:
    # em-check	em check: FAIL (power/em_check.txt)
 
 The hand-off keeps the EM check's output as it is, and the manifest states
-its verdict: the vias fail the per-area reading (pending). A check that can't
+its verdict. In release 1.0 that was a failure of the vias read per square
+micron of cut (then pending). A check that can't
 judge the loads stops ``make handoff``, and so does a missing power run or one
 that read another DEF. ``make handoff`` runs the BIST and TAP simulations on
 the shipped netlist before it writes the manifest (``handoff_sim.rst``).
+
+For release 1.0.1 the views were built again on ``route-8`` in the fresh
+clone of commit 80b4687, after ``signoff-6`` and ``release-2``, in 4 minutes
+and 1.8 GB, so that the hand-off's EM reports are those of the check that
+judges vias per cut. The DEF and the database equal those of release 1.0.
+All six checks gave the same lines as before, and the BIST and TAP runs on
+the shipped netlist passed:
+
+.. code-block:: text
+
+   # commit	80b46877b8f697fd90ca9d01ddabf5d16aaa0ea6
+   # flow	build/flow/final: naranjilla_cor.def 8fba62235cc0203a, naranjilla_cor.gds 9964e04564b40d6e, naranjilla_cor.odb b6e972549feaf468
+   # sign-off	build/power/workload: version 1.6d, power and ir, PARTIAL, 174.1 mW, IR drop 0.287 %, DEF 8fba62235cc0203a
+   # sign-off	build/power/bist: version 1.6d, power and ir, PARTIAL, 58.4 mW, IR drop 0.208 %, DEF 8fba62235cc0203a
+   # em-check	em check: PASS (power/em_check.txt)
+
+The merged GDS has another hash than release 1.0's, although the DEF and
+the database that it is drawn from are equal. We did not compare the two
+streams. Sign-off's drc and lvs of ``signoff-6`` and ``release-2`` read this
+rebuild and passed.
 
 Earlier, the views of a rebuild of ``route-6`` and of ``route-7`` passed the
 same six checks. ``route-7`` was checked on the nominal extraction.

@@ -230,6 +230,26 @@ and no extraction. Area is standard-cell area without the SRAMs.
      - 0
      - 126,633
      - 2.203
+   * - ``signoff-6``
+     - 80b4687 (``route-8``)
+     - whole sign-off, PASS, own checks all pass
+     - +0.396
+     - 0
+     - +0.112
+     - 2
+     - 0
+     - 126,633
+     - 2.203
+   * - ``release-2``
+     - 80b4687 (``route-8``)
+     - ``--release``, PASS
+     - +0.396
+     - 0
+     - +0.112
+     - 2
+     - 0
+     - 126,633
+     - 2.203
 
 ``synth-1`` and ``synth-2`` are recorded in ``synthesis.rst``, ``place-1``,
 ``place-2`` and ``place-3`` in ``placement.rst`` and ``routing.rst``, the

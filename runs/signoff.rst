@@ -205,3 +205,57 @@ pending. It was run again alone afterwards (``signoff-5``, below).
 
 Each own check's failing twin ran first and failed its bad input, the EM
 check's included.
+
+Release 1.0.1: signoff-6 and release-2 (route-8, commit 80b4687)
+-----------------------------------------------------------------
+
+Commit 80b4687 holds the EM check that judges vias per cut against the kit's
+limit per via (*SG13G2 Process Specification*, section 2.15), the pending
+list without ``em_check``, and the records that say so. Both runs were made
+in a fresh clone of it with ``build/`` empty, so synthesis and the flow ran
+again and rebuilt ``route-8``.
+
+``make signoff`` (``signoff-6``) took 65 minutes and 14.6 GB, beside layout
+trials of the next job. Sign-off passed with 30 checks and the record check
+equal on all 47 figures, and every own check passed after its twin failed::
+
+    PASS  slack        63 of 63 items passed, 416 s
+    PASS  power        5 of 5 items passed, 815 s
+    PASS  ir           2 of 2 items passed, 975 s
+    PASS  drc          3 of 3 items passed, 1371 s
+    PASS  record       47 of 47 items passed, 0 s
+    SIGNOFF PASS naranjilla_cor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS    floorplan_check
+    PASS    scan_shift
+    PASS    reset_x
+    PASS    layout_check
+    PASS    load_check
+    PASS    em_check
+    PASS    idle_power
+
+The EM check's lines for the vias, and its twin's::
+
+    PASS em/limits the technology LEF's DCCURRENTDENSITY equals the process specification's table on all 13 layers
+    PASS em/workload/Via1 0.094 of the limit: 0.0188 mA a cut in 4 cuts of VDD at (1047.58, 30.24), limit 0.2 mA a cut
+    PASS em/bist/Via1 0.088 of the limit: 0.0176 mA a cut in 4 cuts of VSS at (422.58, 1122.66), limit 0.2 mA a cut
+    FAIL em/limits/Via2 the technology LEF gives 0.04, the process specification 0.4
+    FAIL em/workload/Metal1 55.886 of the limit: 27.9 mA/um in 0.44 um of VDD at (877.165, 22.68), limit 0.5 mA/um
+    FAIL em/workload/Via1 1562.587 of the limit: 313 mA a cut in 4 cuts of VSS at (372.58, 26.46), limit 0.2 mA a cut
+
+Then ``signoff run signoff/naranjilla_cor.toml --release`` (``release-2``)
+in the same clone took 24 minutes and 14.8 GB::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        17 of 17 items passed, 28 s
+    PASS  coverage     3 of 3 items passed, 356 s
+    PASS  mutants      2 of 2 items passed, 379 s
+    PASS  slack        63 of 63 items passed, 400 s
+    PASS  gatesim      24 of 24 items passed, 613 s
+    PASS  drc          3 of 3 items passed, 1397 s
+    PASS  record       47 of 47 items passed, 0 s
+    SIGNOFF PASS naranjilla_cor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The lock check now holds the bench too (three items). The kit's extra DRC
+rules and the density rules were not run, as for every run over 10,000
+cells.
+

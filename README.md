@@ -109,6 +109,21 @@ area and stood in `signoff/pending` beside the 2 tracks of global-route
 overflow. The kit's process specification gives the cut limits per via, and
 the EM check now judges them so.
 
+## Release 1.0.1
+
+Release 1.0.1 is commit 80b4687, the layout `route-8` with the EM check that
+judges each via array per cut against half the kit's limit per via. In a
+fresh clone with `build/` empty, `make signoff` (`signoff-6`) and then
+`signoff run signoff/naranjilla_cor.toml --release` (`release-2`) both ended
+in **SIGNOFF PASS** with 30 checks and the record equal on all 47 figures,
+and every own check passed after its twin failed, the EM check included: the
+vias stand at 0.094 of half the limit at 1.25 times the full load and 0.088
+at the BIST peak, the wires at 0.559 (Metal1 rails). From those runs release
+1.0.1 is **signed off for supply electromigration**. It keeps the 2 tracks of
+global-route overflow after the tree (pending at that commit) and the
+limitations listed below. The hand-off views were rebuilt there and read
+back (`runs/signoff.rst`, `runs/handoff.rst`).
+
 ## Hand-off
 
 `make handoff` builds the views that chip integration takes into
