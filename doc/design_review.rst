@@ -331,7 +331,7 @@ The plan to place each channel in a region of its own (specification,
 Floorplan, Channel regions) was read against the specification and the
 locked limits before any run, by a reviewer who had no part in it. Its cases
 are below. Figures of the trials are in the placement record of the channel
-regions (``runs/regions.rst``), and the final layout is ``route-9``.
+regions (``runs/regions.rst``), and the final layout is ``route-10``.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +353,7 @@ regions (``runs/regions.rst``), and the final layout is ``route-9``.
        657,205 um2. ``region-1`` measured channel 1 at 80.0% after
        placement with four rows, and the floorplan check now holds every
        region to 80% on each layout.
-     - floorplan check on ``route-9`` (region utilization)
+     - floorplan check on ``route-10`` (region utilization)
    * - P2
      - The +0.8 ns setup aim cannot be reached while repair stops at
        +0.2 ns after global route and +0.15 ns in the ECO. Shortening the
@@ -365,7 +365,7 @@ regions (``runs/regions.rst``), and the final layout is ``route-9``.
        They now take the platform's layer resistance and capacitance,
        which were fitted to extraction, with each corner's capacitance
        scale (``region-6``).
-     - sign-off's slack check on ``route-9``
+     - sign-off's slack check on ``route-10``
    * - P3
      - The merger's pop-to-data loop through the FIFOs of channels 0 and 3
        crosses 318 to 586 um twice, about 0.26 to 0.53 ns more than
@@ -374,7 +374,7 @@ regions (``runs/regions.rst``), and the final layout is ``route-9``.
      - None in the RTL. The repair keeps 0.95 ns on the routed design, and
        the loop is measured there. A registered FIFO head stays the fix if
        a layout misses.
-     - sign-off's slack check on ``route-9`` (paths through
+     - sign-off's slack check on ``route-10`` (paths through
        ``u_merge.fifo_pop``)
    * - P4
      - The APB crossing to channel 3's request target grows from 858 um to
@@ -384,7 +384,7 @@ regions (``runs/regions.rst``), and the final layout is ``route-9``.
        channel's east block, where the request bus comes down the east
        column, and the shared registers with their own target sit west of
        the APB in the north band (``region-7``). No RTL change.
-     - sign-off's slack check on ``route-9`` (``shift`` and the
+     - sign-off's slack check on ``route-10`` (``shift`` and the
        ``path delay`` group)
    * - P5
      - The hold aim of +0.112 ns at the fast corner is above the hold
@@ -394,14 +394,14 @@ regions (``runs/regions.rst``), and the final layout is ``route-9``.
      - The ECO repairs hold to 0.12 ns on the routed design. The stages
        before it keep 0.1 ns, so that the placement and global route are
        not changed by it (``region-9``).
-     - sign-off's slack check on ``route-9`` (hold, fast corner)
+     - sign-off's slack check on ``route-10`` (hold, fast corner)
    * - P6
      - The east column's 150 usable vertical tracks cannot carry the FIFO
        heads of channels 0 and 1 and the APB bus at y 1,100 together.
      - medium
      - None needed, measured. The global route after the tree of the final
        layout has no gcell over capacity, in the column or elsewhere.
-     - global route after the tree on ``route-9``
+     - global route after the tree on ``route-10``
    * - P7
      - The 97% aim is not defined. The flow's own cells have no channel,
        the SRAMs lie outside every region, and the final DEF carries no
@@ -410,7 +410,7 @@ regions (``runs/regions.rst``), and the final layout is ``route-9``.
      - The region share check counts the standard cells named ``u_chN`` and
        ``u_frontN`` against the floorplan stage's boxes, and it runs on the
        placed and the final DEF.
-     - region share check on ``route-9``, and its failing twin
+     - region share check on ``route-10``, and its failing twin
    * - P8
      - The plan's text does not match the boxes: the east blocks of
        channels 1 and 2 end 53 to 57 um from the merger's box, and the box
@@ -425,4 +425,4 @@ regions (``runs/regions.rst``), and the final layout is ``route-9``.
      - low
      - They have an exclusive region of their own in the middle 1,400 um of
        the south band, under their pins.
-     - region share and floorplan checks on ``route-9`` (south band)
+     - region share and floorplan checks on ``route-10`` (south band)

@@ -870,7 +870,7 @@ a correlator that spans most of its band, are the ones that the job's setup
 aim of +0.8 ns at the slow corner rests on. The repair after global route and
 the ECO therefore keep 1.0 and 0.95 ns of setup slack (0.8 ns and the ECO's
 extraction error of 0.09 ns on ``route-7``, with some room). Hold is repaired
-to 0.1 ns up to the route stage and to 0.12 ns by the ECO, above the
+to 0.1 ns up to the route stage and to 0.14 ns by the ECO, above the
 +0.112 ns of release 1.0, so that the placement and the global route do not
 change with it. Estimates of wires take the platform's layer resistance and
 capacitance, which were fitted to extraction, with each corner's capacitance
@@ -880,6 +880,18 @@ route left the worst paths to the ECO. A registered FIFO head in the front
 end and a ``clk_smp`` capture of the held APB request at each target would
 cut the two crossings. Both change the RTL and would be taken only if a
 routed layout missed the aim.
+
+The regions put each channel's traffic along its band, on the horizontal
+layers. Global route therefore keeps 0.30 of Metal3 and 0.10 of Metal5 in
+reserve, against 0.65 of Metal2, which carries the cells' pin access and the
+SRAM pins. With 0.5 and 0.15 the bands overflowed by 84 tracks
+(``region-2``), and with 0.35 on Metal3 a change of two scan nets moved the
+overflow between 0 and 2 tracks.
+
+Scan chains are stitched by place after global placement (Structure). A
+lockup latch between two clock roots takes the last flop of the first root
+as data, so no root's run of flops may end on a synchronizer's first stage,
+as no chain may end on one.
 
 A strip along each row's pin edge for the SRAM wrappers' registers was also
 tried (``region-8``). It brought the background wrappers' read registers

@@ -248,6 +248,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             [list [lindex $order $index]]]
     }
 
+    # A lockup latch after a synchronizer's first stage would make it feed a second cell, so a
+    # clock root's flops that would end on one end on the flop before it instead.
+    for {set index 1} {$index < [llength $order] - 1} {incr index} {
+        lassign [lindex $order $index] inst domain
+        set next_domain [lindex [split [lindex $order [expr {$index + 1}] 1] |] 0]
+        if {[lindex [split $domain |] 0] eq $next_domain || ![regexp $sync_first_stage [$inst getName]]} continue
+        set previous [lindex $order [expr {$index - 1}]]
+        if {[lindex [split [lindex $previous 1] |] 0] ne [lindex [split $domain |] 0] \
+            || [regexp $sync_first_stage [[lindex $previous 0] getName]]} {
+            error "chain $chain: [$inst getName] ends its clock root's flops and can't move"
+        }
+        set order [lreplace $order [expr {$index - 1}] $index [lindex $order $index] $previous]
+    }
+
     # Stitch.
     set source_net [$in_port getNet]
     if {$source_net eq "NULL"} {

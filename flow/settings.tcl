@@ -128,12 +128,12 @@ set hold_margin 0.1                 ;# the SRAMs' inputs hold up to 1 ns at the 
 # GLOBAL ROUTE
 # Metal2 is kept lightest, since it carries the cells' pin access and the SRAM pins. Each channel's
 # traffic runs along its band on Metal3 and Metal5, which therefore keep less in reserve.
-set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.10}
+set layer_adjustments {Metal2 0.65 Metal3 0.30 Metal4 0.15 Metal5 0.10}
 
 # ROUTING
 set route_setup_margin 1.0          ;# setup slack kept at global route, for extraction to take
 set eco_setup_margin 0.95           ;# aim 0.8; the ECO's extraction read 0.09 ns below sign-off on route-7
-set eco_hold_margin 0.12            ;# above release 1.0's +0.112 ns at the fast corner, on the routed design only
+set eco_hold_margin 0.14            ;# +0.112 ns or more at the fast corner after extraction, on the routed design only
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10               ;# percent kept below the LEF's antenna ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

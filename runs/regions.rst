@@ -254,8 +254,48 @@ check at full load (the ``workload`` window) on the trial's final views.
      - 1,628
      - 175.94
 
-``region-11`` is the layout that the flow now builds (``route-9``). Its DEF
-after the ECO is byte for byte the same as the trial's.
+   * - ``region-13``
+     - ``region-11`` with the scan stitching fixed so that no clock root's
+       run of flops ends on a synchronizer's first stage (sign-off's
+       crossings check failed on ``route-9``, ``signoff.rst``): one pair of
+       flops in chain 7 swapped
+     - 2
+     - +0.310
+     - +0.926
+     - +1.857
+     - +0.109
+     - 1,696
+     - not run
+   * - ``region-14``
+     - ``region-13`` with Metal3 keeping 0.30 in reserve, since a change of
+       two scan nets moved the band's horizontal overflow between 0 and 2
+       tracks, and hold repaired to 0.14 ns in the ECO, since its estimate
+       read 0.02 ns more than the extraction after routing
+     - 0
+     - +0.372
+     - +0.924
+     - +1.485
+     - +0.127
+     - 2,881
+     - see ``route-10``
+   * - ``region-15``
+     - ``region-13`` with Metal3 at 0.25, as a check on ``region-14``
+     - 0
+     - +0.228
+     - +0.909
+     - +1.389
+     - +0.129
+     - not counted
+     - not run
+
+``region-11`` was built as ``route-9`` at commit 3ca7a48. Its DEF after the
+ECO was byte for byte the same as the trial's, and sign-off failed its
+crossings check on the scan stitching (``signoff.rst``). ``region-14`` is the
+layout that the flow now builds (``route-10``). Its global route after the
+tree has no gcell over capacity on any layer, and the router wrote no
+congestion report at all. ``route-9``'s final report had also counted 0, but
+its congestion report had listed four gcells one track over capacity in the
+two horizontal layers together, and ``region-15``'s listed one.
 
 Power
 -----
@@ -301,8 +341,9 @@ global route saved 0.15 mW but left 2 tracks of overflow (``region-12``).
 
 The job's aim of full-load power below ``route-8``'s 174.10 mW is therefore
 missed after three different attempts (power recovery, fuller clock leaves,
-less repair before the ECO). The best layout, ``route-9``, draws about 2 mW
-more. What limits it is the channels' new shape: each spreads its logic and
+less repair before the ECO). The best routed trial, ``route-9``, drew
+176.08 mW (sign-off's power check of the stopped run on ``route-9`` gave
+176.085 mW). What limits it is the channels' new shape: each spreads its logic and
 flops along a band 2,741 um long, where ``route-8`` let them form compact
 blocks across bands, and the setup aim adds buffers. Sign-off's figure for
-``route-9`` is in the whole sign-off run's record.
+the final layout, ``route-10``, is in the whole sign-off run's record.

@@ -259,3 +259,22 @@ The lock check now holds the bench too (three items). The kit's extra DRC
 rules and the density rules were not run, as for every run over 10,000
 cells.
 
+route-9 at commit 3ca7a48: crossings failed, run stopped
+--------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 3ca7a48
+rebuilt ``route-9`` (the layout of the channel regions) and failed the
+crossings check::
+
+    FAIL  crossings    13 of 14 items passed, 307 s
+            fail synchroniser/u_apb.req: u_mbist.end_toggle to u_apb.u_end_sync.meta: stage 1 of 2 (u_apb.u_end_sync.meta) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_7_1, u_apb.u_end_sync.sync
+
+The scan stitching ordered chain 7 so that the APB's end synchronizer's first
+stage was the last ``pclk`` flop before a change of clock root, and the
+lockup latch that follows such a flop takes its output as data. The chains
+of ``route-8`` had kept only the chain ends off first stages. The stitching
+now ends a clock root's run of flops on the flop before a first stage, and
+fails if it can't. All other checks that had run by then passed (slack 63 of
+63, power 176.1 mW, ir), and the run was stopped during drc and lvs, since
+the fix changes the netlist and the layout.
+

@@ -32,7 +32,7 @@ $(VIEWS_DIR)/route/gcells.tsv: $(VIEWS_FLOW)/route/$(TOP).def scripts/views_cong
 	VIEWS_STAGE=route VIEWS_OUT=$(@D) $(VIEWS_OPENROAD) scripts/views_congestion.tcl > $(@D)/congestion.log 2>&1 \
 	    || { tail -20 $(@D)/congestion.log; rm -f $@; exit 1; }
 
-$(VIEWS_DIR)/congestion_route.png: $(VIEWS_DIR)/route/gcells.tsv $(VIEWS_FLOW)/route/congestion.rpt \
+$(VIEWS_DIR)/congestion_route.png: $(VIEWS_DIR)/route/gcells.tsv $(wildcard $(VIEWS_FLOW)/route/congestion.rpt) \
     $(VIEWS_FLOW)/floorplan/regions.txt scripts/views_congestion.py scripts/views_placement.py scripts/views_raster.py
 	python3 scripts/views_congestion.py $(VIEWS_DIR)/route $(VIEWS_FLOW)/route/congestion.rpt \
 	    $(VIEWS_FLOW)/floorplan/regions.txt $(VIEWS_DIR)/congestion_route

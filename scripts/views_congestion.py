@@ -1,6 +1,7 @@
 import argparse
 import re
 import sys
+from pathlib import Path
 
 from views_placement import read_regions
 from views_raster import LINE_HEIGHT, Image, text_width
@@ -57,6 +58,9 @@ def share(values):
 def read_overflow(path):
     """Gcells that the route stage's own global route left over capacity."""
     found = []
+    # The router writes no report when no gcell is over capacity.
+    if not Path(path).exists():
+        return found
     with open(path) as file:
         text = file.read()
     for match in re.finditer(r"violation type: (\w+) congestion.*?capacity:(\d+) usage:(\d+).*?"
