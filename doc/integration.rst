@@ -10,9 +10,11 @@ registers, and the specification gives its function and layout.
 
 We write these notes for the chip team that places, supplies, clocks, resets
 and tests the block. A figure taken from a run names the run in parentheses.
-Most come from ``route-8``, the final layout, and from ``signoff-4``, the
-whole sign-off run on it, which passed. A figure not measured on ``route-8``
-keeps the name of the layout it was measured on.
+Most come from ``route-10``, the final layout of release 1.1, and from
+``signoff-8``, the whole sign-off run on it, which passed. ``route-10`` has
+the outline, pins, taps, RTL and bench of ``route-8`` (release 1.0.1), with
+each channel placed in a region of its own. A figure not measured on
+``route-10`` keeps the name of the layout it was measured on.
 
 Views
 -----
@@ -30,24 +32,24 @@ read-back check has a failing twin that was seen to fail on a bad copy.
      - Checked by
    * - ``gds/naranjilla_cor.gds``
      - merged stream of the final layout
-     - sign-off's drc and lvs with the kit's decks (``signoff-4``), and the
+     - sign-off's drc and lvs with the kit's decks (``signoff-8``), and the
        LEF check below
    * - ``lef/naranjilla_cor.lef``
-     - abstract with 312 signal pins (``route-8``), VDD and VSS as five
+     - abstract with 312 signal pins (``route-10``), VDD and VSS as five
        TopMetal2 taps each, and obstructions
      - ``handoff-check-lef``: outline, name, layer and box of every pin
        equal to the GDS, pins on their edges, taps in the floorplan's order,
        every top-level shape of the GDS under an obstruction or a pin
-       (passed, hand-off of ``route-8``)
+       (passed, hand-off of ``route-10``)
    * - ``verilog/naranjilla_cor.v``
      - final netlist without fill cells and antenna diodes, scan chains as
        stitched
      - sign-off's equivalence with the RTL (functional mode, scan held off)
-       and gate-level simulation (``signoff-4``), the scan-shift and
-       reset-from-X checks (``route-8``)
+       and gate-level simulation (``signoff-8``), the scan-shift and
+       reset-from-X checks (``route-10``)
    * - ``verilog/naranjilla_cor.physical.v``
-     - every cell, with 132,086 fill cells and 21 antenna diodes
-       (``route-8``)
+     - every cell, with 123,219 fill cells and 23 antenna diodes
+       (``route-10``)
      - as above
    * - ``spef/naranjilla_cor_CORNER.spef``
      - parasitics at the three sign-off corners
@@ -56,13 +58,13 @@ read-back check has a failing twin that was seen to fail on a bad copy.
    * - ``lib/naranjilla_cor_CORNER.lib``
      - timing view of the ``func`` mode, one for each corner
      - ``handoff-check-lib``: worst setup and hold slack of every port
-       through the view within 10 ps of the flat block (worst 6.4 ps,
-       hand-off of ``route-8``)
+       through the view within 10 ps of the flat block (worst 2.9 ps,
+       hand-off of ``route-10``)
    * - ``sdc/naranjilla_cor.MODE.sdc``
      - ``func``, ``shift`` and ``mbist`` constraints, self-contained
      - ``handoff-check-sdc``: worst setup and hold of each mode within
        10 ps of the flow's own report at the slow and fast corners (worst
-       1.0 ps, hand-off of ``route-8``)
+       3.7 ps, hand-off of ``route-10``)
    * - ``power/``
      - sign-off's power report and IR reports of the full and BIST loads,
        and the EM check's output
@@ -71,7 +73,7 @@ read-back check has a failing twin that was seen to fail on a bad copy.
    * - ``sim/*.log``
      - BIST and TAP simulations of the shipped netlist, which ``make
        handoff`` runs before the manifest
-     - passed on the shipped netlist of ``route-8``
+     - passed on the shipped netlist of ``route-10``
    * - ``manifest.tsv``
      - every file with its sha256, the commit, the final stage's hashes and
        the power runs
@@ -81,13 +83,15 @@ The corners are sign-off's: ``slow_1p08V_125C`` with maximum RC (1.12 times
 the extracted capacitance), ``typ_1p20V_25C`` with nominal RC and
 ``fast_1p32V_m40C`` with minimum RC (0.88 times).
 
-The views of ``route-8`` were built and read back at commit 6657fba. The LEF
-and the GDS agree on the outline, all 314 pins and both tap orders; the
-Liberty views' port slacks lie within 6.4 ps (slow), 1.9 ps (typical) and
-1.4 ps (fast) of the block's own timing; and the written SDCs give the flow's
-worst setup and hold per mode and corner within 1 ps. ``signoff-4`` passed
-with +0.396 ns of setup at the slow corner and +0.112 ns of hold at the fast
-corner, and with no pin over its slew, load or fanout limit.
+The views of ``route-10`` were built and read back in the clone of
+``signoff-8`` and ``release-3`` (commit 818a375). The LEF and the GDS agree
+on the outline, all 314 pins and both tap orders; the Liberty views' port
+slacks lie within 2.9 ps (slow), 1.9 ps (typical) and 1.7 ps (fast) of the
+block's own timing; and the written SDCs give the flow's worst setup and
+hold per mode and corner within 3.7 ps. ``signoff-8`` passed with +0.971 ns
+of setup at the slow corner and +0.156 ns of hold at the fast corner, and
+with no pin over its slew, load or fanout limit. The outline, every pin and
+every tap are where they were in ``route-8`` (release 1.0.1).
 
 The chip's timing of the block should keep to the following:
 
@@ -107,7 +111,7 @@ The chip's timing of the block should keep to the following:
 Outline, pins and supply
 ------------------------
 
-.. list-table:: Outline (``route-8``)
+.. list-table:: Outline (``route-10``)
    :header-rows: 1
 
    * - Figure
@@ -126,7 +130,7 @@ the west and east edges and on Metal4 at the north and south edges. The
 positions below are pin centres. The floorplan computes them from the
 netlist's cell area, so they move if the outline does.
 
-.. list-table:: Pins (``route-8``, final DEF and hand-off LEF, coordinates in um)
+.. list-table:: Pins (``route-10``, final DEF and hand-off LEF, coordinates in um)
    :header-rows: 1
    :widths: 10 42 8 10 30
 
@@ -187,7 +191,7 @@ north edge and two of each on the south edge. Each tap is 20 um wide and
 reaches from the die edge to the middle of its own edge strap, so the inner
 net's taps are deeper. The east and west edges have no taps.
 
-.. list-table:: Taps (``route-8``, um)
+.. list-table:: Taps (``route-10``, um)
    :header-rows: 1
 
    * - Net
@@ -225,12 +229,12 @@ The chip's grid must meet every tap as follows:
 - Each tap is held within the share of the IR budget that the block leaves
   the chip (IR budget, below).
 - The chip's wires to the taps carry the block's current within their own EM
-  limits. At 1.25 times the full load the block draws 181 mA from each rail
-  (174.10 mW at 1.2 V, ``route-8``), 36 mA a tap if the taps share it
+  limits. At 1.25 times the full load the block draws 187 mA from each rail
+  (179.11 mW at 1.2 V, ``route-10``), 37 mA a tap if the taps share it
   evenly. The sharing depends on the chip's grid and was not measured. The
   busiest TopMetal2 segment inside the block, on the south VDD edge strap
-  beside the tap at x 1,047.58, carries 0.97 mA/um in 20 um (about 19 mA)
-  at that load (EM check, ``route-8``).
+  beside the tap at x 1,047.58, carries 1.0 mA/um in 20 um (about 20 mA)
+  at that load (EM check, ``route-10``).
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -244,7 +248,7 @@ the outline.
 TopMetal1 and TopMetal2 carry the block's grid and are obstructed strap by
 strap:
 
-.. list-table:: Block grid on the top layers (``route-8``)
+.. list-table:: Block grid on the top layers (``route-10``)
    :header-rows: 1
 
    * - Layer
@@ -279,7 +283,7 @@ the rail. The drop scales with the current, so we scale the measured drop by
 1.25. The rest of the 24 mV is left to the chip's grid and package down to
 the taps.
 
-.. list-table:: IR budget per rail (``route-8``)
+.. list-table:: IR budget per rail (``route-10``)
    :header-rows: 1
 
    * - Load
@@ -289,21 +293,21 @@ the taps.
      - Share of the budget
      - Left to the chip at 1.25 times
    * - full load, peak window of one shot period (8.8 us)
-     - 174.10 mW
-     - 3.44 mV (0.287%)
-     - 4.30 mV (0.359%)
+     - 179.11 mW
+     - 3.52 mV (0.294%)
+     - 4.40 mV (0.367%)
      - 18%
-     - 19.7 mV (1.64%)
+     - 19.6 mV (1.63%)
    * - memory BIST on one channel, peak March element (4.1 us)
-     - 58.40 mW
-     - 2.49 mV (0.208%)
-     - 3.12 mV (0.260%)
-     - 13%
-     - 20.9 mV (1.74%)
+     - 59.87 mW
+     - 2.25 mV (0.188%)
+     - 2.82 mV (0.235%)
+     - 12%
+     - 21.2 mV (1.77%)
 
 The full load draws more and is the sign-off load, so the chip should plan
-for 19.7 mV at each tap. The idle load (every channel waiting) draws 9.66 mW
-with a drop of 0.084% (``route-8``). The BIST window is the last March
+for 19.6 mV at each tap. The idle load (every channel waiting) draws 9.88 mW
+with a drop of 0.083% (``route-10``). The BIST window is the last March
 element (r0 on the checkerboard), which drew the most of the session's
 twelve element windows when they were measured on ``route-7``. Note that the
 drop is static, from a zero-delay activity.
@@ -314,7 +318,7 @@ Clocks
 The three clocks are asynchronous to each other, and every crossing between
 them passes a synchronizer or a qualified handshake.
 
-.. list-table:: Clocks (registers of ``route-8``)
+.. list-table:: Clocks (registers of ``route-10``)
    :header-rows: 1
 
    * - Clock
@@ -346,12 +350,12 @@ channel clock gates and the ungated branch. The twelve gates of the result
 FIFOs' banks and record registers sit on the ungated branch beside their
 flops, which form the result FIFO group below. The SRAM clock pins are taken
 early on purpose, about 0.8 ns ahead of their channel's flops at the slow
-corner (``route-8``), which eases the SRAMs' hold. The chip should balance
+corner (``route-10``), which eases the SRAMs' hold. The chip should balance
 its ``clk_smp`` to the mean of the block's flops and not to the earliest pin.
 The timing views carry the range as their minimum and maximum clock tree
 paths, and the minimum is an SRAM pin.
 
-.. list-table:: Insertion in ns, min / mean / max (``route-8``, flow after the ECO, each corner's capacitance scale)
+.. list-table:: Insertion in ns, min / mean / max (``route-10``, flow after the ECO, each corner's capacitance scale)
    :header-rows: 1
 
    * - Group
@@ -360,53 +364,53 @@ paths, and the minimum is an SRAM pin.
      - Fast corner
    * - channel 0 flops
      - 3,798
-     - 2.453 / 2.507 / 2.593
-     - 1.062 / 1.077 / 1.104
+     - 2.171 / 2.261 / 2.371
+     - 0.941 / 0.962 / 0.993
    * - channel 1 flops
      - 3,798
-     - 2.454 / 2.496 / 2.582
-     - 1.057 / 1.071 / 1.094
+     - 2.193 / 2.238 / 2.299
+     - 0.939 / 0.960 / 0.988
    * - channel 2 flops
      - 3,798
-     - 2.420 / 2.466 / 2.527
-     - 1.050 / 1.071 / 1.092
+     - 2.145 / 2.236 / 2.332
+     - 0.921 / 0.959 / 0.983
    * - channel 3 flops
      - 3,798
-     - 2.497 / 2.543 / 2.644
-     - 1.094 / 1.112 / 1.154
+     - 2.135 / 2.231 / 2.302
+     - 0.930 / 0.969 / 1.001
    * - result FIFO flops (banks and record registers)
      - 2,232
-     - 2.358 / 2.392 / 2.472
-     - 1.020 / 1.042 / 1.070
+     - 2.065 / 2.154 / 2.268
+     - 0.898 / 0.929 / 0.962
    * - other ungated flops
      - 964
-     - 2.379 / 2.427 / 2.500
-     - 1.027 / 1.047 / 1.068
+     - 2.092 / 2.218 / 2.326
+     - 0.893 / 0.934 / 0.967
    * - all ``clk_smp`` flops
      - 18,388
-     - 2.358 / **2.485** / 2.644
-     - 1.020 / **1.076** / 1.154
+     - 2.065 / **2.230** / 2.371
+     - 0.893 / **0.957** / 1.001
    * - SRAM clock pins
      - 20
-     - 1.485 to 1.809
-     - 0.670 to 0.810
+     - 1.316 to 1.560
+     - 0.571 to 0.681
    * - ``pclk``
      - 120
-     - 0.722 / **0.727** / 0.732
-     - 0.296 / **0.301** / 0.303
+     - 0.955 / **0.973** / 0.987
+     - 0.401 / **0.411** / 0.421
    * - ``tck``
      - 69
-     - 0.800 / **0.802** / 0.804
-     - 0.370 / **0.374** / 0.375
+     - 0.446 / **0.449** / 0.453
+     - 0.185 / **0.191** / 0.196
 
-The registers at the ``clk_smp`` ports lie at most 0.145 ns (slow) and
-0.072 ns (fast) from the flop mean in the flow (``route-8``). Sign-off's
-clock checks judge that spread, and passed (``signoff-4``, 0.152 ns at most).
+The registers at the ``clk_smp`` ports lie at most 0.138 ns (slow) and
+0.064 ns (fast) from the flop mean in the flow (``route-10``). Sign-off's
+clock checks judge that spread, and passed (``signoff-8``, 0.143 ns at most).
 
 Each port budget counts from the register nearest the mean arrival of its
 clock's flops. Sign-off's own timing gives these means at all three corners:
 
-.. list-table:: Mean clock arrival at the flops in ns (``route-8``, sign-off's slack check)
+.. list-table:: Mean clock arrival at the flops in ns (``route-10``, sign-off's clocks check of ``signoff-8``)
    :header-rows: 1
 
    * - Clock
@@ -414,21 +418,21 @@ clock's flops. Sign-off's own timing gives these means at all three corners:
      - Typical
      - Fast
    * - ``clk_smp``
-     - 2.461
-     - 1.578
-     - 1.085
+     - 2.202
+     - 1.405
+     - 0.957
    * - ``pclk``
-     - 0.713
-     - 0.449
-     - 0.295
+     - 0.963
+     - 0.610
+     - 0.409
    * - ``tck``
-     - 0.802
-     - 0.529
-     - 0.372
+     - 0.446
+     - 0.282
+     - 0.187
 
 Sign-off picks the reference register at each corner. The hand-off SDC names
 one register for all three corners and gives its arrival in a comment
-(``clk_smp`` at 2.456, 1.577 and 1.088 ns, hand-off of ``route-8``).
+(``clk_smp`` at 2.200, 1.408 and 0.964 ns, hand-off of ``route-10``).
 
 Resets
 ------
@@ -550,18 +554,19 @@ minimum delay is 0. The block was closed with each input driven by an
 
 Because the budgets count from the mean arrival at the block's registers, the
 chip's registers at these ports must be clocked with the block's flops, one
-insertion delay (2.461 ns slow, 1.085 ns fast, sign-off's slack check of
-``route-8``) after the block's ``clk_smp`` pin. Counted from the edge at the
+insertion delay (2.202 ns slow, 0.957 ns fast, sign-off's clocks check of
+``route-10``) after the block's ``clk_smp`` pin. Counted from the edge at the
 pin instead, ``ret_valid``, which has +2.234 ns of setup slack at the slow
 corner, would miss its 4.4 ns budget by 0.23 ns (``route-8``).
 
 Every port met its budget in every mode and corner in sign-off's slack check
-of ``route-8``. The worst setup slack of the whole block, +0.396 ns at the
-slow corner in ``func`` and ``mbist``, lies inside it. At the slow corner the
-least setup slack of a ``clk_smp`` port was +0.804 ns (``ret_ready`` into
-the merger), of a ``pclk`` port +5.98 ns (``apb_paddr``) and of a ``tck``
-port +16.99 ns (``tap_tdi``). The least hold slack of a port was +0.151 ns
-(``apb_pwdata`` at the fast corner).
+of ``route-10``. The worst setup slack of the whole block, +0.971 ns at the
+slow corner in ``func`` and ``mbist``, lies inside it, on a background SRAM's
+read register. On ``route-8`` the least setup slack of a ``clk_smp`` port at
+the slow corner was +0.804 ns (``ret_ready`` into the merger), of a ``pclk``
+port +5.98 ns (``apb_paddr``) and of a ``tck`` port +16.99 ns (``tap_tdi``),
+and the least hold slack of a port +0.151 ns (``apb_pwdata`` at the fast
+corner). These were not read again on ``route-10``.
 
 TDO
 ~~~
@@ -590,7 +595,7 @@ clock gate is a root of its own, the twelve result FIFO gates included. The
 TAP (69 flops) and the APB reset synchronizer are left out of scan. The RTL
 ties ``scan_out`` low, so the chains exist only in the final netlist.
 
-.. list-table:: Chains (``route-8``, placement report)
+.. list-table:: Chains (``route-10``, placement report)
    :header-rows: 1
 
    * - Chain
@@ -599,8 +604,8 @@ ties ``scan_out`` low, so the chains exist only in the final netlist.
      - Clock roots
    * - 0
      - 2,314
-     - 3
-     - 4
+     - 1
+     - 2
    * - 1
      - 2,314
      - 5
@@ -611,27 +616,27 @@ ties ``scan_out`` low, so the chains exist only in the final netlist.
      - 3
    * - 3
      - 2,314
-     - 4
      - 5
+     - 6
    * - 4
      - 2,308
      - 2
      - 3
    * - 5
      - 2,314
-     - 4
      - 5
+     - 6
    * - 6
      - 2,314
-     - 3
-     - 4
+     - 1
+     - 2
    * - 7
      - 2,314
-     - 4
      - 5
+     - 6
    * - total
      - 18,506
-     - 27
+     - 26
      -
 
 The protocol is as follows:
@@ -639,7 +644,7 @@ The protocol is as follows:
 - ``scan_mode`` is high for the whole test. It opens every clock gate, the
   channel gates and the result FIFO gates, through their test enable.
 - ``scan_en`` is high to shift and low to capture. It drives a tree of 2,647
-  buffers to the 18,506 scan enables (``route-8``), within its 20 ns budget.
+  buffers to the 18,506 scan enables (``route-10``), within its 20 ns budget.
 - ``clk_smp``, ``pclk`` and ``tck`` take the one tester clock at 25 MHz
   (40 ns). Shift was timed with the three in phase at the pins, so the chip
   should add little skew between them.
@@ -648,12 +653,12 @@ The protocol is as follows:
   corrupt the chains. ``rst_smp_n`` is synchronous and acts only in capture.
 - A full load takes 2,314 shift cycles.
 
-Shift timing met with +0.495 ns of setup at the slow corner, on the APB read
-crossing into ``u_front2`` outside the chains, and +0.112 ns of hold at the
-fast corner (sign-off's slack check of ``route-8``). The scan-shift check
+Shift timing met with +1.541 ns of setup at the slow corner, on the APB read
+crossing into ``u_front1`` outside the chains, and +0.156 ns of hold at the
+fast corner (sign-off's slack check of ``route-10``). The scan-shift check
 shifted 0s, 1s and a pseudo-random sequence through all eight chains of the
-final netlist at 40 ns, and every bit came out as shifted in, over 9,244 to
-9,252 cycles a chain (``route-6``). The capture cycle was not simulated, and
+final netlist at 40 ns, and every bit came out as shifted in, over 9,232 to
+9,256 cycles a chain (``route-10``). The capture cycle was not simulated, and
 the hand-off holds no test patterns.
 
 Memory BIST
@@ -724,8 +729,8 @@ The fail path was tested with faults held in the SRAM models. The bench run
 ``bist_faults`` holds a read data bit and an address bit stuck on each of the
 three SRAM types over channels 0, 2 and 3, and every session, from APB and
 from the TAP, reported the flags of exactly the faulty SRAMs of its channel
-(on the RTL, in sign-off's gate-level runs of ``signoff-4`` on the synthesized
-and final netlists, and on the shipped netlist of ``route-8``).
+(on the RTL, in sign-off's gate-level runs of ``signoff-8`` on the synthesized
+and final netlists, and on the shipped netlist of ``route-10``).
 
 Known limitations and open items
 --------------------------------
@@ -737,27 +742,30 @@ Known limitations and open items
    * - Item
      - Figure
      - State
-   * - Global route after the clock tree leaves tracks over capacity, one
-       on Metal3 below channel 3's two-port SRAM and one on Metal4 at a
-       corner of channel 2's coefficient SRAM. The detailed router finishes
-       with no violation.
-     - 2 tracks (``route-8``)
-     - pending in sign-off
-   * - Supply EM of the vias, judged per cut against half the kit's limit
-       per via (*SG13G2 Process Specification*, section 2.15). The value
-       read per square micron of cut is printed beside it and judges
-       nothing, because the kit states its cut limits per via.
-     - worst 0.094 of 0.2 mA a cut at 1.25 times the full load, 0.088 at
-       the BIST peak (EM check, ``route-8``)
+   * - Global route after the clock tree, judged by the flow gate.
+     - 0 tracks over capacity, no gcell in the router's congestion report
+       (``route-10``; ``route-8`` had 2)
      - met
-   * - The channels' logic does not stay in the bands that the floorplan
-       meant for it, and the worst setup paths run from a coefficient SRAM's
-       read registers to the correlator over 1.4 to 1.7 mm (Placement,
-       congestion and path views).
-     - +0.396 ns at 8 ns (sign-off's slack check of ``route-8``)
+   * - Supply EM of wires and vias, vias judged per cut against half the
+       kit's limit per via (*SG13G2 Process Specification*, section 2.15).
+       The value read per square micron of cut is printed beside it and
+       judges nothing, because the kit states its cut limits per via.
+     - wires 0.495, vias 0.097 of half the limit at 1.25 times the full
+       load; 0.359 and 0.085 at the BIST peak (EM check, ``route-10``)
+     - met
+   * - Each channel sits in its own region (98.3% to 98.5% of its cells).
+       Each channel now spans a band 2,741 um long, so more of its
+       register-to-register paths are long than in ``route-8``, and the
+       background SRAMs' read registers lie 950 to 1,600 um from their
+       SRAMs, on the worst setup paths.
+     - +0.971 ns at 8 ns (sign-off's slack check of ``route-10``)
      - met, observed weakness
+   * - Full-load power against the aim of release 1.1, below release
+       1.0.1's 174.10 mW. The specification sets no bound on it.
+     - 179.11 mW (``signoff-8``)
+     - aim missed
    * - Idle standard-cell power against its bound of 15% of the full load.
-     - 6.27% (9.66 of 154.14 mW, ``route-8``)
+     - 6.21% (9.88 of 159.15 mW, ``route-10``)
      - met
    * - Power comes from a zero-delay simulation, so glitch power is left
        out, and the drop is static. Dynamic drop is not analysed.

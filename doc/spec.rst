@@ -981,7 +981,11 @@ allows 80% in the bands and channel blocks after placement.
      - 8,110
      - 49.7%
 
-The channel regions sit near the band density of 77% by design. The starting
+The channel regions sit near the band density of 77% by design. With a
+region for each channel (``route-10``), the floorplan check measured 79.2%,
+78.7%, 78.6% and 79.1% in channels 0 to 3 after placement, 28.6% in the north
+band, 21.2% in the south band and 7.7% in the strip between channels 1 and
+2. The starting
 figure of 62% counts the gaps, islands, west slot, east column and
 half-density bands as free, and all of that room is kept out of the regions.
 The north and south bands hold the APB, TAP and BIST controller with their

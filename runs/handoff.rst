@@ -123,6 +123,39 @@ the database that it is drawn from are equal. We did not compare the two
 streams. Sign-off's drc and lvs of ``signoff-6`` and ``release-2`` read this
 rebuild and passed.
 
+For release 1.1 the views of ``route-10`` were built in the clone of
+``signoff-8`` and ``release-3`` (commit 818a375), in 4 minutes and 1.8 GB.
+The manifest notes the uncommitted change of that clone, the
+``runs/signoff.csv`` that ``signoff-8`` had written:
+
+.. code-block:: text
+
+   # commit	818a3757778382b079d57e25dd09597b605ccd56 with uncommitted changes to tracked files
+   # flow	build/flow/final: naranjilla_cor.def 26539660480b6c0b, naranjilla_cor.gds 33ef31091bef4468, naranjilla_cor.odb 04eb5eb2f5998f2d
+   # sign-off	build/power/workload: version 1.6d, power and ir, PARTIAL, 179.1 mW, IR drop 0.294 %, DEF 26539660480b6c0b
+   # sign-off	build/power/bist: version 1.6d, power and ir, PARTIAL, 59.9 mW, IR drop 0.188 %, DEF 26539660480b6c0b
+   # em-check	em check: PASS (power/em_check.txt)
+
+All six checks passed and their twins failed. The outline, the 314 pins and
+both tap orders are those of ``route-8``. The Liberty views lie within
+2.9 ps (slow), 1.9 ps (typical) and 1.7 ps (fast) of the block's own port
+slacks, and the SDCs within 3.7 ps of the flow's report:
+
+.. code-block:: text
+
+   PASS pin_places 314 pins on the same layer and box in both
+   LEF CHECK PASSED
+   PASS slow_1p08V_125C 309 ports, 611 slacks within 10 ps, worst -2.9 ps at ret_data[59] hold
+   PASS typ_1p20V_25C 309 ports, 611 slacks within 10 ps, worst -1.9 ps at ret_data[5] hold
+   PASS fast_1p32V_m40C 309 ports, 611 slacks within 10 ps, worst -1.7 ps at apb_paddr[7] setup
+   LIBERTY CHECK PASSED
+   PASS func slow hold: 0.4294 ns, flow 0.433 ns, -3.6 ps
+   PASS shift slow hold: 0.4293 ns, flow 0.433 ns, -3.7 ps
+   SDC CHECK PASSED
+
+The BIST, BIST-fault and TAP runs passed on the shipped netlist (6.5, 9.0
+and 0.9 s).
+
 Earlier, the views of a rebuild of ``route-6`` and of ``route-7`` passed the
 same six checks. ``route-7`` was checked on the nominal extraction.
 

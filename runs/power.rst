@@ -236,6 +236,50 @@ load beside channel 1's window SRAMs' pin edge.
    note: em/workload/Via1 19702 via arrays, mA a cut at 1.25 times the load: mean 0.00408, 99th percentile 0.0108, worst 0.0188 (4.6 times the mean)
    note: em/workload/Via1 not judged: read per square micron of cut, as LEF's convention for cut layers would have it, the worst array stands at 2.604 of half the value: ...
 
+Release 1.1: route-10
+---------------------
+
+The same loads and checks on ``route-10``, the layout with a region for each
+channel, in the clone of ``signoff-8`` (own checks run again after the disk
+filled, ``signoff.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-8``
+     - ``route-10``
+   * - full load (mW)
+     - 174.10
+     - 179.11
+   * - full-load IR drop
+     - 0.287%
+     - 0.294%
+   * - BIST load, peak element (mW)
+     - 58.40
+     - 59.87
+   * - BIST IR drop
+     - 0.208%
+     - 0.188%
+   * - idle ratio
+     - 6.27%
+     - 6.21%
+   * - worst Metal1 EM share, full load / BIST
+     - 0.559 / 0.405
+     - 0.495 / 0.359
+   * - worst via EM share, per cut, full load / BIST
+     - 0.094 / 0.088
+     - 0.097 / 0.085
+
+Full-load power rose by 5.0 mW, of which the clock tree took 2.6 mW
+(3,920 cells against 3,342), the repair and hold buffers 1.4 mW and the rest
+of the logic 1.0 mW (``regions.rst``, Power). The EM check's lines::
+
+   PASS em/limits the technology LEF's DCCURRENTDENSITY equals the process specification's table on all 13 layers
+   PASS em/workload/Metal1 0.495 of the limit: 0.248 mA/um in 0.44 um of VDD at (2262.45, 1852.2), limit 0.5 mA/um
+   PASS em/workload/Via1 0.097 of the limit: 0.0195 mA a cut in 4 cuts of VSS at (1772.58, 41.58), limit 0.2 mA a cut
+   PASS em/bist/Via1 0.085 of the limit: 0.017 mA a cut in 4 cuts of VDD at (397.58, 1118.88), limit 0.2 mA a cut
+
 Earlier layouts
 ---------------
 

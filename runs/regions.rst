@@ -309,32 +309,40 @@ cell class from sign-off's instance power, against ``route-8``:
    * - Class (mW)
      - ``route-8``
      - ``region-7``
-     - ``region-11``
+     - ``region-11`` (``route-9``)
+     - ``route-10`` (``signoff-8``)
    * - clock tree (``clkbuf``, ``clkload``)
      - 28.52
      - 30.34
      - 28.77
+     - 31.10
    * - repair buffers (``rebuffer``)
      - 3.78
      - 4.95
      - 4.88
+     - 4.74
    * - hold buffers
      - 0.37
      - 0.45
      - 0.47
+     - 0.82
    * - logic and all else
      - 141.43
      - 142.27
      - 141.97
+     - 142.45
    * - total
      - 174.10
      - 178.02
      - 176.08
+     - 179.11
 
 Each channel's flops now spread over a band 2,741 um long, and the tree
 builder filled its leaves with 6.9 sinks on average where ``route-8``'s had
 8.4, so the tree had 513 more cells. Leaves of up to 100 um took it back to
-3,337 cells (``region-11``). The repair for the +0.8 ns aim added about 2,000
+3,337 cells (``region-11``). The same settings gave 3,920 cells once two scan
+nets had been swapped (``route-10``), so the bound on the span does not hold
+the tree's size robustly. The repair for the +0.8 ns aim added about 2,000
 buffers. Power recovery after the tree sized only 108 cells down and saved
 nothing measurable (``region-10``). Keeping 0.5 ns in place of 1.0 after
 global route saved 0.15 mW but left 2 tracks of overflow (``region-12``).
@@ -347,3 +355,47 @@ less repair before the ECO). The best routed trial, ``route-9``, drew
 flops along a band 2,741 um long, where ``route-8`` let them form compact
 blocks across bands, and the setup aim adds buffers. Sign-off's figure for
 the final layout, ``route-10``, is in the whole sign-off run's record.
+
+Final layout
+------------
+
+``route-10`` (commit 818a375) in the whole sign-off run ``signoff-8``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-8`` (``signoff-6``)
+     - ``route-10`` (``signoff-8``)
+   * - channel cells in their regions (placed, final)
+     - 32% to 78%
+     - 98.3% to 98.5%, 98.3% to 98.5%
+   * - setup, slow corner, func and mbist / shift (ns)
+     - +0.396 / +0.495
+     - +0.971 / +1.541
+   * - hold, fast corner (ns)
+     - +0.112
+     - +0.156
+   * - full-load power (mW)
+     - 174.10
+     - 179.11
+   * - routed wire (m, sign-off)
+     - 6.88
+     - 8.05
+   * - buffers / inverters (final DEF)
+     - 15,441 / 16,918
+     - 19,345 / 17,359
+   * - global-route overflow after the tree
+     - 2
+     - 0
+   * - long channel paths, placed
+     - 2,131
+     - 2,611
+
+The worst setup paths of ``route-10`` run from a background SRAM's read
+data to its wrapper's read register, which the placer put 950 to 1,600 um
+from the SRAM's pins, at +0.971 ns (``paths_route10.txt``). The worst
+``shift`` path is the APB request to channel 1's target, +1.541 ns, over
+1,836 um. Hold is set by the TAP's status synchronizers in the south band,
++0.156 ns.
+

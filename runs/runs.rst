@@ -250,8 +250,69 @@ and no extraction. Area is standard-cell area without the SRAMs.
      - 0
      - 126,633
      - 2.203
+   * - ``region-1`` to ``region-15``
+     - trials before 3ca7a48 and 818a375
+     - placement, global route, some to the ECO
+     - see ``regions.rst``
+     -
+     -
+     - 0 to 136
+     - 0
+     -
+     -
+   * - ``route-9``
+     - 3ca7a48 (channel regions)
+     - GDS
+     - +0.893 (at 1.12 times the capacitance)
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 129,443
+     - 2.228
+   * - ``signoff-7``
+     - 3ca7a48 (``route-9``)
+     - whole sign-off, stopped after crossings failed
+     - passed
+     -
+     - passed
+     - 0
+     - not run
+     - 129,443
+     - 2.228
+   * - ``route-10``
+     - 818a375 (channel regions)
+     - GDS
+     - +0.924 (at 1.12 times the capacitance)
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 131,081
+     - 2.242
+   * - ``signoff-8``
+     - 818a375 (``route-10``)
+     - whole sign-off, PASS; own checks all pass when run again
+     - +0.971
+     - 0
+     - +0.156
+     - 0
+     - 0
+     - 131,081
+     - 2.242
+   * - ``release-3``
+     - 818a375 (``route-10``)
+     - ``--release``, PASS
+     - +0.971
+     - 0
+     - +0.156
+     - 0
+     - 0
+     - 131,081
+     - 2.242
 
-``synth-1`` and ``synth-2`` are recorded in ``synthesis.rst``, ``place-1``,
+``synth-1`` and ``synth-2`` are recorded in ``synthesis.rst``, the channel
+region trials and ``route-9`` and ``route-10`` in ``regions.rst``, ``place-1``,
 ``place-2`` and ``place-3`` in ``placement.rst`` and ``routing.rst``, the
 ``route`` runs and the overflow trials in ``routing.rst``, the power loads in
 ``power.rst`` and the whole sign-off runs in ``signoff.rst``. Slack of a

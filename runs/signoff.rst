@@ -259,10 +259,10 @@ The lock check now holds the bench too (three items). The kit's extra DRC
 rules and the density rules were not run, as for every run over 10,000
 cells.
 
-route-9 at commit 3ca7a48: crossings failed, run stopped
---------------------------------------------------------
+signoff-7 (route-9, commit 3ca7a48): crossings failed, run stopped
+-------------------------------------------------------------------
 
-``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 3ca7a48
+``make signoff SIGNOFF_FLAGS=--record`` (``signoff-7``) in a fresh clone of commit 3ca7a48
 rebuilt ``route-9`` (the layout of the channel regions) and failed the
 crossings check::
 
@@ -277,4 +277,68 @@ now ends a clock root's run of flops on the flop before a first stage, and
 fails if it can't. All other checks that had run by then passed (slack 63 of
 63, power 176.1 mW, ir), and the run was stopped during drc and lvs, since
 the fix changes the netlist and the layout.
+
+Release 1.1: signoff-8 and release-3 (route-10, commit 818a375)
+-----------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` (``signoff-8``) ran in a fresh clone
+of commit 818a375 with ``build/`` empty, so synthesis and the flow built
+``route-10`` first. Its final DEF is byte for byte that of the layout trial
+``region-14``. Sign-off passed with 29 checks and wrote 45 figures to
+``runs/signoff.csv``, which the records commit carries::
+
+    PASS  crossings    14 of 14 items passed, 394 s
+    PASS  slack        63 of 63 items passed, 467 s
+    PASS  power        5 of 5 items passed, 778 s
+    PASS  ir           2 of 2 items passed, 972 s
+    PASS  lvs          12 of 12 items passed, 1368 s
+    PASS  drc          3 of 3 items passed, 1483 s
+    N/A   record       45 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS naranjilla_cor: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst slacks: setup +0.971 ns at the slow corner in ``func`` and
+``mbist`` and +1.541 ns in ``shift``, hold +0.156 ns at the fast corner.
+Power at full load is 179.1 mW, and the static drop 0.294%.
+
+The machine's disk filled up with the folders of the layout trials while the
+own checks ran, so the first two passed and the rest failed with "No space
+left on device". After the trial folders were removed, the own checks were
+run again in the same clone, with the same make targets in the same order,
+each twin first (``own.sh`` beside the clone, a copy of the recipe's loop).
+All eight passed, in 30 minutes beside ``release-3``::
+
+    PASS    floorplan_check
+    PASS    scan_shift
+    PASS    reset_x
+    PASS    layout_check
+    PASS    load_check
+    PASS    em_check
+    PASS    idle_power
+    PASS    region_share
+
+Their figures: every bit of the eight chains out as shifted in, 26 lockup
+latches; no control output unknown after reset; 16 trunk nets at twice the
+minimum width, channel regions at most 81.8% in the layout check, and the
+``clk_smp`` flop groups' insertion within 0.092 ns (slow) and 0.045 ns
+(fast); BIST peak 59.87 mW with 0.188% drop; EM 0.495 of half the limit on
+the wires and 0.097 on the vias; idle 6.21% of full load; each channel
+98.3% to 98.5% inside its region, placed and final.
+
+``signoff run signoff/naranjilla_cor.toml --release`` (``release-3``) ran in
+the same clone beside the repeated own checks, in 21 minutes and 14.5 GB. The
+record check compared the 47 figures with the ``runs/signoff.csv`` that
+``signoff-8`` had written, which the clone held as an uncommitted change::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        17 of 17 items passed, 21 s
+    PASS  mutants      2 of 2 items passed, 361 s
+    PASS  coverage     3 of 3 items passed, 367 s
+    PASS  slack        63 of 63 items passed, 380 s
+    PASS  gatesim      24 of 24 items passed, 539 s
+    PASS  drc          3 of 3 items passed, 1266 s
+    PASS  record       47 of 47 items passed, 0 s
+    SIGNOFF PASS naranjilla_cor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The kit's extra DRC rules and the density rules were not run, as for every
+run over 10,000 cells.
 

@@ -334,3 +334,45 @@ script stops if the drawing holds any other. TopMetal1 straps are drawn as
 centre lines and TopMetal2 straps as outlines, since at their true widths
 they hide the routing. VDD and VSS share a colour, and supply vias are not
 drawn. Signal pins are 0.2 um wide, so neighbouring pins merge into bars.
+
+Release 1.1: route-10
+---------------------
+
+The same views of ``route-10``, the layout with a region for each channel
+(``regions.rst``), are in ``runs/``: ``placement_route10.channels.png``,
+``placement_route10.units.png``, ``congestion_route10.png``,
+``layout_route10.png`` and ``paths_route10.txt`` (from the timing reports
+of ``signoff-8``). The pictures were drawn from the build of commit 818a375
+in its trial folder, whose final DEF is byte for byte that of
+``signoff-8``'s clone.
+
+.. image:: placement_route10.channels.png
+
+.. image:: placement_route10.units.png
+
+Each channel now fills its own band and east block. Its capture sits at the
+west end beside its pins, the windows' wrappers and the correlator along the
+band, and the background, bins, control, front end and result FIFO in the
+east block by the east column::
+
+    units of each channel from west to east, by the median x of their cells (um):
+      0  capture 38, tracker 282, windows 505, correlator 1481, background 1932, bins 2356, front 2547, fifo 2560, control 2628
+      1  capture 43, tracker 286, windows 476, correlator 1447, background 2304, bins 2464, control 2474, front 2570, fifo 2636
+      2  capture 42, windows 559, correlator 1058, tracker 2236, background 2305, control 2432, bins 2513, front 2539, fifo 2645
+      3  capture 48, windows 600, correlator 1027, background 2228, control 2289, tracker 2365, front 2442, bins 2551, fifo 2643
+
+.. image:: congestion_route10.png
+
+The global route of the route stage after the tree has no gcell over
+capacity, and the router wrote no congestion report. The horizontal layers
+are the busier (38.3% of their free tracks used, against 28.4% vertical),
+and the fullest gcells lie in the bands above the coefficient and background
+SRAMs.
+
+The worst setup paths now start at a background SRAM's read data and end at
+its wrapper's read register, which the placer put 950 to 1,600 um from the
+SRAM's pins, at +0.971 ns with no buffer on the way. The worst ``shift``
+path is the APB request to channel 1's target in its east block, +1.541 ns
+over 1,836 um. Channel 2's coefficient broadcast, ``route-8``'s worst path,
+is no longer among the five worst.
+
