@@ -25,8 +25,10 @@ How the figures were taken
   An SRAM pin counts at its own shape.
 - Worst placed paths: the five worst setup endpoints at the slow corner in
   ``func`` after placement, with scan flops, clock gates, 5% OCV and the
-  clock uncertainty, under ideal clocks. These were read with the LEF's
-  wire resistance for every trial, so that they compare.
+  clock uncertainty, under ideal clocks (Worst placed paths, below). Up to
+  ``region-6`` they were read with the LEF's wire resistance, as the flow
+  then estimated; ``region-7`` and ``region-11`` with the platform's fitted
+  resistance and capacitance, so the two groups do not compare.
 - Wire, buffers and inverters: the global route after the tree, and the
   cells of the same database.
 - Overflow: the route stage's global route after the tree and its repair,
@@ -145,6 +147,79 @@ horizontal layers carry each channel's traffic along its band, and
 ``region-2`` and ``region-3`` overflowed in the bands above the coefficient
 and background SRAMs. The TAP and BIST region was not the cause
 (``region-3``).
+
+Worst placed paths
+------------------
+
+Slack, start-to-end distance, startpoint and endpoint. An SRAM pin counts at
+its own shape. ``region-4`` placed as ``region-2``, and ``region-11`` as
+``region-7``.
+
+.. code-block:: text
+
+   route-8:
+     +0.505 ns     73 um  u_ch3.u_bg.u_ram.u_mem/B_DOUT[3] -> u_ch3.u_bg.u_ram.rdata_q[3]$_DFF_P_/D
+     +0.506 ns     71 um  u_ch3.u_bg.u_ram.u_mem/B_DOUT[27] -> u_ch3.u_bg.u_ram.rdata_q[27]$_DFF_P_/D
+     +0.509 ns     63 um  u_ch1.u_bg.u_ram.u_mem/B_DOUT[27] -> u_ch1.u_bg.u_ram.rdata_q[27]$_DFF_P_/D
+     +0.510 ns     59 um  u_ch3.u_bg.u_ram.u_mem/B_DOUT[29] -> u_ch3.u_bg.u_ram.rdata_q[29]$_DFF_P_/D
+     +0.510 ns     58 um  u_ch3.u_bg.u_ram.u_mem/B_DOUT[4] -> u_ch3.u_bg.u_ram.rdata_q[4]$_DFF_P_/D
+   region-1:
+     +0.091 ns   1447 um  u_apb.req_addr[7]$_DFFE_PP_/Q -> u_front1.u_req.ack_rdata[22]$_DFFE_PP_/D
+     +0.235 ns    428 um  u_mbist.bist_req[1]$_SDFF_PP0_/Q -> u_front1.u_req.ack_rdata[22]$_DFFE_PP_/D
+     +0.411 ns     25 um  u_ch2.u_bg.u_ram.u_mem/B_DOUT[11] -> u_ch2.u_bg.u_ram.rdata_q[11]$_DFF_P_/D
+     +0.415 ns     63 um  u_ch0.u_bg.u_ram.u_mem/B_DOUT[13] -> u_ch0.u_bg.u_ram.rdata_q[13]$_DFF_P_/D
+     +0.428 ns     28 um  u_ch0.u_bg.u_ram.u_mem/B_DOUT[14] -> u_ch0.u_bg.u_ram.rdata_q[14]$_DFF_P_/D
+   region-2:
+     +0.055 ns    356 um  u_ch2.u_win1.u_mem/A_DOUT[23] -> u_ch2.u_win1.rdata_q[23]$_DFF_P_/D
+     +0.120 ns    509 um  u_ch1.u_win0.u_mem/A_DOUT[15] -> u_ch1.u_win0.rdata_q[15]$_DFF_P_/D
+     +0.152 ns    670 um  u_front1.u_req.ack$_SDFFE_PP0P_/Q -> u_front1.u_req.ack_rdata[27]$_DFFE_PP_/D
+     +0.186 ns    534 um  u_ch3.u_win1.u_mem/A_DOUT[31] -> u_ch3.u_win1.rdata_q[31]$_DFF_P_/D
+     +0.191 ns   1766 um  u_apb.req_addr[6]$_DFFE_PP_/Q -> u_front1.u_req.ack_rdata[22]$_DFFE_PP_/D
+   region-3:
+     -1.794 ns      0 um  u_mbist.element[2]$_DFFE_PP_/Q -> u_mbist.element[2]$_DFFE_PP_/D
+     -1.330 ns     80 um  u_mbist.element[2]$_DFFE_PP_/Q -> u_mbist.address[2]$_DFFE_PP_/D
+     -1.228 ns    314 um  u_mbist.element[2]$_DFFE_PP_/Q -> u_mbist.address[6]$_DFFE_PP_/D
+     -1.014 ns    612 um  u_front1.state[2]$_SDFFE_PP0P_/Q -> u_front1.u_req.ack_rdata[17]$_DFFE_PP_/D
+     -0.991 ns    109 um  u_front1.state[2]$_SDFFE_PP0P_/Q -> u_front1.u_req.ack_rdata[25]$_DFFE_PP_/D
+   region-4:
+     +0.055 ns    356 um  u_ch2.u_win1.u_mem/A_DOUT[23] -> u_ch2.u_win1.rdata_q[23]$_DFF_P_/D
+     +0.120 ns    509 um  u_ch1.u_win0.u_mem/A_DOUT[15] -> u_ch1.u_win0.rdata_q[15]$_DFF_P_/D
+     +0.152 ns    670 um  u_front1.u_req.ack$_SDFFE_PP0P_/Q -> u_front1.u_req.ack_rdata[27]$_DFFE_PP_/D
+     +0.186 ns    534 um  u_ch3.u_win1.u_mem/A_DOUT[31] -> u_ch3.u_win1.rdata_q[31]$_DFF_P_/D
+     +0.191 ns   1766 um  u_apb.req_addr[6]$_DFFE_PP_/Q -> u_front1.u_req.ack_rdata[22]$_DFFE_PP_/D
+   region-5:
+     +0.017 ns    807 um  u_ch0.u_bg.u_ram.u_mem/B_DOUT[21] -> u_ch0.u_bg.u_ram.rdata_q[21]$_DFF_P_/D
+     +0.059 ns    696 um  u_ch0.u_bg.u_ram.u_mem/B_DOUT[28] -> u_ch0.u_bg.u_ram.rdata_q[28]$_DFF_P_/D
+     +0.063 ns    674 um  u_ch0.u_bg.u_ram.u_mem/B_DOUT[23] -> u_ch0.u_bg.u_ram.rdata_q[23]$_DFF_P_/D
+     +0.071 ns    650 um  u_ch0.u_bg.u_ram.u_mem/B_DOUT[20] -> u_ch0.u_bg.u_ram.rdata_q[20]$_DFF_P_/D
+     +0.075 ns    625 um  u_ch0.u_bg.u_ram.u_mem/B_DOUT[17] -> u_ch0.u_bg.u_ram.rdata_q[17]$_DFF_P_/D
+   region-6:
+     -0.109 ns   1305 um  u_ch2.u_capture.index[3]$_DFFE_PP_/Q -> u_ch2.corr_num[5]$_DFFE_PP_/D
+     -0.104 ns   1302 um  u_ch2.u_capture.index[3]$_DFFE_PP_/Q -> u_ch2.corr_num[8]$_DFFE_PP_/D
+     -0.104 ns   1279 um  u_ch2.u_capture.index[3]$_DFFE_PP_/Q -> u_ch2.corr_num[10]$_DFFE_PP_/D
+     -0.103 ns   1285 um  u_ch2.u_capture.index[3]$_DFFE_PP_/Q -> u_ch2.corr_num[1]$_DFFE_PP_/D
+     -0.102 ns   1306 um  u_ch2.u_capture.index[3]$_DFFE_PP_/Q -> u_ch2.corr_num[2]$_DFFE_PP_/D
+   region-7:
+     -0.068 ns   1076 um  u_ch3.u_bg.u_ram.u_mem/B_DOUT[7] -> u_ch3.u_bg.u_ram.rdata_q[7]$_DFF_P_/D
+     -0.068 ns   1193 um  u_ch3.u_bg.u_ram.u_mem/B_DOUT[4] -> u_ch3.u_bg.u_ram.rdata_q[4]$_DFF_P_/D
+     -0.057 ns   1136 um  u_ch3.u_bg.u_ram.u_mem/B_DOUT[3] -> u_ch3.u_bg.u_ram.rdata_q[3]$_DFF_P_/D
+     -0.034 ns   1070 um  u_ch3.u_bg.u_ram.u_mem/B_DOUT[2] -> u_ch3.u_bg.u_ram.rdata_q[2]$_DFF_P_/D
+     -0.024 ns    931 um  u_ch3.u_bg.u_ram.u_mem/B_DOUT[0] -> u_ch3.u_bg.u_ram.rdata_q[0]$_DFF_P_/D
+   region-11:
+     -0.068 ns   1076 um  u_ch3.u_bg.u_ram.u_mem/B_DOUT[7] -> u_ch3.u_bg.u_ram.rdata_q[7]$_DFF_P_/D
+     -0.068 ns   1193 um  u_ch3.u_bg.u_ram.u_mem/B_DOUT[4] -> u_ch3.u_bg.u_ram.rdata_q[4]$_DFF_P_/D
+     -0.057 ns   1136 um  u_ch3.u_bg.u_ram.u_mem/B_DOUT[3] -> u_ch3.u_bg.u_ram.rdata_q[3]$_DFF_P_/D
+     -0.034 ns   1070 um  u_ch3.u_bg.u_ram.u_mem/B_DOUT[2] -> u_ch3.u_bg.u_ram.rdata_q[2]$_DFF_P_/D
+     -0.024 ns    931 um  u_ch3.u_bg.u_ram.u_mem/B_DOUT[0] -> u_ch3.u_bg.u_ram.rdata_q[0]$_DFF_P_/D
+
+On ``route-8`` the five worst placed paths were SRAM reads into their
+wrapper registers 60 to 70 um away. With the regions, the read registers of
+the window and background SRAMs were pulled along the band toward the logic
+that reads them (356 to 1,193 um), and the APB request into channel 1's
+target ran 1,447 to 1,766 um until the targets got their box at the east
+edge (``region-7``). The capture box of ``region-5`` moved the worst path of
+``region-6`` to the capture's index into the channel's control, 1,300 um
+east; the repair after the tree closed it.
 
 Routed trials
 -------------
