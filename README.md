@@ -22,11 +22,13 @@ sign-off run `signoff-8` (`make signoff SIGNOFF_FLAGS=--record` in a fresh
 clone of 818a375 with `build/` empty) ends in **SIGNOFF PASS**: 29 checks
 passed, and frozen, rebuilt, levels, faults and record had nothing to judge
 (record wrote `runs/signoff.csv`). Its own checks then ran out of disk space
-on the build machine and were run again in the same clone, with the same make
-targets in the same order: all eight pass, each after its twin failed (floorplan, scan shift, reset-x, layout, load, EM, idle power and region share). `signoff run signoff/naranjilla_cor.toml
---release` (`release-3`) in the same clone ends in **SIGNOFF PASS** with 30 checks, the record equal on all 47 figures. CI (`bash .ci/run`
-in a fresh clone with an empty HOME) passed on 818a375 in 1,100 s and on
-the records commit 2ec95c0 in 856 s.
+on the build machine and were run again in the same clone, with the same
+make targets in the same order: all eight pass, each after its twin failed
+(floorplan, scan shift, reset-x, layout, load, EM, idle power and region
+share). `signoff run signoff/naranjilla_cor.toml --release` (`release-3`) in
+the same clone ends in **SIGNOFF PASS** with 30 checks, the record equal on
+all 47 figures. CI (`bash .ci/run` in a fresh clone with an empty HOME)
+passed on 818a375 in 1,100 s and on the records commit 2ec95c0 in 856 s.
 
 The block is signed off for supply electromigration: the EM check judges
 every supply wire and via per the kit's process specification (*SG13G2
