@@ -328,9 +328,9 @@ Channel regions
 ---------------
 
 The plan to place each channel in a region of its own (specification,
-Floorplan, Channel regions) was read against the specification and the
-locked limits before any run, by a reviewer who had no part in it. Its cases
-are below. Figures of the trials are in the placement record of the channel
+Floorplan, Channel regions) was reviewed before any run against the
+specification and its limits, in the same way as the first plan and without
+a part in writing it. Its cases are below. Figures of the trials are in the placement record of the channel
 regions (``runs/regions.rst``), and the final layout is ``route-10``.
 
 .. list-table::
