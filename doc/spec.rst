@@ -934,6 +934,45 @@ those of ``route-8``.
 Signals are routed on Metal2 to Metal5. Metal1 carries the cells' pins and the
 rails.
 
+SRAM interface registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.1 the placer put each wrapper's registers where their loads
+pulled them. The data-out registers of the background SRAMs ended 956 to
+1,589 um from their macros (``route-10``), so that the macro's own output
+drove that wire, against SRAM read paths above. From release 1.2 the
+placement stage puts them at the pins.
+
+- Data out. Each of the 32 flops that take a macro's data outputs (512 in
+  all) is placed before global placement in front of the pin that it
+  captures, in the two rows just outside the pin edge (3.78 to 11.34 um from
+  the macro, inside the halo's pin-edge strip, which legalization leaves
+  open). The bits alternate between the two rows, because the outputs of a
+  one-port macro stand 11.24 um apart and the flop is 16.8 um wide, and the
+  flop is centred on its pin's x. The flops leave their channel's group,
+  whose region stops short of the pin edge, and are fixed for global
+  placement. After the first legalization they are placed cells again and
+  may move by legalization only. The aim is 150 um at most from the
+  captured pin in the final layout, checked by ``sram_regs`` in ``make
+  signoff``, and we expect less than 10 um.
+- Address, data in and enables (functional and BIST). These stay with the
+  placer. Each has its whole cycle less the macro's setup (the address had
+  about 5 ns to spare in ``route-4``), its fan-in comes from the channel's
+  band, and several drive pins along the whole edge (the two BIST pattern
+  flops drive 16 data pins each, and the mask and data flops stand beside
+  their own bits). ``sram_regs`` reports their worst distance per macro and
+  group without judging it, and the run record gives the reason where one
+  stands further than 150 um.
+
+The strip of ``region-8`` held all wrapper registers, about 1,700 with their
+input logic, so that every input register's fan-in crossed the band's edge
+into the strip, and global route overflowed by 5 tracks. Here only the
+data-out flops move, and each moves along a net that it already ended: the
+macro's output net shrinks to a few microns, and the flop's output takes the
+route that the macro's output took to the channel logic. The nets across the
+pin edge and their ends in the band stay as they were. The flops fill 65% of
+the two rows along a one-port macro and 39% along a two-port one.
+
 Utilization by region
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1104,6 +1143,43 @@ registers (``adc_chN``, ``shot_trig``, ``ret_data``, ``ret_ready``) lie at
 most 0.065 ns (slow) and 0.076 ns (fast) from the ``clk_smp`` mean, and
 sign-off judges that spread.
 
+Tree size
+~~~~~~~~~
+
+With the same settings the tree had 3,337 cells on ``route-9`` and 3,920 on
+``route-10``, whose netlists differ by two scan nets. The leaves decide the
+size, and their slew aim of 92.5 ps at the slow corner (the libraries' pace)
+stopped them at 5 to 7 sinks wherever a leaf's wire grew long, so that their
+number followed the placement. From release 1.2 the tree is planned as
+follows.
+
+- Sinks per leaf: eight, the library's fanout limit, which then binds
+  everywhere. The leaves aim at 120 ps at the slow corner, which an
+  ``sg13g2_buf_2`` or ``sg13g2_buf_4`` reaches with eight flops over 100 um.
+  Sign-off allows 150 ps at the typical corner, where ``route-10``'s worst
+  clock pin had 85.5 ps. The clock pin's internal power of the flop is flat
+  below 0.3 ns of slew in the library, so the flops pay nothing for it.
+- Cluster diameter: 100 um, about half the height of a channel band
+  (189 um). A channel's 3,800 to 4,400 flops in its 657,205 um2 give one flop
+  per 150 to 170 um2, so eight flops lie within about 40 um, and the bound
+  only keeps a leaf from spanning a band.
+- Cells: the builder picks ``sg13g2_buf_2`` to ``sg13g2_buf_16`` and the
+  inverters by load. The trunk nets from ``clk_smp`` to the four channel
+  gates keep the ``clock_trunk`` rule, with buffers at most 600 um apart.
+- Levels: 18,448 ``clk_smp`` sinks make about 2,310 leaves, three levels of
+  eight above them reach the channel gates and the ungated branch, and the
+  trunk from the west pin adds its repeaters. A flop then sits 9 to 12 cells
+  from the pin, and balancing against the early SRAM clocks and the gates
+  adds the rest of the path depth that the builder reports.
+- Size: leaves then number the sinks over eight, and the levels above them
+  the leaves over eight, whatever the placement. The tree builder still
+  spends skew on the data paths. Building it without looking at them is the
+  other candidate.
+
+We judge the size by building the tree on two placements whose netlists
+differ by two scan nets (two neighbours of one chain traded), and accept
+settings whose two trees lie within 5% of each other in cells.
+
 Power grid
 ----------
 
@@ -1269,6 +1345,103 @@ a measured check. Sign-off's ``ir`` check measures the drop, and the
 project's EM check reads the current of every grid segment and via at both
 loads. Their figures are in the power run record (Power, IR drop and
 electromigration).
+
+Full-load power
+~~~~~~~~~~~~~~~
+
+Release 1.1 drew 179.11 mW at full load against 174.10 mW for release 1.0.1.
+Sign-off's instance power of ``route-10``, summed by the project's power
+script (``scripts/power_by_unit.py``), gives the shares below.
+
+.. list-table:: Full-load power of ``route-10`` by cell class (``signoff-8``)
+   :header-rows: 1
+
+   * - Class
+     - mW
+     - Cells
+   * - flops
+     - 106.72
+     - 18,577
+   * - clock tree
+     - 31.10
+     - 3,920
+   * - SRAM macros
+     - 19.97
+     - 16
+   * - logic
+     - 14.20
+     - 85,031
+   * - repair buffers and inverters
+     - 5.91
+     - 15,089
+   * - hold buffers
+     - 0.83
+     - 4,245
+   * - port buffers
+     - 0.26
+     - 307
+   * - scan lockup latches
+     - 0.07
+     - 26
+   * - clock gates
+     - 0.06
+     - 16
+   * - scan enable tree
+     - 0.00
+     - 2,647
+   * - total (fill, antenna and tie cells draw nothing)
+     - 179.11
+     - 254,300
+
+.. list-table:: Full-load power of ``route-10`` by unit (``signoff-8``)
+   :header-rows: 1
+
+   * - Unit
+     - mW
+   * - correlator
+     - 67.08
+   * - clock tree, gated branches
+     - 27.64
+   * - channel core, other (tracker, coefficients, bins, control)
+     - 25.61
+   * - background and threshold (SRAM included)
+     - 20.62
+   * - window reads (two SRAMs a channel)
+     - 18.45
+   * - top, other (flow's repair, hold and scan enable cells, fill)
+     - 7.16
+   * - clock tree, ``clk_smp`` before the gates
+     - 3.17
+   * - capture
+     - 2.00
+   * - trigger acceptance
+     - 1.40
+   * - front end, other
+     - 1.23
+   * - record input register
+     - 1.23
+   * - request crossing
+     - 0.93
+   * - all else (FIFOs, BIST, merger, registers, APB, TAP, ports, other trees)
+     - 2.61
+
+Flops take 60% of the power, nearly all of it in their clock pins (5.35 uW a
+flop at 125 MHz), and the SRAMs another 11%. Neither moves with the layout.
+We expect the power to come back where the regions raised it:
+
+- Clock tree, 31.10 mW: leaves of eight sinks (Tree size) cut the tree from
+  3,920 cells to about 3,150, worth 2 to 3 mW. The sinks' pin load stays.
+- Repair buffers, 5.91 mW: the background SRAMs' read paths were the worst
+  setup paths, and with their registers at the pins the repair for the
+  +0.8 ns aim has less to do. We expect 0.5 to 1 mW.
+- Hold buffers, 0.83 mW: unchanged margins, so little.
+- Logic, 14.20 mW: the wires of the data-out nets move from the macro's
+  output to the flop's, at the same activity, so no change.
+
+That is about 175 to 176 mW, short of 174.10 mW by 1 to 2 mW. The further
+attempts, in this order, are a repair that prices power with the workload's
+activity in place of the default, and a smaller setup margin at global
+route where the trials read enough slack for it.
 
 Idle power
 ~~~~~~~~~~
