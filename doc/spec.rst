@@ -945,16 +945,18 @@ placement stage puts them at the pins.
 
 - Data out. Each of the 32 flops that take a macro's data outputs (512 in
   all) is placed before global placement in front of the pin that it
-  captures, in the two rows just outside the pin edge (3.78 to 11.34 um from
-  the macro, inside the halo's pin-edge strip, which legalization leaves
-  open). The bits alternate between the two rows, because the outputs of a
-  one-port macro stand 11.24 um apart and the flop is 16.8 um wide, and the
-  flop is centred on its pin's x. The flops leave their channel's group,
-  whose region stops short of the pin edge, and are fixed for global
-  placement. After the first legalization they are placed cells again and
-  may move by legalization only. The aim is 150 um at most from the
-  captured pin in the final layout, checked by ``sram_regs`` in ``make
-  signoff``, and we expect less than 10 um.
+  captures, in the three rows just outside the pin edge (3.78 to 15.12 um
+  from the macro, inside the halo's pin-edge strip, which legalization
+  leaves open). The bits go round the three rows in turn, because the
+  outputs of a one-port macro stand 11.24 um apart and the flop is 16.8 um
+  wide, and the flop is centred on its pin's x. The flops leave their
+  channel's group, whose region stops short of the pin edge. They are fixed
+  through global placement, placed cells through the tree (fixed, they made
+  the tree 0.5 ns later, ``sram-4``), and fixed again from global route to
+  the end, because the repair after global route moved placed ones by up to
+  210 um (``sram-2``). The aim is 150 um at most from the captured pin in
+  the final layout, checked by ``sram_regs`` in ``make signoff``, and we
+  expect less than 30 um.
 - Address, data in and enables (functional and BIST). These stay with the
   placer. Each has its whole cycle less the macro's setup (the address had
   about 5 ns to spare in ``route-4``), its fan-in comes from the channel's
@@ -970,8 +972,12 @@ into the strip, and global route overflowed by 5 tracks. Here only the
 data-out flops move, and each moves along a net that it already ended: the
 macro's output net shrinks to a few microns, and the flop's output takes the
 route that the macro's output took to the channel logic. The nets across the
-pin edge and their ends in the band stay as they were. The flops fill 65% of
-the two rows along a one-port macro and 39% along a two-port one.
+pin edge and their ends in the band stay as they were. Over two rows the
+flops filled 65% of the rows along a one-port macro, and Metal2 overflowed
+by up to two tracks at the mouths of the gaps between the window and
+coefficient SRAMs (``sram-7``). Three rows leave 43% filled (26% along a
+two-port macro), and with Metal2 keeping 0.60 of its tracks in reserve
+in place of 0.65 global route after the tree has no overflow (``sram-10``).
 
 Utilization by region
 ~~~~~~~~~~~~~~~~~~~~~

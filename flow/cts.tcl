@@ -28,8 +28,11 @@ set_dont_touch $enable_buffers
 # the ungated branch. The SRAMs may be clocked early, since their inputs hold for up to 1 ns
 # at the slow corner and their reads gain what the clock loses. The trunk's rule is given
 # below, so the builder applies none of its own.
+set tree_options {}
+if {$cts_max_slew > 0} { lappend tree_options -max_slew $cts_max_slew }
+if {!$cts_timing} { lappend tree_options -no_timing }
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance -apply_ndr none
+    -distance_between_buffers $cts_buffer_distance -apply_ndr none {*}$tree_options
 report_cts -out_file [stage_report cts tree.rpt]
 
 # TRUNK
@@ -89,6 +92,12 @@ foreach mode $report_modes {
     report_checks -path_delay min -scenes ${mode}_fast -group_path_count 3 -format full_clock_expanded >> $timing
     report_checks -path_delay min -scenes ${mode}_slow -group_path_count 3 -format full_clock_expanded >> $timing
 }
+# The tree's own power at the slow corner, from the clocks' edges alone (placement wires).
+report_power -corner slow > [stage_report cts power.rpt]
+foreach line [split [read [set power_file [open [stage_report cts power.rpt]]]] \n] {
+    if {[regexp {^(Clock|Sequential|Total)\s} $line]} { append summary "power, slow corner, default activity: [regsub -all {\s+} [string trim $line] { }]\n" }
+}
+close $power_file
 report_design_area > [stage_report cts area.rpt]
 append summary "cells [llength [$block getInsts]] (placement left $placed_cells)\n"
 append summary [string trim [read [set area_file [open [stage_report cts area.rpt]]]]]\n

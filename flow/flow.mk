@@ -3,8 +3,10 @@
 # A stage is redone when the content of its script, the settings, its input checkpoint or the
 # tool's version changes.
 FLOW_DIR ?= build/flow
-FLOW_SETTINGS = flow/settings.tcl flow/common.tcl
-FLOW_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_BUILD_DIR=$(FLOW_DIR)
+# FLOW_TRIAL names a Tcl file that changes settings for a trial (runs/trials/).
+FLOW_TRIAL ?=
+FLOW_SETTINGS = flow/settings.tcl flow/common.tcl $(FLOW_TRIAL)
+FLOW_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_BUILD_DIR=$(FLOW_DIR) FLOW_TRIAL=$(abspath $(FLOW_TRIAL))
 FLOW_TIME = /usr/bin/time -f '%e s wall, %M kB peak' -o
 PICTURE ?= openroad -no_init -threads 4 -exit
 CHECK ?= openroad -no_init -threads 4 -exit

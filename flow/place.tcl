@@ -4,6 +4,80 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set_dont_use $dont_use_cells
 
+# SRAM READ REGISTERS
+# Every flop that takes an SRAM data output stands in front of the pin that it captures, in the
+# rows just outside the macro's pin edge, so that the macro drives a few microns of wire (SRAM
+# read paths in the specification). Bits go round the nearest capture_rows rows in turn, since a
+# one-port macro's outputs stand 11.24 um apart and the flop is 16.8 um wide. The flops are fixed
+# for global placement, and leave their channel's group, whose region stops short of the pin edge.
+# The data-out nets are the same nets as before, with the flop at the other end, so the wires
+# from the flops to the channel logic take the routes that the macro's outputs took.
+set capture_flops {}
+if {$capture_rows > 0} {
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set macro_box [$macro getBBox]
+        set pins_north [expr {[$macro getOrient] eq "MX"}]
+        set edge [expr {$pins_north ? [$macro_box yMax] : [$macro_box yMin]}]
+        set near {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMax] <= [$macro_box xMin] || [$box xMin] >= [$macro_box xMax]} continue
+            set gap [expr {$pins_north ? [$box yMin] - $edge : $edge - [$box yMax]}]
+            if {$gap >= 0} { lappend near [list $gap $row] }
+        }
+        set levels [lrange [lsort -integer -unique [lmap item $near {lindex $item 0}]] 0 [expr {$capture_rows - 1}]]
+        if {[llength $levels] < $capture_rows} { error "[$macro getName]: fewer than $capture_rows rows outside its pin edge" }
+        set captures {}
+        foreach iterm [$macro getITerms] {
+            if {![regexp {^[AB]_DOUT\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            set pin_box [$iterm getBBox]
+            set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            foreach load [[$iterm getNet] getITerms] {
+                if {$load eq $iterm} continue
+                set flop [$load getInst]
+                if {[[$load getMTerm] getName] ne "D" || [[$flop getMaster] getName] ni [dict values $scan_twins]} {
+                    error "[$macro getName]/[[$iterm getMTerm] getName] drives [$flop getName]/[[$load getMTerm] getName], not a flop's D"
+                }
+                lappend captures [list $pin_x $flop]
+            }
+        }
+        set index 0
+        array unset row_end
+        foreach capture [lsort -integer -index 0 $captures] {
+            lassign $capture pin_x flop
+            # The row segment at this level nearest to the pin.
+            set level [lindex $levels [expr {$index % $capture_rows}]]
+            set row ""
+            foreach item $near {
+                lassign $item gap row_segment
+                if {$gap != $level} continue
+                set box [$row_segment getBBox]
+                set off [expr {max([$box xMin] - $pin_x, $pin_x - [$box xMax], 0)}]
+                if {$row eq "" || $off < $best_off} { set row $row_segment; set best_off $off }
+            }
+            set box [$row getBBox]
+            set site [[$row getSite] getWidth]
+            set width [[$flop getMaster] getWidth]
+            set x [expr {[$box xMin] + $site * round(($pin_x - $width / 2.0 - [$box xMin]) / double($site))}]
+            set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+            # Never on top of the flop before it in the same row.
+            if {[info exists row_end($row)] && $x < $row_end($row)} { set x $row_end($row) }
+            set row_end($row) [expr {$x + $width}]
+            if {$row_end($row) > [$box xMax]} { error "[$macro getName]: the capture flops overrun the row" }
+            $flop setOrient [$row getOrient]
+            $flop setLocation $x [$box yMin]
+            $flop setPlacementStatus FIRM
+            set group [$flop getGroup]
+            if {$group ne "NULL"} { $group removeInst $flop }
+            lappend capture_flops $flop
+            incr index
+        }
+        puts [format "%s: %d data-out flops in the %d rows outside its pin edge" [$macro getName] [llength $captures] $capture_rows]
+    }
+    unset -nocomplain near levels captures row_segment row_end
+}
+
 # GLOBAL PLACEMENT
 # Routability mode swells cells where the estimated routes crowd.
 global_placement -timing_driven -routability_driven -density $place_density
@@ -250,7 +324,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
     # A lockup latch after a synchronizer's first stage would make it feed a second cell, so a
     # clock root's flops that would end on one end on the flop before it instead.
-    for {set index 1} {$index < [llength $order] - 1} {incr index} {
+    for {set index 1} {$scan_sync_swap && $index < [llength $order] - 1} {incr index} {
         lassign [lindex $order $index] inst domain
         set next_domain [lindex [split [lindex $order [expr {$index + 1}] 1] |] 0]
         if {[lindex [split $domain |] 0] eq $next_domain || ![regexp $sync_first_stage [$inst getName]]} continue
@@ -260,6 +334,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             error "chain $chain: [$inst getName] ends its clock root's flops and can't move"
         }
         set order [lreplace $order [expr {$index - 1}] $index [lindex $order $index] $previous]
+    }
+
+    # A trial's small netlist change: two neighbours of one chain trade places.
+    if {[llength $scan_trade] && [lindex $scan_trade 0] == $chain} {
+        set index [lindex $scan_trade 1]
+        set order [lreplace $order $index [expr {$index + 1}] [lindex $order [expr {$index + 1}]] [lindex $order $index]]
     }
 
     # Stitch.
@@ -448,6 +528,9 @@ foreach box $soft_boxes {
 detailed_placement
 foreach gate $clock_gates { $gate setPlacementStatus FIRM }
 improve_placement
+# Fixed data-out flops cost the tree builder 0.5 ns of insertion (sram-4), so they are placed
+# cells through the tree, and the route stage fixes them again.
+foreach flop $capture_flops { $flop setPlacementStatus PLACED }
 foreach blockage $hardened { odb::dbBlockage_destroy $blockage }
 check_placement -verbose
 global_connect

@@ -4,6 +4,21 @@ open_stage cts
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
+# SRAM READ REGISTERS
+# The repair after global route moved the data-out flops up to 210 um from their pins (sram-2),
+# so they are fixed from here on.
+if {$capture_rows > 0} {
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        foreach iterm [$macro getITerms] {
+            if {![regexp {^[AB]_DOUT\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load getInst] ne $macro} { [$load getInst] setPlacementStatus FIRM }
+            }
+        }
+    }
+}
+
 # GLOBAL ROUTE
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
 foreach {layer adjustment} $layer_adjustments {

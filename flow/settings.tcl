@@ -91,6 +91,9 @@ set scan_balance 0.10               ;# longest over shortest chain, less one
 set lockup_master sg13g2_dllrq_1
 set sync_first_stage {[./]meta(\\?\[[0-9]+\\?\])*(\$\S*)?$}   ;# register names may carry a cell suffix
 set scan_strip 40.0                 ;# height of the serpentine strips of a chain
+# A clock root's run of flops never ends on a synchronizer's first stage.
+set scan_sync_swap 1
+set scan_trade {}                   ;# {chain position}: a trial's swap of two neighbours in a chain
 
 # POWER GRID
 # Sized for 250 mW at 1.2 V, 208 mA a rail. Scaled to 1.25 times that current, the placed grid
@@ -110,6 +113,9 @@ set tap_sites {north {VDD VSS VDD VSS VDD VSS} south {VSS VDD VSS VDD}}
 
 # PLACEMENT
 set place_density 0.80
+# Each SRAM data-out register stands in front of the pin that it captures, in the rows just
+# outside the macro's pin edge, alternating between this many rows (0: the placer decides).
+set capture_rows 3
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
@@ -122,13 +128,17 @@ set dont_use_cells {
 set cts_cluster_size 8              ;# Liberty's fanout limit binds clock nets too
 set cts_buffer_distance 600.0
 set cts_cluster_diameter 100.0      ;# a leaf's sinks span at most this, so that leaves fill to their fanout
+set cts_max_slew 0.12               ;# ns at register clock pins, slow corner, so that leaves fill to eight
+set cts_timing 1                    ;# 0 builds the tree without looking at the data paths
 set trunk_width 2                   ;# times the layer's minimum, with spacing alike
 set hold_margin 0.1                 ;# the SRAMs' inputs hold up to 1 ns at the slow corner
 
 # GLOBAL ROUTE
 # Metal2 is kept lightest, since it carries the cells' pin access and the SRAM pins. Each channel's
-# traffic runs along its band on Metal3 and Metal5, which therefore keep less in reserve.
-set layer_adjustments {Metal2 0.65 Metal3 0.30 Metal4 0.15 Metal5 0.10}
+# traffic runs along its band on Metal3 and Metal5, which therefore keep less in reserve. With the
+# data-out flops at the pin edges, 0.65 on Metal2 overflowed by a track or two at the mouths of the
+# gaps between the window and coefficient SRAMs (sram-7).
+set layer_adjustments {Metal2 0.60 Metal3 0.30 Metal4 0.15 Metal5 0.10}
 
 # ROUTING
 set route_setup_margin 1.0          ;# setup slack kept at global route, for extraction to take
@@ -142,5 +152,8 @@ set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 # and so does the routed design's timing. With the nominal extraction at both corners, the ECO
 # read setup 0.48 ns above sign-off (route-7: +0.300 against -0.178).
 set capacitance_scale {slow 1.12 fast 0.88}
+
+# A trial's changes of these settings, from a Tcl file of its own.
+if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} { source $::env(FLOW_TRIAL) }
 
 source $flow_dir/common.tcl

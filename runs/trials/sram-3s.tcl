@@ -1,0 +1,4 @@
+# sram-3s: sram-3 with two neighbours of chain 3 traded (positions 1000 and 1001), the small netlist change for the tree's robustness.
+set cts_max_slew 0.12
+set cts_timing 0
+set scan_trade {3 1000}
