@@ -426,3 +426,126 @@ regions (``runs/regions.rst``), and the final layout is ``route-10``.
      - They have an exclusive region of their own in the middle 1,400 um of
        the south band, under their pins.
      - region share and floorplan checks on ``route-10`` (south band)
+
+SRAM registers, tree size and full-load power
+---------------------------------------------
+
+The plan for release 1.2 (specification, Floorplan, SRAM interface
+registers; Clocking, Tree size; Power grid, Full-load power) was read
+against the rest of the specification and its limits without a part in
+writing it. The text read was the plan as committed before the trials, and
+the reading came after the first trials had run, with none of their figures
+given to it. Its cases are below. The trials are in the SRAM register trial
+record (``runs/sram.rst``), ``sram-10`` is the chosen layout and
+``route-11`` its release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The plan misses the power aim by its own sum. Winning back all of
+       release 1.1's rise (tree 2.6 mW, repair and hold 1.4 mW, logic
+       1.0 mW) only returns to 174.10 mW, and the two further attempts that
+       it names had been tried (0.15 mW) or name no command.
+     - high
+     - Measured. The tree gave back 3.80 mW, more than its rise, and the
+       flops 2.11 mW, whose cause was not traced. Full load is 173.08 mW on
+       ``sram-10``. The two further attempts
+       were not needed and were not run.
+     - sign-off's power check on ``sram-10`` and ``route-11``, summed by
+       cell class
+   * - Q2
+     - The expected 0.5 to 1 mW of repair buffers has no basis. The
+       background read paths had no buffers to free, and the wire that the
+       macro drove now hangs on the flop's output, whose 0.3 pF limit up
+       to 128 read nets can reach.
+     - medium
+     - Measured. Repair buffers and inverters fell from 15,089 cells
+       (5.91 mW) to 14,798 (5.24 mW), and hold buffers from 4,245
+       (0.83 mW) to 3,739 (0.77 mW).
+     - sign-off's power check on ``sram-10``, by cell class
+   * - Q3
+     - Sinks over eight gives about 2,640 tree cells, not the 3,150 that
+       the plan counts on. The other 450 or so balance the gated branches
+       and the early SRAM clocks and follow the placement. Along a
+       two-port macro at most six capture flops fit in 100 um. The plan
+       names no count to compare and one trade may be a lucky draw.
+     - medium
+     - The count compared is the tree report's inserted buffers and
+       inverters, which the power script's clock-tree class equals. Two
+       different netlist changes were built (a chain trade, and
+       ``route-9``'s stitching), each against the same settings.
+     - the tree built on ``sram-10``, ``sram-10s`` and ``sram-10r``
+   * - Q4
+     - At 120 ps only an ``sg13g2_buf_4`` leaf holds eight flops over
+       100 um, and the slower clock edge costs every register path about
+       24 ps of setup.
+     - low
+     - None in the plan, since the builder sizes the leaves by load.
+       Setup after the tree stayed above the aim.
+     - setup at the slow corner in every mode on ``sram-10``
+   * - Q5
+     - The capture flops are placed cells from the first legalization on,
+       and each later detailed placement can move them as far as it must.
+       Nothing bounds the move before the final check. The check also
+       passes a one-port macro with an unloaded data output.
+     - medium
+     - The flops are fixed again from global route to the end, since the
+       repair there moved them 77 to 210 um in ``sram-2``. Through the
+       tree's legalization the worst rose from 16.6 um placed to 26.2 um,
+       and it stayed there to the final layout. The SRAM register check runs on the final
+       layout in ``make signoff`` and in CI, and it was run on each
+       trial's placed and globally routed layouts. The count of 32
+       captured pins a macro is printed, not judged, and stays open.
+     - the SRAM register check on ``sram-10``'s three stages and on
+       ``route-11``
+   * - Q6
+     - The strip along a pin edge holds more than the capture flops: the
+       data-in stubs behind them, tie cells, wrapper registers in the halo,
+       leaf and output buffers. Global route averages a gcell over several
+       pin slots and can read no overflow where the detailed router cannot
+       reach the pins.
+     - medium
+     - The flops go round three rows, not two, which also removed the
+       overflow at the gap mouths. Detailed routing of ``sram-10`` ended
+       with no violation and every pin reached.
+     - global route after the tree and the router's violations on
+       ``sram-10``, sign-off's DRC on ``route-11``
+   * - Q7
+     - Aim 1 asks for each input flop with a reason where it stands beyond
+       150 um, and the plan gives only the worst per macro and group. A
+       BIST pattern flop drives 16 data-in pins over 397 um of a one-port
+       edge and 645 um of a two-port one, so it stands beyond 150 um by
+       geometry.
+     - low
+     - The check measures each input pin to its driving flop through
+       buffers, and reports the worst per macro and group with the flop.
+       The run record gives the reasons by group. A list of every flop
+       beyond 150 um is not made.
+     - the SRAM register check on ``route-11``
+   * - Q8
+     - Timing at the moved flops. The read path gains about 2 ns, and the
+       wire moves into the next stage. Hold at a capture flop has the
+       macro's 2.35 ns of fast clock to output, and chain neighbours along
+       an edge mostly share a leaf.
+     - low
+     - None, holds.
+     - setup and hold in every mode on ``sram-10`` and ``route-11``
+   * - Q9
+     - The capture flops leave their channel's region, 128 cells a
+       channel, or about 0.46 points of the share.
+     - low
+     - None, holds. The share fell from 98.3 to 98.5% to 97.7 to 98.0%.
+     - region share check on ``sram-10`` and ``route-11``
+   * - Q10
+     - The plan is silent on the idle ratio, which rises as full load
+       falls.
+     - low
+     - None, holds. The idle ratio stays far below 15%.
+     - sign-off's power check at the idle load on ``route-11``
