@@ -21,6 +21,11 @@ global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+# A hold buffer in front of an SRAM data input can be left driving the long wire to the pin, which
+# took that pin over the macro's slew limit at sign-off (0.612 ns against 0.595, sram-10). Slew
+# and load are repaired again, and hold after that.
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 
 # The wires of every net on a new, resized or moved cell are taken up, so that the router
