@@ -437,7 +437,7 @@ writing it. The text read was the plan as committed before the trials, and
 the reading came after the first trials had run, with none of their figures
 given to it. Its cases are below. The trials are in the SRAM register trial
 record (``runs/sram.rst``), ``sram-10`` is the chosen layout and
-``route-11`` its release build.
+``route-12`` its release build.
 
 .. list-table::
    :header-rows: 1
@@ -454,11 +454,11 @@ record (``runs/sram.rst``), ``sram-10`` is the chosen layout and
        1.0 mW) only returns to 174.10 mW, and the two further attempts that
        it names had been tried (0.15 mW) or name no command.
      - high
-     - Measured. The tree gave back 3.80 mW, more than its rise, and the
+     - Measured. The tree gave back 3.79 mW, more than its rise, and the
        flops 2.11 mW, whose cause was not traced. Full load is 173.08 mW on
-       ``sram-10``. The two further attempts
+       ``sram-10`` and 173.12 mW on ``route-12``. The two further attempts
        were not needed and were not run.
-     - sign-off's power check on ``sram-10`` and ``route-11``, summed by
+     - sign-off's power check on ``sram-10`` and ``route-12``, summed by
        cell class
    * - Q2
      - The expected 0.5 to 1 mW of repair buffers has no basis. The
@@ -468,8 +468,8 @@ record (``runs/sram.rst``), ``sram-10`` is the chosen layout and
      - medium
      - Measured. Repair buffers and inverters fell from 15,089 cells
        (5.91 mW) to 14,798 (5.24 mW), and hold buffers from 4,245
-       (0.83 mW) to 3,739 (0.77 mW).
-     - sign-off's power check on ``sram-10``, by cell class
+       (0.83 mW) to 3,936 (0.80 mW) on ``route-12``.
+     - sign-off's power check on ``route-12``, by cell class
    * - Q3
      - Sinks over eight gives about 2,640 tree cells, not the 3,150 that
        the plan counts on. The other 450 or so balance the gated branches
@@ -504,7 +504,7 @@ record (``runs/sram.rst``), ``sram-10`` is the chosen layout and
        trial's placed and globally routed layouts. The count of 32
        captured pins a macro is printed, not judged, and stays open.
      - the SRAM register check on ``sram-10``'s three stages and on
-       ``route-11``
+       ``route-12``
    * - Q6
      - The strip along a pin edge holds more than the capture flops: the
        data-in stubs behind them, tie cells, wrapper registers in the halo,
@@ -516,7 +516,7 @@ record (``runs/sram.rst``), ``sram-10`` is the chosen layout and
        overflow at the gap mouths. Detailed routing of ``sram-10`` ended
        with no violation and every pin reached.
      - global route after the tree and the router's violations on
-       ``sram-10``, sign-off's DRC on ``route-11``
+       ``sram-10``, sign-off's DRC on ``route-12``
    * - Q7
      - Aim 1 asks for each input flop with a reason where it stands beyond
        150 um, and the plan gives only the worst per macro and group. A
@@ -528,7 +528,7 @@ record (``runs/sram.rst``), ``sram-10`` is the chosen layout and
        buffers, and reports the worst per macro and group with the flop.
        The run record gives the reasons by group. A list of every flop
        beyond 150 um is not made.
-     - the SRAM register check on ``route-11``
+     - the SRAM register check on ``route-12``
    * - Q8
      - Timing at the moved flops. The read path gains about 2 ns, and the
        wire moves into the next stage. Hold at a capture flop has the
@@ -536,16 +536,16 @@ record (``runs/sram.rst``), ``sram-10`` is the chosen layout and
        an edge mostly share a leaf.
      - low
      - None, holds.
-     - setup and hold in every mode on ``sram-10`` and ``route-11``
+     - setup and hold in every mode on ``sram-10`` and ``route-12``
    * - Q9
      - The capture flops leave their channel's region, 128 cells a
        channel, or about 0.46 points of the share.
      - low
      - None, holds. The share fell from 98.3 to 98.5% to 97.7 to 98.0%.
-     - region share check on ``sram-10`` and ``route-11``
+     - region share check on ``sram-10`` and ``route-12``
    * - Q10
      - The plan is silent on the idle ratio, which rises as full load
        falls.
      - low
      - None, holds. The idle ratio stays far below 15%.
-     - sign-off's power check at the idle load on ``route-11``
+     - sign-off's power check at the idle load on ``route-12``

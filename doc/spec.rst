@@ -1186,7 +1186,7 @@ We judge the size by building the tree on two placements whose netlists
 differ by two scan nets (two neighbours of one chain traded), and accept
 settings whose two trees lie within 5% of each other in cells.
 
-With a slew aim of 0.12 ns the tree of release 1.2 (``route-11``) has 3,113
+With a slew aim of 0.12 ns the tree of release 1.2 (``route-12``) has 3,113
 cells. Built on placements with two neighbours of chain 3 and of chain 5
 traded, it had 3,127 and 3,192 cells, 0.4% and 2.5% apart. Building it
 without the data paths (``sram-3``) took the setup after the tree from
@@ -1455,10 +1455,10 @@ attempts, in this order, are a repair that prices power with the workload's
 activity in place of the default, and a smaller setup margin at global
 route where the trials read enough slack for it.
 
-Release 1.2 (``route-11``) draws 173.08 mW, so neither further attempt was
-made. Against ``route-10`` the clock tree gave back 3.80 mW (3,113 cells),
+Release 1.2 (``route-12``) draws 173.12 mW, so neither further attempt was
+made. Against ``route-10`` the clock tree gave back 3.79 mW (3,113 cells),
 the flops 2.11 mW, the repair buffers 0.67 mW and the hold buffers
-0.07 mW, and the logic took 0.60 mW more. The tables by class and by unit
+0.03 mW, and the logic took 0.60 mW more. The tables by class and by unit
 before and after are in the power record (Release 1.2).
 
 Idle power

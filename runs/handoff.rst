@@ -156,6 +156,40 @@ slacks, and the SDCs within 3.7 ps of the flow's report:
 The BIST, BIST-fault and TAP runs passed on the shipped netlist (6.5, 9.0
 and 0.9 s).
 
+For release 1.2 the views of ``route-12`` were built in the clone of
+``signoff-10`` and ``release-4`` (commit 0a9c1d2), once the load check had
+written the power runs, in 4 minutes with the six checks and the BIST and TAP
+runs. Each Liberty view was written in a session of its own. The manifest
+notes the clone's uncommitted ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   # commit	0a9c1d2bf8287d461bc8601a1c39f56893e3f0fa with uncommitted changes to tracked files
+   # flow	build/flow/final: naranjilla_cor.def c09437cd81f712d5, naranjilla_cor.gds 8e1e93c5e0cff72d, naranjilla_cor.odb 16afe68faee7e90b
+   # sign-off	build/power/workload: version 1.6d, power and ir, PARTIAL, 173.1 mW, IR drop 0.299 %, DEF c09437cd81f712d5
+   # sign-off	build/power/bist: version 1.6d, power and ir, PARTIAL, 58.8 mW, IR drop 0.204 %, DEF c09437cd81f712d5
+   # em-check	em check: PASS (power/em_check.txt)
+
+All six checks passed and their twins failed. The outline, the 314 pins and
+both tap orders are those of ``route-8``. The Liberty views lie within
+3.2 ps (slow), 2.0 ps (typical) and 1.6 ps (fast) of the block's own port
+slacks, and the SDCs within 5.0 ps of the flow's report:
+
+.. code-block:: text
+
+   PASS pin_places 314 pins on the same layer and box in both
+   LEF CHECK PASSED
+   PASS slow_1p08V_125C 309 ports, 611 slacks within 10 ps, worst -3.2 ps at ret_valid hold
+   PASS typ_1p20V_25C 309 ports, 611 slacks within 10 ps, worst -2.0 ps at scan_out[1] hold
+   PASS fast_1p32V_m40C 309 ports, 611 slacks within 10 ps, worst -1.6 ps at apb_paddr[15] setup
+   LIBERTY CHECK PASSED
+   PASS func slow setup: 0.8550 ns, flow 0.860 ns, -5.0 ps
+   PASS func fast hold: 0.1379 ns, flow 0.138 ns, -0.1 ps
+   SDC CHECK PASSED
+
+The BIST, BIST-fault and TAP runs passed on the shipped netlist (10.9, 10.5
+and 1.6 s).
+
 Earlier, the views of a rebuild of ``route-6`` and of ``route-7`` passed the
 same six checks. ``route-7`` was checked on the nominal extraction.
 

@@ -310,11 +310,71 @@ and no extraction. Area is standard-cell area without the SRAMs.
      - 0
      - 131,081
      - 2.242
+   * - ``sram-0`` to ``sram-11``
+     - 21fb429 with a settings file each (``sram-0`` to ``sram-6``: its uncommitted forerunner)
+     - global route (``sram-10``: GDS)
+     - see ``sram.rst``
+     -
+     -
+     - 0 on ``sram-10``
+     -
+     -
+     -
+   * - ``route-11``
+     - 21fb429 (SRAM data-out flops at their pins, tree slew aim)
+     - GDS
+     - +0.857 (at 1.12 times the capacitance)
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 129,632
+     - 2.229
+   * - ``signoff-9``
+     - 21fb429 (``route-11``)
+     - whole sign-off, FAIL on one SRAM input's slew
+     - +1.025
+     - 0
+     - +0.145
+     - 0
+     - 0
+     - 129,632
+     - 2.229
+   * - ``route-12``
+     - 0a9c1d2 (slew repaired again after hold in the ECO)
+     - GDS
+     - +0.860 (at 1.12 times the capacitance)
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 129,831
+     - 2.230
+   * - ``signoff-10``
+     - 0a9c1d2 (``route-12``)
+     - whole sign-off, PASS; own checks pass but the layout check (listed)
+     - +1.029
+     - 0
+     - +0.145
+     - 0
+     - 0
+     - 129,831
+     - 2.230
+   * - ``release-4``
+     - 0a9c1d2 (``route-12``)
+     - ``--release``, PASS
+     - +1.029
+     - 0
+     - +0.145
+     - 0
+     - 0
+     - 129,831
+     - 2.230
 
 ``synth-1`` and ``synth-2`` are recorded in ``synthesis.rst``, the channel
 region trials and ``route-9`` and ``route-10`` in ``regions.rst``, ``place-1``,
 ``place-2`` and ``place-3`` in ``placement.rst`` and ``routing.rst``, the
-``route`` runs and the overflow trials in ``routing.rst``, the power loads in
+``route`` runs and the overflow trials in ``routing.rst``, the SRAM register trials in ``sram.rst``, the power loads in
 ``power.rst`` and the whole sign-off runs in ``signoff.rst``. Slack of a
 ``route`` run up to ``route-7`` is after the router's own extraction at
 nominal capacitance, and from ``route-8`` on at each corner's capacitance

@@ -342,3 +342,86 @@ record check compared the 47 figures with the ``runs/signoff.csv`` that
 The kit's extra DRC rules and the density rules were not run, as for every
 run over 10,000 cells.
 
+
+Release 1.2: signoff-9, signoff-10 and release-4 (route-12, commit 0a9c1d2)
+---------------------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` (``signoff-9``) ran first in a fresh
+clone of commit 21fb429 with ``build/`` empty. Its layout ``route-11`` is
+byte for byte the trial ``sram-10``. Sign-off failed on one check::
+
+    FAIL  electrical   25 of 28 items passed, 1112 s
+        fail slew/func/slow_1p08V_125C: 1 pins over; worst u_ch0.u_win1.u_mem/A_DIN[18] 0.6119 ns (at most 0.5952)
+    SIGNOFF FAIL naranjilla_cor (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The same pin failed in ``shift`` and ``mbist``. The ECO's hold repair had
+left a hold buffer driving the wire to the SRAM's data input, and had
+warned of it at 0.574 ns. The run was stopped after the first own check,
+which passed. The ECO now repairs slew and load again after hold, and hold
+once more (commit 0a9c1d2). Sign-off's electrical and power checks on that
+ECO's layout passed (28 of 28, 173.12 mW) before the release clone was
+started.
+
+``signoff-10`` then ran in a fresh clone of 0a9c1d2 with ``build/`` empty,
+so synthesis and the flow built ``route-12`` first::
+
+    PASS  crossings    14 of 14 items passed, 707 s
+    PASS  electrical   28 of 28 items passed, 942 s
+    PASS  slack        63 of 63 items passed, 960 s
+    PASS  power        5 of 5 items passed, 1785 s
+    PASS  ir           2 of 2 items passed, 2161 s
+    PASS  lvs          12 of 12 items passed, 2718 s
+    PASS  drc          3 of 3 items passed, 2914 s
+    N/A   record       45 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS naranjilla_cor: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst slacks: setup +1.029 ns at the slow corner in ``func`` and
+``mbist`` and +1.725 ns in ``shift``, hold +0.145 ns at the fast corner.
+Power at full load is 173.12 mW, and the static drop 0.299%. Routed wire is
+7.91 m against 8.05 m on ``route-10``.
+
+Each own check ran after its twin failed its bad input. The layout check
+failed on the layout itself::
+
+    PASS    floorplan_check
+    PASS    scan_shift
+    PASS    reset_x
+    FAIL    layout_check
+    PASS    load_check
+    PASS    em_check
+    PASS    idle_power
+    PASS    region_share
+    PASS    sram_regs
+
+    FAIL trunk_width            2 faults: {clk_smp tapered on Metal5 at (0.480 874.860) away from its pins} {clk_smp tapered on Metal4 at (0.480 874.860) away from its pins}
+
+The ``clk_smp`` pin stands at y 945.0 um on the west edge, and the tree
+builder placed the root buffer 70 um below it, so the router ran the pin's
+net down the die edge on Metal4 at minimum width. Its other items passed:
+the bands at most 80.2%, and the ``clk_smp`` flop groups within 0.091 ns
+(slow) and 0.057 ns (fast). The item stands in ``signoff/pending``.
+
+Their figures: every bit of the eight chains out as shifted in, 38 lockup
+latches; no control output unknown after reset; BIST peak 58.83 mW with
+0.204% drop; EM 0.518 of half the limit on the wires and 0.088 on the vias;
+idle 6.28% of full load; each channel 97.7% to 98.0% inside its region,
+placed and final; every SRAM data-out register within 26.2 um of its pin.
+
+``signoff run signoff/naranjilla_cor.toml --release`` (``release-4``) ran in
+the same clone beside the own checks, and compared the record's figures
+with the ``runs/signoff.csv`` that ``signoff-10`` had written, which the
+clone held as an uncommitted change::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        17 of 17 items passed, 46 s
+    PASS  mutants      2 of 2 items passed, 712 s
+    PASS  slack        63 of 63 items passed, 993 s
+    PASS  gatesim      24 of 24 items passed, 1122 s
+    PASS  drc          3 of 3 items passed, 2902 s
+    PASS  record       47 of 47 items passed, 0 s
+    SIGNOFF PASS naranjilla_cor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It took 49 minutes and 14.0 GB beside the own checks.
+
+The kit's extra DRC rules and the density rules were not run, as for every
+run over 10,000 cells.

@@ -414,5 +414,12 @@ because each capture flop now launches the wire to the channel logic.
 Sign-off's power and slack checks on its final layout gave 173.08 mW at
 full load, setup +1.025 ns at the slow corner in ``func`` and ``mbist``
 and +1.737 ns in ``shift``, and hold +0.145 ns at the fast corner. The
-release build ``route-11`` is this layout, and its figures are in the
-sign-off record.
+first release build, ``route-11`` (commit 21fb429), has the same final DEF
+byte for byte. Its whole sign-off run ``signoff-9`` failed the electrical
+check on one SRAM input: ``u_ch0.u_win1.u_mem/A_DIN[18]`` had 0.612 ns of
+slew at the slow corner against the macro's 0.595 ns. The ECO's hold repair
+had left a hold buffer driving the wire to the pin, and the repair's own
+warning had read 0.574 ns there. The ECO now repairs slew and load again
+after hold, and hold once more. That took the pin under 0.463 ns in the
+flow, added 199 buffers and kept setup and hold (+0.860 and +0.138 ns in
+the flow). The layout of that commit is ``route-12``, the release.

@@ -7,35 +7,30 @@ trigger into one of two window SRAMs, rescales the code's coefficients for
 clipped chips, correlates the previous shot at two lags a cycle, and reports
 range bins above an adaptive background threshold on a 64-bit valid/ready
 return stream. APB registers, memory BIST and an IEEE 1149.1 TAP are shared.
-The block has 16 SRAMs, 112,387 synthesized cells and 131,081 placed cells.
+The block has 16 SRAMs, 112,387 synthesized cells and 129,831 placed cells.
 Each channel is placed in a region of its own beside its row of four SRAMs.
 
-![routed layout of route-10: metal, supply grid, SRAMs and pins, with a legend](runs/layout_route10.png)
+![routed layout of route-12: metal, supply grid, SRAMs and pins, with a legend](runs/layout_route12.png)
 
 The picture (1,800 pixels across) is drawn by `make views` (`scripts/views_layout.py`) from
-the final GDS and DEF of `route-10`.
+the final GDS and DEF of `route-12`.
 
 ## Status
 
-Release 1.1 is the layout `route-10`, built by commit 818a375. The whole
-sign-off run `signoff-8` (`make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of 818a375 with `build/` empty) ends in **SIGNOFF PASS**: 29 checks
+Release 1.2 is the layout `route-12`, built by commit 0a9c1d2. The whole
+sign-off run `signoff-10` (`make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of 0a9c1d2 with `build/` empty) ends in **SIGNOFF PASS**: 29 checks
 passed, and frozen, rebuilt, levels, faults and record had nothing to judge
-(record wrote `runs/signoff.csv`). Its own checks then ran out of disk space
-on the build machine and were run again in the same clone, with the same
-make targets in the same order: all eight pass, each after its twin failed
-(floorplan, scan shift, reset-x, layout, load, EM, idle power and region
-share). `signoff run signoff/naranjilla_cor.toml --release` (`release-3`) in
-the same clone ends in **SIGNOFF PASS** with 30 checks, the record equal on
-all 47 figures. CI (`bash .ci/run` in a fresh clone with an empty HOME)
-passed on 818a375 in 1,100 s and on the records commit 2ec95c0 in 856 s.
+(record wrote `runs/signoff.csv`). In the same run its own checks ran, each after its twin failed: eight pass (floorplan, scan shift, reset-x, load, EM, idle power, region share and SRAM registers) and the layout check **fails** on one item of the clock trunk, listed in `signoff/pending` and below.
+`signoff run signoff/naranjilla_cor.toml --release` (`release-4`) in the
+same clone ends in **SIGNOFF PASS** with 30 checks, the record equal on all 47 figures. CI (`bash .ci/run` in a fresh clone with an empty HOME) passed on 0a9c1d2 in 1,988 s.
 
 The block is signed off for supply electromigration: the EM check judges
 every supply wire and via per the kit's process specification (*SG13G2
 Process Specification*, section 2.15) and passes. Global route after the
 clock tree has no track over capacity, and `signoff/pending` is empty.
 
-Figures below come from `signoff-8` and its own checks (layout `route-10`)
+Figures below come from `signoff-10` and its own checks (layout `route-12`)
 unless another run is named. The README's figures were last brought up to
 date at the commit that changed this file.
 
@@ -43,32 +38,77 @@ date at the commit that changed this file.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| shot period at `LAGS` = 2 | at most 1,100 cycles | 1,100 | bench `workload`, `signoff-8` |
-| outline | die 5,225,000 to 5,340,000 um2, aspect 1.48 to 1.52 | die 2,821.44 x 1,890.00 um (5,332,522 um2, 1.493:1), core 2,801.28 x 1,867.32 um | `signoff-8` goals |
-| bench on RTL and netlists | every run passes | 12 of 12 on RTL; 24 of 24 on the synthesized and final netlists | `signoff-8` bench, gatesim |
-| memory BIST fail path | faults detected | stuck read data bits and address faults on all three SRAM types, sessions from APB and TAP: flags, channel and source as the interface note gives | bench `bist_faults` on RTL and both netlists, `signoff-8` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 18 of 20 (90.0%) | `signoff-8` |
-| coverage | 90% of lines and branches | lines 100%, branches 99.7% (609 of 611), no exclusion | `signoff-8` |
-| setup at the slow corner (1.08 V, 125 C) | no negative slack | +0.971 ns func and mbist, +1.541 ns shift | `signoff-8` |
-| hold at the fast corner | no negative slack | +0.156 ns | `signoff-8` |
-| slew, load, fanout, port buffers | Liberty and SDC | no violation | `signoff-8` electrical |
-| DRC and LVS (kit decks) | no marker, every pin on its net | 0 markers, LVS clean (extra rules left out over 10,000 cells, as a release does) | `signoff-8` |
-| clock-domain crossings | every crossing through its synchronizer | 14 of 14 | `signoff-8` crossings |
-| starting utilization | 62% | 62.0% | floorplan check, `route-10` |
-| supply taps | 3 + 3 north, 2 + 2 south, TopMetal2 | as required | floorplan check, `route-10` |
-| scan chains | 8, within 10% | 8 of 2,308 to 2,314 flops | floorplan check, `route-10` |
-| scan shift through every chain | every bit out as shifted in | 8 of 8 chains, every bit out 2,308 to 2,314 cycles after it went in; 26 lockup latches change on the falling edge | scan-shift check, `route-10` |
-| no control output unknown after reset | none | none unknown from 25.3 ns (51.1 ns for `tap_tdo`) | reset-x check, `route-10` |
-| static IR drop | at most 1.6% (2% at 1.25 x peak power) | 0.294% at 179.11 mW | `signoff-8` |
-| IR drop, BIST load at its peak element | same | 0.188% at 59.87 mW | load check, `route-10` (`runs/power.rst`) |
-| EM of wires at 1.25 x peak current | half the kit's limit (11 years at 105 C) | worst 0.495 of it (Metal1 rails), 0.359 at the BIST peak | EM check, `route-10` |
-| EM of vias, same | half the kit's limit per via | worst 0.097 of it (0.0195 of 0.2 mA a cut, Via1 to Via4), 0.085 at the BIST peak | EM check, `route-10` |
-| idle power | at most 15% of full load | 6.21% (9.88 of 159.15 mW in standard cells) | idle-power check, `route-10` |
-| clock trunk width | twice minimum | 16 trunk nets at 2 x minimum width and spacing | layout check, `route-10` |
-| utilization by region | bands at most 85% | at most 81.8% | layout check, `route-10` |
-| one insertion target for clk_smp | flop groups within 0.15 ns | 0.092 ns slow, 0.045 ns fast | layout check, `route-10` |
-| global route after the clock tree | no overflow | 0 tracks over capacity, no gcell in the router's congestion report; detailed routing 0 violations | flow, `route-10` |
-| equivalence, final netlist with RTL | proved | proved (functional mode, scan held off) | `signoff-8` equiv and rtl; CI's equivalence step |
+| shot period at `LAGS` = 2 | at most 1,100 cycles | 1,100 | bench `workload`, `signoff-10` |
+| outline | die 5,225,000 to 5,340,000 um2, aspect 1.48 to 1.52 | die 2,821.44 x 1,890.00 um (5,332,522 um2, 1.493:1), core 2,801.28 x 1,867.32 um | `signoff-10` goals |
+| bench on RTL and netlists | every run passes | 12 of 12 on RTL; 24 of 24 on the synthesized and final netlists | `signoff-10` bench, gatesim |
+| memory BIST fail path | faults detected | stuck read data bits and address faults on all three SRAM types, sessions from APB and TAP: flags, channel and source as the interface note gives | bench `bist_faults` on RTL and both netlists, `signoff-10` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 18 of 20 (90.0%) | `signoff-10` |
+| coverage | 90% of lines and branches | lines 100%, branches 99.7% (609 of 611), no exclusion | `signoff-10` |
+| setup at the slow corner (1.08 V, 125 C) | no negative slack | +1.029 ns func and mbist, +1.725 ns shift | `signoff-10` |
+| hold at the fast corner | no negative slack | +0.145 ns | `signoff-10` |
+| slew, load, fanout, port buffers | Liberty and SDC | no violation | `signoff-10` electrical |
+| DRC and LVS (kit decks) | no marker, every pin on its net | 0 markers, LVS clean (extra rules left out over 10,000 cells, as a release does) | `signoff-10` |
+| clock-domain crossings | every crossing through its synchronizer | 14 of 14 | `signoff-10` crossings |
+| starting utilization | 62% | 62.0% | floorplan check, `route-12` |
+| supply taps | 3 + 3 north, 2 + 2 south, TopMetal2 | as required | floorplan check, `route-12` |
+| scan chains | 8, within 10% | 8 of 2,308 to 2,314 flops | floorplan check, `route-12` |
+| scan shift through every chain | every bit out as shifted in | 8 of 8 chains, every bit out 2,308 to 2,314 cycles after it went in; 38 lockup latches change on the falling edge | scan-shift check, `route-12` |
+| no control output unknown after reset | none | none unknown from 25.3 ns (51.1 ns for `tap_tdo`) | reset-x check, `route-12` |
+| static IR drop | at most 1.6% (2% at 1.25 x peak power) | 0.299% at 173.12 mW | `signoff-10` |
+| IR drop, BIST load at its peak element | same | 0.204% at 58.83 mW | load check, `route-12` (`runs/power.rst`) |
+| EM of wires at 1.25 x peak current | half the kit's limit (11 years at 105 C) | worst 0.518 of it (Metal1 rails), 0.354 at the BIST peak | EM check, `route-12` |
+| EM of vias, same | half the kit's limit per via | worst 0.088 of it (0.0175 of 0.2 mA a cut, Via1 to Via4), 0.093 at the BIST peak | EM check, `route-12` |
+| idle power | at most 15% of full load | 6.28% (9.62 mW in standard cells) | idle-power check, `route-12` |
+| clock trunk width | twice minimum | 8 trunk nets at 2 x minimum width and spacing, but the pin's net runs 70 um at minimum width (**fails**, listed under Closed and open) | layout check, `route-12` |
+| utilization by region | bands at most 85% | at most 80.2% | layout check, `route-12` |
+| one insertion target for clk_smp | flop groups within 0.15 ns | 0.091 ns slow, 0.057 ns fast | layout check, `route-12` |
+| global route after the clock tree | no overflow | 0 tracks over capacity, no gcell in the router's congestion report; detailed routing 0 violations | flow, `route-12` |
+| equivalence, final netlist with RTL | proved | proved (functional mode, scan held off) | `signoff-10` equiv and rtl; CI's equivalence step |
+
+## SRAM registers, tree and power: the aims of release 1.2
+
+Release 1.2 keeps the RTL, outline, pins, taps, channel regions and bench of
+release 1.1. Every SRAM data-out register is placed in the rows outside its
+macro's pin edge, and the clock tree's leaves aim at 0.12 ns of slew so that
+they fill to the fanout limit (`doc/spec.rst`, Floorplan, SRAM interface
+registers, and Clocking, Tree size). The trials are in `runs/sram.rst`.
+
+| Aim | Measured | Run |
+|---|---|---|
+| every SRAM data-out capture register within 150 um of its pin, final DEF, own check with a failing twin | worst 26.2 um (`route-10`: up to 1,209 um at global route); address, data-in and enable flops reported, up to 943, 1,764 and 943 um, with reasons in `runs/sram.rst` | SRAM register check, `route-12` |
+| full-load power below 174.10 mW | 173.12 mW (`route-10`: 179.11 mW); by class and unit before and after in `runs/power.rst` | `signoff-10` |
+| idle ratio at most 15% at its peak window | 6.28% (9.62 mW in standard cells) | idle-power check, `route-12` |
+| tree cells within 5% on two placements a small netlist change apart | 3,113 against 3,127 and 3,192 (0.4% and 2.5%); `route-9` and `route-10` were 17.5% apart | `sram-10`, `sram-10s`, `sram-10t` |
+| clock-tree power against `route-8`'s 28.52 mW | 27.31 mW (`route-10`: 31.10 mW) | `signoff-10` |
+| setup at the slow corner at least +0.8 ns in every mode | +1.029 ns func and mbist, +1.725 ns shift | `signoff-10` |
+| hold at the fast corner at least +0.112 ns | +0.145 ns | `signoff-10` |
+| no global-route overflow after the tree | 0 | flow, `route-12` |
+| each channel at least 97% in its region | 97.7% to 98.0% placed and final | region share check, `route-12` |
+| every other own check and locked goal | **missed**: the layout check fails on the trunk's width at the `clk_smp` pin; every other own check and locked goal passes | `signoff-10` and its own checks |
+
+| Figure | Release 1.1 (`route-10`, `signoff-8`, `release-3`) | Release 1.2 (`route-12`, `signoff-10`, `release-4`) |
+|---|---|---|
+| setup, func and mbist, slow / typical / fast (ns) | +0.971 / +2.154 / +2.583 | +1.029 / +1.897 / +2.374 |
+| setup, shift, slow / typical / fast (ns) | +1.541 / +4.261 / +5.759 | +1.725 / +4.269 / +5.660 |
+| hold, every mode, fast / typical / slow (ns) | +0.156 / +0.260 / +0.440 | +0.145 / +0.249 / +0.415 |
+| full-load power (mW) | 179.11 | 173.12 |
+| of which flops / clock tree / SRAMs / logic (mW) | 106.72 / 31.10 / 19.97 / 14.20 | 104.61 / 27.31 / 19.96 / 14.80 |
+| of which repair buffers / hold buffers (mW) | 5.91 / 0.83 | 5.24 / 0.80 |
+| clock tree cells | 3,920 | 3,113 |
+| clock insertion, mean of the `clk_smp` flops, slow / fast (ns, flow) | 2.230 / 0.957 | 2.487 / 1.018 |
+| routed wire length (m, sign-off) | 8.05 | 7.91 |
+| buffers / inverters (final DEF) | 19,345 / 17,359 | 18,938 / 17,550 |
+| SRAM data-out register, worst distance from its pin (um) | 1,209 (global route) | 26.2 |
+| global-route overflow after the tree (tracks) | 0 | 0 |
+| static IR drop, full load | 0.294% | 0.299% |
+| IR drop, BIST peak | 0.188% | 0.204% |
+| EM, worst wire / via share of half the limit | 0.495 / 0.097 | 0.518 / 0.088 |
+| idle ratio | 6.21% | 6.28% |
+| channel cells in their regions (placed / final) | 98.3% to 98.5% / 98.3% to 98.5% | 97.7% to 98.0% / 97.7% to 98.0% |
+
+The clock insertion grew by 0.26 ns at the slow corner with the slower leaf
+edges. The chip balances to the block's mean (`doc/integration.rst`,
+Clocks).
 
 ## Channel regions: the aims of release 1.1
 
@@ -91,54 +131,62 @@ now spreads its logic and flops along a band 2,741 um long, so the clock tree
 and the wires grew, and the +0.8 ns aim added repair buffers
 (`runs/regions.rst`, Power).
 
-| Figure | Release 1.0.1 (`route-8`, `signoff-6`, `release-2`) | Release 1.1 (`route-10`, `signoff-8`, `release-3`) |
-|---|---|---|
-| setup, func and mbist, slow / typical / fast (ns) | +0.396 / +1.776 / +2.313 | +0.971 / +2.154 / +2.583 |
-| setup, shift, slow / typical / fast (ns) | +0.495 / +3.629 / +5.317 | +1.541 / +4.261 / +5.759 |
-| hold, every mode, fast / typical / slow (ns) | +0.112 / +0.193 / +0.335 | +0.156 / +0.260 / +0.440 |
-| full-load power (mW) | 174.10 | 179.11 |
-| of which clock tree / repair buffers / hold buffers (mW) | 28.52 / 3.78 / 0.37 | 31.10 / 4.74 / 0.82 |
-| routed wire length (m, sign-off) | 6.88 | 8.05 |
-| buffers / inverters (final DEF) | 15,441 / 16,918 | 19,345 / 17,359 |
-| clock tree cells | 3,342 | 3,920 |
-| global-route overflow after the tree (tracks) | 2 | 0 |
-| static IR drop, full load | 0.287% | 0.294% |
-| IR drop, BIST peak | 0.208% | 0.188% |
-| EM, worst wire / via share of half the limit | 0.559 / 0.094 | 0.495 / 0.097 |
-| idle ratio | 6.27% | 6.21% |
-| channel cells in their regions | 32% to 78% | 98.3% to 98.5% |
-| endpoints inside a channel whose worst path starts over 1,000 um away (placed) | 2,131 | 2,611 |
+Release 1.1's figures against release 1.0.1 are in `runs/regions.rst` (Final layout).
 
 ## Closed and open
 
-Closed: the specification with its physical part, the interface note, the
-review tables and the integration notes; the reference model; the RTL at
+Closed: the specification with its physical part (the SRAM interface
+registers, the tree's size and the full-load power plan of release 1.2
+included), the interface note, the review tables and the integration notes; the reference model; the RTL at
 `LAGS` = 2, with the result FIFOs' storage gated after the freeze for idle
 power; the bench with twelve runs, fault injection into the SRAM models
 included, held in the lock; synthesis; floorplan with a region for each
-channel, power grid, scan, placement, clock tree, routing, an ECO stage timed
-at sign-off's capacitance, and the GDS at full size; whole sign-off runs and
+channel and every SRAM data-out register at its pin, power grid, scan,
+placement, a clock tree whose leaves fill to the fanout limit, routing, an
+ECO stage timed at sign-off's capacitance, and the GDS at full size; whole sign-off runs and
 releases; the project's own checks, each seen to fail on a bad input; the
 hand-off views with their read-back checks.
 
-Open, listed here (`signoff/pending` is empty):
+Open, listed here and in `signoff/pending`:
 
-- Full-load power is 179.11 mW, above the aim of release 1.1 (below
-  174.10 mW) and within no target of the specification's, which has none for
-  it. The clock tree of `route-10` has 3,920 cells where `route-9` had
-  3,337 with the same settings: the tree builder's leaves changed with a swap
-  of two scan nets, so that figure is not robust (`runs/regions.rst`).
-- Channel register-to-register paths grew longer: each channel now spans a
-  band 2,741 um long, and more of its endpoints start over 1,000 um away than
-  in `route-8`. The background SRAMs' read registers lie up to 1,200 um from
-  their SRAM; a strip for the wrappers at the pin edges left overflow
-  (`region-8`).
+- The layout check fails on `route-12` in one item. The `clk_smp` pin's
+  net runs 70 um at minimum width on Metal4 along the west die edge, from
+  the pin down to the root buffer, which the tree builder placed 70 um below
+  it. The check holds the trunk to twice the minimum width except next to a
+  pin. Moving the root buffer level with the pin after the tree passed the
+  layout check on a build of its own, but left 3 tracks of global-route
+  overflow at the mouths of the gaps beside the coefficient SRAMs, so it is
+  not in the flow. Those gap mouths also overflowed by one or two tracks in
+  most trials (`runs/sram.rst`), so the margin there is thin.
 - Activity for power comes from a zero-delay simulation, so glitch power is
   left out, and the drop is static only.
+- The flops' share of full load fell by 2.11 mW from `route-10`, and its
+  cause was not traced. The SRAM register check prints, but does not judge,
+  the count of 32 captured data-out pins a macro.
+- Channel register-to-register paths are long: each channel spans a band
+  2,741 um long, and 2,713 of its endpoints start over 1,000 um away after
+  placement (`route-10`: 2,611). The address, data-in and enable registers
+  of the background SRAMs stand up to 1,764 um from their pins, where the
+  placer pulled them towards their fan-in (`runs/sram.rst`).
 - No bench run raises `scan_mode` in operation or writes a full FIFO in the
   cycle after its head left (review rows G2 and G4).
 - Repeated code: the top's four channel instantiations, the SRAM wrappers'
   BIST collars and the three SRAM fault models.
+
+## Release 1.2
+
+Release 1.2 is the layout `route-12`, built by commit 0a9c1d2, with the
+records of its runs in the commits that follow it. A first release build
+of commit 21fb429 (`route-11`, `signoff-9`) failed sign-off's electrical
+check on one SRAM data input (0.612 ns of slew against 0.595), which a hold
+buffer of the ECO had left on a long wire. The ECO now repairs slew and load
+again after hold (`runs/signoff.rst`). In a fresh clone of 0a9c1d2 with
+`build/` empty, `make signoff SIGNOFF_FLAGS=--record` (`signoff-10`) passed
+sign-off with 29 checks and wrote `runs/signoff.csv`. Its own checks passed but the layout check, which fails on the trunk's width at the `clk_smp` pin.
+`signoff run signoff/naranjilla_cor.toml --release` (`release-4`) then passed with 30 checks and the record equal on all 47 figures.
+The hand-off views were built there and read back with all six checks, and the BIST and TAP runs passed on the shipped netlist
+(`runs/handoff.rst`). Release 1.2 is signed off for supply electromigration
+and meets the job's power aim (173.12 mW against 174.10 mW).
 
 ## Release 1.0
 
