@@ -28,7 +28,8 @@ same clone ends in **SIGNOFF PASS** with 30 checks, the record equal on all 47 f
 The block is signed off for supply electromigration: the EM check judges
 every supply wire and via per the kit's process specification (*SG13G2
 Process Specification*, section 2.15) and passes. Global route after the
-clock tree has no track over capacity, and `signoff/pending` is empty.
+clock tree has no track over capacity. `signoff/pending` holds one item,
+the layout check's trunk width at the `clk_smp` pin (Closed and open).
 
 Figures below come from `signoff-10` and its own checks (layout `route-12`)
 unless another run is named. The README's figures were last brought up to
@@ -244,15 +245,15 @@ team's notes.
 
 | View | File in `build/handoff/` | Check | Run |
 |---|---|---|---|
-| GDS | `gds/naranjilla_cor.gds` | sign-off's drc and lvs; `handoff-check-lef` | `signoff-8`; hand-off of `route-10` |
-| LEF | `lef/naranjilla_cor.lef` | `handoff-check-lef`: outline, pins and taps equal to the GDS | hand-off of `route-10` |
-| Liberty, three corners | `lib/naranjilla_cor_*.lib` | `handoff-check-lib`: arcs in a test top against the block's own timing | hand-off of `route-10` |
-| netlist, with and without physical cells | `verilog/naranjilla_cor.v`, `.physical.v` | sign-off's equiv and gatesim; BIST and TAP runs on it | `signoff-8`; `handoff-sim` |
-| SPEF, three corners | `spef/naranjilla_cor_*.spef` | `handoff-check-sdc` | hand-off of `route-10` |
-| SDC, three modes | `sdc/naranjilla_cor.*.sdc` | `handoff-check-sdc`: worst setup and hold per mode and corner against the flow's final report | hand-off of `route-10` |
-| EM and IR reports, both loads | `power/` | the EM, load and idle-power checks | `signoff-8` own checks |
+| GDS | `gds/naranjilla_cor.gds` | sign-off's drc and lvs; `handoff-check-lef` | `signoff-10`; hand-off of `route-12` |
+| LEF | `lef/naranjilla_cor.lef` | `handoff-check-lef`: outline, pins and taps equal to the GDS | hand-off of `route-12` |
+| Liberty, three corners | `lib/naranjilla_cor_*.lib` | `handoff-check-lib`: arcs in a test top against the block's own timing | hand-off of `route-12` |
+| netlist, with and without physical cells | `verilog/naranjilla_cor.v`, `.physical.v` | sign-off's equiv and gatesim; BIST and TAP runs on it | `signoff-10`; `handoff-sim` |
+| SPEF, three corners | `spef/naranjilla_cor_*.spef` | `handoff-check-sdc` | hand-off of `route-12` |
+| SDC, three modes | `sdc/naranjilla_cor.*.sdc` | `handoff-check-sdc`: worst setup and hold per mode and corner against the flow's final report | hand-off of `route-12` |
+| EM and IR reports, both loads | `power/` | the EM, load and idle-power checks | `signoff-10` own checks |
 | BIST and TAP runs | `sim/*.log` | every run passes | `handoff-sim` |
-| manifest | `manifest.tsv` | sha256 of every file, the commit and the runs | hand-off of `route-10` |
+| manifest | `manifest.tsv` | sha256 of every file, the commit and the runs | hand-off of `route-12` |
 
 The hand-off's figures are in `runs/handoff.rst` and `runs/handoff_sim.rst`.
 
