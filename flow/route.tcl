@@ -32,7 +32,31 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# CLOCK ROOT
+# The tree builder put the clk_smp root buffer 70 um below the pin (route-12), and the router
+# then drew the pin's net that far along the die edge at the layer's own width, outside the
+# trunk's rule. The root is moved level with the pin here, after the repair, so that the
+# placement and repair before it stay as they were (moved after the tree, it changed the repair
+# and the gap mouths overflowed by 3 tracks); the legalization below gives it a free site.
+set clock_port [$block findBTerm clk_smp]
+set pin_box [$clock_port getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set roots [lmap iterm [[$clock_port getNet] getITerms] {$iterm getInst}]
+if {[llength $roots] != 1} { error "clk_smp drives [llength $roots] cells, not one root buffer" }
+set root [lindex $roots 0]
+set root_x [lindex [$root getLocation] 0]
+set root_row ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $pin_y && $pin_y < [$box yMax] && [$box xMin] <= $root_x && $root_x < [$box xMax]} { set root_row $row }
+}
+if {$root_row eq ""} { error "no row level with the clk_smp pin at the root's x" }
+$root setOrient [$root_row getOrient]
+$root setLocation $root_x [[$root_row getBBox] yMin]
 detailed_placement
+lassign [$root getLocation] root_x root_y
+puts "clock root [$root getName] at ([microns $root_x], [microns $root_y]), level with the clk_smp pin (y [microns $pin_y])"
 tee -file [stage_report route global_route.rpt] [list global_route -guide_file [stage_report route $design.guide] \
     -congestion_report_file [stage_report route congestion.rpt] -allow_congestion -verbose]
 
