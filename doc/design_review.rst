@@ -437,7 +437,9 @@ writing it. The text read was the plan as committed before the trials, and
 the reading came after the first trials had run, with none of their figures
 given to it. Its cases are below. The trials are in the SRAM register trial
 record (``runs/sram.rst``), ``sram-10`` is the chosen layout and
-``route-12`` its release build.
+``route-12`` its first release build. The release layout ``route-13`` moves
+only the ``clk_smp`` root buffer; the covering runs named below are those of
+``route-12``, and ``signoff-11`` passed the same checks on ``route-13``.
 
 .. list-table::
    :header-rows: 1

@@ -10,12 +10,14 @@ registers, and the specification gives its function and layout.
 
 We write these notes for the chip team that places, supplies, clocks, resets
 and tests the block. A figure taken from a run names the run in parentheses.
-Most come from ``route-12``, the final layout of release 1.2, and from
-``signoff-10``, the whole sign-off run on it, which passed. ``route-12`` has
-the outline, pins, taps, channel regions, RTL and bench of ``route-10``
-(release 1.1), with the SRAM data-out registers at their pins and a clock
-tree whose leaves fill to the fanout limit. A figure not measured on
-``route-12`` keeps the name of the layout it was measured on.
+Most come from ``route-13``, the final layout of release 1.2, and from
+``signoff-11``, the whole sign-off run on it, which passed with all of the
+project's own checks. ``route-13`` has the outline, pins, taps, channel
+regions, RTL and bench of ``route-10`` (release 1.1), with the SRAM
+data-out registers at their pins, a clock tree whose leaves fill to the
+fanout limit, and the ``clk_smp`` root buffer level with its pin. A figure
+not measured on ``route-13`` keeps the name of the layout it was measured
+on.
 
 Views
 -----
@@ -33,24 +35,24 @@ read-back check has a failing twin that was seen to fail on a bad copy.
      - Checked by
    * - ``gds/naranjilla_cor.gds``
      - merged stream of the final layout
-     - sign-off's drc and lvs with the kit's decks (``signoff-10``), and the
+     - sign-off's drc and lvs with the kit's decks (``signoff-11``), and the
        LEF check below
    * - ``lef/naranjilla_cor.lef``
-     - abstract with 312 signal pins (``route-12``), VDD and VSS as five
+     - abstract with 312 signal pins (``route-13``), VDD and VSS as five
        TopMetal2 taps each, and obstructions
      - ``handoff-check-lef``: outline, name, layer and box of every pin
        equal to the GDS, pins on their edges, taps in the floorplan's order,
        every top-level shape of the GDS under an obstruction or a pin
-       (passed, hand-off of ``route-12``)
+       (passed, hand-off of ``route-13``)
    * - ``verilog/naranjilla_cor.v``
      - final netlist without fill cells and antenna diodes, scan chains as
        stitched
      - sign-off's equivalence with the RTL (functional mode, scan held off)
-       and gate-level simulation (``signoff-10``), the scan-shift and
-       reset-from-X checks (``route-12``)
+       and gate-level simulation (``signoff-11``), the scan-shift and
+       reset-from-X checks (``route-13``)
    * - ``verilog/naranjilla_cor.physical.v``
-     - every cell, with 125,473 fill cells and 23 antenna diodes
-       (``route-12``)
+     - every cell, with 125,450 fill cells and 23 antenna diodes
+       (``route-13``)
      - as above
    * - ``spef/naranjilla_cor_CORNER.spef``
      - parasitics at the three sign-off corners
@@ -59,13 +61,13 @@ read-back check has a failing twin that was seen to fail on a bad copy.
    * - ``lib/naranjilla_cor_CORNER.lib``
      - timing view of the ``func`` mode, one for each corner
      - ``handoff-check-lib``: worst setup and hold slack of every port
-       through the view within 10 ps of the flat block (worst 3.2 ps,
-       hand-off of ``route-12``)
+       through the view within 10 ps of the flat block (worst 3.1 ps,
+       hand-off of ``route-13``)
    * - ``sdc/naranjilla_cor.MODE.sdc``
      - ``func``, ``shift`` and ``mbist`` constraints, self-contained
      - ``handoff-check-sdc``: worst setup and hold of each mode within
        10 ps of the flow's own report at the slow and fast corners (worst
-       5.0 ps, hand-off of ``route-12``)
+       7.5 ps, hand-off of ``route-13``)
    * - ``power/``
      - sign-off's power report and IR reports of the full and BIST loads,
        and the EM check's output
@@ -74,7 +76,7 @@ read-back check has a failing twin that was seen to fail on a bad copy.
    * - ``sim/*.log``
      - BIST and TAP simulations of the shipped netlist, which ``make
        handoff`` runs before the manifest
-     - passed on the shipped netlist of ``route-12``
+     - passed on the shipped netlist of ``route-13``
    * - ``manifest.tsv``
      - every file with its sha256, the commit, the final stage's hashes and
        the power runs
@@ -84,17 +86,17 @@ The corners are sign-off's: ``slow_1p08V_125C`` with maximum RC (1.12 times
 the extracted capacitance), ``typ_1p20V_25C`` with nominal RC and
 ``fast_1p32V_m40C`` with minimum RC (0.88 times).
 
-The views of ``route-12`` were built and read back in the clone of
-``signoff-10`` and ``release-4`` (commit 0a9c1d2). The LEF and the GDS agree
+The views of ``route-13`` were built and read back in the clone of
+``signoff-11`` and ``release-5`` (commit ec83f4f). The LEF and the GDS agree
 on the outline, all 314 pins and both tap orders; the Liberty views' port
-slacks lie within 3.2 ps (slow), 2.0 ps (typical) and 1.6 ps (fast) of the
+slacks lie within 3.1 ps (slow), 2.1 ps (typical) and 1.9 ps (fast) of the
 block's own timing; and the written SDCs give the flow's worst setup and
-hold per mode and corner within 5.0 ps. ``signoff-10`` passed with +1.029 ns
-of setup at the slow corner and +0.145 ns of hold at the fast corner, and
+hold per mode and corner within 7.5 ps. ``signoff-11`` passed with +1.242 ns
+of setup at the slow corner and +0.147 ns of hold at the fast corner, and
 with no pin over its slew, load or fanout limit. The outline, every pin and
 every tap are where they were in ``route-8`` (release 1.0.1). The layout
-check of ``route-12`` fails on one item of the ``clk_smp`` trunk, which runs
-70 um at minimum width from the pin to the root buffer (Clocks).
+check of ``route-13`` passes: the ``clk_smp`` trunk, the pin's net
+included, is at twice the minimum width and spacing (Clocks).
 
 The chip's timing of the block should keep to the following:
 
@@ -233,11 +235,11 @@ The chip's grid must meet every tap as follows:
   the chip (IR budget, below).
 - The chip's wires to the taps carry the block's current within their own EM
   limits. At 1.25 times the full load the block draws 180 mA from each rail
-  (173.12 mW at 1.2 V, ``route-12``), 36 mA a tap if the taps share it
+  (173.28 mW at 1.2 V, ``route-13``), 36 mA a tap if the taps share it
   evenly. The sharing depends on the chip's grid and was not measured. The
-  busiest TopMetal2 segment inside the block, on the south VDD edge strap
-  beside the tap at x 1,047.58, carries 1.0 mA/um in 20 um (about 20 mA)
-  at that load (EM check, ``route-10``; not read again on ``route-12``).
+  busiest TopMetal2 segment inside the block, on the south VSS edge strap
+  beside the tap at x 1,772.58, carries 1.0 mA/um in 20 um (about 20 mA)
+  at that load (EM check, ``route-13``).
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -286,7 +288,7 @@ the rail. The drop scales with the current, so we scale the measured drop by
 1.25. The rest of the 24 mV is left to the chip's grid and package down to
 the taps.
 
-.. list-table:: IR budget per rail (``route-12``)
+.. list-table:: IR budget per rail (``route-13``)
    :header-rows: 1
 
    * - Load
@@ -296,21 +298,21 @@ the taps.
      - Share of the budget
      - Left to the chip at 1.25 times
    * - full load, peak window of one shot period (8.8 us)
-     - 173.12 mW
-     - 3.59 mV (0.299%)
+     - 173.28 mW
+     - 3.60 mV (0.300%)
      - 4.49 mV (0.374%)
      - 19%
      - 19.5 mV (1.63%)
    * - memory BIST on one channel, peak March element (4.1 us)
-     - 58.83 mW
-     - 2.45 mV (0.204%)
+     - 58.90 mW
+     - 2.44 mV (0.204%)
      - 3.06 mV (0.255%)
      - 13%
      - 20.9 mV (1.75%)
 
 The full load draws more and is the sign-off load, so the chip should plan
-for 19.5 mV at each tap. The idle load (every channel waiting) draws 9.88 mW
-with a drop of 0.083% (``route-10``). The BIST window is the last March
+for 19.5 mV at each tap. The idle load (every channel waiting) draws 9.66 mW
+with a drop of 0.101% (``route-13``). The BIST window is the last March
 element (r0 on the checkerboard), which drew the most of the session's
 twelve element windows when they were measured on ``route-7``. Note that the
 drop is static, from a zero-delay activity.
@@ -353,12 +355,12 @@ channel clock gates and the ungated branch. The twelve gates of the result
 FIFOs' banks and record registers sit on the ungated branch beside their
 flops, which form the result FIFO group below. The SRAM clock pins are taken
 early on purpose, about 0.8 ns ahead of their channel's flops at the slow
-corner (``route-12``), which eases the SRAMs' hold. The chip should balance
+corner (``route-13``), which eases the SRAMs' hold. The chip should balance
 its ``clk_smp`` to the mean of the block's flops and not to the earliest pin.
 The timing views carry the range as their minimum and maximum clock tree
 paths, and the minimum is an SRAM pin.
 
-.. list-table:: Insertion in ns, min / mean / max (``route-12``, flow after the ECO, each corner's capacitance scale)
+.. list-table:: Insertion in ns, min / mean / max (``route-13``, flow after the ECO, each corner's capacitance scale)
    :header-rows: 1
 
    * - Group
@@ -367,51 +369,51 @@ paths, and the minimum is an SRAM pin.
      - Fast corner
    * - channel 0 flops
      - 3,798
-     - 2.433 / 2.491 / 2.570
-     - 1.018 / 1.040 / 1.073
+     - 2.414 / 2.484 / 2.571
+     - 1.012 / 1.038 / 1.074
    * - channel 1 flops
      - 3,798
-     - 2.462 / 2.524 / 2.584
-     - 0.998 / 1.020 / 1.042
+     - 2.440 / 2.510 / 2.579
+     - 0.995 / 1.015 / 1.038
    * - channel 2 flops
      - 3,798
-     - 2.415 / 2.499 / 2.594
-     - 0.993 / 1.019 / 1.042
+     - 2.392 / 2.477 / 2.599
+     - 0.985 / 1.012 / 1.035
    * - channel 3 flops
      - 3,798
-     - 2.420 / 2.499 / 2.582
-     - 0.976 / 1.017 / 1.062
+     - 2.412 / 2.500 / 2.594
+     - 0.973 / 1.018 / 1.063
    * - result FIFO flops (banks and record registers)
      - 2,232
-     - 2.272 / 2.404 / 2.584
-     - 0.953 / 0.991 / 1.043
+     - 2.253 / 2.395 / 2.584
+     - 0.946 / 0.988 / 1.043
    * - other ungated flops
      - 964
-     - 2.291 / 2.425 / 2.610
-     - 0.944 / 0.989 / 1.049
+     - 2.276 / 2.419 / 2.642
+     - 0.938 / 0.988 / 1.051
    * - all ``clk_smp`` flops
      - 18,388
-     - 2.272 / **2.487** / 2.610
-     - 0.944 / **1.018** / 1.073
+     - 2.253 / **2.477** / 2.642
+     - 0.938 / **1.015** / 1.074
    * - SRAM clock pins
      - 20
-     - 1.435 to 1.741
-     - 0.598 to 0.728
+     - 1.428 to 1.724
+     - 0.596 to 0.722
    * - ``pclk``
      - 120
-     - 0.890 / **0.899** / 0.908
-     - 0.375 / **0.379** / 0.383
+     - 0.899 / **0.911** / 0.925
+     - 0.379 / **0.384** / 0.387
    * - ``tck``
      - 69
-     - 0.551 / **0.559** / 0.564
-     - 0.243 / **0.248** / 0.251
+     - 0.546 / **0.555** / 0.561
+     - 0.241 / **0.247** / 0.250
 
-The ``clk_smp`` insertion is 0.26 ns (slow) and 0.06 ns (fast) longer than
+The ``clk_smp`` insertion is 0.25 ns (slow) and 0.06 ns (fast) longer than
 on ``route-10`` (2.230 and 0.957 ns), since the leaves aim at 0.12 ns of
 slew and carry eight flops.
 
-The registers at the ``clk_smp`` ports lie at most 0.072 ns (slow) and
-0.028 ns (fast) from the flop mean in the flow (``route-12``). Sign-off's
+The registers at the ``clk_smp`` ports lie at most 0.086 ns (slow) and
+0.030 ns (fast) from the flop mean in the flow (``route-13``). Sign-off's
 clock checks judge that spread, and passed (``signoff-8``, 0.143 ns at most).
 
 Each port budget counts from the register nearest the mean arrival of its
@@ -439,7 +441,7 @@ clock's flops. Sign-off's own timing gives these means at all three corners:
 
 Sign-off picks the reference register at each corner. The hand-off SDC names
 one register for all three corners and gives its arrival in a comment
-(``clk_smp`` at 2.427, 1.523 and 1.017 ns, hand-off of ``route-12``).
+(``clk_smp`` at 2.421, 1.519 and 1.014 ns, hand-off of ``route-13``).
 
 Resets
 ------
@@ -751,33 +753,35 @@ Known limitations and open items
      - State
    * - Global route after the clock tree, judged by the flow gate.
      - 0 tracks over capacity, no gcell in the router's congestion report
-       (``route-12``; ``route-8`` had 2)
+       (``route-13``; ``route-8`` had 2)
      - met
    * - Supply EM of wires and vias, vias judged per cut against half the
        kit's limit per via (*SG13G2 Process Specification*, section 2.15).
        The value read per square micron of cut is printed beside it and
        judges nothing, because the kit states its cut limits per via.
-     - wires 0.518, vias 0.088 of half the limit at 1.25 times the full
-       load; 0.354 and 0.093 at the BIST peak (EM check, ``route-12``)
+     - wires 0.517, vias 0.089 of half the limit at 1.25 times the full
+       load; 0.358 and 0.093 at the BIST peak (EM check, ``route-13``)
      - met
    * - Each channel sits in its own region and spans a band 2,741 um
        long, so more of its register-to-register paths are long than in
        ``route-8``. Every SRAM data-out register now stands within 26.2 um
        of its pin, while the address, data-in and enable registers stand up
        to 1,764 um away.
-     - +1.029 ns at 8 ns (sign-off's slack check of ``route-12``)
+     - +1.242 ns at 8 ns (sign-off's slack check of ``route-13``)
      - met, observed weakness
    * - Full-load power against the aim of releases 1.1 and 1.2, below
        release 1.0.1's 174.10 mW. The specification sets no bound on it.
-     - 173.12 mW (``signoff-10``)
+     - 173.28 mW (``signoff-11``)
      - met
    * - The ``clk_smp`` trunk at twice the minimum width, judged by the
        layout check.
-     - the pin's net runs 70 um at minimum width on Metal4 along the west
-       die edge to the root buffer (``route-12``)
-     - open
+     - 8 trunk nets at twice the minimum width and spacing, the pin's net
+       included, with the root buffer level with the pin (layout check,
+       ``route-13``; on ``route-12`` the pin's net ran 70 um at minimum
+       width)
+     - met
    * - Idle standard-cell power against its bound of 15% of the full load.
-     - 6.21% (9.88 of 159.15 mW, ``route-10``)
+     - 6.30% (9.65 of 153.32 mW in standard cells, ``route-13``)
      - met
    * - Power comes from a zero-delay simulation, so glitch power is left
        out, and the drop is static. Dynamic drop is not analysed.

@@ -1090,6 +1090,17 @@ trunk's widths and the insertion of the flop groups on the final layout.
 The plan had the trunk's buffers placed by script. The tree builder now
 builds the trunk, and the script only finds it and sets its rule.
 
+The root buffer, the only cell on the ``clk_smp`` pin's net, stands level
+with the pin. The tree builder places it where its sinks pull it, which was
+70 um below the pin in ``route-12``, and the router then drew the pin's net
+down the die edge at the layer's own width, outside the trunk's rule. The
+route stage therefore moves the root to the row that holds the pin's
+centre, at the builder's x, after hold repair and before the final global
+route, and legalizes it. Moved earlier, before the repair, it changed the
+repair's buffers, and the final global route overflowed by 3 tracks beside
+the coefficient SRAMs. In ``route-13`` the root stands at (40.8, 945.0) um,
+40 um east of the pin.
+
 ``pclk`` (120 APB registers) and ``tck`` (69 TAP registers) have their own
 small trees.
 
@@ -1186,8 +1197,8 @@ We judge the size by building the tree on two placements whose netlists
 differ by two scan nets (two neighbours of one chain traded), and accept
 settings whose two trees lie within 5% of each other in cells.
 
-With a slew aim of 0.12 ns the tree of release 1.2 (``route-12``) has 3,113
-cells. Built on placements with two neighbours of chain 3 and of chain 5
+With a slew aim of 0.12 ns the tree of release 1.2 (``route-12`` and
+``route-13``) has 3,113 cells. Built on placements with two neighbours of chain 3 and of chain 5
 traded, it had 3,127 and 3,192 cells, 0.4% and 2.5% apart. Building it
 without the data paths (``sram-3``) took the setup after the tree from
 +1.19 to +0.37 ns, so the builder keeps them in view.
@@ -1455,11 +1466,13 @@ attempts, in this order, are a repair that prices power with the workload's
 activity in place of the default, and a smaller setup margin at global
 route where the trials read enough slack for it.
 
-Release 1.2 (``route-12``) draws 173.12 mW, so neither further attempt was
-made. Against ``route-10`` the clock tree gave back 3.79 mW (3,113 cells),
-the flops 2.11 mW, the repair buffers 0.67 mW and the hold buffers
-0.03 mW, and the logic took 0.60 mW more. The tables by class and by unit
-before and after are in the power record (Release 1.2).
+Release 1.2 draws 173.12 mW in its first layout (``route-12``) and
+173.28 mW in its release layout (``route-13``), so neither further attempt
+was made. Against ``route-10``, on ``route-12``, the clock tree gave back
+3.79 mW (3,113 cells), the flops 2.11 mW, the repair buffers 0.67 mW and
+the hold buffers 0.03 mW, and the logic took 0.60 mW more; moving the root
+buffer added 0.19 mW to the tree. The tables by class and by unit before
+and after are in the power record (Release 1.2).
 
 Idle power
 ~~~~~~~~~~

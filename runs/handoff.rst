@@ -190,6 +190,42 @@ slacks, and the SDCs within 5.0 ps of the flow's report:
 The BIST, BIST-fault and TAP runs passed on the shipped netlist (10.9, 10.5
 and 1.6 s).
 
+The release layout of 1.2 is ``route-13`` (commit ec83f4f), which moves the
+``clk_smp`` root buffer level with its pin. Its views were built in the
+clone of ``signoff-11`` and ``release-5``, after the own checks had written
+the power runs, in 4 minutes with the six checks and the BIST and TAP runs,
+each Liberty view in a session of its own. The manifest notes the clone's
+uncommitted ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   # commit	ec83f4f422269b9585dba36aaac36286e44d95e3 with uncommitted changes to tracked files
+   # flow	build/flow/final: naranjilla_cor.def 548b37c5550c3638, naranjilla_cor.gds 601a80dff773d491, naranjilla_cor.odb d2fe9184f7000545
+   # sign-off	build/power/workload: version 1.6d, power and ir, PARTIAL, 173.3 mW, IR drop 0.300 %, DEF 548b37c5550c3638
+   # sign-off	build/power/bist: version 1.6d, power and ir, PARTIAL, 58.9 mW, IR drop 0.204 %, DEF 548b37c5550c3638
+   # em-check	em check: PASS (power/em_check.txt)
+
+All six checks passed and their twins failed. The outline, the 314 pins and
+both tap orders are those of ``route-8``. The Liberty views lie within
+3.1 ps (slow), 2.1 ps (typical) and 1.9 ps (fast) of the block's own port
+slacks, and the SDCs within 7.5 ps of the flow's report:
+
+.. code-block:: text
+
+   PASS pin_places 314 pins on the same layer and box in both
+   LEF CHECK PASSED
+   PASS slow_1p08V_125C 309 ports, 611 slacks within 10 ps, worst -3.1 ps at scan_out[1] hold
+   PASS typ_1p20V_25C 309 ports, 611 slacks within 10 ps, worst -2.1 ps at scan_out[1] hold
+   PASS fast_1p32V_m40C 309 ports, 611 slacks within 10 ps, worst -1.9 ps at apb_paddr[15] setup
+   LIBERTY CHECK PASSED
+   PASS func slow setup: 1.1085 ns, flow 1.109 ns, -0.5 ps
+   PASS func fast setup: 2.4035 ns, flow 2.411 ns, -7.5 ps
+   PASS func fast hold: 0.1372 ns, flow 0.137 ns, +0.2 ps
+   SDC CHECK PASSED
+
+The BIST, BIST-fault and TAP runs passed on the shipped netlist (5.3, 5.5
+and 0.6 s).
+
 Earlier, the views of a rebuild of ``route-6`` and of ``route-7`` passed the
 same six checks. ``route-7`` was checked on the nominal extraction.
 

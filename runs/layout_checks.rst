@@ -201,3 +201,40 @@ The twin's three bad inputs failed:
    FAIL trunk_width            5 faults: {clk_smp has no rule} {clk_smp Metal3 at 0.200 um} ...
    FAIL region_utilization     {channel3 367.1 %}
    FAIL clock_insertion        slow: clk_smp flop group means 2.327 to 3.096 ns (result_fifos to channel0), spread 0.769 ns, at most 0.15
+
+route-12 and route-13
+---------------------
+
+On ``route-12`` (``signoff-10``, commit 0a9c1d2) the check failed on one
+item. The tree builder had placed the root buffer 70 um below the
+``clk_smp`` pin, and the router ran the pin's net down the west die edge at
+the layer's own width:
+
+.. code-block:: text
+
+   FAIL trunk_width            2 faults: {clk_smp tapered on Metal5 at (0.480 874.860) away from its pins} {clk_smp tapered on Metal4 at (0.480 874.860) away from its pins}
+
+The route stage now moves the root buffer level with the pin after hold
+repair (commit ec83f4f, specification, Clocking). On ``route-13``
+(``signoff-11``, the release build of that commit) every item passes. The
+pin's net runs on Metal4 and Metal5 at 0.40 um, with two tapered pieces of
+at most 2.1 um, each in a global-routing cell next to one of its pins:
+
+.. code-block:: text
+
+   PASS trunk_width            8 nets to 4 gates and the ungated branch at 2 x minimum width and spacing
+   PASS region_utilization     7 bands and channel blocks at most 80.2 % (bound 85 %)
+   PASS clock_groups           20 groups, 20 SRAM clock pins
+   PASS clock_insertion        slow: clk_smp flop group means 2.302 to 2.388 ns (result_fifos to channel1), spread 0.086 ns, at most 0.15
+   PASS clock_insertion        fast: clk_smp flop group means 1.029 to 1.087 ns (result_fifos to channel0), spread 0.058 ns, at most 0.15
+
+     net                      layers                        narrowest 2 x min spacing  tapers  longest patches
+     clk_smp                  Metal4,Metal5               0.400 Metal5   0.400   x2.00       2    2.100       3
+
+The twin's three bad inputs failed in the same run:
+
+.. code-block:: text
+
+   FAIL trunk_width            4 faults: {clk_smp has no rule} {clk_smp Metal5 at 0.200 um} {clk_smp Metal5 spacing 0.210 um} {clk_smp Metal4 spacing 0.210 um}
+   FAIL region_utilization     {channel3 378.1 %}
+   FAIL clock_insertion        slow: clk_smp flop group means 2.302 to 13.546 ns (result_fifos to channel0), spread 11.244 ns, at most 0.15

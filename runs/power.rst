@@ -280,12 +280,14 @@ of the logic 1.0 mW (``regions.rst``, Power). The EM check's lines::
    PASS em/workload/Via1 0.097 of the limit: 0.0195 mA a cut in 4 cuts of VSS at (1772.58, 41.58), limit 0.2 mA a cut
    PASS em/bist/Via1 0.085 of the limit: 0.017 mA a cut in 4 cuts of VDD at (397.58, 1118.88), limit 0.2 mA a cut
 
-Release 1.2: route-12
----------------------
+Release 1.2: route-12 and route-13
+----------------------------------
 
 The same loads and checks on ``route-12``, the layout with the SRAM
 data-out registers at their pins and a tree whose leaves fill to eight
-(``sram.rst``), in the clone of ``signoff-10``:
+(``sram.rst``), in the clone of ``signoff-10``, and on ``route-13``, the
+release layout, which differs from it only in the ``clk_smp`` root buffer
+moved level with its pin after hold repair, in the clone of ``signoff-11``:
 
 .. list-table::
    :header-rows: 1
@@ -293,31 +295,40 @@ data-out registers at their pins and a tree whose leaves fill to eight
    * - Figure
      - ``route-10``
      - ``route-12``
+     - ``route-13``
    * - full load (mW)
      - 179.11
      - 173.12
+     - 173.28
    * - full-load IR drop
      - 0.294%
      - 0.299%
+     - 0.300%
    * - BIST load, peak element (mW)
      - 59.87
      - 58.83
+     - 58.90
    * - BIST IR drop
      - 0.188%
+     - 0.204%
      - 0.204%
    * - idle ratio
      - 6.21%
      - 6.28%
+     - 6.30%
    * - worst Metal1 EM share, full load / BIST
      - 0.495 / 0.359
      - 0.518 / 0.354
+     - 0.517 / 0.358
    * - worst via EM share, per cut, full load / BIST
      - 0.097 / 0.085
      - 0.088 / 0.093
+     - 0.089 / 0.093
 
 Sign-off's instance power at full load, summed by the project's power
 script, by cell class and by unit. ``route-10``'s figures are those of
-``signoff-8``.
+``signoff-8``, ``route-12``'s of ``signoff-10`` and ``route-13``'s of
+``signoff-11``.
 
 .. list-table:: Full-load power by cell class (mW)
    :header-rows: 1
@@ -326,38 +337,56 @@ script, by cell class and by unit. ``route-10``'s figures are those of
      - ``route-10``
      - ``route-12``
      - Cells, ``route-12``
+     - ``route-13``
+     - Cells, ``route-13``
    * - flops
      - 106.72
      - 104.61
+     - 18,577
+     - 104.58
      - 18,577
    * - clock tree
      - 31.10
      - 27.31
      - 3,113
+     - 27.50
+     - 3,113
    * - SRAM macros
      - 19.97
+     - 19.96
+     - 16
      - 19.96
      - 16
    * - logic
      - 14.20
      - 14.80
      - 85,162
+     - 14.83
+     - 85,192
    * - repair buffers and inverters
      - 5.91
      - 5.24
+     - 14,798
+     - 5.20
      - 14,798
    * - hold buffers
      - 0.83
      - 0.80
      - 3,936
+     - 0.80
+     - 3,950
    * - port buffers, lockup latches, clock gates, scan enable tree
      - 0.39
+     - 0.41
+     - 3,008
      - 0.41
      - 3,008
    * - total
      - 179.11
      - 173.12
      - 255,304
+     - 173.28
+     - 255,325
 
 .. list-table:: Full-load power by unit (mW), largest first
    :header-rows: 1
@@ -365,44 +394,58 @@ script, by cell class and by unit. ``route-10``'s figures are those of
    * - Unit
      - ``route-10``
      - ``route-12``
+     - ``route-13``
    * - correlator
      - 67.08
      - 65.84
+     - 65.82
    * - clock tree, gated branches
      - 27.64
      - 24.08
+     - 24.24
    * - channel core, other
      - 25.61
+     - 25.60
      - 25.60
    * - background and threshold (SRAM included)
      - 20.62
      - 20.46
+     - 20.46
    * - window reads (two SRAMs a channel)
      - 18.45
      - 18.24
+     - 18.23
    * - top, other (flow's repair, hold and scan enable cells, fill)
      - 7.16
      - 6.67
+     - 6.66
    * - clock tree, ``clk_smp`` before the gates
      - 3.17
      - 2.96
+     - 2.99
    * - capture
      - 2.00
      - 1.95
+     - 1.94
    * - trigger acceptance
+     - 1.40
      - 1.40
      - 1.40
    * - record input register
      - 1.23
      - 1.23
+     - 1.23
    * - front end, other
      - 1.23
+     - 1.22
      - 1.22
    * - request crossing
      - 0.93
      - 0.92
+     - 0.92
    * - all else
      - 2.61
+     - 2.57
      - 2.57
 
 Full load fell by 5.99 mW. The tree gave back 3.79 mW with 807 fewer
@@ -410,12 +453,24 @@ cells, 3.56 mW of it in the gated branches. The flops gave back 2.11 mW,
 whose cause was not traced. Repair
 buffers fell by 0.67 mW, hold buffers by 0.03 mW, and the logic rose by
 0.60 mW. The clock tree's 27.31 mW compares with 28.52 mW on ``route-8``.
-The EM check's lines::
+``route-13`` draws 0.16 mW more than ``route-12`` (173.28 against
+173.12 mW): the tree 0.19 mW more with the same 3,113 cells, and every
+other class within 0.05 mW. The root's move and the last global route
+changed wires; which ones drew the tree's extra power was not traced. The
+job's aim, below 174.10 mW, holds on both.
+
+The EM check's lines on ``route-12``::
 
    PASS em/limits the technology LEF's DCCURRENTDENSITY equals the process specification's table on all 13 layers
    PASS em/workload/Metal1 0.518 of the limit: 0.259 mA/um in 0.44 um of VSS at (1980.41, 41.58), limit 0.5 mA/um
    PASS em/workload/Via1 0.088 of the limit: 0.0175 mA a cut in 4 cuts of VDD at (2447.58, 52.92), limit 0.2 mA a cut
    PASS em/bist/Via1 0.093 of the limit: 0.0186 mA a cut in 4 cuts of VSS at (372.58, 1152.9), limit 0.2 mA a cut
+
+and on ``route-13``::
+
+   PASS em/workload/Metal1 0.517 of the limit: 0.259 mA/um in 0.44 um of VSS at (1980.41, 41.58), limit 0.5 mA/um
+   PASS em/workload/Via1 0.089 of the limit: 0.0177 mA a cut in 4 cuts of VDD at (1047.58, 37.8), limit 0.2 mA a cut
+   PASS em/bist/Via1 0.093 of the limit: 0.0185 mA a cut in 4 cuts of VSS at (372.58, 1152.9), limit 0.2 mA a cut
 
 The worst Metal1 rail share rose from 0.495 to 0.518 although the full load
 fell. It is a local figure, on a VSS rail in the south band at

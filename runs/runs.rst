@@ -370,6 +370,36 @@ and no extraction. Area is standard-cell area without the SRAMs.
      - 0
      - 129,831
      - 2.230
+   * - ``route-13``
+     - ec83f4f (``clk_smp`` root buffer level with its pin after hold repair)
+     - GDS
+     - +1.109 (at 1.12 times the capacitance)
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 129,875
+     - 2.231
+   * - ``signoff-11``
+     - ec83f4f (``route-13``)
+     - whole sign-off, PASS; all nine own checks pass
+     - +1.242
+     - 0
+     - +0.147
+     - 0
+     - 0
+     - 129,875
+     - 2.231
+   * - ``release-5``
+     - ec83f4f (``route-13``)
+     - ``--release``, PASS
+     - +1.242
+     - 0
+     - +0.147
+     - 0
+     - 0
+     - 129,875
+     - 2.231
 
 ``synth-1`` and ``synth-2`` are recorded in ``synthesis.rst``, the channel
 region trials and ``route-9`` and ``route-10`` in ``regions.rst``, ``place-1``,

@@ -425,3 +425,76 @@ It took 49 minutes and 14.0 GB beside the own checks.
 
 The kit's extra DRC rules and the density rules were not run, as for every
 run over 10,000 cells.
+
+Release 1.2: signoff-11 and release-5 (route-13, commit ec83f4f)
+----------------------------------------------------------------
+
+``route-12`` failed the layout check's trunk width at the ``clk_smp`` pin.
+Commit ec83f4f moves the tree's root buffer level with the pin after hold
+repair, before the final global route, so that the placement, the tree and
+the repair before it stay as they were. ``make signoff
+SIGNOFF_FLAGS=--record`` (``signoff-11``) ran in a fresh clone of ec83f4f
+with ``build/`` empty, so synthesis and the flow built ``route-13`` first.
+The flow placed the root at (40.8, 945.0) um, level with the pin, and its
+final global route had no track over capacity::
+
+    PASS  crossings    14 of 14 items passed, 374 s
+    PASS  electrical   28 of 28 items passed, 442 s
+    PASS  slack        63 of 63 items passed, 462 s
+    PASS  power        5 of 5 items passed, 889 s
+    PASS  ir           2 of 2 items passed, 1109 s
+    PASS  lvs          12 of 12 items passed, 1448 s
+    PASS  drc          3 of 3 items passed, 1654 s
+    N/A   record       45 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS naranjilla_cor: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst slacks: setup +1.242 ns at the slow corner in ``func`` and
+``mbist`` and +1.710 ns in ``shift``, hold +0.147 ns at the fast corner.
+The worst setup path is now inside the return merger (``paths_route13.txt``);
+the port path from ``ret_ready`` that bound ``route-12`` at +1.029 ns has
++1.328 ns, with 1.430 ns of data path against 1.725. Power at full load is
+173.28 mW, the static drop 0.300%, and routed wire 7.89 m.
+
+Each own check ran after its twin failed its bad input, and all nine
+passed::
+
+    PASS    floorplan_check
+    PASS    scan_shift
+    PASS    reset_x
+    PASS    layout_check
+    PASS    load_check
+    PASS    em_check
+    PASS    idle_power
+    PASS    region_share
+    PASS    sram_regs
+
+    PASS trunk_width            8 nets to 4 gates and the ungated branch at 2 x minimum width and spacing
+    PASS clock_insertion        slow: clk_smp flop group means 2.302 to 2.388 ns (result_fifos to channel1), spread 0.086 ns, at most 0.15
+    PASS clock_insertion        fast: clk_smp flop group means 1.029 to 1.087 ns (result_fifos to channel0), spread 0.058 ns, at most 0.15
+
+The pin's net now runs on Metal4 and Metal5 at twice the minimum width, with
+two tapered pieces of at most 2.1 um, each in a global-routing cell next to
+one of its pins. Their figures: every bit of the eight chains out as shifted in, 38
+lockup latches; no control output unknown after reset (from 25.3 ns, 51.1
+ns for ``tap_tdo``); BIST peak 58.90 mW with 0.204% drop; EM 0.517 of half
+the limit on the wires and 0.089 on the vias (0.358 and 0.093 at the BIST
+peak); idle 6.30% of full load; each channel 97.72% to 97.96% inside its
+region, placed and final; the bands at most 80.2%; every SRAM data-out
+register within 26.2 um of its pin.
+
+``signoff run signoff/naranjilla_cor.toml --release`` (``release-5``, its
+own ``--out``) ran in the same clone beside the own checks, and compared the
+record's figures with the ``runs/signoff.csv`` that ``signoff-11`` had
+written, which the clone held as an uncommitted change::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        17 of 17 items passed, 23 s
+    PASS  mutants      2 of 2 items passed, 465 s
+    PASS  slack        63 of 63 items passed, 466 s
+    PASS  gatesim      24 of 24 items passed, 648 s
+    PASS  drc          3 of 3 items passed, 1513 s
+    PASS  record       47 of 47 items passed, 0 s
+    SIGNOFF PASS naranjilla_cor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The kit's extra DRC rules and the density rules were not run, as for every
+run over 10,000 cells.

@@ -423,3 +423,30 @@ warning had read 0.574 ns there. The ECO now repairs slew and load again
 after hold, and hold once more. That took the pin under 0.463 ns in the
 flow, added 199 buffers and kept setup and hold (+0.860 and +0.138 ns in
 the flow). The layout of that commit is ``route-12``, the release.
+
+The clock root and ``route-13``
+-------------------------------
+
+On ``route-12`` the tree builder had put the ``clk_smp`` root buffer 70 um
+below the pin, and the router drew the pin's net down the west die edge on
+Metal4 at the layer's own width, so the layout check's trunk-width item
+failed (``signoff.rst``). Two attempts moved the root buffer level with the
+pin:
+
+- After the tree, before the repair: the layout check passed on that build,
+  but the repair then placed its buffers differently and the final global
+  route left 3 tracks of overflow at the mouths of the gaps beside the
+  coefficient SRAMs. It was not kept.
+- After hold repair, before the final global route (commit ec83f4f), with a
+  legalization that gives the buffer a free site: placement, tree and repair
+  are those of ``route-12``. The root stands at (40.8, 945.0) um, level with
+  the pin at y 945.0 um; the final global route has no track over capacity
+  (the router's tightest area, at (734.4, 763.2) um, stands at 103% of what
+  detailed routing can fill, and 0.1% of the die above 100%), the router left no violation and no antenna, and the ECO
+  gave +1.109 ns of setup and +0.137 ns of hold in the flow. This is
+  ``route-13``, the release layout. Its layout check passes with the pin's
+  net at twice the minimum width on Metal4 and Metal5.
+
+The second attempt was first run as a trial build of the same commit
+content, then rebuilt from a fresh clone for ``signoff-11``; the two gave the
+same final slacks, overflow and root position.

@@ -376,3 +376,50 @@ path is the APB request to channel 1's target in its east block, +1.541 ns
 over 1,836 um. Channel 2's coefficient broadcast, ``route-8``'s worst path,
 is no longer among the five worst.
 
+
+Release 1.2: route-13
+---------------------
+
+The same views of ``route-13``, the release layout of 1.2 (``sram.rst``),
+are in ``runs/``: ``placement_route13.channels.png``,
+``placement_route13.units.png``, ``congestion_route13.png``,
+``layout_route13.png`` and ``paths_route13.txt`` (from the timing reports
+of ``signoff-11``). They were drawn by ``make views`` in a copy of
+``signoff-11``'s build, whose final DEF is that of the clone. The files of
+``route-12`` are kept beside them.
+
+.. image:: placement_route13.channels.png
+
+.. image:: placement_route13.units.png
+
+With the SRAM interface registers in the rows beside their macros, each
+channel's units now order differently along its band: capture, tracker and
+windows at the west end by the SRAM row, then control, background, front
+end, bins and result FIFO, and the correlator at the east end::
+
+    units of each channel from west to east, by the median x of their cells (um):
+      0  capture 43, tracker 278, windows 531, control 575, background 883, front 1111, bins 1277, fifo 1544, correlator 2390
+      1  capture 41, control 191, tracker 436, windows 476, background 905, front 1127, bins 1271, fifo 1777, correlator 2312
+      2  capture 39, tracker 285, windows 517, control 737, background 916, front 1164, bins 1264, fifo 1542, correlator 2387
+      3  capture 43, tracker 273, windows 473, control 590, background 905, front 1129, bins 1295, fifo 1550, correlator 2374
+
+.. image:: congestion_route13.png
+
+The final global route of the route stage has no gcell over capacity; 36.2%
+of the horizontal and 29.9% of the vertical free tracks are used. The
+picture's four marked gcells, at the gap mouths beside the coefficient
+SRAMs (x 1,022 to 1,512 um), come from the congestion report, which the
+router left holding the markers of the stage's first global route, before
+repair; the router's log says so. The final route uses 45% to 88% of the
+tracks there. The picture's script takes the report as the
+final route's, since it assumes that the router writes none when no gcell
+is over capacity; that assumption no longer holds, and the script was not
+changed.
+
+The worst setup paths at the slow corner now run inside the return merger
+(+1.242 ns in ``func`` and ``mbist``, from its pop register through the
+result FIFOs of channels 0 and 1 to its return data register); third is
+channel 1's coefficient read register to its correlator, +1.318 ns over
+1,351 um. The worst
+``shift`` path is the APB request to channel 2's front end, +1.710 ns over
+3,644 um. No SRAM read path is among the five worst of any mode.
