@@ -457,7 +457,9 @@ only the ``clk_smp`` root buffer; the covering runs named below are those of
        it names had been tried (0.15 mW) or name no command.
      - high
      - Measured. The tree gave back 3.79 mW, more than its rise, and the
-       flops 2.11 mW, whose cause was not traced. Full load is 173.08 mW on
+       flops 2.11 mW, 1.56 mW of it in the switching of their output nets,
+       mostly in the correlators, which now sit more compactly at the east
+       ends of their regions (power record, Flop power). Full load is 173.08 mW on
        ``sram-10`` and 173.12 mW on ``route-12``. The two further attempts
        were not needed and were not run.
      - sign-off's power check on ``sram-10`` and ``route-12``, summed by

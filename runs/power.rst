@@ -449,8 +449,8 @@ script, by cell class and by unit. ``route-10``'s figures are those of
      - 2.57
 
 Full load fell by 5.99 mW. The tree gave back 3.79 mW with 807 fewer
-cells, 3.56 mW of it in the gated branches. The flops gave back 2.11 mW,
-whose cause was not traced. Repair
+cells, 3.56 mW of it in the gated branches. The flops gave back 2.11 mW
+(Flop power, below). Repair
 buffers fell by 0.67 mW, hold buffers by 0.03 mW, and the logic rose by
 0.60 mW. The clock tree's 27.31 mW compares with 28.52 mW on ``route-8``.
 ``route-13`` draws 0.16 mW more than ``route-12`` (173.28 against
@@ -475,6 +475,28 @@ and on ``route-13``::
 The worst Metal1 rail share rose from 0.495 to 0.518 although the full load
 fell. It is a local figure, on a VSS rail in the south band at
 (1,980.41, 41.58) um, and we did not trace which cells on it drew more.
+
+Flop power
+~~~~~~~~~~
+
+``route-10`` was rebuilt from commit 818a375 at eight threads (the flow's
+final slack equal to its record, +0.924 ns), and sign-off's power check run
+alone on it gave 179.11 mW, as ``signoff-8`` did. Its instance power was
+then compared flop by flop with ``route-13``'s (``signoff-11``); the 18,603
+flops and lockup latches of ``route-10`` all stand in ``route-13`` with the
+same cells. Their power fell from 106.80 to 104.69 mW:
+
+- switching power of the nets that the flops drive, 7.62 to 6.06 mW
+  (-1.56), of which 1.46 mW in the correlators, 1.28 mW of that in their
+  adder-tree pipeline registers (``g_phase``) and 0.22 mW in the sample line;
+- internal power, 99.17 to 98.61 mW (-0.56), spread over every unit by 1 to
+  2%; its cause was not traced further.
+
+The correlators moved. On ``route-10`` each spread along its band (10th to
+90th percentile of its cells' x: 1,550 to 1,760 um wide, y: 121 to 125 um
+tall); on ``route-13`` each sits at the east end of its region, band and
+east block together (790 to 980 um wide, 336 to 359 um tall). Its pipeline nets are
+shorter, so the flops drive less wire.
 
 Earlier layouts
 ---------------

@@ -26,8 +26,8 @@ own checks passed, each after its twin failed: floorplan, scan shift,
 reset-x, layout, load, EM, idle power, region share and SRAM registers.
 `signoff run signoff/naranjilla_cor.toml --release` (`release-5`) in the
 same clone ends in **SIGNOFF PASS** with 30 checks, the record equal on all
-47 figures. CI (`bash .ci/run` in a fresh clone with an empty HOME) is
-recorded under Release 1.2 below.
+47 figures. CI (`bash .ci/run` in a fresh clone with an empty HOME) passed
+on 55422e8 in 925 s.
 
 The block is signed off for supply electromigration: the EM check judges
 every supply wire and via per the kit's process specification (*SG13G2
@@ -162,8 +162,10 @@ is empty:
   (`runs/sram.rst`); `route-13` clears them, but the margin there is thin.
 - Activity for power comes from a zero-delay simulation, so glitch power is
   left out, and the drop is static only.
-- The flops' share of full load fell by 2.11 mW from `route-10`, and its
-  cause was not traced. The SRAM register check prints, but does not judge,
+- The flops' share of full load fell by 2.11 mW from `route-10`: 1.56 mW in
+  the switching of their output nets, mostly the correlators', which now sit
+  more compactly (`runs/power.rst`, Flop power); the 0.56 mW of internal
+  power was not traced. The SRAM register check prints, but does not judge,
   the count of 32 captured data-out pins a macro.
 - Channel register-to-register paths are long: each channel spans a band
   2,741 um long, and 2,713 of its endpoints start over 1,000 um away after
@@ -201,7 +203,8 @@ passed with 30 checks and the record equal on all 47 figures. The hand-off
 views were built there and read back with all six checks, and the BIST and
 TAP runs passed on the shipped netlist (`runs/handoff.rst`). Release 1.2 is
 signed off for supply electromigration and meets the job's power aim
-(173.28 mW against 174.10 mW).
+(173.28 mW against 174.10 mW). CI (`bash .ci/run` in a fresh clone with an
+empty HOME) passed on 55422e8, the records commit of release 1.2, in 925 s.
 
 ## Release 1.0
 
