@@ -251,7 +251,8 @@ access cycle like a ``pclk`` register, and changes nothing, in any space.
      - ``ID``
      - RO
      - 0x4E43_0100
-     - block identification
+     - block identification: 31:8 block and base-layer release (0x4E43_01);
+       7:0 metal revision, which a metal-only revision can change
    * - 0x0004
      - ``IRQ_STATUS``
      - RW1C
@@ -495,7 +496,8 @@ is in Test-Logic-Reset with ``IDCODE`` selected.
      - bypass (the block has no boundary-scan cells)
    * - 0x2
      - ``IDCODE``
-     - 32 bits, 0x1C0A_5001
+     - 32 bits, 0x1C0A_5001; 31:28 version (0x1), which a metal-only revision
+       can change
    * - 0x8
      - ``MBIST_CTRL``
      - 3 bits: 2 start, 1:0 channel. Update-DR with bit 2 set asks for a session

@@ -502,6 +502,12 @@ The gated result FIFOs (Clock gating) added 36 cells to the frozen RTL's
 112,387 cells, 16 of them SRAMs, of which 18,577 are registers and 6,624
 buffers. Its standard cells take 1.802 mm2 beside 1.438 mm2 of SRAMs.
 
+Release 1.3 changes the RTL once more, for the revision bits of Metal
+revision: the wrappers ``id_revision`` and ``idcode_version`` drive ``ID``
+bits 7:0 and IDCODE bits 31:28 from tie cells in place of constants, which
+a metal-only revision could not change. Synthesis then gives 112,383 cells
+(18,577 registers, 6,630 buffers) and 3.2403 mm2 of cells and SRAMs.
+
 .. list-table:: Synthesis of ``route-8`` by unit
    :header-rows: 1
 
@@ -978,6 +984,147 @@ by up to two tracks at the mouths of the gaps between the window and
 coefficient SRAMs (``sram-7``). Three rows leave 43% filled (26% along a
 two-port macro), and with Metal2 keeping 0.60 of its tracks in reserve
 in place of 0.65 global route after the tree has no overflow (``sram-10``).
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the block carries spare cells, so that a fix after tapeout
+can be made in the metal layers alone. A late fix most likely touches the
+control logic: the channel fronts with their owner state, shot sequencer,
+request target and result FIFO (``u_front0`` .. ``u_front3``), the shared
+registers (``u_smp_regs``), the merger (``u_merge``), the APB slave
+(``u_apb``), the TAP (``u_tap``) and the BIST controller (``u_mbist``). These
+units hold 12,687 placed cells in ``route-13``. The correlators, trackers and
+other datapath units are left out, since a fix there would take more gates
+than a cluster holds.
+
+The mix follows the cells that synthesis chose for those units in
+``route-13`` (14,201 cells). Flops are 24% of them (all ``dfrbpq``), AND-OR
+inverters ``a22oi`` 27% (the FIFO read multiplexers), and after the
+inverters and buffers come NAND2, O21AI, NOR2, NAND4, A21OI and the XOR
+family. One cluster holds:
+
+.. list-table:: One spare-cell cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
+     - 2
+     - 127.01
+   * - ``sg13g2_a22oi_1``
+     - 2
+     - 21.70
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``
+     - 2 each
+     - 43.55
+   * - ``sg13g2_nand4_1``, ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``
+     - 1 each
+     - 29.03
+   * - ``sg13g2_xnor2_1``, ``sg13g2_buf_4``
+     - 1 each
+     - 29.03
+   * - ``sg13g2_tielo``
+     - 6
+     - 43.55
+   * - Cluster
+     - 21
+     - 293.87
+
+The 15 spare gates have 41 inputs, all tied low, at most eight to a tie
+cell (Liberty's fanout limit), hence six tie cells. The flops are held in
+reset (``RESET_B`` low) with ``CLK``, ``D``, ``SCD`` and ``SCE`` low, so
+that they never switch. Outputs are left open. A fix reconnects the tie
+net of a cell it uses.
+
+Clusters are placed by a greedy cover, after global placement and after the
+scan chains and the port buffers: the placement stage bins the cells of the
+units above into 10 um squares and picks, until every bin is covered, the
+bin centre that covers the most cells, a bin counting as covered when all of
+it lies within 100 um (Manhattan) of the centre. On the
+placement of ``route-13`` this gives 112 clusters. Each cluster is packed
+into three rows about 27 um long (about 11 um high), centred on its bin and
+moved to the nearest place where its rows are free of macros, keep-outs, the
+gaps and their mouths, the pin-edge strips, fixed cells and other clusters.
+The cover radius leaves 50 um of the aim of 150 um for the cluster's own
+extent (at most 21 um from its centre), the move to a free place and the
+later legalization of the logic around it.
+
+- Placement. The cluster's cells are fixed (``FIRM``) before legalization,
+  which moves the cells they cover aside, and stay fixed to the end.
+- Repair. The gates, tie cells and tie nets are marked don't-touch, so
+  repair, hold repair and the ECO stage neither size, buffer nor remove
+  them. The flops are not marked, because a don't-touch flop stops the
+  clock tree builder. They have no timed path, so no repair visits them.
+- Clock and scan. ``CLK`` is tied, so the flops are no tree sinks and add no
+  clock power. They are created after the chains are stitched and are on no
+  chain, because a spare on a chain would have to be re-stitched by the fix
+  that uses it. The floorplan check counts them apart from the chained
+  flops.
+- Power. The cells sit on the rails like any other. With every input low
+  they draw leakage alone, 14 nW a cluster at the slow corner by Liberty.
+
+.. list-table:: Planned cost of the spare cells (``route-13`` placement)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Clusters, cells
+     - 112, 2,352
+   * - Area
+     - 32,913 um2, 1.49% of 2.204 mm2 of standard cells
+   * - Sites
+     - 18,144, all inside the bands and channel regions
+   * - Gap mouths and pin-edge strips
+     - none taken
+   * - Channel region utilization
+     - about +1.1 points (77.4 to 78.2% after placement in ``route-13``)
+   * - Leakage
+     - 1.6 uW at the slow corner
+   * - Full-load power
+     - no switching of their own; the aim of 174.10 mW leaves 0.82 mW
+       over ``route-13`` for the moved logic
+   * - Global route
+     - six short tie nets a cluster; the displaced logic moves by a few
+       microns, so we expect no change in overflow
+
+Metal revision
+~~~~~~~~~~~~~~
+
+Twelve constant bits can be changed by a metal-only revision: the low byte
+of ``ID`` (bits 7:0, 0x00, the metal revision) and the version field of the
+TAP's IDCODE (bits 31:28, 0x1). The rest of ``ID`` (0x4E43_01) and of IDCODE
+stays in the base layers. Each bit is driven by a tie cell of its own,
+instantiated by a wrapper with one statement per cell (``id_revision`` in
+``u_apb`` and ``idcode_version`` in ``u_tap``). Synthesis keeps these cells
+and their nets (don't-touch), so the read multiplexers take the bit as a
+signal and fold no constant.
+
+The placement stage puts beside each driver, after global placement, a tie
+cell of the other value (``<driver>_alt``), abutted in the same row, and
+fixes both. The partner's output is open. A change of a bit moves the net's
+connection from one output pin to the other, 1.92 um away, which rewrites
+Metal1, Via1 and Metal2 over the pair. No base layer changes. The check of
+the layout reports, for each bit, the layers that the routed net uses over
+the pair, since the router may also stack Via2 to Metal3 there.
+
+.. list-table:: Revision bits
+   :header-rows: 1
+
+   * - Bits
+     - Value
+     - Drivers
+   * - ``ID`` 7:0
+     - 0x00
+     - ``u_apb.u_revision.u_tie0`` .. ``u_tie7``, all ``sg13g2_tielo``
+   * - IDCODE 31:28
+     - 0x1
+     - ``u_tap.u_version.u_tie0`` ``sg13g2_tiehi``, ``u_tie1`` .. ``u_tie3``
+       ``sg13g2_tielo``
+
+The locked testbench reads ``ID`` and IDCODE as before, on the RTL and on
+the netlists.
 
 Utilization by region
 ~~~~~~~~~~~~~~~~~~~~~
