@@ -9,6 +9,8 @@
     "rtl/coef_store.v",
     "rtl/cor_channel.v",
     "rtl/correlator.v",
+    "rtl/id_revision.v",
+    "rtl/idcode_version.v",
     "rtl/jtag_tap.v",
     "rtl/mbist_ctrl.v",
     "rtl/naranjilla_cor.v",

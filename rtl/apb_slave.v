@@ -31,7 +31,7 @@ module apb_slave (
   input              refuse_toggle
 );
 
-  localparam [31:0] ID_VALUE = 32'h4E43_0100;
+  localparam [23:0] ID_BASE = 24'h4E43_01;      // ID bits 31:8, in the base layers
 
   localparam [1:0] IDLE    = 2'd0;
   localparam [1:0] LAUNCH  = 2'd1;
@@ -65,9 +65,15 @@ module apb_slave (
 
   reg  [1:0]  irq_status;
   reg  [1:0]  irq_mask;
+  wire [7:0]  revision;             // ID bits 7:0
 
   // An address with bits 1:0 not zero names no word: the access is refused and changes nothing.
   wire        misaligned;
+
+  // METAL REVISION
+  id_revision u_revision (
+    .revision (revision)
+  );
 
   // RESET AND SYNCHRONIZERS
   rst_sync u_prst (
@@ -149,9 +155,10 @@ module apb_slave (
     input [1:0] index;
     input [1:0] status_bits;
     input [1:0] mask_bits;
+    input [7:0] revision_bits;
     begin
       case (index)
-        REG_ID:     global_read = ID_VALUE;
+        REG_ID:     global_read = {ID_BASE, revision_bits};
         REG_STATUS: global_read = {30'd0, status_bits};
         REG_MASK:   global_read = {30'd0, mask_bits};
         default:    global_read = 32'd0;
@@ -202,7 +209,7 @@ module apb_slave (
             state <= RESPOND;
           end
           else if (psel && target_of(paddr[15:8]) == 5'd0) begin
-            prdata <= pwrite ? 32'd0 : global_read(global_index(paddr[15:2]), irq_status, irq_mask);
+            prdata <= pwrite ? 32'd0 : global_read(global_index(paddr[15:2]), irq_status, irq_mask, revision);
             pslverr <= (global_index(paddr[15:2]) == REG_NONE);
             pready <= 1'b1;
             state <= RESPOND;

@@ -36,7 +36,7 @@ module jtag_tap (
   localparam [3:0] MBIST_CTRL   = 4'h8;
   localparam [3:0] MBIST_STATUS = 4'h9;
 
-  localparam [31:0] IDCODE_VALUE = 32'h1C0A_5001;
+  localparam [27:0] IDCODE_BASE = 28'hC0A_5001;  // part number, manufacturer and bit 0
 
   reg  [3:0]  state;
   reg  [3:0]  instruction;
@@ -45,6 +45,7 @@ module jtag_tap (
   reg  [31:0] dr_capture;
   wire [9:0]  status_sync;
   wire [11:0] status_capture;
+  wire [3:0]  version;              // IDCODE bits 31:28
 
   // Every register that depends on TMS or TDI computes its next value inside its own clocked
   // process through the functions below. Verilator 5.046 can keep a separate combinational
@@ -127,6 +128,11 @@ module jtag_tap (
 
   assign status_capture = {status_sync[9:6], 2'b00, status_sync[5:0]};
 
+  // IDCODE VERSION
+  idcode_version u_version (
+    .version (version)
+  );
+
   // DATA REGISTERS
   // One shift register serves every data register, the selected length setting where TDI
   // enters. EXTEST, SAMPLE and unknown codes select the bypass bit.
@@ -153,7 +159,7 @@ module jtag_tap (
 
   always @(*) begin
     case (instruction)
-      IDCODE:       dr_capture = IDCODE_VALUE;
+      IDCODE:       dr_capture = {version, IDCODE_BASE};
       MBIST_CTRL:   dr_capture = {29'd0, start_bit, start_channel};
       MBIST_STATUS: dr_capture = {20'd0, status_capture};
       default:      dr_capture = 32'd0;
