@@ -66,6 +66,15 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # The channel root gates stay as instantiated, whatever drives their enable.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# The revision bits' tie cells stay too, and so do their nets, so that no constant reaches the
+# ID and IDCODE read logic and a metal change of one cell's connection changes the bit.
+set revision_ties {}
+foreach cell [get_cells -hierarchical u_tie*] {
+    if {[regexp {u_(revision|version)/u_tie[0-9]$} [get_full_name $cell]]} { lappend revision_ties $cell }
+}
+if {[llength $revision_ties] != 12} { error "[llength $revision_ties] revision tie cells found, not 12" }
+set_dont_touch $revision_ties
+
 # SYNTHESIS
 file delete -force $out_dir/stages
 synthesize -stages $out_dir/stages
