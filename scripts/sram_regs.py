@@ -15,6 +15,15 @@ CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 NET_END = re.compile(r"(?:^|\s)[+;](?:\s|$)")
 TIED, UNLOADED = "(tied)", "(unloaded)"
 
+# The wrappers register every bit of one read port. The two-port macro is read on port B alone, so
+# its A_DOUT pins stay open.
+READ_PORTS = {
+    "RM_IHPSG13_1P_512x32_c2_bm_bist": "A_DOUT",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist": "A_DOUT",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist": "B_DOUT",
+}
+READ_BITS = 32
+
 
 class Unreadable(Exception):
     pass
@@ -221,6 +230,30 @@ def measure(netlist, sram):
     return results
 
 
+# READ PINS OF ONE MACRO
+# A read pin counts when its own net holds the D pin of exactly one flop, with no buffer between.
+def judge_capture(netlist, sram):
+    master = netlist.master(sram)
+    line = f"sram_regs/data_out_count/{sram}"
+    if master not in READ_PORTS:
+        return f"FAIL {line} no read port is known for {master}"
+    missing = []
+    for bit in range(READ_BITS):
+        pin = f"{READ_PORTS[master]}[{bit}]"
+        net = netlist.net_of.get((sram, pin))
+        if net is None:
+            missing.append(f"{pin} (unconnected)")
+            continue
+        flops = [instance for instance, name in netlist.nets[net]
+                 if name == "D" and is_flop(netlist.master(instance) or "")]
+        if len(flops) != 1:
+            missing.append(f"{pin} ({len(flops)} flops on net {net})")
+    line += f" {READ_BITS - len(missing)} of {READ_BITS} read pins captured by one flop each"
+    if missing:
+        return f"FAIL {line}; not captured: {', '.join(missing)}"
+    return f"PASS {line}"
+
+
 def judge(group, sram, entries, limit):
     problems = [f"{pin}: {problem}" for pin, _, _, _, problem in entries if problem]
     measured = [entry for entry in entries if entry[2] is not None]
@@ -258,6 +291,8 @@ def main():
             for group in GROUPS:
                 rows += [(sram, group) + entry[:4] for entry in results[group]]
                 items.append(judge(group, sram, results[group], args.limit))
+                if group == "data_out":
+                    items.append(judge_capture(netlist, sram))
     except (OSError, ValueError, IndexError, KeyError, Unreadable) as error:
         print(f"FAIL sram_regs cannot read its inputs: {error}")
         print("sram_regs: FAIL (1 items)")
