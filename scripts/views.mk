@@ -32,9 +32,12 @@ $(VIEWS_DIR)/route/gcells.tsv: $(VIEWS_FLOW)/route/$(TOP).def scripts/views_cong
 	VIEWS_STAGE=route VIEWS_OUT=$(@D) $(VIEWS_OPENROAD) scripts/views_congestion.tcl > $(@D)/congestion.log 2>&1 \
 	    || { tail -20 $(@D)/congestion.log; rm -f $@; exit 1; }
 
-$(VIEWS_DIR)/congestion_route.png: $(VIEWS_DIR)/route/gcells.tsv $(wildcard $(VIEWS_FLOW)/route/congestion.rpt) \
+# The rings come from the table of gcells over capacity that the route stage writes after its final
+# global route. Its congestion report can hold the markers of the stage's first route (route-13).
+# A missing table is left for the script to report.
+$(VIEWS_DIR)/congestion_route.png: $(VIEWS_DIR)/route/gcells.tsv $(wildcard $(VIEWS_FLOW)/route/overflow_final.tsv) \
     $(VIEWS_FLOW)/floorplan/regions.txt scripts/views_congestion.py scripts/views_placement.py scripts/views_raster.py
-	python3 scripts/views_congestion.py $(VIEWS_DIR)/route $(VIEWS_FLOW)/route/congestion.rpt \
+	python3 scripts/views_congestion.py $(VIEWS_DIR)/route $(VIEWS_FLOW)/route/overflow_final.tsv \
 	    $(VIEWS_FLOW)/floorplan/regions.txt $(VIEWS_DIR)/congestion_route
 
 # PATHS

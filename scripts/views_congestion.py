@@ -1,5 +1,4 @@
 import argparse
-import re
 import sys
 from pathlib import Path
 
@@ -55,28 +54,47 @@ def share(values):
     return None if free <= 0 else max(0.0, used - blocked) / free
 
 
+OVERFLOW_HEADER = ["layer", "direction", "x", "y", "capacity", "usage", "x_min", "y_min", "x_max", "y_max"]
+
+
 def read_overflow(path):
-    """Gcells that the route stage's own global route left over capacity."""
-    found = []
-    # The router writes no report when no gcell is over capacity.
+    """Gcells and layers over capacity after the route stage's final global route, from the table
+    that the stage writes from the router's grid. The table ends in a count line, also when empty."""
     if not Path(path).exists():
-        return found
+        raise ValueError(f"{path}: no table of the final global route's overflow; rerun the route stage")
     with open(path) as file:
-        text = file.read()
-    for match in re.finditer(r"violation type: (\w+) congestion.*?capacity:(\d+) usage:(\d+).*?"
-                             r"bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)", text, re.S):
-        direction, capacity, usage = match.group(1).lower(), int(match.group(2)), int(match.group(3))
-        box = [float(value) for value in match.group(4, 5, 6, 7)]
-        found.append((direction, capacity, usage, box))
-    if text.count("violation type") != len(found):
-        raise ValueError(f"{path}: {text.count('violation type')} violations, {len(found)} read")
+        lines = file.read().splitlines()
+    if not lines or lines[0].split("\t") != OVERFLOW_HEADER:
+        raise ValueError(f"{path}: no header line {' '.join(OVERFLOW_HEADER)!r}")
+    found = []
+    count = None
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if count is not None:
+            raise ValueError(f"{path}: line after the count line {line.strip()!r}")
+        try:
+            if fields[0] == "count" and len(fields) == 2:
+                count = int(fields[1])
+                continue
+            if len(fields) != len(OVERFLOW_HEADER) or fields[1] not in ("horizontal", "vertical"):
+                raise ValueError
+            x, y = int(fields[2]), int(fields[3])
+            capacity, usage = float(fields[4]), float(fields[5])
+            box = [float(value) for value in fields[6:10]]
+        except ValueError:
+            raise ValueError(f"{path}: unread line {line.strip()!r}") from None
+        found.append((fields[0], fields[1], x, y, capacity, usage, box))
+    if count is None:
+        raise ValueError(f"{path}: no count line")
+    if count != len(found):
+        raise ValueError(f"{path}: count line gives {count}, the table lists {len(found)}")
     return found
 
 
 def main():
     parser = argparse.ArgumentParser(description="Used share of the free tracks in every gcell, by direction.")
     parser.add_argument("folder", help="gcells.tsv, macros.tsv and global_route.rpt of the route")
-    parser.add_argument("stage_overflow", help="the route stage's own congestion report")
+    parser.add_argument("overflow", help="the route stage's table of gcells over capacity after its final global route")
     parser.add_argument("regions", help="the floorplan stage's regions.txt")
     parser.add_argument("out", help="file name stem of the picture and the summary")
     args = parser.parse_args()
@@ -89,7 +107,7 @@ def main():
         fields = line.split("\t")
         if fields[0] == "macro":
             macros.append((fields[1], [float(value) for value in fields[2:6]]))
-    overflow = read_overflow(args.stage_overflow)
+    overflow = read_overflow(args.overflow)
     regions = read_regions(args.regions)
 
     def region(x, y):
@@ -99,7 +117,7 @@ def main():
     panel_width = columns * PIXELS_PER_GCELL
     panel_height = rows * PIXELS_PER_GCELL
     header = LINE_HEIGHT + 4
-    legend_height = 3 * LINE_HEIGHT + 12
+    legend_height = 4 * LINE_HEIGHT + 12
     palette = [BACKGROUND] + STEPS + [OVER, BLOCKED, MACRO_EDGE, MARKER, TEXT]
     over, blocked, macro_edge, marker, text = range(len(STEPS) + 1, len(palette))
     image = Image(panel_width, 2 * (header + panel_height) + legend_height, palette)
@@ -116,8 +134,8 @@ def main():
         for name, (x1, y1, x2, y2) in macros:
             image.outline(round(x1 * scale), top + round(rows * PIXELS_PER_GCELL - y2 * scale),
                           round(x2 * scale), top + round(rows * PIXELS_PER_GCELL - y1 * scale), macro_edge)
-        # The route stage's own overflow, ringed.
-        for kind, capacity, usage, (x1, y1, x2, y2) in overflow:
+        # Overflow of the route stage's final global route, ringed.
+        for layer, kind, gx, gy, capacity, usage, (x1, y1, x2, y2) in overflow:
             if kind != direction:
                 continue
             cx = round((x1 + x2) / 2 * scale)
@@ -139,9 +157,11 @@ def main():
     image.fill(x, y, x + 12, y + 9, blocked)
     image.text(x + 16, y, "no free track (macros)", text)
     image.outline(x, y + LINE_HEIGHT - 2, x + 13, y + LINE_HEIGHT + 11, marker)
-    image.text(x + 16, y + LINE_HEIGHT, "over capacity in the route stage", text)
+    image.text(x + 16, y + LINE_HEIGHT, f"over capacity in the route stage's final global route ({len(overflow)})",
+               text)
     image.text(4, y + 2 * LINE_HEIGHT + 2, "grey outlines: macros. Usage from the global router in OpenROAD on "
                "the route stage's placement.", text)
+    image.text(4, y + 3 * LINE_HEIGHT + 2, f"rings from {args.overflow}, the route stage's final global route", text)
     image.write(f"{args.out}.png")
 
     # SUMMARY
@@ -170,17 +190,17 @@ def main():
             capacity, blocked_tracks, used_tracks = gcells[(x, y)][direction]
             lines.append(f"    {100 * value:5.1f}%  {used_tracks - blocked_tracks:.0f} of {capacity - blocked_tracks:.0f}"
                          f"  at ({x * pitch:.1f}, {y * pitch:.1f}) um, {region((x + 0.5) * pitch, (y + 0.5) * pitch)}")
-    lines.append("gcells over capacity in the route stage's own global route, with this route's share there:")
-    for kind, capacity, usage, (x1, y1, x2, y2) in overflow:
-        key = (int(x1 / pitch + 0.5), int(y1 / pitch + 0.5))
-        if key not in gcells:
-            raise ValueError(f"{args.stage_overflow}: gcell at ({x1}, {y1}) is off the grid")
-        here = share(gcells[key][kind])
-        capacity_here, blocked_here, used_here = gcells[key][kind]
+    lines.append(f"gcells over capacity in the route stage's final global route, by layer, read from {args.overflow}: "
+                 f"{len(overflow)}")
+    for layer, kind, gx, gy, capacity, usage, (x1, y1, x2, y2) in overflow:
+        if (gx, gy) not in gcells:
+            raise ValueError(f"{args.overflow}: gcell ({gx}, {gy}) is off the grid of {args.folder}/gcells.tsv")
+        here = share(gcells[(gx, gy)][kind])
+        capacity_here, blocked_here, used_here = gcells[(gx, gy)][kind]
         here_text = "no free track" if here is None else \
             f"{max(0.0, used_here - blocked_here):.0f} of {capacity_here - blocked_here:.0f} ({100 * here:.0f}%)"
-        lines.append(f"  {kind:<10} {usage} of {capacity} at ({x1:.1f}, {y1:.1f}) um, "
-                     f"{region((x1 + x2) / 2, (y1 + y2) / 2)}; here {here_text}")
+        lines.append(f"  {layer} {kind:<10} usage {usage:.0f}, capacity {capacity:.0f} at ({x1:.1f}, {y1:.1f}) um, "
+                     f"{region((x1 + x2) / 2, (y1 + y2) / 2)}; this route's {kind} tracks there {here_text}")
     summary = "\n".join(lines) + "\n"
     with open(f"{args.out}.txt", "w") as file:
         file.write(summary)
@@ -188,4 +208,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except ValueError as error:
+        sys.exit(f"views_congestion.py: {error}")

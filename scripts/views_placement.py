@@ -1,5 +1,6 @@
 import argparse
 import collections
+import math
 import re
 import sys
 
@@ -24,6 +25,10 @@ SHARED = r"^u_(apb|tap|mbist|merge|smp_regs|smp_reset)[./]"
 # Cells of the clock trees and the scan enable trees, the lockup latches and the antenna diodes
 # belong to no unit. Port buffers take the unit of their register, over the nets.
 BUFFERS = r"^(clkbuf_|clkload|scan_en_buf_|scan_lockup_|ANTENNA_)"
+# Spare cells come in numbered clusters, and each revision bit has its tie cell from the netlist
+# and a partner of the other value that the layout places beside it.
+SPARE = r"^spare_c([0-9]{3})_([a-z0-9]+)_([0-9]+)$"
+REVISION = r"^u_(apb[./]u_revision|tap[./]u_version)[./]u_tie([0-9]+)(_alt)?$"
 
 UNITS = {
     "capture": ("capture (u_capture, sample and shot registers)", (255, 215, 0)),
@@ -46,7 +51,12 @@ CHANNELS = {
 }
 OTHERS = {
     "buffers": ("clock and scan enable trees, lockup latches, antenna diodes", (105, 105, 120)),
+    "spares": ("spare cells", (0, 150, 100)),
     "unmapped": ("no unit found", (255, 0, 255)),
+}
+MARKS = {
+    "spare": ("spare-cell cluster", (0, 255, 170)),
+    "revision": ("revision bit", (255, 255, 0)),
 }
 BACKGROUND = (14, 14, 22)
 MACRO_FILL = (62, 62, 70)
@@ -58,7 +68,9 @@ DENSE = 0.8                     # and to draw it in full colour
 
 
 def unit_by_name(name):
-    """Returns (channel, unit), ("", "buffers"), or None for a cell that no pattern maps."""
+    """Returns (channel, unit), ("", "buffers"), ("", "spares"), or None for a cell that no pattern maps."""
+    if re.match(SPARE, name):
+        return "", "spares"
     found = re.match(r"u_(ch|front)([0-3])[./](.*)", name)
     if found:
         table = CHANNEL_UNITS if found.group(1) == "ch" else FRONT_UNITS
@@ -120,7 +132,7 @@ def resolve_by_nets(folder, units):
             if units[name] is not None:
                 continue
             votes = collections.Counter(units[other] for other in others
-                                        if units.get(other) is not None and units[other][1] != "buffers")
+                                        if units.get(other) is not None and units[other][1] not in ("buffers", "spares"))
             if votes:
                 best = max(votes.values())
                 found[name] = min(key for key, count in votes.items() if count == best)
@@ -157,13 +169,15 @@ def read_regions(path):
 
 
 # RASTER
-def draw(path, title, die, cells, macros, pins, classes, class_of, width):
+def draw(path, title, die, cells, macros, pins, classes, class_of, width, marks=()):
     present = {class_of(name) for name, master, box in cells}
     keys = [key for key in classes if key in present]
+    mark_counts = collections.Counter(kind for kind, x, y in marks)
+    mark_kinds = [kind for kind in MARKS if mark_counts[kind]]
     scale = width / (die[2] - die[0])
     map_height = round((die[3] - die[1]) * scale)
     columns = 2
-    legend_rows = (len(keys) + columns - 1) // columns
+    legend_rows = (len(keys) + len(mark_kinds) + columns - 1) // columns
     legend_height = LINE_HEIGHT * (legend_rows + 2) + 8
     full = {key: 1 + 2 * index for index, key in enumerate(keys)}
     palette = [BACKGROUND]
@@ -172,6 +186,8 @@ def draw(path, title, die, cells, macros, pins, classes, class_of, width):
         palette += [colour, tuple(round(0.5 * value + 0.5 * background) for value, background in zip(colour, BACKGROUND))]
     macro_fill, macro_edge, port, text = range(len(palette), len(palette) + 4)
     palette += [MACRO_FILL, MACRO_EDGE, PORT, TEXT]
+    mark_colour = {kind: len(palette) + index for index, kind in enumerate(mark_kinds)}
+    palette += [MARKS[kind][1] for kind in mark_kinds]
     image = Image(width, map_height + legend_height, palette)
 
     # Area of each class in every pixel that a cell touches. Each cell is widened by half a pixel
@@ -216,6 +232,24 @@ def draw(path, title, die, cells, macros, pins, classes, class_of, width):
             else:
                 image.set(px, map_height - 1 - step, port)
 
+    # Spare clusters as rings and revision bits as crosses, each edged in the background colour
+    # so that it stands out on any unit's colour.
+    shapes = {
+        "spare": {(dx, dy) for dx in range(-6, 7) for dy in range(-6, 7) if 3.6 <= math.hypot(dx, dy) <= 5.4},
+        "revision": {(step, sign * step) for step in range(-4, 5) for sign in (1, -1)},
+    }
+
+    def mark(kind, px, py):
+        shape = shapes[kind]
+        edge = {(dx + ex, dy + ey) for dx, dy in shape for ex in (-1, 0, 1) for ey in (-1, 0, 1)} - shape
+        for dx, dy in edge:
+            image.set(px + dx, py + dy, 0)
+        for dx, dy in shape:
+            image.set(px + dx, py + dy, mark_colour[kind])
+
+    for kind, x, y in marks:
+        mark(kind, round((x - die[0]) * scale), round((die[3] - y) * scale))
+
     # Legend below the map.
     y = map_height + 6
     image.text(6, y, title, text)
@@ -225,6 +259,11 @@ def draw(path, title, die, cells, macros, pins, classes, class_of, width):
         row_y = y + LINE_HEIGHT * (1 + index % legend_rows) + 2
         image.fill(x, row_y, x + 12, row_y + 8, full[key])
         image.text(x + 18, row_y, classes[key][0], text)
+    for index, kind in enumerate(mark_kinds, len(keys)):
+        x = 6 + (index // legend_rows) * column_width
+        row_y = y + LINE_HEIGHT * (1 + index % legend_rows) + 2
+        mark(kind, x + 6, row_y + 4)
+        image.text(x + 18, row_y, f"{MARKS[kind][0]} ({mark_counts[kind]})", text)
     image.write(path)
 
 
@@ -239,8 +278,9 @@ def main():
 
     die, cells, macros, pins = read_layout(args.folder)
     units = {name: unit_by_name(name) for name, master, box in cells}
-    named = sum(1 for key in units.values() if key is not None and key[1] != "buffers")
+    named = sum(1 for key in units.values() if key is not None and key[1] not in ("buffers", "spares"))
     buffers = sum(1 for key in units.values() if key is not None and key[1] == "buffers")
+    spares = sum(1 for key in units.values() if key is not None and key[1] == "spares")
     no_pattern = collections.Counter(re.sub(r"[0-9_]+$", "", name.split(".")[0]) or name
                                      for name, key in units.items() if key is None)
     rounds = resolve_by_nets(args.folder, units)
@@ -255,7 +295,9 @@ def main():
         f"placed cells (fill excluded): {total:,}; macros: {len(macros)}",
         f"mapped to a unit by name: {share(named)}",
         f"clock and scan enable trees, lockup latches and antenna diodes by name: {share(buffers)}",
-        f"no name pattern: {share(total - named - buffers)}, of which {share(total - named - buffers - left)} "
+        f"spare cells by name: {share(spares)}",
+        f"no name pattern: {share(total - named - buffers - spares)}, of which "
+        f"{share(total - named - buffers - spares - left)} "
         f"took their neighbours' unit over their nets in {rounds} rounds",
         f"no unit found: {share(left)}",
         "cells without a name pattern, by name prefix:",
@@ -270,6 +312,7 @@ def main():
         if sum(row):
             lines.append(f"  {unit:<12}" + "".join(f"{count:>9,}" for count in row))
     lines.append(f"  {'buffers':<12}{table[('', 'buffers')]:>9,}")
+    lines.append(f"  {'spares':<12}{table[('', 'spares')]:>9,}")
     # Median x of each unit, which shows whether a channel's units follow the data flow east.
     spread = collections.defaultdict(list)
     for name, master, (x1, y1, x2, y2) in cells:
@@ -280,24 +323,65 @@ def main():
     for channel in channels[:-1]:
         order = sorted((sorted(xs)[len(xs) // 2], unit) for (owner, unit), xs in spread.items() if owner == channel)
         lines.append(f"  {channel}  " + ", ".join(f"{unit} {x:.0f}" for x, unit in order))
-    if args.regions:
-        regions = read_regions(args.regions)
+    regions = read_regions(args.regions) if args.regions else []
+    if regions:
         where = collections.Counter()
         for name, master, (x1, y1, x2, y2) in cells:
             x, y = (x1 + x2) / 2, (y1 + y2) / 2
             region = next((label for label, box in regions if box[0] <= x <= box[2] and box[1] <= y <= box[3]), "outside")
             key = units[name]
-            where[(region, "-" if key is None else "buffers" if key[1] == "buffers" else key[0])] += 1
-        columns = channels + ["buffers"]
+            where[(region, "-" if key is None else key[1] if key[1] in ("buffers", "spares") else key[0])] += 1
+        columns = channels + ["buffers"] + (["spares"] if spares else [])
         lines.append("cells by floorplan region (cell centre) and channel:")
         lines.append(f"  {'region':<28}" + "".join(f"{column:>9}" for column in columns))
         for label in dict.fromkeys(label for label, box in regions):
             row = [where[(label, column)] for column in columns]
             if sum(row):
                 lines.append(f"  {label:<28}" + "".join(f"{count:>9,}" for count in row))
+
+    # SPARE CLUSTERS AND REVISION BITS
+    def region_at(x, y):
+        return next((label for label, box in regions if box[0] <= x <= box[2] and box[1] <= y <= box[3]), "outside")
+
+    def mean(points):
+        return sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points)
+
+    clusters = collections.defaultdict(list)
+    bits = collections.defaultdict(dict)
+    for name, master, (x1, y1, x2, y2) in cells:
+        centre = ((x1 + x2) / 2, (y1 + y2) / 2)
+        found = re.match(SPARE, name)
+        if found:
+            clusters[found.group(1)].append((found.group(2), centre))
+        found = re.match(REVISION, name)
+        if found:
+            role = "partner" if found.group(3) else "driver"
+            bits[(found.group(1)[:3], int(found.group(2)))][role] = (name, master, centre)
+    marks = []
+    lines.append(f"spare-cell clusters: {len(clusters)}, {spares:,} cells")
+    for cluster, members in sorted(clusters.items()):
+        x, y = mean([centre for kind, centre in members])
+        marks.append(("spare", x, y))
+        kinds = collections.Counter(kind for kind, centre in members)
+        where_text = f", {region_at(x, y)}" if regions else ""
+        lines.append(f"  c{cluster}  {len(members):>3} cells at ({x:.0f}, {y:.0f}) um{where_text}: "
+                     + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+    drivers = sum(1 for roles in bits.values() if "driver" in roles)
+    partners = sum(1 for roles in bits.values() if "partner" in roles)
+    lines.append(f"revision bits: {len(bits)}, with {drivers} tie cells from the netlist and {partners} partners")
+    for (owner, index), roles in sorted(bits.items()):
+        x, y = mean([centre for name, master, centre in roles.values()])
+        marks.append(("revision", x, y))
+        cells_text = ", ".join(f"{roles[role][0]} {roles[role][1]}" if role in roles else f"no {role}"
+                               for role in ("driver", "partner"))
+        where_text = f", {region_at(x, y)}" if regions else ""
+        lines.append(f"  {owner} bit {index}  at ({x:.0f}, {y:.0f}) um{where_text}: {cells_text}")
+
     lines.append("colours:")
     for key, (label, colour) in {**UNITS, **CHANNELS, **OTHERS}.items():
         lines.append(f"  #{bytes(colour).hex()}  {label}")
+    for key, (label, colour) in MARKS.items():
+        lines.append(f"  #{bytes(colour).hex()}  {label}, {'ring' if key == 'spare' else 'cross'}")
     lines.append("dimmed colour: sparsely covered pixels; grey boxes: macros; white ticks: ports")
     summary = "\n".join(lines) + "\n"
     with open(f"{args.out}.txt", "w") as file:
@@ -306,17 +390,17 @@ def main():
 
     def channel_class(name):
         key = units[name]
-        return "unmapped" if key is None else "buffers" if key[1] == "buffers" else key[0]
+        return "unmapped" if key is None else key[1] if key[1] in ("buffers", "spares") else key[0]
 
     def unit_class(name):
         key = units[name]
         return "unmapped" if key is None else key[1]
 
-    counts = f"{total:,} cells, {100.0 * (total - named - buffers - left) / total:.1f}% assigned over their nets"
+    counts = f"{total:,} cells, {100.0 * (total - named - buffers - spares - left) / total:.1f}% assigned over their nets"
     draw(f"{args.out}.channels.png", f"naranjilla_cor {args.stage}: standard cells by channel ({counts})",
-         die, cells, macros, pins, {**CHANNELS, **OTHERS}, channel_class, args.width)
+         die, cells, macros, pins, {**CHANNELS, **OTHERS}, channel_class, args.width, marks)
     draw(f"{args.out}.units.png", f"naranjilla_cor {args.stage}: standard cells by unit ({counts})",
-         die, cells, macros, pins, {**UNITS, **OTHERS}, unit_class, args.width)
+         die, cells, macros, pins, {**UNITS, **OTHERS}, unit_class, args.width, marks)
 
 
 if __name__ == "__main__":
