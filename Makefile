@@ -34,6 +34,7 @@ include scripts/gate_checks.mk
 include scripts/layout_checks.mk
 include scripts/region_share.mk
 include scripts/sram_regs.mk
+include scripts/spares.mk
 include scripts/power_checks.mk
 include scripts/handoff.mk
 include scripts/views.mk
@@ -72,7 +73,7 @@ OWN_CHECKS = floorplan_check:floorplan-check scan_shift:scan-shift+scan-shift-fa
     reset_x:reset-x+reset-x-fails layout_check:layout-check+layout-check-fails \
     load_check:load-check+load-check-fails em_check:em-check+em-check-fails \
     idle_power:idle-power+idle-power-fails region_share:region-share+region-share-fails \
-    sram_regs:sram-regs-check+sram-regs-fails
+    sram_regs:sram-regs-check+sram-regs-fails spares:spare-check+spare-check-fails
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
@@ -108,6 +109,8 @@ ci-flow: flow picture
 	$(MAKE) region-share || $(call pending_row,region_share)
 	$(MAKE) sram-regs-fails
 	$(MAKE) sram-regs-check || $(call pending_row,sram_regs)
+	$(MAKE) spare-check-fails
+	$(MAKE) spare-check || $(call pending_row,spares)
 
 equivalence-final: $(FLOW_DIR)/final/$(TOP).gds
 	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_DIR)/final/$(TOP).v EQUIV_DIR=build/equivalence_final

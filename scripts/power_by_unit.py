@@ -10,6 +10,9 @@ from pathlib import Path
 # Clock tree buffers carry the name of the net at their root: clk_smp, pclk, tck, or a gated
 # branch behind a clock gate, which may carry its module's name.
 TREE = re.compile(r"^clk(?:buf|load)_(?:leaf_)?[0-9_]*?(?:_f)?_(clk_smp|pclk|tck|(?:u_\w+?_)?_[0-9]+_)$")
+# Spare cells and revision partners are matched before the clock-gate and tie rules, which would
+# otherwise take the spare clock gates and ties.
+SPARES = re.compile(r"^spare_c|_alt$")
 UNITS = [
     (r"^u_front\d[./]u_fifo[./](even|odd)_entry", "result FIFO storage"),
     (r"^u_front\d[./]u_fifo[./]", "result FIFO pointers and counters"),
@@ -33,6 +36,8 @@ UNITS = [
 
 
 def unit_of(name, cell):
+    if SPARES.search(name):
+        return "spares"
     match = TREE.match(name)
     if match:
         root = match.group(1)
@@ -60,6 +65,8 @@ CLASSES = [
 
 
 def class_of(name, cell):
+    if SPARES.search(name):
+        return "spares"
     if TREE.match(name):
         return "clock tree"
     for cell_pattern, name_pattern, kind in CLASSES:
