@@ -283,3 +283,50 @@ proc insertion_table {} {
     }
     return [join $lines \n]
 }
+
+# SPARE CLOCKS
+# Hangs clock pins on the nearest leaves, with room below the fanout limit, of the tree that a
+# port or a clock gate drives, and on a net nearer the root where no leaf has room.
+proc hang_on_leaves {pins source} {
+    global cts_cluster_size
+    set leaves {}
+    set inner {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver ""
+        set sinks 0
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] ne "CLK" || [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+            incr sinks
+        }
+        if {$driver eq "" || $sinks >= $cts_cluster_size || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} continue
+        if {[clock_source $net] ne $source} continue
+        lassign [$driver getLocation] x y
+        if {$leaf} { lappend leaves [list $net $x $y $sinks] } else { lappend inner [list $net $x $y $sinks] }
+    }
+    set leaves [concat $leaves $inner]
+    set leaf_count [expr {[llength $leaves] - [llength $inner]}]
+    set longest 0
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] pin_x pin_y
+        set best ""
+        foreach {first last} [list 0 [expr {$leaf_count - 1}] $leaf_count [expr {[llength $leaves] - 1}]] {
+            for {set index $first} {$index <= $last} {incr index} {
+                lassign [lindex $leaves $index] net x y sinks
+                if {$sinks >= $cts_cluster_size} continue
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$best eq "" || $distance < $best_distance} { set best $index; set best_distance $distance }
+            }
+            if {$best ne ""} break
+        }
+        if {$best eq ""} { error "no leaf of the tree of $source has room for [[$pin getInst] getName]" }
+        lassign [lindex $leaves $best] net x y sinks
+        $pin connect $net
+        lset leaves $best 3 [expr {$sinks + 1}]
+        set longest [expr {max($longest, $best_distance)}]
+    }
+    puts [format "%d clock pins on leaves of the tree of %s, at most %.1f um from the leaf buffer" \
+        [llength $pins] $source [microns $longest]]
+}

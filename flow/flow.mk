@@ -27,7 +27,7 @@ $(FLOW_DIR)/pdn/$(TOP).odb: $(call stamp,pdn)
 	@mkdir -p $(@D)
 	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/pdn.tcl,$(@D)/pdn.log)
 
-$(eval $(call content_stamp,place,$(FLOW_DIR)/pdn/$(TOP).odb flow/place.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR) --version))
+$(eval $(call content_stamp,place,$(FLOW_DIR)/pdn/$(TOP).odb flow/place.tcl flow/spares.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR) --version))
 $(FLOW_DIR)/place/$(TOP).odb: $(call stamp,place)
 	@mkdir -p $(@D)
 	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/place.tcl,$(@D)/place.log)
@@ -45,14 +45,14 @@ $(FLOW_DIR)/cts/$(TOP).odb: $(call stamp,cts)
 	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/cts.tcl,$(@D)/cts.log)
 	cat $(@D)/cts.rpt
 
-$(eval $(call content_stamp,route,$(FLOW_DIR)/cts/$(TOP).odb flow/route.tcl flow/routed_report.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR) --version))
+$(eval $(call content_stamp,route,$(FLOW_DIR)/cts/$(TOP).odb flow/route.tcl flow/spares.tcl flow/routed_report.tcl $(FLOW_SETTINGS) $(SDC_FILES),$(PNR) --version))
 $(FLOW_DIR)/route/$(TOP).odb: $(call stamp,route)
 	@mkdir -p $(@D)
 	$(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/route.tcl,$(@D)/route.log)
 	cat $(@D)/route.rpt
 
 # A trial's global route after the tree, with its timing, from the same script.
-$(FLOW_DIR)/route_global/$(TOP).odb: $(FLOW_DIR)/cts/$(TOP).odb flow/route.tcl
+$(FLOW_DIR)/route_global/$(TOP).odb: $(FLOW_DIR)/cts/$(TOP).odb flow/route.tcl flow/spares.tcl
 	@mkdir -p $(@D) $(FLOW_DIR)/route
 	FLOW_ROUTE_GLOBAL_ONLY=1 $(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/route.tcl,$(@D)/route_global.log)
 	cat $(@D)/route_global.rpt

@@ -4,6 +4,19 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set_dont_use $dont_use_cells
 
+# REVISION BITS
+# Each bit keeps its own tie cell and net, which repair would otherwise merge with a neighbour's.
+set revision_ties {}
+foreach inst [$block getInsts] {
+    if {![regexp $revision_tie_names [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+    }
+    lappend revision_ties $inst
+}
+if {[llength $revision_ties] != 12} { error "[llength $revision_ties] revision tie cells, not 12" }
+
 # SRAM READ REGISTERS
 # Every flop that takes an SRAM data output stands in front of the pin that it captures, in the
 # rows just outside the macro's pin edge, so that the macro drives a few microns of wire (SRAM
@@ -525,6 +538,9 @@ foreach box $soft_boxes {
     }
     lappend hardened [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
 }
+detailed_placement
+set spare_step place
+source $flow_dir/spares.tcl
 detailed_placement
 foreach gate $clock_gates { $gate setPlacementStatus FIRM }
 improve_placement

@@ -33,6 +33,10 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# SPARE TOP-UP
+set spare_step route
+source $flow_dir/spares.tcl
+
 # CLOCK ROOT
 # The tree builder put the clk_smp root buffer 70 um below the pin (route-12), and the router
 # then drew the pin's net that far along the die edge at the layer's own width, outside the
@@ -59,6 +63,41 @@ lassign [$root getLocation] root_x root_y
 puts "clock root [$root getName] at ([microns $root_x], [microns $root_y]), level with the clk_smp pin (y [microns $pin_y])"
 tee -file [stage_report route global_route.rpt] [list global_route -guide_file [stage_report route $design.guide] \
     -congestion_report_file [stage_report route congestion.rpt] -allow_congestion -verbose]
+
+# OVERFLOW OF THE FINAL ROUTE
+# A global route that stores no congestion marker leaves the previous route's markers in the
+# congestion report (route-13), so the gcells over capacity are read from the router's grid. An
+# empty grid means that the router wrote no usage, and stops the stage rather than read as zero.
+set tech [[ord::get_db] getTech]
+set first_level [[$tech findLayer [lindex $route_layers 0]] getRoutingLevel]
+set last_level [[$tech findLayer [lindex $route_layers end]] getRoutingLevel]
+set gcell_grid [$block getGCellGrid]
+set edges_x [concat [$gcell_grid getGridX] [[$block getDieArea] xMax]]
+set edges_y [concat [$gcell_grid getGridY] [[$block getDieArea] yMax]]
+set over_capacity {}
+set total_capacity 0.0
+foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level < $first_level || $level > $last_level} continue
+    set direction [string tolower [$layer getDirection]]
+    for {set y 0} {$y < [llength $edges_y] - 1} {incr y} {
+        for {set x 0} {$x < [llength $edges_x] - 1} {incr x} {
+            set capacity [$gcell_grid getCapacity $layer $x $y]
+            set usage [$gcell_grid getUsage $layer $x $y]
+            set total_capacity [expr {$total_capacity + $capacity}]
+            if {$usage <= $capacity} continue
+            lappend over_capacity [list [$layer getName] $direction $x $y $capacity $usage \
+                [microns [lindex $edges_x $x]] [microns [lindex $edges_y $y]] \
+                [microns [lindex $edges_x $x+1]] [microns [lindex $edges_y $y+1]]]
+        }
+    }
+}
+if {$total_capacity == 0} { error "the gcell grid holds no capacity after the final global route" }
+set table [open [stage_report route overflow_final.tsv] w]
+puts $table [join {layer direction x y capacity usage x_min y_min x_max y_max} \t]
+foreach row $over_capacity { puts $table [join $row \t] }
+puts $table "count\t[llength $over_capacity]"
+close $table
 
 # A trial stops here: the global route after the tree, its timing and its congestion.
 if {[info exists ::env(FLOW_ROUTE_GLOBAL_ONLY)]} {

@@ -116,6 +116,25 @@ set place_density 0.80
 # Each SRAM data-out register stands in front of the pin that it captures, in the rows just
 # outside the macro's pin edge, alternating between this many rows (0: the placer decides).
 set capture_rows 3
+set revision_tie_names {^u_(apb[./]u_revision|tap[./]u_version)[./]u_tie[0-9]$}
+# Spare cells: clusters of the mix cover every cell of the units that a late fix touches.
+set spare_units {^u_(front[0-3]|smp_regs|merge|apb|tap|mbist)[./]|^u_ch[0-3][./](?!u_)}
+set spare_radius 120.0              ;# um, Manhattan, from a cluster's centre to the cells it covers
+set spare_place_limit 145.0         ;# um, from a covered cell to the farthest corner of its cluster
+set spare_route_limit 148.0         ;# um, the same after repair and the tree, before routing
+set spare_gap_margin 30.0           ;# um kept between a cluster and the gaps and halos
+set spare_mouth_margin 60.0         ;# um kept round the mouths of the gaps between SRAMs
+set spare_bin 10.0
+set spare_mix {
+    sg13g2_sdfrbpq_1 2 sg13g2_a22oi_1 1 sg13g2_mux2_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2
+    sg13g2_inv_1 1 sg13g2_dlygate4sd3_1 1 sg13g2_nand4_1 1 sg13g2_o21ai_1 1 sg13g2_a21oi_1 1
+    sg13g2_xnor2_1 1 sg13g2_buf_2 1
+}
+set spare_clock_gate sg13g2_slgcp_1
+set spare_clock tck                  ;# the clock gates' clock, never passed to the flops
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_block_rows 3
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1

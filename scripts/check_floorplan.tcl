@@ -423,9 +423,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 }
 set scan_flops 0
+set spare_flops 0
 set unscanned_tap 0
 foreach inst $cells {
     set master_name [[$inst getMaster] getName]
+    # A spare flop stays off the chains until a fix uses it, its scan input on a spare tie net.
+    if {[string match spare_c* [$inst getName]] && $master_name in $scan_masters} {
+        set scan_in [[$inst findITerm SCD] getNet]
+        if {$scan_in ne "NULL" && [string match spare_c*_low_* [$scan_in getName]]} {
+            incr spare_flops
+            continue
+        }
+    }
     if {$master_name in $scan_masters} {
         incr scan_flops
         if {[regexp $scan_exclude [$inst getName]]} { lappend chain_faults "[$inst getName] is scanned" }
@@ -442,7 +451,8 @@ if {[llength $chain_lengths] == $scan_chains && [tcl::mathfunc::min {*}$chain_le
     lappend chain_faults "not all $scan_chains chains traced"
 }
 result scan_chains [expr {![llength $chain_faults]}] [expr {[llength $chain_faults] ? [lrange $chain_faults 0 5] : \
-    [format "%d chains of %s flops (spread %.1f %%)" $scan_chains [join $chain_lengths /] [expr {100 * $spread}]]}]
+    [format "%d chains of %s flops (spread %.1f %%), %d spare flops off the chains" $scan_chains [join $chain_lengths /] \
+        [expr {100 * $spread}] $spare_flops]}]
 
 # ROUTING LAYERS
 # Signals stay on Metal1 to the specification's top layer, in the settings and in any wire.

@@ -81,6 +81,8 @@ if {$session ne "geometry"} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[string match sg13g2_slgcp* [$master getName]]} continue
+        # Spare flops hang below a clock gate that never opens.
+        if {[string match spare_c* [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
             set pin [[$iterm getMTerm] getName]
