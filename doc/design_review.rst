@@ -553,3 +553,132 @@ only the ``clk_smp`` root buffer; the covering runs named below are those of
      - low
      - None, holds. The idle ratio stays far below 15%.
      - sign-off's power check at the idle load on ``route-12``
+
+Spare cells and metal revision
+------------------------------
+
+The plan for release 1.3 (specification, Floorplan, Spare cells and Metal
+revision) was read against the rest of the specification, its limits, the
+layout scripts and the run records of ``route-13`` without a part in writing
+it, before any trial had run. Its cases are below. Most changed the plan,
+and the specification now holds the plan as changed. The trials are in the
+spare-cell trial record (``runs/spares.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The channel registers and update sequencer sit at the level of
+       ``cor_channel`` itself (6,803 cells, 1,100 flops in ``route-13``),
+       outside the plan's units. About 1,800 of them were more than 150 um
+       from a cluster in a replay of the cover.
+     - high
+     - The cells of ``u_ch0`` .. ``u_ch3`` outside their submodules are
+       covered units. The cover radius went from 100 to 120 um, which
+       keeps the clusters under 2% of the cell area.
+     - ``spares`` check, coverage and area items, on every trial
+   * - S2
+     - A flop whose clock pin is tied is an unclocked register, which
+       fails sign-off's check of the constraints in every mode and the
+       flow's own check of the constraints.
+     - high
+     - Every spare flop is clocked by one clock gate on ``tck`` with
+       ``GATE`` and ``SCE`` tied low, so the tree below it never switches.
+       A gate in every cluster on ``clk_smp`` took 1.44 mW more tree power
+       (``spare-1``), hung on existing leaves they lay up to 947 um from
+       the leaf (``spare-2``), and on ``tck`` their tree took 0.37 mW
+       (``spare-3``).
+     - sign-off's constrained and power checks on ``spare-1``,
+       ``spare-3`` and the release layout
+   * - S3
+     - The cover is taken once, and repair later moves some covered cells
+       by hundreds of microns (28 by over 100 um in ``route-13``). A few
+       front-end cells sit in the 20 um pockets where a gap crosses the
+       room between two SRAM rows, where no cluster fits.
+     - high
+     - A top-up adds a cluster beside any covered cell beyond 145 um after
+       placement and beyond 148 um after repair and the tree, and a
+       cluster that finds no room within 60 um is packed one cell wide.
+       The final layout is measured by the ``spares`` check, with a twin
+       that removes the cluster that alone covers the most cells.
+     - ``spares`` check on ``spare-1`` (9 cells beyond 150 um, no top-up
+       after repair) and later trials
+   * - S4
+     - The APB, test and merger fences stay through legalization, and the
+       plan neither avoids them nor adds the spares to their groups.
+     - medium
+     - Clusters keep out of the fences. Each revision partner joins its
+       driver's fence.
+     - floorplan check (keep-out cells, region utilization) on every trial
+   * - S5
+     - The channel regions' utilization after placement runs near the 80%
+       limit (78.2% in channel 0 of ``route-13``), and the pin-edge
+       intruder count has about 50 cells of room.
+     - medium
+     - Measured on each trial's placement by the floorplan check. Spare
+       cells are not netlist cells and do not count as intruders.
+     - floorplan check on every trial
+   * - S6
+     - Abutted in one row, the two tie cells' output pins are 1.92 um
+       apart in x and 1.68 um in y, and Metal2 runs vertically, so a
+       revision could need Metal3.
+     - medium
+     - The partner stands at the driver's x in the next row, on the side
+       that puts both pins on one Metal2 track 2.65 um apart. The drivers
+       and their nets are don't-touch in the layout too. The ``spares``
+       check reports the layers of each bit's net over the pair.
+     - ``spares`` check, revision item
+   * - S7
+     - The plan does not show how sign-off's equivalence and structure
+       checks treat extra registers and gates with open outputs.
+     - medium
+     - Run on the first trial: structure, equiv and rtl passed with the
+       spares in the netlist, and no entry was needed.
+     - sign-off on ``spare-1``
+   * - S8
+     - The floorplan check counts every scan flop and would fail with the
+       spare flops off the chains. Exempting them by name alone would
+       let any flop of that name leave the chains unseen.
+     - medium
+     - A spare flop is counted apart only when its scan input is on a
+       spare tie net. The ``spares`` check requires every spare flop's
+       scan input on a tie net and its output open, and its twin moves
+       one spare input onto a functional net.
+     - floorplan check and ``spares`` check with its twins
+   * - S9
+     - The 0.82 mW of power headroom is smaller than the spread seen
+       between past layouts, and the spares have no row in the power
+       record.
+     - medium
+     - The power summary gives spare cells a unit and a class of their
+       own. Measured on ``spare-1`` (175.35 mW, over the aim, which moved
+       the clock gates to ``tck``) and later trials.
+     - sign-off's power check, summed by unit and class
+   * - S10
+     - Setup has 0.242 ns over the aim of 1.0 ns in ``route-13``, and the
+       worst paths run through the FIFO read logic and the merger, where
+       clusters land.
+     - low
+     - Measured on each trial after the ECO and at sign-off.
+     - sign-off's slack check
+   * - S11
+     - The mix copies the FIFOs' cells more than the control logic's, with
+       no multiplexer or delay cell.
+     - low
+     - One ``a22oi`` became a ``mux2``, one inverter a
+       ``dlygate4sd3``, and the reason for scan flops is written down.
+     - none, a choice of the plan
+   * - S12
+     - Figures to correct: the cell-area base is 2.231 mm2, not 2.204;
+       the cover read 12,899 cells at placement, not 12,687; three rows
+       of 54 sites hold a cluster only with perfect packing.
+     - low
+     - Corrected in the specification. Rows are now sized from the cells'
+       widths plus 2 um.
+     - none

@@ -10,14 +10,14 @@ registers, and the specification gives its function and layout.
 
 We write these notes for the chip team that places, supplies, clocks, resets
 and tests the block. A figure taken from a run names the run in parentheses.
-Most come from ``route-13``, the final layout of release 1.2, and from
-``signoff-11``, the whole sign-off run on it, which passed with all of the
-project's own checks. ``route-13`` has the outline, pins, taps, channel
-regions, RTL and bench of ``route-10`` (release 1.1), with the SRAM
-data-out registers at their pins, a clock tree whose leaves fill to the
-fanout limit, and the ``clk_smp`` root buffer level with its pin. A figure
-not measured on ``route-13`` keeps the name of the layout it was measured
-on.
+Most come from ``route-14``, the final layout of release 1.3, and from
+``signoff-12``, the whole sign-off run on it, which passed with all of the
+project's own checks. ``route-14`` has the outline, pins, taps, channel
+regions and bench of ``route-13`` (release 1.2), with the SRAM data-out
+registers at their pins and the ``clk_smp`` root buffer level with its pin,
+and adds spare-cell clusters and twelve revision bits (Spare cells,
+Revision bits). A figure not measured on ``route-14`` keeps the name of the
+layout it was measured on.
 
 Views
 -----
@@ -35,24 +35,23 @@ read-back check has a failing twin that was seen to fail on a bad copy.
      - Checked by
    * - ``gds/naranjilla_cor.gds``
      - merged stream of the final layout
-     - sign-off's drc and lvs with the kit's decks (``signoff-11``), and the
+     - sign-off's drc and lvs with the kit's decks (``signoff-12``), and the
        LEF check below
    * - ``lef/naranjilla_cor.lef``
-     - abstract with 312 signal pins (``route-13``), VDD and VSS as five
+     - abstract with 312 signal pins (``route-14``), VDD and VSS as five
        TopMetal2 taps each, and obstructions
      - ``handoff-check-lef``: outline, name, layer and box of every pin
        equal to the GDS, pins on their edges, taps in the floorplan's order,
        every top-level shape of the GDS under an obstruction or a pin
-       (passed, hand-off of ``route-13``)
+       (passed, hand-off of ``route-14``)
    * - ``verilog/naranjilla_cor.v``
      - final netlist without fill cells and antenna diodes, scan chains as
        stitched
      - sign-off's equivalence with the RTL (functional mode, scan held off)
-       and gate-level simulation (``signoff-11``), the scan-shift and
-       reset-from-X checks (``route-13``)
+       and gate-level simulation (``signoff-12``), the scan-shift and
+       reset-from-X checks (``route-14``)
    * - ``verilog/naranjilla_cor.physical.v``
-     - every cell, with 125,450 fill cells and 23 antenna diodes
-       (``route-13``)
+     - every cell, with the fill cells and antenna diodes
      - as above
    * - ``spef/naranjilla_cor_CORNER.spef``
      - parasitics at the three sign-off corners
@@ -61,13 +60,13 @@ read-back check has a failing twin that was seen to fail on a bad copy.
    * - ``lib/naranjilla_cor_CORNER.lib``
      - timing view of the ``func`` mode, one for each corner
      - ``handoff-check-lib``: worst setup and hold slack of every port
-       through the view within 10 ps of the flat block (worst 3.1 ps,
-       hand-off of ``route-13``)
+       through the view within 10 ps of the flat block (worst 3.4 ps,
+       hand-off of ``route-14``)
    * - ``sdc/naranjilla_cor.MODE.sdc``
      - ``func``, ``shift`` and ``mbist`` constraints, self-contained
      - ``handoff-check-sdc``: worst setup and hold of each mode within
        10 ps of the flow's own report at the slow and fast corners (worst
-       7.5 ps, hand-off of ``route-13``)
+       2.7 ps, hand-off of ``route-14``)
    * - ``power/``
      - sign-off's power report and IR reports of the full and BIST loads,
        and the EM check's output
@@ -76,7 +75,7 @@ read-back check has a failing twin that was seen to fail on a bad copy.
    * - ``sim/*.log``
      - BIST and TAP simulations of the shipped netlist, which ``make
        handoff`` runs before the manifest
-     - passed on the shipped netlist of ``route-13``
+     - passed on the shipped netlist of ``route-14``
    * - ``manifest.tsv``
      - every file with its sha256, the commit, the final stage's hashes and
        the power runs
@@ -86,17 +85,18 @@ The corners are sign-off's: ``slow_1p08V_125C`` with maximum RC (1.12 times
 the extracted capacitance), ``typ_1p20V_25C`` with nominal RC and
 ``fast_1p32V_m40C`` with minimum RC (0.88 times).
 
-The views of ``route-13`` were built and read back in the clone of
-``signoff-11`` and ``release-5`` (commit ec83f4f). The LEF and the GDS agree
-on the outline, all 314 pins and both tap orders; the Liberty views' port
-slacks lie within 3.1 ps (slow), 2.1 ps (typical) and 1.9 ps (fast) of the
-block's own timing; and the written SDCs give the flow's worst setup and
-hold per mode and corner within 7.5 ps. ``signoff-11`` passed with +1.242 ns
-of setup at the slow corner and +0.147 ns of hold at the fast corner, and
-with no pin over its slew, load or fanout limit. The outline, every pin and
-every tap are where they were in ``route-8`` (release 1.0.1). The layout
-check of ``route-13`` passes: the ``clk_smp`` trunk, the pin's net
-included, is at twice the minimum width and spacing (Clocks).
+The views of ``route-14`` were built and read back in the clone of
+``signoff-12`` and ``release-6`` (commit d5c8309), each timing view in a
+session of its own corner. The LEF and the GDS agree on the outline, all 314
+pins and both tap orders; the Liberty views' port slacks lie within 3.4 ps
+(slow), 2.1 ps (typical) and 1.3 ps (fast) of the block's own timing; and
+the written SDCs give the flow's worst setup and hold per mode and corner
+within 2.7 ps. ``signoff-12`` passed with +1.167 ns of setup at the slow
+corner and +0.151 ns of hold at the fast corner, and with no pin over its
+slew, load or fanout limit. The outline, every pin and every tap are where
+they were in ``route-8`` (release 1.0.1). The layout check of ``route-14``
+passes: the ``clk_smp`` trunk, the pin's net included, is at twice the
+minimum width and spacing (Clocks).
 
 The chip's timing of the block should keep to the following:
 
@@ -234,12 +234,12 @@ The chip's grid must meet every tap as follows:
 - Each tap is held within the share of the IR budget that the block leaves
   the chip (IR budget, below).
 - The chip's wires to the taps carry the block's current within their own EM
-  limits. At 1.25 times the full load the block draws 180 mA from each rail
-  (173.28 mW at 1.2 V, ``route-13``), 36 mA a tap if the taps share it
+  limits. At 1.25 times the full load the block draws 181 mA from each rail
+  (173.43 mW at 1.2 V, ``route-14``), 36 mA a tap if the taps share it
   evenly. The sharing depends on the chip's grid and was not measured. The
   busiest TopMetal2 segment inside the block, on the south VSS edge strap
-  beside the tap at x 1,772.58, carries 1.0 mA/um in 20 um (about 20 mA)
-  at that load (EM check, ``route-13``).
+  beside the tap at x 1,772.58, carries 0.99 mA/um in 20 um (about 20 mA)
+  at that load (EM check, ``route-14``).
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -288,7 +288,7 @@ the rail. The drop scales with the current, so we scale the measured drop by
 1.25. The rest of the 24 mV is left to the chip's grid and package down to
 the taps.
 
-.. list-table:: IR budget per rail (``route-13``)
+.. list-table:: IR budget per rail (``route-14``)
    :header-rows: 1
 
    * - Load
@@ -298,17 +298,17 @@ the taps.
      - Share of the budget
      - Left to the chip at 1.25 times
    * - full load, peak window of one shot period (8.8 us)
-     - 173.28 mW
-     - 3.60 mV (0.300%)
-     - 4.49 mV (0.374%)
+     - 173.43 mW
+     - 3.56 mV (0.297%)
+     - 4.45 mV (0.371%)
      - 19%
      - 19.5 mV (1.63%)
    * - memory BIST on one channel, peak March element (4.1 us)
-     - 58.90 mW
-     - 2.44 mV (0.204%)
-     - 3.06 mV (0.255%)
-     - 13%
-     - 20.9 mV (1.75%)
+     - 58.36 mW
+     - 2.34 mV (0.195%)
+     - 2.93 mV (0.244%)
+     - 12%
+     - 21.1 mV (1.76%)
 
 The full load draws more and is the sign-off load, so the chip should plan
 for 19.5 mV at each tap. The idle load (every channel waiting) draws 9.66 mW
@@ -355,12 +355,12 @@ channel clock gates and the ungated branch. The twelve gates of the result
 FIFOs' banks and record registers sit on the ungated branch beside their
 flops, which form the result FIFO group below. The SRAM clock pins are taken
 early on purpose, about 0.8 ns ahead of their channel's flops at the slow
-corner (``route-13``), which eases the SRAMs' hold. The chip should balance
+corner (``route-14``), which eases the SRAMs' hold. The chip should balance
 its ``clk_smp`` to the mean of the block's flops and not to the earliest pin.
 The timing views carry the range as their minimum and maximum clock tree
 paths, and the minimum is an SRAM pin.
 
-.. list-table:: Insertion in ns, min / mean / max (``route-13``, flow after the ECO, each corner's capacitance scale)
+.. list-table:: Insertion in ns, min / mean / max (``route-14``, flow after the ECO, each corner's capacitance scale)
    :header-rows: 1
 
    * - Group
@@ -369,51 +369,54 @@ paths, and the minimum is an SRAM pin.
      - Fast corner
    * - channel 0 flops
      - 3,798
-     - 2.414 / 2.484 / 2.571
-     - 1.012 / 1.038 / 1.074
+     - 2.403 / 2.476 / 2.556
+     - 0.972 / 1.010 / 1.048
    * - channel 1 flops
      - 3,798
-     - 2.440 / 2.510 / 2.579
-     - 0.995 / 1.015 / 1.038
+     - 2.495 / 2.574 / 2.661
+     - 1.017 / 1.048 / 1.077
    * - channel 2 flops
      - 3,798
-     - 2.392 / 2.477 / 2.599
-     - 0.985 / 1.012 / 1.035
+     - 2.422 / 2.483 / 2.568
+     - 0.995 / 1.017 / 1.053
    * - channel 3 flops
      - 3,798
-     - 2.412 / 2.500 / 2.594
-     - 0.973 / 1.018 / 1.063
+     - 2.362 / 2.425 / 2.492
+     - 0.965 / 0.999 / 1.040
    * - result FIFO flops (banks and record registers)
      - 2,232
-     - 2.253 / 2.395 / 2.584
-     - 0.946 / 0.988 / 1.043
+     - 2.340 / 2.452 / 2.602
+     - 0.944 / 0.997 / 1.051
    * - other ungated flops
      - 964
-     - 2.276 / 2.419 / 2.642
-     - 0.938 / 0.988 / 1.051
+     - 2.351 / 2.443 / 2.542
+     - 0.937 / 0.978 / 0.999
    * - all ``clk_smp`` flops
      - 18,388
-     - 2.253 / **2.477** / 2.642
-     - 0.938 / **1.015** / 1.074
+     - 2.340 / **2.482** / 2.661
+     - 0.937 / **1.014** / 1.077
    * - SRAM clock pins
      - 20
-     - 1.428 to 1.724
-     - 0.596 to 0.722
+     - 1.444 to 1.795
+     - 0.588 to 0.729
    * - ``pclk``
      - 120
-     - 0.899 / **0.911** / 0.925
-     - 0.379 / **0.384** / 0.387
+     - 0.681 / **0.692** / 0.703
+     - 0.293 / **0.307** / 0.316
    * - ``tck``
      - 69
-     - 0.546 / **0.555** / 0.561
-     - 0.241 / **0.247** / 0.250
+     - 2.275 / **2.279** / 2.281
+     - 0.944 / **0.947** / 0.950
 
-The ``clk_smp`` insertion is 0.25 ns (slow) and 0.06 ns (fast) longer than
-on ``route-10`` (2.230 and 0.957 ns), since the leaves aim at 0.12 ns of
-slew and carry eight flops.
+From ``route-14`` the ``tck`` tree also feeds the spare clock gate, below
+which the tree of the 288 spare flops spans the die (Spare cells). The tree
+builder balances the TAP's flops against it, so their insertion grew from
+0.555 to 2.279 ns at the slow corner (0.247 to 0.947 ns fast). The ``tck``
+ports have 20 ns of budget each, and ``tap_tdo`` now settles about 1.7 ns
+later than the figure under TDO.
 
 The registers at the ``clk_smp`` ports lie at most 0.086 ns (slow) and
-0.030 ns (fast) from the flop mean in the flow (``route-13``). Sign-off's
+0.048 ns (fast) from the flop mean in the flow (``route-14``). Sign-off's
 clock checks judge that spread, and passed (``signoff-8``, 0.143 ns at most).
 
 Each port budget counts from the register nearest the mean arrival of its
@@ -441,7 +444,7 @@ clock's flops. Sign-off's own timing gives these means at all three corners:
 
 Sign-off picks the reference register at each corner. The hand-off SDC names
 one register for all three corners and gives its arrival in a comment
-(``clk_smp`` at 2.421, 1.519 and 1.014 ns, hand-off of ``route-13``).
+(``clk_smp`` at 2.415, 1.511 and 1.008 ns, hand-off of ``route-14``).
 
 Resets
 ------
@@ -741,6 +744,59 @@ from the TAP, reported the flags of exactly the faulty SRAMs of its channel
 (on the RTL, in sign-off's gate-level runs of ``signoff-8`` on the synthesized
 and final netlists, and on the shipped netlist of ``route-10``).
 
+Spare cells
+-----------
+
+The block carries 144 clusters of spare cells over its control logic, so
+that a fix after tapeout can be made in the metal layers alone. Each cluster
+holds two scan flops with reset (``sg13g2_sdfrbpq_1``), an ``a22oi``, a
+``mux2``, two NAND2, two NOR2, an inverter, a buffer, a delay cell, a NAND4,
+an O21AI, an A21OI and an XNOR2, and five tie cells (``sg13g2_tielo``).
+Instances are named ``spare_cNNN_KIND_N`` and the tie cells
+``spare_cNNN_tie_N`` on nets ``spare_cNNN_low_N``. Every input is tied low
+and every output is open. The flops are held in reset, and their clock
+pins hang on the tree of one clock gate (``spare_clock_gate`` on ``tck``)
+whose enables are tied low by ``spare_clock_tie``, so nothing in the
+clusters switches.
+
+Every cell of the channel fronts and result FIFOs, the channels' own
+registers and update sequencers, the shared registers, the merger, the APB
+slave, the TAP and the BIST controller lies within 136.9 um (Manhattan) of
+every kind of some cluster in ``route-14``. The spares take 42,626 um2, 1.87%
+of the standard-cell area, and 0.001 mW at full load.
+
+To use spare cells, a metal-only change:
+
+- moves each input that the fix needs from the cluster's tie net to its
+  new net, and connects the output;
+- for a flop, also moves ``CLK`` from the spare clock's tree to a leaf of
+  the clock it needs and ``RESET_B`` to that domain's reset, and keeps or
+  stitches its scan pins;
+- leaves the tie cells in place, since each still ties the rest.
+
+The cells are fixed and don't-touch in the layout database (the flops and
+the spare clock gate are fixed only).
+
+.. include:: spare_cells.rst
+
+Revision bits
+-------------
+
+Twelve bits can be changed by a metal-only revision: ``ID`` bits 7:0 (the
+metal revision, 0x00) and IDCODE bits 31:28 (the version, 0x1). Each bit is
+driven by a tie cell of its own (``u_apb.u_revision.u_tieN`` and
+``u_tap.u_version.u_tieN``), and a tie cell of the other value
+(``<driver>_alt``) stands at the same x in the next row with its output
+open. Both output pins lie on one vertical Metal2 track, 2.65 um apart. To
+change a bit, the revision moves the bit's net from the driver's output pin
+to the partner's: it removes the Via1 on the driver's pin and the Metal2
+between the two pins' tracks, and adds a Via1 on the partner's pin. In
+``route-14`` the router reached seven of the twelve pins on Metal1, Via1 and
+Metal2 alone; for ``ID`` bits 3, 4 and 7 and IDCODE bits 28 and 29 it also
+stacked Via2 and Metal3 within 5 um of the pair, which such a change may
+have to rewrite. No layer under Metal1 changes. The table above gives each
+bit's cells and place.
+
 Known limitations and open items
 --------------------------------
 
@@ -752,36 +808,43 @@ Known limitations and open items
      - Figure
      - State
    * - Global route after the clock tree, judged by the flow gate.
-     - 0 tracks over capacity, no gcell in the router's congestion report
-       (``route-13``; ``route-8`` had 2)
-     - met
+     - one gcell edge on Metal3 one track over its adjusted capacity, with
+       its raw tracks free, at the west corner of channel 1's coefficient
+       SRAM; detailed routing 0 violations (``route-14``; ``route-13`` had
+       none)
+     - missed, pending
+   * - Spare cells within 2% of the standard-cell area.
+     - 1.87% for the clusters, the spare clock gate and its tie; 2.04% with
+       the 203 buffers of the spare clock's tree, which never switch
+       (``route-14``)
+     - met for the cells, over with their tree
    * - Supply EM of wires and vias, vias judged per cut against half the
        kit's limit per via (*SG13G2 Process Specification*, section 2.15).
        The value read per square micron of cut is printed beside it and
        judges nothing, because the kit states its cut limits per via.
-     - wires 0.517, vias 0.089 of half the limit at 1.25 times the full
-       load; 0.358 and 0.093 at the BIST peak (EM check, ``route-13``)
+     - wires 0.470, vias 0.086 of half the limit at 1.25 times the full
+       load; 0.329 and 0.076 at the BIST peak (EM check, ``route-14``)
      - met
    * - Each channel sits in its own region and spans a band 2,741 um
        long, so more of its register-to-register paths are long than in
        ``route-8``. Every SRAM data-out register now stands within 26.2 um
        of its pin, while the address, data-in and enable registers stand up
        to 1,764 um away.
-     - +1.242 ns at 8 ns (sign-off's slack check of ``route-13``)
+     - +1.167 ns at 8 ns (sign-off's slack check of ``route-14``)
      - met, observed weakness
-   * - Full-load power against the aim of releases 1.1 and 1.2, below
+   * - Full-load power against the aim of releases 1.1 to 1.3, below
        release 1.0.1's 174.10 mW. The specification sets no bound on it.
-     - 173.28 mW (``signoff-11``)
+     - 173.43 mW, of which 0.001 mW in spare cells (``signoff-12``)
      - met
    * - The ``clk_smp`` trunk at twice the minimum width, judged by the
        layout check.
-     - 8 trunk nets at twice the minimum width and spacing, the pin's net
+     - 11 trunk nets at twice the minimum width and spacing, the pin's net
        included, with the root buffer level with the pin (layout check,
-       ``route-13``; on ``route-12`` the pin's net ran 70 um at minimum
+       ``route-14``; on ``route-12`` the pin's net ran 70 um at minimum
        width)
      - met
    * - Idle standard-cell power against its bound of 15% of the full load.
-     - 6.30% (9.65 of 153.32 mW in standard cells, ``route-13``)
+     - 6.19% (9.50 of 153.48 mW in standard cells, ``route-14``)
      - met
    * - Power comes from a zero-delay simulation, so glitch power is left
        out, and the drop is static. Dynamic drop is not analysed.

@@ -991,18 +991,20 @@ Spare cells
 From release 1.3 the block carries spare cells, so that a fix after tapeout
 can be made in the metal layers alone. A late fix most likely touches the
 control logic: the channel fronts with their owner state, shot sequencer,
-request target and result FIFO (``u_front0`` .. ``u_front3``), the shared
-registers (``u_smp_regs``), the merger (``u_merge``), the APB slave
-(``u_apb``), the TAP (``u_tap``) and the BIST controller (``u_mbist``). These
-units hold 12,687 placed cells in ``route-13``. The correlators, trackers and
-other datapath units are left out, since a fix there would take more gates
-than a cluster holds.
+request target and result FIFO (``u_front0`` .. ``u_front3``), each
+channel's own registers and update sequencer (the cells of ``u_ch0`` ..
+``u_ch3`` outside their submodules, such as ``cfg_k``, ``hop_table`` and
+``update_step``), the shared registers (``u_smp_regs``), the merger
+(``u_merge``), the APB slave (``u_apb``), the TAP (``u_tap``) and the BIST
+controller (``u_mbist``). We call these the covered units. The correlators,
+trackers and other datapath units are left out, since a fix there would
+take more gates than a cluster holds.
 
-The mix follows the cells that synthesis chose for those units in
-``route-13`` (14,201 cells). Flops are 24% of them (all ``dfrbpq``), AND-OR
-inverters ``a22oi`` 27% (the FIFO read multiplexers), and after the
-inverters and buffers come NAND2, O21AI, NOR2, NAND4, A21OI and the XOR
-family. One cluster holds:
+The mix starts from the cells that synthesis chose for the control logic in
+``route-13``. Flops are a quarter of them (all ``dfrbpq``), and after the
+FIFO read multiplexers (``a22oi``), inverters and buffers come NAND2, O21AI,
+NOR2, NAND4, A21OI and the XOR family. A fix more often adds a multiplexer,
+a short path that needs hold delay, or a register, so one cluster holds:
 
 .. list-table:: One spare-cell cluster
    :header-rows: 1
@@ -1013,81 +1015,113 @@ family. One cluster holds:
    * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
      - 2
      - 127.01
-   * - ``sg13g2_a22oi_1``
-     - 2
-     - 21.70
-   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``
+   * - ``sg13g2_a22oi_1``, ``sg13g2_mux2_1``
+     - 1 each
+     - 28.99
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 2 each
+     - 29.03
+   * - ``sg13g2_inv_1``, ``sg13g2_buf_2``, ``sg13g2_dlygate4sd3_1``
+     - 1 each
+     - 30.84
+   * - ``sg13g2_nand4_1``, ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_xnor2_1``
+     - 1 each
      - 43.55
-   * - ``sg13g2_nand4_1``, ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``
-     - 1 each
-     - 29.03
-   * - ``sg13g2_xnor2_1``, ``sg13g2_buf_4``
-     - 1 each
-     - 29.03
    * - ``sg13g2_tielo``
-     - 6
-     - 43.55
+     - 5
+     - 36.29
    * - Cluster
-     - 21
-     - 293.87
+     - 20
+     - 295.72
 
-The 15 spare gates have 41 inputs, all tied low, at most eight to a tie
-cell (Liberty's fanout limit), hence six tie cells. The flops are held in
-reset (``RESET_B`` low) with ``CLK``, ``D``, ``SCD`` and ``SCE`` low, so
-that they never switch. Outputs are left open. A fix reconnects the tie
-net of a cell it uses.
+The flops are scan flops, so that a fix can also put them on a chain. Every
+input is tied low, at most eight to a tie cell (Liberty's fanout limit),
+but the flops' ``CLK``. A flop whose clock pin is tied is an unclocked
+register to the timer, which sign-off's check of the constraints fails, so
+every spare flop takes its clock from one clock gate (``spare_clock_gate``,
+``sg13g2_slgcp_1``), whose ``CLK`` is on ``tck`` and whose ``GATE`` and
+``SCE`` are tied low. The tree builder buffers the gate's output like any
+gated clock, but the gate never opens, so that tree and the flops never
+switch, and the flops are held in reset (``RESET_B`` low). Outputs are left
+open. A fix reconnects the tie net of a cell it uses, and moves a flop's
+clock pin to a leaf of the clock it needs.
 
-Clusters are placed by a greedy cover, after global placement and after the
-scan chains and the port buffers: the placement stage bins the cells of the
-units above into 10 um squares and picks, until every bin is covered, the
-bin centre that covers the most cells, a bin counting as covered when all of
-it lies within 100 um (Manhattan) of the centre. On the
-placement of ``route-13`` this gives 112 clusters. Each cluster is packed
-into three rows about 27 um long (about 11 um high), centred on its bin and
-moved to the nearest place where its rows are free of macros, keep-outs, the
-gaps and their mouths, the pin-edge strips, fixed cells and other clusters.
-The cover radius leaves 50 um of the aim of 150 um for the cluster's own
-extent (at most 21 um from its centre), the move to a free place and the
-later legalization of the logic around it.
+Clusters are placed after the first legalization of the placement stage,
+after the scan chains and the port buffers. The stage bins the cells of the
+covered units into 10 um squares and picks, until every bin is covered, the
+bin centre that covers the most cells, a bin counting as covered when all
+of it lies within 120 um (Manhattan) of the centre. Each cluster is packed
+into three rows about 32 um long (11.34 um high), centred on its bin and
+moved to the nearest place where its rows are free of macros, keep-outs,
+the gaps, the pin-edge strips, the APB, test and merger fences, fixed cells
+and other clusters, 30 um clear of the halos to the north and south and
+60 um clear of each gap's mouths. Where no such place lies within
+60 um, it is packed one cell wide, which fits the 20 um pockets where a gap
+crosses the room between two SRAM rows. Any covered cell that is then
+further than 145 um from the farthest corner of every cluster gets a
+cluster of its own. A second legalization moves the logic that the clusters
+cover. After repair, the tree and hold repair, the route stage adds a
+cluster beside any covered cell further than 148 um, since repair moves some
+cells by hundreds of microns (``route-13``: 28 cells of the covered units
+by over 100 um). The flops of those clusters hang on the nearest leaf of
+the spare clock's tree with room. The aim is 150 um in the final layout,
+checked by ``spares`` in ``make signoff``.
 
-- Placement. The cluster's cells are fixed (``FIRM``) before legalization,
-  which moves the cells they cover aside, and stay fixed to the end.
+- Placement. The cluster's cells are fixed (``FIRM``) and stay fixed to the
+  end.
 - Repair. The gates, tie cells and tie nets are marked don't-touch, so
   repair, hold repair and the ECO stage neither size, buffer nor remove
-  them. The flops are not marked, because a don't-touch flop stops the
-  clock tree builder. They have no timed path, so no repair visits them.
-- Clock and scan. ``CLK`` is tied, so the flops are no tree sinks and add no
-  clock power. They are created after the chains are stitched and are on no
-  chain, because a spare on a chain would have to be re-stitched by the fix
-  that uses it. The floorplan check counts them apart from the chained
-  flops.
+  them. The flops and the clock gate are not marked, because a don't-touch
+  sink stops the tree builder. The flops have no timed path, so no repair
+  visits them.
+- Clock. One clock pin on ``tck`` switches, at a fifth of ``clk_smp``'s
+  rate. A clock gate in every cluster on ``clk_smp`` took 1.44 mW more
+  tree power (``spare-1``); hung on existing leaves after the tree, the
+  nearest leaf with room lay up to 947 um away (``spare-2``); on ``tck``
+  the gates' tree took 0.37 mW (``spare-3``).
+- Scan. The clusters are created after the chains are stitched, and their
+  flops are on no chain, because a spare on a chain would have to be
+  re-stitched by the fix that uses it. The floorplan check counts a spare
+  flop apart only when its scan input is on a spare tie net.
 - Power. The cells sit on the rails like any other. With every input low
-  they draw leakage alone, 14 nW a cluster at the slow corner by Liberty.
+  they draw leakage alone, about 14 nW a cluster at the slow corner by
+  Liberty.
 
-.. list-table:: Planned cost of the spare cells (``route-13`` placement)
+.. list-table:: Planned cost of the spare cells
    :header-rows: 1
 
    * - Item
      - Figure
    * - Clusters, cells
-     - 112, 2,352
+     - about 135 (127 by the cover on the first trial's placement),
+       20 cells each
    * - Area
-     - 32,913 um2, 1.49% of 2.204 mm2 of standard cells
-   * - Sites
-     - 18,144, all inside the bands and channel regions
+     - 295.72 um2 a cluster; 2% of the 2.231 mm2 of standard cells of
+       ``route-13`` allows 150
    * - Gap mouths and pin-edge strips
      - none taken
    * - Channel region utilization
-     - about +1.1 points (77.4 to 78.2% after placement in ``route-13``)
+     - about +1.4 points (77.4 to 78.2% after placement in ``route-13``,
+       against a limit of 80%)
    * - Leakage
-     - 1.6 uW at the slow corner
+     - about 2 uW at the slow corner
    * - Full-load power
-     - no switching of their own; the aim of 174.10 mW leaves 0.82 mW
-       over ``route-13`` for the moved logic
+     - one clock pin on ``tck``; the aim of 174.10 mW leaves 0.82 mW over
+       ``route-13`` for the displaced logic
    * - Global route
-     - six short tie nets a cluster; the displaced logic moves by a few
-       microns, so we expect no change in overflow
+     - five short tie nets a cluster and the spare clock's tree, which
+       never switches; the displaced logic moves by a few microns
+
+On ``route-14`` the cover gave 127 clusters, the placement stage's top-up 7
+and the route stage's 10, 144 in all. They take 42,626 um2 with the spare
+clock gate and its tie (1.87% of the standard cells), and the spare clock's
+tree adds 203 buffers and 3,796 um2 (2.04% with it). Every covered cell lies
+within 136.9 um of every kind of some cluster. Full load is 173.43 mW, of
+which the spare cells draw 0.001 mW. The channel regions stood at 78.5% to
+79.5% after placement. One gcell edge at the west corner of channel 1's
+coefficient SRAM is one track over in the final global route (spare-cell
+trial record).
 
 Metal revision
 ~~~~~~~~~~~~~~
@@ -1101,13 +1135,17 @@ instantiated by a wrapper with one statement per cell (``id_revision`` in
 and their nets (don't-touch), so the read multiplexers take the bit as a
 signal and fold no constant.
 
-The placement stage puts beside each driver, after global placement, a tie
-cell of the other value (``<driver>_alt``), abutted in the same row, and
-fixes both. The partner's output is open. A change of a bit moves the net's
-connection from one output pin to the other, 1.92 um away, which rewrites
-Metal1, Via1 and Metal2 over the pair. No base layer changes. The check of
-the layout reports, for each bit, the layers that the routed net uses over
-the pair, since the router may also stack Via2 to Metal3 there.
+The placement stage marks the drivers and their nets don't-touch before
+repair, which would otherwise merge tie cells that serve neighbouring loads.
+After the first legalization it puts a tie cell of the other value
+(``<driver>_alt``) at the driver's x in the next row, below a driver in an
+R0 row and above one in an MX row, and fixes both. Both output pins then
+stand on one vertical Metal2 track, 2.65 um apart. The partner's output is
+open, and it joins the driver's fence. A change of a bit moves the net's
+connection from one output pin to the other, which rewrites Via1 and Metal2
+over the pair. No base layer changes. The check of the layout reports, for
+each bit, the layers that the routed net uses over the pair, since the
+router may also stack Via2 to Metal3 there.
 
 .. list-table:: Revision bits
    :header-rows: 1

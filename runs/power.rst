@@ -557,3 +557,50 @@ Open
   the drop is static. Dynamic drop is not analysed.
 - The element windows were measured on ``route-7``, one ECO before the final
   layout.
+
+Release 1.3: route-14
+---------------------
+
+Full load on ``route-14`` is 173.43 mW (sign-off's power check of
+``signoff-12``), 0.15 mW over ``route-13``. The spare cells draw 0.001 mW,
+their clock's tree 0.0005 mW (203 buffers that never switch), and the
+``tck`` tree, which now reaches the spare clock gate, 0.091 mW against
+0.050. The rest moved with the placement that the clusters displaced.
+
+.. list-table:: Full load by cell class (mW), ``scripts/power_by_unit.py`` on sign-off's power report
+   :header-rows: 1
+
+   * - Class
+     - ``route-13``
+     - ``route-14``
+   * - flops
+     - 104.580
+     - 104.794
+   * - clock tree
+     - 27.501
+     - 27.330
+   * - SRAM macros
+     - 19.955
+     - 19.955
+   * - logic
+     - 14.834
+     - 14.696
+   * - repair buffers and inverters
+     - 5.202
+     - 5.506
+   * - hold buffers
+     - 0.797
+     - 0.711
+   * - port buffers, lockup latches, clock gates, scan enable tree
+     - 0.410
+     - 0.438
+   * - spares (clusters, spare clock gate and tie, revision partners)
+     - none
+     - 0.001
+   * - total
+     - 173.279
+     - 173.431
+
+The BIST load at its peak element is 58.36 mW with a drop of 0.195%, and
+the idle load 9.50 mW in standard cells, 6.19% of full load (load and
+idle-power checks of ``route-14``).

@@ -401,6 +401,37 @@ and no extraction. Area is standard-cell area without the SRAMs.
      - 129,875
      - 2.231
 
+   * - ``route-14``
+     - d5c8309 (revision wrappers, spare cells)
+     - GDS
+     - +0.948 (at 1.12 times the capacitance)
+     - 0
+     - +0.144
+     - 1
+     - 0
+     - 133,748
+     - 2.281
+   * - ``signoff-12``
+     - d5c8309 (``route-14``)
+     - whole sign-off, PASS; all ten own checks pass
+     - +1.167
+     - 0
+     - +0.151
+     - 1
+     - 0
+     - 133,748
+     - 2.281
+   * - ``release-6``
+     - d5c8309 (``route-14``)
+     - ``--release``, PASS (record 47 of 47)
+     - +1.167
+     - 0
+     - +0.151
+     - 1
+     - 0
+     - 133,748
+     - 2.281
+
 ``synth-1`` and ``synth-2`` are recorded in ``synthesis.rst``, the channel
 region trials and ``route-9`` and ``route-10`` in ``regions.rst``, ``place-1``,
 ``place-2`` and ``place-3`` in ``placement.rst`` and ``routing.rst``, the
@@ -452,3 +483,11 @@ record registers (commit 6795648). Its reason is the idle power run of
 Idle power), and review rows G1 to G8 work its cases through. It added 36
 cells (112,387 with the SRAMs) and changed no port or register at the block's
 boundary.
+
+Release 1.3 changed the RTL once more, for the revision bits (specification,
+Metal revision): ``ID`` bits 7:0 and IDCODE bits 31:28 come from tie cells
+behind the wrappers ``id_revision`` and ``idcode_version`` (commit a50c5bb),
+so that a metal-only revision can change them. Their values and every port
+stay as they were. Synthesis gives 112,383 cells against 112,387, and the
+locked bench, coverage, mutants and equivalence passed on the new RTL before
+any layout ran (``signoff run --only lock,design,bench,mutants,coverage``).

@@ -30,17 +30,17 @@ naranjilla_cor,bench_idle_start_ns,3843.1
 naranjilla_cor,bench_peak_end_ns,944623
 naranjilla_cor,bench_peak_start_ns,935823
 naranjilla_cor,bench_shot_cycles,1100
-naranjilla_cor,cell_area_um2,2.23079e+06
+naranjilla_cor,cell_area_um2,2.2808e+06
 naranjilla_cor,core_area_um2,5.23089e+06
 naranjilla_cor,die_area_um2,5.33252e+06
 naranjilla_cor,die_aspect,1.49283
-naranjilla_cor,excepted_endpoints,2872
+naranjilla_cor,excepted_endpoints,2860
 naranjilla_cor,exceptions,14
-naranjilla_cor,hold_slack_ns,0.147358
+naranjilla_cor,hold_slack_ns,0.15103
 naranjilla_cor,max_delays_ns,8
 naranjilla_cor,period_ns,8
-naranjilla_cor,power_mw,173.279
-naranjilla_cor,setup_slack_ns,1.24248
-naranjilla_cor,synth_cells,112371
-naranjilla_cor,timed_endpoints,136245
-naranjilla_cor,wire_length_um,7.8857e+06
+naranjilla_cor,power_mw,173.431
+naranjilla_cor,setup_slack_ns,1.16683
+naranjilla_cor,synth_cells,112367
+naranjilla_cor,timed_endpoints,136233
+naranjilla_cor,wire_length_um,8.03041e+06

@@ -498,3 +498,79 @@ written, which the clone held as an uncommitted change::
 
 The kit's extra DRC rules and the density rules were not run, as for every
 run over 10,000 cells.
+
+Release 1.3: signoff-12 and release-6 (route-14, commit d5c8309)
+----------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` (``signoff-12``) ran in a fresh clone
+of d5c8309 with ``build/`` empty, so synthesis and the flow built
+``route-14`` first. Its layout is byte for byte the trial ``spare-6``
+(``spares.rst``): 144 clusters of spare cells, ten of them added after
+repair, and one track of global-route overflow after the tree::
+
+    PASS  structure    7 of 7 items passed, 104 s
+    PASS  equiv        6 of 6 items passed, 366 s
+    PASS  slack        63 of 63 items passed, 513 s
+    PASS  gatesim      24 of 24 items passed, 662 s
+    PASS  constrained  26 of 26 items passed, 846 s
+    PASS  power        5 of 5 items passed, 852 s
+    PASS  rtl          6 of 6 items passed, 922 s
+    PASS  lvs          12 of 12 items passed, 1476 s
+    PASS  drc          3 of 3 items passed, 1696 s
+    N/A   record       45 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS naranjilla_cor: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock had nothing to compare in this run, because the clone had no copy
+of the locked files beside it. ``release-6`` below compared it.
+
+The worst slacks: setup +1.167 ns at the slow corner in ``func`` and
+``mbist`` and +1.380 ns in ``shift``, hold +0.151 ns at the fast corner.
+Power at full load is 173.43 mW, the static drop 0.297% (3.56 mV), and
+routed wire 8.03 m. The spare cells pass structure, equivalence with the
+synthesized netlist and the RTL, LVS and power with no entry in the
+configuration, and the bench reads ``ID`` and IDCODE as before on the RTL
+and on both netlists.
+
+All ten own checks then passed in the same run, each after its twin failed::
+
+    PASS    floorplan_check
+    PASS    scan_shift
+    PASS    reset_x
+    PASS    layout_check
+    PASS    load_check
+    PASS    em_check
+    PASS    idle_power
+    PASS    region_share
+    PASS    sram_regs
+    PASS    spares
+
+Their figures: every bit of the eight chains out as shifted in, 34
+lockup latches, 268 spare flops of the placement counted apart; no control
+output unknown after reset (from 25.3 ns, 51.1 ns for ``tap_tdo``); 11
+trunk nets at twice the minimum width, the flop groups' insertion within
+0.138 ns (slow) and 0.078 ns (fast), the bands at most 81.7%; BIST peak
+58.36 mW with 0.195% drop; EM 0.470 of half the limit on the wires and
+0.086 on the vias (0.329 and 0.076 at the BIST peak); idle 6.19% of full
+load; each channel 97.59% to 97.98% inside its region; every SRAM data-out
+register within 20.8 um of its pin, all 32 read pins of each macro captured;
+144 complete spare-cell clusters, every covered cell within 136.9 um of
+every kind of one, 1.87% of the cell area, twelve revision bits with their
+partners.
+
+``signoff run signoff/naranjilla_cor.toml --release`` (``release-6``, its
+own ``--out``) ran in the same clone beside the own checks, with the locked
+files beside the clone, and compared the record's figures with the
+``runs/signoff.csv`` that ``signoff-12`` had written::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        17 of 17 items passed, 18 s
+    PASS  equiv        6 of 6 items passed, 340 s
+    PASS  slack        63 of 63 items passed, 509 s
+    PASS  gatesim      24 of 24 items passed, 628 s
+    PASS  lvs          12 of 12 items passed, 1489 s
+    PASS  drc          3 of 3 items passed, 1710 s
+    PASS  record       47 of 47 items passed, 0 s
+    SIGNOFF PASS naranjilla_cor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The kit's extra DRC rules and the density rules were not run, as for every
+run over 10,000 cells.

@@ -423,3 +423,32 @@ channel 1's coefficient read register to its correlator, +1.318 ns over
 1,351 um. The worst
 ``shift`` path is the APB request to channel 2's front end, +1.710 ns over
 3,644 um. No SRAM read path is among the five worst of any mode.
+
+Release 1.3: route-14
+---------------------
+
+The views of ``route-14``, the release layout of 1.3 (``spares.rst``), were
+drawn by ``make views VIEWS_RUN=route-14`` in the clone of ``signoff-12``:
+``placement_route14.channels.png``, ``placement_route14.units.png``,
+``congestion_route14.png``, ``layout_route14.png`` and ``paths_route14.txt``
+(from the timing reports of ``signoff-12``). Rings mark the 144 spare-cell
+clusters and crosses the twelve revision bits, which stand in the north band
+(``ID``) and the south band (IDCODE).
+
+.. image:: placement_route14.units.png
+
+.. image:: congestion_route14.png
+
+The congestion picture's marker now comes from the route stage's own table
+of its final global route (``route/overflow_final.tsv``), which the stage
+writes from the router's grid after that route; the picture names the file.
+It shows one gcell edge on Metal3 at (1,044.0, 1,116.0) um, in channel 1's
+band below the west corner of its coefficient SRAM, at 18 tracks of 17. The
+views' own global route of the routed placement uses 24 of the 24
+horizontal tracks there.
+
+The worst setup paths at the slow corner run from channel 0's background
+SRAM read register at the east end of its SRAM row to the threshold's
+``multiple_1_q`` at the west end of its band (+1.167 ns in ``func`` and
+``mbist``, 2,435 um of wire). In ``route-13`` the merger's pop register led
+(+1.242 ns). No spare cell lies on a timed path.

@@ -7,34 +7,39 @@ trigger into one of two window SRAMs, rescales the code's coefficients for
 clipped chips, correlates the previous shot at two lags a cycle, and reports
 range bins above an adaptive background threshold on a 64-bit valid/ready
 return stream. APB registers, memory BIST and an IEEE 1149.1 TAP are shared.
-The block has 16 SRAMs, 112,387 synthesized cells and 129,875 placed cells.
+The block has 16 SRAMs, 112,383 synthesized cells and 133,748 placed cells,
+of which 2,894 are spare cells and revision partners.
 Each channel is placed in a region of its own beside its row of four SRAMs.
+From release 1.3 the block carries 144 clusters of spare cells over its
+control logic and twelve identification bits that a metal-only revision can
+change.
 
-![routed layout of route-13: metal, supply grid, SRAMs and pins, with a legend](runs/layout_route13.png)
+![routed layout of route-14: metal, supply grid, SRAMs and pins, with a legend](runs/layout_route14.png)
 
 The picture (1,800 pixels across) is drawn by `make views` (`scripts/views_layout.py`) from
-the final GDS and DEF of `route-13`.
+the final GDS and DEF of `route-14`.
 
 ## Status
 
-Release 1.2 is the layout `route-13`, built by commit ec83f4f. The whole
-sign-off run `signoff-11` (`make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of ec83f4f with `build/` empty) ends in **SIGNOFF PASS**: 29 checks
-passed, and frozen, rebuilt, levels, faults and record had nothing to judge
-(record wrote `runs/signoff.csv`). In the same run all nine of the project's
+Release 1.3 is the layout `route-14`, built by commit d5c8309. The whole
+sign-off run `signoff-12` (`make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of d5c8309 with `build/` empty) ends in **SIGNOFF PASS**: 28 checks
+passed, and lock, frozen, rebuilt, levels, faults and record had nothing
+to judge (the clone had no copy of the locked files beside it, and record
+wrote `runs/signoff.csv`). In the same run all ten of the project's
 own checks passed, each after its twin failed: floorplan, scan shift,
-reset-x, layout, load, EM, idle power, region share and SRAM registers.
-`signoff run signoff/naranjilla_cor.toml --release` (`release-5`) in the
-same clone ends in **SIGNOFF PASS** with 30 checks, the record equal on all
-47 figures. CI (`bash .ci/run` in a fresh clone with an empty HOME) passed
-on 55422e8 in 925 s.
+reset-x, layout, load, EM, idle power, region share, SRAM registers and
+spare cells. `signoff run signoff/naranjilla_cor.toml --release`
+(`release-6`) in the same clone ends in **SIGNOFF PASS** with 30 checks, the lock and the record (47 of 47 figures equal) included. CI (`bash .ci/run` in a fresh clone with an empty HOME) ran on the records commit of release 1.3; its result is in the commit that follows it.
 
 The block is signed off for supply electromigration: the EM check judges
 every supply wire and via per the kit's process specification (*SG13G2
-Process Specification*, section 2.15) and passes. Global route after the
-clock tree has no track over capacity. `signoff/pending` is empty.
+Process Specification*, section 2.15) and passes. One aim of release 1.3 is
+missed: the final global route after the clock tree leaves one gcell edge
+one track over its adjusted capacity, which the flow gate lists in
+`signoff/pending` (see below).
 
-Figures below come from `signoff-11` and its own checks (layout `route-13`)
+Figures below come from `signoff-12` and its own checks (layout `route-14`)
 unless another run is named. The README's figures were last brought up to
 date at the commit that changed this file.
 
@@ -42,32 +47,80 @@ date at the commit that changed this file.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| shot period at `LAGS` = 2 | at most 1,100 cycles | 1,100 | bench `workload`, `signoff-11` |
-| outline | die 5,225,000 to 5,340,000 um2, aspect 1.48 to 1.52 | die 2,821.44 x 1,890.00 um (5,332,522 um2, 1.493:1), core 2,801.28 x 1,867.32 um | `signoff-11` goals |
-| bench on RTL and netlists | every run passes | 12 of 12 on RTL; 24 of 24 on the synthesized and final netlists | `signoff-11` bench, gatesim |
-| memory BIST fail path | faults detected | stuck read data bits and address faults on all three SRAM types, sessions from APB and TAP: flags, channel and source as the interface note gives | bench `bist_faults` on RTL and both netlists, `signoff-11` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 18 of 20 (90.0%) | `signoff-11` |
-| coverage | 90% of lines and branches | lines 100%, branches 99.7% (609 of 611), no exclusion | `signoff-11` |
-| setup at the slow corner (1.08 V, 125 C) | no negative slack | +1.242 ns func and mbist, +1.710 ns shift | `signoff-11` |
-| hold at the fast corner | no negative slack | +0.147 ns | `signoff-11` |
-| slew, load, fanout, port buffers | Liberty and SDC | no violation | `signoff-11` electrical |
-| DRC and LVS (kit decks) | no marker, every pin on its net | 0 markers, LVS clean (extra rules left out over 10,000 cells, as a release does) | `signoff-11` |
-| clock-domain crossings | every crossing through its synchronizer | 14 of 14 | `signoff-11` crossings |
-| starting utilization | 62% | 62.0% | floorplan check, `route-13` |
-| supply taps | 3 + 3 north, 2 + 2 south, TopMetal2 | as required | floorplan check, `route-13` |
-| scan chains | 8, within 10% | 8 of 2,308 to 2,314 flops | floorplan check, `route-13` |
-| scan shift through every chain | every bit out as shifted in | 8 of 8 chains, every bit out 2,308 to 2,314 cycles after it went in; 38 lockup latches change on the falling edge | scan-shift check, `route-13` |
-| no control output unknown after reset | none | none unknown from 25.3 ns (51.1 ns for `tap_tdo`) | reset-x check, `route-13` |
-| static IR drop | at most 1.6% (2% at 1.25 x peak power) | 0.300% at 173.28 mW | `signoff-11` |
-| IR drop, BIST load at its peak element | same | 0.204% at 58.90 mW | load check, `route-13` (`runs/power.rst`) |
-| EM of wires at 1.25 x peak current | half the kit's limit (11 years at 105 C) | worst 0.517 of it (Metal1 rails), 0.358 at the BIST peak | EM check, `route-13` |
-| EM of vias, same | half the kit's limit per via | worst 0.089 of it (0.0177 of 0.2 mA a cut, Via1 to Via4), 0.093 at the BIST peak | EM check, `route-13` |
-| idle power | at most 15% of full load | 6.30% (9.65 mW in standard cells) | idle-power check, `route-13` |
-| clock trunk width | twice minimum | 8 trunk nets at 2 x minimum width and spacing, the pin's net included | layout check, `route-13` |
-| utilization by region | bands at most 85% | at most 80.2% | layout check, `route-13` |
-| one insertion target for clk_smp | flop groups within 0.15 ns | 0.086 ns slow, 0.058 ns fast | layout check, `route-13` |
-| global route after the clock tree | no overflow | 0 tracks over capacity, no gcell in the router's congestion report; detailed routing 0 violations | flow, `route-13` |
-| equivalence, final netlist with RTL | proved | proved (functional mode, scan held off) | `signoff-11` equiv and rtl; CI's equivalence step |
+| shot period at `LAGS` = 2 | at most 1,100 cycles | 1,100 | bench `workload`, `signoff-12` |
+| outline | die 5,225,000 to 5,340,000 um2, aspect 1.48 to 1.52 | die 2,821.44 x 1,890.00 um (5,332,522 um2, 1.493:1), core 2,801.28 x 1,867.32 um | `signoff-12` goals |
+| bench on RTL and netlists | every run passes | 12 of 12 on RTL; 24 of 24 on the synthesized and final netlists | `signoff-12` bench, gatesim |
+| memory BIST fail path | faults detected | stuck read data bits and address faults on all three SRAM types, sessions from APB and TAP: flags, channel and source as the interface note gives | bench `bist_faults` on RTL and both netlists, `signoff-12` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 18 of 20 (90.0%) | `signoff-12` |
+| coverage | 90% of lines and branches | lines 100%, branches 99.7% (609 of 611), no exclusion | `signoff-12` |
+| setup at the slow corner (1.08 V, 125 C) | no negative slack | +1.167 ns func and mbist, +1.380 ns shift | `signoff-12` |
+| hold at the fast corner | no negative slack | +0.151 ns | `signoff-12` |
+| slew, load, fanout, port buffers | Liberty and SDC | no violation | `signoff-12` electrical |
+| DRC and LVS (kit decks) | no marker, every pin on its net | 0 markers, LVS clean (extra rules left out over 10,000 cells, as a release does) | `signoff-12` |
+| clock-domain crossings | every crossing through its synchronizer | 14 of 14 | `signoff-12` crossings |
+| starting utilization | 62% | 62.0% | floorplan check, `route-14` |
+| supply taps | 3 + 3 north, 2 + 2 south, TopMetal2 | as required | floorplan check, `route-14` |
+| scan chains | 8, within 10% | 8 of 2,308 to 2,314 flops, 288 spare flops off the chains | floorplan check, `route-14` |
+| scan shift through every chain | every bit out as shifted in | 8 of 8 chains, every bit out 2,308 to 2,314 cycles after it went in; 34 lockup latches change on the falling edge | scan-shift check, `route-14` |
+| no control output unknown after reset | none | none unknown from 25.3 ns (51.1 ns for `tap_tdo`) | reset-x check, `route-14` |
+| static IR drop | at most 1.6% (2% at 1.25 x peak power) | 0.297% at 173.43 mW | `signoff-12` |
+| IR drop, BIST load at its peak element | same | 0.195% at 58.36 mW | load check, `route-14` (`runs/power.rst`) |
+| EM of wires at 1.25 x peak current | half the kit's limit (11 years at 105 C) | worst 0.470 of it (Metal1 rails), 0.329 at the BIST peak | EM check, `route-14` |
+| EM of vias, same | half the kit's limit per via | worst 0.086 of it (0.0172 of 0.2 mA a cut, Via1 to Via4), 0.076 at the BIST peak | EM check, `route-14` |
+| idle power | at most 15% of full load | 6.19% (9.50 mW in standard cells) | idle-power check, `route-14` |
+| clock trunk width | twice minimum | 11 trunk nets at 2 x minimum width and spacing, the pin's net included | layout check, `route-14` |
+| utilization by region | bands at most 85% | at most 81.7% | layout check, `route-14` |
+| one insertion target for clk_smp | flop groups within 0.15 ns | 0.138 ns slow, 0.078 ns fast | layout check, `route-14` |
+| global route after the clock tree | no overflow | **missed**: 1 track on one gcell edge (raw tracks free), listed in `signoff/pending`; detailed routing 0 violations | flow, `route-14` |
+| equivalence, final netlist with RTL | proved | proved (functional mode, scan held off) | `signoff-12` equiv and rtl; CI's equivalence step |
+
+## Spare cells and revision bits: the aims of release 1.3
+
+Release 1.3 keeps the outline, pins, taps, SRAM rows, channel regions and
+bench of release 1.2. Its only RTL change drives `ID` bits 7:0 and IDCODE
+bits 31:28 from tie cells behind wrappers instead of constants. The layout
+adds spare-cell clusters and a partner of the other value beside each
+revision tie cell (`doc/spec.rst`, Floorplan, Spare cells and Metal
+revision). The trials are in `runs/spares.rst`, and the chip team's notes
+in `doc/integration.rst` (Spare cells, Revision bits).
+
+| Aim | Measured | Run |
+|---|---|---|
+| spare cells at most 2% of the standard-cell area | 42,626 um2, 1.87% of 2,280,679 um2 (144 clusters of 20 cells, the spare clock gate and its tie); the spare clock's tree adds 203 buffers and 3,796 um2, 2.04% with it | spare check, `route-14` |
+| every kind of the mix within 150 um of every cell of the control units | worst 136.9 um over 19,326 cells; the twin without the cluster that alone covers most leaves 225 cells beyond | spare check, `route-14` |
+| inputs tied, outputs open, none on a clock tree or chain without a reason | every input on its cluster's tie nets, every output open, 288 spare flops off the chains; the flops hang below one clock gate on `tck` with its enables tied low, because a flop with a tied clock pin is an unclocked register to the timer | spare check, `route-14` |
+| structure, equivalence, LVS and power pass with the spares | pass, no entry needed | `signoff-12` |
+| each revision bit on its own cell with a partner of the other value, a change in the lowest layers | 12 of 12, partners at the same x in the next row, output pins 2.65 um apart on one Metal2 track; seven bits routed on Metal1, Via1 and Metal2 alone near the pair, five with Via2 and Metal3 too | spare check, `route-14` |
+| `ID` and IDCODE read as before on RTL, synthesized and final netlists | 0x4E43_0100 and 0x1C0A_5001; the locked bench passes unchanged | `signoff-12` bench and gatesim |
+| setup at the slow corner at least +1.0 ns in every mode | +1.167 ns func and mbist, +1.380 ns shift | `signoff-12` |
+| hold at the fast corner at least +0.112 ns | +0.151 ns | `signoff-12` |
+| full-load power at most 174.10 mW, the spares' share reported | 173.43 mW; spare cells 0.001 mW, the spare clock's tree 0.0005 mW, the `tck` tree 0.091 mW (0.050 in `route-13`) | `signoff-12` |
+| idle ratio at most 15% | 6.19% (9.50 mW in standard cells) | idle-power check, `route-14` |
+| no global-route overflow after the tree | **missed**: one gcell edge on Metal3 at (1,044.0, 1,116.0) um, one track over its adjusted capacity, raw tracks free; six attempts left one to three tracks at the west corners of the coefficient SRAMs (`runs/spares.rst`) | flow, `route-14` |
+| each channel at least 97% in its region | 97.6% to 98.0% | region share check, `route-14` |
+| every SRAM data-out register within 150 um of its pin, and every read pin captured | worst 20.8 um; all 32 read pins of each of the 16 macros captured by one flop each, and the new twin (one capture flop's D on its own Q net) fails | SRAM register check, `route-14` |
+| congestion picture from the final global route | markers from the route stage's own table of its final route (`route/overflow_final.tsv`), one marker | `runs/congestion_route14.png` |
+| every other own check and locked goal | all ten own checks and every locked goal pass; the floorplan check counts the spare flops off the chains apart, the layout check's insertion spread is 0.138 ns of 0.15 at the slow corner, and the bands reach 81.7% of 85% | `signoff-12` and its own checks |
+
+| Figure | Release 1.2 (`route-13`, `signoff-11`, `release-5`) | Release 1.3 (`route-14`, `signoff-12`, `release-6`) |
+|---|---|---|
+| setup, func and mbist, slow / typical / fast (ns) | +1.242 / +2.080 / +2.504 | +1.167 / +2.066 / +2.505 |
+| setup, shift, slow / typical / fast (ns) | +1.710 / +4.274 / +5.684 | +1.380 / +4.093 / +5.577 |
+| hold, every mode, fast / typical / slow (ns) | +0.147 / +0.247 / +0.412 | +0.151 / +0.259 / +0.440 |
+| full-load power (mW) | 173.28 | 173.43 |
+| of which flops / clock tree / SRAMs / logic (mW) | 104.58 / 27.50 / 19.96 / 14.83 | 104.79 / 27.33 / 19.96 / 14.70 |
+| of which repair buffers / hold buffers / spares (mW) | 5.20 / 0.80 / none | 5.51 / 0.71 / 0.001 |
+| spare cells, area | none | 144 clusters, 2,882 cells, 42,626 um2 (1.87%); with the spare clock's tree 46,422 um2 (2.04%) |
+| clock tree cells (flow, spare clock's tree included) | 3,113 | 3,388, of which 203 below the spare clock gate |
+| routed wire length (m, sign-off) | 7.89 | 8.03 |
+| buffers (delay cells included) / inverters (final DEF) | 18,982 / 17,550 | 19,410 / 18,044 |
+| global-route overflow after the tree (tracks) | 0 | 1 |
+| static IR drop, full load | 0.300% | 0.30% (3.56 mV) |
+| IR drop, BIST peak | 0.204% | 0.195% at 58.36 mW |
+| EM, worst wire / via share of half the limit | 0.517 / 0.089 | 0.470 / 0.086 |
+| idle ratio | 6.30% | 6.19% |
+| SRAM data-out register, worst distance from its pin (um) | 26.2 | 20.8 |
+| channel cells in their regions (final) | 97.7% to 98.0% | 97.6% to 98.0% |
 
 ## SRAM registers, tree and power: the aims of release 1.2
 
@@ -141,41 +194,68 @@ Release 1.1's figures against release 1.0.1 are in `runs/regions.rst` (Final lay
 
 ## Closed and open
 
-Closed: the specification with its physical part (the SRAM interface
-registers, the tree's size and the full-load power plan of release 1.2
-included), the interface note, the review tables and the integration notes; the reference model; the RTL at
+Closed: the specification with its physical part (the spare cells and the
+metal revision of release 1.3 included), the interface note, the review
+tables and the integration notes; the reference model; the RTL at
 `LAGS` = 2, with the result FIFOs' storage gated after the freeze for idle
-power; the bench with twelve runs, fault injection into the SRAM models
-included, held in the lock; synthesis; floorplan with a region for each
-channel and every SRAM data-out register at its pin, power grid, scan,
-placement, a clock tree whose leaves fill to the fanout limit, routing, an
-ECO stage timed at sign-off's capacitance, and the GDS at full size; whole sign-off runs and
+power and the revision wrappers of release 1.3; the bench with twelve runs,
+fault injection into the SRAM models included, held in the lock; synthesis;
+floorplan with a region for each channel and every SRAM data-out register at
+its pin, power grid, scan, placement with spare-cell clusters, a clock tree
+whose leaves fill to the fanout limit, routing, an ECO stage timed at
+sign-off's capacitance, and the GDS at full size; whole sign-off runs and
 releases; the project's own checks, each seen to fail on a bad input; the
 hand-off views with their read-back checks.
 
-Open, listed here; none of them is a failing check, so `signoff/pending`
-is empty:
+Open, listed here:
 
-- The mouths of the gaps beside the coefficient SRAMs are the tightest part
-  of the global route. They overflowed by one or two tracks in most trials,
-  and by 3 when the `clk_smp` root buffer was moved before the repair
-  (`runs/sram.rst`); `route-13` clears them, but the margin there is thin.
+- Global route after the tree leaves one gcell edge one track over its
+  adjusted capacity, on Metal3 at (1,044.0, 1,116.0) um, the west corner of
+  channel 1's coefficient SRAM, with its raw tracks free; detailed routing
+  has no violation. Six layouts with spare cells left one to three tracks at
+  these corners (`runs/spares.rst`). This is the only row of
+  `signoff/pending`, under the flow gate's key.
+- The spare cells take 1.87% of the standard-cell area, and 2.04% with the
+  203 buffers that the tree builder put below the spare clock gate.
+- For five of the twelve revision bits the router stacked Via2 and Metal3
+  within 5 um of the tie-cell pair, so a change of those bits may rewrite
+  Via2 and Metal3 too (`doc/integration.rst`, Revision bits).
+- The `tck` tree now also reaches the spare clock gate, and the TAP's
+  flops are clocked 2.28 ns after the pin at the slow corner (0.56 ns in
+  `route-13`); the `tck` ports keep their 20 ns budgets.
+- The spare check's items on the spare clock gate were seen to fail on
+  hand-edited copies only; its twins cover a removed cluster, a moved input
+  and a removed revision partner.
+- The spare-cell trials changed the layout scripts, so only the release
+  layout rebuilds from a commit; `spare-2`'s region share (93.8% to 94.7%)
+  was not traced.
 - Activity for power comes from a zero-delay simulation, so glitch power is
   left out, and the drop is static only.
-- The flops' share of full load fell by 2.11 mW from `route-10`: 1.56 mW in
-  the switching of their output nets, mostly the correlators', which now sit
-  more compactly (`runs/power.rst`, Flop power); the 0.56 mW of internal
-  power was not traced. The SRAM register check prints, but does not judge,
-  the count of 32 captured data-out pins a macro.
+- The flops' 0.56 mW of internal power that fell from `route-10` to
+  `route-13` was not traced (`runs/power.rst`, Flop power).
 - Channel register-to-register paths are long: each channel spans a band
-  2,741 um long, and 2,713 of its endpoints start over 1,000 um away after
-  placement (`route-10`: 2,611). The address, data-in and enable registers
-  of the background SRAMs stand up to 1,764 um from their pins, where the
-  placer pulled them towards their fan-in (`runs/sram.rst`).
+  2,741 um long. The address, data-in and enable registers of the
+  background SRAMs stand up to 1,764 um from their pins (`runs/sram.rst`).
 - No bench run raises `scan_mode` in operation or writes a full FIFO in the
   cycle after its head left (review rows G2 and G4).
 - Repeated code: the top's four channel instantiations, the SRAM wrappers'
   BIST collars and the three SRAM fault models.
+
+## Release 1.3
+
+Release 1.3 is the layout `route-14`, built by commit d5c8309, with the
+records of its runs in the commits that follow it. It is the trial
+`spare-6` (`runs/spares.rst`) rebuilt from a clean clone. In a fresh clone
+of d5c8309 with `build/` empty, `make signoff SIGNOFF_FLAGS=--record`
+(`signoff-12`) passed sign-off with 28 checks, wrote `runs/signoff.csv`, and
+all ten own checks passed in the same run. `signoff run
+signoff/naranjilla_cor.toml --release` (`release-6`) then passed with 30
+checks, the lock and the record equal on all 47 figures among them. The
+hand-off views were built there and read back with all six checks, and the
+BIST and TAP runs passed on the shipped netlist (`runs/handoff.rst`).
+Release 1.3 is signed off for supply electromigration and meets the power
+aim (173.43 mW against 174.10 mW); it misses the aim of no global-route
+overflow by one track.
 
 ## Release 1.2
 
@@ -262,15 +342,15 @@ team's notes.
 
 | View | File in `build/handoff/` | Check | Run |
 |---|---|---|---|
-| GDS | `gds/naranjilla_cor.gds` | sign-off's drc and lvs; `handoff-check-lef` | `signoff-11`; hand-off of `route-13` |
-| LEF | `lef/naranjilla_cor.lef` | `handoff-check-lef`: outline, pins and taps equal to the GDS | hand-off of `route-13` |
-| Liberty, three corners | `lib/naranjilla_cor_*.lib` | `handoff-check-lib`: arcs in a test top against the block's own timing | hand-off of `route-13` |
-| netlist, with and without physical cells | `verilog/naranjilla_cor.v`, `.physical.v` | sign-off's equiv and gatesim; BIST and TAP runs on it | `signoff-11`; `handoff-sim` |
-| SPEF, three corners | `spef/naranjilla_cor_*.spef` | `handoff-check-sdc` | hand-off of `route-13` |
-| SDC, three modes | `sdc/naranjilla_cor.*.sdc` | `handoff-check-sdc`: worst setup and hold per mode and corner against the flow's final report | hand-off of `route-13` |
-| EM and IR reports, both loads | `power/` | the EM, load and idle-power checks | `signoff-11` own checks |
+| GDS | `gds/naranjilla_cor.gds` | sign-off's drc and lvs; `handoff-check-lef` | `signoff-12`; hand-off of `route-14` |
+| LEF | `lef/naranjilla_cor.lef` | `handoff-check-lef`: outline, pins and taps equal to the GDS | hand-off of `route-14` |
+| Liberty, three corners | `lib/naranjilla_cor_*.lib` | `handoff-check-lib`: arcs in a test top against the block's own timing | hand-off of `route-14` |
+| netlist, with and without physical cells | `verilog/naranjilla_cor.v`, `.physical.v` | sign-off's equiv and gatesim; BIST and TAP runs on it | `signoff-12`; `handoff-sim` |
+| SPEF, three corners | `spef/naranjilla_cor_*.spef` | `handoff-check-sdc` | hand-off of `route-14` |
+| SDC, three modes | `sdc/naranjilla_cor.*.sdc` | `handoff-check-sdc`: worst setup and hold per mode and corner against the flow's final report | hand-off of `route-14` |
+| EM and IR reports, both loads | `power/` | the EM, load and idle-power checks | `signoff-12` own checks |
 | BIST and TAP runs | `sim/*.log` | every run passes | `handoff-sim` |
-| manifest | `manifest.tsv` | sha256 of every file, the commit and the runs | hand-off of `route-13` |
+| manifest | `manifest.tsv` | sha256 of every file, the commit and the runs | hand-off of `route-14` |
 
 The hand-off's figures are in `runs/handoff.rst` and `runs/handoff_sim.rst`.
 
@@ -286,7 +366,7 @@ simulation, equivalence).
 | `make ci` | the test command: model self-test and cases; sign-off `lock,design,bench,mutants,coverage`; the flow at full size through detailed routing, the ECO and the GDS, with the floorplan check and the flow gate (each with its failing twin); sign-off `--early` on the placed DEF; equivalence of the final netlist with the RTL |
 | `make signoff` | the flow, the whole sign-off run, and every own check with its failing twin (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff handoff-checks` | the hand-off views, the BIST and TAP runs on the shipped netlist, and the read-back checks |
-| `make views` | pictures of the placement by channel and unit, the global route's usage, and the worst paths |
+| `make views` | pictures of the placement by channel and unit (spare clusters and revision bits marked), the global route's usage with the final route's overflow, and the worst paths |
 | `make bist-windows` | the BIST session's power over each March element |
 | `make model` | reference model self-test |
 | `make synth` | synthesis into `build/synth/` |
