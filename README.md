@@ -213,8 +213,12 @@ Open, listed here:
   adjusted capacity, on Metal3 at (1,044.0, 1,116.0) um, the west corner of
   channel 1's coefficient SRAM, with its raw tracks free; detailed routing
   has no violation. Six layouts with spare cells left one to three tracks at
-  these corners (`runs/spares.rst`). This is the only row of
-  `signoff/pending`, under the flow gate's key.
+  these corners (`runs/spares.rst`). It stands in `signoff/pending` under
+  the flow gate's key.
+- The flow's own timer reads the 288 spare flops, whose clock gate is
+  held closed, as unclocked registers, so the flow gate's constraints item
+  stands in `signoff/pending` too. Sign-off's constrained check passes with
+  them, and no other pin is unclocked.
 - The spare cells take 1.87% of the standard-cell area, and 2.04% with the
   203 buffers that the tree builder put below the spare clock gate.
 - For five of the twelve revision bits the router stacked Via2 and Metal3
@@ -239,7 +243,9 @@ Open, listed here:
 - No bench run raises `scan_mode` in operation or writes a full FIFO in the
   cycle after its head left (review rows G2 and G4).
 - Repeated code: the top's four channel instantiations, the SRAM wrappers'
-  BIST collars and the three SRAM fault models.
+  BIST collars and the three SRAM fault models; the two revision wrappers,
+  which hold one statement a cell on purpose; and the spare check's LEF
+  reader, which repeats the SRAM register check's.
 
 ## Release 1.3
 
