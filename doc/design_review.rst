@@ -595,7 +595,8 @@ spare-cell trial record (``runs/spares.rst``).
        the leaf (``spare-2``), and on ``tck`` their tree took 0.37 mW
        (``spare-3``).
      - sign-off's constrained and power checks on ``spare-1``,
-       ``spare-3`` and the release layout
+       ``spare-3`` and the release layout; the flow gate still reads the
+       288 spare flops as unclocked, and lists the item as pending
    * - S3
      - The cover is taken once, and repair later moves some covered cells
        by hundreds of microns (28 by over 100 um in ``route-13``). A few

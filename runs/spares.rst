@@ -269,3 +269,10 @@ The check's area leaves out the tree that the builder put below the spare
 clock gate: 203 buffers and inverters, 3,796 um2, which bring the spares to
 46,422 um2, 2.04% of the cell area. Setup +1.167 ns, hold +0.151 ns and
 173.43 mW are as in ``spare-6``.
+
+CI on the records commit stopped at the flow gate: the flow's own timer
+reports the 288 spare flops as unclocked registers in every mode
+(``eco/check_setup_MODE.rpt``), because it does not carry the clock through
+the closed spare clock gate, while sign-off's constrained check does and
+passes. The review had foreseen this for the flow gate (S2). The item now
+stands in ``signoff/pending`` under the gate's key, and CI was run again.

@@ -30,7 +30,7 @@ wrote `runs/signoff.csv`). In the same run all ten of the project's
 own checks passed, each after its twin failed: floorplan, scan shift,
 reset-x, layout, load, EM, idle power, region share, SRAM registers and
 spare cells. `signoff run signoff/naranjilla_cor.toml --release`
-(`release-6`) in the same clone ends in **SIGNOFF PASS** with 30 checks, the lock and the record (47 of 47 figures equal) included. CI (`bash .ci/run` in a fresh clone with an empty HOME) ran on the records commit of release 1.3; its result is in the commit that follows it.
+(`release-6`) in the same clone ends in **SIGNOFF PASS** with 30 checks, the lock and the record (47 of 47 figures equal) included. CI (`bash .ci/run` in a fresh clone with an empty HOME) stopped on the records commit dad14c0 at the flow gate's constraints item (below), and passed on 0b7b48e, which lists it as pending, in 1,185 s, the equivalence of the final netlist with the spare cells included.
 
 The block is signed off for supply electromigration: the EM check judges
 every supply wire and via per the kit's process specification (*SG13G2
