@@ -12,6 +12,7 @@
     "rtl/id_revision.v",
     "rtl/idcode_version.v",
     "rtl/jtag_tap.v",
+    "rtl/lost_notify.v",
     "rtl/mbist_ctrl.v",
     "rtl/naranjilla_cor.v",
     "rtl/peak_pick.v",

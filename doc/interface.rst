@@ -250,22 +250,58 @@ access cycle like a ``pclk`` register, and changes nothing, in any space.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4E43_0100
+     - 0x4E43_0101
      - block identification: 31:8 block and base-layer release (0x4E43_01);
-       7:0 metal revision, which a metal-only revision can change
+       7:0 metal revision, which a metal-only revision can change (0x01 since
+       release 1.3.1, the first metal revision; 0x00 in release 1.3)
    * - 0x0004
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - bit 0: a memory BIST session ended; bit 1: a memory BIST start was refused
+     - bit 0: a memory BIST session ended; bit 1: a memory BIST start was refused;
+       bit 2: data lost, a channel dropped a trigger or a result record (since
+       release 1.3.1)
    * - 0x0008
      - ``IRQ_MASK``
      - RW
      - 0
-     - bits 1:0; ``apb_irq`` is high when any bit is set in both ``IRQ_STATUS`` and ``IRQ_MASK``
+     - bits 2:0; ``apb_irq`` is high when any bit is set in both ``IRQ_STATUS`` and ``IRQ_MASK``
 
-An ``IRQ_STATUS`` bit is set within eight ``pclk`` cycles of its event. Events
-are at least thousands of cycles apart, so none is lost.
+``IRQ_STATUS`` bits 0 and 1 are set within eight ``pclk`` cycles of their
+event. BIST events are at least thousands of cycles apart, so none is lost.
+
+Data lost (``IRQ_STATUS`` bit 2)
+--------------------------------
+
+A channel drops data in any ``clk_smp`` cycle in which its ``DROP_COUNT`` or
+its ``OVF_COUNT`` advances, or would advance if it were not saturated at
+0xFFFF: a trigger refused in ``RUN`` within the hold-off, or a result record
+that finds the channel's FIFO full. A channel outside ``RUN`` ignores triggers,
+so a trigger there is no drop. Each drop sets ``IRQ_STATUS`` bit 2, and
+``apb_irq`` is high while bit 2 is set in both ``IRQ_STATUS`` and
+``IRQ_MASK``.
+
+- Bound: the bit is set within 14 ``pclk`` cycles (280 ns) of the ``clk_smp``
+  edge that ends the cycle of the drop. A drop reaches ``pclk`` through a
+  four-phase request and acknowledge, each through a two-flop synchronizer; a
+  drop that comes while a request is in flight waits for that request's
+  acknowledge to fall, and then makes a request of its own. The bound is that
+  wait at the clocks' periods (8 ns and 20 ns), with one extra cycle of each
+  clock for synchronizer settling.
+- No drop is lost across a clear: writing 1 to bit 2 clears it at the edge that
+  completes the write, a drop in that cycle still sets it, and every drop that
+  comes more than the bound after the clearing write sets it again. A drop
+  shortly before the write may set it again after the write.
+- Drops in several channels in one cycle, or in many cycles close together, set
+  the bit once; the count of drops is in each channel's ``DROP_COUNT`` and
+  ``OVF_COUNT``.
+- Resets: a ``clk_smp`` reset clears the request side and sets nothing; a
+  channel leaves ``RUN`` on it, and the handshake settles within eight
+  ``pclk`` cycles, long before software can return a channel to ``RUN``. An
+  APB reset clears the bit and the mask; a drop within the bound before it may
+  set the bit after it.
+- Scan: the flops of this path are not on the scan chains (see the
+  specification, Metal revision 1).
 
 .. list-table:: Shared registers (``clk_smp``)
    :header-rows: 1
@@ -496,8 +532,8 @@ is in Test-Logic-Reset with ``IDCODE`` selected.
      - bypass (the block has no boundary-scan cells)
    * - 0x2
      - ``IDCODE``
-     - 32 bits, 0x1C0A_5001; 31:28 version (0x1), which a metal-only revision
-       can change
+     - 32 bits, 0x2C0A_5001; 31:28 version (0x2 since release 1.3.1, the first
+       metal revision; 0x1 in release 1.3), which a metal-only revision can change
    * - 0x8
      - ``MBIST_CTRL``
      - 3 bits: 2 start, 1:0 channel. Update-DR with bit 2 set asks for a session

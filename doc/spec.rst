@@ -1164,6 +1164,218 @@ router may also stack Via2 to Metal3 there.
 The locked testbench reads ``ID`` and IDCODE as before, on the RTL and on
 the netlists.
 
+Metal revision 1 (release 1.3.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1 is the first metal revision. It changes the function in the
+metal and via layers alone, on release 1.3's routed database (``route-14``),
+through the spare cells and the revision bits that release 1.3 placed. No
+cell is added, removed, moved or resized.
+
+- ECO-1: ``IRQ_STATUS`` bit 2, data lost, and ``IRQ_MASK`` bit 2, as the
+  interface note gives them (Global registers; Data lost). Software learned of
+  a dropped trigger or record only by polling ``DROP_COUNT`` and ``OVF_COUNT``.
+- ECO-2: the metal revision becomes 1: ``ID`` reads 0x4E43_0101 and IDCODE
+  0x2C0A_5001.
+
+This plan was written before the first ECO run; the figures of the runs are
+in the trial record and in Sizes and runs.
+
+RTL change
+^^^^^^^^^^
+
+``shot_ctrl`` brings out its ``drop`` (a trigger in ``RUN`` within the
+hold-off, counted or not), ``result_fifo`` its ``ovf_event`` (a record that
+finds the FIFO full), and ``ch_front`` their OR as ``lost``. The counters
+count the same signals as before. A new module ``lost_notify`` (``u_lost``,
+``clk_smp``) ORs the four ``lost`` bits and raises a request level ``req``
+when no handshake is in flight; a drop during a handshake waits in
+``pending`` and raises the next request once the acknowledge has fallen.
+``u_apb`` synchronizes ``req`` in two flops (``lost_meta``, ``lost_sync``);
+``lost_sync`` is the acknowledge, synchronized back in two flops
+(``u_lost.ack_meta``, ``u_lost.ack_sync``), and its rising edge
+(``lost_sync`` and not ``lost_seen``) sets ``irq_status[2]``. ``irq_mask``
+gains bit 2, the read multiplexer bit 2 of both registers, and ``apb_irq``
+the term ``irq_status[2] & irq_mask[2]``. ECO-2 changes one statement in
+each revision wrapper: ``id_revision.u_tie0`` becomes ``sg13g2_tiehi``, and
+``idcode_version.u_tie0`` and ``u_tie1`` swap values.
+
+Resets: the new ``pclk`` flops take the APB reset (``prst_n``, the
+``rst_sync`` output) on their asynchronous reset pins, as ``irq_status``
+does. The new ``clk_smp`` flops take the synchronized ``clk_smp`` reset on
+theirs: the spare flops have no free input for a synchronous reset, and the
+synchronized reset rises and falls with a ``clk_smp`` edge, so they leave
+reset in the same cycle as the rest of the domain, and the timer checks its
+recovery and removal. A four-phase handshake needs no reset masking: a
+``clk_smp`` reset only lowers the request, and only a rising edge sets the
+bit.
+
+Bound: from the ``clk_smp`` edge that ends the drop's cycle, at most a
+request in flight (up to 3 ``pclk`` edges to reach ``lost_sync``, 3
+``clk_smp`` edges back and one to fall, 3 ``pclk`` edges down, 3 ``clk_smp``
+edges back and one to rise) and then 4 ``pclk`` edges to the bit: 10 ``pclk``
+and 8 ``clk_smp`` periods, 264 ns, within 14 ``pclk`` cycles. The bench
+asserts 14 on every drop of its runs.
+
+How the patch is made
+^^^^^^^^^^^^^^^^^^^^^
+
+No tool computes a functional patch. The new RTL is synthesized
+(``build/synth_r131``) with the script of the base layers; it is the netlist
+that sign-off's ``equiv`` compares with the final netlist. Its registers
+match the base netlist's by name, and the cones that differ are those of the
+nine new registers, of ``irq_status[2]``, ``irq_mask[2]``, ``prdata[2]`` and
+of ``apb_irq``. Synthesis maps them onto cells that the spare mix lacks
+(``nor2b``, ``and3``, ``nand3``), and gate and net names differ from the
+routed netlist's, so the cones are mapped onto the spare kinds by hand, from
+nets of ``route-14`` found by their function:
+
+- each channel's drop and overflow exist as nets, in both polarities (found
+  by enumerating the functions of the nets near each channel's counters over
+  their registers: ``trig_event``, the channel state, ``first`` and
+  ``holdoff_done``; ``rec_valid_q``, ``count[3]`` and the merger's pop);
+- ``irq_status[0]``'s clear (a ``nand4`` with ``pwdata[0]``),
+  ``irq_mask[0]``'s write enable, ``prdata[0]``'s read selects and
+  qualification, and the ``a22oi`` that drives ``apb_irq`` through an
+  inverter serve bit 2 with ``pwdata[2]``, ``irq_status[2]`` and
+  ``irq_mask[2]`` in their place.
+
+The patch is ``eco/r131_patch.tsv``, written by hand for that reason and
+read by the ECO stage. Each line names a spare instance and the nets of its
+pins, a base pin that moves to another net, or a revision bit; the stage
+applies nothing else. sign-off's ``equiv`` (final netlist against
+``build/synth_r131``) and ``rtl`` (against the RTL) prove it, and the
+equivalence job of the tool flow is run on the patched netlist before the
+route.
+
+.. list-table:: Spare functions by cluster
+   :header-rows: 1
+
+   * - Cluster (centre, um)
+     - Beside
+     - Functions
+   * - ``spare_c011`` (1,113, 156)
+     - channel 3's front end
+     - ``nor2``: no drop in channel 3
+   * - ``spare_c071`` (1,194, 833)
+     - channel 2's front end
+     - ``nor2``: no drop in channel 2; ``nand2``: a drop in channel 2 or 3
+   * - ``spare_c007`` (1,124, 1,744)
+     - channel 0's front end
+     - ``nand2``: a drop in channel 0; ``nor2``: none in channels 0, 2, 3
+   * - ``spare_c100`` (2,514, 1,343)
+     - channel 1's front end
+     - ``nand2``: a drop in channel 1
+   * - ``spare_c009`` (1,683, 1,823)
+     - ``clk_smp`` leaf 88, north band
+     - flops ``u_lost.req`` and ``u_lost.pending``; ``nor2``, ``nand2``,
+       ``nor2``, ``o21ai`` and ``inv`` of their next states
+   * - ``spare_c066`` (1,653, 1,763)
+     - same leaf
+     - flops ``u_lost.ack_meta`` and ``u_lost.ack_sync``; ``nor2`` of the
+       request's next state
+   * - ``spare_c044`` (2,063, 1,850)
+     - APB, north band
+     - flops ``u_apb.lost_meta`` and ``u_apb.lost_sync``; ``nand2``,
+       ``nand4`` (as nand3), ``o21ai``, ``nand2``, ``inv`` of the read of bit 2
+   * - ``spare_c059`` (2,243, 1,850)
+     - APB
+     - flops ``u_apb.lost_seen`` and ``irq_status[2]``; ``nand4`` (clear),
+       ``inv``, ``a22oi`` of the status; ``o21ai`` into ``prdata[2]``
+   * - ``spare_c136`` (2,163, 1,736)
+     - APB
+     - flop ``irq_mask[2]``; ``mux2`` of its write; ``inv`` of the status;
+       two ``nand2`` of ``apb_irq``
+
+The drop of channel 3 reaches the ``clk_smp`` flops through channels 2 and 0
+(about 2.3 mm of wire and four gates); channel 1's comes alone (about 1 mm).
+The trials show whether a spare ``buf_2`` must repeat a long net.
+
+Clocks, hold and the spare clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ``clk_smp`` and ``pclk`` leaves fill to eight sinks, but not all:
+``clknet_leaf_88_clk_smp`` (driver at 1,696, 1,867 um) has one sink, and
+takes the four ``clk_smp`` flops; ``clknet_leaf_11_pclk`` (2,225, 1,709 um)
+and ``clknet_leaf_10_pclk`` (2,241, 1,697 um) have one each, and take three
+and two of the ``pclk`` flops. Each leaf ends with five or fewer sinks, so
+no spare buffer is needed. Their arrivals sit among the other leaves of the
+same tree; the report of each trial gives the new flops' arrival against the
+flops that they talk to (the channels' counters' neighbours, ``irq_status``,
+``prdata``). Hold at the fast corner: the synchronizer pairs share a leaf and
+a cluster, and the channel paths run through four gates and millimetres of
+wire; a spare ``dlygate4sd3`` is held for any hold miss. The nine used flops
+leave the spare clock's tree: their clock pins move from the spare clock's
+nets to the leaves above, and the spare clock gate keeps the other 279 spare
+flops on its unchanged tree. Reset pins take a net of the reset's buffer
+tree with room under the fanout limit of eight (``clk_smp``: the nearest
+net of ``smp_rst_n``'s polarity; ``pclk``: nets of ``prst_n``).
+
+Crossing
+^^^^^^^^
+
+``u_lost.req`` enters ``pclk`` through ``lost_meta``/``lost_sync``, and
+``lost_sync`` enters ``clk_smp`` through ``ack_meta``/``ack_sync``, each a
+synchronizer of spare flops that feed nothing but the next stage. Release
+1.3.1's sign-off configuration lists both under a ``synchroniser`` entry.
+The constraints already bound every path from one of these clocks to the
+other to 8 ns without hold, so they need no change. No drop is lost: a drop
+sets ``pending`` whenever a request or its acknowledge is up, and
+``pending`` raises a request once both are down, so every drop is followed
+by a rising ``lost_sync`` within the bound; the bench checks it.
+
+Scan
+^^^^
+
+The used flops stay off the scan chains, with their scan enable and scan
+input on the spare tie nets: a chain restitched in metal would change the
+chains that the tester's patterns and the scan-shift check know. The cost is
+the stuck-at faults of the new logic (9 flops and 25 gates), which no scan
+pattern reaches; the functional bench covers them. The floorplan and
+scan-shift checks count the used flops apart.
+
+Masks
+^^^^^
+
+The patch rewrites Metal1 to Metal4 and Via1 to Via3 only; Metal5,
+TopMetal1, TopMetal2 and Via4, TopVia1 and TopVia2 are held, and release
+1.3.1's ``[frozen]`` entry holds them and the base layers. The changed nets
+are limited to Metal1-Metal4 and routed by the router's incremental mode with
+all other wires in place; the trial record compares every net's wiring with
+``route-14``'s and lists those that changed. If the router moves other nets,
+the held-net splice (unchanged nets made special in a scratch session from
+the DEF, the changed nets routed, their wiring spliced into the patched DEF)
+takes its place. ECO-2 moves three nets from one pin of a revision pair to
+the other: ``ID`` bit 0 (``u_apb.u_revision.u_tie0`` to ``u_tie0_alt``),
+IDCODE bits 28 and 29 (``u_tap.u_version.u_tie0``, ``u_tie1`` to their
+``_alt``). ``ID`` bit 0 rewrites Via1 and Metal2 over its pair; IDCODE bits 28
+and 29 also have Via2 and Metal3 near their pairs (Metal revision), which the
+incremental route may rewrite.
+
+Builds
+^^^^^^
+
+``make`` builds both releases from one checkout. The base layout is built
+from release 1.3's RTL (``rtl/`` with the files that release 1.3.1 changed
+taken from ``rtl/release_1_3/``) through the unchanged layout stages to
+``build/flow/final``, which is ``route-14``; its GDS digest is compared with
+the one recorded for ``release-6`` (Sizes and runs). The ECO stages take
+``build/flow/final`` and ``eco/r131_patch.tsv``, and write
+``build/flow/eco_r131``. ``signoff/naranjilla_cor.toml`` is release 1.3.1's
+configuration, with ``[frozen]`` against ``build/flow/final``;
+``signoff/naranjilla_cor_r1_3.toml`` is release 1.3's.
+
+Changes in release 1.3.1
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+- RTL: ``shot_ctrl``, ``result_fifo`` and ``ch_front`` bring out the drops
+  they already counted; ``lost_notify`` is new; ``apb_slave`` and the top
+  gain bit 2 and the handshake (ECO-1); ``id_revision`` and
+  ``idcode_version`` change one tie cell each and two (ECO-2). Release 1.3's
+  copies of the changed files are in ``rtl/release_1_3/``.
+- Bench: the expected ``ID`` and IDCODE, ``IRQ_STATUS`` and ``IRQ_MASK`` bit
+  2, and new runs, listed in the bench's run list and in Sizes and runs.
+
 Utilization by region
 ~~~~~~~~~~~~~~~~~~~~~
 

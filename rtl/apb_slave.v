@@ -28,7 +28,11 @@ module apb_slave (
 
   // BIST EVENTS
   input              end_toggle,
-  input              refuse_toggle
+  input              refuse_toggle,
+
+  // DATA LOST (release 1.3.1)
+  input              lost_req,        // four-phase request level from clk_smp
+  output             lost_ack         // its synchronized copy, the acknowledge
 );
 
   localparam [23:0] ID_BASE = 24'h4E43_01;      // ID bits 31:8, in the base layers
@@ -56,6 +60,10 @@ module apb_slave (
   reg         refuse_seen;
   wire        end_event;
   wire        refuse_event;
+  reg         lost_meta;
+  reg         lost_sync;
+  reg         lost_seen;
+  wire        lost_event;
 
   reg  [1:0]  state;
   reg  [4:0]  target;               // one-hot
@@ -63,8 +71,8 @@ module apb_slave (
   wire        target_err;
   reg  [31:0] target_rdata;
 
-  reg  [1:0]  irq_status;
-  reg  [1:0]  irq_mask;
+  reg  [2:0]  irq_status;
+  reg  [2:0]  irq_mask;
   wire [7:0]  revision;             // ID bits 7:0
 
   // An address with bits 1:0 not zero names no word: the access is refused and changes nothing.
@@ -126,6 +134,25 @@ module apb_slave (
   assign end_event = (end_delay ^ end_seen) & ~smp_in_reset;
   assign refuse_event = (refuse_delay ^ refuse_seen) & ~smp_in_reset;
 
+  // DATA LOST
+  // The request from clk_smp passes a two-flop synchronizer, whose output is also the
+  // acknowledge; its rising edge is the event. A clk_smp reset drops the request, which sets
+  // nothing. Added in release 1.3.1 from spare cells, whose reset pins take the APB reset.
+  always @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      lost_meta <= 1'b0;
+      lost_sync <= 1'b0;
+      lost_seen <= 1'b0;
+    end else begin
+      lost_meta <= lost_req;
+      lost_sync <= lost_meta;
+      lost_seen <= lost_sync;
+    end
+  end
+
+  assign lost_ack = lost_sync;
+  assign lost_event = lost_sync & ~lost_seen;
+
   // ADDRESS DECODE
   // The APB inputs are decoded inside the clocked processes. Verilator 5.046 can keep a
   // separate combinational block stale when a testbench class task drives these ports.
@@ -153,14 +180,14 @@ module apb_slave (
 
   function [31:0] global_read;
     input [1:0] index;
-    input [1:0] status_bits;
-    input [1:0] mask_bits;
+    input [2:0] status_bits;
+    input [2:0] mask_bits;
     input [7:0] revision_bits;
     begin
       case (index)
         REG_ID:     global_read = {ID_BASE, revision_bits};
-        REG_STATUS: global_read = {30'd0, status_bits};
-        REG_MASK:   global_read = {30'd0, mask_bits};
+        REG_STATUS: global_read = {29'd0, status_bits};
+        REG_MASK:   global_read = {29'd0, mask_bits};
         default:    global_read = 32'd0;
       endcase
     end
@@ -263,20 +290,20 @@ module apb_slave (
   // clearing write still sets its bit.
   always @(posedge pclk or negedge prst_n) begin
     if (!prst_n)
-      irq_status <= 2'b00;
+      irq_status <= 3'b000;
     else if (state == RESPOND && psel && penable && pwrite && pstrb[0] && !misaligned
              && global_index(paddr[15:2]) == REG_STATUS)
-      irq_status <= (irq_status & ~pwdata[1:0]) | {refuse_event, end_event};
+      irq_status <= (irq_status & ~pwdata[2:0]) | {lost_event, refuse_event, end_event};
     else
-      irq_status <= irq_status | {refuse_event, end_event};
+      irq_status <= irq_status | {lost_event, refuse_event, end_event};
   end
 
   always @(posedge pclk or negedge prst_n) begin
     if (!prst_n)
-      irq_mask <= 2'b00;
+      irq_mask <= 3'b000;
     else if (state == RESPOND && psel && penable && pwrite && pstrb[0] && !misaligned
              && global_index(paddr[15:2]) == REG_MASK)
-      irq_mask <= pwdata[1:0];
+      irq_mask <= pwdata[2:0];
   end
 
   assign irq = |(irq_status & irq_mask);

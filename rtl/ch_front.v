@@ -48,7 +48,10 @@ module ch_front #(
   output     [61:0] fifo_data,
   input             fifo_pop,       // the head left in the last cycle
 
-  output reg [2:0]  state
+  output reg [2:0]  state,
+
+  // DATA LOST
+  output            lost            // a trigger or a result record dropped in this cycle
 );
 
   localparam [2:0] OFF   = 3'd0;
@@ -68,6 +71,8 @@ module ch_front #(
   wire [15:0] drop_count;
   wire [3:0]  fifo_level;
   wire [15:0] ovf_count;
+  wire        drop;
+  wire        ovf_event;
 
   wire        front_space;
   wire [2:0]  front_reg;
@@ -230,7 +235,8 @@ module ch_front #(
     .shot_hop   (shot_hop),
     .shot_num   (shot_num),
     .shot_count (shot_count),
-    .drop_count (drop_count)
+    .drop_count (drop_count),
+    .drop       (drop)
   );
 
   // CLOCK GATE
@@ -290,7 +296,10 @@ module ch_front #(
     .head_valid (fifo_valid),
     .head_data  (fifo_data),
     .level      (fifo_level),
-    .ovf_count  (ovf_count)
+    .ovf_count  (ovf_count),
+    .ovf_event  (ovf_event)
   );
+
+  assign lost = drop | ovf_event;
 
 endmodule

@@ -67,6 +67,9 @@ module naranjilla_cor #(
   wire          bist_refused;
   wire [11:0]   bist_status;
   wire          end_toggle;
+  wire [3:0]    lost;             // each channel's drops in this cycle
+  wire          lost_req;         // data-lost request level (clk_smp)
+  wire          lost_ack;         // its acknowledge (pclk)
   wire          refuse_toggle;
   wire          tap_toggle;
   wire          tap_start_bit;
@@ -167,7 +170,20 @@ module naranjilla_cor #(
     .ack_rdata     (ack_rdata),
     .ack_err       (ack_err),
     .end_toggle    (end_toggle),
-    .refuse_toggle (refuse_toggle)
+    .refuse_toggle (refuse_toggle),
+    .lost_req      (lost_req),
+    .lost_ack      (lost_ack)
+  );
+
+  // DATA LOST
+  // Release 1.3.1 (metal revision 1): a drop in any channel reaches IRQ_STATUS bit 2 through a
+  // four-phase handshake into pclk.
+  lost_notify u_lost (
+    .clk  (clk_smp),
+    .rst  (rst),
+    .lost (lost),
+    .ack  (lost_ack),
+    .req  (lost_req)
   );
 
   // TAP
@@ -261,7 +277,8 @@ module naranjilla_cor #(
     .fifo_valid (fifo_valid[0]),
     .fifo_data  (fifo_data[61:0]),
     .fifo_pop   (fifo_pop[0]),
-    .state      (ch_state[2:0])
+    .state      (ch_state[2:0]),
+    .lost       (lost[0])
   );
 
   cor_channel #(
@@ -334,7 +351,8 @@ module naranjilla_cor #(
     .fifo_valid (fifo_valid[1]),
     .fifo_data  (fifo_data[123:62]),
     .fifo_pop   (fifo_pop[1]),
-    .state      (ch_state[5:3])
+    .state      (ch_state[5:3]),
+    .lost       (lost[1])
   );
 
   cor_channel #(
@@ -407,7 +425,8 @@ module naranjilla_cor #(
     .fifo_valid (fifo_valid[2]),
     .fifo_data  (fifo_data[185:124]),
     .fifo_pop   (fifo_pop[2]),
-    .state      (ch_state[8:6])
+    .state      (ch_state[8:6]),
+    .lost       (lost[2])
   );
 
   cor_channel #(
@@ -480,7 +499,8 @@ module naranjilla_cor #(
     .fifo_valid (fifo_valid[3]),
     .fifo_data  (fifo_data[247:186]),
     .fifo_pop   (fifo_pop[3]),
-    .state      (ch_state[11:9])
+    .state      (ch_state[11:9]),
+    .lost       (lost[3])
   );
 
   cor_channel #(

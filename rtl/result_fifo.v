@@ -9,7 +9,8 @@ module result_fifo (
   output            head_valid,
   output     [61:0] head_data,
   output     [3:0]  level,
-  output reg [15:0] ovf_count
+  output reg [15:0] ovf_count,
+  output            ovf_event      // a record dropped in this cycle, counted or not
 );
 
   reg  [61:0] even_entry [0:3];     // entries 0, 2, 4, 6
@@ -36,6 +37,7 @@ module result_fifo (
   assign level = count - {3'd0, pop};
   assign full = count[3] & ~pop;
   assign write = push & ~full;
+  assign ovf_event = push & full;
 
   // STORAGE
   // Even and odd entries sit in two banks, so the oldest two entries come from one read port
@@ -107,7 +109,7 @@ module result_fifo (
   always @(posedge clk) begin
     if (rst)
       ovf_count <= 16'd0;
-    else if (push && full && ovf_count != 16'hFFFF)
+    else if (ovf_event && ovf_count != 16'hFFFF)
       ovf_count <= ovf_count + 16'd1;
   end
 

@@ -14,7 +14,8 @@ module shot_ctrl #(
   output reg [4:0]  shot_hop,
   output reg [11:0] shot_num,
   output reg [11:0] shot_count,
-  output reg [15:0] drop_count
+  output reg [15:0] drop_count,
+  output            drop          // a trigger dropped in this cycle, counted or not
 );
 
   localparam [11:0] PERIOD = (LAGS == 2) ? 12'd1100 : 12'd2100;
@@ -23,7 +24,6 @@ module shot_ctrl #(
   reg        holdoff_done;
   reg        first;                 // no trigger accepted since the channel entered RUN
   reg [1:0]  launch_delay;
-  wire       drop;
 
   // ACCEPTANCE
   assign accept = trig_event & run & (first | holdoff_done);
