@@ -10,21 +10,34 @@ EQCHECK = eqcheck
 pnr_run = $(PNR) -log $(2) $(1)
 
 # SYNTHESIS
+# $(call synth_rules,NAME,RTL_FILES,OUT_DIR): the RTL files are copied into OUT_DIR/rtl and the
+# synthesis script reads that folder, so that one script serves both releases.
+define synth_rules
+$(eval $(call content_stamp,$(1),$(2) $(SDC_FILES) tools/synth.tcl,$(SYNTH) --version; echo $(PDK_ROOT)))
+
+$(3)/$(TOP).v: $(call stamp,$(1))
+	@test -n "$(2)" || { echo "synthesis: no RTL for $(1)"; exit 1; }
+	rm -rf $(3)
+	mkdir -p $(3)/rtl
+	cp -p $(2) $(3)/rtl/
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(3)/time.txt \
+	    $(SYNTH) tools/synth.tcl $(3)/rtl $(3) 2>&1 | tee $(3)/synth.log
+	@if grep -n 'SDC-002' $(3)/synth.log; then echo "synthesis: a constraint was not applied"; exit 1; fi
+	cat $(3)/time.txt $(3)/cells_by_unit.txt
+endef
+
+# The base layers (release 1.3) from BASE_RTL_FILES, and the present function (release 1.3.1)
+# from rtl/, which the metal revision's patch is made from and which sign-off compares with.
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+ECO_SYNTH_DIR ?= build/synth_r131
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH) --version; echo $(PDK_ROOT)))
-
-$(SYNTH_NETLIST): $(call stamp,synth)
-	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL in $(RTL_DIR)"; exit 1; }
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	/usr/bin/time -f '%e s wall, %M kB peak' -o $(SYNTH_DIR)/time.txt \
-	    $(SYNTH) tools/synth.tcl $(RTL_DIR) $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
-	@if grep -n 'SDC-002' $(SYNTH_DIR)/synth.log; then echo "synthesis: a constraint was not applied"; exit 1; fi
-	cat $(SYNTH_DIR)/time.txt $(SYNTH_DIR)/cells_by_unit.txt
+$(eval $(call synth_rules,synth,$(BASE_RTL_FILES),$(SYNTH_DIR)))
+$(eval $(call synth_rules,synth_r131,$(RTL_FILES),$(ECO_SYNTH_DIR)))
 
 synth: $(SYNTH_NETLIST)
+synth-r131: $(ECO_SYNTH_NETLIST)
 
 # EQUIVALENCE
 # The checker refuses paths through a symbolic link and inputs in its own folder, so it runs in
@@ -32,16 +45,19 @@ synth: $(SYNTH_NETLIST)
 # EQUIV_NETLIST and EQUIV_DIR are the tool-free names that the rest of the build sets.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR ?= build/eqcheck
+EQUIV_RTL_FILES ?= $(BASE_RTL_FILES)
+EQUIV_SYNTH_DIR ?= $(SYNTH_DIR)
 EQCHECK_NETLIST = $(EQUIV_NETLIST)
 EQCHECK_DIR = $(EQUIV_DIR)
 
-$(eval $(call content_stamp,eqcheck,$(RTL_FILES) $(sort $(SYNTH_NETLIST) $(EQCHECK_NETLIST)) tools/eqcheck_job.tcl,$(EQCHECK) --version))
+$(eval $(call content_stamp,eqcheck_$(notdir $(EQUIV_DIR)),$(EQUIV_RTL_FILES) $(sort $(EQUIV_SYNTH_DIR)/$(TOP).v $(EQCHECK_NETLIST)) tools/eqcheck_job.tcl,$(EQCHECK) --version))
 
-$(EQCHECK_DIR)/job.yaml: $(call stamp,eqcheck)
+$(EQCHECK_DIR)/job.yaml: $(call stamp,eqcheck_$(notdir $(EQUIV_DIR)))
 	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)
-	$(SYNTH) tools/eqcheck_job.tcl $(RTL_DIR) "$$(realpath $(EQCHECK_NETLIST))" \
-	    "$$(realpath $(SYNTH_DIR))/stages" "$$(realpath $(EQCHECK_DIR))" > $(EQCHECK_DIR)/job.log 2>&1
+	mkdir -p $(EQCHECK_DIR)/rtl
+	cp -p $(EQUIV_RTL_FILES) $(EQCHECK_DIR)/rtl/
+	$(SYNTH) tools/eqcheck_job.tcl $(EQCHECK_DIR)/rtl "$$(realpath $(EQCHECK_NETLIST))" \
+	    "$$(realpath $(EQUIV_SYNTH_DIR))/stages" "$$(realpath $(EQCHECK_DIR))" > $(EQCHECK_DIR)/job.log 2>&1
 
 $(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/job.yaml
 	cd "$$(realpath build)" && $(EQCHECK) --config "$$(realpath $(CURDIR)/$(EQCHECK_DIR))/job.yaml" \
@@ -88,7 +104,7 @@ sim:
 	done < $(SIM_DIR)/runs.txt; \
 	exit $$failed
 
-.PHONY: synth eqcheck-job eqcheck equivalence sim
+.PHONY: synth synth-r131 eqcheck-job eqcheck equivalence sim
 
 # The four tools must be on the machine.
 tools-check:
