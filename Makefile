@@ -1,6 +1,16 @@
 TOP := naranjilla_cor
 RTL_DIR ?= rtl
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+
+# RELEASES
+# Release 1.3 made the base layers. Release 1.3.1, the first metal revision, changes the function
+# in the metal and via layers alone, on release 1.3's routed database (eco/). rtl/ holds release
+# 1.3.1's RTL; the files that it changed are kept as release 1.3 had them in rtl/release_1_3/,
+# and the files that it added are listed below. The base layout is always built from
+# BASE_RTL_FILES, which is release 1.3's RTL.
+RTL_ADDED_1_3_1 = rtl/lost_notify.v
+BASE_RTL_KEPT = $(sort $(wildcard rtl/release_1_3/*.v))
+BASE_RTL_FILES = $(sort $(filter-out $(RTL_ADDED_1_3_1) $(addprefix rtl/,$(notdir $(BASE_RTL_KEPT))),$(wildcard rtl/*.v)) $(BASE_RTL_KEPT))
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 MODEL ?= model/cor_model.py
 
