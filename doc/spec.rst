@@ -1253,39 +1253,45 @@ route.
 
    * - Cluster (centre, um)
      - Beside
-     - Functions
+     - Used
    * - ``spare_c011`` (1,113, 156)
      - channel 3's front end
-     - ``nor2``: no drop in channel 3
+     - ``nand2``: a drop in channel 3
    * - ``spare_c071`` (1,194, 833)
      - channel 2's front end
-     - ``nor2``: no drop in channel 2; ``nand2``: a drop in channel 2 or 3
+     - ``nand2``: a drop in channel 2; ``nor2``: none in channels 2 and 3
    * - ``spare_c007`` (1,124, 1,744)
      - channel 0's front end
-     - ``nand2``: a drop in channel 0; ``nor2``: none in channels 0, 2, 3
+     - ``nor2``: none in channel 0; ``nand2``: a drop in channel 0, 2 or 3
    * - ``spare_c100`` (2,514, 1,343)
      - channel 1's front end
      - ``nand2``: a drop in channel 1
    * - ``spare_c009`` (1,683, 1,823)
      - ``clk_smp`` leaf 88, north band
-     - flops ``u_lost.req`` and ``u_lost.pending``; ``nor2``, ``nand2``,
-       ``nor2``, ``o21ai`` and ``inv`` of their next states
+     - flops ``u_lost.req`` and ``u_lost.pending``; two ``nor2``, ``a21oi``,
+       ``inv``, ``nand2`` and ``o21ai`` of their next states
    * - ``spare_c066`` (1,653, 1,763)
      - same leaf
-     - flops ``u_lost.ack_meta`` and ``u_lost.ack_sync``; ``nor2`` of the
-       request's next state
+     - flops ``u_lost.ack_meta`` and ``u_lost.ack_sync``; ``inv`` of
+       ``pending``'s next state
    * - ``spare_c044`` (2,063, 1,850)
      - APB, north band
-     - flops ``u_apb.lost_meta`` and ``u_apb.lost_sync``; ``nand2``,
-       ``nand4`` (as nand3), ``o21ai``, ``nand2``, ``inv`` of the read of bit 2
+     - flops ``u_apb.lost_meta`` and ``lost_sync``; two ``nand2``, two
+       ``nor2`` and ``inv`` of the read of bit 2
    * - ``spare_c059`` (2,243, 1,850)
      - APB
-     - flops ``u_apb.lost_seen`` and ``irq_status[2]``; ``nand4`` (clear),
-       ``inv``, ``a22oi`` of the status; ``o21ai`` into ``prdata[2]``
+     - flops ``u_apb.lost_seen`` and ``irq_status[2]``; ``nand4`` (the
+       clear), ``inv`` and ``a22oi`` of the status; two ``nor2`` and two
+       ``nand2`` of the read into ``prdata[2]``
    * - ``spare_c136`` (2,163, 1,736)
      - APB
      - flop ``irq_mask[2]``; ``mux2`` of its write; ``inv`` of the status;
        two ``nand2`` of ``apb_irq``
+
+Nine flops and 29 gates of nine clusters are used. Where a net of
+``route-14`` that the patch would read already has eight loads (the
+``_0083_`` and ``_0096_`` decodes of the APB read), its complement or a
+buffered copy with room is read instead.
 
 The drop of channel 3 reaches the ``clk_smp`` flops through channels 2 and 0
 (about 2.3 mm of wire and four gates); channel 1's comes alone (about 1 mm).
@@ -1330,7 +1336,7 @@ Scan
 The used flops stay off the scan chains, with their scan enable and scan
 input on the spare tie nets: a chain restitched in metal would change the
 chains that the tester's patterns and the scan-shift check know. The cost is
-the stuck-at faults of the new logic (9 flops and 25 gates), which no scan
+the stuck-at faults of the new logic (9 flops and 29 gates), which no scan
 pattern reaches; the functional bench covers them. The floorplan and
 scan-shift checks count the used flops apart.
 
