@@ -150,3 +150,19 @@ picture: $(FLOW_DIR)/grt/$(TOP).png
 floorplan-check: $(FLOW_DIR)/place/floorplan_check.rpt $(FLOW_DIR)/check_fails/pass
 
 .PHONY: floorplan scanswap pdn place grt cts route route-global eco final flow picture floorplan-check flow-gate flow-gate-fails
+
+# METAL REVISION 1 (RELEASE 1.3.1)
+# The patch of eco/ on release 1.3's final database, routed again only where its pins changed,
+# then the hand-off views and the GDS as for release 1.3.
+ECO_PATCH ?= eco/r131_patch.tsv
+R131_SETTINGS = $(FLOW_SETTINGS) flow/r131_settings.tcl
+
+$(eval $(call content_stamp,r131_route,$(FLOW_DIR)/final/$(TOP).odb $(ECO_PATCH) flow/r131_eco.tcl flow/routed_report.tcl $(R131_SETTINGS) $(SDC_FILES),$(PNR) --version))
+$(FLOW_DIR)/r131_route/$(TOP).odb: $(call stamp,r131_route)
+	@mkdir -p $(@D)
+	FLOW_PATCH=$(abspath $(ECO_PATCH)) $(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/r131_eco.tcl,$(@D)/r131_route.log)
+	cat $(@D)/r131_route.rpt
+
+r131-route: $(FLOW_DIR)/r131_route/$(TOP).odb
+
+.PHONY: r131-route
