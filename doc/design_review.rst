@@ -683,3 +683,260 @@ spare-cell trial record (``runs/spares.rst``).
      - Corrected in the specification. Rows are now sized from the cells'
        widths plus 2 um.
      - none
+
+Metal revision 1
+----------------
+
+The plan for release 1.3.1 (specification, Metal revision 1) was read before
+any ECO run, against the specification, the interface note (Global registers,
+Data lost), the locked limits, the sign-off configuration and the RTL as
+changed from release 1.3. We traced each cone of the patch through
+``route-14``'s netlist with the cells' Liberty functions, expanded the channel
+and APB nets that it reads down to registers and ports, and took wire lengths
+and layers from its DEF. A row that holds gives the reason in its fix column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A channel drops a trigger in ``RUN`` within the hold-off, or a record
+       that finds its FIFO full, also with the counter saturated at 0xFFFF
+       and with the channel in ``DRAIN``.
+     - none
+     - None needed. ``drop`` and ``ovf_event`` do not look at the counters.
+       Over every value of the owner state, ``first``, ``holdoff_done``,
+       ``trig_event``, ``rec_valid_q``, ``count[3]`` and the merger's pop,
+       ``u_front0.u_shot._148_`` and ``u_front0.u_fifo._1591_`` are channel
+       0's drop and overflow, and the six nets read in channels 1 to 3 are
+       their complements, as the ``nor2`` and ``nand2`` terms need.
+     - bench run ``lost`` (new), each kind in each channel, and ``equiv``
+   * - M2
+     - Drops in two or more channels in one cycle, or in cycles close
+       together.
+     - none
+     - None needed. The four terms are ORed ahead of ``req``, so one
+       request sets the bit once, and each channel counts its drops.
+     - ``lost``, channels 0 and 3 in one cycle, counters read back
+   * - M3
+     - A drop arrives while a handshake is in flight (request up before its
+       acknowledge, both up, or the acknowledge still up after the request
+       fell).
+     - none
+     - None needed. ``pending`` is set while ``req`` or ``ack_sync`` is up
+       and raises a new request once both are low, so a drop after the bit
+       was set and cleared gets an edge of its own. The patch gives
+       ``~ack_sync & (req | pending | lost)`` at ``u_lost.req`` and
+       ``(req | ack_sync) & (lost | pending)`` at ``u_lost.pending``, as
+       ``lost_notify`` does.
+     - ``lost``, a drop on each phase of a handshake with a clear between
+   * - M4
+     - A drop in the cycle of a write of 1 to bit 2, and one just after it.
+     - none
+     - None needed. The event is ORed in after the clear, and a drop's edge
+       reaches ``lost_sync`` two or more ``pclk`` edges after the drop, so
+       both drops set the bit after the write. The ``nand4`` of
+       ``u_apb._0084_``, ``u_apb._0087_``, ``apb_paddr[2]`` and
+       ``apb_pwdata[2]`` is the clearing write of bit 2 over all decode
+       inputs.
+     - ``apb`` and ``lost``, clears 0 to 3 ``pclk`` cycles around an edge
+   * - M5
+     - The patch's cones of ``irq_mask[2]``, ``apb_irq`` and ``prdata[2]``.
+     - none
+     - None needed. ``u_apb._0100_`` is the write of ``IRQ_MASK`` and
+       selects ``apb_pwdata[2]`` in the ``mux2``. ``apb_irq`` becomes
+       ``~u_apb._0010_ | (irq_status[2] & irq_mask[2])``. The term ORed into
+       the old D of ``prdata[2]`` is 1 only in a global read of
+       ``IRQ_STATUS`` or ``IRQ_MASK`` with bit 2 set, where release 1.3 read
+       0 (no difference in 300,000 random decodes).
+     - ``equiv``, ``apb`` with bit 2 written and read
+   * - M6
+     - ``rst_smp_n`` alone in the middle of a handshake.
+     - low
+     - The request and ``pending`` clear at once. A request that
+       ``lost_meta`` has taken still sets the bit, but a drop held in
+       ``pending`` or not yet sampled is lost with its counts. The
+       handshake is idle within three ``pclk`` edges, inside the minimum
+       reset of 4 ``pclk`` cycles. The interface note (Data lost) should say
+       that a drop within the bound before a ``clk_smp`` reset may leave no
+       trace.
+     - ``resets``, drops 0 to 14 ``pclk`` cycles before ``rst_smp_n``
+   * - M7
+     - ``presetn`` alone in the middle of a handshake.
+     - low
+     - ``lost_sync`` clears, the acknowledge falls, and the request rises or
+       stays up until ``lost_meta`` samples it after ``prst_n`` rises. So
+       every drop during the APB reset sets bit 2 after it, not only one
+       within the bound before it. The interface note should say so.
+     - ``resets``, a drop with ``presetn`` low, bit 2 read after it
+   * - M8
+     - The reset pins of the nine flops.
+     - none
+     - None needed. ``net25857`` is ``smp_rst_n`` from ``u_smp_reset.sync``
+       and ``net23363`` is ``prst_n``, both of the polarity of ``RESET_B``.
+       The ``clk_smp`` flops clear a cycle ahead of the domain's synchronous
+       reset and leave it in the same cycle, and recovery and removal are
+       timed at 8 ns. For the wiring of ``net25857`` see M13.
+     - sign-off's slack check (recovery, removal), reset-x check
+   * - M9
+     - Scan mode and shift with the nine flops off the chains.
+     - low
+     - The chains do not change, since the flops keep ``SCD`` and ``SCE``
+       on their tie nets, and the floorplan check counts them apart. In
+       capture they are uncontrolled, and ``irq_status[2]`` and
+       ``irq_mask[2]`` reach ``prdata[2]``, a chain flop, and ``apb_irq``.
+       In shift the four ``clk_smp`` flops are reset by
+       ``u_smp_reset.sync`` as it shifts, so ``rst_smp_n`` no longer acts
+       in capture alone. The integration note (Scan) should name the nine
+       flops for the chip's pattern generation.
+     - floorplan and scan-shift checks. Capture is not covered, since no
+       patterns are handed off.
+   * - M10
+     - The bound of 14 ``pclk`` cycles at 8 and 20 ns.
+     - none
+     - None needed. The worst drop comes just after a request rose. Three
+       ``pclk`` edges up, four ``clk_smp`` edges to the fall, three down,
+       four to the next rise and four ``pclk`` edges to the bit give
+       10 x 20 + 8 x 8 = 264 ns against 280 ns (256 ns from the drop's
+       edge), and the rest covers the crossings' wires and clock latency.
+       The sum passes 14 cycles for a ``clk_smp`` period above 11.4 ns, so
+       the bench's assertion holds at its 8 ns default only.
+     - ``lost``, the assertion on every drop
+   * - M11
+     - Nets that the patch loads, against the fanout limit of eight.
+     - none
+     - None needed. ``net13662``, ``net23363``, ``u_front2.u_shot._069_``
+       and ``u_front2.u_fifo._1596_`` reach eight loads and the rest six or
+       fewer. ``u_apb._0083_``, already at eight, is read through
+       ``u_apb._0180_``. Note that ``net23363`` is a ``buf_1`` that then
+       drives eight reset pins in three clusters.
+     - sign-off's electrical check, ECO trial record
+   * - M12
+     - ``eco_none_23`` runs about 980 um (Manhattan) from the ``nor2_1`` of
+       ``spare_c071``, and ``eco_lost_1`` about 1,330 um from the
+       ``nand2_1`` of ``spare_c100``, about 0.19 and 0.26 pF at
+       0.173 fF/um. By Liberty the ``nor2_1`` rises in about 2.4 ns into
+       0.19 pF (limit 2.507 ns), 0.26 pF is near the ``nand2_1``'s 0.3 pF,
+       and we estimate channel 3's path to ``pending`` at 8 to 9 ns against
+       7.75 ns.
+     - high
+     - Put the free ``buf_2`` of ``spare_c071``, ``spare_c007`` and
+       ``spare_c100`` in the patch now, each driving its cluster's long net,
+       rather than after a failed trial.
+     - ECO trial record (slew, load, setup of the channel paths), sign-off's
+       electrical and slack checks
+   * - M13
+     - The ECO stage removes the wires of every touched net and routes them
+       again on Metal1 to Metal4. Six of them carry Metal5 and Via4 in
+       ``route-14``: ``net19131`` (``apb_paddr[2]``), ``net19167``
+       (``apb_pwdata[2]``), ``net19193`` (the old ``apb_irq`` driver),
+       ``net25857``, ``u_apb._0010_`` and ``u_apb._0185_``, about 2.1 mm of
+       Metal5 and 21 Via4 cuts. ``frozen`` fails on both layers.
+     - high
+     - Read nets below Metal5 where one exists, for example ``u_apb._0180_``
+       for ``apb_paddr[2]`` at the ``nand4`` (the same clear) and
+       ``net25657`` for the ``clk_smp`` reset (four loads). For ``apb_irq``,
+       drive both ``B`` pins of ``u_apb._0478_`` with bit 1 or bit 2 set
+       and enabled, from the free ``a22oi`` of ``spare_c136`` and a
+       ``nand2`` as inverter, so that ``net19193`` and ``u_apb._0010_`` stay
+       as they are. ``net19167`` and ``u_apb._0185_`` keep their wires and
+       only the new branch is routed. The stage stops if a Metal5 or Via4
+       shape changes.
+     - ``frozen``, ECO trial record (each net against ``route-14``)
+   * - M14
+     - The three leaves with room carry a lockup latch each
+       (``scan_lockup_2_0`` on ``clknet_leaf_88_clk_smp``,
+       ``scan_lockup_7_1`` and ``scan_lockup_4_1`` on leaves 10 and 11 of
+       ``pclk``), which the plan does not say. Leaf 11's driver is about
+       310 um from ``spare_c044`` and leaf 88's about 165 um from
+       ``spare_c066``, so the latches' clock arrival and slew move where the
+       chains change clock root.
+     - medium
+     - The trial record gives each latch's arrival and slew before and after
+       and the worst shift paths through the three latches, beside the new
+       flops' arrival against ``irq_status``, ``prdata`` and the channel
+       counters as planned.
+     - sign-off's slack check in ``shift`` and ``func``, scan-shift check,
+       ECO trial record
+   * - M15
+     - Hold at the fast corner on the new paths.
+     - none
+     - None needed. Each synchronizer pair is Q to D within one cluster on
+       one leaf, like the existing pairs, and crossings have no hold check.
+       The loops of ``req``, ``pending`` and ``irq_mask[2]`` pass gates of
+       their own cluster. ``apb_pwdata[2]`` reaches ``irq_mask[2]`` through
+       its input buffer, about 700 um of wire and the ``mux2``, no shorter
+       than the path of ``irq_mask[0]``, which met hold with no delay cell.
+       The ``dlygate4sd3`` of each used cluster stays free.
+     - sign-off's slack check (hold, fast corner)
+   * - M16
+     - Synchronizer structure of the two new crossings.
+     - low
+     - ``lost_meta`` and ``ack_meta`` drive only the next flop, and each
+       source is a flop output with no logic before the first stage. The
+       constraints take the registers by clock, so the 8 ns bound covers
+       the new flops once they are clocked. The crossing entry names
+       ``u_lost.req`` and ``u_apb.lost_sync``, which are register names in
+       the new synthesis only. In the final netlist they are
+       ``spare_c009_sdfrbpq_0`` and ``spare_c044_sdfrbpq_1``, and the entry
+       must name these if the check reads that netlist.
+     - ``crossings`` (16 crossings, 14 before)
+   * - M17
+     - The plan pairs the registers of the new synthesis with the final
+       netlist's by name, but the nine new ones carry the RTL names only on
+       their output nets in the final netlist.
+     - medium
+     - Pair them by output net in the proof, try it on the patched netlist
+       before the route as planned, and give the pairing in the run record.
+     - ``equiv`` and ``rtl``, the flow's equivalence job
+   * - M18
+     - ECO-2 and the record of the revision bits.
+     - low
+     - The three moves give 0x4E43_0101 and 0x2C0A_5001
+       (``u_apb._0179_`` to a ``tiehi``, ``u_tap._117_`` to a ``tielo`` and
+       ``u_tap._121_`` to a ``tiehi`` partner), on nets of Metal1 to Metal3.
+       The stage reroutes them whole, so more than the wiring over the pair
+       can change. The RTL's ``u_tie0`` now stands for the layout's
+       ``u_tie0_alt``. The Revision bits table of the specification and the
+       ``spares`` check's revision item should give each bit's driving cell
+       after the change and expect 0x01 and 0x2.
+     - ``spares`` check (revision item) on the ECO layout, bench ``apb`` and
+       ``tap``
+   * - M19
+     - What a later metal revision still has.
+     - none
+     - None needed. Each revision bit keeps a partner of the other value.
+       279 spare flops stay on the spare clock. Beside the APB,
+       ``spare_c127``, ``c048``, ``c085`` and ``c029`` are untouched and
+       ``spare_c136`` keeps a flop, while ``spare_c044`` and ``c059`` have no
+       flop, ``nand2``, ``nor2`` or inverter left. The spare clock's leaves
+       130 to 135 lose all their sinks, and the pending note of the flow's
+       constraints item should count 279 unclocked flops, not 288.
+     - ``spares`` check, the flow's constraints item
+   * - M20
+     - Release 1.3's bench expects ``ID`` 0x4E43_0100 and IDCODE
+       0x1C0A_5001, reads ``IRQ_MASK`` as 0x3 after a write of all ones, and
+       reports any of ``IRQ_STATUS`` bits 31:2 set, so on the new RTL the
+       ``apb`` and ``tap`` runs fail, and so does a status check after any
+       drop. The run list has no ``lost``, and the specification (Metal
+       revision) still says that the locked bench reads ``ID`` and IDCODE
+       as before.
+     - high
+     - Change the expected values and the bench's model of bit 2, add
+       ``lost`` to the run list with the cases of this table, record the
+       change of the locked bench, and pass it on the RTL before the ECO's
+       netlists are simulated.
+     - bench on the RTL, then the gate-level runs of both netlists
+   * - M21
+     - A metal-only change cannot add antenna diodes. The new nets run up
+       to about 1.3 mm, and the nets of M13 would lose their Metal5, all on
+       Metal1 to Metal4 into the inputs of ``_1`` cells.
+     - medium
+     - Read the antenna report of each trial, and break a net that still
+       fails with a jumper to Metal4 near the gate or a spare ``buf_2``.
+     - the ECO stage's antenna report, sign-off's DRC

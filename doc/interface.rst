@@ -287,7 +287,8 @@ so a trigger there is no drop. Each drop sets ``IRQ_STATUS`` bit 2, and
   drop that comes while a request is in flight waits for that request's
   acknowledge to fall, and then makes a request of its own. The bound is that
   wait at the clocks' periods (8 ns and 20 ns), with one extra cycle of each
-  clock for synchronizer settling.
+  clock for synchronizer settling: 10 ``pclk`` and 8 ``clk_smp`` periods,
+  264 ns. It holds for a ``clk_smp`` period up to 11.4 ns.
 - No drop is lost across a clear: writing 1 to bit 2 clears it at the edge that
   completes the write, a drop in that cycle still sets it, and every drop that
   comes more than the bound after the clearing write sets it again. A drop
@@ -295,11 +296,12 @@ so a trigger there is no drop. Each drop sets ``IRQ_STATUS`` bit 2, and
 - Drops in several channels in one cycle, or in many cycles close together, set
   the bit once; the count of drops is in each channel's ``DROP_COUNT`` and
   ``OVF_COUNT``.
-- Resets: a ``clk_smp`` reset clears the request side and sets nothing; a
-  channel leaves ``RUN`` on it, and the handshake settles within eight
-  ``pclk`` cycles, long before software can return a channel to ``RUN``. An
-  APB reset clears the bit and the mask; a drop within the bound before it may
-  set the bit after it.
+- Resets: a ``clk_smp`` reset clears the request side and sets nothing, and
+  a drop that was waiting for the handshake is forgotten with the channel's
+  counts. A channel leaves ``RUN`` on it, and the handshake settles within
+  eight ``pclk`` cycles, long before software can return a channel to
+  ``RUN``. An APB reset clears the bit and the mask; drops during it, and
+  within the bound before it, set the bit again after it.
 - Scan: the flops of this path are not on the scan chains (see the
   specification, Metal revision 1).
 

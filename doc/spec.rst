@@ -1256,16 +1256,18 @@ route.
      - Used
    * - ``spare_c011`` (1,113, 156)
      - channel 3's front end
-     - ``nand2``: a drop in channel 3
+     - ``nand2``: a drop in channel 3; ``buf_2`` onto the long net
    * - ``spare_c071`` (1,194, 833)
      - channel 2's front end
-     - ``nand2``: a drop in channel 2; ``nor2``: none in channels 2 and 3
+     - ``nand2``: a drop in channel 2; ``nor2``: none in channels 2 and 3;
+       ``buf_2``
    * - ``spare_c007`` (1,124, 1,744)
      - channel 0's front end
-     - ``nor2``: none in channel 0; ``nand2``: a drop in channel 0, 2 or 3
+     - ``nor2``: none in channel 0; ``nand2``: a drop in channel 0, 2 or 3;
+       ``buf_2``
    * - ``spare_c100`` (2,514, 1,343)
      - channel 1's front end
-     - ``nand2``: a drop in channel 1
+     - ``nand2``: a drop in channel 1; ``buf_2``
    * - ``spare_c009`` (1,683, 1,823)
      - ``clk_smp`` leaf 88, north band
      - flops ``u_lost.req`` and ``u_lost.pending``; two ``nor2``, ``a21oi``,
@@ -1286,12 +1288,19 @@ route.
    * - ``spare_c136`` (2,163, 1,736)
      - APB
      - flop ``irq_mask[2]``; ``mux2`` of its write; ``inv`` of the status;
-       two ``nand2`` of ``apb_irq``
+       ``a22oi`` and ``nand2`` of bits 1 and 2 of ``apb_irq``
 
-Nine flops and 29 gates of nine clusters are used. Where a net of
+Nine flops and 33 gates of nine clusters are used. Where a net of
 ``route-14`` that the patch would read already has eight loads (the
 ``_0083_`` and ``_0096_`` decodes of the APB read), its complement or a
-buffered copy with room is read instead.
+buffered copy with room is read instead. A net whose wiring reaches Metal5
+in ``route-14`` is not touched either, since its wiring would be routed
+again below Metal5: the clear reads the complement of the decode in place of
+``apb_paddr[2]``'s buffer, the mask and the clear read the ``apb_pwdata[2]``
+port's net, and the ``clk_smp`` reset is taken from a buffer whose net stays
+below Metal5. ``apb_irq`` keeps its driver and nets: the ``a22oi`` that ORs
+bits 0 and 1 takes bits 1 and 2 together on its second pair of inputs. Each
+long net of the drop tree starts at a spare ``buf_2``.
 
 The drop of channel 3 reaches the ``clk_smp`` flops through channels 2 and 0
 (about 2.3 mm of wire and four gates); channel 1's comes alone (about 1 mm).
@@ -1336,7 +1345,7 @@ Scan
 The used flops stay off the scan chains, with their scan enable and scan
 input on the spare tie nets: a chain restitched in metal would change the
 chains that the tester's patterns and the scan-shift check know. The cost is
-the stuck-at faults of the new logic (9 flops and 29 gates), which no scan
+the stuck-at faults of the new logic (9 flops and 33 gates), which no scan
 pattern reaches; the functional bench covers them. The floorplan and
 scan-shift checks count the used flops apart.
 
@@ -1348,7 +1357,9 @@ TopMetal1, TopMetal2 and Via4, TopVia1 and TopVia2 are held, and release
 1.3.1's ``[frozen]`` entry holds them and the base layers. The changed nets
 are limited to Metal1-Metal4 and routed by the router's incremental mode with
 all other wires in place; the trial record compares every net's wiring with
-``route-14``'s and lists those that changed. If the router moves other nets,
+``route-14``'s and lists those that changed, and the comparison fails if any
+net's wiring on a held layer changed or any cell was added, removed, moved
+or resized. If the router moves other nets,
 the held-net splice (unchanged nets made special in a scratch session from
 the DEF, the changed nets routed, their wiring spliced into the patched DEF)
 takes its place. ECO-2 moves three nets from one pin of a revision pair to
@@ -1367,7 +1378,7 @@ taken from ``rtl/release_1_3/``) through the unchanged layout stages to
 ``build/flow/final``, which is ``route-14``; its GDS digest is compared with
 the one recorded for ``release-6`` (Sizes and runs). The ECO stages take
 ``build/flow/final`` and ``eco/r131_patch.tsv``, and write
-``build/flow/eco_r131``. ``signoff/naranjilla_cor.toml`` is release 1.3.1's
+``build/flow/r131_route`` and ``build/flow/r131_final``. ``signoff/naranjilla_cor.toml`` is release 1.3.1's
 configuration, with ``[frozen]`` against ``build/flow/final``;
 ``signoff/naranjilla_cor_r1_3.toml`` is release 1.3's.
 

@@ -1,14 +1,17 @@
 # Metal revision 1 (release 1.3.1): ECO-1, data lost in IRQ_STATUS and IRQ_MASK bit 2, and ECO-2,
 # metal revision 1 in ID and IDCODE. Written by hand: no tool derives a functional patch, and the
 # nets that it joins were found by their function in route-14's netlist (specification, Metal
-# revision 1). Each line moves one pin to a net, which is made if it does not exist; "-" leaves
+# revision 1). A net whose wiring reaches Metal5 in route-14 is not touched, since the route
+# keeps to Metal1 to Metal4; its complement or a copy is read instead. Each line moves one pin to a net, which is made if it does not exist; "-" leaves
 # the pin open. A spare's pins that are not listed keep their tie nets.
 # kind	instance	pin	net
 
 # CHANNEL 3: a drop or an overflow
 spare	spare_c011_nand2_0	A	u_front3.u_shot._171_
 spare	spare_c011_nand2_0	B	net12252
-spare	spare_c011_nand2_0	Y	eco_lost_3
+spare	spare_c011_nand2_0	Y	eco_lost_3_local
+spare	spare_c011_buf_0	A	eco_lost_3_local
+spare	spare_c011_buf_0	X	eco_lost_3
 
 # CHANNEL 2: channel 2 or 3
 spare	spare_c071_nand2_0	A	u_front2.u_shot._069_
@@ -16,7 +19,9 @@ spare	spare_c071_nand2_0	B	u_front2.u_fifo._1596_
 spare	spare_c071_nand2_0	Y	eco_lost_2
 spare	spare_c071_nor2_0	A	eco_lost_3
 spare	spare_c071_nor2_0	B	eco_lost_2
-spare	spare_c071_nor2_0	Y	eco_none_23
+spare	spare_c071_nor2_0	Y	eco_none_23_local
+spare	spare_c071_buf_0	A	eco_none_23_local
+spare	spare_c071_buf_0	X	eco_none_23
 
 # CHANNEL 0: channel 0, 2 or 3
 spare	spare_c007_nor2_0	A	u_front0.u_shot._148_
@@ -24,12 +29,16 @@ spare	spare_c007_nor2_0	B	u_front0.u_fifo._1591_
 spare	spare_c007_nor2_0	Y	eco_none_0
 spare	spare_c007_nand2_0	A	eco_none_23
 spare	spare_c007_nand2_0	B	eco_none_0
-spare	spare_c007_nand2_0	Y	eco_lost_023
+spare	spare_c007_nand2_0	Y	eco_lost_023_local
+spare	spare_c007_buf_0	A	eco_lost_023_local
+spare	spare_c007_buf_0	X	eco_lost_023
 
 # CHANNEL 1
 spare	spare_c100_nand2_0	A	u_front1.u_shot._091_
 spare	spare_c100_nand2_0	B	net12231
-spare	spare_c100_nand2_0	Y	eco_lost_1
+spare	spare_c100_nand2_0	Y	eco_lost_1_local
+spare	spare_c100_buf_0	A	eco_lost_1_local
+spare	spare_c100_buf_0	X	eco_lost_1
 
 # REQUEST (clk_smp)
 spare	spare_c009_nor2_0	A	eco_lost_023
@@ -55,19 +64,19 @@ spare	spare_c066_inv_0	A	eco_pending_next_n
 spare	spare_c066_inv_0	Y	eco_pending_next
 spare	spare_c009_sdfrbpq_0	D	eco_req_next
 spare	spare_c009_sdfrbpq_0	CLK	clknet_leaf_88_clk_smp
-spare	spare_c009_sdfrbpq_0	RESET_B	net25857
+spare	spare_c009_sdfrbpq_0	RESET_B	net25657
 spare	spare_c009_sdfrbpq_0	Q	u_lost.req
 spare	spare_c009_sdfrbpq_1	D	eco_pending_next
 spare	spare_c009_sdfrbpq_1	CLK	clknet_leaf_88_clk_smp
-spare	spare_c009_sdfrbpq_1	RESET_B	net25857
+spare	spare_c009_sdfrbpq_1	RESET_B	net25657
 spare	spare_c009_sdfrbpq_1	Q	u_lost.pending
 spare	spare_c066_sdfrbpq_0	D	u_apb.lost_sync
 spare	spare_c066_sdfrbpq_0	CLK	clknet_leaf_88_clk_smp
-spare	spare_c066_sdfrbpq_0	RESET_B	net25857
+spare	spare_c066_sdfrbpq_0	RESET_B	net25657
 spare	spare_c066_sdfrbpq_0	Q	u_lost.ack_meta
 spare	spare_c066_sdfrbpq_1	D	u_lost.ack_meta
 spare	spare_c066_sdfrbpq_1	CLK	clknet_leaf_88_clk_smp
-spare	spare_c066_sdfrbpq_1	RESET_B	net25857
+spare	spare_c066_sdfrbpq_1	RESET_B	net25657
 spare	spare_c066_sdfrbpq_1	Q	u_lost.ack_sync
 
 # SYNCHRONIZER AND EDGE (pclk)
@@ -86,8 +95,8 @@ spare	spare_c059_sdfrbpq_0	Q	u_apb.lost_seen
 
 # IRQ_STATUS BIT 2: set on the edge, cleared by a write of 1 to STATUS
 spare	spare_c059_nand4_0	A	u_apb._0084_
-spare	spare_c059_nand4_0	B	net19167
-spare	spare_c059_nand4_0	C	net19131
+spare	spare_c059_nand4_0	B	apb_pwdata[2]
+spare	spare_c059_nand4_0	C	u_apb._0180_
 spare	spare_c059_nand4_0	D	u_apb._0087_
 spare	spare_c059_nand4_0	Y	eco_status_kept_n
 spare	spare_c059_inv_0	A	u_apb.lost_seen
@@ -106,7 +115,7 @@ spare	spare_c059_sdfrbpq_1	Q	u_apb.irq_status[2]
 
 # IRQ_MASK BIT 2
 spare	spare_c136_mux2_0	A0	u_apb.irq_mask[2]
-spare	spare_c136_mux2_0	A1	net19167
+spare	spare_c136_mux2_0	A1	apb_pwdata[2]
 spare	spare_c136_mux2_0	S	u_apb._0100_
 spare	spare_c136_mux2_0	X	eco_mask_next
 spare	spare_c136_sdfrbpq_0	D	eco_mask_next
@@ -114,14 +123,19 @@ spare	spare_c136_sdfrbpq_0	CLK	clknet_leaf_10_pclk
 spare	spare_c136_sdfrbpq_0	RESET_B	net23363
 spare	spare_c136_sdfrbpq_0	Q	u_apb.irq_mask[2]
 
-# APB_IRQ: the old OR of bits 0 and 1, or bit 2
-spare	spare_c136_nand2_0	A	u_apb.irq_status[2]
-spare	spare_c136_nand2_0	B	u_apb.irq_mask[2]
-spare	spare_c136_nand2_0	Y	eco_irq_2_n
-spare	spare_c136_nand2_1	A	u_apb._0010_
-spare	spare_c136_nand2_1	B	eco_irq_2_n
-spare	spare_c136_nand2_1	Y	eco_irq
-base	output19193	A	eco_irq
+# APB_IRQ
+# Bits 1 and 2 together take the place of bit 1 in the a22oi that drives apb_irq, whose output
+# net and the port's are left as they are.
+spare	spare_c136_a22oi_0	A1	u_apb.irq_status[1]
+spare	spare_c136_a22oi_0	A2	u_apb.irq_mask[1]
+spare	spare_c136_a22oi_0	B1	u_apb.irq_status[2]
+spare	spare_c136_a22oi_0	B2	u_apb.irq_mask[2]
+spare	spare_c136_a22oi_0	Y	eco_irq_high_n
+spare	spare_c136_nand2_0	A	eco_irq_high_n
+spare	spare_c136_nand2_0	B	eco_irq_high_n
+spare	spare_c136_nand2_0	Y	eco_irq_high
+base	u_apb._0478_	B1	eco_irq_high
+base	u_apb._0478_	B2	eco_irq_high
 
 # READ OF BIT 2: STATUS or MASK, in a global read
 spare	spare_c044_nand2_0	A	u_apb.irq_status[2]
@@ -143,7 +157,7 @@ spare	spare_c059_nor2_1	A	eco_read_n
 spare	spare_c059_nor2_1	B	net13662
 spare	spare_c059_nor2_1	Y	eco_read_taken
 spare	spare_c059_nand2_0	A	eco_read_taken
-spare	spare_c059_nand2_0	B	u_apb._0185_
+spare	spare_c059_nand2_0	B	u_apb._0232_
 spare	spare_c059_nand2_0	Y	eco_read_bit_n
 spare	spare_c044_inv_0	A	u_apb._0237_
 spare	spare_c044_inv_0	Y	eco_prdata_old_n
