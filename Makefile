@@ -11,6 +11,26 @@ RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
 RTL_ADDED_1_3_1 = rtl/lost_notify.v
 BASE_RTL_KEPT = $(sort $(wildcard rtl/release_1_3/*.v))
 BASE_RTL_FILES = $(sort $(filter-out $(RTL_ADDED_1_3_1) $(addprefix rtl/,$(notdir $(BASE_RTL_KEPT))),$(wildcard rtl/*.v)) $(BASE_RTL_KEPT))
+
+# The release under sign-off, 1.3.1 unless RELEASE=1.3: its configuration, its synthesized
+# netlist, its final views (FINAL_DIR) and the routed stage whose reports and extraction they
+# come from (ROUTED_DIR).
+RELEASE ?= 1.3.1
+ifeq ($(RELEASE),1.3)
+SIGNOFF_CONFIG = signoff/$(TOP)_r1_3.toml
+RELEASE_RTL_FILES = $(BASE_RTL_FILES)
+RELEASE_SYNTH_DIR = build/synth
+FINAL_STAGE = final
+ROUTED_STAGE = eco
+else ifeq ($(RELEASE),1.3.1)
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+RELEASE_RTL_FILES = $(RTL_FILES)
+RELEASE_SYNTH_DIR = build/synth_r131
+FINAL_STAGE = r131_final
+ROUTED_STAGE = r131_route
+else
+$(error RELEASE is 1.3 or 1.3.1, not $(RELEASE))
+endif
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 MODEL ?= model/cor_model.py
 
@@ -66,7 +86,6 @@ cases:
 
 # SIGN-OFF
 # Each run gets its own folder, since a run empties it first.
-SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 signoff-function:
@@ -88,7 +107,7 @@ OWN_CHECKS = floorplan_check:floorplan-check scan_shift:scan-shift+scan-shift-fa
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
-signoff: flow
+signoff: flow $(if $(filter 1.3.1,$(RELEASE)),r131-flow)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	for entry in $(OWN_CHECKS); do \
@@ -105,7 +124,7 @@ signoff: flow
 # takes its final netlist.
 ci: model-check signoff-function ci-flow signoff-early equivalence-final
 
-.PHONY: model-check cases signoff-function signoff-early signoff ci ci-flow equivalence-final
+.PHONY: model-check cases signoff-function signoff-early signoff ci ci-flow equivalence-final equivalence-patch
 
 # The flow as far as it reaches at full size, and its checks. A project check that misses
 # passes here only while signoff/pending lists it under its own key.
@@ -122,5 +141,11 @@ ci-flow: flow picture
 	$(MAKE) spare-check-fails
 	$(MAKE) spare-check || $(call pending_row,spares)
 
-equivalence-final: $(FLOW_DIR)/final/$(TOP).gds
-	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_DIR)/final/$(TOP).v EQUIV_DIR=build/equivalence_final
+equivalence-final: $(FINAL_DIR)/$(TOP).gds
+	$(MAKE) equivalence EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v EQUIV_DIR=build/equivalence_final \
+	    EQUIV_RTL_FILES="$(RELEASE_RTL_FILES)" EQUIV_SYNTH_DIR=$(RELEASE_SYNTH_DIR)
+
+# The patched netlist of metal revision 1, before its route, against release 1.3.1's RTL.
+equivalence-patch: $(FLOW_DIR)/r131_route/$(TOP).odb
+	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_DIR)/r131_route/$(TOP).patched.v EQUIV_DIR=build/equivalence_patch \
+	    EQUIV_RTL_FILES="$(RTL_FILES)" EQUIV_SYNTH_DIR=$(ECO_SYNTH_DIR)

@@ -3,6 +3,9 @@
 # A stage is redone when the content of its script, the settings, its input checkpoint or the
 # tool's version changes.
 FLOW_DIR ?= build/flow
+# The release's final views and the routed stage that they come from (Makefile, RELEASE).
+FINAL_DIR = $(FLOW_DIR)/$(FINAL_STAGE)
+ROUTED_DIR = $(FLOW_DIR)/$(ROUTED_STAGE)
 # FLOW_TRIAL names a Tcl file that changes settings for a trial (runs/trials/).
 FLOW_TRIAL ?=
 FLOW_SETTINGS = flow/settings.tcl flow/common.tcl $(FLOW_TRIAL)
@@ -156,13 +159,40 @@ floorplan-check: $(FLOW_DIR)/place/floorplan_check.rpt $(FLOW_DIR)/check_fails/p
 # then the hand-off views and the GDS as for release 1.3.
 ECO_PATCH ?= eco/r131_patch.tsv
 R131_SETTINGS = $(FLOW_SETTINGS) flow/r131_settings.tcl
+# Layers whose wiring the revision must leave as release 1.3 has it.
+ECO_HELD_LAYERS = Metal5,Via4,TopMetal1,TopVia1,TopMetal2,TopVia2
 
-$(eval $(call content_stamp,r131_route,$(FLOW_DIR)/final/$(TOP).odb $(ECO_PATCH) flow/r131_eco.tcl flow/routed_report.tcl $(R131_SETTINGS) $(SDC_FILES),$(PNR) --version))
+$(eval $(call content_stamp,r131_route,$(FLOW_DIR)/final/$(TOP).odb $(ECO_PATCH) flow/r131_eco.tcl flow/r131_report.tcl flow/routed_report.tcl $(R131_SETTINGS) $(SDC_FILES),$(PNR) --version))
 $(FLOW_DIR)/r131_route/$(TOP).odb: $(call stamp,r131_route)
 	@mkdir -p $(@D)
 	FLOW_PATCH=$(abspath $(ECO_PATCH)) $(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt $(call pnr_run,flow/r131_eco.tcl,$(@D)/r131_route.log)
 	cat $(@D)/r131_route.rpt
 
-r131-route: $(FLOW_DIR)/r131_route/$(TOP).odb
+$(eval $(call content_stamp,r131_final,$(FLOW_DIR)/r131_route/$(TOP).odb flow/final.tcl flow/gds.py $(R131_SETTINGS),$(PNR) --version; $(GDS_MERGE) -v))
+$(FLOW_DIR)/r131_final/$(TOP).gds: $(call stamp,r131_final)
+	@mkdir -p $(@D)
+	FLOW_FINAL_FROM=r131_route FLOW_FINAL_STAGE=r131_final $(FLOW_ENV) $(FLOW_TIME) $(@D)/time.txt \
+	    $(call pnr_run,flow/final.tcl,$(@D)/final.log)
+	$(FLOW_TIME) $(@D)/gds_time.txt $(GDS_MERGE) -r flow/gds.py -rd inputs=$(@D)/gds_inputs.txt \
+	    -rd def_file=$(@D)/$(TOP).def -rd gds_file=$@ > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; rm -f $@; exit 1; }
+	grep '^gds:' $(@D)/gds.log
 
-.PHONY: r131-route
+$(eval $(call content_stamp,r131_final_picture,$(FLOW_DIR)/r131_final/$(TOP).gds flow/picture.tcl))
+$(FLOW_DIR)/r131_final/$(TOP).png: $(call stamp,r131_final_picture)
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=r131_final $(FLOW_ENV) $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# Cells, nets and GDS layers of metal revision 1 against release 1.3's final views.
+$(FLOW_DIR)/r131_final/compare.rpt: $(FLOW_DIR)/r131_final/$(TOP).gds $(FLOW_DIR)/final/$(TOP).gds scripts/eco_compare.py
+	$(PYTHON_EXE) scripts/eco_compare.py --start-def $(FLOW_DIR)/final/$(TOP).def --final-def $(FLOW_DIR)/r131_final/$(TOP).def \
+	    --start-gds $(FLOW_DIR)/final/$(TOP).gds --final-gds $(FLOW_DIR)/r131_final/$(TOP).gds \
+	    --layer-map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+	    --nets $(@D)/nets_changed.tsv --masks $(@D)/masks.tsv --held $(ECO_HELD_LAYERS) > $@.new \
+	    || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+r131-route: $(FLOW_DIR)/r131_route/$(TOP).odb
+r131-final: $(FLOW_DIR)/r131_final/$(TOP).gds
+r131-flow: r131-final $(FLOW_DIR)/r131_final/$(TOP).png $(FLOW_DIR)/r131_final/compare.rpt
+
+.PHONY: r131-route r131-final r131-flow

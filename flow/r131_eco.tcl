@@ -65,3 +65,4 @@ check_antennas -report_file [stage_report $stage antenna.rpt]
 # CHECKS AND REPORTS
 set overflow_report [stage_report route global_route.rpt]
 source [file join [file dirname [info script]] routed_report.tcl]
+source [file join [file dirname [info script]] r131_report.tcl]

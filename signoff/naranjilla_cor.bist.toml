@@ -1,6 +1,12 @@
 include = ["signoff/naranjilla_cor.limits.toml", "signoff/naranjilla_cor.common.toml"]
 name = "naranjilla_cor-bist"
 
+# Release 1.3.1, as signoff/naranjilla_cor.toml.
+[vars]
+design_file = "design.json"
+synth_dir = "build/synth_r131"
+final_dir = "build/flow/r131_final"
+
 # POWER
 # The memory BIST session's peak: of the twelve March element windows of the bench's plain
 # session on channel 1 (make bist-windows), the last read of the checkerboard drew the most.

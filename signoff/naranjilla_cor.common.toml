@@ -1,10 +1,12 @@
-design = "design.json"
+# Each release's configuration names its design file, synthesized netlist and final views in
+# [vars]; the power loads set them again for a copy of the views (-D).
+design = "$design_file"
 patience = 4
 
 [files]
-synth = "build/synth/naranjilla_cor.v"
-def = "build/flow/final/naranjilla_cor.def"
-gds = "build/flow/final/naranjilla_cor.gds"
+synth = "$synth_dir/naranjilla_cor.v"
+def = "$final_dir/naranjilla_cor.def"
+gds = "$final_dir/naranjilla_cor.gds"
 
 # MACROS
 # Each SRAM model is the kit's core model with pins that +sram_fault can hold stuck. Sign-off

@@ -1,0 +1,18 @@
+include = ["signoff/naranjilla_cor.limits.toml", "signoff/naranjilla_cor.common.toml"]
+
+# RELEASE 1.3
+# The base layers, from release 1.3's RTL, and their bench (design_1_3.json).
+[vars]
+design_file = "design_1_3.json"
+synth_dir = "build/synth"
+final_dir = "build/flow/final"
+
+# POWER
+# The sign-off load. The BIST and idle loads have configurations of their own, which share the
+# common file, so anything but the load belongs there.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
