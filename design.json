@@ -86,7 +86,10 @@
       "+test=backpressure",
       "+test=period",
       "+test=detect",
-      "+test=backpressure,period +seed=2,3"
+      "+test=backpressure,period +seed=2,3",
+      "+test=lost",
+      "+test=fifo_edge",
+      "+test=scan_toggle"
     ],
     "timescale": "1ns/1ps"
   },

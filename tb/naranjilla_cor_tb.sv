@@ -11,8 +11,11 @@ module naranjilla_cor_tb;
   localparam int BIST_WINDOW_SLACK = 16;
   localparam real PCLK_PERIOD = 20.0;
   localparam real TCK_PERIOD = 40.0;
-  localparam bit [31:0] ID_VALUE = 32'h4E43_0100;
-  localparam bit [31:0] IDCODE_VALUE = 32'h1C0A_5001;
+  localparam bit [31:0] ID_VALUE = 32'h4E43_0101;
+  localparam bit [31:0] IDCODE_VALUE = 32'h2C0A_5001;
+  localparam bit [31:0] ID_VALUE_1_3 = 32'h4E43_0100;
+  localparam bit [31:0] IDCODE_VALUE_1_3 = 32'h1C0A_5001;
+  localparam real LOST_BOUND_NS = 14 * PCLK_PERIOD;   // data lost: drop to IRQ_STATUS bit 2
 
   localparam bit [15:0] ADDR_ID = 16'h0000;
   localparam bit [15:0] ADDR_IRQ_STATUS = 16'h0004;
@@ -68,6 +71,7 @@ module naranjilla_cor_tb;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_STRETCHES = 3;
+  localparam int READY_PULSE = 4;
 
   // PORTS
   logic clk_smp;
@@ -158,6 +162,9 @@ module naranjilla_cor_tb;
   real watchdog_ns = 5.0e6;
   real test_start_ns = 0.0;   // the watchdog counts from here
   bit verbose = 1'b0;
+  bit release_1_3 = 1'b0;   // +release=1.3
+  bit [31:0] id_value = ID_VALUE;
+  bit [31:0] idcode_value = IDCODE_VALUE;
 
   // RANDOM NUMBERS
   bit [31:0] prng_state = 32'h1234_5678;
@@ -167,6 +174,7 @@ module naranjilla_cor_tb;
   real smp_period = 8.0;
   real tck_shift_ns = 0.0;
   longint smp_edge = 0;
+  real smp_edge_ns = 0.0;   // time of edge smp_edge
   int rst_low_run = 0;
   int rst_high_run = 0;
   bit domain_reset_seen = 1'b0;
@@ -218,6 +226,11 @@ module naranjilla_cor_tb;
   bit ready_level = 1'b1;
   int ready_max_stretch = 64;
   longint drive_edge = 0;
+  longint ready_pulse_edge = -1;   // the one edge with ret_ready high in READY_PULSE
+  longint burst_next = 0;   // refused triggers every other edge, with no shot stimulus
+  int burst_left = 0;
+  longint scan_edges[$];   // scan_mode changes, in edge order
+  bit scan_levels[$];
 
   // RETURN STREAM SCOREBOARD
   bit [63:0] file_records[4][$];
@@ -230,14 +243,25 @@ module naranjilla_cor_tb;
   bit [63:0] stall_data;
   bit order_capture = 1'b0;
   int return_order[$];   // channels of the transfers while order_capture is set
+  int received_count[4];   // records of each channel since the clk_smp reset, so FIFO writes
+  bit watch_on = 1'b0;   // looks for the first offer of a shot-end record
+  int watch_channel = -1;   // -1 for any channel
+  int watch_shot = 0;
+  longint watch_seen_edge = -1;
 
   // APB MASTER AND MONITOR
   bit apb_lock = 1'b0;
   bit apb_abort_on_reset = 1'b0;
   int apb_timeout = 400;
   bit apb_error_seen = 1'b0;
-  bit irq_mask[2];
-  int irq_state[2];   // 0 clear, 1 set, 2 may be set by an event in flight
+  bit irq_mask[3];
+  int irq_state[3];   // 0 clear, 1 set, 2 may be set by an event in flight
+  real lost_earliest_ns[$];   // drops that IRQ_STATUS bit 2 must report, earliest time of each
+  real lost_latest_ns[$];   // and latest edge that can end its cycle
+  real lost_quiet_ns = 0.0;   // drops that may set bit 2 can do so until then
+  real lost_clear_ns = 0.0;   // completing edge of the last write of 1 to bit 2
+  int lost_timed = 0;
+  real lost_longest_ns = 0.0;
   int irq_quiet = 0;
   bit irq_error_seen = 1'b0;
   bit irq_last = 1'b0;
@@ -347,10 +371,13 @@ module naranjilla_cor_tb;
         ch_shot_count[ch] = 0;
         ch_drop_count[ch] = 0;
         cap_active[ch] = 1'b0;
+        received_count[ch] = 0;
+        dropped_records[ch] = 0;
       end
       hop_pos = 0;
       if (irq_state[0] == 2)
         irq_state[0] = 0;
+      lost_smp_reset();
     endfunction
 
     static function int pending_hop(int ahead);
@@ -407,11 +434,16 @@ module naranjilla_cor_tb;
       end
     endfunction
 
+    // A base below 0 marks a trigger of a refused burst, which has no stimulus
     static function void process_trigger(longint at_edge, int base, int group, bit from_file);
+      bit refused;
       if (next_edge_in_reset()) begin
         note($sformatf("trigger at at_edge %0d falls into reset and is ignored", at_edge));
         return;
       end
+      refused = 1'b0;
+      if (group > 0)
+        lost_possible($realtime);
       for (int ch = 0; ch < 4; ch++) begin
         int code;
         if (!ch_enabled[ch])
@@ -419,6 +451,11 @@ module naranjilla_cor_tb;
         if (ch_any_accept[ch] && at_edge - ch_last_accept[ch] < SHOT_PERIOD) begin
           if (ch_drop_count[ch] < 65535)
             ch_drop_count[ch]++;
+          refused = 1'b1;
+          continue;
+        end
+        if (base < 0) begin
+          report_error($sformatf("bench: channel %0d takes the burst trigger at edge %0d", ch, at_edge));
           continue;
         end
         if (cap_active[ch] && at_edge + CAPTURE_DELAY < cap_start[ch] + 512)
@@ -460,6 +497,8 @@ module naranjilla_cor_tb;
         cap_start[ch] = at_edge + CAPTURE_DELAY;
         cap_base[ch] = base + 512 * ch;
       end
+      if (refused)
+        lost_drop(edge_time(at_edge), edge_time(at_edge));
       hop_pos = (hop_pos + 1) % 32;
     endfunction
 
@@ -487,6 +526,7 @@ module naranjilla_cor_tb;
           ready_stretch_left--;
           return ready_level;
         end
+        READY_PULSE: return drive_edge == ready_pulse_edge;
         default: return 1'b1;
       endcase
     endfunction
@@ -500,9 +540,12 @@ module naranjilla_cor_tb;
     static function void record_received(bit [63:0] record);
       int ch;
       ch = record[63:62];
+      received_count[ch]++;
       while (expected_records[ch].size() > 0 && expected_groups[ch][0] != 0 && expected_records[ch][0] != record) begin
         dropped_records[ch]++;
         dropping_group[ch] = expected_groups[ch][0];
+        if (expected_groups[ch][0] > 0)
+          lost_drop(0.0, $realtime);
         void'(expected_records[ch].pop_front());
         void'(expected_groups[ch].pop_front());
       end
@@ -518,6 +561,16 @@ module naranjilla_cor_tb;
       end
       void'(expected_records[ch].pop_front());
       void'(expected_groups[ch].pop_front());
+    endfunction
+
+    static function int droppable_records();
+      int total;
+      total = 0;
+      for (int ch = 0; ch < 4; ch++)
+        for (int i = 0; i < expected_groups[ch].size(); i++)
+          if (expected_groups[ch][i] > 0)
+            total++;
+      return total;
     endfunction
 
     static function int outstanding_records(bit count_droppable);
@@ -536,6 +589,7 @@ module naranjilla_cor_tb;
         while (expected_records[ch].size() > 0 && expected_groups[ch][0] == group) begin
           dropped_records[ch]++;
           dropping_group[ch] = group;
+          lost_drop(0.0, $realtime);
           void'(expected_records[ch].pop_front());
           void'(expected_groups[ch].pop_front());
         end
@@ -566,6 +620,9 @@ module naranjilla_cor_tb;
         report_error($sformatf("record changed while ret_ready was low: held %s, now valid %b %s", record_text(stall_data),
                                ret_valid, record_text(ret_data)));
       stall_seen = 1'b0;
+      if (watch_on && watch_seen_edge < 0 && ret_valid === 1'b1 && !$isunknown(ret_data) && ret_data[61:60] == 2'd1
+          && ret_data[59:48] == watch_shot && (watch_channel < 0 || ret_data[63:62] == watch_channel))
+        watch_seen_edge = smp_edge;
       if (ret_valid === 1'b1) begin
         if ($isunknown(ret_data)) begin
           report_error("ret_data unknown while ret_valid is high");
@@ -738,18 +795,101 @@ module naranjilla_cor_tb;
     endfunction
 
     // INTERRUPT AND APB MONITOR
+    static function bit [31:0] irq_mask_all();
+      return release_1_3 ? 32'h3 : 32'h7;
+    endfunction
+
+    // Called on the pclk falling edge after the edge that completed the write
     static function void irq_register_written(bit [15:0] addr, bit [31:0] data, bit [3:0] strb);
       if (addr[15:2] == ADDR_IRQ_MASK[15:2] && strb[0]) begin
         irq_mask[0] = data[0];
         irq_mask[1] = data[1];
+        irq_mask[2] = data[2] && !release_1_3;
         irq_quiet = 3;
       end
       if (addr[15:2] == ADDR_IRQ_STATUS[15:2] && strb[0]) begin
         for (int b = 0; b < 2; b++)
           if (data[b] && irq_state[b] == 1)
             irq_state[b] = 0;
+        if (data[2])
+          lost_cleared($realtime - PCLK_PERIOD / 2.0);
         irq_quiet = 3;
       end
+    endfunction
+
+    // DATA LOST
+    static function real edge_time(longint at_edge);
+      return smp_edge_ns + (at_edge - smp_edge) * smp_period;
+    endfunction
+
+    // A drop that must set IRQ_STATUS bit 2, in a cycle that ends between earliest_ns and latest_ns
+    static function void lost_drop(real earliest_ns, real latest_ns);
+      if (release_1_3)
+        return;
+      if (irq_state[2] == 0)
+        irq_state[2] = 2;
+      lost_earliest_ns.push_back(earliest_ns);
+      lost_latest_ns.push_back(latest_ns);
+    endfunction
+
+    // A drop that may set the bit, no later than the bound after until_ns
+    static function void lost_possible(real until_ns);
+      if (release_1_3)
+        return;
+      if (irq_state[2] == 0)
+        irq_state[2] = 2;
+      if (until_ns + LOST_BOUND_NS > lost_quiet_ns)
+        lost_quiet_ns = until_ns + LOST_BOUND_NS;
+    endfunction
+
+    static function bit lost_may_rise();
+      return lost_latest_ns.size() > 0 || $realtime < lost_quiet_ns || droppable_records() > 0;
+    endfunction
+
+    static function void lost_to_possible(int i);
+      lost_possible(lost_latest_ns[i]);
+      lost_earliest_ns.delete(i);
+      lost_latest_ns.delete(i);
+    endfunction
+
+    // The monitor samples a quarter period before a pclk rising edge. Once that edge lies past a
+    // drop's bound, the bit must already show.
+    static function void lost_deadlines();
+      for (int i = lost_latest_ns.size() - 1; i >= 0; i--)
+        if ($realtime + PCLK_PERIOD / 4.0 > lost_latest_ns[i] + LOST_BOUND_NS) begin
+          irq_state[2] = 1;
+          lost_earliest_ns.delete(i);
+          lost_latest_ns.delete(i);
+        end
+    endfunction
+
+    // A drop in the cycle of the clearing write or later must set the bit again. An earlier one
+    // may, within its bound.
+    static function void lost_cleared(real write_ns);
+      lost_clear_ns = write_ns;
+      if (release_1_3)
+        return;
+      for (int i = lost_latest_ns.size() - 1; i >= 0; i--)
+        if (lost_earliest_ns[i] <= write_ns - PCLK_PERIOD)
+          lost_to_possible(i);
+      irq_state[2] = lost_may_rise() ? 2 : 0;
+    endfunction
+
+    // Called on every sample while presetn is low
+    static function void lost_apb_reset();
+      if (release_1_3)
+        return;
+      for (int i = lost_latest_ns.size() - 1; i >= 0; i--)
+        lost_to_possible(i);
+      if (lost_may_rise())
+        lost_possible($realtime);
+      irq_state[2] = lost_may_rise() ? 2 : 0;
+    endfunction
+
+    // A clk_smp reset can lower a request before it crosses, so recent drops may go unreported
+    static function void lost_smp_reset();
+      for (int i = lost_latest_ns.size() - 1; i >= 0; i--)
+        lost_to_possible(i);
     endfunction
 
     static task irq_event_possible(int bit_index);
@@ -765,15 +905,17 @@ module naranjilla_cor_tb;
     static task irq_check_status(string what);
       bit [31:0] data;
       apb_read(ADDR_IRQ_STATUS, data);
-      if (data[31:2] != 0)
+      if (data[31:3] != 0)
         report_error($sformatf("%s: IRQ_STATUS reserved bits %h", what, data));
-      for (int b = 0; b < 2; b++) begin
+      for (int b = 0; b < 3; b++) begin
         if (irq_state[b] == 0 && data[b])
           report_error($sformatf("%s: IRQ_STATUS bit %0d set", what, b));
         if (irq_state[b] == 1 && !data[b])
           report_error($sformatf("%s: IRQ_STATUS bit %0d clear", what, b));
         if (irq_state[b] == 2 && data[b])
           irq_state[b] = 1;
+        else if (b == 2 && irq_state[b] == 2 && !lost_may_rise())
+          irq_state[b] = 0;
       end
     endtask
 
@@ -804,20 +946,27 @@ module naranjilla_cor_tb;
       if (presetn !== 1'b1) begin
         irq_mask[0] = 1'b0;
         irq_mask[1] = 1'b0;
+        irq_mask[2] = 1'b0;
         irq_state[0] = 0;
         irq_state[1] = 0;
+        lost_apb_reset();
         irq_quiet = 3;
       end
+      lost_deadlines();
       if (irq_quiet > 0) begin
         irq_quiet--;
         return;
       end
-      low = (irq_state[0] == 1 && irq_mask[0]) || (irq_state[1] == 1 && irq_mask[1]);
-      high = (irq_state[0] != 0 && irq_mask[0]) || (irq_state[1] != 0 && irq_mask[1]);
+      low = 1'b0;
+      high = 1'b0;
+      for (int b = 0; b < 3; b++) begin
+        low |= irq_state[b] == 1 && irq_mask[b];
+        high |= irq_state[b] != 0 && irq_mask[b];
+      end
       if ((apb_irq === 1'b1 && !high) || (apb_irq === 1'b0 && low)) begin
         if (!irq_error_seen)
-          report_error($sformatf("apb_irq %b, expected %b (status %0d %0d, mask %b %b)", apb_irq, low, irq_state[0],
-                                 irq_state[1], irq_mask[0], irq_mask[1]));
+          report_error($sformatf("apb_irq %b, expected %b (status %0d %0d %0d, mask %b %b %b)", apb_irq, low,
+                                 irq_state[0], irq_state[1], irq_state[2], irq_mask[0], irq_mask[1], irq_mask[2]));
         irq_error_seen = 1'b1;
       end else begin
         irq_error_seen = 1'b0;
@@ -1219,6 +1368,7 @@ module naranjilla_cor_tb;
         cap_active[ch] = 1'b0;
         cap_start[ch] = 0;
         cap_base[ch] = 0;
+        received_count[ch] = 0;
         file_records[ch].delete();
         expected_records[ch].delete();
         expected_groups[ch].delete();
@@ -1231,15 +1381,25 @@ module naranjilla_cor_tb;
       ready_stretch_left = 0;
       ready_level = 1'b1;
       ready_max_stretch = 64;
+      ready_pulse_edge = -1;
+      burst_left = 0;
+      scan_edges.delete();
+      scan_levels.delete();
+      watch_on = 1'b0;
       stall_seen = 1'b0;
       order_capture = 1'b0;
       return_order.delete();
       apb_abort_on_reset = 1'b0;
       apb_timeout = 400;
-      irq_mask[0] = 1'b0;
-      irq_mask[1] = 1'b0;
-      irq_state[0] = 0;
-      irq_state[1] = 0;
+      for (int b = 0; b < 3; b++) begin
+        irq_mask[b] = 1'b0;
+        irq_state[b] = 0;
+      end
+      lost_earliest_ns.delete();
+      lost_latest_ns.delete();
+      lost_quiet_ns = 0.0;
+      lost_timed = 0;
+      lost_longest_ns = 0.0;
     endfunction
 
     // POWER-ON
@@ -1274,6 +1434,10 @@ module naranjilla_cor_tb;
     static task final_checks();
       if (desc_edge.size() > 0)
         report_error($sformatf("bench: %0d shots were never triggered", desc_edge.size()));
+      if (burst_left > 0)
+        report_error($sformatf("bench: %0d burst triggers were never driven", burst_left));
+      if (scan_edges.size() > 0)
+        report_error($sformatf("bench: %0d scan_mode changes were never driven", scan_edges.size()));
       if (outstanding_records(1'b0) > 0)
         wait_records(4000, "end of test");
     endtask
@@ -1333,7 +1497,7 @@ module naranjilla_cor_tb;
       note($sformatf("workload: %0d shots from the case files, %0d more from the bench", shots, extra_shots));
 
       // configuration
-      apb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+      apb_check(ADDR_ID, id_value, 32'hFFFF_FFFF, "ID");
       for (int ch = 0; ch < 4; ch++) begin
         int base;
         base = 802 * ch;
@@ -1926,7 +2090,7 @@ module naranjilla_cor_tb;
         if (data_out[expected_length + i] != data_in[i])
           report_error($sformatf("instruction %h: DR of %0d bits does not pass TDI through (bit %0d)", code,
                                  expected_length, i));
-      if (code == IR_IDCODE && data_out[31:0] != IDCODE_VALUE)
+      if (code == IR_IDCODE && data_out[31:0] != idcode_value)
         report_error($sformatf("IDCODE %h", data_out[31:0]));
       if (code == IR_MBIST_STATUS && data_out[11:0] != 0)
         report_error($sformatf("MBIST_STATUS %h with no session since reset", data_out[11:0]));
@@ -1937,7 +2101,7 @@ module naranjilla_cor_tb;
     static task check_idcode(string what);
       bit [63:0] data_out;
       tap_scan_dr(32, {rand32(), rand32()}, 0, data_out);
-      if (data_out[31:0] != IDCODE_VALUE)
+      if (data_out[31:0] != idcode_value)
         report_error($sformatf("%s: IDCODE read %h", what, data_out[31:0]));
     endtask
 
@@ -1968,7 +2132,7 @@ module naranjilla_cor_tb;
       // Pause-DR and Pause-IR
       tap_instruction(IR_IDCODE);
       tap_scan_dr(32, 64'd0, 13, data_out);
-      if (data_out[31:0] != IDCODE_VALUE)
+      if (data_out[31:0] != idcode_value)
         report_error($sformatf("IDCODE through Pause-DR %h", data_out[31:0]));
       tap_step(1'b1, 1'b0, tdo);
       tap_step(1'b1, 1'b0, tdo);
@@ -2128,7 +2292,7 @@ module naranjilla_cor_tb;
 
       // reset values and wait states
       apb_access(1'b0, ADDR_ID, 32'd0, 4'h0, data, err, waits);
-      if (err || data != ID_VALUE || waits != 0)
+      if (err || data != id_value || waits != 0)
         report_error($sformatf("ID read %h pslverr %b wait states %0d", data, err, waits));
       check_misaligned(ADDR_ID, 32'h0, "ID with address bits 1:0 set");
       apb_check(ADDR_IRQ_STATUS, 32'd0, 32'hFFFF_FFFF, "IRQ_STATUS reset");
@@ -2151,16 +2315,18 @@ module naranjilla_cor_tb;
       if (err || waits != 0)
         report_error($sformatf("IRQ_MASK write pslverr %b wait states %0d", err, waits));
       irq_register_written(ADDR_IRQ_MASK, 32'hFFFF_FFFF, 4'hF);
-      apb_check(ADDR_IRQ_MASK, 32'h3, 32'hFFFF_FFFF, "IRQ_MASK all ones");
+      apb_check(ADDR_IRQ_MASK, irq_mask_all(), 32'hFFFF_FFFF, "IRQ_MASK all ones");
       apb_write_strobe(ADDR_IRQ_MASK, 32'h0, 4'b1110);
-      apb_check(ADDR_IRQ_MASK, 32'h3, 32'hFFFF_FFFF, "IRQ_MASK with lane 0 off");
+      apb_check(ADDR_IRQ_MASK, irq_mask_all(), 32'hFFFF_FFFF, "IRQ_MASK with lane 0 off");
+      apb_write(ADDR_IRQ_MASK, 32'h4);
+      apb_check(ADDR_IRQ_MASK, irq_mask_all() & 32'h4, 32'hFFFF_FFFF, "IRQ_MASK bit 2");
       apb_write_strobe(ADDR_IRQ_MASK, 32'h2, 4'b0001);
       apb_check(ADDR_IRQ_MASK, 32'h2, 32'hFFFF_FFFF, "IRQ_MASK lane 0");
       check_misaligned(ADDR_IRQ_MASK, 32'h1, "IRQ_MASK misaligned");
       apb_check(ADDR_IRQ_MASK, 32'h2, 32'hFFFF_FFFF, "IRQ_MASK after misaligned writes");
       apb_write(ADDR_IRQ_MASK, 32'h0);
       apb_write(ADDR_ID, 32'h0);
-      apb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+      apb_check(ADDR_ID, id_value, 32'hFFFF_FFFF, "ID after a write");
       apb_write_strobe(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 4'hF);
       apb_check(ADDR_IRQ_STATUS, 32'd0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing nothing");
 
@@ -2432,7 +2598,7 @@ module naranjilla_cor_tb;
         begin
           wait_pclk(4);
           presetn_with_access(ADDR_ID, data, err, waits);
-          if (err || data != ID_VALUE)
+          if (err || data != id_value)
             report_error($sformatf("ID read in the first cycle after presetn: %h pslverr %b", data, err));
           // The two-stage release synchronizer holds the first access for exactly two cycles.
           if (waits != 2)
@@ -2510,7 +2676,7 @@ module naranjilla_cor_tb;
         begin
           #2.0;
           presetn_with_access(ADDR_ID, data, err, waits);
-          if (err || data != ID_VALUE)
+          if (err || data != id_value)
             report_error($sformatf("ID read after all resets: %h pslverr %b", data, err));
         end
       join
@@ -2737,6 +2903,8 @@ module naranjilla_cor_tb;
       end
       if (nine > 1)
         report_error($sformatf("%0d channels kept nine records", nine));
+      wait_pclk(2 * 14);
+      irq_check_status("after the stall");
       for (int ch = 0; ch < 4; ch++)
         apb_check(ch_addr(ch, CH_STATUS), ch < 2 ? OWNER_RUN : OWNER_OFF, 32'hFFFF_FFFF, "STATUS after the drain");
 
@@ -2787,6 +2955,7 @@ module naranjilla_cor_tb;
       longint spacing[$];
       int holds[$];
       watchdog_ns = 2.0e6;
+      apb_write(ADDR_IRQ_MASK, 32'h4);
       for (int ch = 0; ch < 4; ch++) begin
         for (int e = 0; e < 32; e++)
           cfg_hop[ch][e] = (7 * e + 3 * ch + 1) % 32;
@@ -2807,6 +2976,7 @@ module naranjilla_cor_tb;
       wait_all_shots(at_edge, "trigger spacing");
       for (int ch = 0; ch < 4; ch++)
         check_counters(ch, "trigger spacing");
+      irq_check_status("trigger spacing");
       apb_check(ADDR_HOP_POS, hop_pos, 32'hFFFF_FFFF, "HOP_POS after the spacing triggers");
 
       // triggers with channel 3 off and channel 2 draining
@@ -3043,6 +3213,648 @@ module naranjilla_cor_tb;
       for (int ch = 0; ch < 4; ch++)
         check_counters(ch, "threshold digits");
     endtask
+
+    // DATA LOST
+    // Every channel in RUN refuses a trigger at at_edge, and at least one is in RUN
+    static function bit refused_at(longint at_edge);
+      bit any;
+      any = 1'b0;
+      for (int ch = 0; ch < 4; ch++)
+        if (ch_enabled[ch]) begin
+          if (!ch_any_accept[ch] || at_edge - ch_last_accept[ch] >= SHOT_PERIOD)
+            return 1'b0;
+          any = 1'b1;
+        end
+      return any;
+    endfunction
+
+    static task refused_trigger(longint at_edge, output real edge_ns);
+      if (!refused_at(at_edge))
+        report_error($sformatf("bench: the trigger at edge %0d is not refused by every channel in RUN", at_edge));
+      schedule_shot(at_edge, 1, 0, 1'b0);
+      edge_ns = edge_time(at_edge);
+    endtask
+
+    // Opens a hold-off on the channels in RUN that lasts at least the given cycles
+    static task ensure_holdoff(int cycles);
+      longint at_edge;
+      if (desc_edge.size() > 0)
+        wait_edge(desc_edge[desc_edge.size() - 1] + 2);
+      if (refused_at(smp_edge + cycles))
+        return;
+      at_edge = smp_edge + 4;
+      for (int ch = 0; ch < 4; ch++) begin
+        if (ch_enabled[ch] && ch_any_accept[ch] && at_edge < ch_last_accept[ch] + SHOT_PERIOD)
+          at_edge = ch_last_accept[ch] + SHOT_PERIOD;
+        window_fill_noise(ch, 3);
+      end
+      schedule_shot(at_edge, 1, 0, 1'b0);
+      wait_edge(at_edge + 1);
+      if (!refused_at(smp_edge + cycles))
+        report_error($sformatf("bench: no hold-off after the trigger at edge %0d", at_edge));
+    endtask
+
+    // Waits until no drop can still set IRQ_STATUS bit 2, then clears it
+    static task lost_settle_clear();
+      int waited;
+      waited = 0;
+      while (lost_may_rise() && waited < 4000) begin
+        wait_pclk(1);
+        waited++;
+      end
+      if (waited >= 4000)
+        report_error("bench: IRQ_STATUS bit 2 never settled");
+      irq_clear(4);
+    endtask
+
+    // Writes 1 to bit 2 with the setup phase on this pclk falling edge, so the write completes
+    // two rising edges later
+    static task lost_clear_now();
+      bit [31:0] rdata;
+      bit err;
+      int waits;
+      bit aborted;
+      if (apb_lock)
+        report_error("bench: APB busy at a timed clear");
+      apb_lock = 1'b1;
+      apb_phase(1'b1, ADDR_IRQ_STATUS, 32'h4, 4'hF, rdata, err, waits, aborted);
+      @(negedge pclk);
+      apb_psel_drive = 1'b0;
+      apb_penable_drive = 1'b0;
+      apb_lock = 1'b0;
+      if (err || aborted)
+        report_error("timed clear of IRQ_STATUS bit 2 failed");
+      else
+        irq_register_written(ADDR_IRQ_STATUS, 32'h4, 4'hF);
+    endtask
+
+    // A refused trigger, and the wait until it can no longer change IRQ_STATUS bit 2
+    static task lost_set_bit();
+      real drop_ns;
+      ensure_holdoff(60);
+      refused_trigger(smp_edge + 4, drop_ns);
+      wait_edge(smp_edge + 5);
+      while (lost_may_rise())
+        wait_pclk(1);
+    endtask
+
+    // Waits for apb_irq to rise after after_ns, with IRQ_MASK bit 2 the only one that matters,
+    // and times the rise from the drop at drop_ns
+    static task lost_wait_rise(real drop_ns, real after_ns, string what, output real delay);
+      delay = -1.0;
+      if (!release_1_3 && !irq_mask[2])
+        report_error($sformatf("bench: %s timed with IRQ_MASK bit 2 clear", what));
+      while ($realtime < drop_ns + LOST_BOUND_NS + PCLK_PERIOD && !(apb_irq === 1'b1 && irq_rise_ns > after_ns))
+        @(negedge pclk);
+      if (release_1_3)
+        return;
+      if (apb_irq !== 1'b1 || irq_rise_ns <= after_ns) begin
+        report_error($sformatf("%s: IRQ_STATUS bit 2 not set %0.1f ns after the drop", what, $realtime - drop_ns));
+        return;
+      end
+      delay = irq_rise_ns - drop_ns;
+      if (verbose)
+        note($sformatf("%s: bit 2 set %0.1f ns after the drop", what, delay));
+      lost_timed++;
+      if (delay > lost_longest_ns)
+        lost_longest_ns = delay;
+      if (delay > LOST_BOUND_NS)
+        report_error($sformatf("%s: IRQ_STATUS bit 2 set %0.1f ns after the drop, bound %0.1f ns", what, delay,
+                               LOST_BOUND_NS));
+    endtask
+
+    static task test_lost();
+      real first_ns;
+      real second_ns;
+      real drop_ns;
+      real delay;
+      int close_drops;
+      longint at_edge;
+      int in_cycle;
+      int end_offset;
+      bit kept;
+      bit [31:0] rdata;
+      bit err;
+      int waits;
+      watchdog_ns = 4.0e6;
+      if (release_1_3)
+        note("release 1.3: IRQ_STATUS and IRQ_MASK bit 2 must read 0 whatever is dropped");
+
+      // IRQ_MASK bit 2
+      apb_write(ADDR_IRQ_MASK, 32'h4);
+      apb_check(ADDR_IRQ_MASK, irq_mask_all() & 32'h4, 32'hFFFF_FFFF, "IRQ_MASK bit 2");
+      apb_write(ADDR_IRQ_MASK, 32'hFFFF_FFFF);
+      apb_check(ADDR_IRQ_MASK, irq_mask_all(), 32'hFFFF_FFFF, "IRQ_MASK all ones");
+      apb_write_strobe(ADDR_IRQ_MASK, 32'h0, 4'b1110);
+      apb_check(ADDR_IRQ_MASK, irq_mask_all(), 32'hFFFF_FFFF, "IRQ_MASK with lane 0 off");
+      apb_write(ADDR_IRQ_MASK, 32'h3);
+      apb_check(ADDR_IRQ_MASK, 32'h3, 32'hFFFF_FFFF, "IRQ_MASK bits 1:0");
+      apb_write(ADDR_IRQ_MASK, 32'h4);
+      irq_check_status("after reset");
+      for (int ch = 0; ch < 4; ch++)
+        load_channel(ch, 1'b1, 1'b0);
+
+      // Two refused triggers 10 to 14 edges apart in each channel, the bit cleared as soon as the
+      // first one has set it. The clocks repeat their phase every five clk_smp edges, and over
+      // the five phases some second drops come in the clear's cycle while the first request is
+      // still in flight. They must wait for its acknowledge to fall, and a notice that drops
+      // them instead leaves the bit clear.
+      close_drops = 0;
+      for (int ch = 0; ch < 4; ch++) begin
+        enable_channel(ch);
+        for (int phase = 0; phase < 5; phase++)
+          for (int gap = 10; gap <= 14; gap++) begin
+            ensure_holdoff(100);
+            lost_settle_clear();
+            at_edge = smp_edge + 4;
+            while (at_edge % 5 != phase)
+              at_edge++;
+            refused_trigger(at_edge, first_ns);
+            refused_trigger(at_edge + gap, second_ns);
+            lost_wait_rise(first_ns, first_ns, $sformatf("channel %0d, refused trigger", ch), delay);
+            lost_clear_now();
+            if (second_ns > lost_clear_ns - PCLK_PERIOD) begin
+              lost_wait_rise(second_ns, lost_clear_ns, $sformatf("channel %0d, refused trigger %0.1f ns after a clear",
+                                                                 ch, second_ns - lost_clear_ns), delay);
+              if (second_ns <= lost_clear_ns)
+                close_drops++;
+            end
+          end
+        check_counters(ch, "refused triggers");
+        disable_channel(ch);
+        wait_channel_off(ch, 40);
+      end
+      if (!release_1_3) begin
+        note($sformatf("data lost: %0d drops in the cycle of a clearing write", close_drops));
+        if (close_drops < 4)
+          report_error("bench: too few drops in the cycle of a clearing write");
+      end
+
+      // drops in every channel in one cycle, then a burst of drops, each setting the bit once
+      for (int ch = 0; ch < 4; ch++)
+        enable_channel(ch);
+      ensure_holdoff(200);
+      lost_settle_clear();
+      refused_trigger(smp_edge + 4, first_ns);
+      lost_wait_rise(first_ns, first_ns, "drops in four channels in one cycle", delay);
+      lost_settle_clear();
+      wait_pclk(3 * 14);
+      irq_check_status("after drops in four channels in one cycle");
+      ensure_holdoff(200);
+      at_edge = smp_edge + 4;
+      refused_trigger(at_edge, first_ns);
+      for (int i = 1; i < 16; i++)
+        refused_trigger(at_edge + 2 * i, second_ns);
+      lost_wait_rise(first_ns, first_ns, "a burst of drops", delay);
+      wait_edge(at_edge + 32);
+      lost_settle_clear();
+      wait_pclk(3 * 14);
+      irq_check_status("after a burst of drops");
+      for (int ch = 0; ch < 4; ch++)
+        check_counters(ch, "drops in one cycle and in a burst");
+
+      // A clearing write with a drop at each clk_smp edge around the pclk edge that completes it.
+      // The write is issued so that it completes 4.5 pclk periods after the falling edge below.
+      in_cycle = 0;
+      for (int point = 0; point < 8; point++) begin
+        real planned_ns;
+        longint target;
+        if (!release_1_3)
+          lost_set_bit();
+        ensure_holdoff(100);
+        @(negedge pclk);
+        planned_ns = $realtime + 4.5 * PCLK_PERIOD;
+        target = smp_edge + longint'($floor((planned_ns + 12.0 - smp_period * point - smp_edge_ns) / smp_period));
+        refused_trigger(target, drop_ns);
+        wait_pclk(2);
+        irq_clear(4);
+        if (lost_clear_ns < planned_ns - 0.01 || lost_clear_ns > planned_ns + 0.01)
+          report_error($sformatf("bench: the clearing write completed at %0.1f ns, planned %0.1f ns", lost_clear_ns,
+                                 planned_ns));
+        if (drop_ns > planned_ns - PCLK_PERIOD && drop_ns <= planned_ns)
+          in_cycle++;
+        while ($realtime < drop_ns + LOST_BOUND_NS + 2 * PCLK_PERIOD)
+          wait_pclk(1);
+        irq_check_status($sformatf("drop %0.1f ns from the clearing write", drop_ns - planned_ns));
+      end
+      if (in_cycle == 0)
+        report_error("bench: no drop fell in the cycle of a clearing write");
+
+      // apb_irq against IRQ_STATUS and IRQ_MASK, with bit 1 clear and then set
+      lost_settle_clear();
+      ensure_holdoff(60);
+      refused_trigger(smp_edge + 4, drop_ns);
+      lost_wait_rise(drop_ns, drop_ns, "drop before the mask sweep", delay);
+      while (lost_may_rise())
+        wait_pclk(1);
+      for (int round = 0; round < 2; round++) begin
+        if (round == 1)
+          refused_apb_start(0, "BIST start on a running channel");
+        for (int mask = 0; mask < 8; mask++) begin
+          bit expected;
+          apb_write(ADDR_IRQ_MASK, mask);
+          wait_pclk(3);
+          expected = 1'b0;
+          for (int b = 0; b < 3; b++)
+            expected |= irq_mask[b] && irq_state[b] == 1;
+          if (apb_irq !== expected)
+            report_error($sformatf("apb_irq %b with IRQ_MASK %h, expected %b", apb_irq, mask, expected));
+        end
+      end
+
+      // writes that leave bit 2 set, then its clear
+      apb_write(ADDR_IRQ_MASK, 32'h7);
+      apb_write(ADDR_IRQ_STATUS, 32'h0);
+      irq_check_status("IRQ_STATUS written 0");
+      apb_write_strobe(ADDR_IRQ_STATUS, 32'h4, 4'b1110);
+      irq_check_status("bit 2 written with lane 0 off");
+      check_misaligned(ADDR_IRQ_STATUS, 32'h4, "IRQ_STATUS misaligned");
+      irq_check_status("misaligned clears");
+      apb_write(ADDR_IRQ_STATUS, 32'h2);
+      irq_check_status("clear of bit 1");
+      apb_write(ADDR_IRQ_STATUS, 32'h4);
+      irq_check_status("clear of bit 2");
+      apb_write(ADDR_IRQ_MASK, 32'h4);
+      for (int ch = 0; ch < 4; ch++)
+        disable_channel(ch);
+      for (int ch = 0; ch < 4; ch++)
+        wait_channel_off(ch, 40);
+
+      // result FIFO overflow, timed from the edge on which the end record finds eight held
+      fifo_calibrate(1, end_offset);
+      lost_settle_clear();
+      fifo_point(1, end_offset, 100, 1'b1, kept);
+
+      // triggers with every channel off, then to a draining channel
+      lost_settle_clear();
+      at_edge = smp_edge + 10;
+      for (int i = 0; i < 3; i++)
+        schedule_shot(at_edge + 2 * i, 1, 0, 1'b0);
+      wait_edge(at_edge + 10);
+      wait_pclk(2 * 14);
+      irq_check_status("triggers with every channel off");
+      enable_channel(2);
+      ensure_holdoff(300);
+      disable_channel(2);
+      check_front(2, OWNER_DRAIN, "disabled during a shot");
+      at_edge = smp_edge + 10;
+      for (int i = 0; i < 3; i++)
+        schedule_shot(at_edge + 2 * i, 1, 0, 1'b0);
+      wait_edge(at_edge + 10);
+      wait_pclk(2 * 14);
+      check_front(2, OWNER_DRAIN, "after triggers while draining");
+      irq_check_status("triggers to a draining channel");
+      check_counters(2, "triggers to a draining channel");
+      wait_channel_off(2, 40);
+
+      // presetn clears bit 2 and its mask
+      enable_channel(0);
+      if (!release_1_3)
+        lost_set_bit();
+      apb_write(ADDR_IRQ_MASK, 32'h7);
+      irq_check_status("before presetn");
+      pulse_presetn(4);
+      wait_pclk(4);
+      apb_check(ADDR_IRQ_STATUS, 32'd0, 32'hFFFF_FFFF, "IRQ_STATUS after presetn");
+      apb_check(ADDR_IRQ_MASK, 32'd0, 32'hFFFF_FFFF, "IRQ_MASK after presetn");
+      apb_write(ADDR_IRQ_MASK, 32'h4);
+      disable_channel(0);
+      wait_channel_off(0, 40);
+
+      // DROP_COUNT saturated, by bursts of refused triggers between accepted ones
+      enable_channel(3);
+      at_edge = smp_edge + 20;
+      while (ch_drop_count[3] < 65535) begin
+        int count;
+        count = 65535 - ch_drop_count[3];
+        if (count > 545)
+          count = 545;
+        window_fill_noise(3, 3);
+        schedule_shot(at_edge, 1, 0, 1'b0);
+        burst_next = at_edge + 2;
+        burst_left = count;
+        wait_edge(at_edge + 2 * count + 2);
+        at_edge += SHOT_PERIOD;
+      end
+      check_counters(3, "DROP_COUNT saturated");
+      ensure_holdoff(100);
+      lost_settle_clear();
+      irq_check_status("DROP_COUNT saturated, bit 2 cleared");
+      refused_trigger(smp_edge + 4, drop_ns);
+      lost_wait_rise(drop_ns, drop_ns, "drop with DROP_COUNT at 0xFFFF", delay);
+      check_counters(3, "a drop with DROP_COUNT saturated");
+      disable_channel(3);
+      wait_channel_off(3, 40);
+
+      // triggers to a channel in BIST
+      lost_settle_clear();
+      apb_access(1'b1, ADDR_BIST_CTRL, 32'h102, 4'hF, rdata, err, waits);
+      if (err)
+        report_error("BIST start on channel 2 refused");
+      irq_event_possible(0);
+      check_owner_bist(2, "session for refused triggers");
+      at_edge = smp_edge + 10;
+      for (int i = 0; i < 3; i++)
+        schedule_shot(at_edge + 2 * i, 1, 0, 1'b0);
+      wait_edge(at_edge + 10);
+      wait_pclk(2 * 14);
+      irq_check_status("triggers to a channel in BIST");
+
+      // rst_smp_n in the hold-off of two channels, a trigger in it and one after it
+      enable_channel(0);
+      enable_channel(1);
+      for (int ch = 0; ch < 4; ch++)
+        window_fill_noise(ch, 3);
+      at_edge = smp_edge + 10;
+      schedule_shot(at_edge, 1, -1, 1'b0);
+      wait_edge(at_edge + 40);
+      fork
+        pulse_smp_reset(16);
+        begin
+          wait_smp(6);
+          schedule_shot(smp_edge + 3, 1, 0, 1'b0);
+        end
+      join
+      settle_after_smp_reset();
+      at_edge = smp_edge + 10;
+      schedule_shot(at_edge, 1, 0, 1'b0);
+      wait_edge(at_edge + 2);
+      wait_pclk(3 * 14);
+      irq_check_status("rst_smp_n in the hold-off");
+      check_ch_state("after rst_smp_n");
+      for (int ch = 0; ch < 4; ch++)
+        check_counters(ch, "after rst_smp_n");
+
+      if (!release_1_3) begin
+        note($sformatf("data lost: %0d drops timed, the longest %0.1f ns, bound %0.1f ns", lost_timed, lost_longest_ns,
+                       LOST_BOUND_NS));
+        if (lost_timed == 0)
+          report_error("bench: no drop was timed");
+      end
+    endtask
+
+    // RESULT FIFO EDGE
+    // Six echoes of each shot's code, so that a shot sends four detections and its end record
+    static function void five_record_windows();
+      for (int ch = 0; ch < 4; ch++) begin
+        int code;
+        code = cfg_hop[ch][pending_hop(0)];
+        window_fill_noise(ch, 2);
+        for (int e = 0; e < 6; e++)
+          window_add_echo(ch, 150 + 200 * e, code, 120);
+      end
+    endfunction
+
+    // Two shots a period apart, of five records each
+    static task fifo_shots(int ch, output longint second_edge);
+      longint at_edge;
+      at_edge = smp_edge + 60;
+      for (int s = 0; s < 2; s++) begin
+        five_record_windows();
+        schedule_shot(at_edge + s * SHOT_PERIOD, 1, 0, 1'b0);
+      end
+      second_edge = at_edge + SHOT_PERIOD;
+      for (int s = 0; s < 2; s++) begin
+        wait_edge(at_edge + s * SHOT_PERIOD + 1);
+        if (model[ch].records.size() != 5)
+          report_error($sformatf("bench: shot %0d of channel %0d makes %0d records, expected 5", s, ch,
+                                 model[ch].records.size()));
+      end
+    endtask
+
+    // The edge, counted from the second trigger, after which the second shot's end record is
+    // first offered, with ret_ready high and nothing else queued
+    static task fifo_calibrate(int ch, output int end_offset);
+      longint second_edge;
+      enable_channel(ch);
+      ready_mode = READY_HIGH;
+      fifo_shots(ch, second_edge);
+      watch_channel = ch;
+      watch_shot = model[ch].records[model[ch].records.size() - 1][59:48];
+      watch_seen_edge = -1;
+      watch_on = 1'b1;
+      wait_all_shots(second_edge, "FIFO calibration");
+      watch_on = 1'b0;
+      end_offset = watch_seen_edge - second_edge;
+      if (watch_seen_edge < 0)
+        report_error($sformatf("bench: channel %0d never offered the end record of its second shot", ch));
+      else
+        note($sformatf("channel %0d offers the second shot's end record %0d edges after its trigger", ch, end_offset));
+      disable_channel(ch);
+      wait_channel_off(ch, 20);
+    endtask
+
+    // With ret_ready low from before the first shot, the channel holds the first shot's five
+    // records (one in the output register) and the second shot's four detections, so eight in the
+    // FIFO, when the second shot's end record arrives. A record offered after edge E with the
+    // merger idle went into the FIFO at E - 1, so it arrives end_offset - 1 edges after the
+    // trigger. A one-cycle ret_ready pulse pop_offset edges from then moves the held record out
+    // and the FIFO head into the output register. A pop_offset above 99 gives no pulse.
+    static task fifo_point(int ch, int end_offset, int pop_offset, bit time_drop, output bit kept);
+      longint second_edge;
+      longint push_edge;
+      int dropped_before;
+      bit expect_kept;
+      bit [31:0] data;
+      real delay;
+      expect_kept = pop_offset < 0;
+      dropped_before = dropped_records[ch];
+      enable_channel(ch);
+      ready_pulse_edge = -1;
+      ready_mode = READY_PULSE;
+      fifo_shots(ch, second_edge);
+      push_edge = second_edge + end_offset - 1;
+      if (pop_offset <= 99)
+        ready_pulse_edge = push_edge + pop_offset;
+      if (expected_records[ch].size() != 10 || expected_records[ch][9] != model[ch].records[4])
+        report_error($sformatf("bench: channel %0d expects %0d records of the two shots", ch, expected_records[ch].size()));
+      else if (!expect_kept)
+        expected_groups[ch][9] = 3;
+      if (543 + model[ch].detection_lags[3] / 2 + 20 > end_offset - 300)
+        report_error($sformatf("bench: channel %0d has its fourth detection at lag %0d, too late for the level check", ch,
+                               model[ch].detection_lags[3]));
+
+      wait_edge(push_edge - 300);
+      apb_read(ch_addr(ch, CH_STATUS), data);
+      if (data[11:8] != 8)
+        report_error($sformatf("channel %0d FIFO level %0d before the end record arrives, expected 8", ch, data[11:8]));
+      if (!expect_kept) begin
+        wait_edge(push_edge - 1);
+        lost_drop(edge_time(push_edge), edge_time(push_edge));
+        if (time_drop)
+          lost_wait_rise(edge_time(push_edge), edge_time(push_edge), $sformatf("channel %0d, record dropped", ch), delay);
+      end
+
+      wait_edge(push_edge + 40);
+      ready_mode = READY_HIGH;
+      wait_records(400, "FIFO drain");
+      wait_smp(20);
+      settle_drops(3);
+      kept = dropped_records[ch] == dropped_before;
+      if (kept != expect_kept)
+        report_error($sformatf("channel %0d: end record %s with the pop %0d edges from its arrival, expected %s", ch,
+                               kept ? "kept" : "dropped", pop_offset, expect_kept ? "kept" : "dropped"));
+      check_counters(ch, "FIFO edge");
+      disable_channel(ch);
+      wait_channel_off(ch, 20);
+    endtask
+
+    static task test_fifo_edge();
+      int end_offset[4];
+      int again;
+      int offsets[7];
+      int others[3];
+      bit kept;
+      bit banks[2];
+      watchdog_ns = 2.5e6;
+      apb_write(ADDR_IRQ_MASK, 32'h4);
+      for (int ch = 0; ch < 4; ch++)
+        load_channel(ch, 1'b1, 1'b0);
+
+      // The pop swept over the end record's arrival on channel 1. The FIFO writes one entry a
+      // record, so the dropped records between the repeats of offset -1 move the entry that the
+      // record takes from one bank to the other.
+      fifo_calibrate(1, end_offset[1]);
+      offsets = '{-3, -2, -1, 0, -1, 1, -1};
+      banks = '{1'b0, 1'b0};
+      foreach (offsets[i]) begin
+        lost_settle_clear();
+        fifo_point(1, end_offset[1], offsets[i], 1'b0, kept);
+        if (kept && offsets[i] == -1) begin
+          banks[(received_count[1] - 1) % 2] = 1'b1;
+          note($sformatf("end record written in the cycle after the pop, into FIFO entry %0d", (received_count[1] - 1) % 8));
+        end
+      end
+      if (!banks[0] || !banks[1])
+        report_error("bench: the record written after a pop reached only one FIFO bank");
+      fifo_calibrate(1, again);
+      if (again != end_offset[1])
+        report_error($sformatf("bench: end record offered %0d edges after the trigger, %0d at first", again,
+                               end_offset[1]));
+
+      // the record after the pop on the other channels
+      others = '{0, 2, 3};
+      foreach (others[i]) begin
+        fifo_calibrate(others[i], end_offset[others[i]]);
+        lost_settle_clear();
+        fifo_point(others[i], end_offset[others[i]], -1, 1'b0, kept);
+      end
+      irq_check_status("end of the FIFO cases");
+    endtask
+
+    // SCAN MODE
+    static function void scan_pulse(longint from_edge, int cycles);
+      if (scan_edges.size() > 0 && from_edge <= scan_edges[scan_edges.size() - 1])
+        report_error("bench: scan_mode pulses out of order");
+      scan_edges.push_back(from_edge);
+      scan_levels.push_back(1'b1);
+      scan_edges.push_back(from_edge + cycles);
+      scan_levels.push_back(1'b0);
+    endfunction
+
+    static function void scan_shot_windows();
+      for (int ch = 0; ch < 4; ch++)
+        random_shot_window(ch, cfg_hop[ch][pending_hop(0)], 6, 3, 60, 140);
+    endfunction
+
+    static task test_scan_toggle();
+      longint at_edge;
+      longint end_edge;
+      int end_offset;
+      watchdog_ns = 2.5e6;
+      for (int ch = 0; ch < 4; ch++) begin
+        load_channel(ch, 1'b1, 1'b0);
+        enable_channel(ch);
+      end
+
+      // a clean shot, timing the first end record
+      at_edge = smp_edge + 100;
+      scan_shot_windows();
+      schedule_shot(at_edge, 1, 0, 1'b0);
+      wait_edge(at_edge + 1);
+      watch_channel = -1;
+      watch_shot = model[0].records[model[0].records.size() - 1][59:48];
+      watch_seen_edge = -1;
+      watch_on = 1'b1;
+      wait_all_shots(at_edge, "scan_mode, first shot");
+      watch_on = 1'b0;
+      end_offset = watch_seen_edge - at_edge;
+      if (watch_seen_edge < 0)
+        report_error("bench: no end record of the first shot");
+      else
+        note($sformatf("scan_mode: the first end record is offered %0d edges after the trigger", end_offset));
+
+      // Shot s:
+      //   0      pulses at idle before the trigger, the last across it
+      //   1      pulses in the capture and across its end
+      //   2      pulses in the correlation
+      //   3      high every other cycle from the first multiply to past the end records
+      //   4      random pulses over the whole shot, with random ret_ready
+      //   5-12   high from before the end records, falling 4 edges before to 3 after the first
+      //   13-20  high for three cycles, rising 4 edges before to 3 after the first end record
+      //   21     none
+      for (int s = 0; s < 22; s++) begin
+        at_edge = smp_edge + 600;
+        end_edge = at_edge + end_offset;
+        scan_shot_windows();
+        case (s)
+          0: begin
+            scan_pulse(at_edge - 500, 1);
+            scan_pulse(at_edge - 400, 2);
+            scan_pulse(at_edge - 300, 3);
+            scan_pulse(at_edge - 200, 6);
+            scan_pulse(at_edge - 12, 20);
+          end
+          1: begin
+            scan_pulse(at_edge + CAPTURE_DELAY, 1);
+            scan_pulse(at_edge + 100, 3);
+            scan_pulse(at_edge + 300, 1);
+            scan_pulse(at_edge + 505, 30);
+          end
+          2: begin
+            scan_pulse(at_edge + 560, 8);
+            scan_pulse(at_edge + 800, 1);
+            scan_pulse(at_edge + 1000, 50);
+          end
+          3: begin
+            for (longint e = at_edge + 540; e < end_edge + 40; e += 2)
+              scan_pulse(e, 1);
+          end
+          4: begin
+            longint e;
+            ready_mode = READY_RANDOM;
+            ready_percent = 50;
+            e = at_edge - 300;
+            while (e < end_edge + 200) begin
+              int length;
+              e += rand_range(1, 12);
+              length = rand_range(1, 8);
+              scan_pulse(e, length);
+              e += length;
+            end
+          end
+          21: ;
+          default: begin
+            if (s <= 12)
+              scan_pulse(end_edge - 60, 60 + s - 9);
+            else
+              scan_pulse(end_edge + s - 17, 3);
+          end
+        endcase
+        schedule_shot(at_edge, 1, 0, 1'b0);
+        wait_all_shots(at_edge, $sformatf("scan_mode case %0d", s));
+        ready_mode = READY_HIGH;
+      end
+
+      if (scan_mode !== 1'b0)
+        report_error("bench: scan_mode left high");
+      for (int ch = 0; ch < 4; ch++) begin
+        check_counters(ch, "scan_mode");
+        check_front(ch, OWNER_RUN, "scan_mode");
+      end
+      for (int ch = 0; ch < 4; ch++)
+        disable_channel(ch);
+    endtask
   endclass
 
   // WATCHDOG
@@ -3119,6 +3931,7 @@ module naranjilla_cor_tb;
   // EDGE COUNTS AND RESET TRACKING
   always @(posedge clk_smp) begin
     smp_edge = smp_edge + 1;
+    smp_edge_ns = $realtime;
     if (rst_smp_n === 1'b0) begin
       rst_low_run++;
       rst_high_run = 0;
@@ -3157,6 +3970,10 @@ module naranjilla_cor_tb;
       void'(desc_group.pop_front());
       void'(desc_file.pop_front());
     end
+    if (burst_left > 0 && burst_next < drive_edge) begin
+      bench::report_error($sformatf("bench: burst trigger at edge %0d missed", burst_next));
+      burst_left = 0;
+    end
     if (desc_edge.size() > 0 && desc_edge[0] == drive_edge) begin
       if (trig_hold_left > 0)
         bench::report_error("bench: trigger while shot_trig is still held");
@@ -3167,6 +3984,18 @@ module naranjilla_cor_tb;
       void'(desc_base.pop_front());
       void'(desc_group.pop_front());
       void'(desc_file.pop_front());
+    end else if (burst_left > 0 && burst_next == drive_edge) begin
+      if (trig_hold_left > 0)
+        bench::report_error("bench: burst trigger while shot_trig is still held");
+      bench::process_trigger(drive_edge, -1, 0, 1'b0);
+      trig_hold_left = 1;
+      burst_left--;
+      burst_next = drive_edge + 2;
+    end
+    while (scan_edges.size() > 0 && scan_edges[0] <= drive_edge) begin
+      scan_mode_drive = scan_levels[0];
+      void'(scan_edges.pop_front());
+      void'(scan_levels.pop_front());
     end
     shot_trig = trig_hold_left > 0;
     if (trig_hold_left > 0)
@@ -3209,7 +4038,7 @@ module naranjilla_cor_tb;
         TAP_CAPTURE_DR: begin
           case (tap_ir)
             IR_IDCODE: begin
-              tap_dr_value = {32'd0, IDCODE_VALUE};
+              tap_dr_value = {32'd0, idcode_value};
               tap_dr_known = {64{1'b1}};
               tap_dr_length = 32;
             end
@@ -3288,14 +4117,27 @@ module naranjilla_cor_tb;
   initial begin
     string test_list;
     string seed_list;
+    string release_name;
     string tests[$];
     string seeds[$];
     test_list = "workload";
     seed_list = "1";
+    release_name = "1.3.1";
     void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%s", seed_list));
     void'($value$plusargs("period_ns=%f", smp_period));
+    void'($value$plusargs("release=%s", release_name));
     verbose = $test$plusargs("verbose");
+
+    // Release 1.3 has the old revision values and no data-lost bit
+    if (release_name == "1.3") begin
+      release_1_3 = 1'b1;
+      id_value = ID_VALUE_1_3;
+      idcode_value = IDCODE_VALUE_1_3;
+    end else if (release_name != "1.3.1") begin
+      bench::report_error($sformatf("unknown release '%s', expected 1.3.1 or 1.3", release_name));
+    end
+    bench::note($sformatf("release %s: ID %h, IDCODE %h", release_name, id_value, idcode_value));
     bench::split_list(test_list, tests);
     bench::split_list(seed_list, seeds);
     foreach (tests[i]) begin
@@ -3316,6 +4158,9 @@ module naranjilla_cor_tb;
         "backpressure": bench::test_backpressure();
         "period": bench::test_period();
         "detect": bench::test_detect();
+        "lost": bench::test_lost();
+        "fifo_edge": bench::test_fifo_edge();
+        "scan_toggle": bench::test_scan_toggle();
         default: bench::report_error($sformatf("unknown test '%s'", test_name));
       endcase
       bench::final_checks();
