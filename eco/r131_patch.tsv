@@ -6,12 +6,12 @@
 # the pin open. A spare's pins that are not listed keep their tie nets.
 # kind	instance	pin	net
 
-# CHANNEL 3: a drop or an overflow
+# CHANNEL 3: a drop or an overflow, repeated halfway to channel 2
 spare	spare_c011_nand2_0	A	u_front3.u_shot._171_
 spare	spare_c011_nand2_0	B	net12252
 spare	spare_c011_nand2_0	Y	eco_lost_3_local
-spare	spare_c011_buf_0	A	eco_lost_3_local
-spare	spare_c011_buf_0	X	eco_lost_3
+spare	spare_c097_buf_0	A	eco_lost_3_local
+spare	spare_c097_buf_0	X	eco_lost_3
 
 # CHANNEL 2: channel 2 or 3
 spare	spare_c071_nand2_0	A	u_front2.u_shot._069_
@@ -30,8 +30,8 @@ spare	spare_c007_nor2_0	Y	eco_none_0
 spare	spare_c007_nand2_0	A	eco_none_23
 spare	spare_c007_nand2_0	B	eco_none_0
 spare	spare_c007_nand2_0	Y	eco_lost_023_local
-spare	spare_c007_buf_0	A	eco_lost_023_local
-spare	spare_c007_buf_0	X	eco_lost_023
+spare	spare_c092_buf_0	A	eco_lost_023_local
+spare	spare_c092_buf_0	X	eco_lost_023
 
 # CHANNEL 1
 spare	spare_c100_nand2_0	A	u_front1.u_shot._091_
@@ -79,6 +79,11 @@ spare	spare_c066_sdfrbpq_1	CLK	clknet_leaf_88_clk_smp
 spare	spare_c066_sdfrbpq_1	RESET_B	net25657
 spare	spare_c066_sdfrbpq_1	Q	u_lost.ack_sync
 
+# WRITE DATA BIT 2
+# The port's buffer drives Metal5 wiring, so the port takes a spare buffer of its own.
+spare	spare_c009_buf_0	A	apb_pwdata[2]
+spare	spare_c009_buf_0	X	eco_pwdata_2
+
 # SYNCHRONIZER AND EDGE (pclk)
 spare	spare_c044_sdfrbpq_0	D	u_lost.req
 spare	spare_c044_sdfrbpq_0	CLK	clknet_leaf_11_pclk
@@ -95,7 +100,7 @@ spare	spare_c059_sdfrbpq_0	Q	u_apb.lost_seen
 
 # IRQ_STATUS BIT 2: set on the edge, cleared by a write of 1 to STATUS
 spare	spare_c059_nand4_0	A	u_apb._0084_
-spare	spare_c059_nand4_0	B	apb_pwdata[2]
+spare	spare_c059_nand4_0	B	eco_pwdata_2
 spare	spare_c059_nand4_0	C	u_apb._0180_
 spare	spare_c059_nand4_0	D	u_apb._0087_
 spare	spare_c059_nand4_0	Y	eco_status_kept_n
@@ -115,7 +120,7 @@ spare	spare_c059_sdfrbpq_1	Q	u_apb.irq_status[2]
 
 # IRQ_MASK BIT 2
 spare	spare_c136_mux2_0	A0	u_apb.irq_mask[2]
-spare	spare_c136_mux2_0	A1	apb_pwdata[2]
+spare	spare_c136_mux2_0	A1	eco_pwdata_2
 spare	spare_c136_mux2_0	S	u_apb._0100_
 spare	spare_c136_mux2_0	X	eco_mask_next
 spare	spare_c136_sdfrbpq_0	D	eco_mask_next

@@ -162,6 +162,9 @@ R131_SETTINGS = $(FLOW_SETTINGS) flow/r131_settings.tcl
 # Layers whose wiring the revision must leave as release 1.3 has it.
 ECO_HELD_LAYERS = Metal5,Via4,TopMetal1,TopVia1,TopMetal2,TopVia2
 
+# Release 1.3's final database comes with its GDS.
+$(FLOW_DIR)/final/$(TOP).odb: $(FLOW_DIR)/final/$(TOP).gds ;
+
 $(eval $(call content_stamp,r131_route,$(FLOW_DIR)/final/$(TOP).odb $(ECO_PATCH) flow/r131_eco.tcl flow/r131_report.tcl flow/routed_report.tcl $(R131_SETTINGS) $(SDC_FILES),$(PNR) --version))
 $(FLOW_DIR)/r131_route/$(TOP).odb: $(call stamp,r131_route)
 	@mkdir -p $(@D)
