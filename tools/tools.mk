@@ -120,9 +120,9 @@ tools-check:
 # are off, so the netlist runs without back-annotated delays (zero delay) and the runs check
 # function only. NETSIM_RUNS holds the runs' plusargs, separated by ';'. A run that has not ended
 # after NETSIM_TIMEOUT seconds fails with exit code 124.
-NETSIM_NETLIST ?= $(or $(FLOW_DIR),build/flow)/final/$(TOP).v
+NETSIM_NETLIST ?= $(FINAL_DIR)/$(TOP).v
 NETSIM_DIR ?= build/netsim
-NETSIM_RUNS ?= $(shell grep -E '^\+test=(bist|bist_faults|tap)( |$$)' $(BENCH_RUNS) | paste -sd ';')
+NETSIM_RUNS ?= $(shell grep -E '^\+test=(bist|bist_faults|tap|lost)( |$$)' $(BENCH_RUNS) | sed 's/$$/ $(RELEASE_BENCH_ARGS)/' | paste -sd ';')
 NETSIM_THREADS ?= 4
 NETSIM_TIMEOUT ?= 1800
 
