@@ -12,6 +12,11 @@ RTL_ADDED_1_3_1 = rtl/lost_notify.v
 BASE_RTL_KEPT = $(sort $(wildcard rtl/release_1_3/*.v))
 BASE_RTL_FILES = $(sort $(filter-out $(RTL_ADDED_1_3_1) $(addprefix rtl/,$(notdir $(BASE_RTL_KEPT))),$(wildcard rtl/*.v)) $(BASE_RTL_KEPT))
 
+# Release 1.3's design file, made from design.json with release 1.3's RTL and bench runs.
+build/design_1_3.json: design.json scripts/release_design.py $(BASE_RTL_FILES)
+	@mkdir -p $(@D)
+	python3 scripts/release_design.py design.json $@ $(BASE_RTL_FILES)
+
 # The release under sign-off, 1.3.1 unless RELEASE=1.3: its configuration, its synthesized
 # netlist, its final views (FINAL_DIR) and the routed stage whose reports and extraction they
 # come from (ROUTED_DIR).
@@ -19,12 +24,14 @@ RELEASE ?= 1.3.1
 ifeq ($(RELEASE),1.3)
 SIGNOFF_CONFIG = signoff/$(TOP)_r1_3.toml
 RELEASE_RTL_FILES = $(BASE_RTL_FILES)
+RELEASE_BENCH_ARGS = +release=1.3
 RELEASE_SYNTH_DIR = build/synth
 FINAL_STAGE = final
 ROUTED_STAGE = eco
 else ifeq ($(RELEASE),1.3.1)
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 RELEASE_RTL_FILES = $(RTL_FILES)
+RELEASE_BENCH_ARGS =
 RELEASE_SYNTH_DIR = build/synth_r131
 FINAL_STAGE = r131_final
 ROUTED_STAGE = r131_route
@@ -107,7 +114,7 @@ OWN_CHECKS = floorplan_check:floorplan-check scan_shift:scan-shift+scan-shift-fa
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
-signoff: flow $(if $(filter 1.3.1,$(RELEASE)),r131-flow)
+signoff: flow $(if $(filter 1.3.1,$(RELEASE)),r131-flow,build/design_1_3.json)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	for entry in $(OWN_CHECKS); do \

@@ -1,9 +1,10 @@
 include = ["signoff/naranjilla_cor.limits.toml", "signoff/naranjilla_cor.common.toml"]
 
 # RELEASE 1.3
-# The base layers, from release 1.3's RTL, and their bench (design_1_3.json).
+# The base layers, from release 1.3's RTL, and their bench (build/design_1_3.json, which make
+# writes from design.json).
 [vars]
-design_file = "design_1_3.json"
+design_file = "build/design_1_3.json"
 synth_dir = "build/synth"
 final_dir = "build/flow/final"
 
