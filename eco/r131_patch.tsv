@@ -41,6 +41,7 @@ spare	spare_c100_buf_0	A	eco_lost_1_local
 spare	spare_c100_buf_0	X	eco_lost_1
 
 # REQUEST (clk_smp)
+# The late drop reaches each next state through two gates.
 spare	spare_c009_nor2_0	A	eco_lost_023
 spare	spare_c009_nor2_0	B	eco_lost_1
 spare	spare_c009_nor2_0	Y	eco_none
@@ -53,15 +54,13 @@ spare	spare_c009_a21oi_0	B1	u_lost.ack_sync
 spare	spare_c009_a21oi_0	Y	eco_req_next
 spare	spare_c009_inv_0	A	u_lost.pending
 spare	spare_c009_inv_0	Y	eco_pending_n
-spare	spare_c009_nand2_0	A	eco_none
-spare	spare_c009_nand2_0	B	eco_pending_n
-spare	spare_c009_nand2_0	Y	eco_any
-spare	spare_c009_o21ai_0	A1	u_lost.req
-spare	spare_c009_o21ai_0	A2	u_lost.ack_sync
-spare	spare_c009_o21ai_0	B1	eco_any
-spare	spare_c009_o21ai_0	Y	eco_pending_next_n
-spare	spare_c066_inv_0	A	eco_pending_next_n
-spare	spare_c066_inv_0	Y	eco_pending_next
+spare	spare_c066_nor2_0	A	u_lost.req
+spare	spare_c066_nor2_0	B	u_lost.ack_sync
+spare	spare_c066_nor2_0	Y	eco_quiet
+spare	spare_c066_a21oi_0	A1	eco_none
+spare	spare_c066_a21oi_0	A2	eco_pending_n
+spare	spare_c066_a21oi_0	B1	eco_quiet
+spare	spare_c066_a21oi_0	Y	eco_pending_next
 spare	spare_c009_sdfrbpq_0	D	eco_req_next
 spare	spare_c009_sdfrbpq_0	CLK	clknet_leaf_88_clk_smp
 spare	spare_c009_sdfrbpq_0	RESET_B	net25657
@@ -142,7 +141,7 @@ spare	spare_c136_nand2_0	Y	eco_irq_high
 base	u_apb._0478_	B1	eco_irq_high
 base	u_apb._0478_	B2	eco_irq_high
 
-# READ OF BIT 2: STATUS or MASK, in a global read
+# READ OF BIT 2: STATUS or MASK, in a global read, ORed in beside prdata[2]
 spare	spare_c044_nand2_0	A	u_apb.irq_status[2]
 spare	spare_c044_nand2_0	B	u_apb._0180_
 spare	spare_c044_nand2_0	Y	eco_read_status_n
@@ -164,11 +163,11 @@ spare	spare_c059_nor2_1	Y	eco_read_taken
 spare	spare_c059_nand2_0	A	eco_read_taken
 spare	spare_c059_nand2_0	B	u_apb._0232_
 spare	spare_c059_nand2_0	Y	eco_read_bit_n
-spare	spare_c044_inv_0	A	u_apb._0237_
-spare	spare_c044_inv_0	Y	eco_prdata_old_n
-spare	spare_c059_nand2_1	A	eco_prdata_old_n
-spare	spare_c059_nand2_1	B	eco_read_bit_n
-spare	spare_c059_nand2_1	Y	eco_prdata_next
+spare	spare_c085_inv_0	A	u_apb._0237_
+spare	spare_c085_inv_0	Y	eco_prdata_old_n
+spare	spare_c085_nand2_0	A	eco_prdata_old_n
+spare	spare_c085_nand2_0	B	eco_read_bit_n
+spare	spare_c085_nand2_0	Y	eco_prdata_next
 base	u_apb.prdata[2]$_DFFE_PN0P_	D	eco_prdata_next
 
 # METAL REVISION 1: ID bit 0 to 1, IDCODE bits 28 to 0 and 29 to 1

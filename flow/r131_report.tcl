@@ -10,6 +10,7 @@ foreach line [split [read $patch] \n] {
 close $patch
 set patch_outputs [get_pins -of_objects [get_cells [lsort -unique $patch_cells]] -filter "direction == output"]
 set new_logic [stage_report $stage new_logic.rpt]
+close [open $new_logic w]
 set table "mode   corner  setup_new  hold_new\n"
 foreach mode $report_modes {
     foreach corner $corner_names {
