@@ -6,38 +6,56 @@
 # the pin open. A spare's pins that are not listed keep their tie nets.
 # kind	instance	pin	net
 
-# CHANNEL 3: a drop or an overflow, repeated halfway to channel 2
+# CHANNEL 3: a drop or an overflow, registered, repeated halfway to channel 2
 spare	spare_c011_nand2_0	A	u_front3.u_shot._171_
 spare	spare_c011_nand2_0	B	net12252
-spare	spare_c011_nand2_0	Y	eco_lost_3_local
-spare	spare_c097_buf_0	A	eco_lost_3_local
+spare	spare_c011_nand2_0	Y	eco_lost_3_next
+spare	spare_c011_sdfrbpq_0	D	eco_lost_3_next
+spare	spare_c011_sdfrbpq_0	CLK	clknet_leaf_91_clk_smp
+spare	spare_c011_sdfrbpq_0	RESET_B	net15959
+spare	spare_c011_sdfrbpq_0	Q	u_lost.lost_q[3]
+spare	spare_c097_buf_0	A	u_lost.lost_q[3]
 spare	spare_c097_buf_0	X	eco_lost_3
 
-# CHANNEL 2: channel 2 or 3
+# CHANNEL 2: registered, then none in channels 2 and 3
 spare	spare_c071_nand2_0	A	u_front2.u_shot._069_
 spare	spare_c071_nand2_0	B	u_front2.u_fifo._1596_
-spare	spare_c071_nand2_0	Y	eco_lost_2
+spare	spare_c071_nand2_0	Y	eco_lost_2_next
+spare	spare_c071_sdfrbpq_0	D	eco_lost_2_next
+spare	spare_c071_sdfrbpq_0	CLK	clknet_leaf_11_clk_smp
+spare	spare_c071_sdfrbpq_0	RESET_B	net18497
+spare	spare_c071_sdfrbpq_0	Q	u_lost.lost_q[2]
 spare	spare_c071_nor2_0	A	eco_lost_3
-spare	spare_c071_nor2_0	B	eco_lost_2
+spare	spare_c071_nor2_0	B	u_lost.lost_q[2]
 spare	spare_c071_nor2_0	Y	eco_none_23_local
 spare	spare_c071_buf_0	A	eco_none_23_local
 spare	spare_c071_buf_0	X	eco_none_23
 
-# CHANNEL 0: channel 0, 2 or 3
-spare	spare_c007_nor2_0	A	u_front0.u_shot._148_
-spare	spare_c007_nor2_0	B	u_front0.u_fifo._1591_
-spare	spare_c007_nor2_0	Y	eco_none_0
-spare	spare_c007_nand2_0	A	eco_none_23
-spare	spare_c007_nand2_0	B	eco_none_0
-spare	spare_c007_nand2_0	Y	eco_lost_023_local
+# CHANNEL 0: registered, then a drop in channel 0, 2 or 3
+spare	spare_c007_nand2_0	A	u_front0.u_shot._149_
+spare	spare_c007_nand2_0	B	u_front0.u_fifo._1594_
+spare	spare_c007_nand2_0	Y	eco_lost_0_next
+spare	spare_c007_sdfrbpq_0	D	eco_lost_0_next
+spare	spare_c007_sdfrbpq_0	CLK	clknet_leaf_66_clk_smp
+spare	spare_c007_sdfrbpq_0	RESET_B	net25860
+spare	spare_c007_sdfrbpq_0	Q	u_lost.lost_q[0]
+spare	spare_c007_inv_0	A	u_lost.lost_q[0]
+spare	spare_c007_inv_0	Y	eco_none_0
+spare	spare_c007_nand2_1	A	eco_none_23
+spare	spare_c007_nand2_1	B	eco_none_0
+spare	spare_c007_nand2_1	Y	eco_lost_023_local
 spare	spare_c092_buf_0	A	eco_lost_023_local
 spare	spare_c092_buf_0	X	eco_lost_023
 
-# CHANNEL 1
+# CHANNEL 1: registered
 spare	spare_c100_nand2_0	A	u_front1.u_shot._091_
 spare	spare_c100_nand2_0	B	net12231
-spare	spare_c100_nand2_0	Y	eco_lost_1_local
-spare	spare_c100_buf_0	A	eco_lost_1_local
+spare	spare_c100_nand2_0	Y	eco_lost_1_next
+spare	spare_c100_sdfrbpq_0	D	eco_lost_1_next
+spare	spare_c100_sdfrbpq_0	CLK	clknet_leaf_137_clk_smp
+spare	spare_c100_sdfrbpq_0	RESET_B	net17442
+spare	spare_c100_sdfrbpq_0	Q	u_lost.lost_q[1]
+spare	spare_c100_buf_0	A	u_lost.lost_q[1]
 spare	spare_c100_buf_0	X	eco_lost_1
 
 # REQUEST (clk_smp)

@@ -10,6 +10,7 @@ module lost_notify (
   output reg       req
 );
 
+  reg  [3:0] lost_q;                // each channel's drops, registered beside the channel
   reg  ack_meta;
   reg  ack_sync;
   reg  pending;                     // a drop that is not yet in a request
@@ -18,15 +19,18 @@ module lost_notify (
   // A drop raises the request when no handshake is in flight, and waits in pending otherwise.
   // The request falls when its acknowledge arrives, and a pending drop raises it again once the
   // acknowledge has fallen, so that each drop is followed by a rising request.
-  assign any = (|lost) | pending;
+  // The channels lie up to 2.3 mm from the request, so their drops are registered first.
+  assign any = (|lost_q) | pending;
 
   always @(posedge clk or posedge rst) begin
     if (rst) begin
+      lost_q <= 4'd0;
       ack_meta <= 1'b0;
       ack_sync <= 1'b0;
       req <= 1'b0;
       pending <= 1'b0;
     end else begin
+      lost_q <= lost;
       ack_meta <= ack;
       ack_sync <= ack_meta;
       req <= ~ack_sync & (req | any);
