@@ -287,8 +287,9 @@ so a trigger there is no drop. Each drop sets ``IRQ_STATUS`` bit 2, and
   drop that comes while a request is in flight waits for that request's
   acknowledge to fall, and then makes a request of its own. The bound is that
   wait at the clocks' periods (8 ns and 20 ns), with one extra cycle of each
-  clock for synchronizer settling: 10 ``pclk`` and 8 ``clk_smp`` periods,
-  264 ns. It holds for a ``clk_smp`` period up to 11.4 ns.
+  clock for synchronizer settling, and one ``clk_smp`` cycle in which each
+  channel's drops are registered: 10 ``pclk`` and 9 ``clk_smp`` periods,
+  272 ns. It holds for a ``clk_smp`` period up to 8.8 ns.
 - No drop is lost across a clear: writing 1 to bit 2 clears it at the edge that
   completes the write, a drop in that cycle still sets it, and every drop that
   comes more than the bound after the clearing write sets it again. A drop

@@ -1188,7 +1188,9 @@ RTL change
 hold-off, counted or not), ``result_fifo`` its ``ovf_event`` (a record that
 finds the FIFO full), and ``ch_front`` their OR as ``lost``. The counters
 count the same signals as before. A new module ``lost_notify`` (``u_lost``,
-``clk_smp``) ORs the four ``lost`` bits and raises a request level ``req``
+``clk_smp``) registers the four ``lost`` bits (``lost_q``, one flop beside
+each channel, since the channels lie up to 2.3 mm from the request), ORs them
+and raises a request level ``req``
 when no handshake is in flight; a drop during a handshake waits in
 ``pending`` and raises the next request once the acknowledge has fallen.
 ``u_apb`` synchronizes ``req`` in two flops (``lost_meta``, ``lost_sync``);
@@ -1213,8 +1215,9 @@ bit.
 Bound: from the ``clk_smp`` edge that ends the drop's cycle, at most a
 request in flight (up to 3 ``pclk`` edges to reach ``lost_sync``, 3
 ``clk_smp`` edges back and one to fall, 3 ``pclk`` edges down, 3 ``clk_smp``
-edges back and one to rise) and then 4 ``pclk`` edges to the bit: 10 ``pclk``
-and 8 ``clk_smp`` periods, 264 ns, within 14 ``pclk`` cycles. The bench
+edges back and one to rise) and then 4 ``pclk`` edges to the bit, after the
+``clk_smp`` cycle of ``lost_q``: 10 ``pclk`` and 9 ``clk_smp`` periods,
+272 ns, within 14 ``pclk`` cycles. The bench
 asserts 14 on every drop of its runs.
 
 How the patch is made
@@ -1224,8 +1227,8 @@ No tool computes a functional patch. The new RTL is synthesized
 (``build/synth_r131``) with the script of the base layers; it is the netlist
 that sign-off's ``equiv`` compares with the final netlist. Its registers
 match the base netlist's by name, and the cones that differ are those of the
-nine new registers, of ``irq_status[2]``, ``irq_mask[2]``, ``prdata[2]`` and
-of ``apb_irq``. Synthesis maps them onto cells that the spare mix lacks
+13 new registers (``irq_status[2]`` and ``irq_mask[2]`` among them), of
+``prdata[2]`` and of ``apb_irq``. Synthesis maps them onto cells that the spare mix lacks
 (``nor2b``, ``and3``, ``nand3``), and gate and net names differ from the
 routed netlist's, so the cones are mapped onto the spare kinds by hand, from
 nets of ``route-14`` found by their function:
@@ -1256,41 +1259,51 @@ route.
      - Used
    * - ``spare_c011`` (1,113, 156)
      - channel 3's front end
-     - ``nand2``: a drop in channel 3; ``buf_2`` onto the long net
+     - ``nand2``: a drop in channel 3; flop ``u_lost.lost_q[3]``
+   * - ``spare_c097`` (1,012, 487)
+     - halfway to channel 2
+     - ``buf_2``: repeats ``lost_q[3]``
    * - ``spare_c071`` (1,194, 833)
      - channel 2's front end
-     - ``nand2``: a drop in channel 2; ``nor2``: none in channels 2 and 3;
-       ``buf_2``
+     - ``nand2``: a drop in channel 2; flop ``lost_q[2]``; ``nor2``: none
+       registered in channels 2 and 3; ``buf_2``
    * - ``spare_c007`` (1,124, 1,744)
      - channel 0's front end
-     - ``nor2``: none in channel 0; ``nand2``: a drop in channel 0, 2 or 3;
-       ``buf_2``
+     - ``nand2``: a drop in channel 0; flop ``lost_q[0]``; ``inv`` and
+       ``nand2``: one registered in channel 0, 2 or 3
+   * - ``spare_c092`` (1,093, 1,755)
+     - beside it
+     - ``buf_2`` onto the net to the request
    * - ``spare_c100`` (2,514, 1,343)
      - channel 1's front end
-     - ``nand2``: a drop in channel 1; ``buf_2``
+     - ``nand2``: a drop in channel 1; flop ``lost_q[1]``; ``buf_2``
    * - ``spare_c009`` (1,683, 1,823)
      - ``clk_smp`` leaf 88, north band
-     - flops ``u_lost.req`` and ``u_lost.pending``; two ``nor2``, ``a21oi``,
-       ``inv``, ``nand2`` and ``o21ai`` of their next states
+     - flops ``u_lost.req`` and ``u_lost.pending``; two ``nor2``, ``a21oi``
+       and ``inv`` of their next states; ``buf_2`` from the ``apb_pwdata[2]``
+       port
    * - ``spare_c066`` (1,653, 1,763)
      - same leaf
-     - flops ``u_lost.ack_meta`` and ``u_lost.ack_sync``; ``inv`` of
-       ``pending``'s next state
+     - flops ``u_lost.ack_meta`` and ``u_lost.ack_sync``; ``nor2`` and
+       ``a21oi`` of ``pending``'s next state
    * - ``spare_c044`` (2,063, 1,850)
      - APB, north band
-     - flops ``u_apb.lost_meta`` and ``lost_sync``; two ``nand2``, two
-       ``nor2`` and ``inv`` of the read of bit 2
+     - flops ``u_apb.lost_meta`` and ``lost_sync``; two ``nand2`` and two
+       ``nor2`` of the read of bit 2
    * - ``spare_c059`` (2,243, 1,850)
      - APB
      - flops ``u_apb.lost_seen`` and ``irq_status[2]``; ``nand4`` (the
-       clear), ``inv`` and ``a22oi`` of the status; two ``nor2`` and two
-       ``nand2`` of the read into ``prdata[2]``
+       clear), ``inv`` and ``a22oi`` of the status; two ``nor2`` and a
+       ``nand2`` of the read of bit 2
+   * - ``spare_c085`` (2,564, 1,850)
+     - ``prdata[2]``
+     - ``inv`` and ``nand2``: the read of bit 2 ORed into ``prdata[2]``
    * - ``spare_c136`` (2,163, 1,736)
      - APB
      - flop ``irq_mask[2]``; ``mux2`` of its write; ``inv`` of the status;
        ``a22oi`` and ``nand2`` of bits 1 and 2 of ``apb_irq``
 
-Nine flops and 33 gates of nine clusters are used. Where a net of
+Thirteen flops and 35 gates of twelve clusters are used. Where a net of
 ``route-14`` that the patch would read already has eight loads (the
 ``_0083_`` and ``_0096_`` decodes of the APB read), its complement or a
 buffered copy with room is read instead. A net whose wiring reaches Metal5
@@ -1302,26 +1315,30 @@ below Metal5. ``apb_irq`` keeps its driver and nets: the ``a22oi`` that ORs
 bits 0 and 1 takes bits 1 and 2 together on its second pair of inputs. Each
 long net of the drop tree starts at a spare ``buf_2``.
 
-The drop of channel 3 reaches the ``clk_smp`` flops through channels 2 and 0
-(about 2.3 mm of wire and four gates); channel 1's comes alone (about 1 mm).
-The trials show whether a spare ``buf_2`` must repeat a long net.
+The registered drop of channel 3 reaches the ``clk_smp`` flops through
+channels 2 and 0 (about 2.3 mm of wire), and channel 1's comes alone (about
+1.4 mm). Without the registers, channel 3's path read +0.29 ns of setup in
+the flow's timer (trials 4 and 5), so each channel's drops are registered
+beside it, on a ``clk_smp`` leaf with room there (leaves 91, 11, 66 and 137),
+with its reset from a net of the synchronized reset nearby.
 
 Clocks, hold and the spare clock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The ``clk_smp`` and ``pclk`` leaves fill to eight sinks, but not all:
 ``clknet_leaf_88_clk_smp`` (driver at 1,696, 1,867 um) has one sink, and
-takes the four ``clk_smp`` flops; ``clknet_leaf_11_pclk`` (2,225, 1,709 um)
-and ``clknet_leaf_10_pclk`` (2,241, 1,697 um) have one each, and take three
-and two of the ``pclk`` flops. Each leaf ends with five or fewer sinks, so
-no spare buffer is needed. Their arrivals sit among the other leaves of the
+takes the four ``clk_smp`` flops of the request; ``clknet_leaf_11_pclk``
+(2,225, 1,709 um) and ``clknet_leaf_10_pclk`` (2,241, 1,697 um) have one
+each, and take three and two of the ``pclk`` flops. The four ``lost_q`` flops
+take one place each on leaves with six or seven sinks beside their channels.
+No leaf goes over eight, so no spare buffer is needed. Their arrivals sit among the other leaves of the
 same tree; the report of each trial gives the new flops' arrival against the
 flops that they talk to (the channels' counters' neighbours, ``irq_status``,
 ``prdata``). Hold at the fast corner: the synchronizer pairs share a leaf and
 a cluster, and the channel paths run through four gates and millimetres of
-wire; a spare ``dlygate4sd3`` is held for any hold miss. The nine used flops
+wire; a spare ``dlygate4sd3`` is held for any hold miss. The 13 used flops
 leave the spare clock's tree: their clock pins move from the spare clock's
-nets to the leaves above, and the spare clock gate keeps the other 279 spare
+nets to the leaves above, and the spare clock gate keeps the other 275 spare
 flops on its unchanged tree. Reset pins take a net of the reset's buffer
 tree with room under the fanout limit of eight (``clk_smp``: the nearest
 net of ``smp_rst_n``'s polarity; ``pclk``: nets of ``prst_n``).
@@ -1345,7 +1362,7 @@ Scan
 The used flops stay off the scan chains, with their scan enable and scan
 input on the spare tie nets: a chain restitched in metal would change the
 chains that the tester's patterns and the scan-shift check know. The cost is
-the stuck-at faults of the new logic (9 flops and 33 gates), which no scan
+the stuck-at faults of the new logic (13 flops and 35 gates), which no scan
 pattern reaches; the functional bench covers them. The floorplan and
 scan-shift checks count the used flops apart.
 

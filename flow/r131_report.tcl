@@ -14,10 +14,16 @@ close [open $new_logic w]
 set table "mode   corner  setup_new  hold_new\n"
 foreach mode $report_modes {
     foreach corner $corner_names {
-        set setup [find_timing_paths -path_delay max -through $patch_outputs -scenes ${mode}_$corner]
-        set hold [find_timing_paths -path_delay min -through $patch_outputs -scenes ${mode}_$corner]
-        append table [format "%-6s %-6s %10.3f %9.3f\n" $mode $corner \
-            [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
+        set worst {}
+        foreach delay {max min} {
+            set slacks {}
+            foreach path [find_timing_paths -path_delay $delay -through $patch_outputs -scenes ${mode}_$corner \
+                    -group_path_count 100 -endpoint_path_count 1] {
+                lappend slacks [get_property $path slack]
+            }
+            lappend worst [tcl::mathfunc::min {*}$slacks]
+        }
+        append table [format "%-6s %-6s %10.3f %9.3f\n" $mode $corner {*}$worst]
     }
     report_checks -path_delay max -through $patch_outputs -scenes ${mode}_slow -group_path_count 5 \
         -fields {slew cap fanout input_pins} -format full_clock_expanded >> $new_logic
