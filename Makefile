@@ -109,7 +109,8 @@ OWN_CHECKS = floorplan_check:floorplan-check scan_shift:scan-shift+scan-shift-fa
     reset_x:reset-x+reset-x-fails layout_check:layout-check+layout-check-fails \
     load_check:load-check+load-check-fails em_check:em-check+em-check-fails \
     idle_power:idle-power+idle-power-fails region_share:region-share+region-share-fails \
-    sram_regs:sram-regs-check+sram-regs-fails spares:spare-check+spare-check-fails
+    sram_regs:sram-regs-check+sram-regs-fails spares:spare-check+spare-check-fails \
+    $(if $(filter 1.3.1,$(RELEASE)),eco_compare:r131-compare+r131-compare-fails)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=

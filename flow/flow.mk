@@ -194,8 +194,30 @@ $(FLOW_DIR)/r131_final/compare.rpt: $(FLOW_DIR)/r131_final/$(TOP).gds $(FLOW_DIR
 	mv $@.new $@
 	cat $@
 
+# The comparison must fail on a copy of the final DEF with one Metal5 wire of a net shifted and
+# one cell moved by a site.
+$(FLOW_DIR)/r131_compare_fails/pass: $(FLOW_DIR)/r131_final/compare.rpt scripts/eco_compare.py
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	awk '/^NETS / { nets = 1 } nets && !done && / NEW Metal5 \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)/ { \
+	        sub(/ NEW Metal5 \( /, " NEW Metal5 ( 1"); done = 1 } \
+	    /^COMPONENTS / { cells = 1 } cells && !moved && /^ *- u_apb\..* \+ PLACED \( [0-9]+ / { \
+	        match($$0, /PLACED \( [0-9]+/); x = substr($$0, RSTART + 9, RLENGTH - 9); \
+	        $$0 = substr($$0, 1, RSTART + 8) (x + 480) substr($$0, RSTART + RLENGTH); moved = 1 } { print }' \
+	    $(FLOW_DIR)/r131_final/$(TOP).def > $(@D)/bad.def
+	if cmp -s $(@D)/bad.def $(FLOW_DIR)/r131_final/$(TOP).def; then echo "r131_compare_fails: the edit changed nothing"; exit 1; fi
+	if python3 scripts/eco_compare.py --start-def $(FLOW_DIR)/final/$(TOP).def --final-def $(@D)/bad.def \
+	    --nets $(@D)/nets.tsv --held $(ECO_HELD_LAYERS) > $(@D)/out.txt; then \
+	    cat $(@D)/out.txt; echo "r131_compare_fails: the comparison passed a bad layout"; exit 1; fi
+	cat $(@D)/out.txt
+	grep -q '^  held layer changed: ' $(@D)/out.txt && grep -q '^  moved ' $(@D)/out.txt
+	touch $@
+
+r131-compare: $(FLOW_DIR)/r131_final/compare.rpt
+r131-compare-fails: $(FLOW_DIR)/r131_compare_fails/pass
+
 r131-route: $(FLOW_DIR)/r131_route/$(TOP).odb
 r131-final: $(FLOW_DIR)/r131_final/$(TOP).gds
 r131-flow: r131-final $(FLOW_DIR)/r131_final/$(TOP).png $(FLOW_DIR)/r131_final/compare.rpt
 
-.PHONY: r131-route r131-final r131-flow
+.PHONY: r131-route r131-final r131-flow r131-compare r131-compare-fails

@@ -129,8 +129,26 @@ def gds_layers(path):
                         for shape in top.shapes(index).each())
         if shapes:
             digests[(info.layer, info.datatype)] = (len(shapes), hashlib.sha256("\n".join(shapes).encode()).hexdigest())
-    instances = sorted(f"{layout.cell(inst.cell_index).name} {inst.trans}" for inst in top.each_inst())
-    digests["instances"] = (len(instances), hashlib.sha256("\n".join(instances).encode()).hexdigest())
+    # Vias come from the DEF as cells of their own (VIA_*): each counts on the layers it draws.
+    via_layers = {}
+    placed, on_layer = [], defaultdict(list)
+    for inst in top.each_inst():
+        cell = layout.cell(inst.cell_index)
+        text = f"{cell.name} {inst.trans}"
+        if not cell.name.startswith("VIA_"):
+            placed.append(text)
+            continue
+        if cell.cell_index() not in via_layers:
+            via_layers[cell.cell_index()] = [index for index in layout.layer_indexes() if not cell.shapes(index).is_empty()]
+        for index in via_layers[cell.cell_index()]:
+            on_layer[index].append(text)
+    for index, texts in on_layer.items():
+        info = layout.get_info(index)
+        count, digest = digests.get((info.layer, info.datatype), (0, ""))
+        texts.sort()
+        digests[(info.layer, info.datatype)] = (count + len(texts), hashlib.sha256((digest + "\n".join(texts)).encode()).hexdigest())
+    placed.sort()
+    digests["cells"] = (len(placed), hashlib.sha256("\n".join(placed).encode()).hexdigest())
     return digests
 
 
@@ -167,7 +185,7 @@ def main():
             for key in sorted(set(start) | set(final), key=str):
                 before, after = start.get(key, (0, "")), final.get(key, (0, ""))
                 label = key if isinstance(key, str) else f"{key[0]}/{key[1]}"
-                name = names.get(key, "") if not isinstance(key, str) else "cell instances"
+                name = names.get(key, "") if not isinstance(key, str) else "standard cells and macros placed"
                 out.write(f"{label}\t{name}\t{before[0]}\t{after[0]}\t{'yes' if before != after else 'no'}\n")
                 if before != after:
                     changed.append(f"{label} {name}".strip())

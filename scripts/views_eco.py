@@ -11,7 +11,7 @@ from views_placement import read_layout  # noqa: E402
 from views_raster import Image, LINE_HEIGHT, text_width  # noqa: E402
 
 BACKGROUND = (16, 18, 26)
-CELLS = (44, 48, 60)
+CELLS = (34, 37, 48)
 MACRO_FILL, MACRO_EDGE = (58, 62, 76), (120, 124, 140)
 TEXT = (230, 230, 230)
 LAYERS = {"Metal1": ("Metal1", (120, 200, 255)), "Metal2": ("Metal2", (90, 220, 120)),
@@ -110,8 +110,8 @@ def main():
         image.outline(px(x1), py(y2), px(x2), py(y1), 3)
     for layer in LAYERS:
         for x1, y1, x2, y2 in segments.get(layer, []):
-            image.fill(min(px(x1), px(x2)), min(py(y1), py(y2)), max(px(x1), px(x2)), max(py(y1), py(y2)),
-                       layer_colour[layer])
+            image.fill(min(px(x1), px(x2)) - 1, min(py(y1), py(y2)) - 1, max(px(x1), px(x2)) + 1,
+                       max(py(y1), py(y2)) + 1, layer_colour[layer])
     counts = collections.Counter()
     for name, master, (x1, y1, x2, y2) in cells:
         x, y = px((x1 + x2) / 2), py((y1 + y2) / 2)
