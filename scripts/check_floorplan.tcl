@@ -9,9 +9,39 @@ if {[info exists ::env(CHECK_START_DEF)]} { set start_file [file normalize $::en
 set region_file $build_dir/floorplan/regions.txt
 if {[info exists ::env(CHECK_REGIONS)]} { set region_file [file normalize $::env(CHECK_REGIONS)] }
 set limits_file $repo_dir/signoff/$design.limits.toml
-foreach file [list $def_file $start_file $region_file $limits_file] {
+# A metal revision's patch names the spare flops that it uses. The routed DEF that shows them is
+# judged on its scan chains and wiring alone (CHECK_ITEMS), since the other items hold for the
+# placement, which the revision keeps.
+set patch_file ""
+if {[info exists ::env(CHECK_PATCH)]} { set patch_file [file normalize $::env(CHECK_PATCH)] }
+set items {}
+if {[info exists ::env(CHECK_ITEMS)]} { set items $::env(CHECK_ITEMS) }
+foreach file [concat [list $def_file $start_file $region_file $limits_file] [expr {$patch_file eq "" ? {} : [list $patch_file]}]] {
     if {![file readable $file]} {
         puts "FAIL inputs: $file is missing"
+        exit 1
+    }
+}
+set used_flops {}
+if {$patch_file ne ""} {
+    set number 0
+    set patch_lines 0
+    foreach line [split [read [set file [open $patch_file]]] \n] {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} continue
+        incr patch_lines
+        set fields [split $line \t]
+        if {[llength $fields] != 4 || [lindex $fields 0] ni {spare base revision}} {
+            puts "FAIL inputs: $patch_file line $number not read"
+            exit 1
+        }
+        if {[lindex $fields 0] eq "spare" && [regexp {^spare_c[0-9]{3}_sdfrbpq_[0-9]+$} [lindex $fields 1]]} {
+            dict set used_flops [lindex $fields 1] 1
+        }
+    }
+    close $file
+    if {!$patch_lines} {
+        puts "FAIL inputs: $patch_file holds no patch line"
         exit 1
     }
 }
@@ -22,7 +52,8 @@ set failures 0
 set results {}
 
 proc result {name pass text} {
-    global failures results
+    global failures results items
+    if {[llength $items] && $name ni $items} return
     if {!$pass} { incr failures }
     lappend results [format "%-4s %-22s %s" [expr {$pass ? "PASS" : "FAIL"}] $name $text]
 }
@@ -338,15 +369,19 @@ result supply_taps $taps_right [expr {[dict size $tap_count] ? $tap_count : "non
 
 # SCAN CHAINS
 # Each chain is traced through its scan data pins from scan_in to scan_out.
-# The scan pins that a net reaches through buffers, and the ports it reaches.
+# The scan pins that a net reaches through buffers, and the ports it reaches. A routed layout
+# also has hold delay cells and repair's inverter pairs on the chains.
 proc scan_loads {net} {
     global scan_masters lockup_master
     set pins {}
     set ports {}
     set level [list $net]
+    set seen {}
     while {[llength $level]} {
         set next {}
         foreach net $level {
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
             foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
@@ -354,8 +389,8 @@ proc scan_loads {net} {
                 set pin [[$iterm getMTerm] getName]
                 if {($pin eq "SCD" && [$master getName] in $scan_masters) || ($pin eq "D" && [$master getName] eq $lockup_master)} {
                     lappend pins $iterm
-                } elseif {[regexp {^sg13g2_buf_} [$master getName]]} {
-                    set out [[$iterm getInst] findITerm X]
+                } elseif {[regexp {^sg13g2_(buf|dlygate4sd[0-9]|inv)_} [$master getName] -> kind]} {
+                    set out [[$iterm getInst] findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
                     if {[$out getNet] ne "NULL"} { lappend next [$out getNet] }
                 }
             }
@@ -424,13 +459,32 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set scan_flops 0
 set spare_flops 0
+set used_spare_flops 0
 set unscanned_tap 0
+foreach name [dict keys $used_flops] {
+    if {[$block findInst $name] eq "NULL"} { lappend chain_faults "$name of the patch is not in the layout" }
+}
 foreach inst $cells {
     set master_name [[$inst getMaster] getName]
-    # A spare flop stays off the chains until a fix uses it, its scan input on a spare tie net.
+    # A spare flop stays off the chains until a fix uses it, its scan input on a spare tie net. A
+    # flop that the patch uses stays off them too, its scan enable also on a spare tie net.
     if {[string match spare_c* [$inst getName]] && $master_name in $scan_masters} {
-        set scan_in [[$inst findITerm SCD] getNet]
-        if {$scan_in ne "NULL" && [string match spare_c*_low_* [$scan_in getName]]} {
+        set tied {}
+        foreach pin {SCD SCE} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL" && [string match spare_c*_low_* [$net getName]]} { lappend tied $pin }
+        }
+        if {[dict exists $used_flops [$inst getName]]} {
+            if {[info exists on_chain($inst)]} {
+                lappend chain_faults "[$inst getName] of the patch is on chain $on_chain($inst)"
+            } elseif {$tied ne {SCD SCE}} {
+                lappend chain_faults "[$inst getName] of the patch has [expr {[llength $tied] ? "only $tied" : "neither SCD nor SCE"}] on a spare tie net"
+            } else {
+                incr used_spare_flops
+            }
+            continue
+        }
+        if {"SCD" in $tied} {
             incr spare_flops
             continue
         }
@@ -450,9 +504,11 @@ if {[llength $chain_lengths] == $scan_chains && [tcl::mathfunc::min {*}$chain_le
     set spread 1.0
     lappend chain_faults "not all $scan_chains chains traced"
 }
+set off_chains "$spare_flops spare flops"
+if {$patch_file ne ""} { append off_chains " and $used_spare_flops used spare flops" }
 result scan_chains [expr {![llength $chain_faults]}] [expr {[llength $chain_faults] ? [lrange $chain_faults 0 5] : \
-    [format "%d chains of %s flops (spread %.1f %%), %d spare flops off the chains" $scan_chains [join $chain_lengths /] \
-        [expr {100 * $spread}] $spare_flops]}]
+    [format "%d chains of %s flops (spread %.1f %%), %s off the chains" $scan_chains [join $chain_lengths /] \
+        [expr {100 * $spread}] $off_chains]}]
 
 # ROUTING LAYERS
 # Signals stay on Metal1 to the specification's top layer, in the settings and in any wire.
@@ -485,8 +541,10 @@ result routing_layers [expr {![llength $layer_faults]}] [expr {[llength $layer_f
 # VERDICT
 puts "floorplan and scan check of $def_file"
 puts [join $results \n]
-puts "region utilization after placement:"
-puts [join $table \n]
+if {![llength $items] || "region_utilization" in $items} {
+    puts "region utilization after placement:"
+    puts [join $table \n]
+}
 if {$failures} {
     puts "FLOORPLAN CHECK FAILED ($failures)"
     exit 1

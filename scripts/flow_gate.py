@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Usage: flow_gate.py FLOW_DIR PENDING
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -15,6 +15,10 @@ COUNTS = {
 }
 TABLE_HEAD = "mode corner setup_wns setup_tns failing hold_wns hold_tns failing".split()
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*( not found\.| does nothing)")
+UNCLOCKED = re.compile(r"Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.")
+# The spare flops hang below spare_clock_gate, whose enables are tied low. The flow's timer does
+# not pass a clock through a gate that never opens, so it lists their clock pins as unclocked.
+SPARE_FLOP_CLOCK = re.compile(r"^(spare_c\d{3}_sdfrbpq_\d+)/CLK$")
 
 
 def pending_items(path):
@@ -26,6 +30,22 @@ def pending_items(path):
         if ":" not in key:
             items[key] = text.strip()
     return items
+
+
+def used_flops(path):
+    flops, lines = set(), 0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[0] not in ("spare", "base", "revision"):
+            raise SystemExit(f"flow gate: {path} line {number} unparsed: {line[:80]}")
+        lines += 1
+        if fields[0] == "spare" and re.fullmatch(r"spare_c\d{3}_sdfrbpq_\d+", fields[1]):
+            flops.add(fields[1])
+    if not lines:
+        raise SystemExit(f"flow gate: {path} holds no patch line")
+    return flops
 
 
 def route_report(path, problems):
@@ -61,39 +81,71 @@ def route_report(path, problems):
     return {row[0] for row in rows}
 
 
-def constraint_checks(flow_dir, modes, problems):
+# The unclocked pins follow their warning, one an indented line.
+def unclocked_pins(path, lines, number):
+    expected = int(UNCLOCKED.match(lines[number]).group(1))
+    pins = []
+    for line in lines[number + 1:]:
+        if not line.startswith(" ") or not line.strip():
+            break
+        pins.append(line.strip())
+    if len(pins) != expected:
+        raise SystemExit(f"flow gate: {path} announces {expected} unclocked pins and lists {len(pins)}")
+    return pins
+
+
+def constraint_checks(flow_dir, stage, modes, used, problems, notes):
+    spares = {}
     for mode in sorted(modes):
-        path = flow_dir / "eco" / f"check_setup_{mode}.rpt"
+        path = flow_dir / stage / f"check_setup_{mode}.rpt"
         if not path.is_file():
             raise SystemExit(f"flow gate: {path} is missing")
-        for line in path.read_text().splitlines():
+        lines = path.read_text().splitlines()
+        spares[mode] = 0
+        for number, line in enumerate(lines):
             match = re.match(r"Warning: There (?:is|are) (\d+) unconstrained endpoints?", line)
             if match:
                 problems.append(("flow_unconstrained", f"{mode}: {match.group(1)} unconstrained endpoints"))
+            elif UNCLOCKED.match(line):
+                for pin in unclocked_pins(path, lines, number):
+                    spare = SPARE_FLOP_CLOCK.match(pin)
+                    if spare and spare.group(1) in used:
+                        problems.append(("flow_constraints", f"{mode}: {pin} is unclocked, but the patch uses that spare flop"))
+                    elif spare:
+                        spares[mode] += 1
+                    else:
+                        problems.append(("flow_constraints", f"{mode}: {pin} is unclocked"))
             elif line.startswith("Warning"):
                 problems.append(("flow_constraints", f"{mode}: {line}"))
-    for stage in STAGES_WITH_CONSTRAINTS:
-        path = flow_dir / stage / f"{stage}.log"
+    counts = sorted(set(spares.values()))
+    notes["flow_constraints"] = (f"{' or '.join(map(str, counts))} unclocked register pins in each mode, every one a "
+                                 f"spare flop's CLK" + (f", none of the {len(used)} flops that the patch uses" if used else ""))
+    stages = STAGES_WITH_CONSTRAINTS + ([stage] if stage not in STAGES_WITH_CONSTRAINTS else [])
+    for name in stages:
+        path = flow_dir / name / f"{name}.log"
         if not path.is_file():
             raise SystemExit(f"flow gate: {path} is missing")
         unmatched = sorted({line.strip() for line in path.read_text().splitlines() if UNMATCHED.search(line)})
         for line in unmatched:
-            problems.append(("flow_sdc_unmatched", f"{stage}: {line}"))
+            problems.append(("flow_sdc_unmatched", f"{name}: {line}"))
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: flow_gate.py FLOW_DIR PENDING")
-    flow_dir = Path(sys.argv[1])
-    pending_path = Path(sys.argv[2])
-    report = flow_dir / "eco" / "eco.rpt"
-    for path in (report, pending_path):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("flow_dir", type=Path)
+    parser.add_argument("pending", type=Path)
+    parser.add_argument("--stage", default="eco", help="the routed stage whose reports are judged")
+    parser.add_argument("--patch", type=Path, help="a metal revision's patch, whose spare flops must be clocked")
+    args = parser.parse_args()
+    report = args.flow_dir / args.stage / f"{args.stage}.rpt"
+    for path in (report, args.pending) + ((args.patch,) if args.patch else ()):
         if not path.is_file():
             raise SystemExit(f"flow gate: {path} is missing")
-    pending = pending_items(pending_path)
-    problems = []
+    pending = pending_items(args.pending)
+    used = used_flops(args.patch) if args.patch else set()
+    problems, notes = [], {}
     modes = route_report(report, problems)
-    constraint_checks(flow_dir, modes, problems)
+    constraint_checks(args.flow_dir, args.stage, modes, used, problems, notes)
 
     failed = 0
     for key, text in problems:
@@ -106,7 +158,7 @@ def main():
     for key in sorted(set(COUNTS.values()) | {"flow_setup_slack", "flow_hold_slack", "flow_unconstrained",
                                               "flow_constraints", "flow_sdc_unmatched"}):
         if key not in seen:
-            print(f"PASS    {key}")
+            print(f"PASS    {key}" + (f": {notes[key]}" if key in notes else ""))
     print("FLOW GATE FAILED" if failed else "FLOW GATE PASSED")
     sys.exit(1 if failed else 0)
 

@@ -1,15 +1,17 @@
 # GATE-LEVEL CHECKS
 # Each run copies its inputs first, because the flow may replace them while it runs. Another
-# run is checked with GATE_NETLIST, GATE_CHAINS and a GATES_DIR of its own.
+# run is checked with GATE_NETLIST, GATE_CHAINS and a GATES_DIR of its own. The chains are
+# stitched at placement, which a metal revision keeps.
 GATE_FLOW_DIR ?= $(or $(FLOW_DIR),build/flow)
-GATE_NETLIST ?= $(GATE_FLOW_DIR)/final/$(TOP).v
+GATE_NETLIST ?= $(FINAL_DIR)/$(TOP).v
 GATE_CHAINS ?= $(GATE_FLOW_DIR)/place/scan_chains.txt
+GATE_PATCH ?= $(if $(filter 1.3.1,$(RELEASE)),$(ECO_PATCH))
 GATES_DIR ?= build/gates
 GATE_TIME = /usr/bin/time -f '%e s wall, %M kB peak' -o
 SCAN_DIR = $(GATES_DIR)/scan_shift
 SCAN_RUN = +chains=$(SCAN_DIR)/chains.txt +vcd=$(SCAN_DIR)/lockups.vcd
 RESET_DIR = $(GATES_DIR)/reset_x
-RESET_RUN = +vcd=$(RESET_DIR)/state.vcd
+RESET_RUN = +vcd=$(RESET_DIR)/state.vcd $(RELEASE_BENCH_ARGS)
 
 # The simulation goes through the tool layer's sim target, with the netlist in place of the RTL.
 # Its exit code is left to the judging step, which reads the bench's own lines.
@@ -17,13 +19,15 @@ gate_sim = $(MAKE) --no-print-directory sim RTL_FILES=$(1) BENCH_FILES=$(2) BENC
     SIM_DIR=$(4) RUN='$(5)' > $(4).log 2>&1 || true
 
 # SCAN SHIFT
-$(SCAN_DIR)/pass: $(GATE_NETLIST) $(GATE_CHAINS) scripts/scan_shift.py tb/scan_shift_tb.sv
+$(SCAN_DIR)/pass: $(GATE_NETLIST) $(GATE_CHAINS) $(GATE_PATCH) scripts/scan_shift.py tb/scan_shift_tb.sv
 	rm -rf $(@D)
 	mkdir -p $(@D)/input
 	cp -p $(GATE_NETLIST) $(@D)/input/$(TOP).v
 	cp -p $(GATE_CHAINS) $(@D)/input/scan_chains.txt
+	$(if $(GATE_PATCH),cp -p $(GATE_PATCH) $(@D)/input/patch.tsv)
 	python3 scripts/scan_shift.py trace --netlist $(@D)/input/$(TOP).v --chains $(@D)/input/scan_chains.txt \
-	    --origin $(GATE_NETLIST) $(GATE_CHAINS) --models $(KIT_MODELS) --out $(@D)
+	    --origin $(GATE_NETLIST) $(GATE_CHAINS) --models $(KIT_MODELS) --out $(@D) \
+	    $(if $(GATE_PATCH),--patch $(@D)/input/patch.tsv)
 	$(GATE_TIME) $(@D)/time.txt $(call gate_sim,$(@D)/input/$(TOP).v,tb/scan_shift_tb.sv,scan_shift_tb,$(@D)/sim,$(SCAN_RUN))
 	python3 scripts/scan_shift.py judge --out $(@D) --log-dir $(@D)/sim --vcd $(@D)/lockups.vcd \
 	    --time $(@D)/time.txt | tee $(@D)/report.txt
@@ -45,7 +49,27 @@ $(GATES_DIR)/fails/scan_shift.pass: $(GATE_NETLIST) $(GATE_CHAINS) scripts/scan_
 	echo "PASS scan-shift-fails"
 	touch $@
 
-scan-shift-fails: $(GATES_DIR)/fails/scan_shift.pass
+# A spare flop's scan enable is tied high, the patch's first flop where there is a patch. The trace
+# must name it, and a FAIL line of the trace fails the check before any simulation.
+$(GATES_DIR)/fails/scan_spare.pass: $(GATE_NETLIST) $(GATE_CHAINS) $(GATE_PATCH) scripts/scan_shift.py
+	rm -rf $(GATES_DIR)/fails/spare
+	mkdir -p $(GATES_DIR)/fails/spare
+	$(if $(GATE_PATCH),awk -F '\t' '$$1 == "spare" && $$2 ~ /_sdfrbpq_/ { print $$2; exit }' $(GATE_PATCH),echo spare_c000_sdfrbpq_0) \
+	    > $(GATES_DIR)/fails/spare/flop.txt
+	[ -s $(GATES_DIR)/fails/spare/flop.txt ] || { echo "FAIL scan-shift-fails: no spare flop in $(GATE_PATCH)"; exit 1; }
+	sed "/ $$(cat $(GATES_DIR)/fails/spare/flop.txt) (/,/;/ s/\.SCE([^)]*)/.SCE(1'b1)/" $(GATE_NETLIST) \
+	    > $(GATES_DIR)/fails/spare/loose.v
+	cmp -s $(GATES_DIR)/fails/spare/loose.v $(GATE_NETLIST) && { echo "FAIL scan-shift-fails: the SCE edit changed nothing"; exit 1; } || true
+	python3 scripts/scan_shift.py trace --netlist $(GATES_DIR)/fails/spare/loose.v --chains $(GATE_CHAINS) \
+	    --models $(KIT_MODELS) --out $(GATES_DIR)/fails/spare $(if $(GATE_PATCH),--patch $(GATE_PATCH))
+	grep '^FAIL off_chain ' $(GATES_DIR)/fails/spare/trace.txt | grep -F "$$(cat $(GATES_DIR)/fails/spare/flop.txt) (SCD on" \
+	    || { echo "FAIL scan-shift-fails: no off_chain failure for $$(cat $(GATES_DIR)/fails/spare/flop.txt)"; exit 1; }
+	[ "$$(grep -c '^FAIL' $(GATES_DIR)/fails/spare/trace.txt)" = 1 ] \
+	    || { grep '^FAIL' $(GATES_DIR)/fails/spare/trace.txt; echo "FAIL scan-shift-fails: the SCE edit failed other items"; exit 1; }
+	echo "PASS scan-shift-fails: spare flop's scan enable"
+	touch $@
+
+scan-shift-fails: $(GATES_DIR)/fails/scan_shift.pass $(GATES_DIR)/fails/scan_spare.pass
 
 # RESET FROM X
 $(RESET_DIR)/pass: $(GATE_NETLIST) scripts/reset_xcheck.py scripts/scan_shift.py tb/reset_xcheck_tb.sv

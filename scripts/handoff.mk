@@ -2,10 +2,11 @@
 # The views that chip integration takes, from the final layout, into HANDOFF_DIR. A step is
 # redone when the content of the final layout or of its own scripts changes.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_FINAL = $(FLOW_DIR)/final
+HANDOFF_FINAL = $(FINAL_DIR)
 HANDOFF_THREADS ?= 4
 HANDOFF_EXTRACT ?= openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
-HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) FLOW_BUILD_DIR=$(FLOW_DIR)
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) FLOW_BUILD_DIR=$(FLOW_DIR) \
+    HANDOFF_FINAL=$(HANDOFF_FINAL) HANDOFF_ROUTED=$(ROUTED_DIR)
 HANDOFF_COMMON = scripts/handoff_common.tcl $(FLOW_SETTINGS)
 HANDOFF_MODES = func shift mbist
 HANDOFF_LOADS = workload bist
@@ -120,7 +121,7 @@ $(HANDOFF_POWER): $(call handoff_stamp,final) scripts/em_check.py FORCE
 # Every file with its sha256, the commit and the runs, the simulation logs included.
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_POWER) scripts/handoff_manifest.py
 	$(MAKE) --no-print-directory handoff-sim
-	python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --flow $(FLOW_DIR) --power $(POWER_DIR) \
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --final $(HANDOFF_FINAL) --power $(POWER_DIR) \
 	    --final-stamp $(call handoff_stamp,final) $(HANDOFF_LOADS)
 
 # SIMULATION LOGS
@@ -199,11 +200,11 @@ handoff-check-lib-fails: $(LIB_CHECK_INPUTS)
 # CONSTRAINTS AGAINST THE FLOW'S REPORT
 # Each mode's written constraints on the final netlist and the flow's extraction, against the
 # slack table of the flow's last report.
-SDC_CHECK_INPUTS = $(HANDOFF_SDCS) $(HANDOFF_VERILOG) $(FLOW_DIR)/eco/$(TOP).odb scripts/handoff_check_sdc.tcl
+SDC_CHECK_INPUTS = $(HANDOFF_SDCS) $(HANDOFF_VERILOG) $(ROUTED_DIR)/$(TOP).odb scripts/handoff_check_sdc.tcl
 
 # The report must be of the layout that the views were built from: the final stage's stamp names
-# the ECO database that it read, and the views' stamp names the final database.
-same_layout = for pair in $(FLOW_DIR)/eco/$(TOP).odb:$(call stamp,final) $(HANDOFF_FINAL)/$(TOP).odb:$(call handoff_stamp,final); do \
+# the routed database that it read, and the views' stamp names the final database.
+same_layout = for pair in $(ROUTED_DIR)/$(TOP).odb:$(call stamp,$(FINAL_STAGE)) $(HANDOFF_FINAL)/$(TOP).odb:$(call handoff_stamp,final); do \
         grep -qx "$$(sha256sum < $${pair%%:*} | cut -d' ' -f1)  $${pair%%:*}" $${pair\#*:} \
             || { echo "FAIL inputs: $${pair%%:*} is not the one in $${pair\#*:}; the flow changed after the views were built"; exit 1; }; \
     done

@@ -9,8 +9,8 @@ set mode $::env(CHECK_MODE)
 set constraints [file normalize [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : [sdc_file $mode]}]]
 set tolerance $::env(CHECK_TOLERANCE)
 set netlist $handoff_dir/verilog/$design.physical.v
-set spefs [lmap corner $corner_names {string cat $build_dir/eco/$design.$corner.spef}]
-set report $build_dir/eco/eco.rpt
+set spefs [lmap corner $corner_names {string cat $routed_dir/$design.$corner.spef}]
+set report $routed_dir/[file tail $routed_dir].rpt
 require_files $constraints $netlist {*}$spefs $report
 
 # FLOW'S REPORT

@@ -8,6 +8,8 @@ set handoff_roles {slow typical fast}
 array set role_scale [concat $capacitance_scale {typical 1}]
 
 set handoff_dir [file normalize [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$repo_dir/build/handoff"}]]
+set final_dir [file normalize [expr {[info exists ::env(HANDOFF_FINAL)] ? $::env(HANDOFF_FINAL) : "$build_dir/final"}]]
+set routed_dir [file normalize [expr {[info exists ::env(HANDOFF_ROUTED)] ? $::env(HANDOFF_ROUTED) : "$build_dir/eco"}]]
 set_thread_count [expr {[info exists ::env(HANDOFF_THREADS)] ? $::env(HANDOFF_THREADS) : 4}]
 
 proc corner_name {role} {

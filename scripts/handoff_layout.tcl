@@ -5,7 +5,8 @@ set out_dir [file normalize $::env(HANDOFF_DIR)]
 set work_dir $out_dir/work
 file mkdir $out_dir/verilog $work_dir
 set_thread_count [expr {[info exists ::env(HANDOFF_THREADS)] ? $::env(HANDOFF_THREADS) : 4}]
-read_db $build_dir/final/$design.odb
+set final_dir [file normalize [expr {[info exists ::env(HANDOFF_FINAL)] ? $::env(HANDOFF_FINAL) : "$build_dir/final"}]]
+read_db $final_dir/$design.odb
 set block [ord::get_db_block]
 
 # NETLISTS

@@ -8,11 +8,11 @@ source $script_dir/handoff_common.tcl
 # library and would count a port driver into every arc.
 set role $::env(HANDOFF_CORNER)
 set constraints $handoff_dir/work/liberty.sdc
-require_files $build_dir/final/$design.odb [spef_file $role] $constraints
+require_files $final_dir/$design.odb [spef_file $role] $constraints
 file mkdir $handoff_dir/lib
 
 read_corner_libraries $role
-read_db $build_dir/final/$design.odb
+read_db $final_dir/$design.odb
 read_sdc $constraints
 read_spef [spef_file $role]
 

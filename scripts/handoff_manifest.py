@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Usage: handoff_manifest.py --handoff DIR --flow DIR --power DIR --final-stamp FILE LOAD ...
+# Usage: handoff_manifest.py --handoff DIR --final DIR --power DIR --final-stamp FILE LOAD ...
 import argparse
 import hashlib
 import json
@@ -46,13 +46,13 @@ def stamped(stamp):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True)
-    parser.add_argument("--flow", required=True)
+    parser.add_argument("--final", required=True, help="the release's final views")
     parser.add_argument("--power", required=True)
     parser.add_argument("--final-stamp", required=True)
     parser.add_argument("loads", nargs="+")
     args = parser.parse_args()
     handoff = Path(args.handoff)
-    final = Path(args.flow) / "final"
+    final = Path(args.final)
 
     # LAYOUT
     # The views must all come from the final layout as it stands now.

@@ -5,7 +5,7 @@ source $script_dir/handoff_common.tcl
 # INPUTS
 set mode $::env(HANDOFF_MODE)
 set source_file $repo_dir/constraints/$mode.sdc
-require_files $source_file $build_dir/final/$design.odb {*}[lmap role $handoff_roles { spef_file $role }]
+require_files $source_file $final_dir/$design.odb {*}[lmap role $handoff_roles { spef_file $role }]
 file mkdir $handoff_dir/sdc $handoff_dir/work
 
 proc read_text {file} {
@@ -85,7 +85,7 @@ close $channel
 # corner sees them all.
 define_corners {*}$handoff_roles
 foreach role $handoff_roles { read_corner_libraries $role $role }
-read_db $build_dir/final/$design.odb
+read_db $final_dir/$design.odb
 foreach role $handoff_roles { read_spef -corner $role [spef_file $role] }
 
 # OUTSIDE CALLS

@@ -7,7 +7,7 @@ file mkdir $handoff_dir/spef $handoff_dir/work
 # The same extraction as sign-off's timing: OpenRCX on the final DEF, with the kit's nominal
 # rules (the platform's copy is identical) and the technology LEF's via resistances.
 read_physical_libraries
-read_def $build_dir/final/$design.def
+read_def $final_dir/$design.def
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "CUT"} { puts "handoff: [$layer getName] [$layer getResistance] ohm a cut" }
 }

@@ -4,11 +4,11 @@
 FLOW_DIR ?= build/flow
 LAYOUT_DIR ?= build/layout
 LAYOUT_CHECK ?= $(PNR)
-LAYOUT_SPEF ?= $(FLOW_DIR)/eco/$(TOP).spef
-LAYOUT_FILES = $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/$(TOP).v $(LAYOUT_SPEF) \
+LAYOUT_SPEF ?= $(ROUTED_DIR)/$(TOP).spef
+LAYOUT_FILES = $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(LAYOUT_SPEF) \
     $(FLOW_DIR)/floorplan/regions.txt $(FLOW_DIR)/place/$(TOP).def
 LAYOUT_SOURCES = scripts/check_layout.tcl flow/settings.tcl flow/common.tcl $(SDC_FILES)
-LAYOUT_ENV = LAYOUT_DEF=$(FLOW_DIR)/final/$(TOP).def LAYOUT_NETLIST=$(FLOW_DIR)/final/$(TOP).v \
+LAYOUT_ENV = LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def LAYOUT_NETLIST=$(FINAL_DIR)/$(TOP).v \
     LAYOUT_SPEF=$(LAYOUT_SPEF) LAYOUT_REGIONS=$(FLOW_DIR)/floorplan/regions.txt \
     LAYOUT_PLACED_DEF=$(FLOW_DIR)/place/$(TOP).def FLOW_BUILD_DIR=$(FLOW_DIR)
 LAYOUT_SESSIONS = geometry slow fast
@@ -36,7 +36,7 @@ $(eval $(call content_stamp,layout_check_fails,$(LAYOUT_FILES) $(LAYOUT_SOURCES)
 $(LAYOUT_DIR)/fails/pass: $(call stamp,layout_check_fails)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	sed '/^    - clk_smp ( PIN clk_smp )/ s/ + NONDEFAULTRULE [^ ]*//' $(FLOW_DIR)/final/$(TOP).def > $(@D)/bare_trunk.def
+	sed '/^    - clk_smp ( PIN clk_smp )/ s/ + NONDEFAULTRULE [^ ]*//' $(FINAL_DIR)/$(TOP).def > $(@D)/bare_trunk.def
 	awk '$$1 == "region" && $$2 == "channel3" && !done { print "keepout crowd", $$3, $$4, $$5, $$6; done = 1 } { print }' \
 	    $(FLOW_DIR)/floorplan/regions.txt > $(@D)/crowded.txt
 	awk '$$2 == "u_front0\\.u_cg\\.u_icg" && gate == "" { gate = $$1 } \
@@ -51,7 +51,7 @@ $(LAYOUT_DIR)/fails/pass: $(call stamp,layout_check_fails)
 	        } \
 	        held = 0; next } \
 	    !held { print }' $(LAYOUT_SPEF) > $(@D)/loaded_gate.spef
-	cmp -s $(@D)/bare_trunk.def $(FLOW_DIR)/final/$(TOP).def && { echo "bare_trunk.def: the edit changed nothing"; exit 1; } || true
+	cmp -s $(@D)/bare_trunk.def $(FINAL_DIR)/$(TOP).def && { echo "bare_trunk.def: the edit changed nothing"; exit 1; } || true
 	cmp -s $(@D)/crowded.txt $(FLOW_DIR)/floorplan/regions.txt && { echo "crowded.txt: the edit changed nothing"; exit 1; } || true
 	cmp -s $(@D)/loaded_gate.spef $(LAYOUT_SPEF) && { echo "loaded_gate.spef: the edit changed nothing"; exit 1; } || true
 	for bad in bare_trunk:geometry:LAYOUT_DEF=$(@D)/bare_trunk.def:trunk_width \

@@ -1,10 +1,14 @@
 # POWER LOADS
-# Each load runs sign-off's power and ir checks under build/power/LOAD. The configurations are
-# copied there with [files] pointed at POWER_INPUT, so that a stable copy of the views can be
-# judged while the flow rewrites build/flow. The default reads the flow's own views.
+# Each load runs sign-off's power and ir checks under build/power/LOAD. The runs take the final
+# views from POWER_INPUT and the synthesized netlist from POWER_SYNTH through [vars] (-D), so that
+# a stable copy of the views can be judged while the flow rewrites build/flow. The default reads
+# the release's own views. The BIST and idle configurations name release 1.3.1's design file, so
+# release 1.3 sets its own, which make writes.
 POWER_DIR ?= build/power
-POWER_INPUT ?= build/flow/final
-POWER_SYNTH ?= build/synth
+POWER_INPUT ?= $(FINAL_DIR)
+POWER_SYNTH ?= $(RELEASE_SYNTH_DIR)
+POWER_DESIGN = $(if $(filter 1.3,$(RELEASE)),build/design_1_3.json)
+POWER_VARS = -D final_dir=$(POWER_INPUT) -D synth_dir=$(POWER_SYNTH) $(if $(POWER_DESIGN),-D design_file=$(POWER_DESIGN))
 POWER_LOADS = workload bist idle
 # A power run peaked at 2 GB of memory on route-8.
 POWER_FREE_GB ?= 8
@@ -20,28 +24,20 @@ EM_SCALE = 1.25
 EM_SHARE = 0.5
 IDLE_POWER_PCT = 15
 
-$(POWER_DIR)/config/$(TOP).common.toml: signoff/$(TOP).common.toml FORCE
-	@mkdir -p $(@D)
-	sed -e 's|"build/flow/final/|"$(POWER_INPUT)/|' -e 's|"build/synth/|"$(POWER_SYNTH)/|' $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(POWER_DIR)/config/%.toml: signoff/%.toml
-	@mkdir -p $(@D)
-	sed 's|"signoff/$(TOP).common.toml"|"$(POWER_DIR)/config/$(TOP).common.toml"|' $< > $@
-
 # The power check simulates the whole workload on the final netlist, so the runs go one at a
 # time, and each waits for memory that the layout flow may be using. A run whose checks fail
 # still leaves its report, and the checks below fail on what it lacks.
-$(POWER_DIR)/workload.done: $(POWER_DIR)/config/$(TOP).toml
-$(POWER_DIR)/bist.done: $(POWER_DIR)/config/$(TOP).bist.toml | $(POWER_DIR)/workload.done
-$(POWER_DIR)/idle.done: $(POWER_DIR)/config/$(TOP).idle.toml | $(POWER_DIR)/bist.done
+$(POWER_DIR)/workload.done: $(SIGNOFF_CONFIG)
+$(POWER_DIR)/bist.done: signoff/$(TOP).bist.toml | $(POWER_DIR)/workload.done
+$(POWER_DIR)/idle.done: signoff/$(TOP).idle.toml | $(POWER_DIR)/bist.done
 
-$(addprefix $(POWER_DIR)/,$(addsuffix .done,$(POWER_LOADS))): $(POWER_DIR)/config/$(TOP).common.toml \
-        $(POWER_INPUT)/$(TOP).def $(POWER_SYNTH)/$(TOP).v
+$(addprefix $(POWER_DIR)/,$(addsuffix .done,$(POWER_LOADS))): signoff/$(TOP).common.toml \
+        $(POWER_INPUT)/$(TOP).def $(POWER_SYNTH)/$(TOP).v $(POWER_DESIGN)
 	@awk -v need=$(POWER_FREE_GB) '/^MemAvailable:/ { exit ($$2 < need * 1048576) }' /proc/meminfo \
 	    || { echo "power: less than $(POWER_FREE_GB) GB of memory is available; $(@F:.done=) not started"; exit 1; }
+	@mkdir -p $(POWER_DIR)
 	rm -f $@
-	signoff run $(filter %.toml,$(filter-out %.common.toml,$^)) --only power,ir -j $(THREADS) \
+	signoff run $(filter %.toml,$(filter-out %.common.toml,$^)) --only power,ir -j $(THREADS) $(POWER_VARS) \
 	    --out $(POWER_DIR)/$(@F:.done=) > $(POWER_DIR)/$(@F:.done=).log 2>&1 || true
 	tail -1 $(POWER_DIR)/$(@F:.done=).log
 	test -s $(POWER_DIR)/$(@F:.done=)/report.json
@@ -57,14 +53,13 @@ WINDOW_THREADS ?= 2
 
 $(POWER_DIR)/config/$(TOP).bist_e%.toml: signoff/$(TOP).bist.toml
 	@mkdir -p $(@D)
-	sed -e 's|"signoff/$(TOP).common.toml"|"$(POWER_DIR)/config/$(TOP).common.toml"|' \
-	    -e 's|^name = .*|name = "$(TOP)-bist-e$*"|' \
+	sed -e 's|^name = .*|name = "$(TOP)-bist-e$*"|' \
 	    -e 's|^from_ns = .*|from_ns = "bist_e$*_start_ns"|' -e 's|^to_ns = .*|to_ns = "bist_e$*_end_ns"|' $< > $@
 
-$(POWER_DIR)/bist_e%.done: $(POWER_DIR)/config/$(TOP).bist_e%.toml $(POWER_DIR)/config/$(TOP).common.toml \
-        $(POWER_INPUT)/$(TOP).def $(POWER_SYNTH)/$(TOP).v
+$(POWER_DIR)/bist_e%.done: $(POWER_DIR)/config/$(TOP).bist_e%.toml signoff/$(TOP).common.toml \
+        $(POWER_INPUT)/$(TOP).def $(POWER_SYNTH)/$(TOP).v $(POWER_DESIGN)
 	rm -f $@
-	signoff run $< --only power -j $(WINDOW_THREADS) --out $(POWER_DIR)/bist_e$* > $(POWER_DIR)/bist_e$*.log 2>&1 || true
+	signoff run $< --only power -j $(WINDOW_THREADS) $(POWER_VARS) --out $(POWER_DIR)/bist_e$* > $(POWER_DIR)/bist_e$*.log 2>&1 || true
 	test -s $(POWER_DIR)/bist_e$*/report.json
 	touch $@
 

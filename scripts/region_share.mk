@@ -2,7 +2,7 @@
 # Each channel's standard cells must have at least 97% of their centres in the channel's own region.
 FLOW_DIR ?= build/flow
 TOP ?= naranjilla_cor
-REGION_DEF ?= $(FLOW_DIR)/final/$(TOP).def
+REGION_DEF ?= $(FINAL_DIR)/$(TOP).def
 REGION_PLACED ?= $(FLOW_DIR)/place/$(TOP).def
 REGION_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 REGION_FAILS = $(FLOW_DIR)/region_share_fails

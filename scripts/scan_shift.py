@@ -14,6 +14,7 @@ BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_(s)?lgcp_\d+$")
 RESET_SYNC = re.compile(r"^u_apb\.u_prst\.")
+SPARE_FLOP = re.compile(r"^spare_c(\d{3})_sdfrbpq_\d+$")
 
 
 # NETLIST
@@ -183,6 +184,23 @@ def flow_report(path):
     return {chain: [name for _, name, _ in sorted(rows)] for chain, rows in chains.items()}
 
 
+def patch_flops(path):
+    """Spare flops that a metal revision's patch uses."""
+    flops, lines = set(), 0
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[0] not in ("spare", "base", "revision"):
+            raise SystemExit(f"{path} line {number} unparsed: {line[:80]}")
+        lines += 1
+        if fields[0] == "spare" and SPARE_FLOP.match(fields[1]):
+            flops.add(fields[1])
+    if not lines:
+        raise SystemExit(f"{path} holds no patch line")
+    return flops
+
+
 def file_stamp(path):
     path = Path(path)
     digest = hashlib.sha256(path.read_bytes()).hexdigest()[:12]
@@ -251,6 +269,31 @@ def command_trace(args):
         lines.append(f"FAIL chain_ends not on clk_smp flops at both ends: {', '.join(stray)}")
     else:
         lines.append("PASS chain_ends every chain begins and ends on a clk_smp flop")
+
+    # Scan flops on no chain must be spare flops whose scan input and enable stay on a tie net of
+    # their cluster. The patch's flops are counted apart.
+    used = patch_flops(args.patch) if args.patch else set()
+    spare, taken, strays = 0, 0, []
+    strays += [f"{name} is not in the netlist" for name in sorted(used - set(netlist.cells))]
+    strays += [f"{name} on chain{chained[name]}" for name in sorted(used & set(chained))]
+    for name, (master, _) in sorted(netlist.cells.items()):
+        if not SCAN_FLOP.match(master) or name in chained:
+            continue
+        found = SPARE_FLOP.match(name)
+        nets = {pin: netlist.net(name, pin) or "no net" for pin in ("SCD", "SCE")}
+        if not found or not all(re.fullmatch(rf"spare_c{found.group(1)}_low_\d+", net) for net in nets.values()):
+            strays.append(f"{name} (SCD on {nets['SCD']}, SCE on {nets['SCE']})")
+        elif name in used:
+            taken += 1
+        else:
+            spare += 1
+    text = f"{spare} spare flops" + (f" and {taken} used spare flops" if args.patch else "") + \
+        " off the chains, each with SCD and SCE on a tie net of its cluster"
+    if strays:
+        more = f" and {len(strays) - 4} more" if len(strays) > 4 else ""
+        lines.append(f"FAIL off_chain {', '.join(strays[:4])}{more}; {text}")
+    else:
+        lines.append(f"PASS off_chain {text}")
     tap = [name for name in chained if name.startswith("u_tap.")]
     if tap:
         lines.append(f"FAIL tap_unscanned {len(tap)} TAP flops in chains, first {tap[0]}")
@@ -344,10 +387,13 @@ def vcd_changes(path, wanted):
                         codes.setdefault(fields[3], []).append((name, 0, 1))
                     continue
                 msb, lsb = (int(bus.group(1)), int(bus.group(2))) if bus else (width - 1, 0)
+                # A bit of an escaped bus reads "\name [2]" in the netlist, and plain() keeps the space,
+                # so that it stays apart from an escaped scalar "\name[2]".
+                space = " " if fields[4].startswith("\\") else ""
                 for offset in range(width):
                     bit = msb - offset if msb >= lsb else msb + offset
-                    if f"{name}[{bit}]" in wanted:
-                        codes.setdefault(fields[3], []).append((f"{name}[{bit}]", offset, width))
+                    if f"{name}{space}[{bit}]" in wanted:
+                        codes.setdefault(fields[3], []).append((f"{name}{space}[{bit}]", offset, width))
             elif fields[0].startswith("#"):
                 now = int(fields[0][1:])
             elif fields[0][0] in "01xzXZ" and fields[0][1:] in codes:
@@ -439,6 +485,7 @@ def main():
     trace.add_argument("--chains", default="build/flow/place/scan_chains.txt")
     trace.add_argument("--models", nargs="+", required=True)
     trace.add_argument("--origin", nargs=2, metavar=("NETLIST", "CHAINS"))
+    trace.add_argument("--patch", help="a metal revision's patch, whose spare flops are counted apart")
     trace.add_argument("--out", default="build/gates/scan")
     broken = commands.add_parser("break")
     broken.add_argument("--netlist", default="build/flow/final/naranjilla_cor.v")
@@ -454,7 +501,7 @@ def main():
 
     # A run that cannot finish fails with the reason, like any item
     try:
-        for path in [getattr(args, name) for name in ("netlist", "chains") if hasattr(args, name)]:
+        for path in [getattr(args, name) for name in ("netlist", "chains", "patch") if getattr(args, name, None)]:
             if not os.path.isfile(path):
                 raise SystemExit(f"{path} is missing")
         return {"trace": command_trace, "break": command_break, "judge": command_judge}[args.command](args)

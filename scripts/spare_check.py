@@ -66,6 +66,30 @@ def read_settings(path):
     return settings
 
 
+# PATCH
+# A metal revision names, one line each, a pin and the net that it takes ("-" leaves it open).
+PATCH_KINDS = ("spare", "base", "revision")
+
+
+def read_patch(path):
+    lines, seen = [], set()
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            text = line.rstrip("\n")
+            if not text.strip() or text.lstrip().startswith("#"):
+                continue
+            fields = text.split("\t")
+            if len(fields) != 4 or fields[0] not in PATCH_KINDS or not all(field.strip() for field in fields):
+                raise Unreadable(f"{path} line {number} not read: {text[:80]}")
+            if tuple(fields[1:3]) in seen:
+                raise Unreadable(f"{path} line {number} names {fields[1]} {fields[2]} a second time")
+            seen.add(tuple(fields[1:3]))
+            lines.append(tuple(fields))
+    if not lines:
+        raise Unreadable(f"{path} holds no patch line")
+    return lines
+
+
 # LEF MACROS
 def read_lefs(paths):
     macros, macro, pin = {}, None, None
@@ -426,12 +450,15 @@ def check_clock_gate(layout, settings, flops, rows):
     return problems, below, held
 
 
-def check_ties(layout, settings, clusters, rows):
+def check_ties(layout, settings, clusters, rows, moved=frozenset()):
     flops = {instance for members in clusters.values() for _, _, instance in mix_members(layout, settings, members)
              if "CLK" in layout.lef(instance)["direction"]}
+    clocked = {flop for flop in flops if (flop, "CLK") not in moved}
     first = len(rows)
-    problems, below, held = check_clock_gate(layout, settings, flops, rows)
+    problems, below, held = check_clock_gate(layout, settings, clocked, rows)
     inputs, nets = sum(1 for row in rows[first:] if row[5] == "INPUT"), set()
+    patched = sum(1 for instance, pin in moved
+                  if instance in layout.components and layout.direction(instance, pin) == "INPUT")
 
     for prefix, members in clusters.items():
         tie_net = re.compile(rf"^{prefix}_low_\d+$")
@@ -439,6 +466,8 @@ def check_ties(layout, settings, clusters, rows):
             if member.startswith("tie_"):
                 continue
             for pin in layout.pins(instance, "INPUT"):
+                if (instance, pin) in moved:
+                    continue
                 inputs += 1
                 net = layout.net_of.get((instance, pin))
                 problem = None
@@ -470,17 +499,21 @@ def check_ties(layout, settings, clusters, rows):
     if not inputs:
         return item("FAIL", "ties", "no spare cell input to judge")
     enables = f"its {' and '.join(held)} tied low by {CLOCK_TIE}" if held else "its enables not tied low"
-    text = (f"{count(inputs)} inputs of spare cells, {count(len(nets))} tie nets of at most {fanout} loads, "
-            f"{count(below)} of {count(len(flops))} spare flops below {CLOCK_GATE} on {settings['spare_clock']}, {enables}")
+    text = (f"{count(inputs)} inputs of spare cells{f' and {count(patched)} moved by the patch' if moved else ''}, "
+            f"{count(len(nets))} tie nets of at most {fanout} loads, "
+            f"{count(below)} of {count(len(clocked))} spare flops below {CLOCK_GATE} on {settings['spare_clock']}, {enables}")
     return item("FAIL" if problems else "PASS", "ties", text, problems)
 
 
 # OUTPUTS AND SCAN
-def check_outputs(layout, settings, clusters, rows):
-    problems, outputs, flops = [], 0, 0
+def check_outputs(layout, settings, clusters, rows, moved=frozenset()):
+    problems, outputs, flops, named, used = [], 0, 0, 0, 0
     for prefix, members in clusters.items():
         for kind, master, instance in mix_members(layout, settings, members):
             for pin in layout.pins(instance, "OUTPUT"):
+                if (instance, pin) in moved:
+                    named += 1
+                    continue
                 outputs += 1
                 net = layout.net_of.get((instance, pin))
                 loads = 0 if net is None else len(layout.nets[net]) - 1
@@ -490,29 +523,86 @@ def check_outputs(layout, settings, clusters, rows):
                     problems.append(f"{instance} {pin} loads {loads} pins on {net}")
             if "SCD" in layout.lef(instance)["direction"]:
                 flops += 1
+                used += any(connection[0] == instance for connection in moved)
+                if (instance, "SCD") in moved:
+                    continue
                 net = layout.net_of.get((instance, "SCD"))
                 if net is None or not re.match(rf"^{prefix}_low_\d+$", net):
                     problems.append(f"{instance} SCD on {net or 'no net'}, so it may be on a scan chain")
     if not outputs:
         return item("FAIL", "outputs", "no spare gate or flop output to judge")
-    text = f"{count(outputs)} outputs of spare gates and flops open, {count(flops)} scan flops off the chains"
+    text = (f"{count(outputs)} outputs of spare gates and flops open"
+            f"{f' and {count(named)} named by the patch' if moved else ''}, "
+            f"{count(flops)} scan flops off the chains{f', {count(used)} of them used' if moved else ''}")
     return item("FAIL" if problems else "PASS", "outputs", text, problems)
+
+
+# PATCHED PINS
+# Spare and base lines of the patch against the DEF. Revision lines are judged with their bits.
+def check_patch(layout, settings, clusters, patch, source, rows):
+    mix = {instance: prefix for prefix, members in clusters.items()
+           for _, _, instance in mix_members(layout, settings, members)}
+    net_names = {name: plain(name) for name in layout.nets}
+    problems, lines, used = [], defaultdict(int), set()
+    for kind, name, pin, net in patch:
+        if kind == "revision":
+            continue
+        lines[kind] += 1
+        instance = layout.by_plain.get(name)
+        if instance is None:
+            problems.append(f"no cell {name}")
+            continue
+        if kind == "spare" and instance not in mix:
+            problems.append(f"{name} is no cell of a cluster's mix")
+            continue
+        if kind == "base" and (CLUSTER_CELL.match(name) or name in (CLOCK_GATE, CLOCK_TIE)):
+            problems.append(f"{name} is a spare cell")
+            continue
+        direction = layout.lef(instance)["direction"].get(pin)
+        if direction is None:
+            problems.append(f"{name} has no pin {pin}")
+            continue
+        found = layout.net_of.get((instance, pin))
+        problem = None
+        if net == "-":
+            if found is not None and len(layout.nets[found]) > 1:
+                problem = f"on {net_names[found]}, not open"
+        elif found is None:
+            problem = f"unconnected, not on {net}"
+        elif net_names[found] != net:
+            problem = f"on {net_names[found]}, not {net}"
+        if kind == "spare":
+            used.add(instance)
+            role = "flop" if "CLK" in layout.lef(instance)["direction"] else "gate"
+            rows.append((mix[instance], instance, role, layout.master(instance), pin, direction, found or "-",
+                         problem or "patched"))
+        if problem:
+            problems.append(f"{name} {pin} {problem}")
+    flops = sum(1 for instance in used if "CLK" in layout.lef(instance)["direction"])
+    text = (f"{lines['spare']} pins of {len(used)} spare cells ({flops} flops, {len(used) - flops} gates) in "
+            f"{len({mix[instance] for instance in used})} clusters and {lines['base']} base pins on the nets of {source}")
+    return item("FAIL" if problems else "PASS", "patch", text, problems)
 
 
 # COVERAGE
 # The farthest cell of a cluster from a point is found from the extremes of x + y and x - y of
 # its cells, which give the largest Manhattan distance exactly.
-def check_coverage(layout, settings, clusters, complete, limit, table):
-    extremes = {}
-    for prefix in sorted(complete):
-        points = [layout.centre(instance) for _, _, instance in mix_members(layout, settings, clusters[prefix])]
-        sums, differences = [x + y for x, y in points], [x - y for x, y in points]
-        extremes[prefix] = (min(sums), max(sums), min(differences), max(differences))
+def covered_cells(layout):
     cells = []
     for name, (master, point, _) in layout.components.items():
         found = COVERED.match(plain(name))
         if found and point is not None:
             cells.append((found.group(1) or found.group(2), name, layout.centre(name)))
+    return cells
+
+
+def check_coverage(layout, settings, clusters, complete, limit, table, used=frozenset()):
+    extremes = {}
+    for prefix in sorted(complete):
+        points = [layout.centre(instance) for _, _, instance in mix_members(layout, settings, clusters[prefix])]
+        sums, differences = [x + y for x, y in points], [x - y for x, y in points]
+        extremes[prefix] = (min(sums), max(sums), min(differences), max(differences))
+    cells = covered_cells(layout)
     if not cells:
         return [item("FAIL", "coverage", "no placed cell of the covered units")]
     if not extremes:
@@ -535,7 +625,8 @@ def check_coverage(layout, settings, clusters, complete, limit, table):
         units[unit].append((span, name, nearest))
 
     for prefix in clusters:
-        table.append((prefix, "yes" if prefix in complete else "no", nearest_count[prefix], sole[prefix]))
+        taken = sum(1 for instance in clusters[prefix].values() if instance in used)
+        table.append((prefix, "yes" if prefix in complete else "no", nearest_count[prefix], sole[prefix], taken))
     span, name, nearest = max(max(entries) for entries in units.values())
     text = (f"worst {span:.1f} um ({plain(name)} -> {nearest}), {count(len(cells))} cells of the covered units, "
             f"{len(extremes)} complete clusters, {count(beyond)} cells beyond {limit:g} um")
@@ -544,6 +635,64 @@ def check_coverage(layout, settings, clusters, complete, limit, table):
         span, name, nearest = max(entries)
         lines.append(f"NOTE spare_check/coverage/{unit} worst {span:.1f} um ({plain(name)} -> {nearest}), {count(len(entries))} cells")
     return lines
+
+
+# WHAT IS LEFT
+# Spares that a patch has not used, by kind, and how far a covered cell may be from the nearest
+# of each kind. Manhattan distance is the larger of the differences in x + y and x - y, so the
+# cells are binned on that rotated grid and searched ring by ring.
+class Nearest:
+    def __init__(self, points, step=100.0):
+        self.step, self.bins = step, defaultdict(list)
+        for name, (x, y) in points:
+            self.bins[int((x + y) // step), int((x - y) // step)].append((x + y, x - y, name))
+        columns, rows = zip(*self.bins) if self.bins else ((0,), (0,))
+        self.box = (min(columns), max(columns), min(rows), max(rows))
+
+    def find(self, x, y):
+        u, v = x + y, x - y
+        column, row = int(u // self.step), int(v // self.step)
+        last = max(column - self.box[0], self.box[1] - column, row - self.box[2], self.box[3] - row)
+        best, name = math.inf, None
+        for ring in range(last + 1):
+            for across in range(column - ring, column + ring + 1):
+                rows = range(row - ring, row + ring + 1) if abs(across - column) == ring else (row - ring, row + ring)
+                for down in rows:
+                    for pu, pv, point in self.bins.get((across, down), ()):
+                        span = max(abs(pu - u), abs(pv - v))
+                        if span < best:
+                            best, name = span, point
+            if best <= ring * self.step:
+                break
+        return best, name
+
+
+def report_left(layout, settings, clusters, used):
+    cells = covered_cells(layout)
+    lines, worst = [], None
+    total = taken = 0
+    for kind, master, number in settings["mix"]:
+        instances = [members[f"{kind}_{index}"] for members in clusters.values() for index in range(number)
+                     if f"{kind}_{index}" in members]
+        left = [(instance, layout.centre(instance)) for instance in instances if instance not in used]
+        left = [(instance, point) for instance, point in left if point is not None]
+        total += len(instances)
+        taken += len(instances) - len(left)
+        if not left:
+            lines.append(f"NOTE spare_check/left/{kind} {len(instances)} cells, none left")
+            continue
+        if not cells:
+            continue
+        search = Nearest(left)
+        span, spare, cell = max((search.find(*point) + (name,) for _, name, point in cells), key=lambda entry: entry[0])
+        lines.append(f"NOTE spare_check/left/{kind} {len(instances)} cells, {len(instances) - len(left)} used, "
+                     f"{len(left)} left, worst {span:.1f} um ({plain(cell)} -> {spare})")
+        if worst is None or span > worst[0]:
+            worst = (span, kind)
+    whole = sum(1 for members in clusters.values() if not any(instance in used for instance in members.values()))
+    reach = f", every covered cell within {worst[0]:.1f} um of a left cell of each kind (worst {worst[1]})" if worst else ""
+    return [f"NOTE spare_check/left {count(taken)} of {count(total)} spare cells used, {count(total - taken)} left, "
+            f"{whole} of {len(clusters)} clusters untouched{reach}"] + lines
 
 
 # AREA
@@ -633,8 +782,11 @@ def via_layers(layout, via, layer):
     return [layer, via]
 
 
-def check_revision(layout):
-    lines, failed = [], []
+def check_revision(layout, patch=()):
+    listed = {(name, pin): net for kind, name, pin, net in patch if kind == "revision"}
+    names = {name for _, driver_name, _ in REVISION_BITS for name in (driver_name, driver_name + "_alt")}
+    lines, failed, values = [], [], {"ID": 0, "IDCODE": 0}
+    strays = [f"{name} {pin} is no revision cell's" for name, pin in listed if name not in names]
     for bit, driver_name, master in REVISION_BITS:
         problems, details = [], []
         driver = layout.by_plain.get(driver_name)
@@ -643,29 +795,52 @@ def check_revision(layout):
             problems.append("no driver")
         elif layout.master(driver) != master:
             problems.append(f"driver is {layout.master(driver)}, not {master}")
+        if partner is None:
+            problems.append(f"no partner {driver_name}_alt")
+        elif layout.master(partner) != OTHER_TIE.get(master):
+            problems.append(f"partner is {layout.master(partner)}, not {OTHER_TIE.get(master)}")
+
+        # The patch hands a bit to the partner by naming a net for the partner's output.
         net = None
-        if driver is not None and layout.master(driver) in OTHER_TIE:
-            output = layout.pins(driver, "OUTPUT")[0]
-            net = layout.net_of.get((driver, output))
+        if not problems:
+            cells = {driver_name: driver, driver_name + "_alt": partner}
+            outputs = {name: layout.pins(cell, "OUTPUT")[0] for name, cell in cells.items()}
+            for (name, pin), wanted in listed.items():
+                if name not in cells:
+                    continue
+                found = layout.net_of.get((cells[name], pin))
+                if pin != outputs[name]:
+                    problems.append(f"{name} has no output {pin}")
+                elif wanted == "-" and found is not None and len(layout.nets[found]) > 1:
+                    problems.append(f"{name} {pin} on {plain(found)}, not open")
+                elif wanted != "-" and (found is None or plain(found) != wanted):
+                    problems.append(f"{name} {pin} on {plain(found) if found else 'no net'}, not {wanted}")
+            moved = listed.get((driver_name + "_alt", outputs[driver_name + "_alt"]), "-") != "-"
+            (source, source_role), (idle, idle_role) = ((partner, "partner"), (driver, "driver")) if moved \
+                else ((driver, "driver"), (partner, "partner"))
+            net = layout.net_of.get((source, layout.pins(source, "OUTPUT")[0]))
             if net is None:
-                problems.append("driver output unconnected")
+                problems.append(f"{source_role} output unconnected")
             else:
                 drivers = layout.drivers(net)
-                others = {instance for instance, _ in layout.nets[net] if instance not in (driver, "PIN")}
+                others = {instance for instance, _ in layout.nets[net] if instance not in (source, "PIN")}
                 if len(drivers) != 1:
                     problems.append(f"net {net} has {len(drivers)} drivers")
                 if not others:
                     problems.append(f"net {net} loads no other cell")
                 details.append(f"net {net} loads {len(others)} other cell{'' if len(others) == 1 else 's'}")
-        if partner is None:
-            problems.append(f"no partner {driver_name}_alt")
-        elif layout.master(partner) != OTHER_TIE.get(master):
-            problems.append(f"partner is {layout.master(partner)}, not {OTHER_TIE.get(master)}")
-        else:
-            output = layout.pins(partner, "OUTPUT")[0]
-            partner_net = layout.net_of.get((partner, output))
-            if partner_net is not None and len(layout.nets[partner_net]) > 1:
-                problems.append(f"partner output loads {len(layout.nets[partner_net]) - 1} pins on {partner_net}")
+            idle_net = layout.net_of.get((idle, layout.pins(idle, "OUTPUT")[0]))
+            idle_loads = 0 if idle_net is None else len(layout.nets[idle_net]) - 1
+            if idle_loads:
+                problems.append(f"{idle_role} output loads {idle_loads} pins on {idle_net}")
+            if moved:
+                details.insert(0, f"driven by its partner {layout.master(partner)}")
+
+            # The value is read from the cell whose output has loads in the layout.
+            reading = idle if idle_loads and (net is None or len(layout.nets[net]) < 2) else source
+            register, index = re.match(r"^(\w+)\[(\d+)\]$", bit).groups()
+            offset = int(index) - (28 if register == "IDCODE" else 0)
+            values[register] |= (layout.master(reading) == "sg13g2_tiehi") << offset
         if not problems:
             driver_box, partner_box = layout.box(driver), layout.box(partner)
             if driver_box is None or partner_box is None:
@@ -698,7 +873,9 @@ def check_revision(layout):
                      + "".join(f"; {problem}" for problem in problems))
         if problems:
             failed.append(f"{bit} ({problems[0]})")
-    text = f"{len(REVISION_BITS) - len(failed)} of {len(REVISION_BITS)} bits in order, ID[7:0] 0x00 and IDCODE[31:28] 0x1"
+    text = (f"{len(REVISION_BITS) - len(failed)} of {len(REVISION_BITS)} bits in order, ID[7:0] 0x{values['ID']:02X} and "
+            f"IDCODE[31:28] 0x{values['IDCODE']:X}" + (f", {len(listed)} revision pins of the patch" if listed else ""))
+    failed = strays + failed
     return [item("FAIL" if failed else "PASS", "revision", text, failed, shown=12)] + lines
 
 
@@ -709,16 +886,19 @@ def main():
     parser.add_argument("--settings", required=True, help="flow settings with the spare mix")
     parser.add_argument("--limit", type=float, default=150.0, help="largest distance from a covered cell to a cluster, um")
     parser.add_argument("--area-limit", type=float, default=2.0, help="largest share of standard-cell area, %%")
-    parser.add_argument("--clusters", help="one row per cluster: complete, cells nearest, cells it alone covers")
+    parser.add_argument("--clusters", help="one row per cluster: complete, cells nearest, cells it alone covers, cells used")
     parser.add_argument("--pins", help="one row per spare input and output pin")
+    parser.add_argument("--patch", help="a metal revision's patch, whose spare pins are judged against it")
     args = parser.parse_args()
 
     # INPUTS
-    items, rows, table = [], [], []
+    items, rows, table, patch = [], [], [], []
     try:
         settings = read_settings(args.settings)
         macros = read_lefs(args.lef)
-        keep = frozenset(driver for _, driver, _ in REVISION_BITS)
+        if args.patch:
+            patch = read_patch(args.patch)
+        keep = frozenset(name for _, driver, _ in REVISION_BITS for name in (driver, driver + "_alt"))
         layout = Layout(read_def(args.def_file, keep), macros)
     except (OSError, ValueError, IndexError, KeyError, Unreadable) as error:
         print(f"FAIL spare_check cannot read its inputs: {error}")
@@ -728,20 +908,25 @@ def main():
     # ITEMS
     try:
         clusters = gather(layout)
+        moved = {(layout.by_plain.get(name, name), pin) for kind, name, pin, _ in patch if kind == "spare"}
+        used = {instance for instance, _ in moved}
         line, complete = check_clusters(layout, settings, clusters)
         items.append(line)
-        items.append(check_ties(layout, settings, clusters, rows))
-        items.append(check_outputs(layout, settings, clusters, rows))
-        items += check_coverage(layout, settings, clusters, complete, args.limit, table)
+        items.append(check_ties(layout, settings, clusters, rows, moved))
+        items.append(check_outputs(layout, settings, clusters, rows, moved))
+        if args.patch:
+            items.append(check_patch(layout, settings, clusters, patch, args.patch, rows))
+        items += check_coverage(layout, settings, clusters, complete, args.limit, table, used)
+        items += report_left(layout, settings, clusters, used)
         items.append(check_area(layout, args.area_limit))
-        items += check_revision(layout)
+        items += check_revision(layout, patch)
     except (ValueError, IndexError, KeyError, Unreadable) as error:
         items.append(f"FAIL spare_check cannot judge the layout: {error}")
 
     # REPORT
     if args.clusters:
         with open(args.clusters, "w") as stream:
-            stream.write("cluster\tcomplete\tnearest\talone\n")
+            stream.write("cluster\tcomplete\tnearest\talone\tused\n")
             stream.writelines("\t".join(map(str, row)) + "\n" for row in table)
     if args.pins:
         with open(args.pins, "w") as stream:

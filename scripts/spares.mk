@@ -1,7 +1,8 @@
 # SPARE CELLS AND REVISION BITS
 FLOW_DIR ?= build/flow
 TOP ?= naranjilla_cor
-SPARE_DEF ?= $(FLOW_DIR)/final/$(TOP).def
+SPARE_DEF ?= $(FINAL_DIR)/$(TOP).def
+SPARE_PATCH ?= $(if $(filter 1.3.1,$(RELEASE)),$(ECO_PATCH))
 SPARE_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_, \
         1P_512x32_c2_bm_bist.lef 1P_256x32_c2_bm_bist.lef 2P_512x32_c2_bm_bist.lef)
@@ -10,7 +11,7 @@ SPARE_REGIONS ?= $(FLOW_DIR)/floorplan/regions.txt
 SPARE_TABLE ?= doc/spare_cells.rst
 SPARE_FAILS = $(FLOW_DIR)/spare_check_fails
 SPARE_CHECK = python3 scripts/spare_check.py --settings $(SPARE_SETTINGS) $(addprefix --lef ,$(SPARE_LEF)) \
-    --limit $(SPARE_REACH_UM) --area-limit $(SPARE_AREA_PCT)
+    --limit $(SPARE_REACH_UM) --area-limit $(SPARE_AREA_PCT) $(if $(SPARE_PATCH),--patch $(SPARE_PATCH))
 
 # Bounds of the specification
 SPARE_REACH_UM = 150                # from a cell of a covered unit to the farthest cell of a complete cluster
@@ -18,11 +19,11 @@ SPARE_AREA_PCT = 2                  # of the standard-cell area
 
 # The DEF is not a prerequisite, so that a missing layout fails the check instead of starting the flow.
 spare-check: scripts/spare_check.py
-	mkdir -p $(FLOW_DIR)/final
-	$(SPARE_CHECK) --def $(SPARE_DEF) --clusters $(FLOW_DIR)/final/spare_clusters.tsv \
-	    --pins $(FLOW_DIR)/final/spare_pins.tsv > $(FLOW_DIR)/final/spare_check.rpt \
-	    || { cat $(FLOW_DIR)/final/spare_check.rpt; exit 1; }
-	cat $(FLOW_DIR)/final/spare_check.rpt
+	mkdir -p $(FINAL_DIR)
+	$(SPARE_CHECK) --def $(SPARE_DEF) --clusters $(FINAL_DIR)/spare_clusters.tsv \
+	    --pins $(FINAL_DIR)/spare_pins.tsv > $(FINAL_DIR)/spare_check.rpt \
+	    || { cat $(FINAL_DIR)/spare_check.rpt; exit 1; }
+	cat $(FINAL_DIR)/spare_check.rpt
 
 spare-table: scripts/spare_table.py scripts/spare_check.py
 	python3 scripts/spare_table.py --def $(SPARE_DEF) $(addprefix --lef ,$(SPARE_LEF)) \
@@ -49,7 +50,7 @@ endef
 
 spare-check-fails: scripts/spare_check.py
 	rm -rf $(SPARE_FAILS)
-	mkdir -p $(SPARE_FAILS)/cluster $(SPARE_FAILS)/tie $(SPARE_FAILS)/partner
+	mkdir -p $(SPARE_FAILS)/cluster $(SPARE_FAILS)/tie $(SPARE_FAILS)/output $(SPARE_FAILS)/partner $(SPARE_FAILS)/patched
 	$(SPARE_CHECK) --def $(SPARE_DEF) --clusters $(SPARE_FAILS)/layout.clusters.tsv --pins $(SPARE_FAILS)/layout.pins.tsv \
 	    > $(SPARE_FAILS)/layout.txt || true
 	grep -q '^spare_check: ' $(SPARE_FAILS)/layout.txt && awk 'END { exit NR < 2 }' $(SPARE_FAILS)/layout.pins.tsv \
@@ -58,8 +59,9 @@ spare-check-fails: scripts/spare_check.py
 # CLUSTER REMOVED
 # The cluster that alone covers the most cells goes with its cells, its tie nets and its flops'
 # pins on the spare clock tree, so that more cells than before must lie beyond the limit. The
-# shared spare_clock cells match no cluster prefix and stay.
-	awk -F '\t' 'NR > 1 && $$4 > most { most = $$4; name = $$1 } END { if (name != "") print name }' \
+# shared spare_clock cells match no cluster prefix and stay. A cluster that the patch uses is
+# passed over, because removing it would fail the patch item as well.
+	awk -F '\t' 'NR > 1 && $$5 == 0 && $$4 > most { most = $$4; name = $$1 } END { if (name != "") print name }' \
 	    $(SPARE_FAILS)/layout.clusters.tsv > $(SPARE_FAILS)/cluster/name.txt
 	[ -s $(SPARE_FAILS)/cluster/name.txt ] || { echo "spare-check-fails: removing any one cluster leaves every covered cell within reach of another, so coverage cannot be made to fail this way"; exit 1; }
 	CLUSTER=$$(cat $(SPARE_FAILS)/cluster/name.txt) awk 'BEGIN { prefix = ENVIRON["CLUSTER"] "_" } \
@@ -102,6 +104,27 @@ spare-check-fails: scripts/spare_check.py
 	    && $$7 == ENVIRON["NET"] && $$8 != "ok" { found = 1 } END { exit !found }' $(SPARE_FAILS)/tie/pins.tsv \
 	    || { echo "spare-check-fails: $$instance $$pin on $$target was not reported"; exit 1; }
 
+# OUTPUT CONNECTED
+# The output of the first spare gate that the patch leaves open joins the same functional net as a
+# second driver, which the outputs item and the pin table must show.
+	awk -F '\t' '$$3 == "gate" && $$6 == "OUTPUT" && $$7 == "-" && $$8 == "ok" { print $$2, $$5; exit }' \
+	    $(SPARE_FAILS)/layout.pins.tsv > $(SPARE_FAILS)/output/pin.txt
+	[ -s $(SPARE_FAILS)/output/pin.txt ] || { echo "spare-check-fails: no open spare gate output to connect"; exit 1; }
+	read instance pin < $(SPARE_FAILS)/output/pin.txt; CONNECTION="( $$instance $$pin )" awk ' \
+	    /^NETS / { section = 1 } /^END NETS/ { section = 0 } \
+	    FNR == NR { if (section && $$1 == "-" && $$2 !~ /^spare_c/ && / [(] u_/ && !target) target = $$2; next } \
+	    section && $$1 == "-" && $$2 == target && !added { \
+	        at = index($$0, " " target) + length(target); $$0 = substr($$0, 1, at) " " ENVIRON["CONNECTION"] substr($$0, at + 1); added++ } \
+	    { print } END { print added + 0, target > "$(SPARE_FAILS)/output/joined.txt" }' \
+	    $(SPARE_DEF) $(SPARE_DEF) > $(SPARE_FAILS)/output/$(TOP).def
+	read added target < $(SPARE_FAILS)/output/joined.txt; [ "$$added" = 1 ] \
+	    || { echo "spare-check-fails: the output edit did not join exactly one output to $$target"; exit 1; }
+	$(call spare_twin,output,outputs)
+	read instance pin < $(SPARE_FAILS)/output/pin.txt; read added target < $(SPARE_FAILS)/output/joined.txt; \
+	INSTANCE=$$instance PIN=$$pin NET=$$target awk -F '\t' '$$2 == ENVIRON["INSTANCE"] && $$5 == ENVIRON["PIN"] \
+	    && $$7 == ENVIRON["NET"] && $$8 != "ok" { found = 1 } END { exit !found }' $(SPARE_FAILS)/output/pins.tsv \
+	    || { echo "spare-check-fails: $$instance $$pin on $$target was not reported"; exit 1; }
+
 # PARTNER REMOVED
 # The partner of the first revision bit that has one is removed with any connection of its own.
 	awk '$$1 == "NOTE" && $$2 ~ /^spare_check\/revision\// && !/no partner/ { print $$3 "_alt"; exit }' \
@@ -121,5 +144,37 @@ spare-check-fails: scripts/spare_check.py
 	$(call spare_twin,partner,revision)
 	grep -qF "no partner $$(cat $(SPARE_FAILS)/partner/name.txt)" $(SPARE_FAILS)/partner/out.txt \
 	    || { echo "spare-check-fails: the missing $$(cat $(SPARE_FAILS)/partner/name.txt) was not reported"; exit 1; }
+
+# PATCHED PIN PUT BACK
+# A release without a patch has no patched pin, and says so. Otherwise the first gate input that
+# the patch moved goes back to the tie net of its cluster with the fewest loads.
+ifeq ($(SPARE_PATCH),)
+	@echo "spare-check-fails: release $(RELEASE) has no patch, so no patched pin is put back"
+else
+	awk -F '\t' '$$3 == "gate" && $$6 == "INPUT" && $$8 == "patched" { print $$2, $$5, $$1; exit }' \
+	    $(SPARE_FAILS)/layout.pins.tsv > $(SPARE_FAILS)/patched/pin.txt
+	[ -s $(SPARE_FAILS)/patched/pin.txt ] || { echo "spare-check-fails: no patched gate input in $(SPARE_FAILS)/layout.pins.tsv"; exit 1; }
+	read instance pin cluster < $(SPARE_FAILS)/patched/pin.txt; CLUSTER=$$cluster awk -F '\t' \
+	    '$$1 == ENVIRON["CLUSTER"] && $$7 ~ "^" ENVIRON["CLUSTER"] "_low_[0-9]+$$" { loads[$$7]++ } \
+	    END { for (net in loads) if (best == "" || loads[net] < loads[best]) best = net; if (best != "") print best }' \
+	    $(SPARE_FAILS)/layout.pins.tsv > $(SPARE_FAILS)/patched/tie.txt
+	[ -s $(SPARE_FAILS)/patched/tie.txt ] || { echo "spare-check-fails: no tie net of the patched pin's cluster"; exit 1; }
+	read instance pin cluster < $(SPARE_FAILS)/patched/pin.txt; CONNECTION="( $$instance $$pin )" TIE=$$(cat $(SPARE_FAILS)/patched/tie.txt) awk ' \
+	    /^NETS / { section = 1 } /^END NETS/ { section = 0 } \
+	    section && (at = index($$0 " ", ENVIRON["CONNECTION"] " ")) { \
+	        line = substr($$0 " ", 1, at - 1) substr($$0 " ", at + length(ENVIRON["CONNECTION"]) + 1); \
+	        $$0 = substr(line, 1, length(line) - 1); removed++ } \
+	    section && $$1 == "-" && $$2 == ENVIRON["TIE"] && !added { \
+	        at = index($$0, " " $$2) + length($$2); $$0 = substr($$0, 1, at) " " ENVIRON["CONNECTION"] substr($$0, at + 1); added++ } \
+	    { print } END { print removed + 0, added + 0 > "$(SPARE_FAILS)/patched/moved.txt" }' \
+	    $(SPARE_DEF) > $(SPARE_FAILS)/patched/$(TOP).def
+	read removed added < $(SPARE_FAILS)/patched/moved.txt; [ "$$removed $$added" = "1 1" ] \
+	    || { echo "spare-check-fails: the patched pin was not moved back to exactly one tie net"; exit 1; }
+	$(call spare_twin,patched,patch)
+	read instance pin cluster < $(SPARE_FAILS)/patched/pin.txt; \
+	INSTANCE=$$instance PIN=$$pin NET=$$(cat $(SPARE_FAILS)/patched/tie.txt) awk -F '\t' '$$2 == ENVIRON["INSTANCE"] \
+	    && $$5 == ENVIRON["PIN"] && $$7 == ENVIRON["NET"] && $$8 != "patched" { found = 1 } END { exit !found }' \
+	    $(SPARE_FAILS)/patched/pins.tsv || { echo "spare-check-fails: $$instance $$pin back on its tie net was not reported"; exit 1; }
+endif
 
 .PHONY: spare-check spare-table spare-check-fails

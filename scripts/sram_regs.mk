@@ -5,7 +5,7 @@
 # not judged.
 FLOW_DIR ?= build/flow
 TOP ?= naranjilla_cor
-SRAM_REGS_DEF ?= $(FLOW_DIR)/final/$(TOP).def
+SRAM_REGS_DEF ?= $(FINAL_DIR)/$(TOP).def
 SRAM_REGS_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_, \
         1P_512x32_c2_bm_bist.lef 1P_256x32_c2_bm_bist.lef 2P_512x32_c2_bm_bist.lef)
@@ -15,10 +15,10 @@ SRAM_REGS = python3 scripts/sram_regs.py $(addprefix --lef ,$(SRAM_REGS_LEF))
 
 # The DEF is not a prerequisite, so that a missing layout fails the check instead of starting the flow.
 sram-regs-check: scripts/sram_regs.py
-	mkdir -p $(FLOW_DIR)/final
-	$(SRAM_REGS) --def $(SRAM_REGS_DEF) --tsv $(FLOW_DIR)/final/sram_regs.tsv > $(FLOW_DIR)/final/sram_regs.rpt \
-	    || { cat $(FLOW_DIR)/final/sram_regs.rpt; exit 1; }
-	cat $(FLOW_DIR)/final/sram_regs.rpt
+	mkdir -p $(FINAL_DIR)
+	$(SRAM_REGS) --def $(SRAM_REGS_DEF) --tsv $(FINAL_DIR)/sram_regs.tsv > $(FINAL_DIR)/sram_regs.rpt \
+	    || { cat $(FINAL_DIR)/sram_regs.rpt; exit 1; }
+	cat $(FINAL_DIR)/sram_regs.rpt
 
 # The worst capture flop of the first macro that passes is moved 500 um along x, towards the middle
 # of the die. The layout itself may fail on other macros, so those items must fail unchanged and the

@@ -1,9 +1,11 @@
 # VIEWS
 # Pictures of the placement by channel and by unit, the global route's usage by direction, and
 # excerpts of the worst paths. VIEWS_STAGE=place draws the placement from the placed DEF instead.
+# The release's final stage is final or r131_final (FINAL_STAGE).
 VIEWS_DIR ?= build/views
-VIEWS_STAGE ?= final
+VIEWS_STAGE ?= $(FINAL_STAGE)
 VIEWS_FLOW ?= $(or $(FLOW_DIR),build/flow)
+VIEWS_FINAL = $(VIEWS_FLOW)/$(FINAL_STAGE)
 VIEWS_OPENROAD ?= QT_QPA_PLATFORM=offscreen FLOW_BUILD_DIR=$(VIEWS_FLOW) openroad -no_init -threads 4 -exit
 VIEWS_SETTINGS = flow/settings.tcl flow/common.tcl
 # The whole sign-off run's timing reports, or those of a run of the slack check alone.
@@ -41,11 +43,11 @@ $(VIEWS_DIR)/congestion_route.png: $(VIEWS_DIR)/route/gcells.tsv $(wildcard $(VI
 	    $(VIEWS_FLOW)/floorplan/regions.txt $(VIEWS_DIR)/congestion_route
 
 # PATHS
-$(VIEWS_DIR)/paths.txt: $(VIEWS_DIR)/final/cells.tsv $(VIEWS_FLOW)/floorplan/regions.txt scripts/views_paths.py \
+$(VIEWS_DIR)/paths.txt: $(VIEWS_DIR)/$(FINAL_STAGE)/cells.tsv $(VIEWS_FLOW)/floorplan/regions.txt scripts/views_paths.py \
     scripts/views_placement.py $(wildcard $(VIEWS_SIGNOFF)/timing/*/*/*.rpt)
 	@test -n "$(VIEWS_SIGNOFF)" || { echo "views: no sign-off timing reports; run" \
 	    "signoff run $(SIGNOFF_CONFIG) --only slack --out build/signoff/views_slack -j 4"; exit 1; }
-	python3 scripts/views_paths.py $(VIEWS_SIGNOFF) $(VIEWS_FLOW)/final/$(TOP).def $(VIEWS_DIR)/final \
+	python3 scripts/views_paths.py $(VIEWS_SIGNOFF) $(VIEWS_FINAL)/$(TOP).def $(VIEWS_DIR)/$(FINAL_STAGE) \
 	    $(VIEWS_FLOW)/floorplan/regions.txt $@
 
 # ROUTED LAYOUT
@@ -54,9 +56,9 @@ $(VIEWS_DIR)/paths.txt: $(VIEWS_DIR)/final/cells.tsv $(VIEWS_FLOW)/floorplan/reg
 # The rule depends on the DEF alone, which the GDS's recipe writes too, because the GDS's own rule
 # would rerun the flow on any change of its settings.
 VIEWS_RUN ?=
-$(VIEWS_DIR)/layout_final.png: $(VIEWS_FLOW)/final/$(TOP).def scripts/views_layout.py scripts/views_raster.py
+$(VIEWS_DIR)/layout_final.png: $(VIEWS_FINAL)/$(TOP).def scripts/views_layout.py scripts/views_raster.py
 	@mkdir -p $(@D)
-	python3 scripts/views_layout.py --gds $(VIEWS_FLOW)/final/$(TOP).gds --def $(VIEWS_FLOW)/final/$(TOP).def \
+	python3 scripts/views_layout.py --gds $(VIEWS_FINAL)/$(TOP).gds --def $(VIEWS_FINAL)/$(TOP).def \
 	    --macro-lefs $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef $(if $(VIEWS_RUN),--run $(VIEWS_RUN)) $@
 
 .PRECIOUS: $(VIEWS_DIR)/%/cells.tsv
