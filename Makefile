@@ -138,7 +138,8 @@ ci: model-check signoff-function ci-flow signoff-early equivalence-final
 # passes here only while signoff/pending lists it under its own key.
 pending_row = { grep -q '^$(1) ' signoff/pending && echo "$(1) is pending: $$(grep '^$(1) ' signoff/pending)"; }
 
-ci-flow: flow picture
+ci-flow: flow picture $(if $(filter 1.3.1,$(RELEASE)),r131-flow)
+	$(if $(filter 1.3.1,$(RELEASE)),$(MAKE) r131-compare-fails)
 	$(MAKE) floorplan-check || $(call pending_row,floorplan_check)
 	$(MAKE) flow-gate
 	$(MAKE) flow-gate-fails

@@ -6,6 +6,8 @@ FLOW_DIR ?= build/flow
 # The release's final views and the routed stage that they come from (Makefile, RELEASE).
 FINAL_DIR = $(FLOW_DIR)/$(FINAL_STAGE)
 ROUTED_DIR = $(FLOW_DIR)/$(ROUTED_STAGE)
+ECO_PATCH ?= eco/r131_patch.tsv
+RELEASE_PATCH = $(if $(filter 1.3.1,$(RELEASE)),$(ECO_PATCH))
 # FLOW_TRIAL names a Tcl file that changes settings for a trial (runs/trials/).
 FLOW_TRIAL ?=
 FLOW_SETTINGS = flow/settings.tcl flow/common.tcl $(FLOW_TRIAL)
@@ -88,40 +90,75 @@ $(FLOW_DIR)/final/$(TOP).png: $(call stamp,final_picture)
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=final $(FLOW_ENV) $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
 
 # FLOW GATE
-# The routed design's reports against the flow's limits, less what signoff/pending lists. It
-# must also fail on the same reports with a negative setup slack and nothing pending.
-flow-gate: $(FLOW_DIR)/eco/$(TOP).odb
-	python3 scripts/flow_gate.py $(FLOW_DIR) signoff/pending
+# The routed design's reports against the flow's limits, less what signoff/pending lists. A metal
+# revision's gate reads its own routed stage, and a spare flop that its patch uses must not be
+# unclocked. The gate must also fail on the same reports with a negative setup slack and nothing
+# pending, and on reports whose func mode lists a register of the scan chains (and a flop of the
+# patch) as unclocked, with every other item as on the reports themselves.
+FLOW_GATE = python3 scripts/flow_gate.py --stage $(ROUTED_STAGE) $(if $(RELEASE_PATCH),--patch $(RELEASE_PATCH))
+FLOW_GATE_STAGES = $(sort place cts route eco $(ROUTED_STAGE))
 
-$(FLOW_DIR)/gate_fails/pass: $(FLOW_DIR)/eco/$(TOP).odb scripts/flow_gate.py
+flow-gate: $(ROUTED_DIR)/$(TOP).odb
+	$(FLOW_GATE) $(FLOW_DIR) signoff/pending
+
+$(FLOW_DIR)/gate_fails/pass: $(ROUTED_DIR)/$(TOP).odb scripts/flow_gate.py $(RELEASE_PATCH)
 	rm -rf $(@D)
-	mkdir -p $(@D)/bad/place $(@D)/bad/cts $(@D)/bad/route $(@D)/bad/eco
-	cp $(FLOW_DIR)/place/place.log $(@D)/bad/place/
-	cp $(FLOW_DIR)/cts/cts.log $(@D)/bad/cts/
-	cp $(FLOW_DIR)/route/route.log $(@D)/bad/route/
-	cp $(FLOW_DIR)/eco/eco.log $(FLOW_DIR)/eco/check_setup_*.rpt $(@D)/bad/eco/
-	sed 's/^\(func   slow  *\)[-0-9.]*/\1-0.123/' $(FLOW_DIR)/eco/eco.rpt > $(@D)/bad/eco/eco.rpt
-	if cmp -s $(@D)/bad/eco/eco.rpt $(FLOW_DIR)/eco/eco.rpt; then echo "gate_fails: the edit changed nothing"; exit 1; fi
+	for copy in bad unclocked; do \
+	    for stage in $(FLOW_GATE_STAGES); do mkdir -p $(@D)/$$copy/$$stage; cp $(FLOW_DIR)/$$stage/$$stage.log $(@D)/$$copy/$$stage/; done; \
+	    cp $(ROUTED_DIR)/$(ROUTED_STAGE).rpt $(ROUTED_DIR)/check_setup_*.rpt $(@D)/$$copy/$(ROUTED_STAGE)/; \
+	done
+	sed 's/^\(func   slow  *\)[-0-9.]*/\1-0.123/' $(ROUTED_DIR)/$(ROUTED_STAGE).rpt > $(@D)/bad/$(ROUTED_STAGE)/$(ROUTED_STAGE).rpt
+	if cmp -s $(@D)/bad/$(ROUTED_STAGE)/$(ROUTED_STAGE).rpt $(ROUTED_DIR)/$(ROUTED_STAGE).rpt; then echo "gate_fails: the edit changed nothing"; exit 1; fi
 	: > $(@D)/nothing_pending
-	if python3 scripts/flow_gate.py $(@D)/bad $(@D)/nothing_pending > $(@D)/gate.log 2>&1; then \
+	if $(FLOW_GATE) $(@D)/bad $(@D)/nothing_pending > $(@D)/gate.log 2>&1; then \
 	    echo "gate_fails: the gate passed a negative slack"; exit 1; fi
 	grep '^FAIL    flow_setup_slack: .*func slow -0.123' $(@D)/gate.log
+	awk '!/^#/ { print $$3 "/CLK"; exit }' $(FLOW_DIR)/place/scan_chains.txt > $(@D)/unclocked/pins.txt
+	$(if $(RELEASE_PATCH),awk -F '\t' '$$1 == "spare" && $$2 ~ /_sdfrbpq_/ { print $$2 "/CLK"; exit }' $(RELEASE_PATCH) >> $(@D)/unclocked/pins.txt)
+	PINS="$$(cat $(@D)/unclocked/pins.txt)" awk 'BEGIN { count = split(ENVIRON["PINS"], pins, "\n") } \
+	    /^Warning: There (is|are) [0-9]+ unclocked register\/latch pins?\./ && !done { \
+	        print "Warning: There are " $$4 + count " unclocked register/latch pins."; \
+	        for (i = 1; i <= count; i++) print "  " pins[i]; done = 1; next } \
+	    { print } END { if (!done) { print "Warning: There are " count " unclocked register/latch pins."; \
+	        for (i = 1; i <= count; i++) print "  " pins[i] } }' \
+	    $(ROUTED_DIR)/check_setup_func.rpt > $(@D)/unclocked/$(ROUTED_STAGE)/check_setup_func.rpt
+	grep -v '^flow_constraints ' signoff/pending > $(@D)/pending
+	$(FLOW_GATE) $(FLOW_DIR) $(@D)/pending > $(@D)/layout.log 2>&1 || true
+	if $(FLOW_GATE) $(@D)/unclocked $(@D)/pending > $(@D)/unclocked.log 2>&1; then \
+	    echo "gate_fails: the gate passed an unclocked register"; exit 1; fi
+	while read -r pin; do \
+	    grep -F "FAIL    flow_constraints: func: $$pin is unclocked" $(@D)/unclocked.log \
+	        || { echo "gate_fails: $$pin was not reported"; exit 1; }; \
+	done < $(@D)/unclocked/pins.txt
+	for run in layout unclocked; do grep '^FAIL' $(@D)/$$run.log | grep -v '^FAIL    flow_constraints: func: ' > $(@D)/$$run.fails || true; done
+	cmp -s $(@D)/layout.fails $(@D)/unclocked.fails \
+	    || { diff $(@D)/layout.fails $(@D)/unclocked.fails; echo "gate_fails: the unclocked edit changed another item"; exit 1; }
 	touch $@
 
 flow-gate-fails: $(FLOW_DIR)/gate_fails/pass
 
 # FLOORPLAN AND SCAN CHECK
 # The placed design against the floorplan and scan targets. It must also fail on a layout with
-# one macro flipped and on one with an APB pin moved to the south edge.
+# one macro flipped and on one with an APB pin moved to the south edge. A metal revision keeps
+# release 1.3's placement, and its final DEF is judged again on the scan chains, with the patch's
+# flops counted apart, and on the wiring's layers. There the check must also fail on a copy in
+# which the patch's first flop has its scan enable on a functional net.
 CHECK_SOURCES = scripts/check_floorplan.tcl $(FLOW_SETTINGS) signoff/$(TOP).limits.toml
+CHECK_REVISION_INPUTS = $(if $(RELEASE_PATCH),$(FINAL_DIR)/$(TOP).def $(RELEASE_PATCH))
+CHECK_REVISION = CHECK_ITEMS="scan_chains routing_layers" CHECK_PATCH=$(RELEASE_PATCH)
 
-$(eval $(call content_stamp,floorplan_check,$(FLOW_DIR)/place/$(TOP).odb $(CHECK_SOURCES)))
+$(eval $(call content_stamp,floorplan_check,$(FLOW_DIR)/place/$(TOP).odb $(CHECK_SOURCES) $(CHECK_REVISION_INPUTS)))
 $(FLOW_DIR)/place/floorplan_check.rpt: $(call stamp,floorplan_check)
 	$(FLOW_ENV) $(CHECK) scripts/check_floorplan.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	sed -n '/^floorplan and scan check/,$$p' $@.log > $@
+ifneq ($(RELEASE_PATCH),)
+	CHECK_DEF=$(FINAL_DIR)/$(TOP).def $(CHECK_REVISION) $(FLOW_ENV) $(CHECK) scripts/check_floorplan.tcl > $@.revision.log 2>&1 \
+	    || { tail -30 $@.revision.log; exit 1; }
+	sed -n '/^floorplan and scan check/,$$p' $@.revision.log >> $@
+endif
 	cat $@
 
-$(eval $(call content_stamp,floorplan_check_fails,$(FLOW_DIR)/place/$(TOP).odb $(CHECK_SOURCES)))
+$(eval $(call content_stamp,floorplan_check_fails,$(FLOW_DIR)/place/$(TOP).odb $(CHECK_SOURCES) $(CHECK_REVISION_INPUTS)))
 $(FLOW_DIR)/check_fails/pass: $(call stamp,floorplan_check_fails)
 	@mkdir -p $(@D)
 	sed 's/^\(    - u_ch0[./]u_win0[./]u_mem RM_[^ ]* + FIXED ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' \
@@ -135,6 +172,22 @@ $(FLOW_DIR)/check_fails/pass: $(call stamp,floorplan_check_fails)
 	        echo "$$def: the check passed a bad layout"; exit 1; fi; \
 	    grep "^FAIL $${bad#*:} " $$def.log || { echo "$$def: no $${bad#*:} failure"; tail -20 $$def.log; exit 1; }; \
 	done
+ifneq ($(RELEASE_PATCH),)
+	FLOP=$$(awk -F '\t' '$$1 == "spare" && $$2 ~ /_sdfrbpq_/ { print $$2; exit }' $(RELEASE_PATCH)) awk ' \
+	    BEGIN { pin = "( " ENVIRON["FLOP"] " SCE )" } /^NETS / { section = 1 } /^END NETS/ { section = 0 } \
+	    FNR == NR { if (section && $$1 == "-" && $$2 !~ /^spare_c/ && / [(] u_/ && !target) target = $$2; next } \
+	    section && (at = index($$0 " ", pin " ")) { \
+	        line = substr($$0 " ", 1, at - 1) substr($$0 " ", at + length(pin) + 1); $$0 = substr(line, 1, length(line) - 1); removed++ } \
+	    section && $$1 == "-" && $$2 == target && !added { \
+	        at = index($$0, " " target) + length(target); $$0 = substr($$0, 1, at) " " pin substr($$0, at + 1); added++ } \
+	    { print } END { print removed + 0, added + 0 > "$(@D)/loose.txt" }' $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).def > $(@D)/loose.def
+	[ "$$(cat $(@D)/loose.txt)" = "1 1" ] || { echo "loose.def: the edit did not move exactly one scan enable"; exit 1; }
+	if CHECK_DEF=$(@D)/loose.def $(CHECK_REVISION) $(FLOW_ENV) $(CHECK) scripts/check_floorplan.tcl > $(@D)/loose.def.log 2>&1; then \
+	    echo "loose.def: the check passed a bad layout"; exit 1; fi
+	grep "^FAIL scan_chains .* of the patch has only SCD on a spare tie net" $(@D)/loose.def.log \
+	    || { echo "loose.def: no scan_chains failure"; tail -20 $(@D)/loose.def.log; exit 1; }
+	rm -f $(@D)/loose.def
+endif
 	touch $@
 
 # TARGETS
@@ -157,7 +210,6 @@ floorplan-check: $(FLOW_DIR)/place/floorplan_check.rpt $(FLOW_DIR)/check_fails/p
 # METAL REVISION 1 (RELEASE 1.3.1)
 # The patch of eco/ on release 1.3's final database, routed again only where its pins changed,
 # then the hand-off views and the GDS as for release 1.3.
-ECO_PATCH ?= eco/r131_patch.tsv
 R131_SETTINGS = $(FLOW_SETTINGS) flow/r131_settings.tcl
 # Layers whose wiring the revision must leave as release 1.3 has it.
 ECO_HELD_LAYERS = Metal5,Via4,TopMetal1,TopVia1,TopMetal2,TopVia2

@@ -101,8 +101,12 @@ foreach line $patch_lines {
         $iterm disconnect
     }
     if {$net_name ne "-"} {
+        # A new net whose name holds a bit index is a scalar of that name, escaped as the
+        # database holds the netlist's own such nets, so that the netlist writer makes no bus of it.
+        set escaped [string map {[ \\[ ] \\]} $net_name]
         set net [$block findNet $net_name]
-        if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
+        if {$net eq "NULL"} { set net [$block findNet $escaped] }
+        if {$net eq "NULL"} { set net [odb::dbNet_create $block $escaped] }
         if {[$net isDoNotTouch]} { $net setDoNotTouch 0; dict set hold_again $net 1 }
         $iterm connect $net
         dict set touched $net_name $net

@@ -13,8 +13,19 @@ module reset_xcheck_tb;
   localparam real CHECK_FROM_NS = SMP_RESET_NS + 10 * PCLK_PERIOD;
   localparam real CHECK_TO_NS = 6000.0;
 
-  localparam bit [31:0] ID_VALUE = 32'h4E43_0100;
-  localparam bit [31:0] IDCODE_VALUE = 32'h1C0A_5001;
+  // Release 1.3.1 unless +release=1.3 is given
+  bit [31:0] ID_VALUE = 32'h4E43_0101;
+  bit [31:0] IDCODE_VALUE = 32'h2C0A_5001;
+  initial begin
+    string release_name;
+    if ($value$plusargs("release=%s", release_name)) begin
+      if (release_name == "1.3") begin
+        ID_VALUE = 32'h4E43_0100;
+        IDCODE_VALUE = 32'h1C0A_5001;
+      end
+      else if (release_name != "1.3.1") $fatal(1, "XCHECK FAIL unknown release %s", release_name);
+    end
+  end
 
   // PORTS
   logic        clk_smp = 1'b0, pclk = 1'b0, tck = 1'b0;
