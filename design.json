@@ -81,15 +81,12 @@
       "+test=bist",
       "+test=bist_faults +sram_fault=u_ch0.u_win0:dout0=1,u_ch0.u_coef:addr7=0,u_ch2.u_win1:addr8=1,u_ch2.u_bg:dout17=0,u_ch3.u_coef:dout30=1,u_ch3.u_bg:addr0=0",
       "+test=tap",
-      "+test=apb",
+      "+test=apb,lost",
       "+test=resets",
-      "+test=backpressure",
+      "+test=backpressure,fifo_edge",
       "+test=period",
-      "+test=detect",
-      "+test=backpressure,period +seed=2,3",
-      "+test=lost",
-      "+test=fifo_edge",
-      "+test=scan_toggle"
+      "+test=detect,scan_toggle",
+      "+test=backpressure,period +seed=2,3"
     ],
     "timescale": "1ns/1ps"
   },
