@@ -940,3 +940,21 @@ and layers from its DEF. A row that holds gives the reason in its fix column.
      - Read the antenna report of each trial, and break a net that still
        fails with a jumper to Metal4 near the gate or a spare ``buf_2``.
      - the ECO stage's antenna report, sign-off's DRC
+
+The review changed the patch before the ECO runs: M13 took every net with
+Metal5 wiring in ``route-14`` out of the patch (the clear reads the decode's
+complement, the mask and the clear read ``apb_pwdata[2]`` through a spare
+buffer, the ``clk_smp`` reset comes from a net below Metal5, and
+``apb_irq``'s ``a22oi`` takes bits 1 and 2 together), M12 put spare
+buffers at the start of the long drop nets, and M20 and M18 were closed by
+the bench and the documents. The trials then showed what M13 had not: the
+router also moves untouched neighbours, seven of them on Metal5 in eco-1,
+so the ECO stage holds the wiring of every net on Metal5 and above and of
+every clock net while it routes (``runs/r131_eco.rst``). M12's timing
+estimate held in substance: the combinational drop path from channel 3 read
++0.26 to +0.29 ns in the flow's timer (eco-6, eco-7), and each channel's
+drops are now registered beside it (eco-8), which adds four flops to the
+nine of M8 and M9 and one ``clk_smp`` cycle to M10's bound (272 ns, still
+within 14 ``pclk`` cycles). The covering runs named in the table ran in
+release 1.3.1's sign-off (``runs/signoff.rst``), M14's lockup latches
+included in its shift mode, except where the table says not covered.

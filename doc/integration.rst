@@ -797,6 +797,51 @@ stacked Via2 and Metal3 within 5 um of the pair, which such a change may
 have to rewrite. No layer under Metal1 changes. The table above gives each
 bit's cells and place.
 
+Metal revision 1 (release 1.3.1)
+--------------------------------
+
+Release 1.3.1 is release 1.3 with its metal and via layers changed: the
+base layers, the pins, the outline and the place and size of every cell are
+release 1.3's, and so are Metal5, the top metals and the vias between them.
+Only Metal1 to Metal4 and Via1 to Via3 are new masks.
+
+What software and the tester see:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.3.1
+   * - ``ID``
+     - 0x4E43_0100
+     - 0x4E43_0101 (metal revision 1)
+   * - TAP IDCODE
+     - 0x1C0A_5001
+     - 0x2C0A_5001 (version 2)
+   * - ``IRQ_STATUS`` bit 2
+     - reads 0
+     - data lost, RW1C, set within 14 ``pclk`` cycles of a dropped trigger
+       or result record in any channel
+   * - ``IRQ_MASK`` bit 2
+     - reads 0
+     - RW; ``apb_irq`` is high while bit 2 is set here and in ``IRQ_STATUS``
+
+The ports, their timing budgets and the Liberty view's arcs are those of
+release 1.3; ``apb_irq`` and ``apb_prdata[2]`` come from the same flops as
+before. The 13 flops of the data-lost path are not on the scan chains, so
+the tester's scan patterns and chain lengths are unchanged, and no pattern
+reaches the new logic's stuck-at faults. In capture mode those flops hold
+their functional state, so ``prdata[2]`` and ``apb_irq`` see them as
+uncontrolled inputs; the four ``clk_smp`` flops of the request are cleared
+by the synchronized reset, which a chain flop drives during shift.
+
+The revision used 13 spare flops and 35 spare gates of 12 clusters (the
+specification's table, Metal revision 1), and moved three revision bits:
+``ID`` bit 0 and IDCODE bits 28 and 29. The spares left for the next
+revision, by kind, and the reach of the clusters that are still complete are
+in the spare check's report of release 1.3.1.
+
 Known limitations and open items
 --------------------------------
 

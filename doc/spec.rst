@@ -1407,8 +1407,34 @@ Changes in release 1.3.1
   gain bit 2 and the handshake (ECO-1); ``id_revision`` and
   ``idcode_version`` change one tie cell each and two (ECO-2). Release 1.3's
   copies of the changed files are in ``rtl/release_1_3/``.
-- Bench: the expected ``ID`` and IDCODE, ``IRQ_STATUS`` and ``IRQ_MASK`` bit
-  2, and new runs, listed in the bench's run list and in Sizes and runs.
+- Bench (``naranjilla_cor_tb``), each change defined by ECO-1, ECO-2 or the
+  review rows G2 and G4:
+
+  - ``ID`` is expected as 0x4E43_0101 and IDCODE as 0x2C0A_5001; under
+    ``+release=1.3`` the bench expects release 1.3's values, with
+    ``IRQ_STATUS`` and ``IRQ_MASK`` bit 2 reading 0.
+  - ``apb`` expects ``IRQ_MASK`` written with all ones to read 0x7, and
+    bit 2 to read back alone.
+  - The interrupt monitor follows ``IRQ_STATUS`` bit 2: each refused trigger
+    and each dropped record must set it within 14 ``pclk`` cycles, seen on
+    ``apb_irq`` and on register reads, with the clear and both resets as the
+    interface note gives them.
+  - ``period`` sets ``IRQ_MASK`` bit 2 and reads ``IRQ_STATUS`` after its
+    refused triggers; ``backpressure`` reads it after its stall.
+  - New run ``lost`` (ECO-1): refused triggers in each channel, drops in
+    four channels in one cycle and in bursts, a drop at each ``clk_smp``
+    edge around a clearing write, ``apb_irq`` over all mask values, a FIFO
+    overflow, triggers outside ``RUN`` (no drop), ``presetn`` and
+    ``rst_smp_n`` during drops, and a drop with ``DROP_COUNT`` saturated.
+  - New run ``fifo_edge`` (G2): a full FIFO written one to three edges
+    before, on, and one edge after the edge that moves its head out, against
+    the model, ``OVF_COUNT`` and bit 2. The record that comes in the cycle
+    after the head left is kept, as the specification says.
+  - New run ``scan_toggle`` (G4): ``scan_mode`` raised and lowered in idle,
+    capture, correlation and around the end records, over 22 shots, every
+    record against the model.
+  - The reset-x bench expects release 1.3.1's ``ID`` and IDCODE unless
+    ``+release=1.3`` is given.
 
 Utilization by region
 ~~~~~~~~~~~~~~~~~~~~~
