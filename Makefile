@@ -110,7 +110,7 @@ OWN_CHECKS = floorplan_check:floorplan-check scan_shift:scan-shift+scan-shift-fa
     load_check:load-check+load-check-fails em_check:em-check+em-check-fails \
     idle_power:idle-power+idle-power-fails region_share:region-share+region-share-fails \
     sram_regs:sram-regs-check+sram-regs-fails spares:spare-check+spare-check-fails \
-    $(if $(filter 1.3.1,$(RELEASE)),eco_compare:r131-compare+r131-compare-fails)
+    $(if $(filter 1.3.1,$(RELEASE)),eco_compare:r131-compare+r131-compare-fails base_digest:base-digest+base-digest-fails)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
@@ -139,7 +139,7 @@ ci: model-check signoff-function ci-flow signoff-early equivalence-final
 pending_row = { grep -q '^$(1) ' signoff/pending && echo "$(1) is pending: $$(grep '^$(1) ' signoff/pending)"; }
 
 ci-flow: flow picture $(if $(filter 1.3.1,$(RELEASE)),r131-flow)
-	$(if $(filter 1.3.1,$(RELEASE)),$(MAKE) r131-compare-fails)
+	$(if $(filter 1.3.1,$(RELEASE)),$(MAKE) r131-compare-fails base-digest-fails base-digest)
 	$(MAKE) floorplan-check || $(call pending_row,floorplan_check)
 	$(MAKE) flow-gate
 	$(MAKE) flow-gate-fails

@@ -836,11 +836,62 @@ their functional state, so ``prdata[2]`` and ``apb_irq`` see them as
 uncontrolled inputs; the four ``clk_smp`` flops of the request are cleared
 by the synchronized reset, which a chain flop drives during shift.
 
-The revision used 13 spare flops and 35 spare gates of 12 clusters (the
+The revision used 13 spare flops and 34 spare gates of 12 clusters (the
 specification's table, Metal revision 1), and moved three revision bits:
-``ID`` bit 0 and IDCODE bits 28 and 29. The spares left for the next
-revision, by kind, and the reach of the clusters that are still complete are
-in the spare check's report of release 1.3.1.
+``ID`` bit 0 and IDCODE bits 28 and 29. The next revision has these left
+(spare check of ``eco-9``; the reach is the worst distance from a cell of
+the covered units to the nearest left cell of the kind, where release 1.3's
+complete clusters reached 136.9 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Used
+     - Left
+     - Reach of those left (um)
+   * - ``sdfrbpq_1``
+     - 13
+     - 275
+     - 209.5
+   * - ``nand2_1``
+     - 10
+     - 278
+     - 150.7
+   * - ``nor2_1``
+     - 8
+     - 280
+     - 204.5
+   * - ``inv_1``
+     - 5
+     - 139
+     - 207.1
+   * - ``buf_2``
+     - 5
+     - 139
+     - 148.9
+   * - ``a22oi_1``
+     - 2
+     - 142
+     - 209.6
+   * - ``a21oi_1``
+     - 2
+     - 142
+     - 209.5
+   * - ``mux2_1``, ``nand4_1``
+     - 1 each
+     - 143 each
+     - 186.6, 206.8
+   * - ``o21ai_1``, ``xnor2_1``, ``dlygate4sd3_1``
+     - none
+     - 144 each
+     - 128.7, 124.1, 127.9
+
+132 of the 144 clusters are untouched. The reach grew only round the APB
+and the request's clusters in the north band, where five clusters gave
+cells. Of the twelve revision bits, ``ID`` bits 1 to 7 and IDCODE bits 30 and
+31 keep their first driver; ``ID`` bit 0 and IDCODE bits 28 and 29 are now
+driven by their ``_alt`` partner, and a later revision can move them back.
 
 Known limitations and open items
 --------------------------------

@@ -1303,7 +1303,7 @@ route.
      - flop ``irq_mask[2]``; ``mux2`` of its write; ``inv`` of the status;
        ``a22oi`` and ``nand2`` of bits 1 and 2 of ``apb_irq``
 
-Thirteen flops and 35 gates of twelve clusters are used. Where a net of
+Thirteen flops and 34 gates of twelve clusters are used. Where a net of
 ``route-14`` that the patch would read already has eight loads (the
 ``_0083_`` and ``_0096_`` decodes of the APB read), its complement or a
 buffered copy with room is read instead. A net whose wiring reaches Metal5
@@ -1362,7 +1362,7 @@ Scan
 The used flops stay off the scan chains, with their scan enable and scan
 input on the spare tie nets: a chain restitched in metal would change the
 chains that the tester's patterns and the scan-shift check know. The cost is
-the stuck-at faults of the new logic (13 flops and 35 gates), which no scan
+the stuck-at faults of the new logic (13 flops and 34 gates), which no scan
 pattern reaches; the functional bench covers them. The floorplan and
 scan-shift checks count the used flops apart.
 

@@ -265,6 +265,28 @@ $(FLOW_DIR)/r131_compare_fails/pass: $(FLOW_DIR)/r131_final/compare.rpt scripts/
 	grep -q '^  held layer changed: ' $(@D)/out.txt && grep -q '^  moved ' $(@D)/out.txt
 	touch $@
 
+# Release 1.3's layout, rebuilt as the revision's start, has the GDS of release-6 (dates aside).
+# The twin changes one coordinate of the rebuilt GDS's last rectangle and must fail.
+BASE_DIGEST = runs/route14_gds.digest
+base_digest_check = want=$$(grep -v '^\#' $(BASE_DIGEST)); got=$$(python3 scripts/gds_digest.py $(1) | cut -d' ' -f1); \
+    if [ "$$want" = "$$got" ]; then echo "PASS base_digest $$got"; else echo "FAIL base_digest $$got, release-6 has $$want"; exit 1; fi
+
+base-digest: $(FLOW_DIR)/final/$(TOP).gds scripts/gds_digest.py $(BASE_DIGEST)
+	@$(call base_digest_check,$<)
+
+$(FLOW_DIR)/base_digest_fails/pass: $(FLOW_DIR)/final/$(TOP).gds scripts/gds_digest.py $(BASE_DIGEST)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); at = data.rfind(bytes([0x00, 0x2c, 0x10, 0x03])); \
+	    assert at > 0, "no rectangle"; data[at + 7] ^= 1; open(sys.argv[2], "wb").write(data)' $< $(@D)/bad.gds
+	if ( $(call base_digest_check,$(@D)/bad.gds) ) > $(@D)/out.txt 2>&1; then \
+	    cat $(@D)/out.txt; echo "base-digest-fails: the check passed a changed GDS"; exit 1; fi
+	grep '^FAIL base_digest' $(@D)/out.txt
+	rm $(@D)/bad.gds
+	touch $@
+
+base-digest-fails: $(FLOW_DIR)/base_digest_fails/pass
+
 r131-compare: $(FLOW_DIR)/r131_final/compare.rpt
 r131-compare-fails: $(FLOW_DIR)/r131_compare_fails/pass
 
@@ -272,4 +294,4 @@ r131-route: $(FLOW_DIR)/r131_route/$(TOP).odb
 r131-final: $(FLOW_DIR)/r131_final/$(TOP).gds
 r131-flow: r131-final $(FLOW_DIR)/r131_final/$(TOP).png $(FLOW_DIR)/r131_final/compare.rpt
 
-.PHONY: r131-route r131-final r131-flow r131-compare r131-compare-fails
+.PHONY: r131-route r131-final r131-flow r131-compare r131-compare-fails base-digest base-digest-fails

@@ -89,6 +89,14 @@ Trials
      - 148 (22)
      - 0
      - +3.15 / +0.179
+   * - eco-9
+     - eco-8 with the new nets that hold a bit index named as escaped
+       scalars, as the netlist's own are (the netlist writer had made buses
+       of them)
+     - 0
+     - 148 (22)
+     - 0
+     - +3.15 / +0.179
 
 eco-1. The incremental route connected every pin with no violation, and
 the new logic met setup by 1.36 ns in the flow's timer (the read of
@@ -133,7 +141,12 @@ within the 14 ``pclk`` cycles of the interface note.
 Masks
 -----
 
-eco-8 against ``route-14`` (``build/flow/r131_final/masks.tsv``): Metal1 to
+eco-9 against ``route-14`` (``build/flow/r131_final/masks.tsv``): Metal1 to
 Metal4 and Via1 to Via3 change; Metal5, Via4, TopVia1, TopMetal1, TopVia2
 and TopMetal2 keep every shape, and the 253,129 placed cells and macros are
 the same in the same places.
+
+eco-9 is the layout of release 1.3.1, rebuilt from its commit in the
+release's sign-off run. Its patch uses 47 spare cells (13 flops and 34
+gates) in 12 clusters and moves three base pins, 153 pins in all; the
+spare check finds each on the net that the patch names.
