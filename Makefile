@@ -115,7 +115,7 @@ OWN_CHECKS = floorplan_check:floorplan-check scan_shift:scan-shift+scan-shift-fa
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
-signoff: flow $(if $(filter 1.3.1,$(RELEASE)),r131-flow,build/design_1_3.json)
+signoff: flow $(RELEASE_SYNTH_DIR)/$(TOP).v $(if $(filter 1.3.1,$(RELEASE)),r131-flow,build/design_1_3.json)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	for entry in $(OWN_CHECKS); do \
