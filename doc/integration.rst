@@ -906,8 +906,8 @@ Known limitations and open items
    * - Global route after the clock tree, judged by the flow gate.
      - one gcell edge on Metal3 one track over its adjusted capacity, with
        its raw tracks free, at the west corner of channel 1's coefficient
-       SRAM; detailed routing 0 violations (``route-14``; ``route-13`` had
-       none)
+       SRAM; detailed routing 0 violations (``route-14``, kept by release
+       1.3.1's base layers; ``route-13`` had none)
      - missed, pending
    * - Spare cells within 2% of the standard-cell area.
      - 1.87% for the clusters, the spare clock gate and its tie; 2.04% with
@@ -928,10 +928,16 @@ Known limitations and open items
        to 1,764 um away.
      - +1.167 ns at 8 ns (sign-off's slack check of ``route-14``)
      - met, observed weakness
-   * - Full-load power against the aim of releases 1.1 to 1.3, below
+   * - Full-load power against the aim of releases 1.1 to 1.3.1, below
        release 1.0.1's 174.10 mW. The specification sets no bound on it.
-     - 173.43 mW, of which 0.001 mW in spare cells (``signoff-12``)
+     - 173.52 mW in release 1.3.1 (``signoff-14``); 173.43 mW in release
+       1.3 (``signoff-12``)
      - met
+   * - The 13 flops and 34 gates of release 1.3.1's data-lost path are off
+       the scan chains.
+     - no scan pattern reaches their stuck-at faults; the functional bench
+       covers them (``lost``)
+     - open, by the plan
    * - The ``clk_smp`` trunk at twice the minimum width, judged by the
        layout check.
      - 11 trunk nets at twice the minimum width and spacing, the pin's net

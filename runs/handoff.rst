@@ -261,6 +261,38 @@ The BIST, BIST-fault and TAP runs passed on the shipped netlist (7.2, 7.6
 and 0.9 s), so the netlist with the spare cells and the revision tie cells
 reads ``ID`` and IDCODE and runs the BIST as before.
 
+The release layout of 1.3.1 is ``eco-9`` (commit 48168a8), release 1.3's
+base layers with metal revision 1. Its views were built in the clone of
+``signoff-14`` and ``release-7`` after the own checks had written the power
+runs, and read the release's final views (``build/flow/r131_final``) and its
+routed stage. The manifest's commit carries the ``runs/signoff.csv`` that
+``signoff-14`` had just rewritten:
+
+.. code-block:: text
+
+   # commit	48168a8b1e42f55b7beafd23d3e8c00776fec1c8 with uncommitted changes to tracked files
+   # flow	build/flow/r131_final: naranjilla_cor.def 7be4d6e0daa22cad, naranjilla_cor.gds 81a909912c165a68, naranjilla_cor.odb 212cc2feaede112b
+   # sign-off	build/power/workload: version 1.6d, power and ir, PARTIAL, 173.5 mW, IR drop 0.297 %, DEF 7be4d6e0daa22cad
+   # sign-off	build/power/bist: version 1.6d, power and ir, PARTIAL, 58.4 mW, IR drop 0.195 %, DEF 7be4d6e0daa22cad
+   # em-check	em check: PASS (power/em_check.txt)
+
+All six checks passed and their twins failed; the pins, the outline and the
+port arcs are release 1.3's:
+
+.. code-block:: text
+
+   PASS pin_places 314 pins on the same layer and box in both
+   PASS slow_1p08V_125C 309 ports, 611 slacks within 10 ps, worst -3.4 ps at scan_out[7] hold
+   PASS typ_1p20V_25C 309 ports, 611 slacks within 10 ps, worst -2.1 ps at scan_out[2] hold
+   PASS fast_1p32V_m40C 309 ports, 611 slacks within 10 ps, worst -2.3 ps at apb_paddr[14] setup
+   PASS func slow setup: 0.9487 ns, flow 0.949 ns, -0.3 ps
+   PASS func fast hold: 0.1437 ns, flow 0.144 ns, -0.3 ps
+
+The BIST, BIST-fault, TAP and data-lost runs passed on the shipped netlist
+(7.4, 8.2, 1.1 and 14.6 s), so that netlist reads ``ID`` 0x4E43_0101 and
+IDCODE 0x2C0A_5001 and raises ``IRQ_STATUS`` bit 2 on drops, with no
+back-annotated delays.
+
 Earlier, the views of a rebuild of ``route-6`` and of ``route-7`` passed the
 same six checks. ``route-7`` was checked on the nominal extraction.
 

@@ -34,13 +34,13 @@ naranjilla_cor,cell_area_um2,2.2808e+06
 naranjilla_cor,core_area_um2,5.23089e+06
 naranjilla_cor,die_area_um2,5.33252e+06
 naranjilla_cor,die_aspect,1.49283
-naranjilla_cor,excepted_endpoints,2860
+naranjilla_cor,excepted_endpoints,2872
 naranjilla_cor,exceptions,14
 naranjilla_cor,hold_slack_ns,0.15103
 naranjilla_cor,max_delays_ns,8
 naranjilla_cor,period_ns,8
-naranjilla_cor,power_mw,173.431
-naranjilla_cor,setup_slack_ns,1.16683
-naranjilla_cor,synth_cells,112367
-naranjilla_cor,timed_endpoints,136233
-naranjilla_cor,wire_length_um,8.03041e+06
+naranjilla_cor,power_mw,173.515
+naranjilla_cor,setup_slack_ns,1.16731
+naranjilla_cor,synth_cells,112408
+naranjilla_cor,timed_endpoints,136311
+naranjilla_cor,wire_length_um,8.04257e+06

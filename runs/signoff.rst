@@ -574,3 +574,96 @@ files beside the clone, and compared the record's figures with the
 
 The kit's extra DRC rules and the density rules were not run, as for every
 run over 10,000 cells.
+
+Release 1.3.1: signoff-13, signoff-14 and release-7 (eco-9, commit 48168a8)
+---------------------------------------------------------------------------
+
+``signoff-13`` ran ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+of f11cadd with ``build/`` empty. Synthesis and the flow rebuilt
+``route-14``, whose GDS had release-6's digest (dates in the headers aside,
+``runs/route14_gds.digest``), and the ECO stage rebuilt ``eco-9`` with the
+same DEF and GDS as the trial. Sign-off failed three checks, all for one
+cause: make had not built the synthesized netlist of the new RTL
+(``build/synth_r131``), which ``equiv``, ``size`` and ``gatesim`` read::
+
+    ERROR size         0 of 1 items passed, 0 s
+    ERROR equiv        0 of 1 items passed, 67 s
+    ERROR gatesim      12 of 13 items passed, 640 s
+    SIGNOFF FAIL naranjilla_cor (not signed off): 26 passed; failed: gatesim, size, equiv; not applicable: lock, rebuilt, levels, faults, record
+
+The other 26 passed, ``[frozen]`` (11 of 11), drc, lvs and slack among
+them. The run was stopped during its own checks, after floorplan, scan
+shift, reset-x and layout had passed. Commit 48168a8 makes the sign-off
+target wait for that netlist.
+
+``signoff-14`` ran the same command in a fresh clone of 48168a8 with
+``build/`` empty; the clone had the locked files beside it, so the lock was
+judged too. The rebuilt ``route-14`` again had release-6's GDS digest, and
+``eco-9`` the trial's DEF and GDS::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        17 of 17 items passed, 16 s
+    PASS  equiv        6 of 6 items passed, 273 s
+    PASS  crossings    15 of 15 items passed, 316 s
+    PASS  electrical   28 of 28 items passed, 323 s
+    PASS  slack        63 of 63 items passed, 336 s
+    PASS  frozen       11 of 11 items passed, 522 s
+    PASS  gatesim      24 of 24 items passed, 554 s
+    PASS  power        5 of 5 items passed, 700 s
+    PASS  rtl          6 of 6 items passed, 746 s
+    PASS  ir           2 of 2 items passed, 863 s
+    PASS  lvs          12 of 12 items passed, 1151 s
+    PASS  drc          3 of 3 items passed, 1328 s
+    N/A   record       45 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS naranjilla_cor: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``[frozen]`` held the base layers, ports, pins, pin order, outline and
+Metal5, Via4, TopMetal1, TopVia1, TopMetal2 and TopVia2 with no change; its
+figures count 148 nets rerouted and 3 cells added and 3 removed in the
+netlists that it compares, the revision ties whose outputs moved (the same
+cells stand in the same places). The slacks are release 1.3's: setup
++1.167 ns at the slow corner in ``func`` and ``mbist`` and +1.387 ns in
+``shift``, hold +0.151 ns at the fast corner. Power at full load is
+173.52 mW (173.43 in ``signoff-12``), the static drop 0.297%. The bench's
+twelve runs hold fifteen tests, the new ``lost``, ``fifo_edge`` and
+``scan_toggle`` among them, and pass on the RTL and on both netlists;
+mutants 96.7% and 90.0% in control; lines and branches 100%.
+
+Each own check ran after its twin failed its bad input, and all twelve
+passed::
+
+    PASS    floorplan_check
+    PASS    scan_shift
+    PASS    reset_x
+    PASS    layout_check
+    PASS    load_check
+    PASS    em_check
+    PASS    idle_power
+    PASS    region_share
+    PASS    sram_regs
+    PASS    spares
+    PASS    eco_compare
+    PASS    base_digest
+
+Their figures: 275 spare flops and 13 used ones off the chains on the final
+DEF, every chain shifted bit for bit with 34 lockup latches; BIST load
+58.43 mW; EM 0.470 of half the limit on the wires and 0.086 on the vias
+(0.329 and 0.076 at the BIST peak); idle 6.23% of full load (9.57 mW); each
+channel 97.6% to 98.0% inside its region; the patch's 153 pins on the nets
+that it names and every unused spare tied with its output open; no cell
+added, removed, moved or resized and no net changed on a held layer; the
+rebuilt ``route-14``'s GDS digest f6fd5402, release-6's.
+
+``signoff run signoff/naranjilla_cor.toml --release`` (``release-7``, its
+own ``--out``) ran in the same clone beside the own checks and compared the
+record with the ``runs/signoff.csv`` that ``signoff-14`` had written::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       11 of 11 items passed, 532 s
+    PASS  record       47 of 47 items passed, 0 s
+    SIGNOFF PASS naranjilla_cor: 31 passed; not applicable: rebuilt, levels, faults
+
+The kit's extra DRC rules and the density rules were not run, as for every
+run over 10,000 cells.
+
+

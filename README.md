@@ -7,39 +7,48 @@ trigger into one of two window SRAMs, rescales the code's coefficients for
 clipped chips, correlates the previous shot at two lags a cycle, and reports
 range bins above an adaptive background threshold on a 64-bit valid/ready
 return stream. APB registers, memory BIST and an IEEE 1149.1 TAP are shared.
-The block has 16 SRAMs, 112,383 synthesized cells and 133,748 placed cells,
+The block has 16 SRAMs, 112,393 synthesized cells and 133,748 placed cells,
 of which 2,894 are spare cells and revision partners.
 Each channel is placed in a region of its own beside its row of four SRAMs.
 From release 1.3 the block carries 144 clusters of spare cells over its
 control logic and twelve identification bits that a metal-only revision can
-change.
+change. Release 1.3.1 is its first metal revision: a data-lost interrupt
+(`IRQ_STATUS` and `IRQ_MASK` bit 2) and metal revision 1 in `ID` and
+IDCODE, made from spare cells in Metal1 to Metal4 and Via1 to Via3 on
+release 1.3's routed database.
 
-![routed layout of route-14: metal, supply grid, SRAMs and pins, with a legend](runs/layout_route14.png)
+![release 1.3.1: the spare cells that the metal revision used, the clusters left and the wires of the nets that it changed, by layer](runs/eco_r131.png)
 
-The picture (1,800 pixels across) is drawn by `make views` (`scripts/views_layout.py`) from
-the final GDS and DEF of `route-14`.
+The picture is drawn by `scripts/views_eco.py` from the final DEF of release
+1.3.1 (`eco-9`) and its patch (`eco/r131_patch.tsv`). The routed layout of
+the base layers is `runs/layout_route14.png`.
 
 ## Status
 
-Release 1.3 is the layout `route-14`, built by commit d5c8309. The whole
-sign-off run `signoff-12` (`make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of d5c8309 with `build/` empty) ends in **SIGNOFF PASS**: 28 checks
-passed, and lock, frozen, rebuilt, levels, faults and record had nothing
-to judge (the clone had no copy of the locked files beside it, and record
-wrote `runs/signoff.csv`). In the same run all ten of the project's
-own checks passed, each after its twin failed: floorplan, scan shift,
-reset-x, layout, load, EM, idle power, region share, SRAM registers and
-spare cells. `signoff run signoff/naranjilla_cor.toml --release`
-(`release-6`) in the same clone ends in **SIGNOFF PASS** with 30 checks, the lock and the record (47 of 47 figures equal) included. CI (`bash .ci/run` in a fresh clone with an empty HOME) stopped on the records commit dad14c0 at the flow gate's constraints item (below), and passed on 0b7b48e, which lists it as pending, in 1,185 s, the equivalence of the final netlist with the spare cells included.
+Release 1.3.1 is the layout `eco-9`, built by commit 48168a8: release 1.3's
+routed database (`route-14`, rebuilt from the same commit) with the patch of
+`eco/r131_patch.tsv` in Metal1 to Metal4 and Via1 to Via3. In a fresh clone
+of 48168a8 with `build/` empty, `make signoff SIGNOFF_FLAGS=--record`
+(`signoff-14`) ends in **SIGNOFF PASS** with 30 checks, the lock included, with `[frozen]` against
+`route-14`'s final layout among its checks (base layers, ports, pins, pin
+order, outline, and Metal5, Via4 and the top metals held), and all twelve of the project's own checks passed in the same run, each after its twin failed: the ten of release 1.3, the comparison with `route-14` (no cell added, removed, moved or resized, no net changed on a held layer) and the base GDS digest.
+`signoff run signoff/naranjilla_cor.toml --release` (`release-7`) in the
+same clone ends in **SIGNOFF PASS** with 31 checks, the lock and the record (47 of 47 figures equal to `signoff-14`'s) included. CI (`bash .ci/run` in a fresh clone
+with an empty HOME) passed on f11cadd in 1,532 s, the flow, the metal revision, its comparison twin and the final netlist's equivalence with the new RTL included; the commits after it add the base GDS digest check, the tools README and the sign-off target's wait for the new synthesized netlist, and CI has not run on them.
 
-The block is signed off for supply electromigration: the EM check judges
-every supply wire and via per the kit's process specification (*SG13G2
-Process Specification*, section 2.15) and passes. One aim of release 1.3 is
-missed: the final global route after the clock tree leaves one gcell edge
-one track over its adjusted capacity, which the flow gate lists in
-`signoff/pending` (see below).
+Release 1.3 still builds from the same checkout: the base layers are
+synthesized from release 1.3's RTL (`rtl/` with `rtl/release_1_3/` in place
+of the changed files), and the rebuilt `route-14` in `signoff-14`'s clone
+has the same GDS as `release-6`'s (`scripts/gds_digest.py`, which leaves out the dates in the GDS headers: f6fd5402 for both, `runs/route14_gds.digest`).
+`make RELEASE=1.3 signoff` signs off release 1.3 with its own configuration
+(`signoff/naranjilla_cor_r1_3.toml`); it was not run in this release.
 
-Figures below come from `signoff-12` and its own checks (layout `route-14`)
+The block is signed off for supply electromigration. One aim of release
+1.3 stays missed and listed in `signoff/pending`: the final global route
+after the tree leaves one gcell edge one track over its adjusted capacity,
+which release 1.3.1 keeps with the base layers.
+
+Figures below come from `signoff-14` and its own checks (layout `eco-9`)
 unless another run is named. The README's figures were last brought up to
 date at the commit that changed this file.
 
@@ -73,6 +82,53 @@ date at the commit that changed this file.
 | one insertion target for clk_smp | flop groups within 0.15 ns | 0.138 ns slow, 0.078 ns fast | layout check, `route-14` |
 | global route after the clock tree | no overflow | **missed**: 1 track on one gcell edge (raw tracks free), listed in `signoff/pending`; detailed routing 0 violations | flow, `route-14` |
 | equivalence, final netlist with RTL | proved | proved (functional mode, scan held off) | `signoff-12` equiv and rtl; CI's equivalence step |
+
+## Metal revision 1: the aims of release 1.3.1
+
+Release 1.3.1 changes the function in the metal and via layers alone
+(`doc/spec.rst`, Metal revision 1; `doc/interface.rst`, Global registers and
+Data lost). The ECO stage (`flow/r131_eco.tcl`) applies the hand-written
+patch `eco/r131_patch.tsv` to `route-14`'s final database and routes only the
+nets whose pins it changed, below Metal5, with the wiring of every net on
+Metal5 and above and of every clock net held as it is. The trials are in
+`runs/r131_eco.rst`, the review in `doc/design_review.rst` (Metal revision
+1), and the chip team's notes in `doc/integration.rst` (Metal revision 1).
+
+| Aim | Measured | Run |
+|---|---|---|
+| base layers of `route-14` unchanged, no cell added, removed, moved or resized | `[frozen]` passes: base layers, ports, pins, pin order, outline, and Metal5, Via4, TopMetal1, TopVia1, TopMetal2 and TopVia2 with 0 changes each; the comparison with `route-14` finds 0 cells added, removed, moved or resized; sign-off's netlist figures count 3 cells added and 3 removed, the three revision ties whose outputs now drive and the three left open, in the same places | `signoff-14` frozen; eco comparison |
+| masks that change, from the two GDS | Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4; every other layer and the 253,129 placed cells and macros unchanged | eco comparison, `eco-9` (`doc/integration.rst`) |
+| ECO-1 and ECO-2 on the RTL, the new synthesized netlist and the final netlist | bench 12 of 12 runs on the RTL (`lost`, `fifo_edge` and `scan_toggle` among them) and 24 of 24 runs on both netlists; `ID` 0x4E43_0101, IDCODE 0x2C0A_5001 | `signoff-14` bench, gatesim |
+| equiv and rtl prove | equiv 6 of 6, rtl 6 of 6 | `signoff-14` |
+| mutants reach the new logic; coverage at least 90% | 29 of 30 (96.7%), 18 of 20 in control (90.0%); lines 100%, branches 100% | `signoff-14` |
+| setup at the slow corner at least +1.0 ns in every mode | +1.167 ns func and mbist, +1.387 ns shift; the new logic's worst +3.15 ns in the flow's timer | `signoff-14`; `eco-9` |
+| hold at the fast corner at least +0.112 ns | +0.151 ns; the new logic's worst +0.179 ns in the flow's timer | `signoff-14`; `eco-9` |
+| no slew, load or fanout violation, the leaves that took new flops included | none (28 of 28 items) | `signoff-14` electrical |
+| DRC, LVS and antenna clean | 0 markers, LVS clean, no antenna violation | `signoff-14` |
+| crossings pass with the new one | 15 of 15, the request and acknowledge synchronizers of spare flops included | `signoff-14` crossings |
+| full-load power at most 174.10 mW | 173.52 mW (flops 104.96, clock tree 27.42, SRAMs 19.96) | `signoff-14` |
+| idle ratio at most 15% | 6.23% (9.57 mW in standard cells) | idle-power check, `signoff-14` |
+| IR and EM pass | IR 0.297% (3.56 mV); EM wires 0.470, vias 0.086 of half the limit | `signoff-14` and its EM check |
+| every other own check and locked goal | all twelve own checks pass, each after its twin failed: floorplan (268 spare flops off the chains on the placed DEF; 275 spare and 13 used spare flops off the chains on the final DEF), scan shift (8 of 8 chains, 34 lockups), reset-x, layout (insertion spread 0.138 ns, bands 81.7%), load (BIST 58.43 mW), EM, idle, region share (97.6% to 98.0%), SRAM registers, spares (the patch's 153 pins on their nets, every unused spare tied), the comparison with release 1.3 and the base GDS digest; the flow gate names its 275 unclocked pins as spare flops, so its pending row is gone; every locked goal passes | `signoff-14` and its own checks |
+| the new logic's worst paths with their wire | setup: channel 3's drop register to the request's pending flop across 2.3 mm, +3.15 ns; hold: the acknowledge synchronizer's two flops, +0.179 ns (`runs/paths_eco9.txt`) | `eco-9` |
+
+| Figure | Release 1.3 (`route-14`, `signoff-12`, `release-6`) | Release 1.3.1 (`eco-9`, `signoff-14`, `release-7`) |
+|---|---|---|
+| setup, func and mbist, slow / typical / fast (ns) | +1.167 / +2.066 / +2.505 | +1.167 / +2.066 / +2.505 |
+| setup, shift, slow / typical / fast (ns) | +1.380 / +4.093 / +5.577 | +1.387 / +4.098 / +5.573 |
+| hold, every mode, fast / typical / slow (ns) | +0.151 / +0.259 / +0.440 | +0.151 / +0.259 / +0.440 |
+| full-load power (mW) | 173.43 | 173.52 |
+| spare cells used / left, flops | none / 288 | 13 / 275 |
+| spare cells used / left, gates | none / 1,872 | 34 / 1,838 (nand2 10, nor2 8, inv 5, buf 5, a22oi 2, a21oi 2, mux2 1, nand4 1) |
+| clusters untouched | 144 | 132 |
+| reach of the spares left, worst kind (um) | 136.9 | 209.6 (`a22oi`, round the APB) |
+| cells added, moved or resized | none | none (sign-off's netlist figures: 3 added, 3 removed, the revision ties) |
+| nets rerouted | none | 148: 126 that the patch changed and 22 neighbours moved below Metal5 |
+| masks changed | none | Metal1 to Metal4, Via1 to Via3 |
+| static IR drop, full load | 0.297% | 0.297% (3.56 mV) |
+| EM, worst wire / via share of half the limit | 0.470 / 0.086 | 0.470 / 0.086 |
+| idle ratio | 6.19% | 6.23% |
+| global-route overflow after the tree (tracks) | 1 | 1 (base layers unchanged) |
 
 ## Spare cells and revision bits: the aims of release 1.3
 
@@ -194,18 +250,21 @@ Release 1.1's figures against release 1.0.1 are in `runs/regions.rst` (Final lay
 
 ## Closed and open
 
-Closed: the specification with its physical part (the spare cells and the
-metal revision of release 1.3 included), the interface note, the review
+Closed: the specification with its physical part (the spare cells of
+release 1.3 and metal revision 1 of release 1.3.1 included), the interface
+note, the review
 tables and the integration notes; the reference model; the RTL at
 `LAGS` = 2, with the result FIFOs' storage gated after the freeze for idle
-power and the revision wrappers of release 1.3; the bench with twelve runs,
-fault injection into the SRAM models included, held in the lock; synthesis;
+power, the revision wrappers of release 1.3 and the data-lost interrupt of
+release 1.3.1; the bench with twelve runs (fifteen tests), fault injection
+into the SRAM models included; synthesis of both releases;
 floorplan with a region for each channel and every SRAM data-out register at
 its pin, power grid, scan, placement with spare-cell clusters, a clock tree
 whose leaves fill to the fanout limit, routing, an ECO stage timed at
-sign-off's capacitance, and the GDS at full size; whole sign-off runs and
-releases; the project's own checks, each seen to fail on a bad input; the
-hand-off views with their read-back checks.
+sign-off's capacitance, and the GDS at full size; the metal-only ECO stage
+with held wiring and its comparison with the base layers; whole sign-off
+runs and releases; the project's own checks, each seen to fail on a bad
+input; the hand-off views with their read-back checks.
 
 Open, listed here:
 
@@ -213,26 +272,37 @@ Open, listed here:
   adjusted capacity, on Metal3 at (1,044.0, 1,116.0) um, the west corner of
   channel 1's coefficient SRAM, with its raw tracks free; detailed routing
   has no violation. Six layouts with spare cells left one to three tracks at
-  these corners (`runs/spares.rst`). It stands in `signoff/pending` under
-  the flow gate's key.
-- The flow's own timer reads the 288 spare flops, whose clock gate is
-  held closed, as unclocked registers, so the flow gate's constraints item
-  stands in `signoff/pending` too. Sign-off's constrained check passes with
-  them, and no other pin is unclocked.
+  these corners (`runs/spares.rst`). Release 1.3.1 keeps the base layers, so
+  it keeps this too. It stands in `signoff/pending` under the flow gate's key.
+- The 13 flops of the data-lost path are off the scan chains, so no scan
+  pattern reaches the new logic's stuck-at faults (13 flops and 34 gates);
+  only the functional bench exercises them. In capture mode they are
+  uncontrolled inputs to `prdata[2]` and `apb_irq`.
+- The ECO's router moved 22 neighbouring nets below Metal5 to make room
+  (held wiring keeps Metal5 and above and the clock nets as they are).
+- The reach of the spares left grew to 209.6 um round the APB, where five
+  clusters gave cells; the 150 um target of release 1.3 is reported, not
+  judged, for a revised layout.
+- The bench times the data-lost bound from the trigger's sampling edge at
+  the port, about two edges before the RTL's drop cycle ends, and no run
+  shows a drop that waits for a handshake in flight taking visibly longer
+  (the variant without `pending` fails the run).
+- `make RELEASE=1.3 signoff` was not run in this release; release 1.3's
+  base layers were rebuilt and compared by their GDS digest only.
 - The spare cells take 1.87% of the standard-cell area, and 2.04% with the
   203 buffers that the tree builder put below the spare clock gate.
 - For five of the twelve revision bits the router stacked Via2 and Metal3
-  within 5 um of the tie-cell pair, so a change of those bits may rewrite
-  Via2 and Metal3 too (`doc/integration.rst`, Revision bits).
-- The `tck` tree now also reaches the spare clock gate, and the TAP's
-  flops are clocked 2.28 ns after the pin at the slow corner (0.56 ns in
-  `route-13`); the `tck` ports keep their 20 ns budgets.
+  within 5 um of the tie-cell pair; IDCODE bits 28 and 29 of those were
+  changed in release 1.3.1 on Metal1 to Metal4 as the patch allows.
+- The `tck` tree also reaches the spare clock gate, and the TAP's flops are
+  clocked 2.28 ns after the pin at the slow corner (0.56 ns in `route-13`);
+  the `tck` ports keep their 20 ns budgets.
 - The spare check's items on the spare clock gate were seen to fail on
-  hand-edited copies only; its twins cover a removed cluster, a moved input
-  and a removed revision partner.
-- The spare-cell trials changed the layout scripts, so only the release
-  layout rebuilds from a commit; `spare-2`'s region share (93.8% to 94.7%)
-  was not traced.
+  hand-edited copies only.
+- The spare-cell trials of release 1.3 changed the layout scripts, so only
+  the release layout rebuilds from a commit; `spare-2`'s region share (93.8%
+  to 94.7%) was not traced. The ECO trials eco-2 to eco-5 ran by hand on
+  scripts that later commits hold.
 - Activity for power comes from a zero-delay simulation, so glitch power is
   left out, and the drop is static only.
 - The flops' 0.56 mW of internal power that fell from `route-10` to
@@ -240,12 +310,16 @@ Open, listed here:
 - Channel register-to-register paths are long: each channel spans a band
   2,741 um long. The address, data-in and enable registers of the
   background SRAMs stand up to 1,764 um from their pins (`runs/sram.rst`).
-- No bench run raises `scan_mode` in operation or writes a full FIFO in the
-  cycle after its head left (review rows G2 and G4).
 - Repeated code: the top's four channel instantiations, the SRAM wrappers'
   BIST collars and the three SRAM fault models; the two revision wrappers,
-  which hold one statement a cell on purpose; and the spare check's LEF
-  reader, which repeats the SRAM register check's.
+  which hold one statement a cell on purpose; release 1.3's copies of the
+  seven changed RTL files, kept so that the base layers rebuild; and the
+  spare check's LEF reader, which repeats the SRAM register check's.
+
+## Release 1.3.1
+
+Release 1.3.1 is the layout `eco-9`, built by commit 48168a8, with the
+records of its runs in the commits that follow it. `signoff-14` (`make signoff SIGNOFF_FLAGS=--record`, fresh clone, `build/` empty) passed sign-off with 30 checks, `[frozen]` among them, wrote `runs/signoff.csv`, and all twelve own checks passed in the same run. `signoff run signoff/naranjilla_cor.toml --release` (`release-7`) passed with 31 checks, the lock and the record (47 of 47) among them. An earlier fresh run of f11cadd (`signoff-13`) failed equiv, size and gatesim because make had not built the new RTL's synthesized netlist; 48168a8 adds that prerequisite. The hand-off views were built and read back with all six checks passing and each twin failing, and the BIST, BIST-fault, TAP and data-lost runs passed on the shipped netlist (`runs/handoff.rst`). Release 1.3.1 meets every aim of its job; it keeps release 1.3's one track of global-route overflow with the base layers.
 
 ## Release 1.3
 
@@ -348,15 +422,15 @@ team's notes.
 
 | View | File in `build/handoff/` | Check | Run |
 |---|---|---|---|
-| GDS | `gds/naranjilla_cor.gds` | sign-off's drc and lvs; `handoff-check-lef` | `signoff-12`; hand-off of `route-14` |
-| LEF | `lef/naranjilla_cor.lef` | `handoff-check-lef`: outline, pins and taps equal to the GDS | hand-off of `route-14` |
-| Liberty, three corners | `lib/naranjilla_cor_*.lib` | `handoff-check-lib`: arcs in a test top against the block's own timing | hand-off of `route-14` |
-| netlist, with and without physical cells | `verilog/naranjilla_cor.v`, `.physical.v` | sign-off's equiv and gatesim; BIST and TAP runs on it | `signoff-12`; `handoff-sim` |
-| SPEF, three corners | `spef/naranjilla_cor_*.spef` | `handoff-check-sdc` | hand-off of `route-14` |
-| SDC, three modes | `sdc/naranjilla_cor.*.sdc` | `handoff-check-sdc`: worst setup and hold per mode and corner against the flow's final report | hand-off of `route-14` |
-| EM and IR reports, both loads | `power/` | the EM, load and idle-power checks | `signoff-12` own checks |
-| BIST and TAP runs | `sim/*.log` | every run passes | `handoff-sim` |
-| manifest | `manifest.tsv` | sha256 of every file, the commit and the runs | hand-off of `route-14` |
+| GDS | `gds/naranjilla_cor.gds` | sign-off's drc and lvs; `handoff-check-lef` | `signoff-14`; hand-off of `eco-9` |
+| LEF | `lef/naranjilla_cor.lef` | `handoff-check-lef`: outline, pins and taps equal to the GDS | hand-off of `eco-9` |
+| Liberty, three corners | `lib/naranjilla_cor_*.lib` | `handoff-check-lib`: arcs in a test top against the block's own timing | hand-off of `eco-9` |
+| netlist, with and without physical cells | `verilog/naranjilla_cor.v`, `.physical.v` | sign-off's equiv and gatesim; BIST, TAP and data-lost runs on it | `signoff-14`; `handoff-sim` |
+| SPEF, three corners | `spef/naranjilla_cor_*.spef` | `handoff-check-sdc` | hand-off of `eco-9` |
+| SDC, three modes | `sdc/naranjilla_cor.*.sdc` | `handoff-check-sdc`: worst setup and hold per mode and corner against the flow's final report | hand-off of `eco-9` |
+| EM and IR reports, both loads | `power/` | the EM, load and idle-power checks | `signoff-14` own checks |
+| BIST, TAP and data-lost runs | `sim/*.log` | every run passes | `handoff-sim` |
+| manifest | `manifest.tsv` | sha256 of every file, the commit and the runs | hand-off of `eco-9` |
 
 The hand-off's figures are in `runs/handoff.rst` and `runs/handoff_sim.rst`.
 
@@ -369,8 +443,9 @@ simulation, equivalence).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test and cases; sign-off `lock,design,bench,mutants,coverage`; the flow at full size through detailed routing, the ECO and the GDS, with the floorplan check and the flow gate (each with its failing twin); sign-off `--early` on the placed DEF; equivalence of the final netlist with the RTL |
-| `make signoff` | the flow, the whole sign-off run, and every own check with its failing twin (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make ci` | the test command: model self-test and cases; sign-off `lock,design,bench,mutants,coverage`; the flow at full size through detailed routing, the ECO and the GDS, then metal revision 1's ECO, its comparison with the base layers and the base GDS digest, with the floorplan, spare and SRAM register checks and the flow gate (each with its failing twin); sign-off `--early` on the placed DEF; equivalence of the final netlist with the RTL |
+| `make signoff` | the flow, the whole sign-off run, and every own check with its failing twin (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`); release 1.3.1 unless `RELEASE=1.3` |
+| `make r131-flow` | release 1.3.1's ECO on release 1.3's final database, its views, picture and comparison |
 | `make handoff handoff-checks` | the hand-off views, the BIST and TAP runs on the shipped netlist, and the read-back checks |
 | `make views` | pictures of the placement by channel and unit (spare clusters and revision bits marked), the global route's usage with the final route's overflow, and the worst paths |
 | `make bist-windows` | the BIST session's power over each March element |
