@@ -314,7 +314,9 @@ Open, listed here:
   BIST collars and the three SRAM fault models; the two revision wrappers,
   which hold one statement a cell on purpose; release 1.3's copies of the
   seven changed RTL files, kept so that the base layers rebuild; and the
-  spare check's LEF reader, which repeats the SRAM register check's.
+  spare check's LEF reader, which repeats the SRAM register check's; and
+  short same-shape runs in the bench's new tests and the check scripts
+  (`duplicates` lists them).
 
 ## Release 1.3.1
 
