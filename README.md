@@ -34,7 +34,7 @@ of 48168a8 with `build/` empty, `make signoff SIGNOFF_FLAGS=--record`
 order, outline, and Metal5, Via4 and the top metals held), and all twelve of the project's own checks passed in the same run, each after its twin failed: the ten of release 1.3, the comparison with `route-14` (no cell added, removed, moved or resized, no net changed on a held layer) and the base GDS digest.
 `signoff run signoff/naranjilla_cor.toml --release` (`release-7`) in the
 same clone ends in **SIGNOFF PASS** with 31 checks, the lock and the record (47 of 47 figures equal to `signoff-14`'s) included. CI (`bash .ci/run` in a fresh clone
-with an empty HOME) passed on f11cadd in 1,532 s, the flow, the metal revision, its comparison twin and the final netlist's equivalence with the new RTL included; the commits after it add the base GDS digest check, the tools README and the sign-off target's wait for the new synthesized netlist, and CI has not run on them.
+with an empty HOME) passed on the records commit b5b935d in 1,600 s, with the flow, the metal revision, its comparison and base GDS digest checks with their twins, and the final netlist's equivalence with the new RTL; it had passed on f11cadd in 1,532 s too.
 
 Release 1.3 still builds from the same checkout: the base layers are
 synthesized from release 1.3's RTL (`rtl/` with `rtl/release_1_3/` in place
