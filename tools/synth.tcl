@@ -1,6 +1,7 @@
 set top naranjilla_cor
 set rtl_dir [expr {[llength $argv] > 0 ? [lindex $argv 0] : "rtl"}]
 set out_dir [expr {[llength $argv] > 1 ? [lindex $argv 1] : "build/synth"}]
+set sdc_file [expr {[llength $argv] > 2 ? [lindex $argv 2] : "constraints/func.sdc"}]
 file mkdir $out_dir
 set_thread_count 8
 
@@ -61,7 +62,7 @@ set_layout_estimate -figures {derate 0.05}
 
 # DESIGN
 read_rtl -top $top [lsort [glob $rtl_dir/*.v]]
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # The channel root gates stay as instantiated, whatever drives their enable.
 set_dont_touch [get_cells -hierarchical *u_icg]
