@@ -17,12 +17,20 @@ build/design_1_3.json: design.json scripts/release_design.py $(BASE_RTL_FILES)
 	@mkdir -p $(@D)
 	python3 scripts/release_design.py design.json $@ $(BASE_RTL_FILES)
 
-# The release under sign-off, 1.3.1 unless RELEASE=1.3: its configuration, its synthesized
-# netlist, its final views (FINAL_DIR) and the routed stage whose reports and extraction they
-# come from (ROUTED_DIR).
+# The 150 MHz grade's design file (release 1.4): design.json with clk_smp at 6.667 ns and the
+# grade's constraints.
+build/design_g150.json: design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json $@ --clock clk_smp=6.667 --sdc-dir constraints/g150
+
+# The release under sign-off, 1.3.1 unless RELEASE=1.3 or RELEASE=1.4: its configuration, its
+# synthesized netlist, its final views (FINAL_DIR) and the routed stage whose reports and
+# extraction they come from (ROUTED_DIR).
 RELEASE ?= 1.3.1
 ifeq ($(RELEASE),1.3)
 SIGNOFF_CONFIG = signoff/$(TOP)_r1_3.toml
+CONFIG_STEM = $(TOP)
+RELEASE_DESIGN = build/design_1_3.json
 RELEASE_RTL_FILES = $(BASE_RTL_FILES)
 RELEASE_BENCH_ARGS = +release=1.3
 RELEASE_SYNTH_DIR = build/synth
@@ -30,15 +38,45 @@ FINAL_STAGE = final
 ROUTED_STAGE = eco
 else ifeq ($(RELEASE),1.3.1)
 SIGNOFF_CONFIG = signoff/$(TOP).toml
+CONFIG_STEM = $(TOP)
+RELEASE_DESIGN = design.json
 RELEASE_RTL_FILES = $(RTL_FILES)
 RELEASE_BENCH_ARGS =
 RELEASE_SYNTH_DIR = build/synth_r131
 FINAL_STAGE = r131_final
 ROUTED_STAGE = r131_route
+else ifeq ($(RELEASE),1.4)
+# Release 1.4 is the 150 MHz grade: new base layers from release 1.3.1's RTL, with clk_smp at
+# 6.667 ns, its own constraints (constraints/g150), layout settings (flow/g150_settings.tcl) and
+# build folders, so that the 125 MHz releases keep theirs.
+SIGNOFF_CONFIG = signoff/$(TOP)_g150.toml
+CONFIG_STEM = $(TOP)_g150
+RELEASE_DESIGN = build/design_g150.json
+RELEASE_RTL_FILES = $(RTL_FILES)
+RELEASE_BENCH_ARGS =
+RELEASE_SYNTH_DIR = build/synth_g150
+SYNTH_NETLIST = $(RELEASE_SYNTH_DIR)/$(TOP).v
+FINAL_STAGE = final
+ROUTED_STAGE = eco
+FLOW_DIR = build/flow_g150
+STAMP_DIR = build/stamps_g150
+FLOW_GRADE = flow/g150_settings.tcl
+SMP_PERIOD_NS = 6.667
+# The grade's checks write folders of their own beside those of the 125 MHz releases.
+GATES_DIR = build/gates_g150
+HANDOFF_DIR = build/handoff_g150
+HANDOFF_CHECK_DIR = build/handoff_check_g150
+LAYOUT_DIR = build/layout_g150
+POWER_DIR = build/power_g150
+VIEWS_DIR = build/views_g150
+NETSIM_DIR = build/netsim_g150
+NETSIM_FAILS_DIR = build/netsim_fails_g150
+RELEASE_OUT_SUFFIX = _g150
 else
-$(error RELEASE is 1.3 or 1.3.1, not $(RELEASE))
+$(error RELEASE is 1.3, 1.3.1 or 1.4, not $(RELEASE))
 endif
-SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+BASE_SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+SDC_FILES = $(if $(filter 1.4,$(RELEASE)),$(sort $(wildcard constraints/g150/*.sdc)),$(BASE_SDC_FILES))
 MODEL ?= model/cor_model.py
 
 SHELL := /bin/bash
@@ -96,10 +134,10 @@ cases:
 SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) --out build/signoff/function$(RELEASE_OUT_SUFFIX)
 
 signoff-early: $(FLOW_DIR)/place/$(TOP).odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/$(TOP).def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/$(TOP).def --out build/signoff/early$(RELEASE_OUT_SUFFIX)
 
 # The whole sign-off from the layout, then the project's own checks, each after the run that must
 # see it fail on a bad input. A check that misses fails the target unless signoff/pending lists
@@ -115,9 +153,9 @@ OWN_CHECKS = floorplan_check:floorplan-check scan_shift:scan-shift+scan-shift-fa
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
-signoff: flow $(RELEASE_SYNTH_DIR)/$(TOP).v $(if $(filter 1.3.1,$(RELEASE)),r131-flow,build/design_1_3.json)
+signoff: flow $(RELEASE_SYNTH_DIR)/$(TOP).v $(RELEASE_DESIGN) $(if $(filter 1.3.1,$(RELEASE)),r131-flow)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full$(RELEASE_OUT_SUFFIX) || status=1; \
 	for entry in $(OWN_CHECKS); do \
 	    key=$${entry%%:*}; check=$$(echo $${entry#*:} | cut -d+ -f1); twins=$$(echo $${entry#*:} | cut -s -d+ -f2- | tr '+' ' '); \
 	    if [ -n "$$twins" ] && ! $(MAKE) --no-print-directory $$twins; then echo "FAIL    $$key: its failing twin"; status=1; fi; \
@@ -151,7 +189,7 @@ ci-flow: flow picture $(if $(filter 1.3.1,$(RELEASE)),r131-flow)
 	$(MAKE) spare-check || $(call pending_row,spares)
 
 equivalence-final: $(FINAL_DIR)/$(TOP).gds
-	$(MAKE) equivalence EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v EQUIV_DIR=build/equivalence_final \
+	$(MAKE) equivalence EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v EQUIV_DIR=build/equivalence_final$(RELEASE_OUT_SUFFIX) \
 	    EQUIV_RTL_FILES="$(RELEASE_RTL_FILES)" EQUIV_SYNTH_DIR=$(RELEASE_SYNTH_DIR)
 
 # The patched netlist of metal revision 1, before its route, against release 1.3.1's RTL.

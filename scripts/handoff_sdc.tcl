@@ -4,7 +4,7 @@ source $script_dir/handoff_common.tcl
 
 # INPUTS
 set mode $::env(HANDOFF_MODE)
-set source_file $repo_dir/constraints/$mode.sdc
+set source_file $constraints_dir/$mode.sdc
 require_files $source_file $final_dir/$design.odb {*}[lmap role $handoff_roles { spef_file $role }]
 file mkdir $handoff_dir/sdc $handoff_dir/work
 

@@ -7,7 +7,7 @@
 POWER_DIR ?= build/power
 POWER_INPUT ?= $(FINAL_DIR)
 POWER_SYNTH ?= $(RELEASE_SYNTH_DIR)
-POWER_DESIGN = $(if $(filter 1.3,$(RELEASE)),build/design_1_3.json)
+POWER_DESIGN = $(filter-out design.json,$(RELEASE_DESIGN))
 POWER_VARS = -D final_dir=$(POWER_INPUT) -D synth_dir=$(POWER_SYNTH) $(if $(POWER_DESIGN),-D design_file=$(POWER_DESIGN))
 POWER_LOADS = workload bist idle
 # A power run peaked at 2 GB of memory on route-8.
@@ -28,8 +28,8 @@ IDLE_POWER_PCT = 15
 # time, and each waits for memory that the layout flow may be using. A run whose checks fail
 # still leaves its report, and the checks below fail on what it lacks.
 $(POWER_DIR)/workload.done: $(SIGNOFF_CONFIG)
-$(POWER_DIR)/bist.done: signoff/$(TOP).bist.toml | $(POWER_DIR)/workload.done
-$(POWER_DIR)/idle.done: signoff/$(TOP).idle.toml | $(POWER_DIR)/bist.done
+$(POWER_DIR)/bist.done: signoff/$(CONFIG_STEM).bist.toml | $(POWER_DIR)/workload.done
+$(POWER_DIR)/idle.done: signoff/$(CONFIG_STEM).idle.toml | $(POWER_DIR)/bist.done
 
 $(addprefix $(POWER_DIR)/,$(addsuffix .done,$(POWER_LOADS))): signoff/$(TOP).common.toml \
         $(POWER_INPUT)/$(TOP).def $(POWER_SYNTH)/$(TOP).v $(POWER_DESIGN)
@@ -51,7 +51,7 @@ power-loads: $(addprefix $(POWER_DIR)/,$(addsuffix .done,$(POWER_LOADS)))
 BIST_WINDOWS = 1 2 3 4 5 6 7 8 9 10 11 12
 WINDOW_THREADS ?= 2
 
-$(POWER_DIR)/config/$(TOP).bist_e%.toml: signoff/$(TOP).bist.toml
+$(POWER_DIR)/config/$(TOP).bist_e%.toml: signoff/$(CONFIG_STEM).bist.toml
 	@mkdir -p $(@D)
 	sed -e 's|^name = .*|name = "$(TOP)-bist-e$*"|' \
 	    -e 's|^from_ns = .*|from_ns = "bist_e$*_start_ns"|' -e 's|^to_ns = .*|to_ns = "bist_e$*_end_ns"|' $< > $@
@@ -80,7 +80,7 @@ SIGNOFF_LOAD ?= workload
 OTHER_LOAD = $(filter-out $(SIGNOFF_LOAD),workload bist)
 
 load-check: $(POWER_DIR)/workload.done $(POWER_DIR)/bist.done scripts/load_check.py
-	python3 scripts/load_check.py signoff/$(TOP).limits.toml $(POWER_DIR)/$(SIGNOFF_LOAD) $(POWER_DIR)/$(OTHER_LOAD)
+	python3 scripts/load_check.py signoff/$(CONFIG_STEM).limits.toml $(POWER_DIR)/$(SIGNOFF_LOAD) $(POWER_DIR)/$(OTHER_LOAD)
 
 # The other load's drop is raised above the limit.
 load-check-fails: $(POWER_DIR)/workload.done $(POWER_DIR)/bist.done scripts/load_check.py
@@ -90,7 +90,7 @@ load-check-fails: $(POWER_DIR)/workload.done $(POWER_DIR)/bist.done scripts/load
 	cp $(POWER_DIR)/$(OTHER_LOAD)/report.json $(POWER_DIR)/load_fails/$(OTHER_LOAD)/
 	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["figures"]["ir_drop_pct"] = 1.7; \
 	    json.dump(r, open(sys.argv[1], "w"))' $(POWER_DIR)/load_fails/$(OTHER_LOAD)/report.json
-	! python3 scripts/load_check.py signoff/$(TOP).limits.toml $(POWER_DIR)/load_fails/$(SIGNOFF_LOAD) \
+	! python3 scripts/load_check.py signoff/$(CONFIG_STEM).limits.toml $(POWER_DIR)/load_fails/$(SIGNOFF_LOAD) \
 	    $(POWER_DIR)/load_fails/$(OTHER_LOAD) > $(POWER_DIR)/load_fails/out.txt
 	cat $(POWER_DIR)/load_fails/out.txt
 	grep -q '^FAIL ir/$(OTHER_LOAD) 1.700 %' $(POWER_DIR)/load_fails/out.txt

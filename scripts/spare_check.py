@@ -15,12 +15,16 @@ CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 PAIR_MARGIN = 5.0                      # um around a revision pair for the wiring report
 
 # Each revision driver has a partner <driver>_alt of the other value.
-REVISION_BITS = [(f"ID[{bit}]", f"u_apb.u_revision.u_tie{bit}", "sg13g2_tielo") for bit in range(8)] + [
-    ("IDCODE[28]", "u_tap.u_version.u_tie0", "sg13g2_tiehi"),
-    ("IDCODE[29]", "u_tap.u_version.u_tie1", "sg13g2_tielo"),
-    ("IDCODE[30]", "u_tap.u_version.u_tie2", "sg13g2_tielo"),
-    ("IDCODE[31]", "u_tap.u_version.u_tie3", "sg13g2_tielo"),
-]
+# The revision bits and the tie that drives each on the base layers. Release 1.3's base layers read
+# ID[7:0] 0x00 and IDCODE[31:28] 0x1; a grade built from later RTL reads that RTL's values
+# (--revision).
+def revision_bits(id_bits=0x00, idcode_bits=0x1):
+    tie = {0: "sg13g2_tielo", 1: "sg13g2_tiehi"}
+    return [(f"ID[{bit}]", f"u_apb.u_revision.u_tie{bit}", tie[id_bits >> bit & 1]) for bit in range(8)] + [
+        (f"IDCODE[{28 + bit}]", f"u_tap.u_version.u_tie{bit}", tie[idcode_bits >> bit & 1]) for bit in range(4)]
+
+
+REVISION_BITS = revision_bits()
 OTHER_TIE = {"sg13g2_tielo": "sg13g2_tiehi", "sg13g2_tiehi": "sg13g2_tielo"}
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 CUTS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
@@ -889,7 +893,15 @@ def main():
     parser.add_argument("--clusters", help="one row per cluster: complete, cells nearest, cells it alone covers, cells used")
     parser.add_argument("--pins", help="one row per spare input and output pin")
     parser.add_argument("--patch", help="a metal revision's patch, whose spare pins are judged against it")
+    parser.add_argument("--revision", help="ID[7:0] and IDCODE[31:28] of the base layers' ties, as ID=0x01,IDCODE=0x2 "
+                        "(default: release 1.3's, 0x00 and 0x1)")
     args = parser.parse_args()
+    global REVISION_BITS
+    if args.revision:
+        fields = dict(part.split("=", 1) for part in args.revision.split(","))
+        if set(fields) != {"ID", "IDCODE"}:
+            parser.error(f"--revision needs ID and IDCODE, not {args.revision}")
+        REVISION_BITS = revision_bits(int(fields["ID"], 0), int(fields["IDCODE"], 0))
 
     # INPUTS
     items, rows, table, patch = [], [], [], []

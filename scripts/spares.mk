@@ -11,7 +11,12 @@ SPARE_REGIONS ?= $(FLOW_DIR)/floorplan/regions.txt
 SPARE_TABLE ?= doc/spare_cells.rst
 SPARE_FAILS = $(FLOW_DIR)/spare_check_fails
 SPARE_CHECK = python3 scripts/spare_check.py --settings $(SPARE_SETTINGS) $(addprefix --lef ,$(SPARE_LEF)) \
-    --limit $(SPARE_REACH_UM) --area-limit $(SPARE_AREA_PCT) $(if $(SPARE_PATCH),--patch $(SPARE_PATCH))
+    --limit $(SPARE_REACH_UM) --area-limit $(SPARE_AREA_PCT) $(if $(SPARE_PATCH),--patch $(SPARE_PATCH)) \
+    $(if $(SPARE_REVISION),--revision $(SPARE_REVISION))
+# The base layers' revision bits: release 1.3's by default; the 150 MHz grade (release 1.4) is
+# built from release 1.3.1's RTL, whose ID[7:0] is 0x01 and IDCODE[31:28] 0x2.
+SPARE_REVISION ?= $(if $(filter 1.4,$(RELEASE)),ID=0x01$(comma)IDCODE=0x2)
+comma := ,
 
 # Bounds of the specification
 SPARE_REACH_UM = 150                # from a cell of a covered unit to the farthest cell of a complete cluster

@@ -9,7 +9,7 @@ VIEWS_FINAL = $(VIEWS_FLOW)/$(FINAL_STAGE)
 VIEWS_OPENROAD ?= QT_QPA_PLATFORM=offscreen FLOW_BUILD_DIR=$(VIEWS_FLOW) openroad -no_init -threads 4 -exit
 VIEWS_SETTINGS = flow/settings.tcl flow/common.tcl
 # The whole sign-off run's timing reports, or those of a run of the slack check alone.
-VIEWS_SIGNOFF ?= $(patsubst %/timing,%,$(firstword $(wildcard build/signoff/full/timing build/signoff/views_slack/timing)))
+VIEWS_SIGNOFF ?= $(patsubst %/timing,%,$(firstword $(wildcard build/signoff/full$(RELEASE_OUT_SUFFIX)/timing build/signoff/views_slack$(RELEASE_OUT_SUFFIX)/timing)))
 
 views: $(VIEWS_DIR)/placement_$(VIEWS_STAGE).units.png $(VIEWS_DIR)/congestion_route.png $(VIEWS_DIR)/paths.txt \
     $(VIEWS_DIR)/layout_final.png
@@ -46,7 +46,7 @@ $(VIEWS_DIR)/congestion_route.png: $(VIEWS_DIR)/route/gcells.tsv $(wildcard $(VI
 $(VIEWS_DIR)/paths.txt: $(VIEWS_DIR)/$(FINAL_STAGE)/cells.tsv $(VIEWS_FLOW)/floorplan/regions.txt scripts/views_paths.py \
     scripts/views_placement.py $(wildcard $(VIEWS_SIGNOFF)/timing/*/*/*.rpt)
 	@test -n "$(VIEWS_SIGNOFF)" || { echo "views: no sign-off timing reports; run" \
-	    "signoff run $(SIGNOFF_CONFIG) --only slack --out build/signoff/views_slack -j 4"; exit 1; }
+	    "signoff run $(SIGNOFF_CONFIG) --only slack --out build/signoff/views_slack$(RELEASE_OUT_SUFFIX) -j 4"; exit 1; }
 	python3 scripts/views_paths.py $(VIEWS_SIGNOFF) $(VIEWS_FINAL)/$(TOP).def $(VIEWS_DIR)/$(FINAL_STAGE) \
 	    $(VIEWS_FLOW)/floorplan/regions.txt $@
 

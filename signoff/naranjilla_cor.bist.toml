@@ -6,6 +6,7 @@ name = "naranjilla_cor-bist"
 design_file = "design.json"
 synth_dir = "build/synth_r131"
 final_dir = "build/flow/r131_final"
+sdc_dir = "constraints"
 
 # POWER
 # The memory BIST session's peak: of the twelve March element windows of the bench's plain
@@ -15,3 +16,13 @@ mode = "func"
 workload = "test=bist"
 from_ns = "bist_e12_start_ns"
 to_ns = "bist_e12_end_ns"
+
+# SCAN PORTS OUTSIDE SHIFT
+# Half a clk_smp period each way.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

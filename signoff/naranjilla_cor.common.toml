@@ -1,5 +1,5 @@
-# Each release's configuration names its design file, synthesized netlist and final views in
-# [vars]; the power loads set them again for a copy of the views (-D).
+# Each release's configuration names its design file, synthesized netlist, final views and
+# constraints folder in [vars]; the power loads set them again for a copy of the views (-D).
 design = "$design_file"
 patience = 4
 
@@ -26,15 +26,15 @@ model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv", "tb/models/sram_fault.s
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$sdc_dir/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["$sdc_dir/shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+sdc = ["$sdc_dir/mbist.sdc"]
 
 # PORTS
 # Clocks and asynchronous resets are driven like every other port.
@@ -68,14 +68,8 @@ name = "trst_n"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Outside scan shift the tester holds the scan ports still; they keep half a period each way.
-[[timing.port]]
-name = "scan_*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
+# Outside scan shift the tester holds the scan ports still; they keep half a clk_smp period each
+# way, which each release's configuration gives, since the grades' periods differ.
 
 # SCAN
 [[inserted]]

@@ -7,6 +7,7 @@ include = ["signoff/naranjilla_cor.limits.toml", "signoff/naranjilla_cor.common.
 design_file = "design.json"
 synth_dir = "build/synth_r131"
 final_dir = "build/flow/r131_final"
+sdc_dir = "constraints"
 
 # POWER
 # The sign-off load. The BIST and idle loads have configurations of their own, which share the
@@ -31,3 +32,13 @@ reason = "release 1.3.1 changes the function through spare cells and revision bi
 scheme = "synchroniser"
 from = ["u_lost.req", "u_apb.lost_sync"]
 reason = "the data-lost request level and its acknowledge, each through a two-flop synchronizer of spare flops"
+
+# SCAN PORTS OUTSIDE SHIFT
+# Half a clk_smp period each way.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
