@@ -87,10 +87,10 @@ proc corner_libraries {corner} {
 # the mode drops the constraints of the first one only, so the flow's own mode is switched back
 # to at the end, with its constraints as read.
 proc define_report_scenes {stage} {
-    global report_modes corner_names repo_dir
+    global report_modes corner_names repo_dir constraints_dir
     foreach mode $report_modes {
         set_mode $mode
-        read_sdc $repo_dir/constraints/$mode.sdc
+        read_sdc $constraints_dir/$mode.sdc
         foreach corner $corner_names {
             set parasitics {}
             if {[info exists ::corner_parasitics($corner)]} { set parasitics [list -spef $::corner_parasitics($corner)] }
@@ -329,4 +329,94 @@ proc hang_on_leaves {pins source} {
     }
     puts [format "%d clock pins on leaves of the tree of %s, at most %.1f um from the leaf buffer" \
         [llength $pins] $source [microns $longest]]
+}
+
+# EARLY SRAM CLOCKS
+# Each SRAM's clock pins move to a buffer of their own (master) beside them, driven from the net
+# lift cells (buffers or inverters) above the pins' leaf in the channel's gated tree, or to an
+# inverter of the same drive where an odd count of inverters is lifted over. A leaf cell left
+# without loads goes. The clock tree stage calls it where a grade sets sram_clock_lift.
+proc clock_net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return ""
+}
+
+proc early_sram_clocks {lift master} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set early 0
+    set macros {}
+    foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
+    foreach macro $macros {
+        set pins {}
+        foreach iterm [$macro getITerms] {
+            if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
+            if {[regexp {^[AB]_(BIST_)?CLK$} [[$iterm getMTerm] getName]]} { lappend pins $iterm }
+        }
+        if {![llength $pins]} { error "[$macro getName] has no connected clock pin" }
+        set upper [[lindex $pins 0] getNet]
+        set inversions 0
+        for {set level 0} {$level < $lift} {incr level} {
+            set driver [clock_net_driver $upper]
+            if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName] -> kind]} {
+                error "[$macro getName]: the clock tree has fewer than $lift buffers and inverters above its pins"
+            }
+            if {$kind eq "inv"} { incr inversions }
+            set upper [[[$driver getInst] findITerm A] getNet]
+        }
+        # An odd count of inverters lifted over takes an inverter of the same drive.
+        set cell_master [expr {$inversions % 2 ? [string map {_buf_ _inv_} $master] : $master}]
+        set name [format "sram_clock_early_%02d" $early]
+        set buffer [odb::dbInst_create $block [$db findMaster $cell_master] $name]
+        if {$buffer eq "NULL"} { error "no master $cell_master" }
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $upper
+        [$buffer findITerm [expr {$inversions % 2 ? "Y" : "X"}]] connect $net
+        set old_nets {}
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lappend old_nets [$pin getNet]
+            $pin disconnect
+            $pin connect $net
+            set box [$pin getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+        $buffer setPlacementStatus PLACED
+        foreach old [lsort -unique $old_nets] {
+            if {[llength [$old getITerms]] > 1} continue
+            set driver [clock_net_driver $old]
+            if {$driver ne ""} { odb::dbInst_destroy [$driver getInst] }
+            odb::dbNet_destroy $old
+        }
+        incr early
+    }
+    puts "early SRAM clocks: $early buffers, $lift levels above the leaves"
+}
+
+# LATE CAPTURE CLOCKS
+# The SRAM data-out flops whose names match pattern take their clock through one more cell (a
+# buffer master) for each leaf net that clocks them, inserted before their clock pins alone.
+proc late_capture_clocks {pattern master} {
+    set block [ord::get_db_block]
+    array set loads {}
+    foreach inst [$block getInsts] {
+        if {![regexp $pattern [$inst getName]]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { error "[$inst getName] has no clock pin on a net" }
+        lappend loads([[$clock getNet] getName]) "[$inst getName]/CLK"
+    }
+    if {![array size loads]} { error "no SRAM data-out flop matches $pattern" }
+    set count 0
+    set pins 0
+    foreach net [lsort [array names loads]] {
+        incr pins [llength $loads($net)]
+        insert_buffer -buffer_cell $master -load_pins [get_pins $loads($net)] \
+            -buffer_name capture_clock_late -net_name capture_clock_late
+        incr count
+    }
+    puts "late capture clocks: $count cells of $master before $pins clock pins"
 }

@@ -35,6 +35,19 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_ma
     -distance_between_buffers $cts_buffer_distance -apply_ndr none {*}$tree_options
 report_cts -out_file [stage_report cts tree.rpt]
 
+# USEFUL SKEW ON THE SRAM READS
+# A grade may clock the SRAMs earlier than the builder does (sram_clock_lift levels up the gated
+# tree, through a cell of sram_clock_buffer's drive), and their data-out flops later, through one
+# delay cell a leaf (capture_clock_late: name pattern and cell). The specification's section on
+# the grade gives the budget and the hold it leaves.
+if {[info exists sram_clock_lift] && $sram_clock_lift > 0} { early_sram_clocks $sram_clock_lift $sram_clock_buffer }
+if {[info exists capture_clock_late]} {
+    foreach {pattern cell} $capture_clock_late { late_capture_clocks $pattern $cell }
+}
+# The new cells stand at their pins until legalized here, before any repair: left over a macro,
+# they led the repair to place every cell again, out of the channel regions.
+if {([info exists sram_clock_lift] && $sram_clock_lift > 0) || [info exists capture_clock_late]} { detailed_placement }
+
 # TRUNK
 # Each net from the clk_smp pin to a channel clock gate is a trunk net, and the ungated branch
 # leaves the trunk along the way.

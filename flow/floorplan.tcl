@@ -87,6 +87,12 @@ if {$core_width < $min_width} {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+# A grade keeps the outline of the block that it replaces in the chip (core_size, um).
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+    puts [format "core held at %.2f x %.2f um (%.1f %% starting utilization by the cell area)" $core_width $core_height \
+        [expr {100 * $scan_cell_area / ($core_width * $core_height - $macro_area - $halo_area)}]]
+}
 set pair_height [expr {ceil((2 * $macro_height + 4 * $macro_halo) / $row_height + 2) * $row_height}]
 
 # BANDS
@@ -142,6 +148,11 @@ foreach band {north channel0 channel3 south} {
     set rounded [expr {$rounded + $band_height($band)}]
 }
 set band_height(channel12) [expr {$logic_height - $rounded}]
+# A grade keeps the bands, and with them the pins, of the block that it replaces (band_held, um).
+if {[info exists band_held]} {
+    foreach {band height} $band_held { set band_height($band) $height }
+    set band_height(channel12) [expr {$logic_height - [tcl::mathop::+ {*}[lmap {band height} $band_held {set height}]]}]
+}
 
 # DIE AND ROWS
 lassign $core_margin margin_x margin_y
@@ -185,9 +196,19 @@ set band_bottom(shared) $band_top(channel2)
 # The upper row of a pair is mirrored so that its pins face north, the lower row keeps its pins
 # south, and each row runs west to east in the order of the data flow.
 set first_x [expr {$core_left + ceil($west_slot / $site_width) * $site_width}]
+# A grade may open the channel block inside the row, after the unit block_after, and leave an
+# east block of east_block_keep um between the last macro's halo and the east column. The last
+# macro then stands against that east block.
+if {[info exists block_after]} {
+    set last [lindex $row_macros(0) end]
+    set last_width [microns [[$last getMaster] getWidth]]
+    set last_x [expr {$column_left - $east_block_keep - $macro_halo - $last_width}]
+    set last_x [expr {$core_left + floor(($last_x - $core_left) / $site_width) * $site_width}]
+}
 foreach channel $row_channels orient $row_orients pair {pair01 pair01 pair23 pair23} {
     set x $first_x
     foreach inst $row_macros($channel) {
+        if {[info exists block_after] && $inst eq [lindex $row_macros($channel) end]} { set x $last_x }
         set width [microns [[$inst getMaster] getWidth]]
         set height [microns [[$inst getMaster] getHeight]]
         if {$orient eq "MX"} {
@@ -234,6 +255,7 @@ foreach channel $row_channels {
         set right_box [$right getBBox]
         set gap_left [expr {[microns [$left_box xMax]] + $macro_halo}]
         set gap_right [expr {[microns [$right_box xMin]] - $macro_halo}]
+        if {$gap_right - $gap_left > $macro_gap} continue
         if {$gap_right > $gap_left} {
             lappend keepouts [list island $gap_left \
                 [expr {min([microns [$left_box yMin]], [microns [$right_box yMin]]) - $macro_halo}] $gap_right \
@@ -250,6 +272,7 @@ foreach pair {pair01 pair23} {
 # cells. The rest of the column is kept for the buses that run along it.
 set merger_height [expr {$cell_area(east) / $merger_density / $east_column}]
 set merger_height [expr {ceil($merger_height / $row_height) * $row_height}]
+if {[info exists merger_held]} { set merger_height $merger_held }
 set merger_bottom [expr {($band_top(channel12) + $band_bottom(channel12) - $merger_height) / 2}]
 set merger_bottom [expr {$margin_y + round(($merger_bottom - $margin_y) / $row_height) * $row_height}]
 set merger_top [expr {$merger_bottom + $merger_height}]
@@ -287,19 +310,90 @@ foreach inst $macros {
 # legalizer keeps them out of every fence.
 set block_left 0.0
 foreach inst $macros { set block_left [expr {max($block_left, [microns [[$inst getBBox] xMax]] + $macro_halo)}] }
+set east_left $block_left
 set pair_middle(pair01) [expr {($band_top(pair01) + $band_bottom(pair01)) / 2}]
 set pair_middle(pair23) [expr {($band_top(pair23) + $band_bottom(pair23)) / 2}]
 set channel_boxes(0) [list [list $core_left $band_bottom(channel0) $column_left $band_top(channel0)] \
-    [list $block_left $pair_middle(pair01) $column_left $band_top(pair01)]]
+    [list $east_left $pair_middle(pair01) $column_left $band_top(pair01)]]
 set channel_boxes(1) [list [list $core_left $band_bottom(channel1) $column_left $band_top(channel1)] \
-    [list $block_left $band_bottom(pair01) $column_left $pair_middle(pair01)]]
+    [list $east_left $band_bottom(pair01) $column_left $pair_middle(pair01)]]
 set channel_boxes(2) [list [list $core_left $band_bottom(channel2) $column_left $band_top(channel2)] \
-    [list $block_left $pair_middle(pair23) $column_left $band_top(pair23)]]
+    [list $east_left $pair_middle(pair23) $column_left $band_top(pair23)]]
 set channel_boxes(3) [list [list $core_left $band_bottom(channel3) $column_left $band_top(channel3)] \
-    [list $block_left $band_bottom(pair23) $column_left $pair_middle(pair23)]]
+    [list $east_left $band_bottom(pair23) $column_left $pair_middle(pair23)]]
+# With the channel block inside the row (block_after), each channel also owns its half of that
+# block, between the halos of the macros on either side.
+if {[info exists block_after]} {
+    set at [lsearch -exact $row_order $block_after]
+    set block_left [expr {[microns [[[lindex $row_macros(0) $at] getBBox] xMax]] + $macro_halo}]
+    set block_right [expr {[microns [[[lindex $row_macros(0) [expr {$at + 1}]] getBBox] xMin]] - $macro_halo}]
+    foreach channel {0 1 2 3} {
+        lassign [lindex $channel_boxes($channel) 1] x1 y1 x2 y2
+        lappend channel_boxes($channel) [list $block_left $y1 $block_right $y2]
+    }
+}
 # Each channel's sample capture has a box of its own at the west end of the band, beside its
 # samples' pins and the window SRAMs that it writes.
 set capture_right [expr {$core_left + ceil($capture_width / $site_width) * $site_width}]
+
+# UNITS IN DATA-FLOW ORDER
+# With unit_density set (a grade), each channel's band is cut west to east as the data moves:
+# the channel's own box (window wrappers, channel registers, tracker and coefficient store), the
+# correlator with the channel block, the back end (bins, background, threshold, peak picker)
+# beside the background SRAM, and the front end (result FIFO and the rest of ch_front) at the east
+# end with the east block. Each cut gives its units their cells' area over unit_density, and the
+# channel's own box takes what is left west of the correlator.
+proc unit_of {name} {
+    if {[regexp {^u_ch[0-3][./]u_corr[./]} $name]} { return corr }
+    if {[regexp {^u_ch[0-3][./]u_(binmax|bg|thr|peak)[./]} $name]} { return back }
+    if {[regexp {^u_front[0-3][./]} $name] && ![regexp {^u_front[0-3][./]u_req[./]} $name]} { return front }
+    return ""
+}
+proc channel_parts {channel x1 y1 x2 y2} {
+    global unit_boxes
+    if {![info exists unit_boxes($channel,channel)]} { return [list [list $x1 $y1 $x2 $y2]] }
+    set parts {}
+    foreach box $unit_boxes($channel,channel) {
+        lassign $box bx1 by1 bx2 by2
+        if {$bx1 < $x2 && $x1 < $bx2 && $by1 < $y2 && $y1 < $by2} {
+            lappend parts [list [expr {max($x1, $bx1)}] [expr {max($y1, $by1)}] [expr {min($x2, $bx2)}] [expr {min($y2, $by2)}]]
+        }
+    }
+    return $parts
+}
+if {[info exists unit_density]} {
+    foreach channel {0 1 2 3} { foreach unit {corr back front} { set unit_area($channel,$unit) 0.0 } }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set unit [unit_of $name]
+        if {$unit eq "" || ![regexp {^u_(?:ch|front)([0-3])[./]} $name -> channel]} continue
+        set master [$inst getMaster]
+        if {[dict exists $scan_twins [$master getName]]} { set master [$db findMaster [dict get $scan_twins [$master getName]]] }
+        set unit_area($channel,$unit) [expr {$unit_area($channel,$unit) + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    foreach channel {0 1 2 3} {
+        lassign [lindex $channel_boxes($channel) 0] bx1 by1 bx2 by2
+        lassign [lindex $channel_boxes($channel) 1] ex1 ey1 ex2 ey2
+        lassign [lindex $channel_boxes($channel) 2] mx1 my1 mx2 my2
+        set band_h [expr {$by2 - $by1}]
+        set site_round {apply {{x} {expr {$::core_left + round(($x - $::core_left) / $::site_width) * $::site_width}}}}
+        set back_left $block_right
+        set back_right [{*}$site_round [expr {$back_left + $unit_area($channel,back) / $unit_density / $band_h}]]
+        set corr_band [expr {$unit_area($channel,corr) / $unit_density - ($mx2 - $mx1) * ($my2 - $my1)}]
+        set corr_left [{*}$site_round [expr {$block_right - max(0.0, $corr_band) / $band_h}]]
+        set target_left [expr {$column_left - $target_width}]
+        set unit_boxes($channel,channel) [list [list $capture_right $by1 $corr_left $by2]]
+        set unit_boxes($channel,corr) [list [list $corr_left $by1 $block_right $by2] [list $mx1 $my1 $mx2 $my2]]
+        set unit_boxes($channel,back) [list [list $back_left $by1 $back_right $by2]]
+        set unit_boxes($channel,front) [list [list $back_right $by1 $column_left $by2] [list $ex1 $ey1 $target_left $ey2]]
+        foreach unit {corr back front} {
+            set room 0.0
+            foreach box $unit_boxes($channel,$unit) { lassign $box x1 y1 x2 y2; set room [expr {$room + ($x2 - $x1) * ($y2 - $y1)}] }
+            set unit_room($channel,$unit) $room
+        }
+    }
+}
 foreach channel {0 1 2 3} {
     set region [odb::dbRegion_create $block channel$channel]
     $region setRegionType EXCLUSIVE
@@ -308,10 +402,24 @@ foreach channel {0 1 2 3} {
         lassign $box x1 y1 x2 y2
         set region_area($channel) [expr {$region_area($channel) + ($x2 - $x1) * ($y2 - $y1)}]
         if {$x1 == $core_left} { set x1 $capture_right }
-        if {$x1 == $block_left} { set x2 [expr {$column_left - $target_width}] }
-        odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+        if {$x1 == $east_left} { set x2 [expr {$column_left - $target_width}] }
+        foreach part [channel_parts $channel $x1 $y1 $x2 $y2] {
+            lassign $part x1 y1 x2 y2
+            odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+        }
     }
     set group(channel$channel) [odb::dbGroup_create $region channel$channel]
+    if {[info exists unit_boxes($channel,channel)]} {
+        foreach unit {corr back front} {
+            set region [odb::dbRegion_create $block $unit$channel]
+            $region setRegionType EXCLUSIVE
+            foreach box $unit_boxes($channel,$unit) {
+                lassign $box x1 y1 x2 y2
+                odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+            }
+            set group($unit$channel) [odb::dbGroup_create $region $unit$channel]
+        }
+    }
     # The APB request target stands by the east column, where the request bus comes down.
     lassign [lindex $channel_boxes($channel) 1] x1 y1 x2 y2
     set region [odb::dbRegion_create $block target$channel]
@@ -327,18 +435,27 @@ foreach channel {0 1 2 3} {
 
 # The corner of each east block beside its channel's band, where the wires between the band and
 # the block turn past the background SRAM, is kept at half density.
+# With the channel block inside the row, both of its corners beside the band are kept so, and the
+# east block's corner beside the last SRAM.
 foreach channel {0 1 2 3} {
     set band_box [lindex $channel_boxes($channel) 0]
-    set block_box [lindex $channel_boxes($channel) 1]
-    if {[lindex $block_box 3] <= [lindex $band_box 1]} {
-        set y2 [lindex $block_box 3]
-        set y1 [expr {$y2 - $block_corner}]
-    } else {
-        set y1 [lindex $block_box 1]
-        set y2 [expr {$y1 + $block_corner}]
+    foreach block_box [lrange $channel_boxes($channel) 1 end] {
+        if {[lindex $block_box 3] <= [lindex $band_box 1]} {
+            set y2 [lindex $block_box 3]
+            set y1 [expr {$y2 - $block_corner}]
+        } else {
+            set y1 [lindex $block_box 1]
+            set y2 [expr {$y1 + $block_corner}]
+        }
+        set corners [list [lindex $block_box 0]]
+        if {[lindex $block_box 0] == $block_left && [info exists block_after]} {
+            lappend corners [expr {[lindex $block_box 2] - $block_corner}]
+        }
+        foreach x1 $corners {
+            set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu [expr {$x1 + $block_corner}]] [dbu $y2]]
+            $blockage setMaxDensity [expr {100.0 * $pin_edge_density}]
+        }
     }
-    set blockage [odb::dbBlockage_create $block [dbu $block_left] [dbu $y1] [dbu [expr {$block_left + $block_corner}]] [dbu $y2]]
-    $blockage setMaxDensity [expr {100.0 * $pin_edge_density}]
 }
 
 set merger_region [odb::dbRegion_create $block merger]
@@ -375,6 +492,10 @@ foreach inst [$block getInsts] {
     if {[regexp {^u_ch([0-3])[./]u_capture[./]} [$inst getName] -> channel]} { set region capture$channel }
     if {[regexp {^u_front([0-3])[./]u_req[./]} [$inst getName] -> channel]} { set region target$channel }
     if {[regexp {^u_smp_regs[./]} [$inst getName]]} { set region shared }
+    if {[info exists unit_density] && [set unit [unit_of [$inst getName]]] ne ""} {
+        regexp {^u_(?:ch|front)([0-3])[./]} [$inst getName] -> channel
+        set region $unit$channel
+    }
     if {[info exists group($region)]} { $group($region) addInst $inst }
 }
 
@@ -458,6 +579,14 @@ foreach channel {0 1 2 3} {
 puts $regions [format "region strip %.3f %.3f %.3f %.3f" $core_left $band_bottom(shared) $column_left $band_top(shared)]
 foreach pair {pair01 pair23} {
     puts $regions [format "region rows%s %.3f %.3f %.3f %.3f" [string range $pair 4 end] $core_left $band_bottom($pair) $block_left $band_top($pair)]
+    if {[info exists block_after]} {
+        puts $regions [format "region rows%s %.3f %.3f %.3f %.3f" [string range $pair 4 end] $block_right $band_bottom($pair) $east_left $band_top($pair)]
+    }
+}
+foreach key [lsort [array names unit_boxes]] {
+    lassign [split $key ,] channel unit
+    if {$unit eq "channel"} continue
+    foreach box $unit_boxes($key) { puts $regions [format "region %s%s %.3f %.3f %.3f %.3f" $unit $channel {*}$box] }
 }
 puts $regions [format "region east_column %.3f %.3f %.3f %.3f" $column_left $column_bottom $core_right $column_top]
 puts $regions [format "merger merger %.3f %.3f %.3f %.3f" $column_left $merger_bottom $core_right $merger_top]
@@ -487,6 +616,14 @@ foreach channel {0 1 2 3} {
         [expr {100 * $cell_area(channel$channel) / $region_area($channel)}]]
 }
 append summary [format "merger box %.2f um tall\n" $merger_height]
+if {[info exists block_after]} {
+    append summary [format "channel block %.2f to %.2f um, east block %.2f to %.2f um\n" $block_left $block_right $east_left $column_left]
+}
+foreach key [lsort [array names unit_room]] {
+    lassign [split $key ,] channel unit
+    append summary [format "unit %s%s %9.0f um2 of cells in %9.0f um2 (%.1f %%), band from x %.2f\n" $unit $channel \
+        $unit_area($key) $unit_room($key) [expr {100 * $unit_area($key) / $unit_room($key)}] [lindex [lindex $unit_boxes($key) 0] 0]]
+}
 set report [open [stage_report floorplan floorplan.rpt] w]
 puts -nonewline $report $summary
 close $report

@@ -10,8 +10,11 @@ ECO_PATCH ?= eco/r131_patch.tsv
 RELEASE_PATCH = $(if $(filter 1.3.1,$(RELEASE)),$(ECO_PATCH))
 # FLOW_TRIAL names a Tcl file that changes settings for a trial (runs/trials/).
 FLOW_TRIAL ?=
-FLOW_SETTINGS = flow/settings.tcl flow/common.tcl $(FLOW_TRIAL)
-FLOW_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_BUILD_DIR=$(FLOW_DIR) FLOW_TRIAL=$(abspath $(FLOW_TRIAL))
+# FLOW_GRADE names the Tcl file of a grade's settings (release 1.4's 150 MHz grade).
+FLOW_GRADE ?=
+FLOW_SETTINGS = flow/settings.tcl flow/common.tcl $(FLOW_GRADE) $(FLOW_TRIAL)
+FLOW_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_BUILD_DIR=$(FLOW_DIR) FLOW_GRADE=$(abspath $(FLOW_GRADE)) \
+    FLOW_TRIAL=$(abspath $(FLOW_TRIAL))
 FLOW_TIME = /usr/bin/time -f '%e s wall, %M kB peak' -o
 PICTURE ?= openroad -no_init -threads 4 -exit
 CHECK ?= openroad -no_init -threads 4 -exit

@@ -99,10 +99,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Lifted before any cell is added or legalized: the channels' cells stay where global placement
 # put them, and the new cells may go beside what they drive.
 foreach group [$block getGroups] {
-    if {[regexp {^((channel|capture|target)[0-3]|shared)$} [$group getName]]} { odb::dbGroup_destroy $group }
+    if {[regexp {^((channel|capture|target|corr|back|front)[0-3]|shared)$} [$group getName]]} { odb::dbGroup_destroy $group }
 }
 foreach region [$block getRegions] {
-    if {[regexp {^((channel|capture|target)[0-3]|shared)$} [$region getName]]} { odb::dbRegion_destroy $region }
+    if {[regexp {^((channel|capture|target|corr|back|front)[0-3]|shared)$} [$region getName]]} { odb::dbRegion_destroy $region }
 }
 
 # CHANNEL CLOCK GATES
@@ -520,7 +520,10 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Global placement leaves some cells over the soft keep-outs. For legalization they are hardened,
 # all but the strip along each macro's pin edge, where the wrapper's registers belong, and then
-# made soft again for the buffers of later stages.
+# made soft again for the buffers of later stages. A grade whose unit boxes run along the pin
+# edges of other units' SRAMs hardens the strips too (harden_pin_strips); the data-out flops in
+# them are fixed by then, and the wrapper's other registers stand outside the halo.
+if {![info exists harden_pin_strips]} { set harden_pin_strips 0 }
 set hardened {}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} { lappend soft_boxes [$blockage getBBox] }
@@ -531,7 +534,7 @@ foreach box $soft_boxes {
     set x2 [$box xMax]
     set y2 [$box yMax]
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
+        if {![[$inst getMaster] isBlock] || $harden_pin_strips} continue
         set macro [$inst getBBox]
         if {[$macro xMin] < $x1 || [$macro xMax] > $x2 || [$macro yMin] < $y1 || [$macro yMax] > $y2} continue
         if {[$inst getOrient] eq "MX"} { set y2 [$macro yMax] } else { set y1 [$macro yMin] }
@@ -569,7 +572,7 @@ estimate_parasitics -placement
 report_tns > [stage_report place tns.rpt]
 foreach mode $report_modes {
     set_mode $mode
-    read_sdc $repo_dir/constraints/$mode.sdc
+    read_sdc $constraints_dir/$mode.sdc
     define_scene ${mode}_slow -mode $mode -liberty [concat $corner_cells(slow) \
         [lmap master $sram_masters {string cat $master _ $corner_srams(slow)}]]
     estimate_parasitics -placement

@@ -28,7 +28,8 @@ set site CoreSite
 
 # CONSTRAINTS
 # The flow optimizes against the functional constraints, and reports the other timing modes.
-set flow_sdc $repo_dir/constraints/func.sdc
+set constraints_dir $repo_dir/constraints
+set flow_sdc $constraints_dir/func.sdc
 set report_modes {func mbist shift}
 
 # FLOORPLAN
@@ -172,7 +173,9 @@ set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 # read setup 0.48 ns above sign-off (route-7: +0.300 against -0.178).
 set capacitance_scale {slow 1.12 fast 0.88}
 
-# A trial's changes of these settings, from a Tcl file of its own.
+# A grade's changes of these settings (its clock, constraints and floorplan), then a trial's, each
+# from a Tcl file of its own.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} { source $::env(FLOW_GRADE) }
 if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} { source $::env(FLOW_TRIAL) }
 
 source $flow_dir/common.tcl

@@ -179,7 +179,14 @@ if {$spare_step eq "place"} {
         set home_x [expr {[$box xMin] / $site_width}]
         set home_row [expr {round(double([$box yMin] - [lindex $row_levels 0]) / $row_height)}]
         set found 0
-        for {set distance 0} {$distance <= 60 && !$found} {incr distance} {
+        # Both cells stay inside the driver's fence, where it has one.
+        set fence {}
+        if {[$driver getGroup] ne "NULL" && [[$driver getGroup] getRegion] ne "NULL"} {
+            foreach fence_box [[[$driver getGroup] getRegion] getBoundaries] {
+                lappend fence [list [$fence_box xMin] [$fence_box yMin] [$fence_box xMax] [$fence_box yMax]]
+            }
+        }
+        for {set distance 0} {$distance <= 150 && !$found} {incr distance} {
             for {set dy -$distance} {$dy <= $distance && !$found} {incr dy} {
                 foreach dx [lsort -unique [list [expr {$distance - abs($dy)}] [expr {abs($dy) - $distance}]]] {
                     set y [expr {[lindex $row_levels 0] + ($home_row + $dy) * $row_height}]
@@ -189,6 +196,16 @@ if {$spare_step eq "place"} {
                     set partner_y [expr {$orient eq "R0" ? $y - $row_height : $y + $row_height}]
                     if {![box_free $x $y [expr {$x + $width}] [expr {$y + $row_height}]] || \
                         ![box_free $x $partner_y [expr {$x + $width}] [expr {$partner_y + $row_height}]]} continue
+                    if {[llength $fence]} {
+                        set inside 0
+                        foreach fence_box $fence {
+                            lassign $fence_box fx1 fy1 fx2 fy2
+                            if {$x >= $fx1 && $x + $width <= $fx2 && min($y, $partner_y) >= $fy1 && max($y, $partner_y) + $row_height <= $fy2} {
+                                set inside 1
+                            }
+                        }
+                        if {!$inside} continue
+                    }
                     foreach cell [list $driver $partner] cell_y [list $y $partner_y] {
                         $cell setOrient [lindex [lindex $row_segments($cell_y) 0] 2]
                         $cell setLocation $x $cell_y
@@ -341,7 +358,8 @@ proc add_cluster {centre_x centre_y} {
             error "no free place within 200 um of ([microns $centre_x], [microns $centre_y]) for [llength $cells] cells"
         }
         puts [format "spare cells: no room for a cluster near (%.1f, %.1f)" [microns $centre_x] [microns $centre_y]]
-        foreach cell $cells { odb::dbInst_destroy $cell }
+        foreach net $held { $net setDoNotTouch 0 }
+        foreach cell $cells { $cell setDoNotTouch 0; odb::dbInst_destroy $cell }
         foreach net $held { odb::dbNet_destroy $net }
         set late_clocks [lrange $late_clocks 0 end-2]
         return ""
