@@ -2066,3 +2066,329 @@ design. Sign-off times the slow corner at 1.12 times the extracted
 capacitance and found +0.013 ns of setup slack in ``func`` and ``mbist`` and
 +0.109 ns of hold on the same layout (``signoff-1`` in Whole sign-off runs),
 so the setup margin at 8 ns is thin.
+
+150 MHz grade (release 1.4)
+---------------------------
+
+The 150 MHz grade takes samples from a 600 MS/s ADC: ``clk_smp`` at
+6.667 ns, still four samples a cycle, with the function, registers, ``ID``
+and IDCODE, pins, outline and supply taps of release 1.3.1. It is release
+1.4, a new set of base layers built from release 1.3.1's RTL. Releases 1.3
+and 1.3.1 keep their builds in the same checkout (Builds and checks below).
+The grade's limits are those of the 125 MHz block but for the ``clk_smp``
+period (6.667 ns in ``func`` and ``mbist``), the bound on every crossing
+(6.667 ns) and the ``clk_smp`` port budgets, which keep their share of the
+period: 3.0 ns on the samples, 2.667 ns on the trigger and 3.667 ns on the
+return stream (45%, 40% and 55%). The scan ports outside shift keep half a
+period each way (3.333 ns). The constraints are ``constraints/g150``, the
+layout settings ``flow/g150_settings.tcl`` (read after the block's own) and
+the configuration ``signoff/naranjilla_cor_g150.toml``.
+
+Timing at 6.667 ns
+~~~~~~~~~~~~~~~~~~
+
+``route-14``'s final database, release 1.3's layout, was timed with the
+grade's constraints and its own extraction in a timing session, without any
+change to the layout (``flow/path_classes.tcl``, on the ECO stage), and by
+sign-off's slack check on its final views (``signoff/naranjilla_cor_g150.toml``
+with the final folder of ``route-14``, ``--only slack``). Sign-off read a
+worst setup slack of -0.166 ns in ``func`` and ``mbist`` at the slow corner
+(background read register of channel 0 to its threshold registers, 2,186 um
+apart) and +0.151 ns of hold at the fast corner. The flow's timer, which
+reads the slow corner a little harder, gives each class of ``clk_smp`` path
+below. Logic is the delay of the path's cells but buffers and inverters,
+repeaters that of its buffers and inverters, and wire that on its nets; the
+capacitance of a long wire shows in its driver's delay, so the repeaters and
+the drivers carry most of a wire's cost. Distance is start to end, Manhattan.
+
+.. list-table:: ``route-14`` at 6.667 ns, slow corner, ``func`` (flow timer, worst path of each class)
+   :header-rows: 1
+
+   * - Class
+     - Slack (ns)
+     - Failing endpoints
+     - Logic / repeaters / wire (ns)
+     - Distance (um)
+     - Budget at 6.667 ns
+   * - SRAM read, 2P 512x32 (background)
+     - +0.023
+     - 0
+     - 6.918 / 0 / 0 (clock to data out)
+     - 17
+     - useful skew of at least 1.2 ns between the SRAM clock and its
+       data-out flops (Clocks of the grade)
+   * - SRAM read, 1P 512x32 (windows)
+     - +0.032
+     - 0
+     - 6.754 / 0 / 0
+     - 10
+     - at least 1.0 ns of useful skew
+   * - SRAM read, 1P 256x32 (coefficients)
+     - +1.397
+     - 0
+     - 5.443 / 0 / 0
+     - 16
+     - as built
+   * - a sample's fanout to the taps (window read to the pair-sum line)
+     - -0.074
+     - 2
+     - 5.407 / 0.449 / 0.123
+     - 1,711
+     - logic as built, 1.0 ns of wire and repeaters (1,000 um)
+   * - adder trees (one level to the next)
+     - -0.157
+     - 1
+     - 5.587 / 0 / 0.077
+     - 1,583
+     - 0.5 ns of wire (800 um between levels)
+   * - coefficients and rescale (coefficient read to the Booth registers)
+     - -0.246
+     - 19
+     - 4.700 / 1.187 / 0.154
+     - 1,378
+     - 0.7 ns of wire and repeaters (900 um)
+   * - bins to background and threshold
+     - -0.385
+     - 10
+     - 2.473 / 3.441 / 0.313
+     - 2,186
+     - 0.7 ns of wire and repeaters (700 um)
+   * - peak picker to the tracker's echo
+     - +0.587
+     - 0
+     - 4.498 / 0.709 / 0.092
+     - 1,029
+     - 1.3 ns of wire and repeaters (2,200 um)
+   * - a channel to the merger (peak to record, FIFO to merger)
+     - +0.817
+     - 0
+     - 2.216 / 2.502 / 0.115
+     - 1,291
+     - 1.5 ns of wire and repeaters (1,300 um)
+   * - ports, in (``ret_ready`` to the merger)
+     - +0.485
+     - 0
+     - 4.582 / 0.547 / 0.066
+     - 102
+     - 3.0 ns in the block (3.667 ns budget)
+   * - ports, out (merger to ``ret_data``)
+     - +0.997
+     - 0
+     - 0.634 / 0.911 / 0.015
+     - 85
+     - 3.0 ns in the block
+   * - crossings (APB request to a target's read data, bound 6.667 ns)
+     - -0.115
+     - 2
+     - 4.130 / 1.989 / 0.348
+     - 1,157
+     - 2.3 ns of wire and repeaters (2,600 um)
+   * - other (capture to the channel registers)
+     - -0.280
+     - 43
+     - 1.706 / 3.933 / 0.519
+     - 2,938
+     - 0.8 ns of wire and repeaters (800 um)
+
+Every failing class but the SRAM reads fails on distance: its logic fits the
+period with 0.3 to 1.5 ns to spare, and the repeaters of a long wire take the
+rest. The SRAM reads fail on the macros' clock to data out, which no placement
+changes; they are met by useful skew alone. The crossings and the ports meet
+their new budgets with the logic as it stands, and the resets hold one
+period with 5.9 ns to spare.
+
+Floorplan by data flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+``route-14``'s SRAM rows follow the data flow (window SRAMs west,
+coefficient SRAMs in the middle, background SRAMs east), but the logic in
+each band does not: the placer was free inside each channel's region, and it
+put the background and threshold logic, the channel registers and the
+result FIFO west and in the middle, and the correlator east in the channel
+blocks, far from the window SRAMs that feed it and the background SRAM that
+follows it. The grade orders each channel band west to east as the data
+moves, with a box for each group of units during global placement (lifted,
+like the channel regions, before the first legalization):
+
+.. list-table:: A channel's band, west to east (x in um, die; the grade's floorplan)
+   :header-rows: 1
+
+   * - Box
+     - Units
+     - Stretch of the band
+     - Beside
+   * - capture
+     - ``u_capture``
+     - 10.08 to 60.00
+     - the ``adc_chN`` pins
+   * - channel
+     - window wrappers, channel registers and sequencer, tracker,
+       coefficient store
+     - 60.00 to the correlator's box (780)
+     - the window SRAMs
+   * - correlator
+     - ``u_corr``
+     - 780 to 1,905.76, and the channel block (1,480.16 to 1,905.76 in the
+       pair band, the channel's half)
+     - the second window SRAM, the coefficient SRAM, the channel block
+   * - back end
+     - bin maximum, background, threshold, peak picker
+     - 1,905.76 to about 2,410
+     - the background SRAM
+   * - front end
+     - result FIFO and the rest of ``ch_front``, then the request target
+     - about 2,410 to 2,751.36, and the east block (2,631.25 to 2,751.36)
+     - the east column and the merger
+
+Each box takes its units' scan-netlist area at the regions' density of 77%,
+and the channel's own box takes what is left west of the correlator. The
+correlator, half of a channel's cells, needs about 325,000 um2 at that
+density, which is 1,720 um of a 189 um band; the band beside the coefficient
+and background SRAMs cannot hold it and the back end too. The SRAM rows
+therefore change: each row opens the channel block after its coefficient
+SRAM, and the background SRAM moves east, next to an east block of 120 um
+before the east column. The correlator then has a box of two parts, the
+band and the block beneath (or above) it, 426 um wide and 265 um deep, where
+its adder trees can close on themselves; the back end lies beside the
+background SRAM's pins; the front end and the request target at the east
+end, beside the column where the merger, the return pins and the request bus
+are. The tracker stays in the channel's own box, west of the correlator,
+since the correlator needs the room beside the coefficient SRAM; its echo
+from the peak picker is the longer for it (class budget above).
+
+.. list-table:: SRAM x positions (um, die; every row alike)
+   :header-rows: 1
+
+   * - Unit
+     - ``route-14``
+     - Grade
+   * - ``u_win0``
+     - 90.24 to 506.88
+     - 90.24 to 506.88
+   * - ``u_win1``
+     - 566.88 to 983.52
+     - 566.88 to 983.52
+   * - ``u_coef``
+     - 1,043.52 to 1,460.16
+     - 1,043.52 to 1,460.16
+   * - channel block
+     - east of the row, 2,225.65 to 2,751.36
+     - 1,480.16 to 1,905.76
+   * - ``u_bg``
+     - 1,520.16 to 2,205.65
+     - 1,925.76 to 2,611.25
+   * - east block
+     - (the channel block)
+     - 2,631.25 to 2,751.36
+
+The outline, the bands (north 22.68 um, channel bands 189.00 um, pair bands
+529.20 um), the merger's box (275.94 um), the pins and the supply taps are
+held at release 1.3's by the grade's settings (``core_size``,
+``band_held``, ``merger_held``), so that the pins stay where the chip has
+them. The SRAM count and types stay.
+
+.. list-table:: Interfaces, planned against ``route-14`` (start to end of the worst path, um)
+   :header-rows: 1
+
+   * - Interface
+     - ``route-14``
+     - Planned
+   * - window read to the pair-sum line
+     - 1,711
+     - 1,000 (window pins at 90 to 984, the correlator from 780)
+   * - coefficient read to the Booth registers
+     - 1,378
+     - 900 (the coefficient pins under the correlator's box)
+   * - one adder-tree level to the next
+     - 1,583
+     - 900 (a box of 1,126 x 189 um and 426 x 265 um)
+   * - background read to the threshold
+     - 2,186
+     - 700 (the back end's box beside the pins)
+   * - peak picker to the record register (front end)
+     - 1,291
+     - 500
+   * - a FIFO to the merger
+     - about 900 (channels 0 and 3)
+     - 900 (channels 0 and 3), 300 (channels 1 and 2)
+   * - peak picker to the tracker
+     - 1,029
+     - 2,200
+   * - capture to the channel registers
+     - 2,938
+     - 800
+   * - APB request bus to a target's read data
+     - 1,157
+     - 2,600 (channel registers in the west box, the target at the east end)
+
+RTL
+~~~
+
+No class needs a pipeline stage: each fails by its distance, which the
+floorplan shortens, or by the SRAMs' clock to data out, which useful skew
+meets. The RTL of the grade is release 1.3.1's, unchanged, so the function,
+the registers, ``ID`` (0x4E43_0101) and IDCODE (0x2C0A_5001) and the latency
+at the ports stay, and releases 1.3 and 1.3.1 rebuild as they were.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+- Insertion: about 2.6 ns at the slow corner and 1.1 ns at the fast one to
+  the flops, balanced through the four channel gates and the ungated branch
+  as in the 125 MHz block; port registers within 0.3 ns of their mean.
+- Trunks: the nets from ``clk_smp`` to the four channel gates keep the
+  ``clock_trunk`` rule at twice minimum width and spacing.
+- Useful skew, used on the SRAM read paths alone. Each SRAM's clock pins
+  move, after the tree is built, to a buffer of their own (``sg13g2_buf_8``,
+  or an inverter of the same drive where an odd count of inverters is
+  passed) driven from the net three cells above their leaf in the channel's
+  gated tree (``sram_clock_lift``). The data-out flops of the window and
+  background SRAMs take their clock through one ``sg13g2_dlygate4sd3_1`` a
+  leaf (``capture_clock_late``). The budget is the SRAM read class's: at
+  least 1.2 ns between a background SRAM's clock and its data-out flops' at
+  the slow corner, and 1.0 ns for a window SRAM. The coefficient SRAMs'
+  flops keep their clock.
+- Hold: an early SRAM clock gives the paths into the macro more hold, not
+  less. A later data-out flop takes hold from the paths into it: the SRAM's
+  own output (over 2 ns of clock to data out at the fast corner) and the scan
+  input from the flop before it in its chain, which the repair after the
+  tree buffers. The paths out of a later flop gain hold. The hold aim stays
+  +0.10 ns at the fast corner, repaired to 0.1 ns up to the route stage and
+  0.14 ns by the ECO.
+
+Power at 150 MHz
+~~~~~~~~~~~~~~~~
+
+Release 1.3.1 draws 173.52 mW at full load (``signoff-14``). Dynamic power
+scales with the clock, so the grade's aim is 173.52 x 150 / 125 = 208.2 mW,
+for the same work each cycle. The static drop scales with the current: 0.297%
+becomes about 0.36%, against the limit of 1.6%. Electromigration's worst
+share of half the LEF limit at 1.25 times peak current, 0.470 on the wires,
+becomes about 0.56, under 1.0. The idle load (every channel enabled, no
+shots) drew 9.57 mW, 6.23% of the standard cells' full-load power; both
+scale alike, so the ratio stays near 6%, under 15%.
+
+Spares and revision bits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement stage places the spare clusters and the twelve revision bits
+with their partners as release 1.3 does (Spare cells, Metal revision). The
+bits' drivers are release 1.3.1's RTL values, so the grade reads release
+1.3.1's ``ID`` and IDCODE from its base layers, and a metal revision of the
+grade changes a bit by its partner as before. The spare check reads those
+values (``SPARE_REVISION``). Spares stay within 2% of the standard-cell area
+and 150 um of every covered cell.
+
+Builds and checks
+~~~~~~~~~~~~~~~~~
+
+``make RELEASE=1.4`` builds the grade: ``build/synth_g150``,
+``build/flow_g150`` and ``build/design_g150.json``, with the grade's own
+folders for its checks, beside release 1.3's ``build/flow`` and release
+1.3.1's revision of it. ``make RELEASE=1.3`` and the default (1.3.1) build
+as before, and the layout scripts change nothing for them: every setting of
+the grade is unset in their runs. The release run's clone rebuilds
+``route-14`` and ``eco-9`` and compares their GDS digests with the recorded
+ones. Continuous integration keeps its 30-minute aim by running one
+release's flow through detailed routing, the grade's, and the function
+checks and the lock of the others (README).
