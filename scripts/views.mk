@@ -7,7 +7,7 @@ VIEWS_STAGE ?= $(FINAL_STAGE)
 VIEWS_FLOW ?= $(or $(FLOW_DIR),build/flow)
 VIEWS_FINAL = $(VIEWS_FLOW)/$(FINAL_STAGE)
 VIEWS_OPENROAD ?= QT_QPA_PLATFORM=offscreen FLOW_BUILD_DIR=$(VIEWS_FLOW) openroad -no_init -threads 4 -exit
-VIEWS_SETTINGS = flow/settings.tcl flow/common.tcl
+VIEWS_SETTINGS = flow/settings.tcl flow/common.tcl $(FLOW_GRADE)
 # The whole sign-off run's timing reports, or those of a run of the slack check alone.
 VIEWS_SIGNOFF ?= $(patsubst %/timing,%,$(firstword $(wildcard build/signoff/full$(RELEASE_OUT_SUFFIX)/timing build/signoff/views_slack$(RELEASE_OUT_SUFFIX)/timing)))
 
@@ -63,3 +63,11 @@ $(VIEWS_DIR)/layout_final.png: $(VIEWS_FINAL)/$(TOP).def scripts/views_layout.py
 
 .PRECIOUS: $(VIEWS_DIR)/%/cells.tsv
 .PHONY: views
+
+# METAL REVISION 1
+# The spare cells that release 1.3.1's patch used, the clusters left and the wires of the nets
+# that it changed, drawn from its final DEF. VIEWS_RUN names the layout in the title.
+$(VIEWS_DIR)/eco_r131.png: $(VIEWS_DIR)/r131_final/cells.tsv $(VIEWS_FLOW)/r131_final/compare.rpt $(ECO_PATCH) scripts/views_eco.py
+	python3 scripts/views_eco.py --cells $(VIEWS_DIR)/r131_final --def $(VIEWS_FLOW)/r131_final/$(TOP).def \
+	    --patch $(ECO_PATCH) --nets $(VIEWS_FLOW)/r131_final/nets_changed.tsv \
+	    --title "release 1.3.1 ($(or $(VIEWS_RUN),this build)): spares used, clusters left, nets changed by layer" $@

@@ -132,7 +132,7 @@ def main():
     row = y + LINE_HEIGHT + 2
     x = 6
     for colour, label in ((6, f"used spare cells ({counts['used']})"), (5, f"clusters ({counts['cluster']})"),
-                          (7, f"revision cells moved ({counts['revision']})")):
+                          (7, f"revision ties rewired ({counts['revision']})")):
         image.fill(x, row, x + 8, row + 8, colour)
         image.text(x + 14, row, label, 4)
         x += 28 + text_width(label)
