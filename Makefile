@@ -36,6 +36,7 @@ RELEASE_BENCH_ARGS = +release=1.3
 RELEASE_SYNTH_DIR = build/synth
 FINAL_STAGE = final
 ROUTED_STAGE = eco
+FLOW_GRADE :=
 else ifeq ($(RELEASE),1.3.1)
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CONFIG_STEM = $(TOP)
@@ -45,6 +46,7 @@ RELEASE_BENCH_ARGS =
 RELEASE_SYNTH_DIR = build/synth_r131
 FINAL_STAGE = r131_final
 ROUTED_STAGE = r131_route
+FLOW_GRADE :=
 else ifeq ($(RELEASE),1.4)
 # Release 1.4 is the 150 MHz grade: new base layers from release 1.3.1's RTL, with clk_smp at
 # 6.667 ns, its own constraints (constraints/g150), layout settings (flow/g150_settings.tcl) and
@@ -75,6 +77,10 @@ RELEASE_OUT_SUFFIX = _g150
 else
 $(error RELEASE is 1.3, 1.3.1 or 1.4, not $(RELEASE))
 endif
+# The grade's layout settings reach every script that reads the flow's settings, and no other
+# release takes them, whatever the shell holds.
+FLOW_GRADE ?=
+export FLOW_GRADE
 BASE_SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 SDC_FILES = $(if $(filter 1.4,$(RELEASE)),$(sort $(wildcard constraints/g150/*.sdc)),$(BASE_SDC_FILES))
 MODEL ?= model/cor_model.py
@@ -133,7 +139,7 @@ cases:
 # Each run gets its own folder, since a run empties it first.
 SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
-signoff-function:
+signoff-function: $(RELEASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) --out build/signoff/function$(RELEASE_OUT_SUFFIX)
 
 signoff-early: $(FLOW_DIR)/place/$(TOP).odb
@@ -148,7 +154,8 @@ OWN_CHECKS = floorplan_check:floorplan-check scan_shift:scan-shift+scan-shift-fa
     load_check:load-check+load-check-fails em_check:em-check+em-check-fails \
     idle_power:idle-power+idle-power-fails region_share:region-share+region-share-fails \
     sram_regs:sram-regs-check+sram-regs-fails spares:spare-check+spare-check-fails \
-    $(if $(filter 1.3.1,$(RELEASE)),eco_compare:r131-compare+r131-compare-fails base_digest:base-digest+base-digest-fails)
+    $(if $(filter 1.3.1,$(RELEASE)),eco_compare:r131-compare+r131-compare-fails base_digest:base-digest+base-digest-fails \
+        r131_digest:r131-digest+r131-digest-fails)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
@@ -166,11 +173,21 @@ signoff: flow $(RELEASE_SYNTH_DIR)/$(TOP).v $(RELEASE_DESIGN) $(if $(filter 1.3.
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The flow runs at full size through detailed routing to the GDS, and the equivalence check
-# takes its final netlist.
-ci: model-check signoff-function ci-flow signoff-early equivalence-final
+# One release's flow runs at full size through detailed routing to the GDS, the 150 MHz grade's
+# (release 1.4), with its function checks, its early and flow checks and the equivalence of its
+# final netlist. Of releases 1.3.1 and 1.3 it keeps the lock and the design checks; their layouts
+# are rebuilt, with their recorded GDS digests, by release-digests.
+ci: model-check
+	$(MAKE) RELEASE=1.4 signoff-function ci-flow signoff-early equivalence-final
+	$(MAKE) RELEASE=1.3.1 signoff-function SIGNOFF_ONLY=lock,design
+	$(MAKE) RELEASE=1.3 signoff-function SIGNOFF_ONLY=lock,design
 
-.PHONY: model-check cases signoff-function signoff-early signoff ci ci-flow equivalence-final equivalence-patch
+# Releases 1.3 and 1.3.1 rebuilt from this checkout: route-14 and eco-9 with the GDS digests of
+# their release runs, each check with its failing twin.
+release-digests:
+	$(MAKE) RELEASE=1.3.1 base-digest-fails base-digest r131-digest-fails r131-digest
+
+.PHONY: model-check cases signoff-function signoff-early signoff ci ci-flow equivalence-final equivalence-patch release-digests
 
 # The flow as far as it reaches at full size, and its checks. A project check that misses
 # passes here only while signoff/pending lists it under its own key.

@@ -10,11 +10,11 @@ ECO_PATCH ?= eco/r131_patch.tsv
 RELEASE_PATCH = $(if $(filter 1.3.1,$(RELEASE)),$(ECO_PATCH))
 # FLOW_TRIAL names a Tcl file that changes settings for a trial (runs/trials/).
 FLOW_TRIAL ?=
-# FLOW_GRADE names the Tcl file of a grade's settings (release 1.4's 150 MHz grade).
-FLOW_GRADE ?=
+# FLOW_GRADE names the Tcl file of a grade's settings (release 1.4's 150 MHz grade); the Makefile
+# sets it for each release.
 FLOW_SETTINGS = flow/settings.tcl flow/common.tcl $(FLOW_GRADE) $(FLOW_TRIAL)
 FLOW_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_BUILD_DIR=$(FLOW_DIR) FLOW_GRADE=$(abspath $(FLOW_GRADE)) \
-    FLOW_TRIAL=$(abspath $(FLOW_TRIAL))
+    FLOW_TRIAL=$(abspath $(FLOW_TRIAL)) CHECK_LIMITS=signoff/$(CONFIG_STEM).limits.toml
 FLOW_TIME = /usr/bin/time -f '%e s wall, %M kB peak' -o
 PICTURE ?= openroad -no_init -threads 4 -exit
 CHECK ?= openroad -no_init -threads 4 -exit
@@ -146,7 +146,7 @@ flow-gate-fails: $(FLOW_DIR)/gate_fails/pass
 # release 1.3's placement, and its final DEF is judged again on the scan chains, with the patch's
 # flops counted apart, and on the wiring's layers. There the check must also fail on a copy in
 # which the patch's first flop has its scan enable on a functional net.
-CHECK_SOURCES = scripts/check_floorplan.tcl $(FLOW_SETTINGS) signoff/$(TOP).limits.toml
+CHECK_SOURCES = scripts/check_floorplan.tcl $(FLOW_SETTINGS) signoff/$(CONFIG_STEM).limits.toml
 CHECK_REVISION_INPUTS = $(if $(RELEASE_PATCH),$(FINAL_DIR)/$(TOP).def $(RELEASE_PATCH))
 CHECK_REVISION = CHECK_ITEMS="scan_chains routing_layers" CHECK_PATCH=$(RELEASE_PATCH)
 
@@ -268,27 +268,44 @@ $(FLOW_DIR)/r131_compare_fails/pass: $(FLOW_DIR)/r131_final/compare.rpt scripts/
 	grep -q '^  held layer changed: ' $(@D)/out.txt && grep -q '^  moved ' $(@D)/out.txt
 	touch $@
 
-# Release 1.3's layout, rebuilt as the revision's start, has the GDS of release-6 (dates aside).
-# The twin changes one coordinate of the rebuilt GDS's last rectangle and must fail.
+# Release 1.3's layout, rebuilt as the revision's start, has the GDS of release-6 (dates aside),
+# and release 1.3.1's that of release-7. The twin changes one coordinate of the rebuilt GDS's last
+# rectangle and must fail.
 BASE_DIGEST = runs/route14_gds.digest
-base_digest_check = want=$$(grep -v '^\#' $(BASE_DIGEST)); got=$$(python3 scripts/gds_digest.py $(1) | cut -d' ' -f1); \
-    if [ "$$want" = "$$got" ]; then echo "PASS base_digest $$got"; else echo "FAIL base_digest $$got, release-6 has $$want"; exit 1; fi
+R131_DIGEST = runs/eco9_gds.digest
+digest_check = want=$$(grep -v '^\#' $(2)); got=$$(python3 scripts/gds_digest.py $(1) | cut -d' ' -f1); \
+    if [ "$$want" = "$$got" ]; then echo "PASS $(3) $$got"; else echo "FAIL $(3) $$got, $(4) has $$want"; exit 1; fi
+base_digest_check = $(call digest_check,$(1),$(BASE_DIGEST),base_digest,release-6)
 
 base-digest: $(FLOW_DIR)/final/$(TOP).gds scripts/gds_digest.py $(BASE_DIGEST)
 	@$(call base_digest_check,$<)
 
-$(FLOW_DIR)/base_digest_fails/pass: $(FLOW_DIR)/final/$(TOP).gds scripts/gds_digest.py $(BASE_DIGEST)
+r131-digest: $(FLOW_DIR)/r131_final/$(TOP).gds scripts/gds_digest.py $(R131_DIGEST)
+	@$(call r131_digest_check,$<)
+
+# $(call digest_twin,GDS,CHECK,NAME): a copy of GDS with one coordinate of its last rectangle
+# changed must fail CHECK, whose failure line starts with FAIL NAME.
+define digest_twin
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); at = data.rfind(bytes([0x00, 0x2c, 0x10, 0x03])); \
-	    assert at > 0, "no rectangle"; data[at + 7] ^= 1; open(sys.argv[2], "wb").write(data)' $< $(@D)/bad.gds
-	if ( $(call base_digest_check,$(@D)/bad.gds) ) > $(@D)/out.txt 2>&1; then \
-	    cat $(@D)/out.txt; echo "base-digest-fails: the check passed a changed GDS"; exit 1; fi
-	grep '^FAIL base_digest' $(@D)/out.txt
+	    assert at > 0, "no rectangle"; data[at + 7] ^= 1; open(sys.argv[2], "wb").write(data)' $(1) $(@D)/bad.gds
+	if ( $(call $(2),$(@D)/bad.gds) ) > $(@D)/out.txt 2>&1; then \
+	    cat $(@D)/out.txt; echo "$(3): the check passed a changed GDS"; exit 1; fi
+	grep '^FAIL $(3)' $(@D)/out.txt
 	rm $(@D)/bad.gds
 	touch $@
+endef
+r131_digest_check = $(call digest_check,$(1),$(R131_DIGEST),r131_digest,release-7)
+
+$(FLOW_DIR)/base_digest_fails/pass: $(FLOW_DIR)/final/$(TOP).gds scripts/gds_digest.py $(BASE_DIGEST)
+	$(call digest_twin,$<,base_digest_check,base_digest)
+
+$(FLOW_DIR)/r131_digest_fails/pass: $(FLOW_DIR)/r131_final/$(TOP).gds scripts/gds_digest.py $(R131_DIGEST)
+	$(call digest_twin,$<,r131_digest_check,r131_digest)
 
 base-digest-fails: $(FLOW_DIR)/base_digest_fails/pass
+r131-digest-fails: $(FLOW_DIR)/r131_digest_fails/pass
 
 r131-compare: $(FLOW_DIR)/r131_final/compare.rpt
 r131-compare-fails: $(FLOW_DIR)/r131_compare_fails/pass
@@ -297,4 +314,4 @@ r131-route: $(FLOW_DIR)/r131_route/$(TOP).odb
 r131-final: $(FLOW_DIR)/r131_final/$(TOP).gds
 r131-flow: r131-final $(FLOW_DIR)/r131_final/$(TOP).png $(FLOW_DIR)/r131_final/compare.rpt
 
-.PHONY: r131-route r131-final r131-flow r131-compare r131-compare-fails base-digest base-digest-fails
+.PHONY: r131-route r131-final r131-flow r131-compare r131-compare-fails base-digest base-digest-fails r131-digest r131-digest-fails

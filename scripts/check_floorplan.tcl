@@ -8,7 +8,7 @@ set start_file $build_dir/scan_swap/$design.def
 if {[info exists ::env(CHECK_START_DEF)]} { set start_file [file normalize $::env(CHECK_START_DEF)] }
 set region_file $build_dir/floorplan/regions.txt
 if {[info exists ::env(CHECK_REGIONS)]} { set region_file [file normalize $::env(CHECK_REGIONS)] }
-set limits_file $repo_dir/signoff/$design.limits.toml
+set limits_file [expr {[info exists ::env(CHECK_LIMITS)] ? [file normalize $::env(CHECK_LIMITS)] : "$repo_dir/signoff/$design.limits.toml"}]
 # A metal revision's patch names the spare flops that it uses. The routed DEF that shows them is
 # judged on its scan chains and wiring alone (CHECK_ITEMS), since the other items hold for the
 # placement, which the revision keeps.

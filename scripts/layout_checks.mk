@@ -7,7 +7,7 @@ LAYOUT_CHECK ?= $(PNR)
 LAYOUT_SPEF ?= $(ROUTED_DIR)/$(TOP).spef
 LAYOUT_FILES = $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(LAYOUT_SPEF) \
     $(FLOW_DIR)/floorplan/regions.txt $(FLOW_DIR)/place/$(TOP).def
-LAYOUT_SOURCES = scripts/check_layout.tcl flow/settings.tcl flow/common.tcl $(SDC_FILES)
+LAYOUT_SOURCES = scripts/check_layout.tcl flow/settings.tcl flow/common.tcl $(FLOW_GRADE) $(SDC_FILES)
 LAYOUT_ENV = LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def LAYOUT_NETLIST=$(FINAL_DIR)/$(TOP).v \
     LAYOUT_SPEF=$(LAYOUT_SPEF) LAYOUT_REGIONS=$(FLOW_DIR)/floorplan/regions.txt \
     LAYOUT_PLACED_DEF=$(FLOW_DIR)/place/$(TOP).def FLOW_BUILD_DIR=$(FLOW_DIR)
