@@ -79,7 +79,7 @@ with_output_to_variable tree_setup {report_worst_slack -max -digits 3}
 with_output_to_variable tree_hold {report_worst_slack -min -digits 3}
 
 # TIMING REPAIR
-repair_timing -setup
+repair_timing -setup {*}$cts_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -29,8 +29,9 @@ set harden_pin_strips 1
 # at the slow corner): the SRAMs' clocks leave the gated tree three levels above their leaves
 # through a buffer of their own, and the window and background data-out flops take their clock
 # through one delay cell a leaf.
-set sram_clock_lift 3
-set sram_clock_buffer sg13g2_buf_8
+# The setup repair after the tree placed every cell again on the crowded die, with the channel
+# regions lifted, and took 2 to 6% of each channel's cells out of its region (g150-2).
+set cts_repair_options -skip_placing_again
 set capture_clock_late {
     {^u_ch[0-3][./]u_win[01][./]rdata_q} sg13g2_dlygate4sd3_1
     {^u_ch[0-3][./]u_bg[./]u_ram[./]rdata_q} sg13g2_dlygate4sd3_1

@@ -152,6 +152,7 @@ set cts_max_slew 0.12               ;# ns at register clock pins, slow corner, s
 set cts_timing 1                    ;# 0 builds the tree without looking at the data paths
 set trunk_width 2                   ;# times the layer's minimum, with spacing alike
 set hold_margin 0.1                 ;# the SRAMs' inputs hold up to 1 ns at the slow corner
+set cts_repair_options {}           ;# of the setup repair after the tree
 
 # GLOBAL ROUTE
 # Metal2 is kept lightest, since it carries the cells' pin access and the SRAM pins. Each channel's
