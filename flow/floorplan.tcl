@@ -345,6 +345,7 @@ set capture_right [expr {$core_left + ceil($capture_width / $site_width) * $site
 # channel's own box takes what is left west of the correlator.
 proc unit_of {name} {
     if {[regexp {^u_ch[0-3][./]u_corr[./]} $name]} { return corr }
+    if {[regexp {^u_ch[0-3][./]u_coef[./]u_ram[./]} $name] && $::coef_wrapper_with_corr} { return corr }
     if {[regexp {^u_ch[0-3][./]u_(binmax|bg|thr|peak)[./]} $name]} { return back }
     if {[regexp {^u_front[0-3][./]} $name] && ![regexp {^u_front[0-3][./]u_req[./]} $name]} { return front }
     return ""
@@ -361,7 +362,12 @@ proc channel_parts {channel x1 y1 x2 y2} {
     }
     return $parts
 }
+if {![info exists coef_wrapper_with_corr]} { set coef_wrapper_with_corr 0 }
 if {[info exists unit_density]} {
+    foreach unit {corr back front} {
+        set density($unit) [expr {[info exists unit_densities] && [dict exists $unit_densities $unit] ? \
+            [dict get $unit_densities $unit] : $unit_density}]
+    }
     foreach channel {0 1 2 3} { foreach unit {corr back front} { set unit_area($channel,$unit) 0.0 } }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
@@ -379,8 +385,8 @@ if {[info exists unit_density]} {
         set band_h [expr {$by2 - $by1}]
         set site_round {apply {{x} {expr {$::core_left + round(($x - $::core_left) / $::site_width) * $::site_width}}}}
         set back_left $block_right
-        set back_right [{*}$site_round [expr {$back_left + $unit_area($channel,back) / $unit_density / $band_h}]]
-        set corr_band [expr {$unit_area($channel,corr) / $unit_density - ($mx2 - $mx1) * ($my2 - $my1)}]
+        set back_right [{*}$site_round [expr {$back_left + $unit_area($channel,back) / $density(back) / $band_h}]]
+        set corr_band [expr {$unit_area($channel,corr) / $density(corr) - ($mx2 - $mx1) * ($my2 - $my1)}]
         set corr_left [{*}$site_round [expr {$block_right - max(0.0, $corr_band) / $band_h}]]
         set target_left [expr {$column_left - $target_width}]
         set unit_boxes($channel,channel) [list [list $capture_right $by1 $corr_left $by2]]
@@ -455,6 +461,15 @@ foreach channel {0 1 2 3} {
             set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu [expr {$x1 + $block_corner}]] [dbu $y2]]
             $blockage setMaxDensity [expr {100.0 * $pin_edge_density}]
         }
+    }
+}
+# A grade's east block keeps its west strip (east_block_lane um) beside the last SRAM's halo at
+# half density over its whole depth, for the wires between the band and the block.
+if {[info exists east_block_lane] && $east_block_lane > 0} {
+    foreach channel {0 1 2 3} {
+        lassign [lindex $channel_boxes($channel) 1] x1 y1 x2 y2
+        set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu [expr {$x1 + $east_block_lane}]] [dbu $y2]]
+        $blockage setMaxDensity [expr {100.0 * $pin_edge_density}]
     }
 }
 

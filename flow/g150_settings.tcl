@@ -19,10 +19,26 @@ set merger_held 275.94
 set block_after u_coef
 set east_block_keep 120.0
 set unit_density 0.77
+# The coefficient SRAM's wrapper registers stand with the correlator, whose box runs along that
+# SRAM's pin edge; from the channel's own box their nets crowded Metal2 at the mouths of the gaps
+# between the window SRAMs (g150-5). The correlator's box is the denser for it, which leaves the
+# channel's own box at about 72%.
+set coef_wrapper_with_corr 1
+set unit_densities {corr 0.79}
+set east_block_lane 20.0
 set region_utilization_max 0.85    ;# bands at most 85% after placement (the grade's aim)
 # The correlator's and the back end's boxes run along the coefficient and background SRAMs' pin
 # edges, so the pin-edge strips are hardened for the first legalization too.
 set harden_pin_strips 1
+
+# SCAN
+# The data-lost request side (u_lost) is cleared asynchronously by the clk_smp reset state, whose
+# register shifts in the chains, so its flops stay off the chains as in release 1.3.1 (a chain
+# through them lost its data in g150-6's shift check).
+set scan_exclude {^u_tap[./]|^u_apb[./]u_prst[./]|^u_lost[./]}
+# The data-lost crossing's first stage on the APB side (u_apb.lost_meta) is scanned in the grade,
+# where release 1.3.1 left it off the chains, so the first-stage pattern takes it too.
+set sync_first_stage {[./](\w+_)?meta(\\?\[[0-9]+\\?\])*(\$\S*)?$}
 
 # CLOCK TREE
 # Useful skew on the SRAM read paths (the 2P and window SRAMs' clock to data out is 6.94 and 6.74 ns

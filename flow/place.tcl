@@ -344,7 +344,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous [lindex $order [expr {$index - 1}]]
         if {[lindex [split [lindex $previous 1] |] 0] ne [lindex [split $domain |] 0] \
             || [regexp $sync_first_stage [[lindex $previous 0] getName]]} {
-            error "chain $chain: [$inst getName] ends its clock root's flops and can't move"
+            # Where the flop before is a first stage too, the nearest earlier flop of the run
+            # that is none moves to its end.
+            set found -1
+            for {set back [expr {$index - 1}]} {$back >= 0} {incr back -1} {
+                set item [lindex $order $back]
+                if {[lindex [split [lindex $item 1] |] 0] ne [lindex [split $domain |] 0]} break
+                if {![regexp $sync_first_stage [[lindex $item 0] getName]]} { set found $back; break }
+            }
+            if {$found < 0} { error "chain $chain: [$inst getName] ends its clock root's flops and can't move" }
+            set item [lindex $order $found]
+            set order [linsert [lreplace $order $found $found] $index $item]
+            continue
         }
         set order [lreplace $order [expr {$index - 1}] $index [lindex $order $index] $previous]
     }
