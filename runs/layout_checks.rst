@@ -28,7 +28,9 @@ Checks
   twice the minimum spacing. The router draws a tapered segment at the
   layer's own width where it enters a pin. Such a segment passes only inside
   the global-routing cell (7.2 um) of a pin of the same net or a cell next to
-  it. Minimum-area patches at via stacks are counted and not judged.
+  it, so a net between two cells a few microns apart may be all taper (one
+  trunk net of the 150 MHz grade's trial ``g150-6``, 4 um long). Minimum-area
+  patches at via stacks are counted and not judged.
 - ``region_utilization``: every placed cell but fill and SRAMs counts in the
   region that holds its centre, and a region's free area is its boxes less
   the union of the keep-outs inside them. The region list must give the

@@ -96,6 +96,9 @@ if {$session ne "geometry"} {
                 set group ungated
             } elseif {$source in {pclk tck}} {
                 set group $source
+            } elseif {[regexp {^capture_clock_late} $source]} {
+                # SRAM data-out flops clocked late on purpose, behind a delay cell of their leaf
+                set group late_captures
             } else {
                 set group "other $source"
             }
@@ -545,8 +548,12 @@ foreach net $trunk {
         set ratio [expr {double($spacing) / [$layer getSpacing]}]
         if {$spacing_ratio eq "" || $ratio < $spacing_ratio} { set spacing_ratio $ratio }
     }
+    # A net between two cells a few microns apart is all taper, each piece in a pin's cell, which
+    # the rule above allows; any other net with no wire at the rule's width fails.
     if {$narrowest eq ""} {
-        lappend width_faults "$name has only tapered wires"
+        if {!$tapers || [llength [lsearch -all -glob $width_faults "$name tapered *"]]} {
+            lappend width_faults "$name has only tapered wires"
+        }
         set narrowest {0 0 none}
     }
     lassign $narrowest width min_width narrow_layer
