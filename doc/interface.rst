@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - sample clock, 125 MHz
+     - sample clock, 125 MHz (150 MHz in the 150 MHz grade)
    * - ``rst_smp_n``
      - in
      - 1
@@ -303,8 +303,10 @@ so a trigger there is no drop. Each drop sets ``IRQ_STATUS`` bit 2, and
   eight ``pclk`` cycles, long before software can return a channel to
   ``RUN``. An APB reset clears the bit and the mask; drops during it, and
   within the bound before it, set the bit again after it.
-- Scan: the flops of this path are not on the scan chains (see the
-  specification, Metal revision 1).
+- Scan: the flops of this path are not on the scan chains in release 1.3.1
+  (see the specification, Metal revision 1). In the 150 MHz grade the APB
+  side's are, and the request side's (cleared asynchronously by the
+  ``clk_smp`` reset) are not.
 
 .. list-table:: Shared registers (``clk_smp``)
    :header-rows: 1
@@ -608,3 +610,47 @@ effect is free.
 
 ``trst_n`` acts at once. A BIST start that the TAP issued before it is either
 taken or lost, never taken twice.
+
+150 MHz grade
+-------------
+
+Release 1.4 is the block for a 600 MS/s ADC: ``clk_smp`` runs at 150 MHz
+(6.667 ns), still four samples a cycle. Ports, pins, registers, records,
+resets and every latency counted in cycles are those of release 1.3.1.
+What differs for a user is time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 125 MHz (release 1.3.1)
+     - 150 MHz grade (release 1.4)
+   * - ``clk_smp`` period
+     - 8 ns
+     - 6.667 ns
+   * - ``adc_ch0`` .. ``adc_ch3`` input budget
+     - 3.6 ns
+     - 3.0 ns
+   * - ``shot_trig`` input budget
+     - 3.2 ns
+     - 2.667 ns
+   * - ``ret_data``, ``ret_valid`` out, ``ret_ready`` in
+     - 4.4 ns
+     - 3.667 ns
+   * - ``scan_*`` outside shift
+     - 4.0 ns
+     - 3.333 ns
+   * - APB, TAP and scan shift
+     - 8, 20 and 20 ns
+     - unchanged
+   * - data-lost bound (10 ``pclk`` and 9 ``clk_smp`` periods)
+     - 272 ns
+     - 260 ns, inside the same 14 ``pclk`` cycles
+   * - one shot per 1,100 ``clk_smp`` cycles
+     - 8.8 us
+     - 7.33 us
+
+``ID`` reads 0x4E43_0101 and IDCODE 0x2C0A_5001, as in release 1.3.1, so
+software and the TAP cannot tell the grade from the 125 MHz block; the
+part's marking and the test program must.
+

@@ -2109,20 +2109,20 @@ the drivers carry most of a wire's cost. Distance is start to end, Manhattan.
      - Failing endpoints
      - Logic / repeaters / wire (ns)
      - Distance (um)
-     - Budget at 6.667 ns
+     - Plan (start to end)
    * - SRAM read, 2P 512x32 (background)
      - +0.023
      - 0
      - 6.918 / 0 / 0 (clock to data out)
      - 17
-     - useful skew of at least 1.2 ns between the SRAM clock and its
-       data-out flops (Clocks of the grade)
+     - at least 1.2 ns between the SRAM's clock and its data-out flops'
+       at the slow corner (Clocks of the grade)
    * - SRAM read, 1P 512x32 (windows)
      - +0.032
      - 0
      - 6.754 / 0 / 0
      - 10
-     - at least 1.0 ns of useful skew
+     - at least 1.0 ns between the clocks
    * - SRAM read, 1P 256x32 (coefficients)
      - +1.397
      - 0
@@ -2134,43 +2134,43 @@ the drivers carry most of a wire's cost. Distance is start to end, Manhattan.
      - 2
      - 5.407 / 0.449 / 0.123
      - 1,711
-     - logic as built, 1.0 ns of wire and repeaters (1,000 um)
+     - 1,000 um, launched 0.6 ns late by the delayed data-out flop
    * - adder trees (one level to the next)
      - -0.157
      - 1
      - 5.587 / 0 / 0.077
      - 1,583
-     - 0.5 ns of wire (800 um between levels)
+     - 900 um
    * - coefficients and rescale (coefficient read to the Booth registers)
      - -0.246
      - 19
      - 4.700 / 1.187 / 0.154
      - 1,378
-     - 0.7 ns of wire and repeaters (900 um)
+     - 900 um
    * - bins to background and threshold
      - -0.385
      - 10
      - 2.473 / 3.441 / 0.313
      - 2,186
-     - 0.7 ns of wire and repeaters (700 um)
+     - 700 um, background reads launched 0.6 ns late
    * - peak picker to the tracker's echo
      - +0.587
      - 0
      - 4.498 / 0.709 / 0.092
      - 1,029
-     - 1.3 ns of wire and repeaters (2,200 um)
+     - 2,200 um
    * - a channel to the merger (peak to record, FIFO to merger)
      - +0.817
      - 0
      - 2.216 / 2.502 / 0.115
      - 1,291
-     - 1.5 ns of wire and repeaters (1,300 um)
+     - 1,300 um
    * - ports, in (``ret_ready`` to the merger)
      - +0.485
      - 0
      - 4.582 / 0.547 / 0.066
      - 102
-     - 3.0 ns in the block (3.667 ns budget)
+     - 3.0 ns in the block (3.667 ns outside it)
    * - ports, out (merger to ``ret_data``)
      - +0.997
      - 0
@@ -2182,20 +2182,29 @@ the drivers carry most of a wire's cost. Distance is start to end, Manhattan.
      - 2
      - 4.130 / 1.989 / 0.348
      - 1,157
-     - 2.3 ns of wire and repeaters (2,600 um)
+     - 2,600 um within the 6.667 ns bound
    * - other (capture to the channel registers)
      - -0.280
      - 43
      - 1.706 / 3.933 / 0.519
      - 2,938
-     - 0.8 ns of wire and repeaters (800 um)
+     - 800 um
 
-Every failing class but the SRAM reads fails on distance: its logic fits the
-period with 0.3 to 1.5 ns to spare, and the repeaters of a long wire take the
-rest. The SRAM reads fail on the macros' clock to data out, which no placement
-changes; they are met by useful skew alone. The crossings and the ports meet
-their new budgets with the logic as it stands, and the resets hold one
-period with 5.9 ns to spare.
+Every failing class but the SRAM reads fails on distance. The logic figures
+above are those of drivers that carry long wires, and they shrink with the
+wire: the same logic at the planned distances read 4.1 to 4.6 ns in the
+trials, where ``route-14`` gives 5.4 to 5.6 ns. The grade's aim is +0.33 ns
+of setup at the slow corner for every class (5% of the period), so each
+class's plan is a distance, at which the trials at global route read the
+class with at least that slack; a class that failed there would have needed a
+pipeline stage. The read classes start at data-out flops that are clocked
+0.6 ns late (Clocks of the grade), which the sample and background classes
+pay for. The SRAM reads fail on the macros' clock to data out, which no
+placement changes; they are met by useful skew alone. The crossings and the
+ports meet their new budgets with the logic as it stands, and the resets hold
+one period with 5.9 ns to spare. The repair keeps 0.6 ns of setup at global
+route and 0.5 ns in the ECO (extraction read up to 0.09 ns above sign-off on
+``route-7``), so that sign-off reads the aim.
 
 Floorplan by data flow
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2338,23 +2347,27 @@ Clocks of the grade
   as in the 125 MHz block; port registers within 0.3 ns of their mean.
 - Trunks: the nets from ``clk_smp`` to the four channel gates keep the
   ``clock_trunk`` rule at twice minimum width and spacing.
-- Useful skew, used on the SRAM read paths alone. Each SRAM's clock pins
-  move, after the tree is built, to a buffer of their own (``sg13g2_buf_8``,
-  or an inverter of the same drive where an odd count of inverters is
-  passed) driven from the net three cells above their leaf in the channel's
-  gated tree (``sram_clock_lift``). The data-out flops of the window and
+- Useful skew, used on the SRAM read paths alone. The tree builder already
+  clocks each SRAM about 0.7 ns before the flops of its channel (its own
+  leaves, on the same gated branch). The data-out flops of the window and
   background SRAMs take their clock through one ``sg13g2_dlygate4sd3_1`` a
-  leaf (``capture_clock_late``). The budget is the SRAM read class's: at
-  least 1.2 ns between a background SRAM's clock and its data-out flops' at
-  the slow corner, and 1.0 ns for a window SRAM. The coefficient SRAMs'
-  flops keep their clock.
+  leaf, inserted after the tree and before the repair
+  (``capture_clock_late``), about 0.6 ns at the slow corner. The budget is
+  the SRAM read class's: at least 1.2 ns between a background SRAM's clock
+  and its data-out flops' at the slow corner, and 1.0 ns for a window SRAM.
+  The coefficient SRAMs' flops keep their clock. Taking the SRAMs' clocks
+  three cells up the gated tree through a buffer of their own was tried
+  (``sram_clock_lift``, ``g150-2`` and ``g150-4``): the buffer's wire loaded
+  the tree above it, the channel groups' mean insertion spread by 0.40 to
+  0.53 ns and the SRAMs were no earlier, so it is not used.
 - Hold: an early SRAM clock gives the paths into the macro more hold, not
   less. A later data-out flop takes hold from the paths into it: the SRAM's
   own output (over 2 ns of clock to data out at the fast corner) and the scan
   input from the flop before it in its chain, which the repair after the
   tree buffers. The paths out of a later flop gain hold. The hold aim stays
   +0.10 ns at the fast corner, repaired to 0.1 ns up to the route stage and
-  0.14 ns by the ECO.
+  0.14 ns by the ECO. The delayed flops are a group of their own in the
+  layout check's insertion report, outside the balanced groups.
 
 Power at 150 MHz
 ~~~~~~~~~~~~~~~~
