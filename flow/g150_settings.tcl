@@ -38,6 +38,7 @@ set harden_pin_strips 1
 set scan_exclude {^u_tap[./]|^u_apb[./]u_prst[./]|^u_lost[./]}
 # The data-lost crossing's first stage on the APB side (u_apb.lost_meta) is scanned in the grade,
 # where release 1.3.1 left it off the chains, so the first-stage pattern takes it too.
+set scan_sync_pairs 1
 set sync_first_stage {[./](\w+_)?meta(\\?\[[0-9]+\\?\])*(\$\S*)?$}
 
 # CLOCK TREE

@@ -217,6 +217,33 @@ foreach pair [lsort -real -index 0 $pairs] {
 foreach inst $shared {
     if {![info exists chain_of($inst)]} { error "no chain has room for [$inst getName]" }
 }
+# A grade may keep each shared synchronizer's two stages in one chain (scan_sync_pairs), so that a
+# first stage never stands alone among its clock root's flops there: the second stage trades
+# chains with a shared flop that is neither.
+if {[info exists scan_sync_pairs] && $scan_sync_pairs} {
+    foreach inst $shared {
+        if {![regexp $sync_first_stage [$inst getName]]} continue
+        set partner [$block findInst [regsub {meta((\\?\[[0-9]+\\?\])*(\$\S*)?)$} [$inst getName] {sync\1}]]
+        if {$partner eq "NULL" || ![info exists chain_of($partner)] || $chain_of($partner) == $chain_of($inst)} continue
+        set home $chain_of($inst)
+        set away $chain_of($partner)
+        set swap ""
+        foreach other $members($home) {
+            if {$other ni $shared || [regexp $sync_first_stage [$other getName]] || [regexp {sync} [$other getName]]} continue
+            set swap $other
+            break
+        }
+        set members($away) [lsearch -all -inline -not -exact $members($away) $partner]
+        lappend members($home) $partner
+        set chain_of($partner) $home
+        if {$swap ne ""} {
+            set members($home) [lsearch -all -inline -not -exact $members($home) $swap]
+            lappend members($away) $swap
+            set chain_of($swap) $away
+        }
+        puts "scan: [$partner getName] joins [$inst getName] in chain $home"
+    }
+}
 
 # A net that nothing loads goes with its driver, when that is a tie cell or a buffer, and so on
 # back along the buffer chain.
@@ -352,9 +379,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                 if {[lindex [split [lindex $item 1] |] 0] ne [lindex [split $domain |] 0]} break
                 if {![regexp $sync_first_stage [[lindex $item 0] getName]]} { set found $back; break }
             }
-            if {$found < 0} { error "chain $chain: [$inst getName] ends its clock root's flops and can't move" }
-            set item [lindex $order $found]
-            set order [linsert [lreplace $order $found $found] $index $item]
+            if {$found >= 0} {
+                set item [lindex $order $found]
+                set order [linsert [lreplace $order $found $found] $index $item]
+                continue
+            }
+            # A run of first stages alone: the first stage moves in front of another flop of its
+            # root in the chain that is none.
+            set target -1
+            for {set other 0} {$other < [llength $order]} {incr other} {
+                set item [lindex $order $other]
+                if {$other == $index || [lindex [split [lindex $item 1] |] 0] ne [lindex [split $domain |] 0]} continue
+                if {![regexp $sync_first_stage [[lindex $item 0] getName]]} { set target $other; break }
+            }
+            if {$target < 0} { error "chain $chain: [$inst getName] ends its clock root's flops and can't move" }
+            set item [lindex $order $index]
+            set order [lreplace $order $index $index]
+            if {$target > $index} { incr target -1 }
+            set order [linsert $order $target $item]
+            set index 0
             continue
         }
         set order [lreplace $order [expr {$index - 1}] $index [lindex $order $index] $previous]
