@@ -958,3 +958,155 @@ nine of M8 and M9 and one ``clk_smp`` cycle to M10's bound (272 ns, still
 within 14 ``pclk`` cycles). The covering runs named in the table ran in
 release 1.3.1's sign-off (``runs/signoff.rst``), M14's lockup latches
 included in its shift mode, except where the table says not covered.
+
+150 MHz grade
+-------------
+
+The plan for release 1.4 (specification, 150 MHz grade) was read against the
+specification, the interface note and both locked limits files, with the
+grade's constraints, configurations and layout settings, and with the first
+trial layouts (``g150-2`` and ``g150-3``, ``runs/g150_trials.rst``) and
+sign-off's slack check of ``route-14`` at 6.667 ns. No layout or sign-off
+run was made for the review. A row that holds gives the reason in its fix
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The channel's own box (window wrappers, channel registers, tracker,
+       coefficient store) takes 82% of its area by design where the plan
+       says 77%, and no check reports it. Region share is 0.929 to 0.962 on
+       the final layouts of ``g150-2`` and ``g150-3``.
+     - high
+     - The spill came from the repair after the tree, which placed every
+       cell again with the regions lifted (``g150-4`` kept the placement and
+       read 0.979 to 0.982). The coefficient SRAM's wrapper moved to the
+       correlator's box and that box to 79%, which leaves the own box about
+       72%; every unit box is now a region line that the floorplan check
+       holds to 85%.
+     - region share and floorplan check in ``make signoff`` (``g150-6``:
+       0.981 to 0.983)
+   * - P2
+     - The flop groups' mean insertions spread 0.40 ns (``g150-2``) and
+       0.50 ns (``g150-3``) against the layout check's 0.15 ns. The SRAM
+       clocks taken three cells up the gated tree load it through their
+       buffers' wires and are no earlier; the delayed data-out flops fall in
+       no group.
+     - high
+     - The SRAM clocks stay on the builder's leaves and the delay cells
+       alone give the skew (``g150-5`` on). The delayed flops form the group
+       ``late_captures`` of the layout check's insertion report.
+     - layout check ``clock_insertion`` (``g150-6``: 0.124 ns slow, 0.045 ns
+       fast)
+   * - P3
+     - One covered cell stands 185.7 um from a complete spare cluster on
+       ``g150-2``, put into a halo by a later repair; ``g150-3``'s route
+       stage dropped a cluster that found no room.
+     - medium
+     - The repair no longer places the cells again (P1), and a dropped
+       cluster now leaves cleanly. The spare check reads the final layout.
+     - spare check (``g150-6``: passed, 1.36% of the standard-cell area)
+   * - P4
+     - The budgets as first written (logic as built plus wire) run short
+       for the sample taps, the adder trees and the crossings, omit the late
+       launch of the read classes and state no setup aim.
+     - medium
+     - The plan now gives each class a distance, states the aim of
+       +0.33 ns and the margins kept at global route and in the ECO, and
+       names the late launch.
+     - path classes after the tree and on the ECO stage of each trial;
+       sign-off's slack check
+   * - P5
+     - ``eco-9``'s GDS was neither recorded nor checked, and CI did not run
+       the grade.
+     - medium
+     - ``runs/eco9_gds.digest`` (from release-7) with a failing twin, among
+       release 1.3.1's own checks; ``make release-digests`` rebuilds both
+       125 MHz releases and compares both digests; CI runs the grade's flow.
+     - release-digests in the release run's clone; CI
+   * - P6
+     - Each delay cell clocks up to six flops, and sign-off's clock checks
+       had not seen a delay cell in a clock network.
+     - medium
+     - Sign-off's ``clocks`` checks run on the grade's layout.
+     - sign-off ``clocks``
+   * - P7
+     - An exported ``FLOW_GRADE`` would reach a release 1.3 or 1.3.1 build,
+       and the layout and floorplan checks read the 125 MHz constraints and
+       limits.
+     - low
+     - The Makefile sets ``FLOW_GRADE`` for each release and exports it, so
+       every script of the grade's build reads the grade's settings and no
+       other build does; the floorplan check reads the release's limits.
+     - ``make -n`` with the variable exported; the digests of release-digests
+   * - P8
+     - The BIST load and the new clock cells are left out of the power plan.
+     - low
+     - The load check compares both loads at the grade's period, and the
+       delay cells and the SRAM clocks are in the power figures.
+     - load, EM and idle checks in ``make signoff``
+   * - P9
+     - ``ID`` and IDCODE are release 1.3.1's, so software cannot tell the
+       grade from the 125 MHz block.
+     - low
+     - Kept, as the grade's function and registers are release 1.3.1's; the
+       interface note says that the part's marking and the test program
+       tell them apart.
+     - not covered by a run
+   * - P10
+     - The interface note gave 125 MHz alone, and the first-stage pattern
+       missed the data-lost synchronizers, which the grade scans.
+     - low
+     - Interface note section on the grade; the pattern takes ``lost_meta``;
+       the request side, cleared asynchronously by the ``clk_smp`` reset
+       state, stays off the chains (``g150-6``'s shift check failed with it
+       on them).
+     - scan-shift check, floorplan check ``scan_chains``, sign-off
+       ``crossings``
+   * - P11
+     - Hold into the delayed flops, shift, mbist and the BIST compare.
+     - none
+     - Holds: +0.150 ns at the fast corner on ``g150-2``; the scan input of
+       a delayed flop is buffered by the hold repair.
+     - sign-off ``slack``, scan-shift check
+   * - P12
+     - Port budgets and constraints against the limits.
+     - none
+     - Hold: 3.0, 2.667 and 3.667 ns, crossings 6.667 ns, scan ports
+       3.333 ns outside shift, uncertainty and derates unchanged.
+     - sign-off ``sdc`` and ``constrained``
+   * - P13
+     - The crossings within one period of the grade.
+     - none
+     - Hold: +0.96 ns at global route on ``g150-2``; the data-lost bound is
+       260 ns within 14 ``pclk`` cycles.
+     - sign-off ``slack``, bench ``+test=apb,lost`` at 6.667 ns
+   * - P14
+     - Outline, bands, merger box and pins held at release 1.3's.
+     - none
+     - Hold: all 314 pin entries equal ``route-14``'s.
+     - floorplan check ``pin_sides`` and ``supply_taps``, sign-off goals
+   * - P15
+     - The pin-edge rule with unit boxes along other units' SRAMs.
+     - none
+     - Holds once the strips are hard for the first legalization.
+     - floorplan check (``g150-3`` on: 0 intruders)
+   * - P16
+     - The revision bits read release 1.3.1's values.
+     - none
+     - Hold: ``ID[7:0]`` 0x01, IDCODE[31:28] 0x2, partners one row away
+       inside their fences.
+     - spare check ``revision``
+   * - P17
+     - The SRAM read budgets.
+     - none
+     - Hold: about 0.35 ns over the need before common-path pessimism is
+       removed.
+     - path classes ``sram_read_*``, sign-off ``slack``

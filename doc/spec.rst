@@ -2232,13 +2232,13 @@ like the channel regions, before the first legalization):
      - the ``adc_chN`` pins
    * - channel
      - window wrappers, channel registers and sequencer, tracker,
-       coefficient store
-     - 60.00 to the correlator's box (780)
+       coefficient store but its SRAM wrapper
+     - 60.00 to the correlator's box (about 706)
      - the window SRAMs
    * - correlator
-     - ``u_corr``
-     - 780 to 1,905.76, and the channel block (1,480.16 to 1,905.76 in the
-       pair band, the channel's half)
+     - ``u_corr``, and the coefficient SRAM's wrapper registers
+     - about 706 to 1,905.76, and the channel block (1,480.16 to 1,905.76
+       in the pair band, the channel's half)
      - the second window SRAM, the coefficient SRAM, the channel block
    * - back end
      - bin maximum, background, threshold, peak picker
@@ -2249,8 +2249,10 @@ like the channel regions, before the first legalization):
      - about 2,410 to 2,751.36, and the east block (2,631.25 to 2,751.36)
      - the east column and the merger
 
-Each box takes its units' scan-netlist area at the regions' density of 77%,
-and the channel's own box takes what is left west of the correlator. The
+Each box takes its units' scan-netlist area at the regions' density of 77%
+(79% for the correlator's), and the channel's own box takes what is left
+west of the correlator, about 72%. The coefficient SRAM's wrapper registers
+join the correlator's box, which runs along that SRAM's pins. The
 correlator, half of a channel's cells, needs about 325,000 um2 at that
 density, which is 1,720 um of a 189 um band; the band beside the coefficient
 and background SRAMs cannot hold it and the back end too. The SRAM rows
