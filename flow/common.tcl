@@ -399,8 +399,9 @@ proc early_sram_clocks {lift master} {
 
 # LATE CAPTURE CLOCKS
 # The SRAM data-out flops whose names match pattern take their clock through one more cell (a
-# buffer master) for each leaf net that clocks them, inserted before their clock pins alone.
-proc late_capture_clocks {pattern master} {
+# buffer master) for each leaf net that clocks them, inserted before their clock pins alone, and
+# for at most max_loads of them a cell.
+proc late_capture_clocks {pattern master {max_loads 8}} {
     set block [ord::get_db_block]
     array set loads {}
     foreach inst [$block getInsts] {
@@ -414,9 +415,14 @@ proc late_capture_clocks {pattern master} {
     set pins 0
     foreach net [lsort [array names loads]] {
         incr pins [llength $loads($net)]
-        insert_buffer -buffer_cell $master -load_pins [get_pins $loads($net)] \
-            -buffer_name capture_clock_late -net_name capture_clock_late
-        incr count
+        set group $loads($net)
+        set parts [expr {int(ceil([llength $group] / double($max_loads)))}]
+        set size [expr {int(ceil([llength $group] / double($parts)))}]
+        for {set start 0} {$start < [llength $group]} {incr start $size} {
+            insert_buffer -buffer_cell $master -load_pins [get_pins [lrange $group $start [expr {$start + $size - 1}]]] \
+                -buffer_name capture_clock_late -net_name capture_clock_late
+            incr count
+        }
     }
     puts "late capture clocks: $count cells of $master before $pins clock pins"
 }

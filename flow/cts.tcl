@@ -42,7 +42,7 @@ report_cts -out_file [stage_report cts tree.rpt]
 # the grade gives the budget and the hold it leaves.
 if {[info exists sram_clock_lift] && $sram_clock_lift > 0} { early_sram_clocks $sram_clock_lift $sram_clock_buffer }
 if {[info exists capture_clock_late]} {
-    foreach {pattern cell} $capture_clock_late { late_capture_clocks $pattern $cell }
+    foreach {pattern cell} $capture_clock_late { late_capture_clocks $pattern $cell $capture_clock_loads }
 }
 # The new cells stand at their pins until legalized here, before any repair: left over a macro,
 # they led the repair to place every cell again, out of the channel regions.

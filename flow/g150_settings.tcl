@@ -49,10 +49,18 @@ set sync_first_stage {[./](\w+_)?meta(\\?\[[0-9]+\\?\])*(\$\S*)?$}
 # The setup repair after the tree placed every cell again on the crowded die, with the channel
 # regions lifted, and took 2 to 6% of each channel's cells out of its region (g150-2).
 set cts_repair_options -skip_placing_again
+# A delay cell drives at most three flops: with up to six, its output slew at the typical corner
+# reached 153 ps at 41 clock pins against sign-off's 150 ps (g150-6).
+set capture_clock_loads 3
 set capture_clock_late {
     {^u_ch[0-3][./]u_win[01][./]rdata_q} sg13g2_dlygate4sd3_1
     {^u_ch[0-3][./]u_bg[./]u_ram[./]rdata_q} sg13g2_dlygate4sd3_1
 }
+
+# GLOBAL ROUTE
+# The bands carry each channel's traffic on Metal3; at 0.30 in reserve, a change of a few scan nets
+# left one track over on two Metal3 gcell edges in channel 2's band (g150-7).
+set layer_adjustments {Metal2 0.60 Metal3 0.25 Metal4 0.15 Metal5 0.10}
 
 # ROUTING
 # Setup kept at global route and by the ECO for the grade's aim of +0.33 ns at the slow corner,
