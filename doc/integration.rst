@@ -893,6 +893,50 @@ cells. Of the twelve revision bits, ``ID`` bits 1 to 7 and IDCODE bits 30 and
 31 keep their first driver; ``ID`` bit 0 and IDCODE bits 28 and 29 are now
 driven by their ``_alt`` partner, and a later revision can move them back.
 
+150 MHz grade (release 1.4)
+---------------------------
+
+Release 1.4 is the block for a 600 MS/s ADC: ``clk_smp`` at 150 MHz
+(6.667 ns), built as new base layers from release 1.3.1's RTL. ``make
+RELEASE=1.4 handoff handoff-checks`` builds its views into
+``build/handoff_g150/`` and reads them back, as for the 125 MHz block.
+
+What stays for the chip team:
+
+- The outline (die 2,821.44 x 1,890.00 um), every pin with its layer and
+  box, the ten supply taps and their order, so the grade takes the 125 MHz
+  block's place in the floorplan unchanged; its LEF differs in the
+  obstructions over the block's new layout.
+- Ports, registers, records and resets, ``ID`` 0x4E43_0101 and IDCODE
+  0x2C0A_5001 (release 1.3.1's, so software cannot tell the grades apart;
+  the part's marking and the test program must), the scan ports and eight
+  chains, memory BIST and the TAP.
+- The ``pclk`` and ``tck`` budgets, the reset bounds' form (one ``clk_smp``
+  period, now 6.667 ns) and the notes above on resets, scan and BIST.
+
+What differs:
+
+- Timing: ``clk_smp`` at 6.667 ns with the port budgets of the interface
+  note's table (samples 3.0 ns, trigger 2.667 ns, return stream 3.667 ns).
+  The SDCs of ``build/handoff_g150/sdc`` are the grade's, and the Liberty
+  views are timed at 6.667 ns. Do not mix them with the 125 MHz views.
+- Inside the block, each window and background SRAM's data-out flops take
+  their clock about 0.6 ns late through delay cells, so that the SRAM reads
+  meet the shorter period. This is internal; the ports see it only through
+  the arcs of the views.
+- Power: the full load is higher in step with the clock (figure in the
+  README and ``runs/power.rst``); IR drop and EM of the grid are checked at
+  that load against the same limits.
+- Masks: every layer is new. A metal revision of the grade changes a
+  revision bit by its partner as in release 1.3.1 (Revision bits).
+
+On-chip variation reaches the chip's timing as for the 125 MHz block: the
+views' check arcs carry the block's 5% derates, and their clock-to-output
+arcs do not. Time the block's instance with the same derates (0.95 early
+and 1.05 late, cells and nets), or time it flat with the netlist, the SPEF
+and the grade's SDC, which hold them. The views carry no tables of
+statistical or distance-based derates.
+
 Known limitations and open items
 --------------------------------
 

@@ -82,3 +82,98 @@ their figures.
        4 (the data-lost request flops, cleared by the ``clk_smp`` reset
        state, were on them); the layout check's trunk rule failed on a
        4 um trunk net that is all taper
+   * - ``g150-7``
+     - the data-lost request flops off the chains, a synchronizer's two
+       stages kept in one chain (``scan_sync_pairs``)
+     - +0.462 / 0
+     - 2 (1 track each, Metal3, channel 2's band)
+     - stopped after the route stage
+     - the stitching first stopped on the reset synchronizer's first stage
+       alone among its root's flops in chain 4; sign-off's ``clocks`` on
+       ``g150-6`` found 41 clock pins behind a delay cell at 153 ps of slew
+       at the typical corner (150 allowed)
+   * - ``g150-8``
+     - a delay cell drives at most three flops, Metal3 keeps 0.25 in
+       reserve at global route
+     - +0.462 / 0
+     - 0
+     - +0.549 / +0.150
+     - the release's settings (below)
+
+``g150-8`` is the layout of release 1.4's settings; the release rebuilt it
+from a clean clone. Its classes after the ECO, by the flow's timer with
+extraction (``flow/path_classes.tcl``; logic, repeaters and wire in ns,
+distance start to end in um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Slack
+     - Logic / repeaters / wire
+     - Distance
+   * - SRAM read, 2P (background)
+     - +0.549
+     - 6.940 / 0 / 0
+     - at the pin
+   * - SRAM read, 1P 512 (windows)
+     - +0.594
+     - 6.736 / 0 / 0
+     - at the pin
+   * - SRAM read, 1P 256 (coefficients)
+     - +1.208
+     - 5.438 / 0 / 0
+     - at the pin
+   * - sample to the taps
+     - +1.007
+     - 4.323 / 0 / 0.054
+     - 902
+   * - adder trees
+     - +0.787
+     - 4.974 / 0.190 / 0.024
+     - 640
+   * - coefficients and rescale
+     - +0.888
+     - 3.981 / 1.032 / 0.076
+     -
+   * - bins to background and threshold
+     - +0.924
+     - 3.824 / 0.531 / 0.071
+     - 321
+   * - peak picker to the tracker
+     - +0.713
+     - 2.231 / 2.847 / 0.134
+     - 2,023
+   * - a channel to the merger
+     - +1.560
+     - 1.482 / 2.429 / 0.055
+     -
+   * - ports in
+     - +0.603
+     - 4.090 / 0.928 / 0.069
+     -
+   * - ports out
+     - +1.008
+     - 0.368 / 1.289 / 0.247
+     -
+   * - crossings (bound 6.667 ns)
+     - +1.104
+     - 3.745 / 1.428 / 0.065
+     - 1,062
+   * - other (front end to channel registers)
+     - +0.762
+     - 3.206 / 1.798 / 0.157
+     - 1,407
+
+Against ``route-14`` at 6.667 ns (specification, 150 MHz grade), the
+classes that failed there on distance now run 321 to 902 um where they ran
+1,378 to 2,938 um, except the tracker's echo, which the plan let grow
+(2,023 um, +0.713 ns). The power estimate of the tree stage (slow corner,
+default activity) fell from 175 mW on ``route-14``'s floorplan (``g150-0``)
+to 136 mW in the data-flow floorplans; sign-off's figure at the workload is
+in the release record.
+
+Each trial's build folder was removed before the release run. The trials
+ran on the scripts of the commits that name them (``g150-0`` to ``g150-2``
+on the working tree before the layout commit), so only ``g150-8`` rebuilds
+from a commit.
