@@ -426,3 +426,60 @@ proc late_capture_clocks {pattern master {max_loads 8}} {
     }
     puts "late capture clocks: $count cells of $master before $pins clock pins"
 }
+
+# BALANCE OF THE UNGATED BRANCH
+# Mean clock arrival at the slow corner of the flops below the channel gates and of those of the
+# ungated branch with the FIFO gates below it. Where the routed channel branches are later by more
+# than the step, each tap where the ungated branch leaves a trunk net gets a buffer (master) in
+# front of it. Returns the means before the change.
+proc balance_ungated {master step} {
+    set block [ord::get_db_block]
+    set sinks(gated) {}
+    set sinks(ungated) {}
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] || [string match spare_c* [$inst getName]]} continue
+        set source [clock_source [$clock getNet]]
+        if {[regexp {^u_front[0-3][./]u_cg[./]u_icg$} $source]} {
+            lappend sinks(gated) "[$inst getName]/CLK"
+        } elseif {$source eq "clk_smp" || [regexp {^u_front[0-3][./](u_fifo[./]u_(even|odd)_cg|u_rec_cg)[./]u_icg$} $source]} {
+            lappend sinks(ungated) "[$inst getName]/CLK"
+        }
+    }
+    foreach group {gated ungated} {
+        set total 0.0
+        set count 0
+        foreach pin $sinks($group) {
+            set time [clock_arrival $pin clk_smp slow]
+            if {$time eq ""} continue
+            set total [expr {$total + $time}]
+            incr count
+        }
+        if {!$count} { error "no timed $group flop" }
+        set mean($group) [expr {$total / $count}]
+    }
+    set late [expr {$mean(gated) - $mean(ungated)}]
+    puts [format "ungated branch: gated flops %.3f ns, ungated %.3f ns at the slow corner" $mean(gated) $mean(ungated)]
+    if {$late <= $step} { return [list $mean(gated) $mean(ungated) 0] }
+    set taps {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+            set output ""
+            foreach other [$inst getITerms] { if {[$other isOutputSignal]} { set output [$other getNet] } }
+            if {$output eq "" || [$output getNonDefaultRule] ne "NULL"} continue
+            lappend taps "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {![llength $taps]} { error "no tap of the ungated branch on the trunk" }
+    foreach tap $taps {
+        insert_buffer -buffer_cell $master -load_pins [get_pins $tap] -buffer_name ungated_balance -net_name ungated_balance
+    }
+    puts "ungated branch: [llength $taps] taps delayed by a $master each"
+    return [list $mean(gated) $mean(ungated) [llength $taps]]
+}

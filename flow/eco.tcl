@@ -18,9 +18,17 @@ foreach inst [$block getInsts] {
 # Slew and load limits first, since extraction finds long wires that the estimates missed.
 remove_fillers
 global_route -start_incremental
+# A grade whose routed channel branches come out later than the ungated branch delays the
+# latter's taps on the trunk (eco_balance_ungated: buffer and the lateness that calls for it).
+if {[info exists eco_balance_ungated]} { balance_ungated {*}$eco_balance_ungated }
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+# A grade may give the setup slack over its margin back for power (eco_recover_power, percent of
+# the paths), before hold is repaired again below.
+if {[info exists eco_recover_power] && $eco_recover_power > 0} {
+    repair_timing -recover_power $eco_recover_power -setup_margin $eco_setup_margin
+}
 # A hold buffer in front of an SRAM data input can be left driving the long wire to the pin, which
 # took that pin over the macro's slew limit at sign-off (0.612 ns against 0.595, sram-10). Slew
 # and load are repaired again, and hold after that.

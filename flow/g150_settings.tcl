@@ -63,6 +63,11 @@ set capture_clock_late {
 set layer_adjustments {Metal2 0.60 Metal3 0.25 Metal4 0.15 Metal5 0.10}
 
 # ROUTING
+# The routed channel branches came out 0.14 ns later than the ungated branch with the FIFO gates
+# below it (0.165 ns between the flop groups' means against the layout check's 0.15, g150-8),
+# where the estimates after the tree had them within 0.05 ns. The ECO delays each tap of the
+# ungated branch on the trunk by a buffer where that lateness exceeds 0.05 ns.
+set eco_balance_ungated {sg13g2_buf_4 0.05}
 # Setup kept at global route and by the ECO for the grade's aim of +0.33 ns at the slow corner,
 # with the 0.09 ns that the ECO's extraction read above sign-off on route-7.
 set route_setup_margin 0.6
