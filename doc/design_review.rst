@@ -991,8 +991,8 @@ column.
        correlator's box and that box to 79%, which leaves the own box about
        72%; every unit box is now a region line that the floorplan check
        holds to 85%.
-     - region share and floorplan check in ``make signoff`` (``g150-6``:
-       0.981 to 0.983)
+     - region share and floorplan check in ``make signoff`` (``signoff-16``:
+       0.980 to 0.982)
    * - P2
      - The flop groups' mean insertions spread 0.40 ns (``g150-2``) and
        0.50 ns (``g150-3``) against the layout check's 0.15 ns. The SRAM
@@ -1003,8 +1003,8 @@ column.
      - The SRAM clocks stay on the builder's leaves and the delay cells
        alone give the skew (``g150-5`` on). The delayed flops form the group
        ``late_captures`` of the layout check's insertion report.
-     - layout check ``clock_insertion`` (``g150-6``: 0.124 ns slow, 0.045 ns
-       fast)
+     - layout check ``clock_insertion`` (``signoff-16``: 0.071 ns slow,
+       0.060 ns fast, after the ECO's balance of ``g150-11``)
    * - P3
      - One covered cell stands 185.7 um from a complete spare cluster on
        ``g150-2``, put into a halo by a later repair; ``g150-3``'s route
@@ -1012,7 +1012,8 @@ column.
      - medium
      - The repair no longer places the cells again (P1), and a dropped
        cluster now leaves cleanly. The spare check reads the final layout.
-     - spare check (``g150-6``: passed, 1.36% of the standard-cell area)
+     - spare check (``signoff-16``: 1.38% of the standard-cell area, every
+       covered cell within 144.7 um)
    * - P4
      - The budgets as first written (logic as built plus wire) run short
        for the sample taps, the adder trees and the crossings, omit the late
@@ -1030,13 +1031,16 @@ column.
      - ``runs/eco9_gds.digest`` (from release-7) with a failing twin, among
        release 1.3.1's own checks; ``make release-digests`` rebuilds both
        125 MHz releases and compares both digests; CI runs the grade's flow.
-     - release-digests in the release run's clone; CI
+     - ``make release-digests`` in ``signoff-16``'s clone (both digests
+       equal); CI
    * - P6
      - Each delay cell clocks up to six flops, and sign-off's clock checks
        had not seen a delay cell in a clock network.
      - medium
-     - Sign-off's ``clocks`` checks run on the grade's layout.
-     - sign-off ``clocks``
+     - Sign-off's ``clocks`` checks run on the grade's layout. They found 41
+       clock pins at 153 ps on ``g150-6`` (150 allowed), and a delay cell now
+       drives at most three flops.
+     - sign-off ``clocks`` (``signoff-16``: 33 of 33)
    * - P7
      - An exported ``FLOW_GRADE`` would reach a release 1.3 or 1.3.1 build,
        and the layout and floorplan checks read the 125 MHz constraints and
@@ -1051,7 +1055,8 @@ column.
      - low
      - The load check compares both loads at the grade's period, and the
        delay cells and the SRAM clocks are in the power figures.
-     - load, EM and idle checks in ``make signoff``
+     - load, EM and idle checks in ``make signoff`` (``signoff-16``: BIST
+       71.23 mW, EM 0.607 and 0.118, idle 6.32%)
    * - P9
      - ``ID`` and IDCODE are release 1.3.1's, so software cannot tell the
        grade from the 125 MHz block.
@@ -1110,3 +1115,16 @@ column.
      - Hold: about 0.35 ns over the need before common-path pessimism is
        removed.
      - path classes ``sram_read_*``, sign-off ``slack``
+
+The review changed the plan before the release: P1 and P3 led to the repair
+after the tree keeping the placement and to the coefficient wrapper's move,
+P2 to the useful skew by delay cells alone and to a group of their own in
+the layout check, P4 to the budgets as distances with the setup aim stated,
+P5 and P7 to the recorded ``eco-9`` digest, ``make release-digests`` and the
+per-release ``FLOW_GRADE``, P6 to the cap of three flops a delay cell, and
+P10 to the interface note's section and the scan rules. The layout check
+then showed what P2 had not: after routing the channel branches were later
+than the ungated branch by 0.14 ns (``signoff-15``), which the ECO now
+balances. The covering runs named in the table ran in ``signoff-16`` and its
+own checks (``runs/signoff.rst``) unless the table names another.
+

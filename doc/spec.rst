@@ -2362,6 +2362,12 @@ Clocks of the grade
   (``sram_clock_lift``, ``g150-2`` and ``g150-4``): the buffer's wire loaded
   the tree above it, the channel groups' mean insertion spread by 0.40 to
   0.53 ns and the SRAMs were no earlier, so it is not used.
+- Balance after routing: the routed channel branches came out about
+  0.14 ns later than the ungated branch and the FIFO gates below it, where
+  the tree's estimates had all groups within 0.05 ns (``g150-8``). The ECO
+  measures both at the slow corner on the extracted design and, where the
+  gated flops are later by over 0.05 ns, puts a ``sg13g2_buf_4`` in front of
+  each tap of the ungated branch on the trunk (``eco_balance_ungated``).
 - Hold: an early SRAM clock gives the paths into the macro more hold, not
   less. A later data-out flop takes hold from the paths into it: the SRAM's
   own output (over 2 ns of clock to data out at the fast corner) and the scan
@@ -2407,3 +2413,28 @@ the grade is unset in their runs. The release run's clone rebuilds
 ones. Continuous integration keeps its 30-minute aim by running one
 release's flow through detailed routing, the grade's, and the function
 checks and the lock of the others (README).
+
+Results of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is the layout ``g150-12``, signed off in ``signoff-16`` and
+``release-8`` (Whole sign-off runs). Its figures against the plan:
+
+- Timing: setup +0.552 ns at the slow corner in ``func`` and ``mbist``,
+  +1.077 ns in ``shift``; hold +0.155 ns at the fast corner. The worst path
+  is a background SRAM's read into its data-out flop. Every class met its
+  planned distance but the tracker's echo, which was planned long and reads
+  +0.85 ns at 1,556 um (flow's timer).
+- Floorplan: starting utilization 61.9% in the held outline, bands and unit
+  boxes at most 82.6%, 98.0% to 98.2% of each channel's cells in its region,
+  no global-route overflow after the tree.
+- Clocks: the flop groups within 0.071 ns at the slow corner; six trunk nets
+  at twice the minimum width and spacing; 165 delay cells, none driving more
+  than three flops, within sign-off's clock checks.
+- Power: 209.63 mW at full load, 1.4 mW over the aim of 208.2 mW, the delay
+  cells' power (three attempts in the power record); IR drop 0.333%, EM
+  0.607 of half the limit on the wires and 0.118 on the vias, idle 6.32%.
+- Spares: 107 clusters, 1.38% of the standard-cell area, every covered cell
+  within 144.7 um; twelve revision bits reading release 1.3.1's ``ID`` and
+  IDCODE.
+

@@ -1,7 +1,7 @@
 150 MHz grade: floorplan trials
 ===============================
 
-The grade's trials (``g150-0`` to ``g150-7``) ran with ``make RELEASE=1.4``
+The grade's trials (``g150-0`` to ``g150-11``) ran with ``make RELEASE=1.4``
 and a build folder each, from the grade's synthesized netlist (112,204
 cells, the same RTL as release 1.3.1, synthesized against the grade's
 constraints), at eight threads. Each was judged at placement, after the
@@ -10,7 +10,8 @@ report of the specification's timing plan (``flow/path_classes.tcl``) and
 the placement picture. Slacks are ``func`` at the slow corner, 6.667 ns, by
 the flow's timer; sign-off's figures are named as such. ``g150-0`` to
 ``g150-2`` ran before the specification's plan was committed; the plan took
-their figures.
+their figures. ``g150-9`` and ``g150-10`` are the power attempts of
+``runs/power.rst``.
 
 .. list-table:: Trials
    :header-rows: 1
@@ -98,12 +99,46 @@ their figures.
      - +0.462 / 0
      - 0
      - +0.549 / +0.150
-     - the release's settings (below)
+     - sign-off (``signoff-15``, its rebuild from d8c1745) passed; the
+       layout check failed: the flop groups' means 0.165 ns apart (0.15
+       allowed), the routed channel branches 0.14 ns later than the
+       ungated branch
+   * - ``g150-9``
+     - ``g150-8`` with the ECO's setup slack over its margin given back for
+       power
+     - (``g150-8``'s)
+     - 0
+     - +0.246 / +0.151
+     - 209.39 mW (sign-off's power check), setup under the aim; not taken
+   * - ``g150-10``
+     - ``g150-8`` with a tree slew aim of 0.15 ns and four flops a delay cell
+     - (``g150-8``'s placement)
+     - 0
+     - +0.517 / +0.136
+     - 211.07 mW; not taken
+   * - ``g150-11``
+     - ``g150-8``'s route with the ECO balancing the ungated branch (one
+       buffer on its tap)
+     - (``g150-8``'s)
+     - 0
+     - +0.425 / +0.149; sign-off +0.552 / +0.155
+     - flop groups within 0.071 ns slow, 0.060 ns fast; layout check and
+       sign-off's slack, electrical and clocks passed
+   * - ``g150-12``
+     - the release: ``g150-11``'s settings, rebuilt from commit 1d2efc5
+     - +0.462 / 0
+     - 0
+     - +0.425 / +0.149; sign-off +0.552 / +0.155 (``signoff-16``)
+     - sign-off and every own check passed; 209.63 mW
 
-``g150-8`` is the layout of release 1.4's settings; the release rebuilt it
-from a clean clone. Its classes after the ECO, by the flow's timer with
-extraction (``flow/path_classes.tcl``; logic, repeaters and wire in ns,
-distance start to end in um):
+``g150-12`` is release 1.4. Its timing equals ``g150-11``'s, whose CTS and
+route stages are ``g150-8``'s. The classes of ``g150-8`` after the ECO, by
+the flow's timer with extraction (``flow/path_classes.tcl``; logic,
+repeaters and wire in ns, distance start to end in um), are below; the
+release's own are in ``runs/path_classes_g150.txt`` (the balancing buffer
+moved the ungated branch, and with it the classes that start or end there,
+by up to 0.2 ns) and ``route-14``'s at 6.667 ns in
+``runs/path_classes_route14_g150.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -175,5 +210,6 @@ in the release record.
 
 Each trial's build folder was removed before the release run. The trials
 ran on the scripts of the commits that name them (``g150-0`` to ``g150-2``
-on the working tree before the layout commit), so only ``g150-8`` rebuilds
-from a commit.
+on the working tree before the layout commit, ``g150-9`` to ``g150-11`` with
+a trial's settings from a copy of ``g150-8``'s stages), so only the release
+layout ``g150-12`` rebuilds from a commit.

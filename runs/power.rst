@@ -604,3 +604,60 @@ their clock's tree 0.0005 mW (203 buffers that never switch), and the
 The BIST load at its peak element is 58.36 mW with a drop of 0.195%, and
 the idle load 9.50 mW in standard cells, 6.19% of full load (load and
 idle-power checks of ``route-14``).
+
+Release 1.4: the 150 MHz grade (g150-12)
+-----------------------------------------
+
+The grade's aim is release 1.3.1's full load scaled by the clock, 173.52 x
+150 / 125 = 208.2 mW, for the same work each cycle. ``signoff-16`` measured
+209.63 mW on the workload's peak window at the typical corner:
+
+.. list-table:: Full load by group (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.3.1 (``signoff-14``)
+     - scaled by 150/125
+     - Release 1.4 (``signoff-16``)
+   * - flops
+     - 104.96
+     - 125.95
+     - 125.94
+   * - clock network
+     - 27.42
+     - 32.90
+     - 35.18
+   * - logic
+     - 21.18
+     - 25.42
+     - 24.58
+   * - SRAMs
+     - 19.96
+     - 23.95
+     - 23.94
+   * - total
+     - 173.52
+     - 208.22
+     - 209.63
+
+Flops and SRAMs scale exactly. The logic draws 0.84 mW less than its share,
+for the shorter wires of the data-flow floorplan. The clock network draws
+2.28 mW more: 1.42 mW in the 165 ``sg13g2_dlygate4sd3_1`` cells that clock
+the window and background SRAMs' data-out flops late (the SRAM reads'
+useful skew), and 0.76 mW more in the tree itself (33.66 mW in 3,331 cells).
+The aim is missed by 1.4 mW, the delay cells' power.
+
+Two further attempts were made on the trial ``g150-8``, each timed and
+measured by sign-off's power check on its final views:
+
+- ``g150-9``: the ECO gave its setup slack over the margin back for power
+  (``repair_timing -recover_power 100``). 209.39 mW, with setup down to
+  +0.246 ns in the flow's timer (the aim is +0.33 ns) and 13,235 nets
+  routed again; not taken.
+- ``g150-10``: a tree with a slew aim of 0.15 ns in place of 0.12 and four
+  flops a delay cell in place of three: 211.07 mW, more than before; not
+  taken.
+
+The BIST load at its peak element draws 71.23 mW with a drop of 0.220%
+(load check), and the idle load 11.74 mW in standard cells, 6.32% of the full load (idle-power check). Both scale with the clock
+as the full load does.

@@ -667,3 +667,120 @@ The kit's extra DRC rules and the density rules were not run, as for every
 run over 10,000 cells.
 
 
+
+Release 1.4: signoff-15 (g150-8, commit d8c1745)
+-------------------------------------------------
+
+``signoff-15`` ran ``make RELEASE=1.4 signoff SIGNOFF_FLAGS=--record`` in a
+fresh clone of d8c1745 with ``build/`` empty and the locked files beside it.
+Synthesis and the flow rebuilt the grade's layout from the commit, with the
+same repair tables as the trial ``g150-8``, and sign-off passed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        17 of 17 items passed, 28 s
+    PASS  equiv        6 of 6 items passed, 299 s
+    PASS  crossings    15 of 15 items passed, 355 s
+    PASS  electrical   28 of 28 items passed, 398 s
+    PASS  slack        63 of 63 items passed, 438 s
+    PASS  mutants      2 of 2 items passed, 651 s
+    PASS  gatesim      24 of 24 items passed, 842 s
+    PASS  clocks       33 of 33 items passed, 928 s
+    PASS  power        5 of 5 items passed, 1067 s
+    PASS  ir           2 of 2 items passed, 1271 s
+    PASS  lvs          12 of 12 items passed, 1508 s
+    PASS  drc          3 of 3 items passed, 1710 s
+    SIGNOFF PASS naranjilla_cor_g150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.556 ns at the slow corner in ``func`` and ``mbist`` and +1.205 ns
+in ``shift``, hold +0.153 ns at the fast corner; full-load power 209.68 mW.
+The own checks then ran: floorplan, scan shift and reset-x passed, and the
+layout check failed on the clock's one insertion target::
+
+    FAIL clock_insertion        slow: clk_smp flop group means 2.508 to 2.672 ns (ungated to channel1), spread 0.165 ns, at most 0.15
+
+After the tree the groups lay within 0.05 ns, and routing made the channel
+branches about 0.14 ns later than the ungated branch and the FIFO gates
+below it. The run was stopped there and is not the release. Commit 1d2efc5
+delays the ungated branch's tap on the trunk in the ECO where the routed
+channel branches are later by over 0.05 ns (trial ``g150-11``: 0.071 ns
+slow, 0.060 ns fast).
+
+Release 1.4: signoff-16 and release-8 (g150-12, commit 1d2efc5)
+----------------------------------------------------------------
+
+``signoff-16`` ran ``make RELEASE=1.4 signoff SIGNOFF_FLAGS=--record`` in a
+fresh clone of 1d2efc5 with ``build/`` empty and the locked files beside it.
+The flow rebuilt the grade's layout (``g150-12``); its ECO balanced the
+ungated branch with one buffer on its tap (gated flops 2.754 ns, ungated
+2.617 ns at the slow corner before it), as in the trial ``g150-11``, whose
+timing it equals. Sign-off passed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        17 of 17 items passed, 35 s
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    15 of 15 items passed
+    PASS  electrical   28 of 28 items passed, 383 s
+    PASS  slack        63 of 63 items passed, 410 s
+    PASS  gatesim      24 of 24 items passed
+    PASS  clocks       33 of 33 items passed, 728 s
+    PASS  power        5 of 5 items passed, 737 s
+    PASS  rtl          6 of 6 items passed, 782 s
+    PASS  ir           2 of 2 items passed, 913 s
+    SIGNOFF PASS naranjilla_cor_g150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup at the slow corner +0.552 ns in ``func`` and ``mbist`` and +1.077 ns
+in ``shift`` (+1.416 and +3.352 typical, +1.912 and +4.567 fast); hold
++0.155 ns at the fast corner, +0.253 typical and +0.398 slow. Full-load
+power 209.63 mW (flops 125.94, clock 35.18, logic 24.58, SRAMs 23.94), the
+static drop 0.333% (3.99 mV). 134,218 placed cells, 112,188 synthesized;
+lines and branches 100%, mutants 96.7% and 90.0% in control. DRC had 0
+markers and LVS was clean; the kit's extra DRC rules and the density rules
+were not run, as for every run over 10,000 cells. The grade's rows of
+``runs/signoff.csv`` (45 figures) were written beside release 1.3.1's.
+
+Each own check ran after its twin failed its bad input, and all ten
+passed::
+
+    PASS    floorplan_check
+    PASS    scan_shift
+    PASS    reset_x
+    PASS    layout_check
+    PASS    load_check
+    PASS    em_check
+    PASS    idle_power
+    PASS    region_share
+    PASS    sram_regs
+    PASS    spares
+
+Their figures: starting utilization 61.9% in the held outline, no cell of
+another unit along a pin edge, every pin on its edge and the taps in order;
+8 chains of 2,313 to 2,314 flops with 27 lockup latches, each shifted bit for
+bit, 213 spare flops off them; no control output unknown from 25.3 ns,
+``ID`` 0x4E43_0101 and IDCODE 0x2C0A_5001; 6 trunk nets at twice the minimum
+width and spacing, bands and unit boxes at most 82.6%, the flop groups'
+mean insertions within 0.071 ns (slow) and 0.060 ns (fast); the BIST load
+71.23 mW with a drop of 0.220%; EM 0.607 of half the limit on the wires
+(Metal1 rails) and 0.118 on the vias at 1.25 times the full load, 0.452 and
+0.094 at the BIST peak; idle 6.32% of full load (11.74 mW); each channel
+98.0% to 98.2% inside its region; every SRAM data-out flop at its pin; spare
+cells 1.38% of the standard-cell area in 107 clusters, every covered cell
+within 144.7 um, twelve revision bits in order with their partners.
+
+``signoff run signoff/naranjilla_cor_g150.toml --release`` (``release-8``,
+its own ``--out``) ran in the same clone beside the own checks and compared
+the record with the rows that ``signoff-16`` had written::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  clocks       33 of 33 items passed, 861 s
+    PASS  lvs          12 of 12 items passed, 1281 s
+    PASS  drc          3 of 3 items passed, 1477 s
+    PASS  record       47 of 47 items passed, 0 s
+    SIGNOFF PASS naranjilla_cor_g150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make release-digests`` then ran in the same clone: it rebuilt release
+1.3's ``route-14`` and release 1.3.1's ``eco-9`` from the same commit, saw
+each digest check fail on a copy with one coordinate changed, and found
+both GDS equal to their release runs' (dates in the headers aside)::
+
+    PASS base_digest f6fd540224cfab1e5e4c7c1c6df61e70fe93022aa544c2208d30a3c4b5c690da
+    PASS r131_digest 5a0a7c92dd614832e1409d49fcad9ebabbfcc6dd5e1ae758cec8f7eef9e0052a

@@ -1,87 +1,149 @@
 # Naranjilla-COR
 
 Naranjilla-COR is the four-channel coded-pulse correlator and detector of an
-APD lidar receiver, one flat block (`naranjilla_cor`) in IHP SG13G2 at
-125 MHz. Each channel captures a 2,048-sample window after every shot
-trigger into one of two window SRAMs, rescales the code's coefficients for
-clipped chips, correlates the previous shot at two lags a cycle, and reports
-range bins above an adaptive background threshold on a 64-bit valid/ready
-return stream. APB registers, memory BIST and an IEEE 1149.1 TAP are shared.
-The block has 16 SRAMs, 112,393 synthesized cells and 133,748 placed cells,
-of which 2,894 are spare cells and revision partners.
-Each channel is placed in a region of its own beside its row of four SRAMs.
-From release 1.3 the block carries 144 clusters of spare cells over its
-control logic and twelve identification bits that a metal-only revision can
-change. Release 1.3.1 is its first metal revision: a data-lost interrupt
-(`IRQ_STATUS` and `IRQ_MASK` bit 2) and metal revision 1 in `ID` and
-IDCODE, made from spare cells in Metal1 to Metal4 and Via1 to Via3 on
-release 1.3's routed database.
+APD lidar receiver, one flat block (`naranjilla_cor`) in IHP SG13G2. Each
+channel captures a 2,048-sample window after every shot trigger into one of
+two window SRAMs, rescales the code's coefficients for clipped chips,
+correlates the previous shot at two lags a cycle, and reports range bins
+above an adaptive background threshold on a 64-bit valid/ready return
+stream. APB registers, memory BIST and an IEEE 1149.1 TAP are shared. The
+block has 16 SRAMs and about 112,000 synthesized cells.
 
-![release 1.3.1: the spare cells that the metal revision used, the clusters left and the wires of the nets that it changed, by layer](runs/eco_r131.png)
+It comes in two grades with the same function, registers, pins, outline and
+supply taps. The 125 MHz block is release 1.3 (base layers) and release
+1.3.1, its first metal revision (a data-lost interrupt). The 150 MHz grade,
+for a 600 MS/s ADC, is release 1.4: new base layers from release 1.3.1's
+RTL with `clk_smp` at 6.667 ns, each channel's logic placed west to east in
+the order of its data flow, and useful skew on the SRAM reads.
 
-The picture is drawn by `scripts/views_eco.py` from the final DEF of release
-1.3.1 (`eco-9`) and its patch (`eco/r131_patch.tsv`). The routed layout of
-the base layers is `runs/layout_route14.png`.
+![release 1.4, the 150 MHz grade: standard cells by unit, in data-flow order along each channel's band](runs/placement_g150.units.png)
+
+The picture is the final placement of release 1.4 by unit (`make
+RELEASE=1.4 views`); the routed layout is `runs/layout_g150.png` and the
+global route's usage `runs/congestion_g150.png`. Release 1.3.1's metal
+revision is drawn in `runs/eco_r131.png`.
+
+The synthesis, place-and-route, simulation and equivalence tools are named
+in `tools/README.rst`; the rest of the project speaks of them by their step.
 
 ## Status
 
-Release 1.3.1 is the layout `eco-9`, built by commit 48168a8: release 1.3's
-routed database (`route-14`, rebuilt from the same commit) with the patch of
-`eco/r131_patch.tsv` in Metal1 to Metal4 and Via1 to Via3. In a fresh clone
-of 48168a8 with `build/` empty, `make signoff SIGNOFF_FLAGS=--record`
-(`signoff-14`) ends in **SIGNOFF PASS** with 30 checks, the lock included, with `[frozen]` against
-`route-14`'s final layout among its checks (base layers, ports, pins, pin
-order, outline, and Metal5, Via4 and the top metals held), and all twelve of the project's own checks passed in the same run, each after its twin failed: the ten of release 1.3, the comparison with `route-14` (no cell added, removed, moved or resized, no net changed on a held layer) and the base GDS digest.
-`signoff run signoff/naranjilla_cor.toml --release` (`release-7`) in the
-same clone ends in **SIGNOFF PASS** with 31 checks, the lock and the record (47 of 47 figures equal to `signoff-14`'s) included. CI (`bash .ci/run` in a fresh clone
-with an empty HOME) passed on the records commit b5b935d in 1,600 s, with the flow, the metal revision, its comparison and base GDS digest checks with their twins, and the final netlist's equivalence with the new RTL; it had passed on f11cadd in 1,532 s too.
+Release 1.4, the 150 MHz grade, is the layout `g150-12`, built by commit
+1d2efc5: new base layers from release 1.3.1's RTL with `clk_smp` at 6.667 ns
+(`constraints/g150`, `flow/g150_settings.tcl`). In a fresh clone of 1d2efc5
+with `build/` empty and the locked files beside it, `make RELEASE=1.4
+signoff SIGNOFF_FLAGS=--record` (`signoff-16`) ends in **SIGNOFF PASS** with
+29 checks of `signoff/naranjilla_cor_g150.toml`, the lock included, and
+all ten of release 1.3's own checks passed in the same run, each after its twin failed (floorplan, scan shift, reset-x, layout, load, EM, idle, region share, SRAM registers, spares). `signoff run signoff/naranjilla_cor_g150.toml --release`
+(`release-8`) in the same clone ends in **SIGNOFF PASS** with 30 checks, the lock and the record (47 of 47 figures equal to `signoff-16`'s) included. In the same clone, `make
+release-digests` rebuilt releases 1.3 and 1.3.1 (`route-14` and `eco-9`)
+with the GDS digests of their release runs (`route-14` f6fd5402 and `eco-9` 5a0a7c92, each check after its twin failed). CI (`bash .ci/run`
+in a fresh clone with an empty HOME) __CI__
 
-Release 1.3 still builds from the same checkout: the base layers are
-synthesized from release 1.3's RTL (`rtl/` with `rtl/release_1_3/` in place
-of the changed files), and the rebuilt `route-14` in `signoff-14`'s clone
-has the same GDS as `release-6`'s (`scripts/gds_digest.py`, which leaves out the dates in the GDS headers: f6fd5402 for both, `runs/route14_gds.digest`).
-`make RELEASE=1.3 signoff` signs off release 1.3 with its own configuration
-(`signoff/naranjilla_cor_r1_3.toml`); it was not run in this release.
+Release 1.4 meets every aim of its job but one: its full-load power is
+209.63 mW against the aim of 208.2 mW (release 1.3.1's 173.52 mW scaled by
+150/125), after three attempts; the 165 delay cells that carry the SRAM
+reads' useful skew draw 1.42 mW of it (150 MHz grade below).
+An earlier run of the same flow (`signoff-15`, commit d8c1745) passed
+sign-off but failed the layout check's one insertion target (0.165 ns
+between the flop groups against 0.15 ns); commit 1d2efc5 balances the
+ungated branch in the ECO.
 
-The block is signed off for supply electromigration. One aim of release
-1.3 stays missed and listed in `signoff/pending`: the final global route
-after the tree leaves one gcell edge one track over its adjusted capacity,
-which release 1.3.1 keeps with the base layers.
+Releases 1.3 and 1.3.1 are unchanged: `make RELEASE=1.3` and the default
+build them as before, and every grade setting is unset there. Release
+1.3.1 is the layout `eco-9`, built by commit 48168a8 and signed off in
+`signoff-14` and `release-7`; release 1.3 is `route-14` (`signoff-12`,
+`release-6`). Release 1.3's one aim missed stays in `signoff/pending`: its
+final global route after the tree left one gcell edge one track over its
+adjusted capacity, which release 1.3.1 keeps with the base layers. The
+grade has no overflow.
 
-Figures below come from `signoff-14` and its own checks (layout `eco-9`)
-unless another run is named. The README's figures were last brought up to
-date at the commit that changed this file.
+The block is signed off for supply electromigration in every release.
+Figures below come from the runs named with them. The README's figures
+were last brought up to date at the commit that changed this file.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| shot period at `LAGS` = 2 | at most 1,100 cycles | 1,100 | bench `workload`, `signoff-12` |
-| outline | die 5,225,000 to 5,340,000 um2, aspect 1.48 to 1.52 | die 2,821.44 x 1,890.00 um (5,332,522 um2, 1.493:1), core 2,801.28 x 1,867.32 um | `signoff-12` goals |
-| bench on RTL and netlists | every run passes | 12 of 12 on RTL; 24 of 24 on the synthesized and final netlists | `signoff-12` bench, gatesim |
-| memory BIST fail path | faults detected | stuck read data bits and address faults on all three SRAM types, sessions from APB and TAP: flags, channel and source as the interface note gives | bench `bist_faults` on RTL and both netlists, `signoff-12` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 18 of 20 (90.0%) | `signoff-12` |
-| coverage | 90% of lines and branches | lines 100%, branches 99.7% (609 of 611), no exclusion | `signoff-12` |
-| setup at the slow corner (1.08 V, 125 C) | no negative slack | +1.167 ns func and mbist, +1.380 ns shift | `signoff-12` |
-| hold at the fast corner | no negative slack | +0.151 ns | `signoff-12` |
-| slew, load, fanout, port buffers | Liberty and SDC | no violation | `signoff-12` electrical |
-| DRC and LVS (kit decks) | no marker, every pin on its net | 0 markers, LVS clean (extra rules left out over 10,000 cells, as a release does) | `signoff-12` |
-| clock-domain crossings | every crossing through its synchronizer | 14 of 14 | `signoff-12` crossings |
-| starting utilization | 62% | 62.0% | floorplan check, `route-14` |
-| supply taps | 3 + 3 north, 2 + 2 south, TopMetal2 | as required | floorplan check, `route-14` |
-| scan chains | 8, within 10% | 8 of 2,308 to 2,314 flops, 288 spare flops off the chains | floorplan check, `route-14` |
-| scan shift through every chain | every bit out as shifted in | 8 of 8 chains, every bit out 2,308 to 2,314 cycles after it went in; 34 lockup latches change on the falling edge | scan-shift check, `route-14` |
-| no control output unknown after reset | none | none unknown from 25.3 ns (51.1 ns for `tap_tdo`) | reset-x check, `route-14` |
-| static IR drop | at most 1.6% (2% at 1.25 x peak power) | 0.297% at 173.43 mW | `signoff-12` |
-| IR drop, BIST load at its peak element | same | 0.195% at 58.36 mW | load check, `route-14` (`runs/power.rst`) |
-| EM of wires at 1.25 x peak current | half the kit's limit (11 years at 105 C) | worst 0.470 of it (Metal1 rails), 0.329 at the BIST peak | EM check, `route-14` |
-| EM of vias, same | half the kit's limit per via | worst 0.086 of it (0.0172 of 0.2 mA a cut, Via1 to Via4), 0.076 at the BIST peak | EM check, `route-14` |
-| idle power | at most 15% of full load | 6.19% (9.50 mW in standard cells) | idle-power check, `route-14` |
-| clock trunk width | twice minimum | 11 trunk nets at 2 x minimum width and spacing, the pin's net included | layout check, `route-14` |
-| utilization by region | bands at most 85% | at most 81.7% | layout check, `route-14` |
-| one insertion target for clk_smp | flop groups within 0.15 ns | 0.138 ns slow, 0.078 ns fast | layout check, `route-14` |
-| global route after the clock tree | no overflow | **missed**: 1 track on one gcell edge (raw tracks free), listed in `signoff/pending`; detailed routing 0 violations | flow, `route-14` |
-| equivalence, final netlist with RTL | proved | proved (functional mode, scan held off) | `signoff-12` equiv and rtl; CI's equivalence step |
+The specification's targets, each release with its own run's figures:
+release 1.3 from `signoff-12` (layout `route-14`), release 1.3.1 from
+`signoff-14` (`eco-9`) and release 1.4 from `signoff-16` (`g150-12`), with
+the own checks of the same runs. Where release 1.4's limit differs, it is
+given in the row.
+
+| Target | Limit | Release 1.3 | Release 1.3.1 | Release 1.4 |
+|---|---|---|---|---|
+| shot period at `LAGS` = 2 | at most 1,100 cycles | 1,100 | 1,100 | 1,100 (bench at 6.667 ns) |
+| outline | die 5,225,000 to 5,340,000 um2, aspect 1.48 to 1.52 | die 2,821.44 x 1,890.00 um (5,332,522 um2, 1.493:1) | the same | the same, core 2,801.28 x 1,867.32 um held |
+| bench on RTL and netlists | every run passes | 12 of 12 on RTL; 24 of 24 on both netlists | the same, with `lost`, `fifo_edge` and `scan_toggle` | the same at 6.667 ns (17 of 17 bench items) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 18 of 20 (90.0%) | the same | the same |
+| coverage | 90% of lines and branches | lines 100%, branches 99.7% | 100%, 100% | 100%, 100% |
+| setup at the slow corner (1.08 V, 125 C) | no negative slack (1.4's aim +0.33 ns in func and mbist) | +1.167 ns func and mbist, +1.380 ns shift | +1.167, +1.387 ns | +0.552, +1.077 ns |
+| hold at the fast corner | no negative slack (1.4's aim +0.10 ns) | +0.151 ns | +0.151 ns | +0.155 ns |
+| slew, load, fanout, port buffers | Liberty and SDC | no violation | no violation | no violation |
+| clock checks | sign-off's `clocks` | passed | passed | 33 of 33, the delay cells' clock pins included |
+| DRC and LVS (kit decks) | no marker, every pin on its net | 0 markers, LVS clean | the same | the same |
+| clock-domain crossings | every crossing through its synchronizer | 14 of 14 | 15 of 15 | 15 of 15 |
+| starting utilization | 62% | 62.0% | (base layers) | 61.9% in the held outline |
+| supply taps | 3 + 3 north, 2 + 2 south, TopMetal2 | as required | the same | the same |
+| scan chains | 8, within 10% | 8 of 2,308 to 2,314 flops | the same, 13 new flops off them | 8 of 2,313 to 2,314 flops, 213 spare flops and the data-lost request flops off them |
+| scan shift through every chain | every bit out as shifted in | 8 of 8, 34 lockup latches | the same | 8 of 8, 27 lockup latches |
+| no control output unknown after reset | none | none from 25.3 ns | the same | none from 25.3 ns; `ID` 0x4E43_0101 and IDCODE 0x2C0A_5001 read |
+| static IR drop | at most 1.6% | 0.297% at 173.43 mW | 0.297% at 173.52 mW | 0.333% at 209.63 mW |
+| IR drop, BIST load at its peak element | same | 0.195% at 58.36 mW | 0.195% at 58.43 mW | 0.220% at 71.23 mW |
+| EM of wires at 1.25 x peak current | half the kit's limit | 0.470 of it | 0.470 | 0.607 |
+| EM of vias, same | half the kit's limit per via | 0.086 of it | 0.086 | 0.118 |
+| idle power | at most 15% of full load | 6.19% | 6.23% | 6.32% (11.74 mW in standard cells) |
+| clock trunk width | twice minimum | 11 trunk nets | the same | 6 trunk nets to the four gates and the ungated branch at 2 x minimum width and spacing |
+| utilization by region | bands at most 85% | at most 81.7% | the same | bands and unit boxes at most 82.6% |
+| one insertion target for clk_smp | flop groups within 0.15 ns | 0.138 ns slow, 0.078 ns fast | the same | 0.071 ns slow, 0.060 ns fast |
+| global route after the clock tree | no overflow | **missed**: 1 track (pending) | the same (base layers) | 0 |
+| equivalence, final netlist with RTL | proved | proved | proved | proved |
+
+## 150 MHz grade: the aims of release 1.4
+
+The grade's plan is in `doc/spec.rst` (150 MHz grade), its review in
+`doc/design_review.rst` (cases P1 to P17), its trials in
+`runs/g150_trials.rst` (`g150-0` to `g150-11`) and the chip team's notes in
+`doc/integration.rst` (150 MHz grade). Each channel's band runs west to east
+as the data moves: capture and the window SRAMs, the channel's own box
+(window wrappers, channel registers, tracker and coefficient logic), the
+correlator over the band and a channel block opened after the coefficient
+SRAM, the bins, background, threshold and peak picker beside the background
+SRAM, which moved to the east of the row, and the front end with the
+result FIFO at the east end by the merger. No RTL changed. The SRAM reads
+meet 6.667 ns by useful skew: the window and background SRAMs' data-out
+flops take their clock through a delay cell, about 0.6 ns late.
+
+| Aim | Measured | Run |
+|---|---|---|
+| `signoff run` of the grade's configuration passes, and release 1.3's own checks pass in the same run | SIGNOFF PASS (29 checks); all ten own checks pass, each after its twin failed | `signoff-16` |
+| setup at the slow corner at least +0.33 ns in func and mbist, positive in shift | +0.552 ns func and mbist, +1.077 ns shift | `signoff-16` |
+| hold at the fast corner at least +0.10 ns | +0.155 ns (+0.253 typical, +0.398 slow) | `signoff-16` |
+| no global-route overflow after the clock tree | 0 in the route stage's final global route (`runs/congestion_g150.png`) | `g150-12` |
+| the worst paths of each class with their wire, against the plan | every class within its planned distance but the peak picker's echo to the tracker, planned long (`runs/path_classes_g150.txt` against `runs/path_classes_route14_g150.txt`; sign-off's worst paths in `runs/paths_g150.txt`) | `g150-12` ECO stage; `signoff-16` |
+| full-load power at most 208 mW | **missed**: 209.63 mW (flops 125.94, clock 35.18 of which 1.42 in the delay cells, logic 24.58, SRAMs 23.94); the attempts: the release layout, power recovery in the ECO (209.39 mW, setup down to +0.25 ns in the flow's timer), a looser tree with four flops a delay cell (211.07 mW) | `signoff-16`; trials `g150-9`, `g150-10` |
+| idle ratio at most 15% | 6.32% (11.74 mW in standard cells) | idle-power check, `signoff-16` |
+| IR and EM pass at the new load; trunks at twice minimum width | IR 0.333%; EM 0.607 on wires, 0.118 on vias; 6 trunk nets to the four gates and the ungated branch at 2 x minimum width and spacing | `signoff-16` and its EM and layout checks |
+| starting utilization 62% in the same outline; bands at most 85% | 61.9%; bands and unit boxes at most 82.6% | floorplan and layout checks, `signoff-16` |
+| spares within 2% and 150 um, twelve revision bits and their partners | 1.38% of the standard-cell area (107 clusters), every covered cell within 144.7 um; 12 of 12 revision bits with their partners, `ID[7:0]` 0x01 and IDCODE[31:28] 0x2 | spare check, `signoff-16` |
+| bench on the RTL and both netlists at 6.667 ns; coverage 90%; mutants; equiv and rtl; crossings; DRC, LVS and antenna | 17 of 17 bench items, 24 of 24 gate-level runs; lines and branches 100%; mutants 96.7% and 90.0% in control; equiv 6 of 6, rtl 6 of 6; crossings 15 of 15; DRC 0 markers, LVS clean, antenna clean | `signoff-16` |
+| releases 1.3 and 1.3.1 rebuild with their digests | `route-14` f6fd5402 and `eco-9` 5a0a7c92, each check after its twin failed | `make release-digests` in `signoff-16`'s clone |
+
+| Figure | Release 1.3.1 (`eco-9`, `signoff-14`, 8 ns) | Release 1.4 (`g150-12`, `signoff-16`, 6.667 ns) |
+|---|---|---|
+| setup, func and mbist, slow / typical / fast (ns) | +1.167 / +2.066 / +2.505 | +0.552 / +1.416 / +1.912 |
+| setup, shift, slow / typical / fast (ns) | +1.387 / +4.098 / +5.573 | +1.077 / +3.352 / +4.567 |
+| hold, every mode, fast / typical / slow (ns) | +0.151 / +0.259 / +0.440 | +0.155 / +0.253 / +0.398 |
+| full-load power (mW) | 173.52 (flops 104.96, clock 27.42, logic 21.18, SRAMs 19.96) | 209.63 (flops 125.94, clock 35.18, logic 24.58, SRAMs 23.94) |
+| static IR drop, full load | 0.297% | 0.333% |
+| BIST load and its drop | 58.43 mW, 0.195% | 71.23 mW, 0.220% |
+| EM, worst wire / via share of half the limit | 0.470 / 0.086 | 0.607 / 0.118 |
+| idle ratio | 6.23% | 6.32% (11.74 mW in standard cells) |
+| worst path wire, by class (flow's timer; slack at the release's own period, repeaters and wire in ns, start to end in um) | SRAM reads at the pin; sample to taps +1.259, 0.57, 1,711; adder trees +1.176, 0.08, 1,583; coefficients +1.087, 1.34, 1,378; bins to background +0.948, 3.75, 2,186; echo to tracker +1.920, 0.80, 1,029; channel to merger +2.150, 2.62, 1,291; crossings +1.218, 2.34, 1,157; other +1.053, 4.45, 2,938 | SRAM reads at the pin; sample to taps +1.007, 0.05, 902; adder trees +0.583, 0.02, 640; coefficients +0.876, 1.13, 435; bins to background +0.718, 1.22, 530; echo to tracker +0.851, 1.58, 1,556; channel to merger +0.802, 1.40, 120; crossings +0.965, 1.28, 1,062; other +0.682, 1.07, 2,193 |
+| global-route overflow after the tree (tracks) | 1 (base layers) | 0 |
+| placed cells (fill excluded) / synthesized | 133,748 / 112,408 | 134,218 / 112,188 |
+| utilization of the core | 71.1% | 71.3% |
+| spares: clusters, area, reach | 144 clusters, 1.87%, 136.9 um (209.6 um for those left after the revision) | 107 clusters, 1.38%, 144.7 um |
 
 ## Metal revision 1: the aims of release 1.3.1
 
@@ -251,22 +313,52 @@ Release 1.1's figures against release 1.0.1 are in `runs/regions.rst` (Final lay
 ## Closed and open
 
 Closed: the specification with its physical part (the spare cells of
-release 1.3 and metal revision 1 of release 1.3.1 included), the interface
-note, the review
-tables and the integration notes; the reference model; the RTL at
-`LAGS` = 2, with the result FIFOs' storage gated after the freeze for idle
-power, the revision wrappers of release 1.3 and the data-lost interrupt of
-release 1.3.1; the bench with twelve runs (fifteen tests), fault injection
-into the SRAM models included; synthesis of both releases;
-floorplan with a region for each channel and every SRAM data-out register at
-its pin, power grid, scan, placement with spare-cell clusters, a clock tree
+release 1.3, metal revision 1 of release 1.3.1 and the 150 MHz grade of
+release 1.4 included), the interface note, the review tables and the
+integration notes; the reference model; the RTL at `LAGS` = 2, with the
+result FIFOs' storage gated after the freeze for idle power, the revision
+wrappers of release 1.3 and the data-lost interrupt of release 1.3.1; the
+bench with twelve runs (fifteen tests), fault injection into the SRAM
+models included, at either grade's period; synthesis of every release;
+floorplan with a region for each channel (and, in the grade, a box for each
+group of units in data-flow order) and every SRAM data-out register at its
+pin, power grid, scan, placement with spare-cell clusters, a clock tree
 whose leaves fill to the fanout limit, routing, an ECO stage timed at
 sign-off's capacitance, and the GDS at full size; the metal-only ECO stage
 with held wiring and its comparison with the base layers; whole sign-off
-runs and releases; the project's own checks, each seen to fail on a bad
-input; the hand-off views with their read-back checks.
+runs and releases of all three; the project's own checks, each seen to fail
+on a bad input; the hand-off views with their read-back checks.
 
 Open, listed here:
+
+- Release 1.4's full-load power, 209.63 mW, is over the aim of 208.2 mW
+  (release 1.3.1's scaled by 150/125) by 1.4 mW, the power of the 165 delay
+  cells that clock the window and background SRAMs' data-out flops late.
+  Flops and SRAMs scale exactly, logic came out 0.8 mW under its share, and
+  the tree 0.8 mW over. Power recovery in the ECO gave back 0.29 mW for
+  0.30 ns of setup (`g150-9`), and a looser tree with four flops a delay
+  cell drew more (211.07 mW, `g150-10`); both are recorded, neither taken.
+- `ID` and IDCODE of release 1.4 equal release 1.3.1's, as its job requires,
+  so software and the TAP cannot tell the grades apart; the interface note
+  leaves that to the part's marking and the test program.
+- In release 1.4 the data-lost request flops (`u_lost`), which the
+  `clk_smp` reset state clears asynchronously, stay off the scan chains as
+  in release 1.3.1; the APB side's are on them.
+- The grade's plan in the specification was written after its first three
+  trials (`g150-0` to `g150-2`) had run, and those trials and `g150-9` to
+  `g150-11` ran on scripts of the working tree or with a trial's settings,
+  so only the release layout (`g150-12`) rebuilds from a commit. The first
+  release run of the grade (`signoff-15`) failed the layout check's
+  insertion target and is recorded.
+- The grade's SRAM reads rest on useful skew that the layout check does not
+  judge: the delayed data-out flops are reported as a group of their own.
+  Their scan inputs need hold buffers.
+- CI runs only release 1.4's flow; the layouts of releases 1.3 and 1.3.1
+  are rebuilt and compared by their GDS digests by `make release-digests`,
+  which the release run of 1.4 ran, not by CI.
+- The layout check's trunk rule now passes a trunk net all of whose tapered
+  pieces lie in its pins' cells (one 4 um net of the grade's trial
+  `g150-6`); a net with no wire at the rule's width elsewhere still fails.
 
 - Global route after the tree leaves one gcell edge one track over its
   adjusted capacity, on Metal3 at (1,044.0, 1,116.0) um, the west corner of
@@ -315,8 +407,23 @@ Open, listed here:
   which hold one statement a cell on purpose; release 1.3's copies of the
   seven changed RTL files, kept so that the base layers rebuild; and the
   spare check's LEF reader, which repeats the SRAM register check's; and
-  short same-shape runs in the bench's new tests and the check scripts
+  short same-shape runs in the bench's new tests and the check scripts;
+  the grade's constraints (`constraints/g150`), copies of the 125 MHz files
+  with the grade's values, and its BIST and idle configurations
   (`duplicates` lists them).
+
+## Release 1.4
+
+Release 1.4, the 150 MHz grade, is the layout `g150-12`, built by commit
+1d2efc5, with the records of its runs in the commits that follow it.
+`signoff-16` (`make RELEASE=1.4 signoff SIGNOFF_FLAGS=--record`, fresh
+clone, `build/` empty) passed sign-off with 29 checks and wrote the grade's
+rows of `runs/signoff.csv`; all ten of release 1.3's own checks passed in the same run, each after its twin failed, and `signoff run
+signoff/naranjilla_cor_g150.toml --release` (`release-8`) passed with 30 checks, the lock and the record (47 of 47) among them. `make release-digests` in the same clone rebuilt `route-14` and `eco-9` with their release runs' GDS digests. The
+first run of the grade (`signoff-15`, d8c1745) passed sign-off and failed
+the layout check's insertion target (`runs/signoff.rst`). The hand-off views
+were built and read back in the same clone (`runs/handoff.rst`). Its trials
+are in `runs/g150_trials.rst`.
 
 ## Release 1.3.1
 
@@ -445,16 +552,26 @@ simulation, equivalence).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test and cases; sign-off `lock,design,bench,mutants,coverage`; the flow at full size through detailed routing, the ECO and the GDS, then metal revision 1's ECO, its comparison with the base layers and the base GDS digest, with the floorplan, spare and SRAM register checks and the flow gate (each with its failing twin); sign-off `--early` on the placed DEF; equivalence of the final netlist with the RTL |
-| `make signoff` | the flow, the whole sign-off run, and every own check with its failing twin (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`); release 1.3.1 unless `RELEASE=1.3` |
+| `make ci` | the test command: model self-test and cases; for release 1.4, sign-off `lock,design,bench,mutants,coverage`, the flow at full size through detailed routing, the ECO and the GDS with the floorplan, spare and SRAM register checks, the region share and the flow gate (each with its failing twin), sign-off `--early` on the placed DEF and the equivalence of the final netlist with the RTL; for releases 1.3.1 and 1.3, sign-off `lock,design` |
+| `make signoff` | the flow, the whole sign-off run, and every own check with its failing twin (`SIGNOFF_FLAGS=--record` renews the release's rows of `runs/signoff.csv`); release 1.3.1 unless `RELEASE=1.3` or `RELEASE=1.4` |
+| `make release-digests` | releases 1.3 and 1.3.1 rebuilt from this checkout, `route-14` and `eco-9`, with the GDS digests of their release runs (`runs/route14_gds.digest`, `runs/eco9_gds.digest`), each check with its failing twin |
 | `make r131-flow` | release 1.3.1's ECO on release 1.3's final database, its views, picture and comparison |
-| `make handoff handoff-checks` | the hand-off views, the BIST and TAP runs on the shipped netlist, and the read-back checks |
+| `make handoff handoff-checks` | the hand-off views, the BIST and TAP runs on the shipped netlist, and the read-back checks (`RELEASE=1.4` for the grade's, into `build/handoff_g150/`) |
 | `make views` | pictures of the placement by channel and unit (spare clusters and revision bits marked), the global route's usage with the final route's overflow, and the worst paths |
 | `make bist-windows` | the BIST session's power over each March element |
 | `make model` | reference model self-test |
-| `make synth` | synthesis into `build/synth/` |
-| `make flow` | every layout stage into `build/flow/`, the GDS and its picture |
-| `make sim` | the bench on the RTL |
+| `make synth` | synthesis of the release's layout netlist (`build/synth/` for 1.3 and 1.3.1, `build/synth_g150/` for 1.4) |
+| `make flow` | every layout stage into `build/flow/` (`build/flow_g150/` for 1.4), the GDS and its picture |
+| `make sim` | the bench on the RTL (`SMP_PERIOD_NS=6.667` for the grade's period) |
+
+`RELEASE` selects the release: 1.3 (base layers of the 125 MHz block),
+1.3.1 (the default, its metal revision) or 1.4 (the 150 MHz grade, with
+`constraints/g150`, `flow/g150_settings.tcl` and `signoff/naranjilla_cor_g150.toml`).
+Each builds into folders of its own, so all three build from one checkout.
+CI (`bash .ci/run`) runs release 1.4's flow through detailed routing and
+keeps the lock and design checks of releases 1.3.1 and 1.3; their layouts
+are rebuilt and compared by `make release-digests`, which the release run
+of 1.4 ran.
 
 Documents are in `doc/`: the specification (`spec.rst`), the interface note
 (`interface.rst`), the design review (`design_review.rst`) and the
