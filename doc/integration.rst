@@ -930,6 +930,17 @@ What differs:
 - Masks: every layer is new. A metal revision of the grade changes a
   revision bit by its partner as in release 1.3.1 (Revision bits).
 
+The views of release 1.4 (``g150-12``) were built and read back in the
+clone of ``signoff-16`` and ``release-8``: the LEF and the GDS agree on the
+outline, all 314 pins and both tap orders; the Liberty views' port slacks
+lie within 3.6 ps (slow), 2.3 ps (typical) and 1.7 ps (fast) of the block's
+own timing; the written SDCs give the flow's worst setup and hold per mode
+and corner within 4.3 ps; the BIST, BIST-fault, TAP and data-lost runs
+passed on the shipped netlist at 6.667 ns. ``signoff-16`` passed with
++0.552 ns of setup at the slow corner and +0.155 ns of hold at the fast
+corner, full-load power 209.63 mW (BIST load 71.23 mW), IR drop 0.333% and
+EM 0.607 and 0.118 of half the limit on wires and vias.
+
 On-chip variation reaches the chip's timing as for the 125 MHz block: the
 views' check arcs carry the block's 5% derates, and their clock-to-output
 arcs do not. Time the block's instance with the same derates (0.95 early
@@ -992,6 +1003,14 @@ Known limitations and open items
    * - Idle standard-cell power against its bound of 15% of the full load.
      - 6.19% (9.50 of 153.48 mW in standard cells, ``route-14``)
      - met
+   * - Release 1.4's full-load power against its aim of 208.2 mW
+       (release 1.3.1's scaled by 150/125).
+     - 209.63 mW (``signoff-16``); the 165 delay cells of the SRAM reads'
+       useful skew draw 1.42 mW
+     - missed, three attempts recorded
+   * - Release 1.4's ``ID`` and IDCODE equal release 1.3.1's.
+     - the grades read alike from software and the TAP
+     - open, by the job
    * - Power comes from a zero-delay simulation, so glitch power is left
        out, and the drop is static. Dynamic drop is not analysed.
      -

@@ -296,6 +296,37 @@ back-annotated delays.
 Earlier, the views of a rebuild of ``route-6`` and of ``route-7`` passed the
 same six checks. ``route-7`` was checked on the nominal extraction.
 
+For release 1.4, the 150 MHz grade, ``make RELEASE=1.4 handoff
+handoff-checks`` built the views of ``g150-12`` into ``build/handoff_g150/``
+in the clone of ``signoff-16`` and ``release-8`` (commit 1d2efc5, whose
+``runs/signoff.csv`` held the new record), timed at 6.667 ns with the
+grade's constraints, each timing view in a session of its own corner:
+
+.. code-block:: text
+
+   # commit	1d2efc5caf9ba15a39a4417ec5cd988a989eb280 with uncommitted changes to tracked files
+   # flow	build/flow_g150/final: naranjilla_cor.def 45c8e8fb6dd28f3d, naranjilla_cor.gds 32153470b34b06ee, naranjilla_cor.odb 61f1b8fae694416a
+   # sign-off	build/power_g150/workload: version 1.6d, power and ir, PARTIAL, 209.6 mW, IR drop 0.333 %, DEF 45c8e8fb6dd28f3d
+   # sign-off	build/power_g150/bist: version 1.6d, power and ir, PARTIAL, 71.2 mW, IR drop 0.220 %, DEF 45c8e8fb6dd28f3d
+   # em-check	em check: PASS (power/em_check.txt)
+
+All six checks passed and their twins failed. The outline, all 314 pins and
+both tap orders are the 125 MHz block's, and the Liberty views' port slacks
+lie within 3.6 ps of the block's own timing:
+
+.. code-block:: text
+
+   PASS pin_places 314 pins on the same layer and box in both
+   PASS taps_north VDD VSS VDD VSS VDD VSS west to east on TopMetal2, the floorplan's VDD VSS VDD VSS VDD VSS
+   PASS slow_1p08V_125C 309 ports, 611 slacks within 10 ps, worst -3.6 ps at apb_irq setup
+   PASS typ_1p20V_25C 309 ports, 611 slacks within 10 ps, worst -2.3 ps at apb_irq setup
+   PASS fast_1p32V_m40C 309 ports, 611 slacks within 10 ps, worst -1.7 ps at apb_irq setup
+   PASS func slow setup: 0.4207 ns, flow 0.425 ns, -4.3 ps
+   PASS func fast hold: 0.1495 ns, flow 0.149 ns, +0.5 ps
+
+The BIST, BIST-fault, TAP and data-lost runs passed on the shipped netlist
+at 6.667 ns (6.4, 6.0, 0.9 and 10.0 s), with no back-annotated delays.
+
 Checks
 ------
 

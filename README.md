@@ -407,10 +407,11 @@ Open, listed here:
   which hold one statement a cell on purpose; release 1.3's copies of the
   seven changed RTL files, kept so that the base layers rebuild; and the
   spare check's LEF reader, which repeats the SRAM register check's; and
-  short same-shape runs in the bench's new tests and the check scripts;
-  the grade's constraints (`constraints/g150`), copies of the 125 MHz files
-  with the grade's values, and its BIST and idle configurations
-  (`duplicates` lists them).
+  short same-shape runs in the bench's new tests and the check scripts
+  (`duplicates` lists them). The grade's constraints (`constraints/g150`)
+  repeat the 125 MHz files with the grade's values, and its BIST and idle
+  configurations the 125 MHz ones; `duplicates` reads neither kind as code
+  and found nothing that this release's change adds.
 
 ## Release 1.4
 
@@ -541,7 +542,13 @@ team's notes.
 | BIST, TAP and data-lost runs | `sim/*.log` | every run passes | `handoff-sim` |
 | manifest | `manifest.tsv` | sha256 of every file, the commit and the runs | hand-off of `eco-9` |
 
-The hand-off's figures are in `runs/handoff.rst` and `runs/handoff_sim.rst`.
+The table's runs are release 1.3.1's. Release 1.4's views (`make RELEASE=1.4
+handoff handoff-checks`, into `build/handoff_g150/`, timed at 6.667 ns) were
+built and read back in `signoff-16`'s clone: all six checks passed and their
+twins failed, the port slacks of the Liberty views within 3.6 ps of the
+block's own timing, and the BIST, BIST-fault, TAP and data-lost runs passed
+on the shipped netlist. The hand-off's figures are in `runs/handoff.rst` and
+`runs/handoff_sim.rst`.
 
 ## Building
 
