@@ -147,8 +147,8 @@ signoff-early: $(FLOW_DIR)/place/$(TOP).odb
 
 # The whole sign-off from the layout, then the project's own checks, each after the run that must
 # see it fail on a bad input. A check that misses fails the target unless signoff/pending lists
-# it under its key, a twin that passes a bad input fails it always, and the command's verdict
-# fails it unless it passes.
+# it under its key for this release (scripts/pending.py), a twin that passes a bad input fails it
+# always, and the command's verdict fails it unless it passes.
 OWN_CHECKS = floorplan_check:floorplan-check scan_shift:scan-shift+scan-shift-fails \
     reset_x:reset-x+reset-x-fails layout_check:layout-check+layout-check-fails \
     load_check:load-check+load-check-fails em_check:em-check+em-check-fails \
@@ -167,7 +167,7 @@ signoff: flow $(RELEASE_SYNTH_DIR)/$(TOP).v $(RELEASE_DESIGN) $(if $(filter 1.3.
 	    key=$${entry%%:*}; check=$$(echo $${entry#*:} | cut -d+ -f1); twins=$$(echo $${entry#*:} | cut -s -d+ -f2- | tr '+' ' '); \
 	    if [ -n "$$twins" ] && ! $(MAKE) --no-print-directory $$twins; then echo "FAIL    $$key: its failing twin"; status=1; fi; \
 	    if $(MAKE) --no-print-directory $$check; then echo "PASS    $$key"; \
-	    elif grep -q "^$$key " signoff/pending; then echo "PENDING $$key: $$(grep "^$$key " signoff/pending)"; \
+	    elif row=$$(python3 scripts/pending.py signoff/pending --release $(RELEASE) $$key); then echo "PENDING $$key: $$row"; \
 	    else echo "FAIL    $$key"; status=1; fi; \
 	done; \
 	exit $$status
@@ -190,8 +190,8 @@ release-digests:
 .PHONY: model-check cases signoff-function signoff-early signoff ci ci-flow equivalence-final equivalence-patch release-digests
 
 # The flow as far as it reaches at full size, and its checks. A project check that misses
-# passes here only while signoff/pending lists it under its own key.
-pending_row = { grep -q '^$(1) ' signoff/pending && echo "$(1) is pending: $$(grep '^$(1) ' signoff/pending)"; }
+# passes here only while signoff/pending lists it under its own key for this release.
+pending_row = { row=$$(python3 scripts/pending.py signoff/pending --release $(RELEASE) $(1)) && echo "$(1) is pending: $$row"; }
 
 ci-flow: flow picture $(if $(filter 1.3.1,$(RELEASE)),r131-flow)
 	$(if $(filter 1.3.1,$(RELEASE)),$(MAKE) r131-compare-fails base-digest-fails base-digest)

@@ -93,20 +93,22 @@ $(FLOW_DIR)/final/$(TOP).png: $(call stamp,final_picture)
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=final $(FLOW_ENV) $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
 
 # FLOW GATE
-# The routed design's reports against the flow's limits, less what signoff/pending lists. A metal
-# revision's gate reads its own routed stage, and a spare flop that its patch uses must not be
-# unclocked. The gate must also fail on the same reports with a negative setup slack and nothing
-# pending, and on reports whose func mode lists a register of the scan chains (and a flop of the
-# patch) as unclocked, with every other item as on the reports themselves.
-FLOW_GATE = python3 scripts/flow_gate.py --stage $(ROUTED_STAGE) $(if $(RELEASE_PATCH),--patch $(RELEASE_PATCH))
+# The routed design's reports against the flow's limits, less what signoff/pending lists for the
+# release with the same figure (scripts/pending.py). A metal revision's gate reads its own routed
+# stage, and a spare flop that its patch uses must not be unclocked. The gate must also fail on the
+# same reports with a negative setup slack and nothing pending; on reports whose func mode lists a
+# register of the scan chains (and a flop of the patch) as unclocked; and on reports whose global
+# route overflow is one track more, with the pending list as it is; each with every other item as
+# on the reports themselves.
+FLOW_GATE = python3 scripts/flow_gate.py --release $(RELEASE) --stage $(ROUTED_STAGE) $(if $(RELEASE_PATCH),--patch $(RELEASE_PATCH))
 FLOW_GATE_STAGES = $(sort place cts route eco $(ROUTED_STAGE))
 
 flow-gate: $(ROUTED_DIR)/$(TOP).odb
 	$(FLOW_GATE) $(FLOW_DIR) signoff/pending
 
-$(FLOW_DIR)/gate_fails/pass: $(ROUTED_DIR)/$(TOP).odb scripts/flow_gate.py $(RELEASE_PATCH)
+$(FLOW_DIR)/gate_fails/pass: $(ROUTED_DIR)/$(TOP).odb scripts/flow_gate.py scripts/pending.py signoff/pending $(RELEASE_PATCH)
 	rm -rf $(@D)
-	for copy in bad unclocked; do \
+	for copy in bad unclocked overflow; do \
 	    for stage in $(FLOW_GATE_STAGES); do mkdir -p $(@D)/$$copy/$$stage; cp $(FLOW_DIR)/$$stage/$$stage.log $(@D)/$$copy/$$stage/; done; \
 	    cp $(ROUTED_DIR)/$(ROUTED_STAGE).rpt $(ROUTED_DIR)/check_setup_*.rpt $(@D)/$$copy/$(ROUTED_STAGE)/; \
 	done
@@ -125,7 +127,7 @@ $(FLOW_DIR)/gate_fails/pass: $(ROUTED_DIR)/$(TOP).odb scripts/flow_gate.py $(REL
 	    { print } END { if (!done) { print "Warning: There are " count " unclocked register/latch pins."; \
 	        for (i = 1; i <= count; i++) print "  " pins[i] } }' \
 	    $(ROUTED_DIR)/check_setup_func.rpt > $(@D)/unclocked/$(ROUTED_STAGE)/check_setup_func.rpt
-	grep -v '^flow_constraints ' signoff/pending > $(@D)/pending
+	grep -v '^flow_constraints@' signoff/pending > $(@D)/pending
 	$(FLOW_GATE) $(FLOW_DIR) $(@D)/pending > $(@D)/layout.log 2>&1 || true
 	if $(FLOW_GATE) $(@D)/unclocked $(@D)/pending > $(@D)/unclocked.log 2>&1; then \
 	    echo "gate_fails: the gate passed an unclocked register"; exit 1; fi
@@ -136,6 +138,18 @@ $(FLOW_DIR)/gate_fails/pass: $(ROUTED_DIR)/$(TOP).odb scripts/flow_gate.py $(REL
 	for run in layout unclocked; do grep '^FAIL' $(@D)/$$run.log | grep -v '^FAIL    flow_constraints: func: ' > $(@D)/$$run.fails || true; done
 	cmp -s $(@D)/layout.fails $(@D)/unclocked.fails \
 	    || { diff $(@D)/layout.fails $(@D)/unclocked.fails; echo "gate_fails: the unclocked edit changed another item"; exit 1; }
+	awk '/^global route overflow [0-9]+$$/ { $$4 = $$4 + 1; more = $$0 } { print } \
+	    END { if (!more) exit 1; print more > "/dev/stderr" }' $(ROUTED_DIR)/$(ROUTED_STAGE).rpt \
+	    > $(@D)/overflow/$(ROUTED_STAGE)/$(ROUTED_STAGE).rpt 2> $(@D)/overflow/line.txt \
+	    || { echo "gate_fails: $(ROUTED_STAGE).rpt has no overflow line"; exit 1; }
+	$(FLOW_GATE) $(FLOW_DIR) signoff/pending > $(@D)/routed.log 2>&1 || true
+	if $(FLOW_GATE) $(@D)/overflow signoff/pending > $(@D)/overflow.log 2>&1; then \
+	    echo "gate_fails: the gate passed $$(cat $(@D)/overflow/line.txt)"; exit 1; fi
+	grep -E "^FAIL    flow_overflow: $$(cat $(@D)/overflow/line.txt)( \(|$$)" $(@D)/overflow.log \
+	    || { echo "gate_fails: the overflow was not reported"; exit 1; }
+	for run in routed overflow; do grep '^FAIL\|^PENDING' $(@D)/$$run.log | grep -v 'flow_overflow: ' > $(@D)/$$run.others || true; done
+	cmp -s $(@D)/routed.others $(@D)/overflow.others \
+	    || { diff $(@D)/routed.others $(@D)/overflow.others; echo "gate_fails: the overflow edit changed another item"; exit 1; }
 	touch $@
 
 flow-gate-fails: $(FLOW_DIR)/gate_fails/pass

@@ -4,6 +4,8 @@ import re
 import sys
 from pathlib import Path
 
+from pending import excuses, rows_for
+
 STAGES_WITH_CONSTRAINTS = ["place", "cts", "route", "eco"]
 COUNTS = {
     "global route overflow": "flow_overflow",
@@ -19,17 +21,6 @@ UNCLOCKED = re.compile(r"Warning: There (?:is|are) (\d+) unclocked register/latc
 # The spare flops hang below spare_clock_gate, whose enables are tied low. The flow's timer does
 # not pass a clock through a gate that never opens, so it lists their clock pins as unclocked.
 SPARE_FLOP_CLOCK = re.compile(r"^(spare_c\d{3}_sdfrbpq_\d+)/CLK$")
-
-
-def pending_items(path):
-    items = {}
-    for line in path.read_text().splitlines():
-        if not line.strip() or line.lstrip().startswith("#"):
-            continue
-        key, _, text = line.strip().partition(" ")
-        if ":" not in key:
-            items[key] = text.strip()
-    return items
 
 
 def used_flops(path):
@@ -134,6 +125,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("flow_dir", type=Path)
     parser.add_argument("pending", type=Path)
+    parser.add_argument("--release", required=True, help="the release whose rows of the pending list apply")
     parser.add_argument("--stage", default="eco", help="the routed stage whose reports are judged")
     parser.add_argument("--patch", type=Path, help="a metal revision's patch, whose spare flops must be clocked")
     args = parser.parse_args()
@@ -141,16 +133,22 @@ def main():
     for path in (report, args.pending) + ((args.patch,) if args.patch else ()):
         if not path.is_file():
             raise SystemExit(f"flow gate: {path} is missing")
-    pending = pending_items(args.pending)
+    pending = rows_for(args.pending, args.release)
     used = used_flops(args.patch) if args.patch else set()
     problems, notes = [], {}
     modes = route_report(report, problems)
     constraint_checks(args.flow_dir, args.stage, modes, used, problems, notes)
 
     failed = 0
+    # A row excuses an item of its own releases with the figure that it gives, and nothing else.
     for key, text in problems:
-        if key in pending:
-            print(f"PENDING {key}: {text} (listed: {pending[key]})")
+        reason = excuses(pending.get(key, []), text)
+        if reason:
+            print(f"PENDING {key}: {text} (listed for release {args.release}: {reason[len(text) + 1:].strip()})")
+        elif key in pending:
+            print(f"FAIL    {key}: {text} (release {args.release}'s row lists another figure: "
+                  + "; ".join(r.split(":", 1)[0] for r in pending[key]) + ")")
+            failed += 1
         else:
             print(f"FAIL    {key}: {text}")
             failed += 1

@@ -56,7 +56,7 @@ build them as before, and every grade setting is unset there. Release
 `release-6`). Release 1.3's one aim missed stays in `signoff/pending`: its
 final global route after the tree left one gcell edge one track over its
 adjusted capacity, which release 1.3.1 keeps with the base layers. The
-grade has no overflow.
+grade has no overflow, and its flow gate fails on any.
 
 The block is signed off for supply electromigration in every release.
 Figures below come from the runs named with them. The README's figures
@@ -365,7 +365,10 @@ Open, listed here:
   channel 1's coefficient SRAM, with its raw tracks free; detailed routing
   has no violation. Six layouts with spare cells left one to three tracks at
   these corners (`runs/spares.rst`). Release 1.3.1 keeps the base layers, so
-  it keeps this too. It stands in `signoff/pending` under the flow gate's key.
+  it keeps this too. It stands in `signoff/pending` under the flow gate's key,
+  for releases 1.3 and 1.3.1 and a count of one track only; a project row
+  there names its releases, and the gate's rows their figure
+  (`scripts/pending.py`).
 - The 13 flops of the data-lost path are off the scan chains, so no scan
   pattern reaches the new logic's stuck-at faults (13 flops and 34 gates);
   only the functional bench exercises them. In capture mode they are
@@ -559,7 +562,7 @@ simulation, equivalence).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test and cases; for release 1.4, sign-off `lock,design,bench,mutants,coverage`, the flow at full size through detailed routing, the ECO and the GDS with the floorplan, spare and SRAM register checks, the region share and the flow gate (each with its failing twin), sign-off `--early` on the placed DEF and the equivalence of the final netlist with the RTL; for releases 1.3.1 and 1.3, sign-off `lock,design` |
+| `make ci` | the test command: model self-test and cases; for release 1.4, sign-off `lock,design,bench,mutants,coverage`, the flow at full size through detailed routing, the ECO and the GDS with the floorplan, spare and SRAM register checks, the region share and the flow gate (each with its failing twin; the gate's twins are a negative slack, an unclocked register and one track more of global-route overflow), sign-off `--early` on the placed DEF and the equivalence of the final netlist with the RTL; for releases 1.3.1 and 1.3, sign-off `lock,design` |
 | `make signoff` | the flow, the whole sign-off run, and every own check with its failing twin (`SIGNOFF_FLAGS=--record` renews the release's rows of `runs/signoff.csv`); release 1.3.1 unless `RELEASE=1.3` or `RELEASE=1.4` |
 | `make release-digests` | releases 1.3 and 1.3.1 rebuilt from this checkout, `route-14` and `eco-9`, with the GDS digests of their release runs (`runs/route14_gds.digest`, `runs/eco9_gds.digest`), each check with its failing twin |
 | `make r131-flow` | release 1.3.1's ECO on release 1.3's final database, its views, picture and comparison |
