@@ -499,11 +499,14 @@ keep to the following at release:
 - After ``rst_smp_n`` the channels are disabled and ``K``, ``DEV_MIN``,
   ``HOP_TABLE`` and ``HOP_POS`` hold their reset values. Software reloads
   them and enables the channels. The SRAMs keep their contents.
+- Before a channel's first enable after power-up, software loads its
+  coefficients (words 0 to 127) and its background memory, since the SRAMs
+  power up with any content.
 - From the third ``clk_smp`` edge after ``rst_smp_n`` is sampled high,
   ``ret_ready`` may be high, and a channel takes triggers once software has
   enabled it.
-- An APB access that starts in the first ``pclk`` cycle after ``presetn``
-  rises waits two extra cycles with ``apb_pready`` low.
+- An access whose setup phase is sampled at the first or second ``pclk``
+  edge after ``presetn`` rises waits two or one extra cycles.
 - ``scan_mode`` and ``scan_en`` stay low.
 
 The bench and the gate-level reset check assert all three resets at power-on
@@ -679,9 +682,10 @@ Memory BIST
 One controller tests the four SRAMs of one channel in a session: both window
 SRAMs (1P 512x32), the coefficient SRAM (1P 256x32) and both ports of the
 background SRAM (2P 512x32). It runs March C- twice, first with solid data
-and then with a checkerboard, in 10,240 operation cycles of ``clk_smp`` plus a
-few of pipeline. The twelve March elements take 81.92 us at 125 MHz, and
-``apb_irq`` rises 10 cycles after the last one (bench run ``bist``).
+and then with a checkerboard, in 10,240 operation cycles of ``clk_smp`` (the
+interface note, Memory BIST, gives the session's length). The twelve March
+elements take 81.92 us at 125 MHz, and ``apb_irq`` rises 10 cycles after the
+last one (bench run ``bist``).
 ``clk_smp`` runs at speed, ``rst_smp_n`` is released, and ``scan_mode`` and
 ``scan_en`` are low.
 
@@ -717,7 +721,8 @@ A session runs as follows:
    ``DRAIN`` finishes its shot first.
 2. Start from APB by writing ``BIST_CTRL`` with bit 8 set and the channel in
    bits 1:0. Start from the TAP by loading instruction 0x8 and shifting the
-   3-bit register with bit 2 set, the session starting at Update-DR.
+   3-bit register with bit 2 set, the start taking effect as the TAP leaves
+   Update-DR.
 3. Wait for ``IRQ_STATUS`` bit 0, or poll done in ``BIST_STATUS``. Through
    the TAP, load instruction 0x9 and capture ``MBIST_STATUS``. Its bits
    cross from ``clk_smp`` one by one, so read it again once done is set.
@@ -731,10 +736,11 @@ with ``apb_pslverr``. When APB and the TAP start in the same cycle, APB wins.
 The session leaves the channel's SRAM contents undefined (the last element
 leaves the checkerboard's 0 pattern). The channel registers (``K``,
 ``DEV_MIN``, ``HOP_TABLE``) are not touched. Before the channel is enabled
-again, software must reload the original coefficients (words 0 to 127). The
-background memory may be left as it is, because ``DEV_MIN`` keeps the
-threshold above whatever mean it holds and the background adapts over the
-following shots. The window memories and the reweighted coefficients are
+again, software must reload the original coefficients (words 0 to 127).
+Software must also load the background memory (words 0 to 511), for example
+with zeros or with the mean and deviation of the expected noise, because the
+words that a session leaves put the threshold above any scaled magnitude for
+over a hundred shots. The window memories and the reweighted coefficients are
 written before they are read on every shot.
 
 The fail path was tested with faults held in the SRAM models. The bench run

@@ -220,12 +220,18 @@ Registers
 APB transfers follow AMBA APB with ``apb_pready`` and ``apb_pslverr``.
 Registers in the ``pclk`` domain answer with no wait state. Every other
 register and memory lies in the ``clk_smp`` domain and answers after the
-request has crossed and its acknowledge has come back, which takes about
-ten ``pclk`` cycles. Writes honour ``apb_pstrb`` on every register and memory
-word, byte by byte. Reserved bits read 0. An address that is not in the map
-completes with ``apb_pslverr`` high and reads 0. So does an address with bits
-1:0 not zero (a misaligned access): it names no word, is answered in the first
-access cycle like a ``pclk`` register, and changes nothing, in any space.
+request has crossed and its acknowledge has come back, which takes 6 to 14
+``pclk`` cycles from the start of the setup phase to the completing edge
+(2 for a ``pclk`` register), and up to 21 for one that starts within 32
+``clk_smp`` cycles of that domain leaving reset. Writes honour
+``apb_pstrb`` on every register and memory word, byte by byte. Reserved bits
+read 0. Writes to ``ID``, ``BIST_STATUS``, ``CH_STATE``, ``STATUS`` and the
+counters change nothing and complete without ``apb_pslverr``. An address that
+is not in the map completes with ``apb_pslverr`` high and reads 0. So does an
+address with bits 1:0 not zero (a misaligned access): it names no word, is
+answered in the first access cycle like a ``pclk`` register and after
+``presetn`` waits as a ``pclk`` register does, and changes nothing, in any
+space.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -268,7 +274,7 @@ access cycle like a ``pclk`` register, and changes nothing, in any space.
      - bits 2:0; ``apb_irq`` is high when any bit is set in both ``IRQ_STATUS`` and ``IRQ_MASK``
 
 ``IRQ_STATUS`` bits 0 and 1 are set within eight ``pclk`` cycles of their
-event. BIST events are at least thousands of cycles apart, so none is lost.
+event. Refusals close together may set bit 1 once.
 
 Data lost (``IRQ_STATUS`` bit 2)
 --------------------------------
@@ -282,7 +288,8 @@ so a trigger there is no drop. Each drop sets ``IRQ_STATUS`` bit 2, and
 ``IRQ_MASK``.
 
 - Bound: the bit is set within 14 ``pclk`` cycles (280 ns) of the ``clk_smp``
-  edge that ends the cycle of the drop. A drop reaches ``pclk`` through a
+  edge that ends the cycle of the drop (edge T + 2 for a trigger sampled at
+  edge T). A drop reaches ``pclk`` through a
   four-phase request and acknowledge, each through a two-flop synchronizer; a
   drop that comes while a request is in flight waits for that request's
   acknowledge to fall, and then makes a request of its own. The bound is that
@@ -301,8 +308,8 @@ so a trigger there is no drop. Each drop sets ``IRQ_STATUS`` bit 2, and
   a drop that was waiting for the handshake is forgotten with the channel's
   counts. A channel leaves ``RUN`` on it, and the handshake settles within
   eight ``pclk`` cycles, long before software can return a channel to
-  ``RUN``. An APB reset clears the bit and the mask; drops during it, and
-  within the bound before it, set the bit again after it.
+  ``RUN``. An APB reset clears the bit and the mask; drops during it set the
+  bit again after it, and a drop shortly before it may.
 - Scan: the flops of this path are not on the scan chains in release 1.3.1
   (see the specification, Metal revision 1). In the 150 MHz grade the APB
   side's are, and the request side's (cleared asynchronously by the
@@ -323,16 +330,18 @@ so a trigger there is no drop. Each drop sets ``IRQ_STATUS`` bit 2, and
      - 4:0 shared hop position
    * - 0x0104
      - ``BIST_CTRL``
-     - WO
+     - WO, reads 0
      -
-     - 8: start; 1:0 channel. A write with bit 8 set asks for a session
+     - 8: start; 1:0 channel. A write with bit 8 set asks for a session; a
+       start written without byte 0 tests channel 0
    * - 0x0108
      - ``BIST_STATUS``
      - RO
      - 0
      - 0 busy; 1 done; 2 last start refused; 3 last accepted start came from
        the TAP; 5:4 channel of the last session; 11:8 fail flags of the last
-       session (8 window 0, 9 window 1, 10 coefficients, 11 background)
+       session (8 window 0, 9 window 1, 10 coefficients, 11 background);
+       done and the fail flags clear when a start is accepted
    * - 0x010C
      - ``CH_STATE``
      - RO
@@ -510,8 +519,11 @@ start, unless another start was refused while that one was being asked.
 A session runs March C- (w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0;
 r0) twice, first with solid data (0 is 0x0000_0000) and then with a
 checkerboard (0 is 0x5555_5555 at even addresses and 0xAAAA_AAAA at odd
-ones). It takes 10,240 operation cycles plus a few of pipeline, and leaves
-the channel's SRAM contents undefined (the last element leaves the
+ones), 10,240 operation cycles. A session sets busy when its start is
+accepted and ends 10,252 cycles later, clearing busy and setting done. An APB
+start is accepted or refused before its write completes; a TAP start is
+accepted or refused within 7 ``clk_smp`` cycles of the rising ``tck`` edge
+that leaves Update-DR. A session leaves the channel's SRAM contents undefined (the last element leaves the
 checkerboard's 0 pattern, which no user may count on). At its end the channel returns to
 ``OFF``, ``BIST_STATUS`` shows done with the fail flags, and ``IRQ_STATUS``
 bit 0 is set.
@@ -538,10 +550,13 @@ is in Test-Logic-Reset with ``IDCODE`` selected.
    * - 0x2
      - ``IDCODE``
      - 32 bits, 0x2C0A_5001; 31:28 version (0x2 since release 1.3.1, the first
-       metal revision; 0x1 in release 1.3), which a metal-only revision can change
+       metal revision; 0x1 in release 1.3), which a metal-only revision can
+       change; 11:1 manufacturer, 0 (no JEP106 code)
    * - 0x8
      - ``MBIST_CTRL``
-     - 3 bits: 2 start, 1:0 channel. Update-DR with bit 2 set asks for a session
+     - 3 bits: 2 start, 1:0 channel. Update-DR with bit 2 set asks for a
+       session. Capture-DR loads the value of the last Update-DR (start bit
+       and channel), 0 after a TAP reset
    * - 0x9
      - ``MBIST_STATUS``
      - 12 bits, captured: 0 busy, 1 done, 2 last start refused, 3 from TAP,
@@ -595,18 +610,22 @@ gates are open so that the synchronous reset reaches every register.
 
 From the third ``clk_smp`` edge after ``rst_smp_n`` is sampled high, a
 trigger is accepted by a channel once software has enabled it again, and
-``ret_ready`` may be high. An APB access that starts while the ``clk_smp``
-domain is in reset completes with ``apb_pslverr``. An access in progress
-when that domain enters reset also completes with ``apb_pslverr``, and
-whether its write took effect is free. The first access after the domain
-leaves reset completes normally.
+``ret_ready`` may be high. A rise of ``shot_trig`` sampled while the domain
+is in reset gives no trigger, also when the level stays high after it. An
+APB access that starts while the ``clk_smp`` domain is in reset completes
+with ``apb_pslverr``, and so does an access in progress when that domain
+enters reset, whether its write took effect being free. The first access
+after the domain leaves reset completes normally. An access that completes
+within four ``pclk`` cycles after the domain enters reset, or starts in the
+last ``pclk`` cycle before it leaves reset, may complete either way.
 
-``presetn`` is synchronized on release by two ``pclk`` flops. An access that
-starts in the first ``pclk`` cycle after ``presetn`` rises is held with
-``apb_pready`` low until the slave leaves reset, two wait states for a
-``pclk`` register, and then completes normally. A ``clk_smp`` access in
-progress when ``presetn`` falls is abandoned, and whether its write took
-effect is free.
+``presetn`` is synchronized on release by two ``pclk`` flops. An access whose
+setup phase is sampled at the first or second ``pclk`` edge after
+``presetn`` rises waits two or one extra cycles with ``apb_pready`` low, and
+then completes normally. A ``clk_smp`` access in progress when ``presetn``
+falls is abandoned, and whether its write took effect is free. A memory
+BIST event while ``presetn`` is low may set no bit; ``BIST_STATUS`` keeps
+done and the refusal flag.
 
 ``trst_n`` acts at once. A BIST start that the TAP issued before it is either
 taken or lost, never taken twice.

@@ -142,7 +142,7 @@ Every bin that is not a detection is folded into its background:
 A detected bin keeps its word, so a steady target is never absorbed into its
 own background, while bins of rising noise keep adapting. Both results stay
 within 0 to 65,535. ``DEV_MIN`` keeps the threshold above the mean even when
-the memory holds zeros, or whatever a memory BIST session left in it.
+the memory holds zeros.
 
 Shot end
 ~~~~~~~~
@@ -220,7 +220,7 @@ one has noise alone.
    * - 1
      - 0x50
      - 0x0020
-     - zero, as after memory BIST
+     - zero
      - 4
    * - 2
      - 0x30
@@ -319,7 +319,9 @@ Shot timing
 Each channel has two engines that overlap: the capture of shot k and the
 correlation of shot k - 1. At ``LAGS`` = 2 a shot is captured in 512 cycles
 and correlated in 1,024 (two lags a cycle); the period P is 1,100 cycles.
-At ``LAGS`` = 1 correlation takes 2,048 cycles and P is 2,100.
+At ``LAGS`` = 1 correlation takes 2,048 cycles and P is 2,100. For a trigger
+accepted at edge T, the shot-end record enters the result FIFO at edge
+T + 1,582 at ``LAGS`` = 2 and T + 2,606 at ``LAGS`` = 1.
 
 Weight update
 ~~~~~~~~~~~~~

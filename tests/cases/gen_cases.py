@@ -18,7 +18,7 @@ SEGMENT_SHOTS = 3
 WARMUP_SHOTS = 32
 
 # CHANNEL SETUP
-# Channel 1 starts from a zero background, as left by memory BIST, so DEV_MIN sets its first thresholds.
+# Channel 1 starts from a zero background, so DEV_MIN sets its first thresholds.
 SETUP = [
     {"k": 0x40, "dev_min": 0x0010, "noise": 3.0, "loud_noise": 3.0, "background": "settled"},
     {"k": 0x50, "dev_min": 0x0020, "noise": 4.0, "loud_noise": 4.0, "background": "zero"},
