@@ -102,11 +102,13 @@ $(FLOW_DIR)/final/$(TOP).png: $(call stamp,final_picture)
 # on the reports themselves.
 FLOW_GATE = python3 scripts/flow_gate.py --release $(RELEASE) --stage $(ROUTED_STAGE) $(if $(RELEASE_PATCH),--patch $(RELEASE_PATCH))
 FLOW_GATE_STAGES = $(sort place cts route eco $(ROUTED_STAGE))
+# Releases 1.3 and 1.3.1 share the flow folder, so the twins of each routed stage have their own.
+GATE_FAILS_DIR = $(FLOW_DIR)/gate_fails_$(ROUTED_STAGE)
 
 flow-gate: $(ROUTED_DIR)/$(TOP).odb
 	$(FLOW_GATE) $(FLOW_DIR) signoff/pending
 
-$(FLOW_DIR)/gate_fails/pass: $(ROUTED_DIR)/$(TOP).odb scripts/flow_gate.py scripts/pending.py signoff/pending $(RELEASE_PATCH)
+$(GATE_FAILS_DIR)/pass: $(ROUTED_DIR)/$(TOP).odb scripts/flow_gate.py scripts/pending.py signoff/pending $(RELEASE_PATCH)
 	rm -rf $(@D)
 	for copy in bad unclocked overflow; do \
 	    for stage in $(FLOW_GATE_STAGES); do mkdir -p $(@D)/$$copy/$$stage; cp $(FLOW_DIR)/$$stage/$$stage.log $(@D)/$$copy/$$stage/; done; \
@@ -152,7 +154,7 @@ $(FLOW_DIR)/gate_fails/pass: $(ROUTED_DIR)/$(TOP).odb scripts/flow_gate.py scrip
 	    || { diff $(@D)/routed.others $(@D)/overflow.others; echo "gate_fails: the overflow edit changed another item"; exit 1; }
 	touch $@
 
-flow-gate-fails: $(FLOW_DIR)/gate_fails/pass
+flow-gate-fails: $(GATE_FAILS_DIR)/pass
 
 # FLOORPLAN AND SCAN CHECK
 # The placed design against the floorplan and scan targets. It must also fail on a layout with
