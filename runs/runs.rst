@@ -436,7 +436,8 @@ and no extraction. Area is standard-cell area without the SRAMs.
 region trials and ``route-9`` and ``route-10`` in ``regions.rst``, ``place-1``,
 ``place-2`` and ``place-3`` in ``placement.rst`` and ``routing.rst``, the
 ``route`` runs and the overflow trials in ``routing.rst``, the SRAM register trials in ``sram.rst``, the power loads in
-``power.rst`` and the whole sign-off runs in ``signoff.rst``. Slack of a
+``power.rst``, the whole sign-off runs in ``signoff.rst`` and the CI runs in
+``ci.rst``. Slack of a
 ``route`` run up to ``route-7`` is after the router's own extraction at
 nominal capacitance, and from ``route-8`` on at each corner's capacitance
 scale. Slack of a ``signoff`` run is sign-off's, whose slow corner takes 1.12

@@ -38,7 +38,7 @@ all ten of release 1.3's own checks passed in the same run, each after its twin 
 (`release-8`) in the same clone ends in **SIGNOFF PASS** with 30 checks, the lock and the record (47 of 47 figures equal to `signoff-16`'s) included. In the same clone, `make
 release-digests` rebuilt releases 1.3 and 1.3.1 (`route-14` and `eco-9`)
 with the GDS digests of their release runs (`route-14` f6fd5402 and `eco-9` 5a0a7c92, each check after its twin failed). CI (`bash .ci/run`
-in a fresh clone with an empty HOME) passed on the records commit c4cd0f9 in 1,005 s, with release 1.4's function checks, flow through detailed routing and the GDS, its flow checks with their twins, the early sign-off and the final netlist's equivalence, and the lock and design checks of releases 1.3.1 and 1.3; it had passed on 69d912b in 1,347 s too.
+in a fresh clone with an empty HOME) passed on 45a1671 (`ci-1`, `runs/ci.rst`) in 2,180 s on 8 of the 15 cores beside another flow, with release 1.4's function checks, flow through detailed routing and the GDS, its flow checks with their twins (the flow gate judging overflow, with no pending row for release 1.4), the early sign-off and the final netlist's equivalence, and the lock and design checks of releases 1.3.1 and 1.3; on the records commit c4cd0f9 it had passed in 1,005 s.
 
 Release 1.4 meets every aim of its job but one: its full-load power is
 209.63 mW against the aim of 208.2 mW (release 1.3.1's 173.52 mW scaled by
