@@ -2412,9 +2412,9 @@ folders for its checks, beside release 1.3's ``build/flow`` and release
 as before, and the layout scripts change nothing for them: every setting of
 the grade is unset in their runs. The release run's clone rebuilds
 ``route-14`` and ``eco-9`` and compares their GDS digests with the recorded
-ones. Continuous integration keeps its 30-minute aim by running one
-release's flow through detailed routing, the grade's, and the function
-checks and the lock of the others (README).
+ones. Continuous integration runs one release's flow through detailed
+routing, the grade's, and the design checks and the lock of the others, for
+its 30-minute aim (README gives the last run's time).
 
 Results of the grade
 ~~~~~~~~~~~~~~~~~~~~

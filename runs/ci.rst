@@ -51,3 +51,18 @@ built both flows (``route-14`` and ``eco-9``); not part of CI::
 Before 3de80a1 both releases wrote their twins into ``build/flow/gate_fails``,
 so release 1.3's twins did not run after release 1.3.1's in the same folder;
 each routed stage now has its own.
+
+ci-2: commit 8aa72dd
+--------------------
+
+``bash .ci/run`` in a fresh clone of 8aa72dd (the records of ``ci-1``), with
+``build/`` empty and an empty HOME, alone on the machine, passed in 2,215 s,
+6.9 minutes over the 30-minute aim. The flow took 13 minutes from synthesis
+to the ECO; the floorplan check and its two twins took 11 minutes, about 4
+each, and the function checks (the mutants 284 s of them), the other flow
+checks, the early sign-off and the equivalence the rest. Release 1.4's gate
+passed with ``PASS    flow_overflow`` and its twins failed as they must, the
+new one with::
+
+    FAIL    flow_overflow: global route overflow 1
+    FLOW GATE FAILED

@@ -38,7 +38,7 @@ all ten of release 1.3's own checks passed in the same run, each after its twin 
 (`release-8`) in the same clone ends in **SIGNOFF PASS** with 30 checks, the lock and the record (47 of 47 figures equal to `signoff-16`'s) included. In the same clone, `make
 release-digests` rebuilt releases 1.3 and 1.3.1 (`route-14` and `eco-9`)
 with the GDS digests of their release runs (`route-14` f6fd5402 and `eco-9` 5a0a7c92, each check after its twin failed). CI (`bash .ci/run`
-in a fresh clone with an empty HOME) passed on 45a1671 (`ci-1`, `runs/ci.rst`) in 2,180 s on 8 of the 15 cores beside another flow, with release 1.4's function checks, flow through detailed routing and the GDS, its flow checks with their twins (the flow gate judging overflow, with no pending row for release 1.4), the early sign-off and the final netlist's equivalence, and the lock and design checks of releases 1.3.1 and 1.3; on the records commit c4cd0f9 it had passed in 1,005 s.
+in a fresh clone with an empty HOME) passed on 8aa72dd (`ci-2`, `runs/ci.rst`) in 2,215 s, over its 30-minute aim, with release 1.4's function checks, flow through detailed routing and the GDS, its flow checks with their twins (the flow gate judging overflow, with no pending row for release 1.4), the early sign-off and the final netlist's equivalence, and the lock and design checks of releases 1.3.1 and 1.3; it passed on 45a1671 too (`ci-1`), and on c4cd0f9 in 1,005 s on an earlier machine.
 
 Release 1.4 meets every aim of its job but one: its full-load power is
 209.63 mW against the aim of 208.2 mW (release 1.3.1's 173.52 mW scaled by
@@ -353,6 +353,8 @@ Open, listed here:
 - The grade's SRAM reads rest on useful skew that the layout check does not
   judge: the delayed data-out flops are reported as a group of their own.
   Their scan inputs need hold buffers.
+- CI took 2,215 s in `ci-2`, over its 30-minute aim: on this machine the
+  floorplan check and its two twins take about 4 minutes each.
 - CI runs only release 1.4's flow; the layouts of releases 1.3 and 1.3.1
   are rebuilt and compared by their GDS digests by `make release-digests`,
   which the release run of 1.4 ran, not by CI.
