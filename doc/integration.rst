@@ -493,10 +493,11 @@ The block needs no release order between the three resets. The chip must
 keep to the following at release:
 
 - Software configures the channels only after both ``presetn`` and
-  ``rst_smp_n`` are released. An access that starts while the ``clk_smp``
-  domain is in reset ends with ``apb_pslverr``, and the first access after
-  the domain leaves reset completes normally; the interface note (Resets)
-  gives the accesses at the boundaries.
+  ``rst_smp_n`` are released. An access to a ``clk_smp`` register or memory
+  whose setup phase is sampled while that domain is in reset ends with
+  ``apb_pslverr``, and the first access after the domain leaves reset
+  completes normally; the interface note (Resets) gives the accesses at the
+  boundaries.
 - After ``rst_smp_n`` the channels are disabled and ``K``, ``DEV_MIN``,
   ``HOP_TABLE`` and ``HOP_POS`` hold their reset values. Software reloads
   them and enables the channels. The SRAMs keep their contents.

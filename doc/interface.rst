@@ -222,8 +222,9 @@ Registers in the ``pclk`` domain answer with no wait state. Every other
 register and memory lies in the ``clk_smp`` domain and answers after the
 request has crossed and its acknowledge has come back, which takes 6 to 14
 ``pclk`` cycles from the start of the setup phase to the completing edge
-(2 for a ``pclk`` register), and up to 21 for one that starts within 32
-``clk_smp`` cycles of that domain leaving reset. Writes honour
+(2 for a ``pclk`` register), and up to 23 (21 at 125 MHz) for one whose
+setup phase is sampled within 32 ``clk_smp`` cycles of that domain leaving
+reset, for any ``clk_smp`` period up to 8.8 ns. Writes honour
 ``apb_pstrb`` on every register and memory word, byte by byte. Reserved bits
 read 0. Writes to ``ID``, ``BIST_STATUS``, ``CH_STATE``, ``STATUS`` and the
 counters change nothing and complete without ``apb_pslverr``. An address that
@@ -612,12 +613,13 @@ From the third ``clk_smp`` edge after ``rst_smp_n`` is sampled high, a
 trigger is accepted by a channel once software has enabled it again, and
 ``ret_ready`` may be high. A rise of ``shot_trig`` sampled while the domain
 is in reset gives no trigger, also when the level stays high after it. An
-APB access that starts while the ``clk_smp`` domain is in reset completes
-with ``apb_pslverr``, and so does an access in progress when that domain
-enters reset, whether its write took effect being free. The first access
-after the domain leaves reset completes normally. An access that completes
-within four ``pclk`` cycles after the domain enters reset, or starts in the
-last ``pclk`` cycle before it leaves reset, may complete either way.
+access to a ``clk_smp`` register or memory whose setup phase is sampled
+while that domain is in reset completes with ``apb_pslverr``, and so does
+an access in progress when that domain enters reset, whether its write took
+effect being free. The first access after the domain leaves reset completes
+normally. An access that completes within four ``pclk`` cycles after the
+domain enters reset, or whose setup phase is sampled in the last ``pclk``
+cycle before it leaves reset, may complete either way.
 
 ``presetn`` is synchronized on release by two ``pclk`` flops. An access whose
 setup phase is sampled at the first or second ``pclk`` edge after
